@@ -1,0 +1,415 @@
+Interface
+=========
+
+This chapter gives what is seen at the ports and in the ring registers of ``dte`` and of its partition ``dte_channel``. It is written to verify from. The core clock period is 888.9 ps, and a cycle is one core clock cycle unless another clock is named.
+
+Block ports
+-----------
+
+Channel ``c`` runs from 0 to 3, and lane ``l`` from 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - function
+   * - ``ch<c>_rd_dq``
+     - 72
+     - in
+     - ``ch<c>_rd_dqs[l]`` for bits 18l to 18l+17
+     - read beats from the core dies
+   * - ``ch<c>_rd_dqs``
+     - 4
+     - in
+     - own
+     - read strobes, one rising edge per beat
+   * - ``ch<c>_rd_trim``
+     - 20
+     - out
+     - ``core_clk``
+     - strobe trim codes, 5 bits a lane, lane l at bits 5l to 5l+4
+   * - ``ch<c>_wr_dq``
+     - 72
+     - out
+     - ``ch<c>_wr_clk[l]`` for bits 18l to 18l+17
+     - write beats
+   * - ``ch<c>_wr_clk``
+     - 4
+     - out
+     - generated
+     - forwarded write clocks, ``core_clk`` inverted
+   * - ``ch<c>_ca``
+     - 25
+     - out
+     - ``ch<c>_wr_clk[0]``
+     - command (bits 24 to 23) and line address (bits 22 to 0)
+   * - ``host<c>_req_valid``, ``_req_ready``, ``_req_data``
+     - 1, 1, 64
+     - in, out, in
+     - ``core_clk``
+     - host request flits
+   * - ``host<c>_rsp_valid``, ``_rsp_ready``, ``_rsp_data``
+     - 1, 1, 64
+     - out, in, out
+     - ``core_clk``
+     - host response flits
+   * - ``ring_clk``, ``ring_rst_n``
+     - 1
+     - in
+     - own
+     - register ring clock (100 MHz) and its reset
+   * - ``ring_si``, ``ring_so``
+     - 1
+     - in, out
+     - ``ring_clk``
+     - ring serial data
+   * - ``ring_capture``, ``ring_shift``, ``ring_update``
+     - 1
+     - in
+     - ``ring_clk``
+     - ring controls, sampled on the rising edge
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - 1
+     - in
+     - own
+     - scan shift clock (200 MHz), clock select and shift enable
+   * - ``scan_in``, ``scan_out``
+     - 36
+     - in, out
+     - ``scan_clk``
+     - chains 8c to 8c+7 in partition c, chains 32 to 35 at the top
+   * - ``core_clk``
+     - 1
+     - in
+     - own
+     - core clock, 1.125 GHz
+   * - ``core_rst_n``, ``por_rst_n``
+     - 1
+     - in
+     - asynchronous
+     - core reset and power-on reset, active low
+
+A value/ready transfer takes place on a rising ``core_clk`` edge where both are high. A source holds valid and its data until the transfer. Ready may depend on valid.
+
+Host protocol
+-------------
+
+Host channel ``c`` carries requests for DRAM channel ``c`` and commands for the whole block. A request is a header flit, followed by exactly eight data flits for WRITE. A response is a header flit, followed for a READ with status OK by eight data flits and a trailer flit. Responses on each host channel leave in request order.
+
+Request header
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:60
+     - operation: 0 READ, 1 WRITE, 2 ENTER, 3 FLUSH_DONE, 4 EXIT
+   * - 59:52
+     - tag, returned in the response
+   * - 22:0
+     - READ, WRITE: channel-local line address
+   * - 30:0
+     - ENTER: base byte address of the range in the quadrant
+   * - 51:32
+     - ENTER: size of the range in bytes
+   * - 3:0
+     - FLUSH_DONE, EXIT: table entry
+
+Bits not named are ignored. A line address ``a`` on channel ``c`` is global line ``4a + c`` and lies in tile ``a >> 1``. A range of ENTER covers the tiles ``base / 512`` to ``(base + size) / 512 - 1``.
+
+Response header and trailer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:60
+     - operation of the request
+   * - 59:52
+     - tag of the request
+   * - 51:48
+     - status: 0 OK, 1 LOCKED, 2 INVALID, 3 OVERLAP, 4 FULL
+   * - 3:0
+     - ENTER with status OK: the table entry allocated
+
+The trailer of a read holds the SEC-DED status of data word ``i`` in bits ``2i+1:2i`` (0 clean, 1 corrected, 2 uncorrectable). Its other bits are 0. The response header of a READ with status OK can leave before the data has returned, and data flits follow as they arrive. A WRITE is answered when its line enters the write FIFO.
+
+Operations
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - status OK when
+     - otherwise
+   * - READ, WRITE
+     - the line lies in no entry in state DRAINING, CONVERTING, VERTICAL or RESTORING
+     - LOCKED, and a refused WRITE's data flits are taken and dropped
+   * - ENTER
+     - base and size are multiples of 512, size is not 0, the range ends inside the quadrant (2 GiB), overlaps no valid entry, and an entry is free
+     - INVALID, OVERLAP or FULL, in that order of checks
+   * - FLUSH_DONE
+     - the entry is PENDING
+     - INVALID
+   * - EXIT
+     - the entry is VERTICAL
+     - INVALID
+   * - others
+     - never
+     - INVALID
+
+A FLUSH_DONE or EXIT response is sent when the state change is made, not when the conversion ends. The host reads the table state over the ring.
+
+Range-lock table
+~~~~~~~~~~~~~~~~
+
+The table has 16 entries. ENTER allocates the lowest free entry as PENDING.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - host access to the range
+     - next state
+   * - PENDING
+     - allowed
+     - DRAINING on FLUSH_DONE
+   * - DRAINING
+     - LOCKED
+     - CONVERTING once every host request that passed its lock check in or before the cycle of FLUSH_DONE has been served by its partition; PENDING on a core reset
+   * - CONVERTING
+     - LOCKED
+     - VERTICAL once every WRITE command of its last tile has been issued to DRAM
+   * - VERTICAL
+     - LOCKED
+     - RESTORING on EXIT
+   * - RESTORING
+     - LOCKED
+     - free once every WRITE command of its last tile has been issued to DRAM
+
+A host READ or WRITE passes two pipeline stages. Stage 1 matches its tile against the ranges of the valid entries. Stage 2 reads the states of the matched entries in the current cycle, and the check ends there. ENTER, FLUSH_DONE and EXIT also end in stage 2, where they are taken one a cycle. Commands that reach stage 2 in the same cycle are taken in channel order 0 to 3, and a command that waits is taken before any that reaches stage 2 later.
+
+An access whose check ends in the cycle that FLUSH_DONE is taken counts as before it, is allowed, and is drained. An access whose check ends a cycle later is LOCKED. The order between an access on one channel and ENTER on another in the same cycle is free, since a PENDING entry allows access.
+
+A host request is served by its partition when a READ command is issued to DRAM for it, or when a WRITE's line enters the write FIFO. A partition serves host requests in the order it accepted them.
+
+The walker converts one range at a time. Ranges queue for the walker when they become CONVERTING or RESTORING, in that order, and ranges that become ready in the same cycle queue in entry order. Since drains end in the order of their FLUSH_DONE, ranges that were all entered convert in the order of FLUSH_DONE. While a range converts, walker requests have priority on each channel. A host request at the head of its partition's host queue that has waited 256 cycles is issued next, if it has its resource (a free line of the read return buffer for a READ, space in the write FIFO for a WRITE). A host request that lacks its resource never holds up the walker.
+
+Worst host wait
+~~~~~~~~~~~~~~~
+
+A host request that reaches the head of its partition's host queue, and has its resource, is issued within 256 + 8 cycles, since a walker command ahead of it occupies its lane for at most 8 cycles. Host reads can hold at most 3 of the 4 lines of the read return buffer, so a host that holds its response ready low stops neither the walker nor the other channels.
+
+Ordering in a channel
+~~~~~~~~~~~~~~~~~~~~~
+
+The core dies execute commands in bus order. A READ, host or walker, is held while its line address equals that of a line in the write FIFO, so a read never overtakes an older write to its line. Writes leave the write FIFO in the order they entered it.
+
+Reset and the host port
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From the second ``core_clk`` edge after ``core_rst_n`` falls until the second edge after it rises, every ``host<c>_req_ready`` and ``host<c>_rsp_valid`` is low. A core reset ends every host transfer in flight. The host withdraws valid, drops partial requests and partial responses, and sends a header as its first flit after the reset. The block's first response flit after the reset is a header. Requests that were accepted and not answered are dropped without response, and the host repeats them after the reset.
+
+Transform
+---------
+
+Tile ``t`` holds global lines ``8t`` to ``8t+7``. Word ``w`` of line ``r`` of the tile, ``W[r][w]``, is bytes ``8w`` to ``8w+7`` of line ``8t+r``. Entry writes plane ``b`` of column ``w`` as word ``b`` of line slot ``w`` (line ``8t+w``):
+
+``V[w][b] bit (8r + k) = W[r][w] bit (8k + b)`` for ``r``, ``w``, ``b``, ``k`` from 0 to 7.
+
+Exit writes the inverse, ``W[r][w] bit (8k + b) = V[w][b] bit (8r + k)``. A line's channel-local address is unchanged, so every line is rewritten in place.
+
+SEC-DED code
+------------
+
+Each 64-bit word ``d`` carries 8 check bits ``p`` as an extended Hamming (72,64) code. Codeword positions 1 to 71 hold the check bits ``p[j]`` at position ``2^j`` (``j`` from 0 to 6), and the data bits ``d[0]`` to ``d[63]`` in rising order at the other positions (3, 5, 6, 7, 9 and on). ``p[j]`` is the XOR of the data bits whose position has bit ``j`` set. ``p[7]`` is the XOR of all data bits and ``p[0]`` to ``p[6]``.
+
+On decode the syndrome ``s`` is the recomputed ``p[6:0]`` XOR the received ones, and ``e`` is the XOR of all 72 received bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``s``
+     - ``e``
+     - result
+   * - 0
+     - 0
+     - clean
+   * - any
+     - 1
+     - corrected, flipping the bit at position ``s`` (position 0 is ``p[7]``); uncorrectable if ``s`` is above 71
+   * - not 0
+     - 0
+     - uncorrectable
+
+An uncorrectable word is never repaired. On a host read its data is returned as read and the trailer marks it. On a walker read it marks its column, and every word that the walker writes from that column carries the check bits of its data XOR ``8'h03``, which decode as uncorrectable. The channel's error counters count corrected and uncorrectable words of every read.
+
+DRAM channel
+------------
+
+A beat is a word with its check bits. Lane ``l`` carries data bits ``16l`` to ``16l+15`` on beat bits ``18l`` to ``18l+15``, and check bits ``2l`` and ``2l+1`` on beat bits ``18l+16`` and ``18l+17``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ca[24:23]``
+     - command
+     - rule
+   * - 0
+     - NOP
+     -
+   * - 1
+     - READ
+     - the core dies return the line's 8 beats on all four lanes, beat ``i`` with strobe rising edge ``tRL + i`` cycles after the command, at any phase
+   * - 2
+     - WRITE
+     - the block drives beat ``i`` of the line in the ``i+1``-th cycle after the command
+
+``ca[22:0]`` is the channel-local line address: column ``ca[4:0]``, bank ``ca[8:5]``, row ``ca[22:9]``. The core dies open and close rows and refresh on their own. READs are at least 8 cycles apart, and so are WRITEs. Read data at the pins is valid from 200 ps before to 200 ps after its strobe's rising edge, and write data switches within 60 ps of its forwarded clock's falling edge. ``tRL`` is 8 to 16 cycles, and the ring holds the value that the core dies use.
+
+Register ring
+-------------
+
+The ring runs from ``ring_si`` through the top segment and partitions 0 to 3 to ``ring_so``. Each segment is a data register with the capture, shift and update discipline of the boundary-scan register described in *Embedded Development in Practice: JTAG Debugging and QSCI Serial Communication* (section 2.2, the TAP controller) and *JTAG Debug Interface in Depth: Protocol, State Machine and Troubleshooting* (sections 3.1 and 3.2, the TAP state machine and the data registers). On a rising ``ring_clk`` edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - control
+     - action
+   * - ``ring_capture``
+     - every shift stage loads its field's captured value
+   * - ``ring_shift``
+     - every segment shifts one bit toward ``ring_so``; a segment's highest bit takes the bit from upstream
+   * - ``ring_update``
+     - configuration update registers load from their shift stages, and an update toggle is sent to the core
+   * - none
+     - every register holds
+
+At most one control is high in a cycle. Bit 0 of the last segment drives ``ring_so``, so fields shift out lowest bit first, partition 3 first. No register that the datapath reads changes during a shift: core copies of configuration load only on the update toggle, a few cycles after ``ring_update``.
+
+Partition segment (57 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - kind
+     - reset
+     - capture loads
+   * - 4:0
+     - ``trl``, core dies' read latency in cycles, 8 to 16
+     - configuration
+     - 16
+     - update register
+   * - 9:5, 14:10, 19:15, 24:20
+     - ``trim0`` to ``trim3``, strobe trim codes of lanes 0 to 3
+     - configuration
+     - 16
+     - update register
+   * - 40:25
+     - ``corrected``, corrected words read, saturating
+     - status
+     - 0
+     - holding register
+   * - 56:41
+     - ``uncorrectable``, uncorrectable words read, saturating
+     - status
+     - 0
+     - holding register
+
+A ``trl`` outside 8 to 16 is used as the nearest bound. A new trim code reaches ``rd_trim`` only while its lane is idle: no READ is outstanding, and ``trl + 12`` cycles have passed since the last READ command. The error counters clear on a core reset.
+
+Top segment (64 bits)
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47:0
+     - state of table entry ``e`` at bits ``3e+2:3e``: 0 free, 1 PENDING, 2 DRAINING, 3 CONVERTING, 4 VERTICAL, 5 RESTORING
+   * - 51:48
+     - entry that the walker is converting
+   * - 63:52
+     - tiles of that entry still to write, 0 when idle
+
+Every field of the top segment is status. Status reaches the ring through a holding register that the core refreshes continuously by a request and acknowledge handshake, so a capture returns a value at most 60 ns old.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``por_rst_n``
+     - 64 cycles and 4 ring cycles
+     - everything
+     -
+   * - ``core_rst_n``
+     - 64 cycles
+     - requests in flight (dropped without response), queues, FIFOs, the read return buffer, the sequencer, the transpose unit, the error counters, the strobe-side pointers; DRAINING entries return to PENDING
+     - the lock table otherwise, the walker's progress, the buffer slots and the transpose buffer's contents, the core copies of configuration and the applied trim codes
+   * - ``ring_rst_n``
+     - 4 ring cycles
+     - ring shift, update and holding registers, to their reset values, without an update toggle
+     - the core copies of configuration
+
+``por_rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain. ``core_rst_n`` is synchronized on both edges. At its synchronized assertion the block stops accepting and issuing. Write launch finishes a burst it has started and parks ``ca`` at NOP. State that the reset keeps stops changing, and 12 cycles later the traffic state is cleared and held until the synchronized release. The strobe-side pointers are cleared asynchronously by that clear and released with it, while the strobes are idle, since every read returns within ``tRL + 8`` = 24 cycles of its command.
+
+After a core reset, the walker resumes its range. A tile whose reads were in flight is read again. A tile whose write-back had started is written again from its buffer slot. A DRAINING entry is PENDING again, and the host repeats its unanswered flush writes and its FLUSH_DONE. ``ring_rst_n`` leaves the core running with its configuration, and a later update loads the reset values only if the host shifts them in.
+
+Partition ports
+---------------
+
+``dte_channel`` has the block's TSV groups without the ``ch<c>_`` prefix on its north edge, and these on its south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - function
+   * - ``req_host_valid``, ``_ready``, ``_write``, ``_addr[22:0]``
+     - host line request (READ or WRITE) that has passed its lock check
+   * - ``req_host_served``
+     - one-cycle pulse for each host request served, in acceptance order
+   * - ``req_walk_valid``, ``_ready``, ``_write``, ``_addr[22:0]``
+     - walker line request
+   * - ``req_walk_written``
+     - one-cycle pulse for each walker WRITE command issued to DRAM
+   * - ``wdata_valid``, ``_ready``, ``_data[63:0]``
+     - host write words, 8 per WRITE, in request order
+   * - ``rsp_valid``, ``_ready``, ``_ack``, ``_data[63:0]``, ``_status[1:0]``
+     - host responses in acceptance order: one flit with ``rsp_ack`` high for a WRITE, eight data words with their SEC-DED status for a READ
+   * - ``tile_exit``
+     - 0 for entry, 1 for exit; changes only while ``tile_idle`` is high
+   * - ``tile_out_valid``, ``_ready``, ``_data[63:0]``, ``_poison``
+     - walker words to the crossbar: the read words of walker READs on entry, the column words of each line slot on exit
+   * - ``tile_in_valid``, ``_ready``, ``_data[63:0]``, ``_poison``
+     - walker words from the crossbar: column words on entry, row words on exit
+   * - ``tile_idle``
+     - no walker request, word or line is held in the partition
+   * - ``ring_*``, ``scan_*`` (8 chains), ``core_clk``, ``core_rst_n``, ``por_rst_n``
+     - as at the block
+
+A walker WRITE takes its data from the next line of walker words that the partition assembles: on entry, the 8 planes of the next column from ``tile_in``; on exit, the next 8 row words from ``tile_in``. On entry the words of a column arrive in row order ``r`` = 0 to 7; on exit a slot's planes are read in order ``b`` = 0 to 7 and leave as column words in row order. A poisoned word on ``tile_in`` poisons every word written from its column on entry, and its own word on exit.
+
+Strobe trim cell
+----------------
+
+The trim cell ``dte_strobe_trim`` sits outside the block on each strobe line, between the core dies and ``ch<c>_rd_dqs[l]``. It delays its input strobe ``strobe_in`` by ``124 + 20 * code`` ps to ``strobe_out``, with ``code[4:0]`` taken from ``ch<c>_rd_trim``. The core dies return strobes edge-aligned with their data, so code 16 (444 ps, half a period) centres the strobe in the data eye. A code that changes while a strobe pulse is in the cell can split the pulse, which is why the block changes a lane's code only while the lane is idle.
