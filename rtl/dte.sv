@@ -26,7 +26,7 @@ module dte (
   output logic [19:0] ch3_rd_trim,
   output logic [71:0] ch3_wr_dq,
   output logic [3:0]  ch3_wr_clk,
-  output logic [24:0] ch3_ca
+  output logic [24:0] ch3_ca,
 
   // host channels
   input  logic        host0_req_valid,
