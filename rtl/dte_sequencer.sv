@@ -1,0 +1,222 @@
+module dte_sequencer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        quiesce,
+
+  // host line requests
+  input  logic        req_host_valid,
+  output logic        req_host_ready,
+  input  logic        req_host_write,
+  input  logic [22:0] req_host_addr,
+  output logic        req_host_served,
+
+  // walker line requests
+  input  logic        req_walk_valid,
+  output logic        req_walk_ready,
+  input  logic        req_walk_write,
+  input  logic [22:0] req_walk_addr,
+  output logic        walker_requests_idle,
+
+  // resources
+  input  logic        host_line_free,
+  input  logic        walker_line_free,
+  input  logic        response_space,
+  input  logic        fifo_space,
+  input  logic        host_conflict,
+  input  logic        walker_conflict,
+  input  logic        host_line_ready,
+  input  logic        walker_line_ready,
+  input  logic        write_start,
+  input  logic        reads_idle,
+  input  logic [4:0]  trl,
+
+  // queue heads for the write FIFO address compare
+  output logic [22:0] host_head_addr,
+  output logic [22:0] walker_head_addr,
+
+  // actions
+  output logic        read_issue,
+  output logic [22:0] read_addr,
+  output logic        reserve_host,
+  output logic        reserve_walker,
+  output logic        ack_push,
+  output logic        push,
+  output logic        push_walker,
+  output logic [22:0] push_addr,
+  output logic        host_line_take,
+  output logic        walker_line_take,
+  output logic        read_idle
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int READ_GAP = 8;
+  localparam int URGENT_WAIT = 256;
+
+  // host queue
+  logic        host_write [QUEUE_DEPTH];
+  logic [22:0] host_addr [QUEUE_DEPTH];
+  logic [2:0]  host_in;
+  logic [2:0]  host_out;
+  logic        host_push;
+  logic        host_pop;
+  logic        host_valid;
+  logic        host_head_write;
+  logic        host_head_changed;
+  logic [8:0]  host_wait;
+
+  assign req_host_ready = !quiesce && 3'(host_in - host_out) != 3'(QUEUE_DEPTH);
+  assign host_push = req_host_valid && req_host_ready;
+  assign host_valid = host_in != host_out;
+  assign host_head_write = host_write[host_out[1:0]];
+  assign host_head_addr = host_addr[host_out[1:0]];
+
+  always_ff @(posedge clk) begin
+    if (host_push) begin
+      host_write[host_in[1:0]] <= req_host_write;
+      host_addr[host_in[1:0]] <= req_host_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_in <= '0;
+      host_out <= '0;
+      host_head_changed <= 1'b1;
+      host_wait <= '0;
+    end else begin
+      if (host_push) begin
+        host_in <= host_in + 3'd1;
+      end
+      if (host_pop) begin
+        host_out <= host_out + 3'd1;
+      end
+      host_head_changed <= host_pop || (host_push && !host_valid);
+      if (host_pop || !host_valid) begin
+        host_wait <= '0;
+      end else if (host_wait != 9'(URGENT_WAIT)) begin
+        host_wait <= host_wait + 9'd1;
+      end
+    end
+  end
+
+  // walker queue
+  logic        walker_write [QUEUE_DEPTH];
+  logic [22:0] walker_addr [QUEUE_DEPTH];
+  logic [2:0]  walker_in;
+  logic [2:0]  walker_out;
+  logic        walker_push;
+  logic        walker_pop;
+  logic        walker_valid;
+  logic        walker_head_write;
+  logic        walker_head_changed;
+
+  assign req_walk_ready = !quiesce && 3'(walker_in - walker_out) != 3'(QUEUE_DEPTH);
+  assign walker_push = req_walk_valid && req_walk_ready;
+  assign walker_valid = walker_in != walker_out;
+  assign walker_requests_idle = !walker_valid;
+  assign walker_head_write = walker_write[walker_out[1:0]];
+  assign walker_head_addr = walker_addr[walker_out[1:0]];
+
+  always_ff @(posedge clk) begin
+    if (walker_push) begin
+      walker_write[walker_in[1:0]] <= req_walk_write;
+      walker_addr[walker_in[1:0]] <= req_walk_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walker_in <= '0;
+      walker_out <= '0;
+      walker_head_changed <= 1'b1;
+    end else begin
+      if (walker_push) begin
+        walker_in <= walker_in + 3'd1;
+      end
+      if (walker_pop) begin
+        walker_out <= walker_out + 3'd1;
+      end
+      walker_head_changed <= walker_pop || (walker_push && !walker_valid);
+    end
+  end
+
+  // READ spacing and the idle time for trim changes
+  logic [2:0] read_gap;
+  logic [4:0] since_read;
+  logic [4:0] idle_threshold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_gap <= '0;
+      since_read <= '0;
+    end else if (read_issue) begin
+      read_gap <= 3'(READ_GAP - 1);
+      since_read <= '0;
+    end else begin
+      if (read_gap != 3'd0) begin
+        read_gap <= read_gap - 3'd1;
+      end
+      if (since_read != 5'd31) begin
+        since_read <= since_read + 5'd1;
+      end
+    end
+  end
+
+  // trl clamped to 8..16, plus 12 cycles of strobe and lane drain
+  always_ff @(posedge clk) begin
+    if (trl < 5'd8) begin
+      idle_threshold <= 5'd20;
+    end else if (trl > 5'd16) begin
+      idle_threshold <= 5'd28;
+    end else begin
+      idle_threshold <= trl + 5'd12;
+    end
+  end
+
+  assign read_idle = reads_idle && since_read >= idle_threshold;
+
+  // arbitration, one request served a cycle
+  logic read_slot;
+  logic host_ok;
+  logic walker_ok;
+  logic serve_host;
+  logic serve_walker;
+
+  // the compare against write FIFO addresses is one cycle old, so a fresh head waits a cycle
+  assign read_slot = !quiesce && read_gap == 3'd0 && !write_start;
+
+  assign host_ok = host_valid && response_space && !quiesce && (host_head_write
+    ? host_line_ready && fifo_space
+    : read_slot && host_line_free && !host_conflict && !host_head_changed);
+
+  assign walker_ok = walker_valid && !quiesce && (walker_head_write
+    ? walker_line_ready && fifo_space
+    : read_slot && walker_line_free && !walker_conflict && !walker_head_changed);
+
+  assign serve_host = host_ok && (host_wait == 9'(URGENT_WAIT) || !walker_ok);
+  assign serve_walker = walker_ok && !serve_host;
+
+  assign host_pop = serve_host;
+  assign walker_pop = serve_walker;
+
+  assign reserve_host = serve_host && !host_head_write;
+  assign reserve_walker = serve_walker && !walker_head_write;
+  assign read_issue = reserve_host || reserve_walker;
+  assign read_addr = serve_walker ? walker_head_addr : host_head_addr;
+
+  assign ack_push = serve_host && host_head_write;
+  assign host_line_take = ack_push;
+  assign push_walker = serve_walker && walker_head_write;
+  assign walker_line_take = push_walker;
+  assign push = ack_push || push_walker;
+  assign push_addr = read_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_host_served <= 1'b0;
+    end else begin
+      req_host_served <= serve_host;
+    end
+  end
+
+endmodule
