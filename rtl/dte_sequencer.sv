@@ -99,44 +99,65 @@ module dte_sequencer (
     end
   end
 
-  // walker queue
-  logic        walker_write [QUEUE_DEPTH];
-  logic [22:0] walker_addr [QUEUE_DEPTH];
-  logic [2:0]  walker_in;
-  logic [2:0]  walker_out;
-  logic        walker_push;
-  logic        walker_pop;
-  logic        walker_valid;
-  logic        walker_head_write;
+  // walker queues, reads and writes apart so that a WRITE waiting for its line never holds up the next tile's READs
+  logic [22:0] walker_read_addr [QUEUE_DEPTH];
+  logic [2:0]  walker_read_in;
+  logic [2:0]  walker_read_out;
+  logic        walker_read_push;
+  logic        walker_read_pop;
+  logic        walker_read_valid;
   logic        walker_head_changed;
+  logic [22:0] walker_write_addr [QUEUE_DEPTH];
+  logic [2:0]  walker_write_in;
+  logic [2:0]  walker_write_out;
+  logic        walker_write_push;
+  logic        walker_write_pop;
+  logic        walker_write_valid;
+  logic [22:0] walker_write_head_addr;
+  logic        walker_read_space;
+  logic        walker_write_space;
 
-  assign req_walk_ready = !quiesce && 3'(walker_in - walker_out) != 3'(QUEUE_DEPTH);
-  assign walker_push = req_walk_valid && req_walk_ready;
-  assign walker_valid = walker_in != walker_out;
-  assign walker_requests_idle = !walker_valid;
-  assign walker_head_write = walker_write[walker_out[1:0]];
-  assign walker_head_addr = walker_addr[walker_out[1:0]];
+  assign walker_read_space = 3'(walker_read_in - walker_read_out) != 3'(QUEUE_DEPTH);
+  assign walker_write_space = 3'(walker_write_in - walker_write_out) != 3'(QUEUE_DEPTH);
+  assign req_walk_ready = !quiesce && (req_walk_write ? walker_write_space : walker_read_space);
+  assign walker_read_push = req_walk_valid && req_walk_ready && !req_walk_write;
+  assign walker_write_push = req_walk_valid && req_walk_ready && req_walk_write;
+  assign walker_read_valid = walker_read_in != walker_read_out;
+  assign walker_write_valid = walker_write_in != walker_write_out;
+  assign walker_requests_idle = !walker_read_valid && !walker_write_valid;
+  assign walker_head_addr = walker_read_addr[walker_read_out[1:0]];
+  assign walker_write_head_addr = walker_write_addr[walker_write_out[1:0]];
 
   always_ff @(posedge clk) begin
-    if (walker_push) begin
-      walker_write[walker_in[1:0]] <= req_walk_write;
-      walker_addr[walker_in[1:0]] <= req_walk_addr;
+    if (walker_read_push) begin
+      walker_read_addr[walker_read_in[1:0]] <= req_walk_addr;
+    end
+    if (walker_write_push) begin
+      walker_write_addr[walker_write_in[1:0]] <= req_walk_addr;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walker_in <= '0;
-      walker_out <= '0;
+      walker_read_in <= '0;
+      walker_read_out <= '0;
+      walker_write_in <= '0;
+      walker_write_out <= '0;
       walker_head_changed <= 1'b1;
     end else begin
-      if (walker_push) begin
-        walker_in <= walker_in + 3'd1;
+      if (walker_read_push) begin
+        walker_read_in <= walker_read_in + 3'd1;
       end
-      if (walker_pop) begin
-        walker_out <= walker_out + 3'd1;
+      if (walker_read_pop) begin
+        walker_read_out <= walker_read_out + 3'd1;
       end
-      walker_head_changed <= walker_pop || (walker_push && !walker_valid);
+      if (walker_write_push) begin
+        walker_write_in <= walker_write_in + 3'd1;
+      end
+      if (walker_write_pop) begin
+        walker_write_out <= walker_write_out + 3'd1;
+      end
+      walker_head_changed <= walker_read_pop || (walker_read_push && !walker_read_valid);
     end
   end
 
@@ -178,9 +199,12 @@ module dte_sequencer (
   // arbitration, one request served a cycle
   logic read_slot;
   logic host_ok;
+  logic walker_read_ok;
+  logic walker_write_ok;
   logic walker_ok;
   logic serve_host;
-  logic serve_walker;
+  logic serve_walker_read;
+  logic serve_walker_write;
 
   // the compare against write FIFO addresses is one cycle old, so a fresh head waits a cycle
   assign read_slot = !quiesce && read_gap == 3'd0 && !write_start;
@@ -189,27 +213,29 @@ module dte_sequencer (
     ? host_line_ready && fifo_space
     : read_slot && host_line_free && !host_conflict && !host_head_changed);
 
-  assign walker_ok = walker_valid && !quiesce && (walker_head_write
-    ? walker_line_ready && fifo_space
-    : read_slot && walker_line_free && !walker_conflict && !walker_head_changed);
+  assign walker_read_ok = walker_read_valid && read_slot && walker_line_free && !walker_conflict && !walker_head_changed;
+  assign walker_write_ok = walker_write_valid && !quiesce && walker_line_ready && fifo_space;
+  assign walker_ok = walker_read_ok || walker_write_ok;
 
   assign serve_host = host_ok && (host_wait == 9'(URGENT_WAIT) || !walker_ok);
-  assign serve_walker = walker_ok && !serve_host;
+  assign serve_walker_read = walker_read_ok && !serve_host;
+  assign serve_walker_write = walker_write_ok && !serve_host && !walker_read_ok;
 
   assign host_pop = serve_host;
-  assign walker_pop = serve_walker;
+  assign walker_read_pop = serve_walker_read;
+  assign walker_write_pop = serve_walker_write;
 
   assign reserve_host = serve_host && !host_head_write;
-  assign reserve_walker = serve_walker && !walker_head_write;
+  assign reserve_walker = serve_walker_read;
   assign read_issue = reserve_host || reserve_walker;
-  assign read_addr = serve_walker ? walker_head_addr : host_head_addr;
+  assign read_addr = serve_walker_read ? walker_head_addr : host_head_addr;
 
   assign ack_push = serve_host && host_head_write;
   assign host_line_take = ack_push;
-  assign push_walker = serve_walker && walker_head_write;
+  assign push_walker = serve_walker_write;
   assign walker_line_take = push_walker;
   assign push = ack_push || push_walker;
-  assign push_addr = read_addr;
+  assign push_addr = serve_walker_write ? walker_write_head_addr : host_head_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
