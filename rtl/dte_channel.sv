@@ -113,7 +113,6 @@ module dte_channel (
   logic traffic_rst_n;
   logic ring_sync_rst_n;
   logic ring_por_sync_rst_n;
-  /* verilator lint_on SYNCASYNCNET */
 
   dte_reset_sync u_por_sync (
     .clk        (clk),

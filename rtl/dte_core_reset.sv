@@ -21,21 +21,26 @@ module dte_core_reset (
     .sync_out(core_rst_n_sync)
   );
 
+  // quiesce and clear leave flops, since they fan out to every port and kept-state enable
   always_ff @(posedge clk) begin
     if (!por_sync_rst_n) begin
       quiesce_count <= '0;
+      quiesce <= 1'b1;
       clear <= 1'b1;
     end else if (core_rst_n_sync) begin
       quiesce_count <= '0;
+      quiesce <= 1'b0;
       clear <= 1'b0;
-    end else if (quiesce_count == 4'(QUIESCE_CYCLES - 1)) begin
-      clear <= 1'b1;
     end else begin
-      quiesce_count <= quiesce_count + 4'd1;
+      quiesce <= 1'b1;
+      if (quiesce_count == 4'(QUIESCE_CYCLES - 1)) begin
+        clear <= 1'b1;
+      end else begin
+        quiesce_count <= quiesce_count + 4'd1;
+      end
     end
   end
 
-  assign quiesce = !core_rst_n_sync || !por_sync_rst_n;
-  assign traffic_rst_n = scan_mode | (por_sync_rst_n & !clear);
+  assign traffic_rst_n = scan_mode | !clear;
 
 endmodule
