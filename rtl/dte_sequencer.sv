@@ -119,7 +119,7 @@ module dte_sequencer (
 
   assign walker_read_space = 3'(walker_read_in - walker_read_out) != 3'(QUEUE_DEPTH);
   assign walker_write_space = 3'(walker_write_in - walker_write_out) != 3'(QUEUE_DEPTH);
-  assign req_walk_ready = !quiesce && (req_walk_write ? walker_write_space : walker_read_space);
+  assign req_walk_ready = !quiesce && walker_read_space && walker_write_space;
   assign walker_read_push = req_walk_valid && req_walk_ready && !req_walk_write;
   assign walker_write_push = req_walk_valid && req_walk_ready && req_walk_write;
   assign walker_read_valid = walker_read_in != walker_read_out;
