@@ -1,0 +1,44 @@
+PNR := laypnr -threads 4 -exit
+
+FLOW_STAGES := 1_floorplan 2_scan 3_1_global_place 3_place
+.SECONDARY: $(foreach level,dte_channel dte,$(foreach stage,$(FLOW_STAGES),$(BUILD)/$(level)/flow/$(stage).odb \
+  $(BUILD)/$(level)/flow/$(stage).def $(BUILD)/$(level)/flow/$(stage).hash)) \
+  $(BUILD)/dte_channel/views/dte_channel.lef $(BUILD)/dte_channel/views/dte_channel_ss.lib
+
+# level, stage input, script, stage name
+define pnr_stage
+	@mkdir -p $(BUILD)/$(1)/flow/logs
+	@echo "place and route: $(1) $(4)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_RESULTS=$(BUILD)/$(1)/flow FLOW_LEVEL=$(1) \
+	  SDC=$(SDC_$(1)) STAGE_INPUT=$(2) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
+	  VIEW_DIR=$(CHANNEL_VIEWS) VIEW_CORNER=SS \
+	  $(PNR) $(3) > $(BUILD)/$(1)/flow/logs/$(4).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/flow/logs/$(4).log; exit 1; }
+	@grep -h "^floorplan:\|^scan swap:\|^placed:\|^checks passed" $(BUILD)/$(1)/flow/logs/$(4).log || true
+endef
+
+$(BUILD)/%/flow/1_floorplan.odb: $(BUILD)/%/flow/1_floorplan.hash
+	$(call pnr_stage,$*,$(NETLIST_$*),flow/$*/floorplan.tcl,1_floorplan)
+
+$(BUILD)/%/flow/2_scan.odb: $(BUILD)/%/flow/2_scan.hash $(BUILD)/%/flow/1_floorplan.odb
+	$(call pnr_stage,$*,$(BUILD)/$*/flow/1_floorplan.odb,flow/common/scan_swap.tcl,2_scan)
+
+$(BUILD)/%/flow/3_1_global_place.odb: $(BUILD)/%/flow/3_1_global_place.hash $(BUILD)/%/flow/2_scan.odb
+	$(call pnr_stage,$*,$(BUILD)/$*/flow/2_scan.odb,flow/$*/global_place.tcl,3_1_global_place)
+
+$(BUILD)/%/flow/3_place.odb: $(BUILD)/%/flow/3_place.hash $(BUILD)/%/flow/3_1_global_place.odb
+	$(call pnr_stage,$*,$(BUILD)/$*/flow/3_1_global_place.odb,flow/$*/place.tcl,3_place)
+
+$(BUILD)/%/views/dte_channel.lef: $(BUILD)/%/views/views.hash $(BUILD)/%/flow/3_place.odb
+	$(call pnr_stage,$*,$(BUILD)/$*/flow/3_place.odb,flow/$*/views.tcl,views)
+
+$(BUILD)/%/views/dte_channel_ss.lib: $(BUILD)/%/views/dte_channel.lef ;
+$(BUILD)/%/flow/2_scan.def: $(BUILD)/%/flow/2_scan.odb ;
+$(BUILD)/%/flow/3_place.def: $(BUILD)/%/flow/3_place.odb ;
+
+# continuous integration: the partition from synthesis through placement, stopped by any failed check at global placement
+.PHONY: ci-place
+ci-place:
+	$(MAKE) synth-dte_channel
+	$(MAKE) $(BUILD)/dte_channel/flow/3_1_global_place.odb
+	$(call pnr_stage,dte_channel,$(BUILD)/dte_channel/flow/3_1_global_place.odb,flow/common/checks.tcl,3_1_checks)
+	$(MAKE) $(BUILD)/dte_channel/flow/3_place.odb
