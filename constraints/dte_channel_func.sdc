@@ -1,0 +1,108 @@
+set period 888.9
+
+# core clock
+create_clock -name core_clk -period $period [get_ports core_clk]
+
+# read strobes
+for {set lane 0} {$lane < 4} {incr lane} {
+  create_clock -name rd_dqs$lane -period $period [get_ports "rd_dqs\[$lane\]"]
+}
+
+# forwarded write clocks
+for {set lane 0} {$lane < 4} {incr lane} {
+  create_generated_clock -name wr_clk$lane -source [get_ports core_clk] -divide_by 1 -invert [get_ports "wr_clk\[$lane\]"]
+}
+
+# ring and scan clocks
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+create_clock -name scan_clk -period 5000 [get_ports scan_clk]
+
+# margins
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# functional mode: the clock muxes pass the functional clocks and the scan muxes their data inputs
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+proc lane_bits {bus lane} {
+  set bits {}
+  for {set bit [expr {18 * $lane}]} {$bit < 18 * $lane + 18} {incr bit} {
+    lappend bits "$bus\[$bit\]"
+  }
+  return [get_ports $bits]
+}
+
+# read lanes
+for {set lane 0} {$lane < 4} {incr lane} {
+  set_input_delay -clock rd_dqs$lane -max 698.9 [lane_bits rd_dq $lane]
+  set_input_delay -clock rd_dqs$lane -min 190 [lane_bits rd_dq $lane]
+}
+
+# write lanes and command bus
+for {set lane 0} {$lane < 4} {incr lane} {
+  set_output_delay -clock wr_clk$lane -clock_fall -max -50 [lane_bits wr_dq $lane]
+  set_output_delay -clock wr_clk$lane -clock_fall -min 50 [lane_bits wr_dq $lane]
+}
+set_output_delay -clock wr_clk0 -clock_fall -max -50 [get_ports ca*]
+set_output_delay -clock wr_clk0 -clock_fall -min 50 [get_ports ca*]
+
+# write data leaves on the same core edge that makes the forwarded clock fall, so both checks use that one edge
+set_multicycle_path -setup 0 -to [get_ports {wr_dq* ca*}]
+set_multicycle_path -hold -1 -to [get_ports {wr_dq* ca*}]
+
+# south interface and trim codes
+set core [at_mean_arrival core_clk]
+set south {req_* wdata_* rsp_* tile_*}
+set_input_delay {*}$core -max 355.6 [get_ports -filter "direction == input" $south]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" $south]
+set_output_delay {*}$core -max 355.6 [get_ports -filter "direction == output" $south]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" $south]
+set_output_delay {*}$core -max 380 [get_ports rd_trim*]
+set_output_delay {*}$core -min 0 [get_ports rd_trim*]
+
+# register ring
+set ring [at_mean_arrival ring_clk]
+set_input_delay {*}$ring -max 6000 [get_ports {ring_rst_n ring_si ring_capture ring_shift ring_update}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_rst_n ring_si ring_capture ring_shift ring_update}]
+set_output_delay {*}$ring -max 6000 [get_ports ring_so]
+set_output_delay {*}$ring -min 0 [get_ports ring_so]
+
+# scan inputs
+set_input_delay -clock scan_clk -max 2500 [get_ports scan_in*]
+set_input_delay -clock scan_clk -min 0 [get_ports scan_in*]
+
+# scan outputs show the last flop of each chain, which no scan_clk edge captures in this mode
+set_max_delay -ignore_clock_latency 533.3 -to [get_ports scan_out*]
+
+# core and power-on resets are asserted asynchronously and released through synchronizers
+set_max_delay -ignore_clock_latency 533.3 -from [get_ports {core_rst_n por_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n por_rst_n}]
+
+# strobe to core: lane FIFO words are read only after the synchronized Gray pointer shows them
+set strobes [get_clocks {rd_dqs0 rd_dqs1 rd_dqs2 rd_dqs3}]
+set_max_delay -ignore_clock_latency $period -from $strobes -to [get_clocks core_clk]
+set_false_path -hold -from $strobes -to [get_clocks core_clk]
+
+# a tighter bound on each Gray pointer bus keeps its bit-to-bit skew under 400 ps
+set_max_delay -ignore_clock_latency 400 -from [get_cells *write_gray*] -to [get_pins *u_pointer_sync.stage1*/D]
+
+# core to strobe: the lane pointers' asynchronous clear, released only while the strobes are idle
+set_max_delay -ignore_clock_latency $period -from [get_clocks core_clk] -to $strobes
+set_false_path -hold -from [get_clocks core_clk] -to $strobes
+
+# ring to core: update registers, read by the core only after the synchronized update toggle
+set_max_delay -ignore_clock_latency $period -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# core to ring: status snapshot and request, sampled only after the synchronized request
+set_max_delay -ignore_clock_latency $period -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

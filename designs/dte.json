@@ -1,0 +1,192 @@
+{
+  "top": "dte",
+  "files": [
+    "rtl/dte_pkg.sv",
+    "rtl/dte.sv",
+    "rtl/dte_channel.sv",
+    "rtl/dte_channel_ring.sv",
+    "rtl/dte_clock_forward.sv",
+    "rtl/dte_clock_gate.sv",
+    "rtl/dte_clock_mux.sv",
+    "rtl/dte_core_reset.sv",
+    "rtl/dte_crossbar.sv",
+    "rtl/dte_host_port.sv",
+    "rtl/dte_line_stage.sv",
+    "rtl/dte_lock_table.sv",
+    "rtl/dte_read_lane.sv",
+    "rtl/dte_read_return.sv",
+    "rtl/dte_reset_sync.sv",
+    "rtl/dte_secded_decode.sv",
+    "rtl/dte_secded_encode.sv",
+    "rtl/dte_sequencer.sv",
+    "rtl/dte_sram_bank.sv",
+    "rtl/dte_sync.sv",
+    "rtl/dte_top_ring.sv",
+    "rtl/dte_transpose.sv",
+    "rtl/dte_walker.sv",
+    "rtl/dte_walker_path.sv",
+    "rtl/dte_write_fifo.sv",
+    "rtl/dte_write_launch.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ch0_rd_dqs[0]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ch0_rd_dqs[1]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ch0_rd_dqs[2]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ch0_rd_dqs[3]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ch1_rd_dqs[0]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ch1_rd_dqs[1]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ch1_rd_dqs[2]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ch1_rd_dqs[3]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ch2_rd_dqs[0]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ch2_rd_dqs[1]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ch2_rd_dqs[2]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ch2_rd_dqs[3]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ch3_rd_dqs[0]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ch3_rd_dqs[1]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ch3_rd_dqs[2]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ch3_rd_dqs[3]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 5,
+      "target_ns": 5
+    }
+  ],
+  "reset": {
+    "port": "por_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "core_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dte_tb",
+    "files": [
+      "model/dte_ref_pkg.sv",
+      "tb/dte_tb_pkg.sv",
+      "views/dte_strobe_trim/dte_strobe_trim.sv",
+      "views/fakeregfile_128x64/fakeregfile_128x64.sv",
+      "tb/dte_tb_core_die.sv",
+      "tb/dte_tb_host.sv",
+      "tb/dte_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=round_trip",
+      "+test=lock_table",
+      "+test=host_traffic",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=ring",
+      "+test=resets",
+      "+test=ordering",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/dte_ref_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "dte_channel"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/dte_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

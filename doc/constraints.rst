@@ -1,0 +1,233 @@
+Timing constraints
+==================
+
+The block and its partition are constrained in two modes, each in its own file. Times are in picoseconds and loads in femtofarads, the units of the ASAP7 Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - functional mode
+     - shift mode
+   * - ``dte``
+     - ``constraints/dte_func.sdc``
+     - ``constraints/dte_shift.sdc``
+   * - ``dte_channel``
+     - ``constraints/dte_channel_func.sdc``
+     - ``constraints/dte_channel_shift.sdc``
+
+In the functional mode ``scan_mode`` and ``scan_en`` are held at 0 by case analysis. In the shift mode both are held at 1, every clock mux selects ``scan_clk``, and only ``scan_clk`` is defined. The synthesis and the layout flow use the functional files.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock at ``dte``
+     - clock at ``dte_channel``
+     - source
+     - period
+   * - ``core_clk``
+     - ``core_clk``
+     - port ``core_clk``
+     - 888.9
+   * - ``ch<c>_rd_dqs<l>``
+     - ``rd_dqs<l>``
+     - port ``ch<c>_rd_dqs[l]``, ``rd_dqs[l]``
+     - 888.9
+   * - ``ch<c>_wr_clk<l>``
+     - ``wr_clk<l>``
+     - generated on port ``ch<c>_wr_clk[l]``, ``wr_clk[l]`` from ``core_clk``, inverted
+     - 888.9
+   * - ``ring_clk``
+     - ``ring_clk``
+     - port ``ring_clk``
+     - 10000
+   * - ``scan_clk``
+     - ``scan_clk``
+     - port ``scan_clk``
+     - 5000
+
+Every clock has an uncertainty of 25 ps for setup and 10 ps for hold. Cell and net delays are derated by 5%, early and late. The ``fakeregfile_128x64`` macros have a typical view only, so their cell delays are derated by 10%, and timing into and out of them is an estimate. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF.
+
+In the shift mode the forwarded write clocks carry the inverted ``scan_clk`` and are timed as outputs against ``scan_clk``, because a clock generated there would take the 888.9 ps period limit.
+
+Block port budgets
+------------------
+
+The budgets of ``dte`` are fixed by the specification. Budgets against the core, ring or scan clock count from the mean arrival of that clock at the registers (``at_mean_arrival``). The read and write lanes count from the clock edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - against
+     - min
+     - max
+   * - ``ch*_rd_dq``, lane l
+     - func
+     - rising edge of ``ch<c>_rd_dqs<l>`` at the pin
+     - 200
+     - 688.9
+   * - ``ch*_wr_dq``, lane l
+     - func
+     - falling edge of ``ch<c>_wr_clk<l>`` at the pin
+     - 60
+     - -60
+   * - ``ch*_ca``
+     - func
+     - falling edge of ``ch<c>_wr_clk0`` at the pin
+     - 60
+     - -60
+   * - ``host*``, ``ch*_rd_trim``
+     - func
+     - ``core_clk``
+     - 0
+     - 355
+   * - ``ring*``
+     - func
+     - ``ring_clk``
+     - 0
+     - 4000
+   * - ``scan_in``
+     - func
+     - ``scan_clk``
+     - 0
+     - 2000
+   * - every port
+     - shift
+     - ``scan_clk``
+     - 0
+     - 2000
+
+Read data is valid from 200 ps before to 200 ps after its strobe edge, so it is launched by the previous strobe edge and settles 888.9 - 200 = 688.9 ps after it. Write data must switch within 60 ps of its forwarded clock's falling edge. That edge and the data are launched by the same ``core_clk`` edge, so the output checks use that one edge (setup multicycle 0, hold multicycle -1), and the window reads as a delay of -60 ps for setup and 60 ps for hold.
+
+Partition port budgets
+----------------------
+
+The partition's budgets are derived from the block's and are listed in ``signoff/dte_channel.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - against
+     - min
+     - max
+   * - ``rd_dq``, lane l
+     - func
+     - rising edge of ``rd_dqs<l>`` at the pin
+     - 190
+     - 698.9
+   * - ``wr_dq``, lane l, and ``ca`` (lane 0)
+     - func
+     - falling edge of ``wr_clk<l>`` at the pin
+     - 50
+     - -50
+   * - ``req_*``, ``wdata_*``, ``rsp_*``, ``tile_*``
+     - func
+     - ``core_clk``
+     - 0
+     - 355.6
+   * - ``rd_trim``
+     - func
+     - ``core_clk``
+     - 0
+     - 380
+   * - ``ring*``
+     - func
+     - ``ring_clk``
+     - 0
+     - 6000
+   * - ``core_rst_n``, ``por_rst_n``
+     - func
+     - maximum delay from the pin
+     -
+     - 533.3
+   * - ``scan_in``
+     - func
+     - ``scan_clk``
+     - 0
+     - 2500
+   * - ``scan_out``
+     - func
+     - maximum delay to the pin
+     -
+     - 533.3
+   * - every port
+     - shift
+     - ``scan_clk``
+     - 0
+     - 2500
+
+The partition's north edge is the block's north edge, so a TSV lane runs from the block pin to the partition pin over a few microns of top wiring. The top keeps 10 ps for the difference between the data and the clock of one lane on that wiring, and the partition takes the rest of the block's window: 190 to 698.9 ps for read data and ±50 ps for write data. The trim codes leave the partition on the same edge and take the block's 355 ps plus 25 ps, which covers the top wiring and the offset between the two levels' mean core clock arrivals.
+
+The south ports run between flops in the partition and flops of the top beside it. The period is split with 40% outside the partition (0.4 × 888.9 = 355.6 ps) and 533.3 ps inside, since the partition's logic behind the port is the deeper side. The asynchronous resets get the same inside share as a maximum delay.
+
+The ring runs from segment to segment, flop to flop, on ``ring_clk``. The block's 4000 ps outside delay plus up to 2000 ps of buffered wiring across the top strip gives the partition 6000 ps against it, which leaves 4000 ps inside. A path from one segment's ``ring_so`` to the next segment's first flop then takes at most 4000 + 2000 + 4000 ps of the 10000 ps period.
+
+In the shift mode every partition port is timed at 2500 ps, half the scan period. This is the block's 2000 ps plus 500 ps for the top wiring between the west edge and the partition, and it splits flop-to-flop paths between the levels evenly.
+
+Functional-mode scan outputs
+----------------------------
+
+In the functional mode a scan output shows the last flop of its chain, which runs on a functional clock, and no ``scan_clk`` edge captures it. Its path is bounded by a maximum delay (888.9 ps at the block, 533.3 ps in the partition) and not by an output delay against ``scan_clk``. The bound matches paths only once the chains are stitched, because the RTL ties the scan outputs low.
+
+Crossings
+---------
+
+No clock groups are used. Each crossing keeps a maximum delay with ``-ignore_clock_latency`` and has its hold check removed by ``set_false_path -hold``. The bounds are set between clocks, so that each one covers every path of its crossing: the synchronized control bit and the data that it qualifies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - from
+     - to
+     - bound
+     - reason
+   * - ``dte_channel``
+     - ``rd_dqs<l>``
+     - ``core_clk``
+     - 888.9
+     - lane FIFO words are read only once the synchronized Gray write pointer shows them
+   * - ``dte_channel``
+     - Gray write pointer flops (``write_gray``)
+     - first synchronizer stage (``u_pointer_sync.stage1``)
+     - 400
+     - bit-to-bit skew of each pointer bus stays under 400 ps, which keeps the pointer within two core cycles of the strobe edge
+   * - ``dte_channel``
+     - ``core_clk``
+     - ``rd_dqs<l>``
+     - 888.9
+     - the lane pointers are cleared asynchronously by the core-side reset and released only while the strobes are idle
+   * - both
+     - ``ring_clk``
+     - ``core_clk``
+     - 888.9
+     - update registers are copied after the synchronized update toggle, and the status acknowledge is synchronized
+   * - both
+     - ``core_clk``
+     - ``ring_clk``
+     - 888.9
+     - the status snapshot is held while its request is in flight and taken after the synchronized request
+   * - both
+     - ``core_rst_n``, ``por_rst_n``
+     -
+     - 888.9, 533.3
+     - asserted asynchronously and released through a synchronizer in each domain
+
+The 400 ps pointer bound is tighter than the 888.9 ps strobe bound and takes precedence because it names pins. The strobe crossings lie inside the partition, so the block's constraints carry only the ring crossings. A flat timing run across the levels must add the partition's crossing bounds under the instance names ``u_channel<c>``.
+
+Synthesis
+---------
+
+Synthesis reads the functional constraints with two changes, both in the synthesis script. The scan clock is removed, because synthesis does not stop a clock at a mux whose select is held by case analysis and would otherwise capture every functional path with ``scan_clk``. The write lanes are excluded, because they leave straight from their launch flops and their window is set by the forwarded clock's own tree, which synthesis does not model.
+
+Layout flow
+-----------
+
+The budgets against a mean clock arrival become exact only after the clock tree is built. The flow must therefore set ``clock_tree_built`` to 1 and source the functional constraints again between clock tree synthesis and timing repair. To give the shift paths hold repair, the flow may free ``scan_en`` after reading the file (``unset_case_analysis [get_ports scan_en]``). Sign-off keeps it at 0 in the functional mode and at 1 in the shift mode.
