@@ -1,0 +1,253 @@
+Floorplan and power grid
+========================
+
+The block is built in two levels. Each of the four partitions ``u_channel0`` to ``u_channel3`` is one hardened ``dte_channel``, and the top ``dte`` places them in a row along its north edge, above a strip that holds the transpose buffer, the crossbar, the walker, the lock table and the host ports. Data enters from the TSV field at the north edge and from the host at the south edge, so each level is laid out so that its data flows north to south.
+
+The flow runs in stages, and each stage saves its database and a DEF under ``build/<level>/flow/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - ``1_floorplan``
+     - die and core from the netlist, pins, macros, taps, power grid
+   * - ``2_scan``
+     - flip-flops swapped for scan flip-flops
+   * - ``3_1_global_place``
+     - timing-driven global placement
+   * - ``3_place``
+     - design repair, detailed placement, timing report at SS
+   * - ``views``
+     - abstract LEF and SS Liberty of the placed partition, for the top
+
+A stage is stamped with a hash of its inputs (scripts, settings, netlist, constraints and the stamp of the stage before it). The build folder is kept between checkouts, so a stage reruns only when the content of its inputs changes. A change to ``place.tcl`` reruns ``3_place`` alone, while a new netlist or a change to the settings reruns every stage. The settings of each level stand in ``flow/<level>/settings.tcl``, grouped by stage.
+
+Partition
+---------
+
+Size
+~~~~
+
+The core is sized from the synthesized netlist. Every ``DFFHQN`` flip-flop is counted as the ``SDFH`` scan flip-flop that replaces it, and the core area is the cell area divided by the starting utilization of 62%. The height is 1.2 times the width, which keeps four partitions and their channels within the planned block width. The width is rounded to the 0.054 um site and the height to an even number of 0.27 um rows. A margin of 1.08 um on every side holds the pins clear of the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cell area with scan flip-flops
+     - 7,112 um2
+   * - core
+     - 97.794 x 117.180 um
+   * - die
+     - 99.954 x 119.340 um
+   * - starting utilization
+     - 62.1%
+   * - utilization after placement
+     - 65%
+
+These figures are those of the current netlist, and they move with the RTL. The partition came out 15% larger than the first sizing (6,200 um2 of cells), so the block is about 429 x 172 um rather than 400 x 165 um.
+
+Pins
+~~~~
+
+All signal pins are on M5 at the north and south edges, one to a track. The TSV pins lie on the north edge in four windows of a quarter of the width each, lane 0 at the west end. Within a window the pins are in this order, spread evenly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - pins of lane ``l``
+   * - 1
+     - ``rd_dq[18l+17:18l]``, ``rd_dqs[l]``
+   * - 2
+     - ``wr_dq[18l+17:18l]``, ``wr_clk[l]``
+   * - 3
+     - ``rd_trim[5l+4:5l]``
+   * - 4
+     - ``ca[24:0]``, in lane 0's window only
+
+A lane's read and write pins are side by side, so its strobe tree, capture FIFO, launch flip-flops and forwarded clock stay within a few microns of their pins.
+
+The south edge holds, from west to east: the ring inputs, ``scan_clk``, ``scan_mode``, ``scan_en`` and ``scan_in``, the host path (``req_host_*``, ``wdata_*``, ``rsp_*``), ``core_clk``, ``core_rst_n`` and ``por_rst_n``, the walker path (``req_walk_*``, ``tile_*``), ``scan_out`` and ``ring_so``. The ring thus enters at the west end and leaves at the east end, as it runs through the partitions from west to east at the top.
+
+Placement
+~~~~~~~~~
+
+No region or guide is set. The pins alone draw the units into the planned order, as the mean position of each unit's registers shows (y from the south edge, of 119.3 um). The combinational cells, which synthesis leaves without a unit's name, sit between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - mean y (um)
+   * - read lanes (``g_lane``)
+     - 642
+     - 113.3
+   * - write launch
+     - 168
+     - 93.2
+   * - read return buffer
+     - 2,455
+     - 65.8
+   * - write FIFO
+     - 8,781
+     - 55.2
+   * - walker path and host stage
+     - 2,190
+     - 51.8
+   * - sequencer
+     - 324
+     - 10.7
+
+A tap cell stands in every row, every 25 um, with one at each end of every row, so no cell is more than about 13 um from a tap along either well (the kit allows 30 um). The partition has no macros, so no row is cut short.
+
+Routing uses M2 to M6. The global placement runs timing-driven and routability-driven at a target density of 0.68. The repair after it fixes slew, capacitance and fanout only; timing repair follows the clock tree.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - upright straps, VDD and VSS
+     - 0.12, 0.072 apart
+     - 5.4
+   * - M6
+     - level straps, VDD and VSS, supply pins
+     - 0.288, 0.096 apart
+     - 5.4
+
+The supply pins are the full M6 straps, and the top joins them from M7. The partition's share of the IR drop is 1%, or 6.3 mV at 0.63 V. At placement the partition draws about 6.4 mW at SS (10% input activity, no clock tree), so 15 mW with the tree, or about 2 uA/um2, is taken for the estimate. A cell is at most 2.7 um along its rails from an M5 strap, and an M5 strap at most 2.7 um from an M6 strap. With the kit's estimate of the wire resistance (46 ohm/um for a rail, so 27 ohm/um for M1 and M2 together, and 3.9 ohm/um for a 0.12 um M5 strap), a span of 5.4 um fed from both ends drops 0.1 mV along the rails and 0.15 mV along M5. The drop inside the partition is thus well under its 1%, and the pitch is set by routing, not by the drop: the M5 straps take 7% of the M5 tracks. This is an estimate, and the sign-off command measures the drop.
+
+Top
+---
+
+Size
+~~~~
+
+The partitions stand at the north edge of the core, in channel order from west to east, in orientation R0. Their origins lie on a grid of 0.432 um, the least common multiple of the 0.054 um site and the 0.048 um M5 track pitch, so that each partition's M5 pins fall on the top's M5 tracks. The partition pitch is the partition width plus 8.64 um, rounded up to that grid, so the channels between partitions are 8.64 to 9.07 um wide, within the 10 um limit. No row is kept in a channel, which holds wires only.
+
+The strip below the partitions is the higher of two figures, rounded up to an even number of rows:
+
+* the SRAM stack: 33.6 um of SRAM, 1.08 um of keep-out above and below, a crossbar band of 8.64 um and a host band of 5.4 um, together 49.8 um
+* the top's cells at a utilization of 55% plus the SRAMs with their keep-outs, spread over the core width
+
+The top's 4,734 um2 of cells (scan flip-flops counted) give 27 um by the second figure, so the SRAM stack sets the strip at 50.22 um. The core margin is 1.296 um at the sides (a multiple of the 0.432 um grid) and 1.08 um at the top and bottom.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - partition pitch
+     - 108.864 um
+   * - channel between partitions
+     - 8.910 um
+   * - strip height
+     - 50.22 um
+   * - die
+     - 429.138 x 171.720 um
+
+SRAMs
+~~~~~
+
+The eight ``fakeregfile_128x64`` macros (8.36 x 33.6 um, pins on the west edge on M4) stand at the centre of the strip as four pairs. The first SRAM of a pair is mirrored (MY), so that its pin edge faces east, toward the second (R0), across a shared channel of 17.28 um. The channel leaves rows of about 15.1 um between the 1.08 um keep-outs, which take taps and the hold buffers that the SRAM inputs need. Pairs stand back to back, 1.08 um apart, with no rows between them. The SRAMs are taken in the order of their instance names, from west to east. The stack is about 139 um wide and is centred on the die. Each SRAM lies on a 2.16 um grid in y, a multiple of both the row height and the M4 track pitch, so that its pins fall on M4 tracks, and on the site grid in x. The crossbar band between the SRAMs and the partitions is about 9 um high.
+
+Every macro keeps 1.08 um clear of rows on every side. Rows of less than 14 um beside a macro are dropped, since they could not be tapped.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - place
+   * - ``ch<c>_*`` (TSV lanes, strobes, trim, ``ca``)
+     - north, M5
+     - each exactly above its pin on partition ``c``
+   * - ``host<c>_*``
+     - south, M5
+     - spread under partition ``c``
+   * - ``core_clk``, ``core_rst_n``, ``por_rst_n``
+     - south, M5
+     - within 1 um of the centre
+   * - ``ring_*``, ``scan_*``
+     - west, M4
+     - spread over the strip's height
+
+Routing uses M2 to M7. The partitions block M1 to M6, so only M7 crosses them.
+
+Power grid
+~~~~~~~~~~
+
+The strip has the partition's rails and M5 and M6 straps. M7 straps (0.544 um wide, 0.096 um apart, at a pitch of 10.8 um) cross the whole block and carry its supply pins. Over each partition they join the partition's M6 pins in a grid of the partition's own that adds only the M6 to M7 vias. The via arrays that the grid generator puts between M6 and M7 have cuts 34 nm apart, and the kit's cut spacing wants 45 nm, so every M6 to M7 connection gets a cut pitch of 0.078 um.
+
+Each SRAM has its own grid: M5 straps at a pitch of 2.16 um across its M4 supply rails, joined to the strip's M6 straps. That grid has no keep-out of its own, so the rails of the rows next to an SRAM still meet the strip's M5 straps.
+
+The top's share of the IR drop is 2%, with 3 mW for each SRAM. The block is fed over its M7 straps, and the sign-off command measures the drop.
+
+Scan flip-flops
+---------------
+
+After the floorplan every ``DFFHQNx<n>`` is replaced by the ``SDFHx<n>`` of the same drive and threshold voltage, with its clock, data and ``QN`` on the same nets and its scan enable on ``scan_en``. The kit has no scan flip-flop with an asynchronous set or reset, so the ``DFFASRHQN`` flip-flops of the synchronizers and reset registers stay, and ``build/<level>/flow/reports/scan_swap.txt`` lists them. The scan inputs stay open until the chains are stitched after a first placement.
+
+Partition views
+---------------
+
+The top is placed on an abstract LEF and an SS Liberty view of the placed partition, written under ``build/dte_channel/views/``. The view is written in a session with the SS corner alone, from a copy of the functional constraints without the ``set_driving_cell`` lines, since the top times the partition's inputs with its own drivers.
+
+Checks
+------
+
+Continuous integration places the partition through global placement and stops on any of these:
+
+* a constraint whose objects match nothing
+* an endpoint that no constraint times, other than an open scan input or the port of a forwarded clock
+* a macro that is not fixed, lies outside the die, is off the site and row grid or overlaps another
+* a supply pin of any cell or macro that is on no net
+
+``make check-floorplan`` then holds the placed DEFs of both levels and their settings to these targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - level
+     - rule
+   * - starting utilization
+     - ``dte_channel``
+     - 62% in the settings, and 60 to 64% of the rows' area covered by cells and taps after the scan swap
+   * - pin sides
+     - ``dte_channel``
+     - TSV pins on the north edge, each in its lane's window, and the other groups on the south edge
+   * - pin sides
+     - ``dte``
+     - as in the port table above, TSV ports within 0.1 um of their partition pin
+   * - routing layers
+     - both
+     - top routing and supply pin layer M6 in the partition and M7 at the top, and no supply wire or pin above it
+   * - partitions
+     - ``dte``
+     - ``u_channel0`` to ``u_channel3`` west to east in one row at the north edge, R0, channels of more than 0 and at most 10 um
+   * - SRAMs
+     - ``dte``
+     - eight, as four MY and R0 pairs with facing pin edges, centred within 5 um, below the partitions
+   * - keep-outs
+     - ``dte``
+     - no cell within the keep-out of any macro
+
+The checker is run once on ``tests/cases/floorplan_bad``, a small pair of layouts that breaks each rule, and passes only if it reports every fault listed there.

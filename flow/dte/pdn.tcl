@@ -1,0 +1,30 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails on M1 and M2, straps on M5 and M6 in the strip, M7 over everything with the supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing -pitch $strap_m5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing -pitch $strap_m6_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing -pitch $strap_m7_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the default via arrays between M6 and M7 stand closer than the kit's cut spacing allows
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+
+# partitions: their M6 supply pins join the M7 straps that cross them
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells dte_channel -halo $partition_halo
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+
+# srams: their own M5 straps over the M4 rails, joined to the strip's M6 straps
+# the grid keeps no halo, so the rails of the rows next to an sram still reach the strip's M5 straps
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo 0
+add_pdn_stripe -grid srams -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing -pitch 2.16 -offset 1.08
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+pdngen

@@ -1,0 +1,5 @@
+source $::env(FLOW_DIR)/dte_channel/setup.tcl
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+save_stage 3_1_global_place

@@ -1,0 +1,65 @@
+CHANNEL_FLOW := $(BUILD)/dte_channel/flow
+CHANNEL_VIEWS := $(BUILD)/dte_channel/views
+TOP_FLOW := $(BUILD)/dte/flow
+
+NETLIST_dte_channel := $(BUILD)/dte_channel/synth/dte_channel.v
+NETLIST_dte := $(BUILD)/dte/synth/dte.v
+
+SDC_dte_channel := constraints/dte_channel_func.sdc
+SDC_dte := constraints/dte_func.sdc
+
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+KIT_SCRIPTS := flow/common/kit.tcl
+CHANNEL_SETUP := $(KIT_SCRIPTS) flow/dte_channel/settings.tcl flow/dte_channel/setup.tcl $(SDC_dte_channel)
+TOP_SETUP := $(KIT_SCRIPTS) flow/dte/settings.tcl flow/dte/setup.tcl $(SDC_dte) \
+  $(CHANNEL_VIEWS)/dte_channel.lef $(CHANNEL_VIEWS)/dte_channel_ss.lib
+
+# a stage is stamped with the content of its inputs, not their dates, because the build folder outlives the checkout
+.PHONY: stage-hash-force
+%.hash: stage-hash-force
+	@mkdir -p $(@D)
+	@cat $(filter-out stage-hash-force,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHANNEL_FLOW)/1_floorplan.hash: $(NETLIST_dte_channel) $(CHANNEL_SETUP) flow/common/pins.tcl \
+  flow/dte_channel/floorplan.tcl flow/dte_channel/pins.tcl flow/dte_channel/pdn.tcl
+$(CHANNEL_FLOW)/2_scan.hash: $(CHANNEL_FLOW)/1_floorplan.hash $(CHANNEL_SETUP) flow/common/scan_swap.tcl
+$(CHANNEL_FLOW)/3_1_global_place.hash: $(CHANNEL_FLOW)/2_scan.hash $(CHANNEL_SETUP) flow/dte_channel/global_place.tcl
+$(CHANNEL_FLOW)/3_place.hash: $(CHANNEL_FLOW)/3_1_global_place.hash $(CHANNEL_SETUP) flow/dte_channel/place.tcl \
+  flow/common/timing_report.tcl
+$(CHANNEL_VIEWS)/views.hash: $(CHANNEL_FLOW)/3_place.hash $(KIT_SCRIPTS) flow/dte_channel/settings.tcl \
+  flow/dte_channel/views.tcl $(SDC_dte_channel)
+
+$(TOP_FLOW)/1_floorplan.hash: $(NETLIST_dte) $(TOP_SETUP) $(SRAM_LEF) $(SRAM_LIB) flow/common/pins.tcl \
+  flow/dte/floorplan.tcl flow/dte/pins.tcl flow/dte/macros.tcl flow/dte/pdn.tcl
+$(TOP_FLOW)/2_scan.hash: $(TOP_FLOW)/1_floorplan.hash $(TOP_SETUP) flow/common/scan_swap.tcl
+$(TOP_FLOW)/3_1_global_place.hash: $(TOP_FLOW)/2_scan.hash $(TOP_SETUP) flow/dte/global_place.tcl
+$(TOP_FLOW)/3_place.hash: $(TOP_FLOW)/3_1_global_place.hash $(TOP_SETUP) flow/dte/place.tcl \
+  flow/common/timing_report.tcl
+
+.PHONY: place place-dte_channel place-dte views-dte_channel check-floorplan pictures
+place: place-dte_channel place-dte
+place-dte_channel: $(CHANNEL_FLOW)/3_place.odb
+place-dte: $(TOP_FLOW)/3_place.odb
+views-dte_channel: $(CHANNEL_VIEWS)/dte_channel.lef
+
+check-floorplan: $(CHANNEL_FLOW)/3_place.def $(TOP_FLOW)/3_place.def
+	python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) --flow flow \
+	  --lef $(CHANNEL_VIEWS)/dte_channel.lef --lef $(SRAM_LEF) \
+	  dte_channel:$(CHANNEL_FLOW)/2_scan.def:$(CHANNEL_FLOW)/3_place.def \
+	  dte:$(TOP_FLOW)/2_scan.def:$(TOP_FLOW)/3_place.def
+	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan_bad
+
+# pictures of the placed levels, drawn by OpenROAD from the DEF
+pictures: runs/dte_channel_placed.png runs/dte_placed.png
+
+runs/dte_channel_placed.png: $(CHANNEL_FLOW)/3_place.def flow/common/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_RESULTS=$(CHANNEL_FLOW) PICTURE_DEF=$< PICTURE=$@ \
+	  PICTURE_LEFS= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl
+
+runs/dte_placed.png: $(TOP_FLOW)/3_place.def flow/common/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_RESULTS=$(TOP_FLOW) PICTURE_DEF=$< PICTURE=$@ \
+	  PICTURE_LEFS="$(SRAM_LEF) $(CHANNEL_VIEWS)/dte_channel.lef" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl
