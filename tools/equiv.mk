@@ -1,0 +1,61 @@
+EQUIV_JOB := tools/equiv_job.yaml
+EQUIV_BUDGET := 150
+EQUIV_SYNTH := $(BUILD)/dte_channel/synth
+EQUIV_PLACED := $(BUILD)/dte_channel/flow/3_place.v
+
+# the checker refuses paths through a symbolic link, and build/ is one
+EQUIV_ROOT = $(or $(realpath $(BUILD)),$(error no build folder $(BUILD)))/dte_channel/equiv
+EQUIV_LIBERTY = $(realpath $(sort $(foreach group,SEQ INVBUF SIMPLE AO OA,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_*.lib*))))
+EQUIV_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dte_channel.json"))["files"]))')
+EQUIV_CLOCKS = $(shell python3 -c 'import json; print(", ".join(repr(c["port"]) for c in json.load(open("designs/dte_channel.json"))["clocks"]))')
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# run folder, netlist
+define equiv_prepare
+	@test -n "$(EQUIV_LIBERTY)" || { echo "equivalence: no SS libraries under $(PLATFORM_DIR)/lib/NLDM"; exit 1; }
+	@test -f $(2) || { echo "equivalence: no netlist $(2)"; exit 1; }
+	@test -d $(EQUIV_SYNTH)/stages || { echo "equivalence: no synthesis stages in $(EQUIV_SYNTH)/stages"; exit 1; }
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
+	@echo "equivalence: $(2) against the RTL of dte_channel"
+	@gatesyn ref --top dte_channel $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(EQUIV_SOURCES) > $(1)/ref.log 2>&1 \
+	  || { tail -n 20 $(1)/ref.log; exit 1; }
+	@python3 tools/equiv_netlist.py --top dte_channel --remove-port scan_out $(2) $(1)/in/netlist.v
+	@cp -r $(EQUIV_SYNTH)/stages $(1)/in/stages
+	@sed -e "s|@TOP@|dte_channel|g" -e "s|@CLOCKS@|$(EQUIV_CLOCKS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
+	  -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(EQUIV_LIBERTY)))|" \
+	  $(EQUIV_JOB) > $(1)/job.yaml
+endef
+
+# only exit 0 is a proof, since a real difference can also end without an answer (exit 2)
+define equiv_prove
+	$(call equiv_prepare,$(1),$(2))
+	@cd $(1) && eqcheck --config job.yaml > run.log 2>&1 || { tail -n 12 run.log; echo "equivalence: FAIL"; exit 1; }
+	@grep -h "Verdict:" $(1)/run.log | sed "s/.*Verdict: /equivalence: /"
+endef
+
+.PHONY: ci-equiv equiv-synth check-equiv-fails
+
+ci-equiv: $(BUILD)/dte_channel/flow/3_place.odb $(EQUIV_JOB) tools/equiv_netlist.py
+	$(call equiv_prove,$(EQUIV_ROOT)/placed,$(EQUIV_PLACED))
+
+equiv-synth: $(EQUIV_SYNTH)/dte_channel.v $(EQUIV_JOB) tools/equiv_netlist.py
+	$(call equiv_prove,$(EQUIV_ROOT)/synth,$(EQUIV_SYNTH)/dte_channel.v)
+
+# one exclusive-or gate of the synthesized netlist is inverted, and the checker must find the difference
+check-equiv-fails: $(EQUIV_SYNTH)/dte_channel.v $(EQUIV_JOB) tools/equiv_netlist.py tests/cases/equiv_damage_gate.py
+	@mkdir -p $(EQUIV_ROOT)
+	@python3 tests/cases/equiv_damage_gate.py $(EQUIV_SYNTH)/dte_channel.v $(EQUIV_ROOT)/damaged.v
+	$(call equiv_prepare,$(EQUIV_ROOT)/damaged,$(EQUIV_ROOT)/damaged.v)
+	@cd $(EQUIV_ROOT)/damaged && { eqcheck --config job.yaml > run.log 2>&1; echo $$? > status; }
+	@grep -h "Verdict:" $(EQUIV_ROOT)/damaged/run.log | sed "s/.*Verdict: /equivalence: /"
+	@if [ "$$(cat $(EQUIV_ROOT)/damaged/status)" = 1 ]; then \
+	  echo "equivalence: the changed gate is found, as it must be"; \
+	else \
+	  echo "equivalence: the changed gate is not found (exit $$(cat $(EQUIV_ROOT)/damaged/status))"; exit 1; \
+	fi
