@@ -173,19 +173,19 @@ module dte (
   logic [TABLE_ENTRIES-1:0][TILE_BITS-1:0] entry_end;
   logic [TABLE_ENTRIES-1:0]                entry_valid;
   logic [TABLE_ENTRIES-1:0]                entry_locked;
-  logic                                    candidate_write;
+  logic                                    candidate_valid;
   logic [3:0]                              candidate_entry;
   logic [TILE_BITS-1:0]                    candidate_base;
   logic [TILE_BITS-1:0]                    candidate_end;
   logic [CHANNELS-1:0]                     command_valid;
   logic [CHANNELS-1:0][3:0]                command_op;
-  logic [CHANNELS-1:0][3:0]                command_entry;
+  logic [CHANNELS-1:0][TABLE_ENTRIES-1:0]  command_entry;
   logic [CHANNELS-1:0][TILE_BITS-1:0]      command_base;
   logic [CHANNELS-1:0][TILE_BITS-1:0]      command_end;
   logic [CHANNELS-1:0]                     command_invalid;
   logic [CHANNELS-1:0]                     command_overlap;
   logic [CHANNELS-1:0]                     command_take;
-  logic [3:0]                              command_status;
+  logic [CHANNELS-1:0][3:0]                command_status;
   logic [3:0]                              command_result_entry;
   logic [CHANNELS-1:0]                     passed;
   logic                                    queue_valid;
@@ -210,7 +210,7 @@ module dte (
     .command_take        (command_take),
     .command_status      (command_status),
     .command_result_entry(command_result_entry),
-    .candidate_write     (candidate_write),
+    .candidate_valid     (candidate_valid),
     .candidate_entry     (candidate_entry),
     .candidate_base      (candidate_base),
     .candidate_end       (candidate_end),
@@ -243,7 +243,7 @@ module dte (
     .entry_end           (entry_end),
     .entry_valid         (entry_valid),
     .entry_locked        (entry_locked),
-    .candidate_write     (candidate_write),
+    .candidate_valid     (candidate_valid),
     .candidate_entry     (candidate_entry),
     .candidate_base      (candidate_base),
     .candidate_end       (candidate_end),
@@ -255,7 +255,7 @@ module dte (
     .command_invalid     (command_invalid[0]),
     .command_overlap     (command_overlap[0]),
     .command_take        (command_take[0]),
-    .command_status      (command_status),
+    .command_status      (command_status[0]),
     .command_result_entry(command_result_entry),
     .passed              (passed[0]),
     .host_valid          (req_host_valid[0]),
@@ -287,7 +287,7 @@ module dte (
     .entry_end           (entry_end),
     .entry_valid         (entry_valid),
     .entry_locked        (entry_locked),
-    .candidate_write     (candidate_write),
+    .candidate_valid     (candidate_valid),
     .candidate_entry     (candidate_entry),
     .candidate_base      (candidate_base),
     .candidate_end       (candidate_end),
@@ -299,7 +299,7 @@ module dte (
     .command_invalid     (command_invalid[1]),
     .command_overlap     (command_overlap[1]),
     .command_take        (command_take[1]),
-    .command_status      (command_status),
+    .command_status      (command_status[1]),
     .command_result_entry(command_result_entry),
     .passed              (passed[1]),
     .host_valid          (req_host_valid[1]),
@@ -331,7 +331,7 @@ module dte (
     .entry_end           (entry_end),
     .entry_valid         (entry_valid),
     .entry_locked        (entry_locked),
-    .candidate_write     (candidate_write),
+    .candidate_valid     (candidate_valid),
     .candidate_entry     (candidate_entry),
     .candidate_base      (candidate_base),
     .candidate_end       (candidate_end),
@@ -343,7 +343,7 @@ module dte (
     .command_invalid     (command_invalid[2]),
     .command_overlap     (command_overlap[2]),
     .command_take        (command_take[2]),
-    .command_status      (command_status),
+    .command_status      (command_status[2]),
     .command_result_entry(command_result_entry),
     .passed              (passed[2]),
     .host_valid          (req_host_valid[2]),
@@ -375,7 +375,7 @@ module dte (
     .entry_end           (entry_end),
     .entry_valid         (entry_valid),
     .entry_locked        (entry_locked),
-    .candidate_write     (candidate_write),
+    .candidate_valid     (candidate_valid),
     .candidate_entry     (candidate_entry),
     .candidate_base      (candidate_base),
     .candidate_end       (candidate_end),
@@ -387,7 +387,7 @@ module dte (
     .command_invalid     (command_invalid[3]),
     .command_overlap     (command_overlap[3]),
     .command_take        (command_take[3]),
-    .command_status      (command_status),
+    .command_status      (command_status[3]),
     .command_result_entry(command_result_entry),
     .passed              (passed[3]),
     .host_valid          (req_host_valid[3]),

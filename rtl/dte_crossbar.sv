@@ -35,12 +35,14 @@ module dte_crossbar
   assign write_offset = {write_index[3] ^ write_index[2], write_index[1:0]};
   assign read_offset = {read_index[3] ^ read_index[2], read_index[1:0]};
 
-  // write rotation
+  // write rotation, registered before the rotation and not after it to save flops
   logic [BANKS-1:0]                      bank_write_enable;
   logic [BANKS-1:0][BANK_ADDR_BITS-1:0]  bank_write_address;
   logic [BANKS-1:0][WORD_BITS-1:0]       bank_write_data;
   logic [BANKS-1:0][2:0]                 write_source;
   logic [BANKS-1:0][2:0]                 write_row;
+  logic [BANKS-1:0][1:0]                 bank_write_source;
+  logic [CHANNELS-1:0][WORD_BITS-1:0]    channel_word;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -66,7 +68,14 @@ module dte_crossbar
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       bank_write_address[b] <= {write_slot, write_row[b]};
-      bank_write_data[b] <= write_data[write_source[b][1:0]];
+      bank_write_source[b] <= write_source[b][1:0];
+    end
+    channel_word <= write_data;
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_write_data[b] = channel_word[bank_write_source[b]];
     end
   end
 

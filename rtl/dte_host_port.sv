@@ -18,7 +18,7 @@ module dte_host_port
   input  logic [TABLE_ENTRIES-1:0][TILE_BITS-1:0] entry_end,
   input  logic [TABLE_ENTRIES-1:0]                entry_valid,
   input  logic [TABLE_ENTRIES-1:0]                entry_locked,
-  input  logic                                    candidate_write,
+  input  logic                                    candidate_valid,
   input  logic [3:0]                              candidate_entry,
   input  logic [TILE_BITS-1:0]                    candidate_base,
   input  logic [TILE_BITS-1:0]                    candidate_end,
@@ -26,7 +26,7 @@ module dte_host_port
   // table commands
   output logic                 command_valid,
   output logic [3:0]           command_op,
-  output logic [3:0]           command_entry,
+  output logic [TABLE_ENTRIES-1:0] command_entry,
   output logic [TILE_BITS-1:0] command_base,
   output logic [TILE_BITS-1:0] command_end,
   output logic                 command_invalid,
@@ -51,7 +51,7 @@ module dte_host_port
   input  logic [1:0]  part_rsp_status
 );
 
-  localparam int ORDER_DEPTH = 8;
+  localparam int ORDER_DEPTH = 4;
 
   typedef enum logic [1:0] {
     PARSE_HEADER,
@@ -74,6 +74,7 @@ module dte_host_port
 
   // input buffer
   logic [1:0][63:0] input_flit;
+  logic [1:0]       input_misaligned;
   logic [1:0]       input_count;
   logic [1:0]       input_count_next;
   logic             input_write_pointer;
@@ -105,28 +106,29 @@ module dte_host_port
     end
   end
 
+  // a free slot takes the port's data in every cycle, so req_valid enables no data flop
   always_ff @(posedge clk) begin
-    if (input_push) begin
+    if (input_space) begin
       input_flit[input_write_pointer] <= req_data;
+      input_misaligned[input_write_pointer] <= (req_data[8:0] != 9'd0) || (req_data[40:32] != 9'd0) || (req_data[51:41] == 11'd0);
     end
   end
 
   // header fields
   logic [3:0]  head_op;
-  logic [19:0] head_size;
   logic        head_enter;
   logic        head_misaligned;
 
   assign head_op = head_flit[63:60];
-  assign head_size = head_flit[51:32];
   assign head_enter = head_op == OP_ENTER;
-  assign head_misaligned = (head_flit[8:0] != 9'd0) || (head_size[8:0] != 9'd0) || (head_size[19:9] == 11'd0);
+  assign head_misaligned = input_misaligned[input_read_pointer];
 
   // stage 1 and stage 2 registers
   parse_state_t        parse_state;
   logic [2:0]          data_count;
   logic                s1_valid;
   logic                s1_end_ready;
+  logic                s1_size_ready;
   logic [3:0]          s1_op;
   logic [7:0]          s1_tag;
   logic [TILE_BITS-1:0] s1_low;
@@ -137,12 +139,14 @@ module dte_host_port
   logic                s1_invalid;
   logic                s2_valid;
   logic                s2_granted;
+  logic                s2_read_write;
+  logic                s2_command;
   logic [3:0]          s2_op;
   logic [7:0]          s2_tag;
   logic [TILE_BITS-1:0] s2_low;
   logic [TILE_BITS-1:0] s2_high;
   logic                s2_line;
-  logic [3:0]          s2_entry;
+  logic [TABLE_ENTRIES-1:0] s2_entry;
   logic                s2_invalid;
   logic [TABLE_ENTRIES-1:0] s2_match;
 
@@ -151,13 +155,12 @@ module dte_host_port
   logic                s2_leave;
   logic [TILE_BITS:0]  enter_last;
   logic [TABLE_ENTRIES-1:0] s1_match;
-  logic                s1_candidate_hit;
   logic                s2_candidate_hit;
   logic [TABLE_ENTRIES-1:0] match_next;
 
   assign s1_load = (parse_state == PARSE_HEADER) && head_valid && (!s1_valid || s1_move) && !quiesce;
   assign s1_move = s1_valid && s1_end_ready && (!s2_valid || s2_leave);
-  assign enter_last = {1'b0, s1_low} + {12'd0, s1_size} - 23'd1;
+  assign enter_last = {1'b0, s1_low} + {12'd0, s1_size};
 
   // stage 1 range match
   always_comb begin
@@ -166,14 +169,14 @@ module dte_host_port
     end
   end
 
-  // an entry allocated in this cycle is not in the table yet, so its range is compared here
-  assign s1_candidate_hit = (s1_low <= candidate_end) && (candidate_base <= s1_high);
-  assign s2_candidate_hit = (s2_low <= candidate_end) && (candidate_base <= s2_high);
+  // the entry allocated in the previous cycle was not in the table when the request in stage 2 was
+  // matched, so its range is compared here. A request that moves up now has already seen it.
+  assign s2_candidate_hit = candidate_valid && (s2_low <= candidate_end) && (candidate_base <= s2_high);
 
   always_comb begin
     match_next = s1_move ? s1_match : s2_match;
-    if (candidate_write) begin
-      match_next[candidate_entry] = s1_move ? s1_candidate_hit : s2_candidate_hit;
+    if (candidate_valid && !s1_move) begin
+      match_next[candidate_entry] = s2_candidate_hit;
     end
   end
 
@@ -181,17 +184,20 @@ module dte_host_port
     if (!traffic_rst_n) begin
       s1_valid <= 1'b0;
       s1_end_ready <= 1'b0;
+      s1_size_ready <= 1'b0;
     end else if (s1_load) begin
       s1_valid <= 1'b1;
       s1_end_ready <= !head_enter;
+      s1_size_ready <= 1'b0;
     end else if (s1_valid && !s1_end_ready) begin
-      s1_end_ready <= 1'b1;
+      s1_end_ready <= s1_size_ready;
+      s1_size_ready <= 1'b1;
     end else if (s1_move) begin
       s1_valid <= 1'b0;
     end
   end
 
-  // the end tile of ENTER is summed in the cycle after the header arrives
+  // ENTER stays two more cycles in stage 1, one for size minus one and one for the end tile
   always_ff @(posedge clk) begin
     if (s1_load) begin
       s1_op <= head_op;
@@ -199,9 +205,11 @@ module dte_host_port
       s1_low <= head_enter ? head_flit[30:9] : head_flit[22:1];
       s1_high <= head_flit[22:1];
       s1_line <= head_flit[0];
-      s1_size <= head_size[19:9];
+      s1_size <= head_flit[51:41];
       s1_entry <= head_flit[3:0];
       s1_invalid <= head_misaligned;
+    end else if (s1_valid && !s1_end_ready && !s1_size_ready) begin
+      s1_size <= s1_size - 11'd1;
     end else if (s1_valid && !s1_end_ready) begin
       s1_high <= enter_last[TILE_BITS-1:0];
       s1_invalid <= s1_invalid | enter_last[TILE_BITS];
@@ -209,8 +217,6 @@ module dte_host_port
   end
 
   // stage 2 decision
-  logic s2_read_write;
-  logic s2_command;
   logic s2_other;
   logic s2_locked;
   logic order_space;
@@ -221,8 +227,6 @@ module dte_host_port
   logic host_accept;
   logic command_done;
 
-  assign s2_read_write = (s2_op == OP_READ) || (s2_op == OP_WRITE);
-  assign s2_command = (s2_op == OP_ENTER) || (s2_op == OP_FLUSH_DONE) || (s2_op == OP_EXIT);
   assign s2_other = !s2_read_write && !s2_command;
   assign s2_locked = |(s2_match & entry_locked);
   assign decide = s2_valid && !s2_granted && order_space && !quiesce;
@@ -268,11 +272,13 @@ module dte_host_port
   always_ff @(posedge clk) begin
     if (s1_move) begin
       s2_op <= s1_op;
+      s2_read_write <= (s1_op == OP_READ) || (s1_op == OP_WRITE);
+      s2_command <= (s1_op == OP_ENTER) || (s1_op == OP_FLUSH_DONE) || (s1_op == OP_EXIT);
       s2_tag <= s1_tag;
       s2_low <= s1_low;
       s2_high <= s1_high;
       s2_line <= s1_line;
-      s2_entry <= s1_entry;
+      s2_entry <= TABLE_ENTRIES'(1) << s1_entry;
       s2_invalid <= s1_invalid;
     end
   end
@@ -331,9 +337,9 @@ module dte_host_port
   logic [ORDER_DEPTH-1:0][7:0] order_tag;
   logic [ORDER_DEPTH-1:0][3:0] order_status;
   logic [ORDER_DEPTH-1:0][3:0] order_entry;
-  logic [2:0]  order_write_pointer;
-  logic [2:0]  order_read_pointer;
-  logic [3:0]  order_count;
+  logic [1:0]  order_write_pointer;
+  logic [1:0]  order_read_pointer;
+  logic [2:0]  order_count;
   logic        order_push;
   logic        order_pop;
   logic        order_valid;
@@ -343,19 +349,21 @@ module dte_host_port
   logic [1:0]  head_kind;
 
   assign order_push = grant || refuse || command_done || answer_other;
-  assign order_valid = order_count != 4'd0;
+  assign order_valid = order_count != 3'd0;
   assign head_kind = order_kind[order_read_pointer];
 
   always_comb begin
     push_kind = ANSWER_LOCAL;
     push_status = STATUS_INVALID;
     push_entry = 4'd0;
-    if (grant) begin
-      push_kind = (s2_op == OP_WRITE) ? ANSWER_WRITE : ANSWER_READ;
-      push_status = STATUS_OK;
-    end else if (refuse) begin
-      push_status = STATUS_LOCKED;
-    end else if (command_done) begin
+    if (s2_read_write) begin
+      if (s2_locked) begin
+        push_status = STATUS_LOCKED;
+      end else begin
+        push_kind = (s2_op == OP_WRITE) ? ANSWER_WRITE : ANSWER_READ;
+        push_status = STATUS_OK;
+      end
+    end else if (s2_command) begin
       push_status = command_status;
       push_entry = command_result_entry;
     end
@@ -368,10 +376,10 @@ module dte_host_port
       order_count <= '0;
       order_space <= 1'b1;
     end else begin
-      order_write_pointer <= order_write_pointer + {2'd0, order_push};
-      order_read_pointer <= order_read_pointer + {2'd0, order_pop};
-      order_count <= order_count + {3'd0, order_push} - {3'd0, order_pop};
-      order_space <= (order_count + {3'd0, order_push} - {3'd0, order_pop}) != 4'(ORDER_DEPTH);
+      order_write_pointer <= order_write_pointer + {1'b0, order_push};
+      order_read_pointer <= order_read_pointer + {1'b0, order_pop};
+      order_count <= order_count + {2'd0, order_push} - {2'd0, order_pop};
+      order_space <= (order_count + {2'd0, order_push} - {2'd0, order_pop}) != 3'(ORDER_DEPTH);
     end
   end
 
@@ -416,82 +424,97 @@ module dte_host_port
   end
 
   always_ff @(posedge clk) begin
-    if (answer_push) begin
+    if (part_rsp_ready) begin
       answer_data[answer_write_pointer] <= part_rsp_data;
       answer_status[answer_write_pointer] <= part_rsp_status;
       answer_ack[answer_write_pointer] <= part_rsp_ack;
     end
   end
 
-  // response sequencer and host output register
+  // the host output register is two flits deep, so rsp_ready moves only the read pointer. A flit still
+  // reaches the port in the cycle after it is loaded, as with a single register, so no stage is added.
   send_state_t send_state;
   logic [2:0]  send_beat;
   logic [15:0] word_status;
-  logic        out_valid;
-  logic [63:0] out_data;
+  logic [1:0][63:0] out_data;
+  logic [1:0]  out_count;
+  logic [1:0]  out_count_next;
+  logic        out_write_pointer;
+  logic        out_read_pointer;
+  logic        out_take;
   logic        out_free;
   logic        out_load;
   logic [63:0] out_next;
   logic        beat_take;
+  logic        offer;
+  logic        offer_order;
+  logic        offer_answer;
+  logic        offer_beat;
 
-  assign out_free = !out_valid || (rsp_ready && !quiesce);
-  assign rsp_valid = out_valid && !quiesce;
-  assign rsp_data = out_data;
+  assign rsp_valid = (out_count != 2'd0) && !quiesce;
+  assign rsp_data = out_data[out_read_pointer];
+  assign out_take = rsp_valid && rsp_ready;
+  assign out_count_next = out_count + {1'b0, out_load} - {1'b0, out_take};
 
   always_comb begin
-    out_load = 1'b0;
+    offer = 1'b0;
+    offer_order = 1'b0;
+    offer_answer = 1'b0;
+    offer_beat = 1'b0;
     out_next = '0;
-    order_pop = 1'b0;
-    answer_pop = 1'b0;
-    beat_take = 1'b0;
     case (send_state)
       SEND_HEADER: begin
         out_next[63:60] = order_op[order_read_pointer];
         out_next[59:52] = order_tag[order_read_pointer];
         out_next[51:48] = order_status[order_read_pointer];
         out_next[3:0] = order_entry[order_read_pointer];
-        if (order_valid && out_free) begin
+        if (order_valid) begin
           if (head_kind == ANSWER_LOCAL) begin
-            out_load = 1'b1;
-            order_pop = 1'b1;
+            offer = 1'b1;
+            offer_order = 1'b1;
           end else if (head_kind == ANSWER_READ) begin
-            out_load = 1'b1;
+            offer = 1'b1;
           end else if (answer_valid && answer_ack[answer_read_pointer]) begin
-            out_load = 1'b1;
-            order_pop = 1'b1;
-            answer_pop = 1'b1;
+            offer = 1'b1;
+            offer_order = 1'b1;
+            offer_answer = 1'b1;
           end
         end
       end
       SEND_DATA: begin
         out_next = answer_data[answer_read_pointer];
-        if (answer_valid && out_free) begin
-          out_load = 1'b1;
-          answer_pop = 1'b1;
-          beat_take = 1'b1;
+        if (answer_valid) begin
+          offer = 1'b1;
+          offer_answer = 1'b1;
+          offer_beat = 1'b1;
         end
       end
       default: begin
         out_next[15:0] = word_status;
-        if (out_free) begin
-          out_load = 1'b1;
-          order_pop = 1'b1;
-        end
+        offer = 1'b1;
+        offer_order = 1'b1;
       end
     endcase
   end
+
+  assign out_load = offer && out_free;
+  assign order_pop = offer_order && out_free;
+  assign answer_pop = offer_answer && out_free;
+  assign beat_take = offer_beat && out_free;
 
   always_ff @(posedge clk) begin
     if (!traffic_rst_n) begin
       send_state <= SEND_HEADER;
       send_beat <= '0;
-      out_valid <= 1'b0;
+      out_count <= '0;
+      out_write_pointer <= 1'b0;
+      out_read_pointer <= 1'b0;
+      out_free <= 1'b1;
     end else begin
-      if (out_load) begin
-        out_valid <= 1'b1;
-      end else if (out_free) begin
-        out_valid <= 1'b0;
-      end
+      out_count <= out_count_next;
+      out_write_pointer <= out_write_pointer ^ out_load;
+      out_read_pointer <= out_read_pointer ^ out_take;
+      out_free <= out_count_next <= 2'd1;
       case (send_state)
         SEND_HEADER: begin
           if (out_load && (head_kind == ANSWER_READ)) begin
@@ -517,8 +540,8 @@ module dte_host_port
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data <= out_next;
+    if (out_free) begin
+      out_data[out_write_pointer] <= out_next;
     end
     if (beat_take) begin
       word_status[2*send_beat +: 2] <= answer_status[answer_read_pointer];

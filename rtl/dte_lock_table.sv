@@ -9,17 +9,17 @@ module dte_lock_table
   // commands from the host ports
   input  logic [CHANNELS-1:0]                command_valid,
   input  logic [CHANNELS-1:0][3:0]           command_op,
-  input  logic [CHANNELS-1:0][3:0]           command_entry,
+  input  logic [CHANNELS-1:0][TABLE_ENTRIES-1:0] command_entry,
   input  logic [CHANNELS-1:0][TILE_BITS-1:0] command_base,
   input  logic [CHANNELS-1:0][TILE_BITS-1:0] command_end,
   input  logic [CHANNELS-1:0]                command_invalid,
   input  logic [CHANNELS-1:0]                command_overlap,
   output logic [CHANNELS-1:0]                command_take,
-  output logic [3:0]                         command_status,
+  output logic [CHANNELS-1:0][3:0]           command_status,
   output logic [3:0]                         command_result_entry,
 
-  // allocation seen by requests in flight
-  output logic                 candidate_write,
+  // allocation of the previous cycle, seen by requests in flight
+  output logic                 candidate_valid,
   output logic [3:0]           candidate_entry,
   output logic [TILE_BITS-1:0] candidate_base,
   output logic [TILE_BITS-1:0] candidate_end,
@@ -43,7 +43,9 @@ module dte_lock_table
   input  logic [3:0] walk_entry
 );
 
-  localparam int COUNT_BITS = 5;
+  // passed and not yet served requests of a channel are held in its order queue of 4 entries, so a
+  // 4-bit difference keeps its sign
+  localparam int COUNT_BITS = 4;
 
   always_comb begin
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
@@ -55,29 +57,29 @@ module dte_lock_table
   // command batch
   logic [CHANNELS-1:0] batch;
   logic [CHANNELS-1:0] batch_now;
-  logic [1:0]          take_channel;
-  logic                taken;
 
   assign batch_now = ((batch == '0) ? command_valid : batch) & command_valid;
 
   always_comb begin
     command_take = '0;
-    take_channel = 2'd0;
     for (int c = CHANNELS - 1; c >= 0; c--) begin
-      if (batch_now[c]) begin
+      if (batch_now[c] && !hold) begin
         command_take = '0;
         command_take[c] = 1'b1;
-        take_channel = 2'(c);
       end
     end
   end
 
-  assign taken = |command_take && !quiesce;
+  // nothing is taken in the cycle after an allocation, so an ENTER in stage 2 finds the new entry in
+  // its registered match instead of comparing against it in this cycle
+  logic hold;
+
+  assign hold = quiesce || candidate_valid;
 
   always_ff @(posedge clk) begin
     if (!traffic_rst_n) begin
       batch <= '0;
-    end else if (!quiesce) begin
+    end else if (!hold) begin
       batch <= batch_now & ~command_take;
     end
   end
@@ -97,55 +99,93 @@ module dte_lock_table
     end
   end
 
-  assign candidate_write = any_free;
-  assign candidate_entry = free_entry;
-  assign candidate_base = command_base[take_channel];
-  assign candidate_end = command_end[take_channel];
-
-  // command outcome
-  logic [3:0] selected_op;
-  logic [3:0] selected_entry;
-  logic [2:0] selected_state;
-  logic       allocate;
-  logic       flush;
-  logic       exit_range;
-
-  assign selected_op = command_op[take_channel];
-  assign selected_entry = command_entry[take_channel];
-  assign selected_state = entry_state[selected_entry];
+  // outcome of each channel's command, found before the take picks one
+  logic [CHANNELS-1:0]                    enter_ok;
+  logic [CHANNELS-1:0][TABLE_ENTRIES-1:0] flush_hit;
+  logic [CHANNELS-1:0][TABLE_ENTRIES-1:0] exit_hit;
+  logic [TABLE_ENTRIES-1:0]               entry_pending;
+  logic [TABLE_ENTRIES-1:0]               entry_vertical;
 
   always_comb begin
-    command_status = STATUS_INVALID;
-    command_result_entry = 4'd0;
-    allocate = 1'b0;
-    flush = 1'b0;
-    exit_range = 1'b0;
-    if (selected_op == OP_ENTER) begin
-      if (command_invalid[take_channel]) begin
-        command_status = STATUS_INVALID;
-      end else if (command_overlap[take_channel]) begin
-        command_status = STATUS_OVERLAP;
-      end else if (!any_free) begin
-        command_status = STATUS_FULL;
-      end else begin
-        command_status = STATUS_OK;
-        command_result_entry = free_entry;
-        allocate = taken;
-      end
-    end else if (selected_op == OP_FLUSH_DONE) begin
-      if (selected_state == ENTRY_PENDING) begin
-        command_status = STATUS_OK;
-        flush = taken;
-      end
-    end else if (selected_op == OP_EXIT) begin
-      if (selected_state == ENTRY_VERTICAL) begin
-        command_status = STATUS_OK;
-        exit_range = taken;
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      entry_pending[i] = entry_state[i] == ENTRY_PENDING;
+      entry_vertical[i] = entry_state[i] == ENTRY_VERTICAL;
+    end
+  end
+
+  // command_entry is one-hot
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      command_status[c] = STATUS_INVALID;
+      enter_ok[c] = 1'b0;
+      flush_hit[c] = '0;
+      exit_hit[c] = '0;
+      if (command_op[c] == OP_ENTER) begin
+        if (command_invalid[c]) begin
+          command_status[c] = STATUS_INVALID;
+        end else if (command_overlap[c]) begin
+          command_status[c] = STATUS_OVERLAP;
+        end else if (!any_free) begin
+          command_status[c] = STATUS_FULL;
+        end else begin
+          command_status[c] = STATUS_OK;
+          enter_ok[c] = 1'b1;
+        end
+      end else if (command_op[c] == OP_FLUSH_DONE) begin
+        flush_hit[c] = command_entry[c] & entry_pending;
+        if (flush_hit[c] != '0) begin
+          command_status[c] = STATUS_OK;
+        end
+      end else if (command_op[c] == OP_EXIT) begin
+        exit_hit[c] = command_entry[c] & entry_vertical;
+        if (exit_hit[c] != '0) begin
+          command_status[c] = STATUS_OK;
+        end
       end
     end
   end
 
-  // host requests passed and served, counted modulo 32
+  assign command_result_entry = free_entry;
+
+  // the taken command
+  logic                     allocate;
+  logic [TABLE_ENTRIES-1:0] flush;
+  logic [TABLE_ENTRIES-1:0] exit_range;
+  logic [TILE_BITS-1:0]     taken_base;
+  logic [TILE_BITS-1:0]     taken_end;
+
+  always_comb begin
+    allocate = 1'b0;
+    flush = '0;
+    exit_range = '0;
+    taken_base = '0;
+    taken_end = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      allocate = allocate | (command_take[c] & enter_ok[c]);
+      flush = flush | (flush_hit[c] & {TABLE_ENTRIES{command_take[c]}});
+      exit_range = exit_range | (exit_hit[c] & {TABLE_ENTRIES{command_take[c]}});
+      taken_base = taken_base | (command_base[c] & {TILE_BITS{command_take[c]}});
+      taken_end = taken_end | (command_end[c] & {TILE_BITS{command_take[c]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!por_rst_n) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      candidate_entry <= free_entry;
+      candidate_base <= taken_base;
+      candidate_end <= taken_end;
+    end
+  end
+
+  // host requests passed and served, counted modulo 16
   logic [CHANNELS-1:0][COUNT_BITS-1:0] passed_count;
   logic [CHANNELS-1:0][COUNT_BITS-1:0] passed_count_next;
   logic [CHANNELS-1:0][COUNT_BITS-1:0] served_count;
@@ -174,7 +214,6 @@ module dte_lock_table
   logic [TABLE_ENTRIES-1:0][CHANNELS-1:0]                 drained_next;
   logic [TABLE_ENTRIES-1:0]                               drain_complete;
 
-  // at most 8 requests per channel are outstanding, so the sign of the 5-bit difference is exact
   logic [TABLE_ENTRIES-1:0][CHANNELS-1:0][COUNT_BITS-1:0] difference;
 
   always_comb begin
@@ -189,7 +228,7 @@ module dte_lock_table
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
-      if (flush && (selected_entry == 4'(i))) begin
+      if (flush[i]) begin
         snapshot[i] <= passed_count_next;
         drained[i] <= '0;
       end else begin
@@ -201,12 +240,7 @@ module dte_lock_table
   // entry states
   logic [TABLE_ENTRIES-1:0] queue_arrival;
 
-  always_comb begin
-    queue_arrival = drain_complete;
-    if (exit_range) begin
-      queue_arrival[selected_entry] = 1'b1;
-    end
-  end
+  assign queue_arrival = drain_complete | exit_range;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
@@ -219,9 +253,9 @@ module dte_lock_table
       end else if (!quiesce) begin
         if (allocate && (free_entry == 4'(i))) begin
           entry_state[i] <= ENTRY_PENDING;
-        end else if (flush && (selected_entry == 4'(i))) begin
+        end else if (flush[i]) begin
           entry_state[i] <= ENTRY_DRAINING;
-        end else if (exit_range && (selected_entry == 4'(i))) begin
+        end else if (exit_range[i]) begin
           entry_state[i] <= ENTRY_RESTORING;
         end else if (drain_complete[i]) begin
           entry_state[i] <= ENTRY_CONVERTING;
@@ -239,43 +273,27 @@ module dte_lock_table
   always_ff @(posedge clk) begin
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
       if (allocate && (free_entry == 4'(i))) begin
-        entry_base[i] <= command_base[take_channel];
-        entry_end[i] <= command_end[take_channel];
+        entry_base[i] <= taken_base;
+        entry_end[i] <= taken_end;
       end
     end
   end
 
-  // walker queue as an age matrix: ahead[i][j] is set when j queued before i
+  // walker queue, where older[i][j] (i < j) is set when i queued before j. Entries that queue in the
+  // same cycle are taken in entry order.
   logic [TABLE_ENTRIES-1:0]                    waiting;
-  logic [TABLE_ENTRIES-1:0][TABLE_ENTRIES-1:0] ahead;
+  logic [TABLE_ENTRIES-1:0][TABLE_ENTRIES-1:0] older;
   logic [TABLE_ENTRIES-1:0]                    queue_head;
 
   always_comb begin
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
-      queue_head[i] = waiting[i] && ((ahead[i] & waiting) == '0);
-    end
-  end
-
-  always_comb begin
-    queue_valid = 1'b0;
-    queue_entry = 4'd0;
-    for (int i = TABLE_ENTRIES - 1; i >= 0; i--) begin
-      if (queue_head[i]) begin
-        queue_valid = 1'b1;
-        queue_entry = 4'(i);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!por_rst_n) begin
-      waiting <= '0;
-    end else if (!quiesce) begin
-      for (int i = 0; i < TABLE_ENTRIES; i++) begin
-        if (queue_arrival[i]) begin
-          waiting[i] <= 1'b1;
-        end else if (walk_start && (queue_entry == 4'(i))) begin
-          waiting[i] <= 1'b0;
+      queue_head[i] = waiting[i];
+      for (int j = 0; j < TABLE_ENTRIES; j++) begin
+        if (j < i && waiting[j] && older[j][i]) begin
+          queue_head[i] = 1'b0;
+        end
+        if (j > i && waiting[j] && !older[i][j]) begin
+          queue_head[i] = 1'b0;
         end
       end
     end
@@ -283,9 +301,44 @@ module dte_lock_table
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
-      if (queue_arrival[i] && !quiesce) begin
-        for (int j = 0; j < TABLE_ENTRIES; j++) begin
-          ahead[i][j] <= waiting[j] || (queue_arrival[j] && (j < i));
+      for (int j = i + 1; j < TABLE_ENTRIES; j++) begin
+        if (!quiesce && (queue_arrival[i] || queue_arrival[j])) begin
+          older[i][j] <= queue_arrival[j];
+        end
+      end
+    end
+  end
+
+  // the head is registered, which is safe because the walker reads it only while idle
+  logic       head_found;
+  logic [3:0] head_entry;
+
+  always_comb begin
+    head_found = 1'b0;
+    head_entry = 4'd0;
+    for (int i = TABLE_ENTRIES - 1; i >= 0; i--) begin
+      if (queue_head[i]) begin
+        head_found = 1'b1;
+        head_entry = 4'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!por_rst_n) begin
+      waiting <= '0;
+      queue_valid <= 1'b0;
+      queue_entry <= 4'd0;
+    end else begin
+      queue_valid <= head_found;
+      queue_entry <= head_entry;
+      if (!quiesce) begin
+        for (int i = 0; i < TABLE_ENTRIES; i++) begin
+          if (queue_arrival[i]) begin
+            waiting[i] <= 1'b1;
+          end else if (walk_start && (queue_entry == 4'(i))) begin
+            waiting[i] <= 1'b0;
+          end
         end
       end
     end

@@ -70,8 +70,16 @@ module dte_walker
   logic [CHANNELS-1:0]       can_read;
   logic [CHANNELS-1:0]       request_load;
   logic [CHANNELS-1:0]       request_is_write;
-  logic [CHANNELS-1:0][11:0] request_tile;
   logic [CHANNELS-1:0][11:0] slots_ahead;
+  logic [CHANNELS-1:0]       read_room;
+  logic [CHANNELS-1:0]       read_room_next;
+  logic [CHANNELS-1:0]       read_more;
+  logic [CHANNELS-1:0]       read_more_next;
+  logic [CHANNELS-1:0]       read_step;
+  logic [CHANNELS-1:0]       write_step;
+  logic [CHANNELS-1:0][4:0]  write_backlog;
+  logic [CHANNELS-1:0][TILE_BITS-1:0] read_address;
+  logic [CHANNELS-1:0][TILE_BITS-1:0] write_address;
 
   logic                      start;
   logic                      finish;
@@ -252,12 +260,85 @@ module dte_walker
   // walker requests: WRITEs of filled tiles first, READs while a slot is free
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      slots_ahead[c] = read_tile[c] - retire_tile;
-      can_write[c] = running && (write_tile[c] != fill_tile);
-      can_read[c] = running && (read_tile[c] != tile_count) && (slots_ahead[c][11:4] == 8'd0);
+      can_write[c] = running && (write_backlog[c] != 5'd0);
+      can_read[c] = running && read_more[c] && read_room[c];
       request_load[c] = (!request_valid[c] || req_walk_ready[c]) && (can_write[c] || can_read[c]) && !quiesce;
       request_is_write[c] = can_write[c];
-      request_tile[c] = can_write[c] ? write_tile[c] : read_tile[c];
+      read_step[c] = request_load[c] && !request_is_write[c] && read_line[c];
+      write_step[c] = request_load[c] && request_is_write[c] && write_line[c];
+    end
+  end
+
+  // tile addresses kept beside the tile counts, so no adder sits behind the request choice
+  logic [TILE_BITS-1:0] fill_address;
+  logic [TILE_BITS-1:0] retire_address;
+
+  assign fill_address = range_base + {10'd0, fill_tile};
+  assign retire_address = range_base + {10'd0, retire_tile};
+
+  always_ff @(posedge clk) begin
+    if (!traffic_rst_n) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        read_address[c] <= fill_address;
+        write_address[c] <= retire_address;
+      end
+    end else if (start) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        read_address[c] <= entry_base[queue_entry];
+        write_address[c] <= entry_base[queue_entry];
+      end
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (write_step[c]) begin
+          write_address[c] <= write_address[c] + 1'b1;
+        end
+        if (read_step[c]) begin
+          read_address[c] <= read_address[c] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // read flags are registered for the tile that read_tile holds after this edge. A retire is seen one
+  // cycle late, which only delays a read into a full buffer.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      slots_ahead[c] = read_tile[c] - retire_tile;
+      if (read_step[c]) begin
+        read_room_next[c] = slots_ahead[c] < 12'd15;
+        read_more_next[c] = (read_tile[c] + 12'd1) != tile_count;
+      end else begin
+        read_room_next[c] = slots_ahead[c] < 12'd16;
+        read_more_next[c] = read_tile[c] != tile_count;
+      end
+    end
+  end
+
+  // tile_count is loaded in WALK_LOAD, so read_more starts one cycle into the run
+  always_ff @(posedge clk) begin
+    if (!traffic_rst_n || start || (walk_state == WALK_LOAD)) begin
+      read_room <= '0;
+      read_more <= '0;
+    end else begin
+      read_room <= read_room_next;
+      read_more <= read_more_next;
+    end
+  end
+
+  // filled tiles that a channel has yet to write back
+  logic [4:0] unretired;
+
+  assign unretired = fill_tile[4:0] - retire_tile[4:0];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!traffic_rst_n) begin
+        write_backlog[c] <= unretired;
+      end else if (start) begin
+        write_backlog[c] <= 5'd0;
+      end else begin
+        write_backlog[c] <= write_backlog[c] + {4'd0, fill_last} - {4'd0, write_step[c]};
+      end
     end
   end
 
@@ -277,7 +358,11 @@ module dte_walker
     for (int c = 0; c < CHANNELS; c++) begin
       if (request_load[c]) begin
         req_walk_write[c] <= request_is_write[c];
-        req_walk_addr[c] <= {range_base + {10'd0, request_tile[c]}, request_is_write[c] ? write_line[c] : read_line[c]};
+        if (request_is_write[c]) begin
+          req_walk_addr[c] <= {write_address[c], write_line[c]};
+        end else begin
+          req_walk_addr[c] <= {read_address[c], read_line[c]};
+        end
       end
     end
   end
