@@ -49,6 +49,9 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# aim at 90% of the period, so that placement, the clock tree and the derates find margin left
+set_layout_estimate -figures {aim 0.9}
+
 synthesize -stages $out/stages
 write_netlist $out/$level.v
 
