@@ -216,7 +216,7 @@ The core dies execute commands in bus order. A READ, host or walker, is held whi
 Reset and the host port
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From the second ``core_clk`` edge after ``core_rst_n`` falls until the second edge after it rises, every ``host<c>_req_ready`` and ``host<c>_rsp_valid`` is low. A core reset ends every host transfer in flight. The host withdraws valid, drops partial requests and partial responses, and sends a header as its first flit after the reset. The block's first response flit after the reset is a header. Requests that were accepted and not answered are dropped without response, and the host repeats them after the reset. A command (ENTER, FLUSH_DONE or EXIT) whose response the reset cut off may have been taken, so the host reads the table states over the ring before it repeats one.
+From the third ``core_clk`` edge after ``core_rst_n`` falls until the third edge after it rises, every ``host<c>_req_ready`` and ``host<c>_rsp_valid`` is low. A core reset ends every host transfer in flight. The host withdraws valid, drops partial requests and partial responses, and sends a header as its first flit after the reset. The block's first response flit after the reset is a header. Requests that were accepted and not answered are dropped without response, and the host repeats them after the reset. A command (ENTER, FLUSH_DONE or EXIT) whose response the reset cut off may have been taken, so the host reads the table states over the ring before it repeats one.
 
 Transform
 ---------
