@@ -1,6 +1,6 @@
 PNR := laypnr -threads 4 -exit
 
-FLOW_STAGES := 1_floorplan 2_scan 3_1_global_place 3_place
+FLOW_STAGES := 1_floorplan 2_scan 3_1_global_place 3_2_scan_stitch 3_place
 .SECONDARY: $(foreach level,dte_channel dte,$(foreach stage,$(FLOW_STAGES),$(BUILD)/$(level)/flow/$(stage).odb \
   $(BUILD)/$(level)/flow/$(stage).def $(BUILD)/$(level)/flow/$(stage).hash)) \
   $(BUILD)/dte_channel/views/dte_channel.lef $(BUILD)/dte_channel/views/dte_channel_ss.lib
@@ -13,7 +13,7 @@ define pnr_stage
 	  SDC=$(SDC_$(1)) STAGE_INPUT=$(2) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
 	  VIEW_DIR=$(CHANNEL_VIEWS) VIEW_CORNER=SS \
 	  $(PNR) $(3) > $(BUILD)/$(1)/flow/logs/$(4).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/flow/logs/$(4).log; exit 1; }
-	@grep -h "^floorplan:\|^scan swap:\|^placed:\|^checks passed" $(BUILD)/$(1)/flow/logs/$(4).log || true
+	@grep -h "^floorplan:\|^scan swap:\|^scan stitch:\|^placed:\|^checks passed" $(BUILD)/$(1)/flow/logs/$(4).log || true
 endef
 
 $(BUILD)/%/flow/1_floorplan.odb: $(BUILD)/%/flow/1_floorplan.hash
@@ -25,15 +25,20 @@ $(BUILD)/%/flow/2_scan.odb: $(BUILD)/%/flow/2_scan.hash $(BUILD)/%/flow/1_floorp
 $(BUILD)/%/flow/3_1_global_place.odb: $(BUILD)/%/flow/3_1_global_place.hash $(BUILD)/%/flow/2_scan.odb
 	$(call pnr_stage,$*,$(BUILD)/$*/flow/2_scan.odb,flow/$*/global_place.tcl,3_1_global_place)
 
-$(BUILD)/%/flow/3_place.odb: $(BUILD)/%/flow/3_place.hash $(BUILD)/%/flow/3_1_global_place.odb
-	$(call pnr_stage,$*,$(BUILD)/$*/flow/3_1_global_place.odb,flow/$*/place.tcl,3_place)
+$(BUILD)/%/flow/3_2_scan_stitch.odb: $(BUILD)/%/flow/3_2_scan_stitch.hash $(BUILD)/%/flow/3_1_global_place.odb
+	$(call pnr_stage,$*,$(BUILD)/$*/flow/3_1_global_place.odb,flow/common/scan_stitch.tcl,3_2_scan_stitch)
+
+$(BUILD)/%/flow/3_place.odb: $(BUILD)/%/flow/3_place.hash $(BUILD)/%/flow/3_2_scan_stitch.odb
+	$(call pnr_stage,$*,$(BUILD)/$*/flow/3_2_scan_stitch.odb,flow/$*/place.tcl,3_place)
 
 $(BUILD)/%/views/dte_channel.lef: $(BUILD)/%/views/views.hash $(BUILD)/%/flow/3_place.odb
 	$(call pnr_stage,$*,$(BUILD)/$*/flow/3_place.odb,flow/$*/views.tcl,views)
 
 $(BUILD)/%/views/dte_channel_ss.lib: $(BUILD)/%/views/dte_channel.lef ;
 $(BUILD)/%/flow/2_scan.def: $(BUILD)/%/flow/2_scan.odb ;
+$(BUILD)/%/flow/3_2_scan_stitch.v: $(BUILD)/%/flow/3_2_scan_stitch.odb ;
 $(BUILD)/%/flow/3_place.def: $(BUILD)/%/flow/3_place.odb ;
+$(BUILD)/%/flow/3_place.v: $(BUILD)/%/flow/3_place.odb ;
 
 # continuous integration: the partition from synthesis through placement, stopped by any failed check at global placement
 .PHONY: ci-place
