@@ -16,6 +16,8 @@ The flow runs in stages, and each stage saves its database and a DEF under ``bui
      - flip-flops swapped for scan flip-flops
    * - ``3_1_global_place``
      - timing-driven global placement
+   * - ``3_2_scan_stitch``
+     - scan chains stitched by location, lockup latches
    * - ``3_place``
      - design repair, detailed placement, timing report at SS
    * - ``views``
@@ -204,6 +206,51 @@ Scan flip-flops
 ---------------
 
 After the floorplan every ``DFFHQNx<n>`` is replaced by the ``SDFHx<n>`` of the same drive and threshold voltage, with its clock, data and ``QN`` on the same nets and its scan enable on ``scan_en``. The kit has no scan flip-flop with an asynchronous set or reset, so the ``DFFASRHQN`` flip-flops of the synchronizers and reset registers stay, and ``build/<level>/flow/reports/scan_swap.txt`` lists them. The scan inputs stay open until the chains are stitched after a first placement.
+
+Scan
+----
+
+The chains are stitched in stage ``3_2_scan_stitch``, after the first global placement, so that each chain can follow its flip-flops across the layout. The partition has 8 chains, from ``scan_in[k]`` to ``scan_out[k]``. The block has 36: chains 8c to 8c+7 run through partition ``c``, and chains 32 to 35 hold the top's own flip-flops. A level's chains start at the ``scan_in`` bits that no cell reads after synthesis, so the bits that feed the partitions are left alone at the top.
+
+Every scan flip-flop is assigned to the clock root that reaches its clock pin through buffers, the root's ``dte_clock_mux`` and any clock gates. The roots are ``core_clk``, ``rd_dqs0`` to ``rd_dqs3`` and ``ring_clk`` in the partition, and ``core_clk`` and ``ring_clk`` at the top. In shift mode every root carries ``scan_clk``, but through its own tree. The flip-flops of a root are ordered in a snake over bands of height sqrt(2A/n), the mean spacing of its n flip-flops over their area A, running west to east in even bands and east to west in odd ones. The roots are joined, smallest first, into one sequence, which is cut into chains whose lengths differ by at most one flip-flop.
+
+Where a chain passes from one root to another, a lockup latch (``DLLx1_ASAP7_75t_R``, named ``scan_lockup_<chain>_<n>``) is inserted. It is clocked by the clock of the flip-flop before it and is transparent while that clock is low, so the bit reaches the next flip-flop half a cycle late and skew between the two trees cannot cause it to be taken one cycle early. A chain's length counts flip-flops only.
+
+The first stages of the Gray pointer synchronizers (``u_pointer_sync.stage1``) have no reset, so they are scanned. Each is followed in its chain by its own second stage, so its output still drives the second stage alone, and a cut between chains that would fall just after a first stage is moved by one flip-flop. The synchronizers with an asynchronous reset are not scanned.
+
+The last flip-flop of a chain drives ``scan_out`` through a ``BUFx2_ASAP7_75t_R``, which keeps the port load off the functional net. The tie cell and buffers that synthesis left on ``scan_out`` are removed. Latches and output buffers are first placed at the flip-flop that drives them and then legalized by the detailed placement of ``3_place``.
+
+``SDFH`` has only ``QN``, so every flip-flop inverts, and a chain of odd length delivers its input inverted. The chains of the current netlists are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flip-flops a chain
+     - lockup latches
+     - roots in chain order
+   * - ``dte_channel``
+     - 8
+     - 1,349 to 1,350
+     - 5, all in chain 0
+     - ``ring_clk``, ``rd_dqs0`` to ``rd_dqs3``, ``core_clk``
+   * - ``dte``
+     - 4
+     - 1,596 to 1,597
+     - 1, in chain 32
+     - ``ring_clk``, ``core_clk``
+
+``build/<level>/flow/reports/scan_chains.txt`` gives each chain's length, lockups, inversion, estimated wire length and the roots it passes, and lists every lockup latch with the flip-flops on either side.
+
+Shift test
+~~~~~~~~~~
+
+``make scan-shift-dte_channel`` and ``make scan-shift-dte`` simulate the placed netlist (``3_place.v``) with the kit's cell models and without delays, from an unknown state. ``scan_mode`` and ``scan_en`` are high, ``scan_clk`` runs at 200 MHz and every other input is held low. Each chain gets its own pseudo-random sequence, shifted for the longest chain's length plus 256 cycles. From the cycle equal to its length, every ``scan_out`` bit must equal the bit shifted in that many cycles before, inverted for a chain of odd length. The run prints PASS or FAIL for each chain and fails on any mismatch, unknown value or simulator error. The block's run places the partition netlist in all four partition instances, so all 36 chains are checked.
+
+``make check-scan-fails`` takes one flip-flop out of its chain in a copy of the partition netlist and passes only if the shift test then fails on exactly that chain.
+
+Hold on the chain's own hops is not judged by the shift test, which has no delays. It is left to the shift-mode timing at sign-off.
 
 Partition views
 ---------------

@@ -27,7 +27,8 @@ $(CHANNEL_FLOW)/1_floorplan.hash: $(NETLIST_dte_channel) $(CHANNEL_SETUP) flow/c
   flow/dte_channel/floorplan.tcl flow/dte_channel/pins.tcl flow/dte_channel/pdn.tcl
 $(CHANNEL_FLOW)/2_scan.hash: $(CHANNEL_FLOW)/1_floorplan.hash $(CHANNEL_SETUP) flow/common/scan_swap.tcl
 $(CHANNEL_FLOW)/3_1_global_place.hash: $(CHANNEL_FLOW)/2_scan.hash $(CHANNEL_SETUP) flow/dte_channel/global_place.tcl
-$(CHANNEL_FLOW)/3_place.hash: $(CHANNEL_FLOW)/3_1_global_place.hash $(CHANNEL_SETUP) flow/dte_channel/place.tcl \
+$(CHANNEL_FLOW)/3_2_scan_stitch.hash: $(CHANNEL_FLOW)/3_1_global_place.hash $(CHANNEL_SETUP) flow/common/scan_stitch.tcl
+$(CHANNEL_FLOW)/3_place.hash: $(CHANNEL_FLOW)/3_2_scan_stitch.hash $(CHANNEL_SETUP) flow/dte_channel/place.tcl \
   flow/common/timing_report.tcl
 $(CHANNEL_VIEWS)/views.hash: $(CHANNEL_FLOW)/3_place.hash $(KIT_SCRIPTS) flow/dte_channel/settings.tcl \
   flow/dte_channel/views.tcl $(SDC_dte_channel)
@@ -36,7 +37,8 @@ $(TOP_FLOW)/1_floorplan.hash: $(NETLIST_dte) $(TOP_SETUP) $(SRAM_LEF) $(SRAM_LIB
   flow/dte/floorplan.tcl flow/dte/pins.tcl flow/dte/macros.tcl flow/dte/pdn.tcl
 $(TOP_FLOW)/2_scan.hash: $(TOP_FLOW)/1_floorplan.hash $(TOP_SETUP) flow/common/scan_swap.tcl
 $(TOP_FLOW)/3_1_global_place.hash: $(TOP_FLOW)/2_scan.hash $(TOP_SETUP) flow/dte/global_place.tcl
-$(TOP_FLOW)/3_place.hash: $(TOP_FLOW)/3_1_global_place.hash $(TOP_SETUP) flow/dte/place.tcl \
+$(TOP_FLOW)/3_2_scan_stitch.hash: $(TOP_FLOW)/3_1_global_place.hash $(TOP_SETUP) flow/common/scan_stitch.tcl
+$(TOP_FLOW)/3_place.hash: $(TOP_FLOW)/3_2_scan_stitch.hash $(TOP_SETUP) flow/dte/place.tcl \
   flow/common/timing_report.tcl
 
 .PHONY: place place-dte_channel place-dte views-dte_channel check-floorplan pictures

@@ -9,7 +9,11 @@ report_design_area >> $report
 # the write lanes are judged against their forwarded clocks, which have no tree yet, so they are left out of the ten
 set worst {}
 foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
-  set clock [get_name [get_property $path endpoint_clock]]
+  # a path under a max delay alone, such as a scan output's, ends on no clock
+  set clock [get_property $path endpoint_clock]
+  if {$clock ne ""} {
+    set clock [get_name $clock]
+  }
   if {![string match *wr_clk* $clock] && [llength $worst] < 10} {
     lappend worst $path
   }
