@@ -71,7 +71,7 @@ module dte_channel (
 
   import dte_pkg::*;
 
-  localparam int WRITE_FIFO_DEPTH = 16;
+  localparam int WRITE_FIFO_DEPTH = 8;
 
   // clock roots, each muxed to the scan clock
   logic       clk;
@@ -330,7 +330,7 @@ module dte_channel (
   logic [511:0] push_data;
   logic [7:0]   push_poison;
   logic         fifo_not_empty;
-  logic [2:0]   word_index;
+  logic [7:0]   word_select;
   logic [63:0]  head_word;
   logic         head_poison;
   logic [22:0]  head_addr;
@@ -353,7 +353,7 @@ module dte_channel (
     .push_walker    (push_walker),
     .space          (fifo_space),
     .not_empty      (fifo_not_empty),
-    .word_index     (word_index),
+    .word_select    (word_select),
     .head_word      (head_word),
     .head_poison    (head_poison),
     .head_addr      (head_addr),
@@ -377,7 +377,7 @@ module dte_channel (
     .head_walker     (head_walker),
     .head_word       (head_word),
     .head_poison     (head_poison),
-    .word_index      (word_index),
+    .word_select     (word_select),
     .issue           (issue),
     .pop             (pop),
     .read_issue      (read_issue),

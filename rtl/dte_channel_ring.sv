@@ -122,21 +122,42 @@ module dte_channel_ring (
     end
   end
 
-  // error counters, saturating
+  // error counters, saturating, each in two bytes; the low byte's carry and the saturation are
+  // kept as flags, so no 16-bit carry chain lies in front of the counter
   logic [15:0] corrected_count;
   logic [15:0] uncorrectable_count;
+  logic        corrected_carry;
+  logic        uncorrectable_carry;
+  logic        corrected_full;
+  logic        uncorrectable_full;
 
   always_ff @(posedge clk) begin
     if (!traffic_rst_n) begin
       corrected_count <= '0;
+      corrected_carry <= 1'b0;
+      corrected_full <= 1'b0;
+    end else if (corrected_word && !corrected_full) begin
+      corrected_count[7:0] <= corrected_count[7:0] + 8'd1;
+      if (corrected_carry) begin
+        corrected_count[15:8] <= corrected_count[15:8] + 8'd1;
+      end
+      corrected_carry <= corrected_count[7:0] == 8'hfe;
+      corrected_full <= corrected_count == 16'hfffe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!traffic_rst_n) begin
       uncorrectable_count <= '0;
-    end else begin
-      if (corrected_word && corrected_count != 16'hffff) begin
-        corrected_count <= corrected_count + 16'd1;
+      uncorrectable_carry <= 1'b0;
+      uncorrectable_full <= 1'b0;
+    end else if (uncorrectable_word && !uncorrectable_full) begin
+      uncorrectable_count[7:0] <= uncorrectable_count[7:0] + 8'd1;
+      if (uncorrectable_carry) begin
+        uncorrectable_count[15:8] <= uncorrectable_count[15:8] + 8'd1;
       end
-      if (uncorrectable_word && uncorrectable_count != 16'hffff) begin
-        uncorrectable_count <= uncorrectable_count + 16'd1;
-      end
+      uncorrectable_carry <= uncorrectable_count[7:0] == 8'hfe;
+      uncorrectable_full <= uncorrectable_count == 16'hfffe;
     end
   end
 

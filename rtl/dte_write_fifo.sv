@@ -15,7 +15,7 @@ module dte_write_fifo #(
 
   // head, read a word at a time
   output logic         not_empty,
-  input  logic [2:0]   word_index,
+  input  logic [7:0]   word_select,
   output logic [63:0]  head_word,
   output logic         head_poison,
   output logic [22:0]  head_addr,
@@ -32,7 +32,6 @@ module dte_write_fifo #(
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [511:0]            entry_data [DEPTH];
   logic [7:0]              entry_poison [DEPTH];
@@ -40,28 +39,37 @@ module dte_write_fifo #(
   logic [DEPTH-1:0]        entry_walker;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [COUNT_BITS-1:0]   count;
   logic [DEPTH-1:0]        counted;
   logic [DEPTH-1:0]        host_match;
   logic [DEPTH-1:0]        walker_match;
 
-  assign space = count != COUNT_BITS'(DEPTH);
-  assign not_empty = count != '0;
+  // pointers, with space and not_empty kept as flags for the arbiter
+  logic [POINTER_BITS-1:0] write_next;
+  logic [POINTER_BITS-1:0] read_next;
 
-  // pointers
+  assign write_next = (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+  assign read_next = (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
+      space <= 1'b1;
+      not_empty <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+        write_pointer <= write_next;
       end
       if (pop) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+        read_pointer <= read_next;
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      if (push && !pop) begin
+        space <= write_next != read_pointer;
+        not_empty <= 1'b1;
+      end else if (pop && !push) begin
+        space <= 1'b1;
+        not_empty <= read_next != write_pointer;
+      end
     end
   end
 
@@ -124,8 +132,15 @@ module dte_write_fifo #(
 
   assign head_data = entry_data[read_pointer];
   assign head_poison_line = entry_poison[read_pointer];
-  assign head_word = head_data[64*word_index +: 64];
-  assign head_poison = head_poison_line[word_index];
+
+  always_comb begin
+    head_word = '0;
+    head_poison = 1'b0;
+    for (int w = 0; w < 8; w++) begin
+      head_word |= word_select[w] ? head_data[64*w +: 64] : 64'd0;
+      head_poison |= word_select[w] && head_poison_line[w];
+    end
+  end
   assign head_addr = entry_addr[read_pointer];
   assign head_walker = entry_walker[read_pointer];
 

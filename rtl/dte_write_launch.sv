@@ -9,7 +9,7 @@ module dte_write_launch (
   input  logic        head_walker,
   input  logic [63:0] head_word,
   input  logic        head_poison,
-  output logic [2:0]  word_index,
+  output logic [7:0]  word_select,
   output logic        issue,
   output logic        pop,
 
@@ -27,7 +27,7 @@ module dte_write_launch (
   import dte_pkg::*;
 
   logic        busy;
-  logic [2:0]  beat;
+  logic [7:0]  beat;
   logic        word_valid;
   logic [63:0] word;
   logic        word_poison;
@@ -36,23 +36,23 @@ module dte_write_launch (
   // a WRITE goes only between bursts, and READs take the other cycles
   assign write_start = !busy && fifo_not_empty && !quiesce;
   assign issue = write_start;
-  assign pop = busy && beat == 3'd7;
-  assign word_index = beat;
+  assign pop = busy && beat[7];
+  assign word_select = beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      beat <= '0;
+      beat <= 8'd1;
       word_valid <= 1'b0;
       ca <= '0;
       req_walk_written <= 1'b0;
     end else begin
       if (write_start) begin
         busy <= 1'b1;
-        beat <= 3'd1;
+        beat <= 8'd2;
       end else if (busy) begin
-        busy <= beat != 3'd7;
-        beat <= beat + 3'd1;
+        busy <= !beat[7];
+        beat <= {beat[6:0], beat[7]};
       end
       word_valid <= write_start || busy;
       if (write_start) begin
@@ -66,7 +66,8 @@ module dte_write_launch (
     end
   end
 
-  // beat i is read from the FIFO with the command edge plus i and leaves one edge later
+  // beat i is read from the FIFO with the command edge plus i and leaves one edge later; the
+  // beat is one-hot, since it selects a word of the 512-bit head line
   always_ff @(posedge clk) begin
     word <= head_word;
     word_poison <= head_poison;

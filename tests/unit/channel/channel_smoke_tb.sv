@@ -261,6 +261,34 @@ module channel_smoke_tb;
     tile_in_valid = 1'b0;
   endtask
 
+  // column words back to back, one a cycle while tile_in_ready allows
+  task automatic tile_stream(logic [63:0] words [8]);
+    for (int r = 0; r < 8; r++) begin
+      @(negedge core_clk);
+      tile_in_valid = 1'b1;
+      tile_in_data = words[r];
+      tile_in_poison = 1'b0;
+      @(posedge core_clk);
+      while (!tile_in_ready) begin
+        @(posedge core_clk);
+      end
+    end
+    @(negedge core_clk);
+    tile_in_valid = 1'b0;
+  endtask
+
+  // ready inputs held low at random, then high again
+  task automatic random_ready(int cycles);
+    repeat (cycles) begin
+      @(negedge core_clk);
+      rsp_ready = $urandom_range(0, 2) != 0;
+      tile_out_ready = $urandom_range(0, 2) != 0;
+    end
+    @(negedge core_clk);
+    rsp_ready = 1'b1;
+    tile_out_ready = 1'b1;
+  endtask
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -464,6 +492,48 @@ module channel_smoke_tb;
     check(tile_idle, "idle after exit");
     @(negedge core_clk);
     tile_exit = 1'b0;
+
+    // back-pressure on both response paths: host and walker reads stay whole and in order
+    fork
+      for (int line = 0; line < 4; line++) begin
+        host_request(1'b0, 23'(100 + line));
+      end
+      begin
+        walker_request(1'b0, 23'd104);
+        walker_request(1'b0, 23'd105);
+      end
+      random_ready(300);
+    join
+    wait_cycles(40);
+    check(responses.size() == 32, $sformatf("read words under back-pressure: %0d", responses.size()));
+    for (int i = 0; i < responses.size(); i++) begin
+      check(responses[i][65:0] == {2'd0, pattern(i / 8 + 1000, i % 8)}, $sformatf("host word %0d under back-pressure", i));
+    end
+    check(tile_words.size() == 16, $sformatf("walker words under back-pressure: %0d", tile_words.size()));
+    for (int i = 0; i < tile_words.size(); i++) begin
+      check(tile_words[i] == {1'b0, pattern(i / 8 + 1004, i % 8)}, $sformatf("walker word %0d under back-pressure", i));
+    end
+    responses.delete();
+    tile_words.delete();
+
+    // a column arriving at full rate becomes one line of planes
+    for (int r = 0; r < 8; r++) begin
+      columns[r] = {$urandom, $urandom};
+    end
+    fork
+      walker_request(1'b1, 23'd503);
+      tile_stream(columns);
+    join
+    wait_cycles(40);
+    for (int b = 0; b < 8; b++) begin
+      for (int r = 0; r < 8; r++) begin
+        for (int k = 0; k < 8; k++) begin
+          planes[b][8 * r + k] = columns[r][8 * k + b];
+        end
+      end
+      check(memory_word(23'd503, b) == encode_word(planes[b], 1'b0), $sformatf("streamed plane %0d", b));
+    end
+    check(tile_idle, "idle after streamed column");
 
     // ring: set trl and trims, then read the error counters
     ring_in = '0;
