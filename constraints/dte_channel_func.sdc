@@ -106,3 +106,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # core to ring: status snapshot and request, sampled only after the synchronized request
 set_max_delay -ignore_clock_latency $period -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# scan chain hops between clock roots: each lockup latch drives the first scan input of the next root, which
+# scan_en = 0 holds off in this mode; the latches exist from scan stitching on
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+  set_max_delay -ignore_clock_latency $period -from $lockups
+  set_false_path -hold -from $lockups
+}
