@@ -201,7 +201,19 @@ An access whose check ends in the cycle that FLUSH_DONE is taken counts as befor
 
 A host request is served by its partition when a READ command is issued to DRAM for it, or when a WRITE's line enters the write FIFO. A partition serves host requests in the order it accepted them.
 
-The walker converts one range at a time. Ranges queue for the walker when they become CONVERTING or RESTORING, in that order, and ranges that become ready in the same cycle queue in entry order. Since drains end in the order of their FLUSH_DONE, ranges that were all entered convert in the order of FLUSH_DONE. While a range converts, walker requests have priority on each channel. A host request at the head of its partition's host queue that has waited 256 cycles is issued next, if it has its resource (a free line of the read return buffer for a READ, space in the write FIFO for a WRITE). A host request that lacks its resource never holds up the walker.
+The walker converts one range at a time. Ranges queue for the walker when they become CONVERTING or RESTORING, in that order, and ranges that become ready in the same cycle queue in entry order. While a range converts, walker requests have priority on each channel. A host request at the head of its partition's host queue that has waited 256 cycles is issued next, if it has its resource (a free line of the read return buffer for a READ, space in the write FIFO for a WRITE). A host request that lacks its resource never holds up the walker.
+
+Pipeline rules
+~~~~~~~~~~~~~~
+
+These rules were settled with the protocol models (see the Protocol model chapter).
+
+- An access that waits in stage 2 keeps its match current: an entry that ENTER allocates while it waits is compared with it in the next cycle.
+- ENTER checks overlap and free entries against the table in the cycle that the arbiter takes it. After an allocation the table takes no command in the next cycle.
+- The snapshot of FLUSH_DONE counts every access whose check ended in or before its cycle, on every channel, and DRAINING ends only when each channel's served count has reached it, served pulses still on their way included.
+- The read hold compares a READ with the write FIFO as it stands at the start of the cycle. There is no other bypass.
+- A request counts as answered once the host has taken its whole response.
+- After a core reset, a tile whose reads were in flight is read again whole, and a tile whose write-back had started is written again whole from its slot.
 
 Worst host wait
 ~~~~~~~~~~~~~~~
@@ -358,19 +370,19 @@ Resets
      - clears
      - keeps
    * - ``por_rst_n``
-     - 64 cycles and 4 ring cycles
+     - 96 cycles and 4 ring cycles
      - everything
      -
    * - ``core_rst_n``
-     - 64 cycles
-     - requests in flight (dropped without response), queues, FIFOs, the read return buffer, the sequencer, the transpose unit, the error counters, the strobe-side pointers; DRAINING entries return to PENDING
+     - ``32 + 8 * WRITE_FIFO_DEPTH`` cycles, 96 at the depth of 8
+     - requests in flight (dropped without response), queues, the lane FIFOs, the read return buffer, the sequencer, the transpose unit, the error counters, the strobe-side pointers; DRAINING entries return to PENDING
      - the lock table otherwise, the walker's progress, the buffer slots and the transpose buffer's contents, the core copies of configuration and the applied trim codes
    * - ``ring_rst_n``
      - 4 ring cycles
      - ring shift, update and holding registers, to their reset values, without an update toggle
      - the core copies of configuration
 
-``por_rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain. ``core_rst_n`` is synchronized on both edges. At its synchronized assertion the block stops accepting and issuing. Write launch finishes a burst it has started and parks ``ca`` at NOP. State that the reset keeps stops changing, and 12 cycles later the traffic state is cleared and held until the synchronized release. The strobe-side pointers are cleared asynchronously by that clear and released with it, while the strobes are idle, since every read returns within ``tRL + 8`` = 24 cycles of its command.
+``por_rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain. The minimum length of ``core_rst_n`` covers the synchronizer, the drain of a full write FIFO at 8 cycles a line, and the clear. ``core_rst_n`` is synchronized on both edges. At its synchronized assertion the block stops accepting requests and issuing READs, and state that the reset keeps stops changing. Every write line that entered the write FIFO was answered, so write launch issues them all, then parks ``ca`` at NOP. The traffic state is cleared 12 cycles after the assertion or once the write FIFO is empty, whichever is later, and held until the synchronized release. A core reset therefore never loses an answered write. The strobe-side pointers are cleared asynchronously by that clear and released with it, while the strobes are idle, since every read returns within ``tRL + 8`` = 24 cycles of its command.
 
 After a core reset, the walker resumes its range. A tile whose reads were in flight is read again. A tile whose write-back had started is written again from its buffer slot. A DRAINING entry is PENDING again, and the host repeats its unanswered flush writes and its FLUSH_DONE. ``ring_rst_n`` leaves the core running with its configuration, and a later update loads the reset values only if the host shifts them in.
 

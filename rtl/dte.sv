@@ -132,6 +132,7 @@ module dte (
     .core_rst_n    (core_rst_n),
     .por_sync_rst_n(por_core_rst_n),
     .scan_mode     (scan_mode),
+    .drain_busy    (1'b0),
     .quiesce       (quiesce),
     .traffic_rst_n (traffic_rst_n)
   );

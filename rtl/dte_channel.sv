@@ -110,6 +110,7 @@ module dte_channel (
   // the synchronizer wrappers and the strobe-side pointers clear asynchronously, control flops synchronously
   logic por_sync_rst_n;
   logic quiesce;
+  logic write_drain_busy;
   logic traffic_rst_n;
   logic ring_sync_rst_n;
   logic ring_por_sync_rst_n;
@@ -126,6 +127,7 @@ module dte_channel (
     .core_rst_n    (core_rst_n),
     .por_sync_rst_n(por_sync_rst_n),
     .scan_mode     (scan_mode),
+    .drain_busy    (write_drain_busy),
     .quiesce       (quiesce),
     .traffic_rst_n (traffic_rst_n)
   );
@@ -330,6 +332,9 @@ module dte_channel (
   logic [511:0] push_data;
   logic [7:0]   push_poison;
   logic         fifo_not_empty;
+
+  // a core reset clears traffic only once every answered write line has left
+  assign write_drain_busy = fifo_not_empty;
   logic [7:0]   word_select;
   logic [63:0]  head_word;
   logic         head_poison;
@@ -371,7 +376,6 @@ module dte_channel (
   dte_write_launch u_write_launch (
     .clk             (clk),
     .rst_n           (traffic_rst_n),
-    .quiesce         (quiesce),
     .fifo_not_empty  (fifo_not_empty),
     .head_addr       (head_addr),
     .head_walker     (head_walker),

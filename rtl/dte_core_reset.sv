@@ -3,6 +3,7 @@ module dte_core_reset (
   input  logic core_rst_n,
   input  logic por_sync_rst_n,
   input  logic scan_mode,
+  input  logic drain_busy,
   output logic quiesce,
   output logic traffic_rst_n
 );
@@ -34,7 +35,7 @@ module dte_core_reset (
     end else begin
       quiesce <= 1'b1;
       if (quiesce_count == 4'(QUIESCE_CYCLES - 1)) begin
-        clear <= 1'b1;
+        clear <= clear || !drain_busy;
       end else begin
         quiesce_count <= quiesce_count + 4'd1;
       end

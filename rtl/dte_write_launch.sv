@@ -1,7 +1,6 @@
 module dte_write_launch (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        quiesce,
 
   // write FIFO head
   input  logic        fifo_not_empty,
@@ -33,8 +32,9 @@ module dte_write_launch (
   logic        word_poison;
   logic [7:0]  check;
 
-  // a WRITE goes only between bursts, and READs take the other cycles
-  assign write_start = !busy && fifo_not_empty && !quiesce;
+  // a WRITE goes only between bursts, and READs take the other cycles; a core reset lets the FIFO drain,
+  // since its lines were answered when they entered it
+  assign write_start = !busy && fifo_not_empty;
   assign issue = write_start;
   assign pop = busy && beat[7];
   assign word_select = beat;

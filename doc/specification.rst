@@ -1,0 +1,175 @@
+Flegetonte-DTE specification
+============================
+
+Flegetonte-DTE is the data transposition engine of one quadrant of the logic die of a processing-in-memory DRAM stack. It sits between four host channels and the four DRAM channels of its quadrant. In normal operation it passes 64-byte line reads and writes from each host channel to its own DRAM channel. When the host enters a range, the engine rewrites it one 512-byte tile at a time from the host's line-striped layout into bank-local bit-planes for the near-bank processing units, and on exit it restores the range. The design is implemented in ASAP7 at 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C, as a top level ``dte`` with four hardened copies of the channel partition ``dte_channel``.
+
+Ports, formats, ring registers and the ordering rules are given in the Interface chapter. This chapter gives the structure, the budgets and how they were derived.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - contents
+   * - top
+     - ``dte``
+     - 1
+     - 17,000 own
+     - eight transpose-buffer banks, rotation crossbar, tile walker, range-lock table, four host ports, top ring segment
+   * - partition
+     - ``dte_channel``
+     - ``u_channel0`` to ``u_channel3``
+     - 22,000 each
+     - four read-capture lanes, read return buffer, SEC-DED decode and encode, write FIFO, double-buffered bit-plane transpose, command sequencer, write launch, ring segment
+
+The partition is one hardened block, placed four times in orientation R0 and instantiated without parameter overrides, so a partition does not know its channel number. Its one sizing parameter is ``WRITE_FIFO_DEPTH`` (legal 8 to 24), a localparam of ``dte_channel``.
+
+Data layout
+-----------
+
+A DRAM channel has 16 banks of 16,384 rows of 2 KiB, so 2^23 lines of 64 bytes. Global line ``L`` is held in channel ``L mod 4`` at channel-local line ``L div 4``. Tile ``t`` is the eight global lines ``8t`` to ``8t+7``, so every channel holds two consecutive local lines of each tile (``2t`` and ``2t+1``) in one row. The entry map and its inverse are given in the Interface chapter (section Transform). The map moves (line, word, byte, bit) from ``(r, w, k, b)`` to ``(w, b, r, k)``, a permutation of order four, so exit must apply the inverse and not the entry map again. A test tile must hold distinct bits in every position (random tiles and a walking bit), since a tile of equal bytes passes either map.
+
+Datapath
+--------
+
+Entry of one tile:
+
+1. The walker issues two line reads to each partition. The partition captures the beats, decodes and corrects them, and returns the words on ``tile_out``.
+2. The crossbar writes word ``W[r][w]`` into bank ``(r + w) mod 8`` at address ``8s + r``, where ``s`` is one of 16 buffer slots. The four channels are taken in lockstep. In each cycle all four deliver word ``w`` of their line ``r = c + 4h``, so the four banks differ.
+3. When a slot holds its 64 words, the crossbar reads columns. Channel ``c`` takes column ``w = c + 4h``, one row a cycle, again in lockstep, so the four banks read differ.
+4. The partition collects the 8 words of a column in one half of its transpose unit while the other half hands its 8 planes to the write FIFO as one line.
+5. The line leaves on the write lanes, SEC-DED encoded at the FIFO's output, after a WRITE command with the line's own address.
+
+Exit runs the same structure backwards. The partition reads its two line slots, turns each slot's 8 planes into the 8 words of its column, and the crossbar writes them as columns. Rows are then read out to channel ``r mod 4`` and written back without transposition. The SRAMs have one read and one write port, so the write phase of tile ``t+1`` and the read phase of tile ``t`` share every cycle.
+
+Both patterns rotate four channels into eight banks: channel ``c`` meets bank ``(c + k) mod 8``, with ``k = 4h + w`` for rows and ``k = 4h + r`` for columns. The crossbar is therefore a rotation by ``k`` in each direction, and no two channels meet one bank in a cycle.
+
+A host write passes its host port, the two-stage lock check, the partition's host queue, the sequencer, the write FIFO and the write lanes. A host read returns through the read lanes, the lane FIFOs, decode, the read return buffer and the host response port.
+
+Throughput
+----------
+
+Per tile each channel reads 16 words and writes 16 words. At one word a cycle each way, a tile takes 16 cycles, 512 bytes every 14.2 ns, or 36 GB/s. This needs every read lane and every write lane busy in every cycle of a conversion: one READ and one WRITE command every 8 cycles on each channel, with reads of tile ``t+1`` overlapping the write-back of tile ``t``.
+
+A line's read round trip is about ``tRL + 14`` cycles (command flop, ``tRL``, eight beats, two synchronizer stages, alignment and decode), 30 cycles at ``tRL = 16``. With a READ every 8 cycles, four lines are in flight, so the read return buffer holds four lines and the sequencer reserves a line before each READ. Host reads may hold at most three of them, so a host that stops taking responses cannot stop the walker. The lane FIFOs never fill, because the core side pops a beat from all four lanes in every cycle in which each holds one.
+
+The tile rate is met without host traffic. While a range converts, walker requests come first on each channel, and a host request that has waited 256 cycles at the head of its queue goes next. The worst host wait is stated in the Interface chapter.
+
+Read latency
+------------
+
+Counted in core cycles from the strobe edge at the pins to the ``core_clk`` edge that launches the first data flit on the host port, without contention. The bound is 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - total
+   * - beat written into the lane FIFO, Gray write pointer advanced on the strobe edge
+     - 0
+     - 0
+   * - pointer captured by synchronizer stage 1 (arrival bounded to 400 ps)
+     - at most 2
+     - 2
+   * - synchronizer stage 2
+     - 1
+     - 3
+   * - FIFO read and lane alignment register
+     - 1
+     - 4
+   * - SEC-DED decode and correct register
+     - 1
+     - 5
+   * - partition response register at its south edge
+     - 1
+     - 6
+   * - top response register beside the partition
+     - 1
+     - 7
+   * - host output register at the block's south edge
+     - 1
+     - 8
+
+About half a cycle is left, since the strobe tree and the phase of the capturing core edge come on top. No stage may be added. The response header of a read leaves as soon as the read is the oldest response on its channel, ahead of the data, and its SEC-DED status follows in a trailer flit.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SDC name
+     - source
+     - period
+     - reaches
+   * - core clock
+     - ``core_clk``
+     - port ``core_clk``
+     - 888.9 ps
+     - all datapath, SRAMs, every level
+   * - read strobes
+     - ``ch<c>_rd_dqs<l>`` at the top, ``rd_dqs<l>`` in a partition
+     - input ports
+     - 888.9 ps, unknown phase
+     - one lane's capture FIFO and Gray write pointer
+   * - write clocks
+     - ``ch<c>_wr_clk<l>``, ``wr_clk<l>``
+     - generated on the output port from ``core_clk``, inverted
+     - 888.9 ps
+     - forwarded with write lane ``l``
+   * - ring clock
+     - ``ring_clk``
+     - port ``ring_clk``
+     - 10 ns
+     - ring segments
+   * - scan clock
+     - ``scan_clk``
+     - port ``scan_clk``
+     - 5 ns
+     - every flip-flop in shift mode
+
+Every level muxes its own clock roots to ``scan_clk`` under ``scan_mode`` through ``dte_clock_mux``. Clock gates are ``dte_clock_gate`` (an ICG cell whose test enable is ``scan_en``), and synchronizers are ``dte_sync`` and ``dte_reset_sync``.
+
+The crossings are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+   * - strobe
+     - core
+     - per-lane asynchronous FIFO of 8 entries of 18 bits, 4-bit Gray write pointer, two-flop synchronizer; the fourth pointer bit serves an overflow assertion
+   * - ring
+     - core
+     - update toggle through a two-flop synchronizer, which loads core copies from the stable update registers
+   * - core
+     - ring
+     - status snapshot by a request and acknowledge handshake into a ring-side holding register, which ``ring_capture`` samples
+   * - reset inputs
+     - every domain
+     - ``dte_reset_sync`` for ``por_rst_n`` and ``ring_rst_n``, both edges of ``core_rst_n`` through ``dte_sync``
+
+Every crossing keeps ``set_max_delay -ignore_clock_latency`` of at most 888.9 ps with ``set_false_path -hold``, and each Gray pointer bus 400 ps, which bounds its bit-to-bit skew to 400 ps and its delay to well under one strobe period. No clock groups are used.
+
+Core clock tree budget, at SS with the 5% late derate and the port's driving cell: block pin to each partition's ``core_clk`` pin at most 280 ps, partition pin to flops at most 250 ps, 530 ps in total against 595 ps. The top's own flops and SRAM clock pins are balanced to the partitions' flops, and flat skew is at most 100 ps. Each strobe tree keeps its lane's capture flops within 25 ps. The launch flops of each write lane and its forwarded clock share one leaf branch, so the lane stays inside its window of 60 ps at SS and FF.
+
+Modes and resets
+----------------
+
+Sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and ``scan_en`` are 1 by case analysis and ``scan_clk`` clocks every flop. There is no capture mode in this release.
+
+The resets, their minimum lengths and what each clears are given in the Interface chapter (section Resets). The core reset is synchronized on both edges, so the state that it keeps (lock table, walker progress, buffer slots, core copies of configuration) never sees a partial update. Its synchronized assertion first stops every port and every state update, lets write launch issue every line of the write FIFO (each was answered when it entered), and clears the traffic state once the FIFO is empty, at least 12 cycles later. The minimum length of 96 cycles at a FIFO depth of 8 covers a full FIFO at 8 cycles a line, and the return of every outstanding read (``tRL + 8`` = 24 cycles), so the strobe-side pointers are released while the strobes are idle. Control flops take synchronous resets from these synchronizers, since ASAP7's scan flops have no asynchronous reset. Only the strobe-side write pointers, whose clock does not run during a reset, and the reset synchronizers themselves reset asynchronously.
+
+Power and IR drop
+-----------------
+
+Static IR drop is at most 3% per rail over the whole stack of levels, counting 3 mW per SRAM macro. It is shared out as 1% in a partition and 2% at the top, since the drops add. Partitions route to M6 with supply pins on M6. The top routes to M7 and joins them from M7.
