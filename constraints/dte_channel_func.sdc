@@ -26,6 +26,9 @@ set_timing_derate -late 1.05
 # functional mode: the clock muxes pass the functional clocks and the scan muxes their data inputs
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
+# the scan clock is idle in this mode; holding it stops it at the clock muxes, whose synthesized form
+# keeps a consensus term that the timer would otherwise pass it through
+set_case_analysis 0 [get_ports scan_clk]
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
