@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each fault below was shown with a failing case. The table gives the case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named as in the Verification chapter.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The entry map moves ``(r, w, k, b)`` to ``(w, b, r, k)``, an order-four permutation. Applying it again on exit sends ``W[1][0]`` bit 0 to line 0, word 0, bit 1. A tile of equal bytes hides this.
+     - serious
+     - Exit applies the inverse map through the reverse datapath: planes become column words in the partition, the crossbar writes columns and reads rows.
+     - bench ``roundtrip`` (random tiles and a walking bit, entry then exit, compared word for word, and the vertical image against the reference map); ``workload``
+   * - R2
+     - With the lane FIFO credit on the core side, one line is in flight per channel, so a tile takes at least ``24 + 2 tRL`` cycles, about 14 GB/s at ``tRL = 16``.
+     - serious
+     - ``tRL`` is stated (8 to 16). Lane FIFOs drain unconditionally into a read return buffer of four lines, reserved a line per READ.
+     - bench ``workload`` at ``tRL = 16`` prints ``cycles_per_tile``; the lane FIFO overflow assertion in the RTL
+   * - R3
+     - An entry stayed PENDING until earlier requests drained. A write accepted 10 cycles after FLUSH_DONE behind queued lines reached DRAM after the walker read the tile, and a write on another channel in the same cycle escaped the drain.
+     - serious
+     - DRAINING from the cycle that FLUSH_DONE is taken. Accesses whose check ends in or before that cycle are drained, later ones are refused.
+     - protocol models (message and pipeline); bench ``lock`` (write on another channel in the same cycle, one cycle later, behind a backlog)
+   * - R4
+     - Round robin per line between walker and host: one host line per tile on one channel gives 24 cycles a tile on all four, a host write burst 32.
+     - serious
+     - Walker priority while a range converts, a host request waiting 256 cycles goes next, and the host's worst wait is stated.
+     - bench ``workload`` (no host traffic) for the rate; bench ``hosttraffic`` measures the host's wait against the stated bound
+   * - R5
+     - Walker and host words shared one in-order response stream. Host 1 holding ``rsp_ready`` low stopped channel 1's walker words, lockstep stopped channel 0, and host 0's reads stopped.
+     - moderate
+     - Host and walker lines leave the read return buffer in separate queues, and host reads hold at most three of its four lines.
+     - bench ``hosttraffic`` (one host holds ``rsp_ready`` low through a conversion)
+   * - R6
+     - The header left at cycle 7 while beat 7 decoded at cycle 12, so its double error could not be reported. On a walker read an uncorrectable word was spread over eight re-encoded planes and vanished.
+     - serious
+     - SEC-DED status in a trailer flit. A column that holds an uncorrectable word is written with check bits that always decode as uncorrectable, and the error counter counts it.
+     - bench ``errors`` (double error in beat 7 of a host read, uncorrectable word on a walker read on entry and on exit)
+   * - R7
+     - A core reset cleared the lock table while a range was VERTICAL, and the next host read returned planes with status OK. A reset during write-back left lines half written with the original only in an untracked slot.
+     - serious
+     - ``por_rst_n`` added. A core reset keeps the lock table, walker progress and slots, and the walker rereads or rewrites the interrupted tile. Write launch finishes a started burst.
+     - bench ``core_reset`` (reset in each walker state and with a range VERTICAL, host read in the first cycle after release); message model with a core reset in every state
+   * - R8
+     - Trim codes came straight from ring update registers. A ring reset changed every code under traffic, and a tap switch under a toggling strobe can push a false beat. The reset's update toggle also cleared the sequencer's timing.
+     - serious
+     - Core copies of trim and timing, reset by power-on reset only. A new trim code is applied only while its lane is idle. A ring reset sends no update toggle.
+     - bench ``ring`` (ring reset and trim update during reads); the bench's check that a trim code changes only while its lane is idle
+   * - R9
+     - 300 ps at the top and 270 ps in the partition, plus the port driver's 45 ps and the 5% derate, give about 646 ps against 595.
+     - serious
+     - 280 ps from the block pin to each partition pin, driver included, and 250 ps inside the partition, both derated SS figures.
+     - the flat insertion and skew script on every clocked layout (not yet run: no clock tree in this release)
+   * - R10
+     - The only bound on the Gray pointers was 888.9 ps, so bit 0 at 60 ps and bit 2 at 700 ps met every constraint with 640 ps of skew.
+     - moderate
+     - ``set_max_delay 400 -ignore_clock_latency`` on each pointer bus.
+     - the constraints of both levels; the pointer skew script on the routed partition (not yet run)
+   * - R11
+     - A 599-bit FIFO entry at 16 entries is 9,584 flops, about 68% of the planned 8,400 um2 core before any logic.
+     - moderate
+     - Encode at the FIFO output (535-bit entries), count the read return buffer, plan a core of about 10,000 um2, and let the first synthesis set the depth.
+     - first synthesis count of each level, in the run records
+   * - R12
+     - The status snapshot was taken at the previous update, so errors after a ring reset read back as 0 until the next update.
+     - moderate
+     - The core refreshes a ring-side holding register continuously, and ``ring_capture`` samples it.
+     - bench ``errors`` reads the error counters by capture soon after the errors
+   * - R13
+     - With the strobe tree and a just-missed capturing edge, the host register launches at about 8.7 cycles, not 8.
+     - moderate
+     - The plan states half a cycle of margin and forbids added stages.
+     - bench ``latency`` with the strobe edge just after a core edge prints ``read_latency_cycles``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ``core_rst_n`` asserted asynchronously 20 ps before a clock edge collapses the walker's tile-counter enable inside its setup window, so kept state can take a value that is neither old nor new. Static timing does not time that assertion.
+     - serious
+     - Both edges of ``core_rst_n`` are synchronized. The synchronized assertion freezes kept state, lets a started burst finish, and clears traffic state 12 cycles later. ``por_rst_n`` stays asynchronous.
+     - RTL structure (``dte_core_reset``); bench ``core_reset`` with reset edges at several offsets around a clock edge
+   * - S2
+     - After a ring reset, a core reset reloaded the core copies from the cleared update registers, and the walker resumed with untrained trims and the wrong ``tRL``.
+     - serious
+     - Core copies and the update-toggle detector are reset by power-on reset only. A core reset keeps them.
+     - bench ``ring`` (ring reset, then a core reset during a conversion)
+   * - S3
+     - A core reset in DRAINING dropped a queued flush write. After release nothing was outstanding, the entry became CONVERTING, and the stale line was converted.
+     - serious
+     - A core reset returns every DRAINING entry to PENDING. The host repeats its unanswered writes and FLUSH_DONE.
+     - bench ``core_reset`` (reset while DRAINING); message model
+   * - S4
+     - After a core reset the host continued a write with data flit 4, which the block took as a header.
+     - moderate
+     - A core reset ends every host transfer. The host withdraws valid and drops partial requests and responses, and the first flit each way after release is a header.
+     - Interface chapter, section Reset and the host port; bench ``core_reset`` (reset in the middle of a write transfer and of a read response)
+   * - S5
+     - A host read of line X issued while the write to X waited in the write FIFO returned the old data. At the end of RESTORING, the entry was freed with its last writes still in the FIFO.
+     - serious
+     - A READ is held while its line matches a write FIFO entry whose WRITE is not yet issued. A range is done when every WRITE command of its last tile has been issued.
+     - bench ``ordering`` (write then read of one line behind a backlog); pipeline model
+   * - S6
+     - Host reads filled all four lines of the read return buffer with ``rsp_ready`` low, so the walker could reserve no line and lockstep stopped every channel.
+     - serious
+     - Host reads hold at most three lines, and walker requests pass a host read that has no free line.
+     - bench ``hosttraffic`` (one host holds ``rsp_ready`` low with four reads outstanding during a conversion)
+
+Later findings
+--------------
+
+These faults of the plan were found by the protocol models and while the RTL was written. They had the same treatment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A WRITE is answered when its line enters the write FIFO, and a core reset cleared the FIFO. The host had its OK and did not repeat the write, so DRAM kept the old line. Flush writes in DRAINING were lost the same way, and the range converted stale data.
+     - serious
+     - At a core reset, write launch issues every line of the write FIFO before the traffic state is cleared. The minimum core reset grows to 96 cycles at a depth of 8.
+     - message model (answered write kept, seen to fail on the old rule); bench ``core_reset``
+   * - M2
+     - FLUSH_DONE of entry 1 and then of entry 0 in the next cycle drained in the same cycle, and entry 0 converted first, against the plan's claim that conversions follow FLUSH_DONE order.
+     - moderate
+     - The specification states the order as the order of drain ends, same-cycle ones in entry order.
+     - pipeline model (order check)
+   * - C1
+     - A core reset cut off the response to an ENTER that had been taken. The repeated ENTER got OVERLAP, and the host never learned its entry. A repeated EXIT or FLUSH_DONE got INVALID the same way.
+     - moderate
+     - After a core reset the host reads the table states over the ring before it repeats a command.
+     - Interface chapter, section Reset and the host port; bench ``core_reset``
