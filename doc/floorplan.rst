@@ -19,7 +19,7 @@ The flow runs in stages, and each stage saves its database and a DEF under ``bui
    * - ``3_2_scan_stitch``
      - scan chains stitched by location, lockup latches
    * - ``3_place``
-     - design repair, detailed placement, timing report at SS
+     - design repair, setup repair, detailed placement, timing report at SS
    * - ``views``
      - abstract LEF and SS Liberty of the placed partition, for the top
 
@@ -106,7 +106,9 @@ No region or guide is set. The pins alone draw the units into the planned order,
 
 A tap cell stands in every row, every 25 um, with one at each end of every row, so no cell is more than about 13 um from a tap along either well (the kit allows 30 um). The partition has no macros, so no row is cut short.
 
-Routing uses M2 to M6. The global placement runs timing-driven and routability-driven at a target density of 0.68. The repair after it fixes slew, capacitance and fanout only; timing repair follows the clock tree.
+Routing uses M2 to M6. The global placement runs timing-driven and routability-driven at a target density of 0.68. The design repair after it fixes slew, capacitance and fanout, and a setup repair then aims at 20 ps of slack, about 2% of the period, which is kept for the clock tree and the routes. Hold is repaired after the clock tree.
+
+The write lanes (``wr_dq``, ``ca``) are left out of the setup repair. They are timed against the falling edge of their forwarded clocks, and before the clock tree those clocks have no insertion delay while the launch flip-flops' clock-to-output delay is counted in full, so the lanes miss by about 180 ps whatever the repair does. A setup repair that counts them spends its passes on them, and it left the top's range compare at -66 ps. Once the tree is built, the forwarded clock and the launch flip-flops of a lane share one leaf branch and the window is judged there. The lanes are timed again for the report.
 
 Power grid
 ~~~~~~~~~~
@@ -256,6 +258,34 @@ Partition views
 ---------------
 
 The top is placed on an abstract LEF and an SS Liberty view of the placed partition, written under ``build/dte_channel/views/``. The view is written in a session with the SS corner alone, from a copy of the functional constraints without the ``set_driving_cell`` lines, since the top times the partition's inputs with its own drivers.
+
+Timing at placement
+-------------------
+
+The placed levels are timed at SS with the functional constraints: 5% OCV derate, 25 ps setup uncertainty, ideal clocks, scan flip-flops, lockup latches and clock gates in place, and wires estimated from the placement. The top is timed on the partition's SS view. The write lanes are listed apart, for the reason given under the partition's placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - worst setup slack, other paths
+     - worst path
+     - write lanes, worst slack
+     - TNS with the write lanes
+   * - ``dte_channel``
+     - +66.7 ps
+     - ``g_lane[3].u_lane.u_pointer_sync.stage2`` to ``read_pointer``
+     - -182.4 ps
+     - -14.0 ns
+   * - ``dte``
+     - +48.2 ps
+     - ``u_host_port0.s1_low`` to ``s2_match``
+     - -173.4 ps
+     - -52.6 ns
+
+Both levels run the same placement steps. Without the setup repair, the top's worst path was the stage-1 range compare of the host ports (``s1_low`` to ``s2_match``) at -180 ps. The compare is about 16 gates deep, and its inputs come from the lock table at the centre of the strip, so the wires and buffers between a host port and the table added up to 320 ps. The repair meets it by sizing, threshold voltage and buffering, with 48 ps to spare.
+
+``build/<level>/flow/reports/3_place_timing.txt`` holds the worst slack, the TNS, the area, the ten worst paths other than the write lanes and the worst slack of each path group.
 
 Checks
 ------

@@ -42,4 +42,5 @@ set m6_m7_cut_pitch 0.078
 
 # placement
 set place_density 0.6
+set setup_margin 20
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -25,4 +25,5 @@ set strap_m6_pitch 5.4
 
 # placement
 set place_density 0.68
+set setup_margin 20
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
