@@ -39,9 +39,10 @@ define equiv_prove
 	@grep -h "Verdict:" $(1)/run.log | sed "s/.*Verdict: /equivalence: /"
 endef
 
-.PHONY: ci-equiv equiv-synth check-equiv-fails
+.PHONY: ci-equiv equiv-synth check-equiv-fails check-equiv-scan-form
 
-ci-equiv: $(BUILD)/dte_channel/flow/3_place.odb $(EQUIV_JOB) tools/equiv_netlist.py
+# the placed netlist is read with its scan flops rewritten, so that rewrite is proved first
+ci-equiv: check-equiv-scan-form $(BUILD)/dte_channel/flow/3_place.odb $(EQUIV_JOB) tools/equiv_netlist.py
 	$(call equiv_prove,$(EQUIV_ROOT)/placed,$(EQUIV_PLACED))
 
 equiv-synth: $(EQUIV_SYNTH)/dte_channel.v $(EQUIV_JOB) tools/equiv_netlist.py
@@ -58,4 +59,30 @@ check-equiv-fails: $(EQUIV_SYNTH)/dte_channel.v $(EQUIV_JOB) tools/equiv_netlist
 	  echo "equivalence: the changed gate is found, as it must be"; \
 	else \
 	  echo "equivalence: the changed gate is not found (exit $$(cat $(EQUIV_ROOT)/damaged/status))"; exit 1; \
+	fi
+
+# every scan flop that the scan swap can place, against the multiplexer and flop that the netlist copy
+# writes for it, with SE and SI free; then a copy with the two inputs crossed, which must differ
+EQUIV_SCAN_CELLS := $(foreach drive,1 2 3,$(foreach flavor,R L SL,SDFHx$(drive)_ASAP7_75t_$(flavor)))
+EQUIV_SCAN_FORM = $(EQUIV_ROOT)/scan_form
+
+check-equiv-scan-form: tools/equiv_netlist.py tests/cases/equiv_scan_cell.v tests/cases/equiv_damage_scan_form.py
+	@test -n "$(EQUIV_LIBERTY)" || { echo "equivalence: no SS libraries under $(PLATFORM_DIR)/lib/NLDM"; exit 1; }
+	@rm -rf $(EQUIV_SCAN_FORM)
+	@mkdir -p $(EQUIV_SCAN_FORM)/in
+	@for cell in $(EQUIV_SCAN_CELLS); do \
+	  sed "s/@CELL@/$$cell/" tests/cases/equiv_scan_cell.v > $(EQUIV_SCAN_FORM)/in/$$cell.v; \
+	  python3 tools/equiv_netlist.py --top scan_cell $(EQUIV_SCAN_FORM)/in/$$cell.v $(EQUIV_SCAN_FORM)/in/$$cell.form.v > /dev/null || exit 1; \
+	  ( cd $(EQUIV_SCAN_FORM) && eqcheck in/$$cell.v in/$$cell.form.v --top scan_cell $(addprefix --lib ,$(EQUIV_LIBERTY)) \
+	    --paired --clock CLK --threads 1 --wall 60 > $$cell.log 2>&1 ) \
+	    || { tail -n 5 $(EQUIV_SCAN_FORM)/$$cell.log; echo "equivalence: $$cell differs from its multiplexer and flop"; exit 1; }; \
+	done
+	@echo "equivalence: $(words $(EQUIV_SCAN_CELLS)) scan flops equal to their multiplexer and flop"
+	@python3 tests/cases/equiv_damage_scan_form.py $(EQUIV_SCAN_FORM)/in/SDFHx1_ASAP7_75t_R.form.v $(EQUIV_SCAN_FORM)/in/damaged.v
+	@cd $(EQUIV_SCAN_FORM) && { eqcheck in/SDFHx1_ASAP7_75t_R.v in/damaged.v --top scan_cell $(addprefix --lib ,$(EQUIV_LIBERTY)) \
+	  --paired --clock CLK --threads 1 --wall 60 > damaged.log 2>&1; echo $$? > damaged.status; }
+	@if [ "$$(cat $(EQUIV_SCAN_FORM)/damaged.status)" = 1 ]; then \
+	  echo "equivalence: the crossed multiplexer is found, as it must be"; \
+	else \
+	  echo "equivalence: the crossed multiplexer is not found (exit $$(cat $(EQUIV_SCAN_FORM)/damaged.status))"; exit 1; \
 	fi

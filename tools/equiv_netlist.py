@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-parser = argparse.ArgumentParser(description="copy a flat netlist with some top-level outputs turned into wires")
+parser = argparse.ArgumentParser(description="copy a flat netlist for the equivalence check, with some top-level outputs turned into wires and every scan flop written as a multiplexer and a plain flop")
 parser.add_argument("--top", required=True)
 parser.add_argument("--remove-port", action="append", default=[], dest="ports")
 parser.add_argument("netlist")
@@ -37,5 +37,53 @@ for port in args.ports:
     if count != 1:
         sys.exit(f"{args.netlist}: output {port} is declared {count} times in {args.top}")
 
+# scan flops
+# eqcheck's search for a relation between the registers slows down and can run out of budget when
+# thousands of flops are SDFH cells, even with SE held at 0. Each SDFHx<n> is therefore written as an
+# AO22x1 that selects SI when SE is high, feeding a DFFHQNx<n> of the same drive, threshold and name.
+# The cell's next state (!D & !SE) | (!D & !SI) | (SE & !SI) is !(SE ? SI : D) and QN is the stored
+# state in both, so the copy is exact for every SE and SI, which check-equiv-scan-form proves per cell.
+if re.search(r"\bscan_form_", body):
+    sys.exit(f"{args.netlist}: names starting with scan_form_ are already in use")
+
+flop = re.compile(r"^(\s*)SDFHx([1-3])_ASAP7_75t_(R|L|SL)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.S | re.M)
+connection = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()\s]+)\s*\)")
+
+def net_name(name):
+    return name.rstrip() + " " if name.startswith("\\") else name
+
+inverted_enables = {}
+added_cells = []
+added_nets = []
+
+def present(match):
+    indent, drive, flavor, instance, pins = match.groups()
+    nets = {pin: net_name(net) for pin, net in connection.findall(pins)}
+    absent = [pin for pin in ("CLK", "D", "SE", "SI", "QN") if pin not in nets]
+    if absent:
+        sys.exit(f"{args.netlist}: scan flop {instance.strip()} has no connection on {' '.join(absent)}")
+    enable = nets["SE"]
+    if enable not in inverted_enables:
+        inverted = f"scan_form_enable_n_{len(inverted_enables)}"
+        inverted_enables[enable] = inverted
+        added_nets.append(inverted)
+        added_cells.append(f" INVx1_ASAP7_75t_R scan_form_inverter_{len(inverted_enables) - 1} (.A({enable}), .Y({inverted}));")
+    index = len(added_nets) - len(inverted_enables)
+    data = f"scan_form_data_{index}"
+    added_nets.append(data)
+    added_cells.append(f" AO22x1_ASAP7_75t_{flavor} scan_form_mux_{index} (.A1({enable}), .A2({nets['SI']}), "
+                       f".B1({inverted_enables[enable]}), .B2({nets['D']}), .Y({data}));")
+    return f"{indent}DFFHQNx{drive}_ASAP7_75t_{flavor} {instance.strip()} (.CLK({nets['CLK']}), .D({data}), .QN({nets['QN']}));"
+
+body, presented = flop.subn(present, body)
+other = re.search(r"^\s*(SDF\w+)\s", body, re.M)
+if other:
+    sys.exit(f"{args.netlist}: scan flop {other.group(1)} has no plain form here")
+
+declarations = "".join(f"\n wire {net};" for net in added_nets)
+cells = "".join(f"{cell}\n" for cell in added_cells)
+
 with open(args.output, "w") as target:
-    target.write(text[:header.start()] + new_header + body + text[end:])
+    target.write(text[:header.start()] + new_header + declarations + body + cells + text[end:])
+if presented:
+    print(f"{args.output}: {presented} scan flops written as multiplexer and flop, {len(inverted_enables)} enable nets")
