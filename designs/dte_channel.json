@@ -87,9 +87,9 @@
       "rtl/dte_top_ring.sv",
       "rtl/dte_walker.sv",
       "model/dte_ref_pkg.sv",
-      "tb/dte_tb_pkg.sv",
       "views/dte_strobe_trim/dte_strobe_trim.sv",
       "views/fakeregfile_128x64/fakeregfile_128x64.sv",
+      "tb/dte_tb_pkg.sv",
       "tb/dte_tb_core_die.sv",
       "tb/dte_tb_host.sv",
       "tb/dte_tb.sv"
@@ -100,15 +100,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=round_trip",
-      "+test=lock_table",
-      "+test=host_traffic",
-      "+test=errors",
-      "+test=core_reset",
-      "+test=ring",
-      "+test=resets",
-      "+test=ordering",
-      "+test=random +seed=1"
+      "+test=roundtrip +seed=3",
+      "+test=lock +seed=4",
+      "+test=hosttraffic +seed=5",
+      "+test=errors +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=ring +seed=8",
+      "+test=resets +seed=9",
+      "+test=ordering +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
     ],
     "instance": "dut.u_channel0"
   },

@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
-# Usage: scripts/run_bench.sh [verilator|simulator|both] [RUN ...]
-#   RUN is one entry of the run list below, such as "+test=errors"; default: every run.
-#   SIMULATOR holds the command line of the four-state simulator (tools/README.rst names it).
-#   RTL_FILES replaces the design's file list, and PERIOD_NS the core clock period.
+# usage: scripts/run_bench.sh [verilator|simulator|both] [RUN ...]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,9 +9,9 @@ mode="${1:-verilator}"
 runs=(
   "+test=workload"
   "+test=latency"
-  "+test=round_trip +seed=3"
-  "+test=lock_table +seed=4"
-  "+test=host_traffic +seed=5"
+  "+test=roundtrip +seed=3"
+  "+test=lock +seed=4"
+  "+test=hosttraffic +seed=5"
   "+test=errors +seed=6"
   "+test=core_reset +seed=7"
   "+test=ring +seed=8"
@@ -27,11 +24,12 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
+# RTL_FILES and PERIOD_NS override the design's files and the core clock period
 period="${PERIOD_NS:-0.8889}"
 out=build/bench
 mkdir -p "$out"
 
-rtl="${RTL_FILES:-rtl/dte_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/dte_pkg.sv$' | sort | tr '\n' ' ')}"
+rtl="${RTL_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("designs/dte.json"))["files"]))')}"
 bench="views/fakeregfile_128x64/fakeregfile_128x64.sv tests/models/ICGx1_ASAP7_75t_R.sv
   model/dte_ref_pkg.sv views/dte_strobe_trim/dte_strobe_trim.sv
   tb/dte_tb_pkg.sv tb/dte_tb_core_die.sv tb/dte_tb_host.sv tb/dte_tb.sv"
@@ -49,8 +47,8 @@ run_one() {
   local start=$SECONDS
   "$@" > "$log" 2>&1 || true
   local last
-  last=$(grep -v '^FIGURE \|^- \|^$' "$log" | tail -n 1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|%Fatal' "$log"; then
+  last=$(grep '^BENCH ' "$log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|^ERROR\|%Error\|%Fatal' "$log"; then
     echo "pass  $((SECONDS - start)) s  ${log}"
     return 0
   fi
@@ -77,7 +75,7 @@ fi
 
 if [ "$mode" = simulator ] || [ "$mode" = both ]; then
   if [ -z "${SIMULATOR:-}" ]; then
-    echo "run_bench: SIMULATOR is not set" >&2
+    echo "run_bench: SIMULATOR is not set to the four-state simulator's command (see tools/README.rst)" >&2
     exit 2
   fi
   for run in "${runs[@]}"; do

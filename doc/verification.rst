@@ -1,0 +1,154 @@
+Verification
+============
+
+The top-level testbench ``dte_tb`` checks ``dte`` at its ports only, against a reference model written from the Interface chapter. The design stands once, as ``dut``, with its parameters as written. The bench makes no reference into ``dut``, uses no DPI and writes no files. Every run ends with ``BENCH PASS`` or ``BENCH FAIL``, after a ``CHECKS`` line that names the checks the run made and how often, and the review findings it covers.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - unit
+     - contents
+   * - ``model/dte_ref_pkg.sv``
+     - ``dte_ref_pkg``
+     - entry map and its inverse, SEC-DED (72,64) encode and decode with the poison pattern, beat layout on the lanes, host flit formats, and the range-lock table with the status of every operation
+   * - ``views/dte_strobe_trim/dte_strobe_trim.sv``
+     - ``dte_strobe_trim``
+     - behavioural model of the strobe trim cell
+   * - ``tb/dte_tb_pkg.sv``
+     - ``dte_tb_pkg``
+     - state shared by the bench: core-die memories, expected image, host requests and results, injected faults, the ring configuration, and the checks of the scoreboard
+   * - ``tb/dte_tb_core_die.sv``
+     - ``dte_tb_core_die``
+     - one core die per channel
+   * - ``tb/dte_tb_host.sv``
+     - ``dte_tb_host``
+     - the four host channels and the bench's copy of the lock table
+   * - ``tb/dte_tb.sv``
+     - ``dte_tb``
+     - clocks and resets, the ring driver, conversion checks and the tests
+
+``core_clk`` takes its period from the plusarg ``+period_ns``. The bench samples the block's outputs 50 ps before each rising ``core_clk`` edge and drives its inputs 100 ps after it, so the bench works unchanged on a netlist without delays. ``ring_clk`` runs at 10 ns and ``scan_clk`` at 5 ns, with ``scan_mode``, ``scan_en`` and ``scan_in`` held at 0. Random choices come from the bench's own generator, seeded by ``+seed``, so a run repeats exactly in any simulator.
+
+Models
+------
+
+Core dies
+~~~~~~~~~
+
+Each die holds a sparse memory of 72-bit beats. A beat that was never written holds a word derived from the seed and its address, with clean check bits. Commands are taken from ``ca`` on each rising edge of ``wr_clk[0]`` and executed in bus order. A READ returns the line's 8 beats on all four lanes, beat ``i`` with its raw strobe rising ``tRL + i`` cycles after the command plus the channel's strobe phase, and the data changes with the raw strobe. The raw strobe of lane ``l`` passes one ``dte_strobe_trim``, coded from ``ch<c>_rd_trim``, to ``ch<c>_rd_dqs[l]``. A WRITE's beats are sampled per lane on the rising edge of ``wr_clk[l]`` in the 8 cycles after the command. A READ sees every WRITE issued before it, including beats still on their way, and no WRITE issued after it.
+
+A die fails the run when two READs or two WRITEs are fewer than 8 cycles apart, a lane misses a beat of a WRITE, a written beat carries check bits that are neither its own nor the poison pattern, ``ca`` holds command 3 or is unknown outside a reset, a command appears more than 5 cycles after ``core_rst_n`` falls (the block stops issuing at the synchronized assertion, on the third edge), or a lane's trim code changes less than ``trl + 12`` cycles after a READ command. A test can flip one or two bits of a chosen beat of a chosen line as it is returned. Every returned beat that decodes as corrected or uncorrectable is logged with its time for the error counters.
+
+Strobe trim cell
+~~~~~~~~~~~~~~~~
+
+The model delays ``strobe_in`` by ``124 + 20 * code`` ps. Its output always follows the tap that the current code selects, so a code change under a pulse splits the pulse the way the cell does.
+
+Hosts
+~~~~~
+
+Each host sends headers and data flits in request order, with gaps and ``rsp_ready`` back-pressure where a run asks for them, and can fill the header bits that the Interface chapter leaves unnamed with random values. The monitor checks the operation, tag and order of every response, the status against the bench's lock table, the allocated entry of an ENTER, and for a READ the eight words and the trailer against the expected image and any injected fault. Each response is judged when its header arrives, from the image at that moment, since responses leave in request order.
+
+At a core or power-on reset the host withdraws valid, drops partial requests and responses, and after release repeats every request that was not answered, header first. From the third ``core_clk`` edge after a reset falls until the third edge after it rises, every ``host<c>_req_ready`` and ``host<c>_rsp_valid`` must be low. Because a core reset clears the write FIFO, the host also repeats every WRITE answered in the 600 cycles before the reset.
+
+The bench's lock table takes READ and WRITE at the cycle their header is accepted, and ENTER, FLUSH_DONE and EXIT one a cycle in channel order. An access to a PENDING range that is still unanswered when FLUSH_DONE is accepted, or one accepted before that FLUSH_DONE is answered, may be OK or LOCKED, since the ports do not show when its check ends. The image then follows the answer, so a write answered OK must appear in the converted range. The lock run forms its races on idle ports and holds the design to the exact rule: an access whose header is accepted in the cycle of FLUSH_DONE is OK, one accepted a cycle later is LOCKED.
+
+Ring driver
+~~~~~~~~~~~
+
+The driver changes ``ring_capture``, ``ring_shift``, ``ring_update`` and ``ring_si`` on falling ``ring_clk`` edges and reads ``ring_so`` there. An access is a capture, 292 shifts and, for a write, an update, about 2.9 us. The bench always shifts in its own configuration, so a read leaves the update registers unchanged. Each capture is checked against the bench: ``trl`` and the trim codes equal the update registers (16 after a ring or power-on reset), each error counter lies between the faults that are older than the status age (60 ns plus 16 cycles for decode) and all faults up to the capture, the table states agree with the bench's table or its previous state within the status age, and the walker fields name a converting entry with no more tiles to go than it has.
+
+Scoreboard
+~~~~~~~~~~
+
+The expected image holds every word of the quadrant by global line, with a poison flag. Host writes change it when they are answered OK. A conversion is judged once every line of its range has been written since its FLUSH_DONE or EXIT and the ring shows the entry VERTICAL or free after the status age. The reference transform is then applied to the image, with uncorrectable words taken as read and their columns poisoned, and every word of the range is compared with the dies, check bits included. At the end of every run the whole image and every written beat are compared once more.
+
+Figures
+~~~~~~~
+
+``FIGURE cycles_per_tile`` is the time between the first walker WRITE of the tile a quarter into the range and of the tile three quarters into it, divided by the tiles between them, at the slowest channel. ``FIGURE read_latency_cycles`` is the largest time, over the latency run's reads, from the first beat's strobe edge at ``ch<c>_rd_dqs[0]`` to the ``core_clk`` edge that launches the first data flit on the host port.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - review findings
+     - resets
+   * - ``+test=workload``
+     - entry and exit of 64 tiles at ``tRL`` 16 with no host traffic, figure ``cycles_per_tile``, round trip to the first contents; the activity run for power
+     - R1, R2
+     - power-on
+   * - ``+test=latency``
+     - 24 uncontended reads, the first at a strobe phase that puts the strobe edge at the pins 20 ps after a core edge, two more phases; figure ``read_latency_cycles``
+     - R13
+     - power-on
+   * - ``+test=roundtrip +seed=3``
+     - 16 random tiles, 16 walking-bit tiles and one walking-zero tile through entry and exit; each walking bit found where the map puts it; every word compared with the original
+     - R1
+     - power-on
+   * - ``+test=lock +seed=4``
+     - ENTER refusals in their order of checks (unaligned base, unaligned size, empty, beyond 2 GiB, overlap, full), the last tile of the quadrant, unknown operations, four ENTERs and four FLUSH_DONEs in one cycle, conversion order, WRITE and READ in the cycle of FLUSH_DONE and one cycle later, a flush write behind a backlog, accesses refused in DRAINING, CONVERTING, VERTICAL and RESTORING, FLUSH_DONE and EXIT refused, walker fields on the ring
+     - R3
+     - power-on
+   * - ``+test=hosttraffic +seed=5``
+     - a read trickle on all hosts and a write burst during a 48-tile entry, the worst wait at the head of a queue against 256 + 8 cycles and 16 of pipeline; host 1 holds ``rsp_ready`` low with six reads outstanding while a 32-tile entry and the other hosts complete
+     - R4, R5, S6
+     - power-on
+   * - ``+test=errors +seed=6``
+     - single flips in every lane and check bit, two flips in beat 7 and in beat 0 of host reads, an uncorrectable and a corrected word on walker reads at entry and at exit, host reads of poisoned words, error counters by capture 60 ns plus decode after the last fault and after a core reset
+     - R6, R12
+     - power-on, core
+   * - ``+test=core_reset +seed=7``
+     - core resets early, mid-way and late in an entry, with a range VERTICAL and a READ in the first cycle after release (LOCKED), twice in an exit, while DRAINING (the repeated flush write and FLUSH_DONE convert), in a write transfer and in a read response, with edges 1, 20, 150 and 300 ps before and after a core edge
+     - R7, S1, S3, S4
+     - core, each walker state
+   * - ``+test=ring +seed=8``
+     - trained ``trl`` and trims, a ring reset under traffic (traffic and ``rd_trim`` unchanged), a trim update while reads stream, a ring reset and then a core reset during an entry (trims survive, the conversion is correct)
+     - R8, R12, S2
+     - ring, core
+   * - ``+test=resets +seed=9``
+     - power-on at its minimum length, core, ring and power-on resets alone and all together under traffic, each with an access in the first cycle after it, core resets swept across a ring update and across a read return, ring resets across the status handshake with a capture one status age after each
+     - R7, R8, R12
+     - all, alone and together
+   * - ``+test=ordering +seed=10``
+     - 24 writes, then write and read pairs of one line, behind a backlog during a conversion, with back-pressure and gaps on every host; write and read pairs without a conversion
+     - R4, R5, S5
+     - power-on
+   * - ``+test=random +seed=11``, ``+seed=12``
+     - random reads and writes on all hosts with random back-pressure, gaps and unnamed header bits, faults on host reads, two random ranges entered and exited under traffic
+     - R3, R6
+     - power-on
+
+R9 to R11 are physical and have no bench run. Every run holds ``por_rst_n`` low for its minimum length from the start. ``scripts/run_bench.sh`` builds the bench with Verilator and runs the list above, and runs it in the four-state simulator as well, whose command line tools/ gives.
+
+Readings of the Interface chapter
+---------------------------------
+
+Where the Interface chapter leaves a choice, the bench takes these readings:
+
+- A READ or WRITE is checked a fixed number of cycles after its header is accepted, the same on every channel and for every operation, in the directed races of the lock run. Elsewhere the order against a FLUSH_DONE on another channel is judged only within the bounds the ports show.
+- The host ports rest during a power-on reset by the same rule as during a core reset.
+- The status age bound holds again one status age after ``ring_rst_n`` rises. A capture in the first ring cycle after a ring reset may be ignored, so that capture is checked only for its configuration fields.
+- A core reset may lose a WRITE that was answered but still in the write FIFO, so the host repeats recent answered writes.
+- The worst host wait is measured from acceptance or from the service of the request ahead, plus 16 cycles for the lock check and the queues, and a WRITE counts as served when it is answered.
+
+Not checked
+-----------
+
+The bench does not check:
+
+- anything inside the block, such as lane FIFO overflow, the Gray pointers, the read return buffer's reservations or the ``tile_*`` ports of a partition, except through their effect at the ports
+- timing, pulse widths and data valid windows at the pins, since the RTL and the netlists run without delays
+- the core copy of ``trl``, which no port shows, so only the trim codes show that trained values survive a reset
+- scan shift and ``scan_out``, and ``scan_mode`` or ``scan_en`` at 1
+- counter saturation at 65,535, and ``trl`` outside 8 to 16
+- the bits of a response header that the Interface chapter does not name
+- a host that holds ``rsp_ready`` low with reads outstanding from before a FLUSH_DONE, which the drain rule would wait on
