@@ -3,15 +3,15 @@ PNR := laypnr -threads 4 -exit
 FLOW_STAGES := 1_floorplan 2_scan 3_1_global_place 3_2_scan_stitch 3_place
 .SECONDARY: $(foreach level,dte_channel dte,$(foreach stage,$(FLOW_STAGES),$(BUILD)/$(level)/flow/$(stage).odb \
   $(BUILD)/$(level)/flow/$(stage).def $(BUILD)/$(level)/flow/$(stage).hash)) \
-  $(BUILD)/dte_channel/views/dte_channel.lef $(BUILD)/dte_channel/views/dte_channel_ss.lib
+  $(addprefix $(BUILD)/dte_channel/views/,dte_channel.lef dte_channel_ss.lib dte_channel_tt.lib dte_channel_ff.lib)
 
-# level, stage input, script, stage name
+# level, stage input, script, stage name, view corner (SS if left out)
 define pnr_stage
 	@mkdir -p $(BUILD)/$(1)/flow/logs
 	@echo "place and route: $(1) $(4)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_RESULTS=$(BUILD)/$(1)/flow FLOW_LEVEL=$(1) \
 	  SDC=$(SDC_$(1)) STAGE_INPUT=$(2) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
-	  VIEW_DIR=$(CHANNEL_VIEWS) VIEW_CORNER=SS \
+	  VIEW_DIR=$(CHANNEL_VIEWS) VIEW_CORNER=$(or $(5),SS) \
 	  $(PNR) $(3) > $(BUILD)/$(1)/flow/logs/$(4).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/flow/logs/$(4).log; exit 1; }
 	@grep -h "^floorplan:\|^scan swap:\|^scan stitch:\|^placed:\|^checks passed" $(BUILD)/$(1)/flow/logs/$(4).log || true
 endef
@@ -31,10 +31,17 @@ $(BUILD)/%/flow/3_2_scan_stitch.odb: $(BUILD)/%/flow/3_2_scan_stitch.hash $(BUIL
 $(BUILD)/%/flow/3_place.odb: $(BUILD)/%/flow/3_place.hash $(BUILD)/%/flow/3_2_scan_stitch.odb
 	$(call pnr_stage,$*,$(BUILD)/$*/flow/3_2_scan_stitch.odb,flow/$*/place.tcl,3_place)
 
-$(BUILD)/%/views/dte_channel.lef: $(BUILD)/%/views/views.hash $(BUILD)/%/flow/3_place.odb
-	$(call pnr_stage,$*,$(BUILD)/$*/flow/3_place.odb,flow/$*/views.tcl,views)
+# each corner in a session of its own; the SS session also writes the LEF
+$(BUILD)/%/views/dte_channel_ss.lib: $(BUILD)/%/views/views.hash $(BUILD)/%/flow/3_place.odb
+	$(call pnr_stage,$*,$(BUILD)/$*/flow/3_place.odb,flow/$*/views.tcl,views_ss,SS)
 
-$(BUILD)/%/views/dte_channel_ss.lib: $(BUILD)/%/views/dte_channel.lef ;
+$(BUILD)/%/views/dte_channel_tt.lib: $(BUILD)/%/views/views.hash $(BUILD)/%/flow/3_place.odb
+	$(call pnr_stage,$*,$(BUILD)/$*/flow/3_place.odb,flow/$*/views.tcl,views_tt,TT)
+
+$(BUILD)/%/views/dte_channel_ff.lib: $(BUILD)/%/views/views.hash $(BUILD)/%/flow/3_place.odb
+	$(call pnr_stage,$*,$(BUILD)/$*/flow/3_place.odb,flow/$*/views.tcl,views_ff,FF)
+
+$(BUILD)/%/views/dte_channel.lef: $(BUILD)/%/views/dte_channel_ss.lib ;
 $(BUILD)/%/flow/2_scan.def: $(BUILD)/%/flow/2_scan.odb ;
 $(BUILD)/%/flow/3_2_scan_stitch.v: $(BUILD)/%/flow/3_2_scan_stitch.odb ;
 $(BUILD)/%/flow/3_place.def: $(BUILD)/%/flow/3_place.odb ;
