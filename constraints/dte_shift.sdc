@@ -1,6 +1,14 @@
 # scan clock
 create_clock -name scan_clk -period 5000 [get_ports scan_clk]
 
+# idle functional clocks at the partitions
+# the partition views are written in the functional mode, so their clock pins need a clock here too; it is created
+# on the partition pins, not on the ports, to keep it out of the top's clock muxes, whose synthesized form would pass it
+set period 888.9
+create_clock -name core_clk -period $period [get_pins u_channel*/core_clk]
+create_clock -name rd_dqs -period $period [get_pins u_channel*/rd_dqs*]
+create_clock -name ring_clk -period 10000 [get_pins u_channel*/ring_clk]
+
 # margins
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -28,3 +36,11 @@ set_input_delay {*}$scan -max 2000 $inputs
 set_input_delay {*}$scan -min 0 $inputs
 set_output_delay {*}$scan -max 2000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
+
+# top to partition and back: inside a partition every register runs on scan_clk in this mode, so no transfer between
+# scan_clk and an idle clock is real; the paths keep the functional mode's one-period bound, without a hold check
+set idle [get_clocks {core_clk rd_dqs ring_clk}]
+set_max_delay -ignore_clock_latency $period -from [get_clocks scan_clk] -to $idle
+set_max_delay -ignore_clock_latency $period -from $idle -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to $idle
+set_false_path -hold -from $idle -to [get_clocks scan_clk]

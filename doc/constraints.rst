@@ -16,7 +16,7 @@ The block and its partition are constrained in two modes, each in its own file. 
      - ``constraints/dte_channel_func.sdc``
      - ``constraints/dte_channel_shift.sdc``
 
-In the functional mode ``scan_mode`` and ``scan_en`` are held at 0 by case analysis. In the shift mode both are held at 1, every clock mux selects ``scan_clk``, and only ``scan_clk`` is defined. The synthesis and the layout flow use the functional files.
+In the functional mode ``scan_mode`` and ``scan_en`` are held at 0 by case analysis. In the shift mode both are held at 1, every clock mux selects ``scan_clk``, and only ``scan_clk`` is defined at the ports. The synthesis and the layout flow use the functional files.
 
 Clocks
 ------
@@ -52,6 +52,31 @@ Clocks
 Every clock has an uncertainty of 25 ps for setup and 10 ps for hold. Cell and net delays are derated by 5%, early and late. The ``fakeregfile_128x64`` macros have a typical view only, so their cell delays are derated by 10%, and timing into and out of them is an estimate. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF.
 
 In the shift mode the forwarded write clocks carry the inverted ``scan_clk`` and are timed as outputs against ``scan_clk``, because a clock generated there would take the 888.9 ps period limit.
+
+Partitions in the shift mode
+----------------------------
+
+The top is timed on the partition's Liberty views, which are written from the functional constraints. In a view every register is clocked from ``core_clk``, ``rd_dqs[l]`` or ``ring_clk``, and ``scan_clk`` has no arcs, because it is held at 0 in that mode. Sign-off takes one view a corner for every mode, so in the top's shift mode these clock pins must still carry a clock. The shift constraints of ``dte`` therefore define three idle clocks on the partition pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+   * - ``core_clk``
+     - pins ``u_channel<c>/core_clk``
+     - 888.9
+   * - ``rd_dqs``
+     - pins ``u_channel<c>/rd_dqs[l]``
+     - 888.9
+   * - ``ring_clk``
+     - pins ``u_channel<c>/ring_clk``
+     - 10000
+
+They are created on the partition pins and not on the ports, because the top's own clock muxes keep a consensus term in their synthesized form and would pass a port clock to the top's registers beside ``scan_clk``. Holding the ports by case analysis is no alternative, because a register clock pin of a view that is held constant counts as unclocked. Inside the partition every register runs on ``scan_clk`` in this mode, so no transfer between ``scan_clk`` and an idle clock is real. Sign-off still asks a bound of every crossing, so these paths keep the functional mode's bound of one core period (888.9 ps, clock latency ignored), and their hold checks are removed.
+
+As a result, the top's shift mode times its own registers and ports, and the paths between them and a partition only against that bound. The block's forwarded write clocks and scan outputs are driven through the views' ``core_clk`` arcs, so at the top they too are bounded by it and not by their 2000 ps output delay. The partition's scan chains are timed by its own shift-mode sign-off, whose port budgets are given under Partition port budgets. Note that hold on the top wiring between a partition's scan pins and the block's scan ports is judged at neither level.
 
 Block port budgets
 ------------------

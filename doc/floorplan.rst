@@ -21,7 +21,7 @@ The flow runs in stages, and each stage saves its database and a DEF under ``bui
    * - ``3_place``
      - design repair, setup repair, detailed placement, timing report at SS
    * - ``views``
-     - abstract LEF and SS Liberty of the placed partition, for the top
+     - abstract LEF and SS, TT and FF Liberty of the placed partition, for the top
 
 A stage is stamped with a hash of its inputs (scripts, settings, netlist, constraints and the stamp of the stage before it). The build folder is kept between checkouts, so a stage reruns only when the content of its inputs changes. A change to ``place.tcl`` reruns ``3_place`` alone, while a new netlist or a change to the settings reruns every stage. The settings of each level stand in ``flow/<level>/settings.tcl``, grouped by stage.
 
@@ -257,7 +257,23 @@ Hold on the chain's own hops is not judged by the shift test, which has no delay
 Partition views
 ---------------
 
-The top is placed on an abstract LEF and an SS Liberty view of the placed partition, written under ``build/dte_channel/views/``. The view is written in a session with the SS corner alone, from a copy of the functional constraints without the ``set_driving_cell`` lines, since the top times the partition's inputs with its own drivers.
+The top is placed on an abstract LEF and the SS Liberty view of the placed partition, and sign-off reads the SS, TT and FF views, all written under ``build/dte_channel/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``dte_channel.lef``
+     - abstract of the placed partition
+   * - ``dte_channel_ss.lib``
+     - timing model at SS, used by the top's flow and by sign-off as the slow corner
+   * - ``dte_channel_tt.lib``
+     - timing model at TT, the typical corner
+   * - ``dte_channel_ff.lib``
+     - timing model at FF, the fast corner
+
+Each Liberty view is written in a session of its own with that corner's kit libraries alone. With several corners loaded, every view would take the slow clock-to-output, which hides hold misses at the top. The kit holds two SIMPLE_RVT libraries at FF, so the views read the 211120 release by name, as sign-off does. Each view is written from a copy of the functional constraints without the ``set_driving_cell`` lines, since the top times the partition's inputs with its own drivers. Those constraints hold ``scan_clk`` at 0, so the views carry no ``scan_clk`` arcs, and the top's shift mode gives their functional clock pins idle clocks (Timing constraints, section Partitions in the shift mode).
 
 Timing at placement
 -------------------

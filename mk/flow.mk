@@ -45,7 +45,7 @@ $(TOP_FLOW)/3_place.hash: $(TOP_FLOW)/3_2_scan_stitch.hash $(TOP_SETUP) flow/dte
 place: place-dte_channel place-dte
 place-dte_channel: $(CHANNEL_FLOW)/3_place.odb
 place-dte: $(TOP_FLOW)/3_place.odb
-views-dte_channel: $(CHANNEL_VIEWS)/dte_channel.lef
+views-dte_channel: $(addprefix $(CHANNEL_VIEWS)/,dte_channel.lef dte_channel_ss.lib dte_channel_tt.lib dte_channel_ff.lib)
 
 check-floorplan: $(CHANNEL_FLOW)/3_place.def $(TOP_FLOW)/3_place.def
 	python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) --flow flow \

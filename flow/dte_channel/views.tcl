@@ -2,18 +2,24 @@ source $::env(FLOW_DIR)/common/kit.tcl
 source $::env(FLOW_DIR)/dte_channel/settings.tcl
 
 set corner $::env(VIEW_CORNER)
+set suffix [string tolower $corner]
 set views $::env(VIEW_DIR)
 file mkdir $views
 
 # one corner a session, or every view takes the slow clock-to-output
-read_kit_libs $corner
+# the libraries are named here because the kit holds a second SIMPLE_RVT_FF set (250407) beside the one sign-off reads
+foreach flavor $threshold_flavors {
+  foreach {family release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${flavor}VT_${corner}_nldm_$release
+  }
+}
 read_db $::env(STAGE_INPUT)
 
 # the top times its own drivers, so the model must not count the port's driving cell into its arcs
 set source [open $::env(SDC)]
 set text [string map {"\\\n" " "} [read $source]]
 close $source
-set view_sdc $views/${design}_views.sdc
+set view_sdc $views/${design}_${suffix}_views.sdc
 set output [open $view_sdc w]
 foreach line [split $text "\n"] {
   if {![regexp {^\s*set_driving_cell\s} $line]} {
@@ -26,5 +32,7 @@ read_sdc $view_sdc
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
-write_timing_model -library_name ${design}_[string tolower $corner] $views/${design}_[string tolower $corner].lib
-write_abstract_lef -bloat_occupied_layers $views/$design.lef
+write_timing_model -library_name ${design}_$suffix $views/${design}_$suffix.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
