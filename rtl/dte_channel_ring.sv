@@ -62,20 +62,28 @@ module dte_channel_ring (
     end
   end
 
+  // the handshake resets with power-on only, so it agrees with the core side through a ring reset and
+  // the holding register reloads within one round trip of its release
   dte_sync #(.WIDTH(1)) u_request_sync (
     .clk     (ring_clk),
-    .rst_n   (ring_rst_n),
+    .rst_n   (ring_por_rst_n),
     .async_in(request),
     .sync_out(request_synced)
   );
 
   always_ff @(posedge ring_clk) begin
+    if (!ring_por_rst_n) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_synced;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       holding <= '0;
-      acknowledge <= 1'b0;
     end else if (request_synced != acknowledge) begin
       holding <= snapshot;
-      acknowledge <= request_synced;
     end
   end
 

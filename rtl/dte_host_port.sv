@@ -543,8 +543,12 @@ module dte_host_port
     if (out_free) begin
       out_data[out_write_pointer] <= out_next;
     end
-    if (beat_take) begin
-      word_status[2*send_beat +: 2] <= answer_status[answer_read_pointer];
+    // one constant slice a beat, because a part-select at a variable offset as the target is
+    // lowered to a shift at a negative offset that simulators do not read alike
+    for (int beat = 0; beat < 8; beat++) begin
+      if (beat_take && send_beat == 3'(beat)) begin
+        word_status[2*beat +: 2] <= answer_status[answer_read_pointer];
+      end
     end
   end
 

@@ -54,6 +54,12 @@ module dte_lock_table
     end
   end
 
+  // nothing is taken in the cycle after an allocation, so an ENTER in stage 2 finds the new entry in
+  // its registered match instead of comparing against it in this cycle
+  logic hold;
+
+  assign hold = quiesce || candidate_valid;
+
   // command batch
   logic [CHANNELS-1:0] batch;
   logic [CHANNELS-1:0] batch_now;
@@ -69,12 +75,6 @@ module dte_lock_table
       end
     end
   end
-
-  // nothing is taken in the cycle after an allocation, so an ENTER in stage 2 finds the new entry in
-  // its registered match instead of comparing against it in this cycle
-  logic hold;
-
-  assign hold = quiesce || candidate_valid;
 
   always_ff @(posedge clk) begin
     if (!traffic_rst_n) begin

@@ -564,6 +564,27 @@ module channel_smoke_tb;
     host_request(1'b0, 23'd100);
     wait_cycles(40);
     check(responses.size() == 8 && responses[0][63:0] == pattern(1000, 0), "read after core reset");
+    responses.delete();
+
+    // ring reset just after a corrected word, at several phases of the status handshake. A capture
+    // 60 ns after the release must show the new count.
+    for (int k = 0; k < 24; k++) begin
+      word = encode_word(pattern(600 + k, 0), 1'b0);
+      memory[23'(600 + k)] = {8{word}};
+      memory[23'(600 + k)][72*2 +: 72] = word ^ (72'd1 << (5 + k));
+      #(k * 2500);
+      host_request(1'b0, 23'(600 + k));
+      wait (responses.size() == 3);
+      ring_rst_n = 1'b0;
+      #(4 * RING_PERIOD);
+      ring_rst_n = 1'b1;
+      #(55_000);
+      ring_exchange('0, ring_out);
+      check(ring_out[40:25] == 16'(k + 1), $sformatf("corrected count %0d 60 ns after a ring reset, expected %0d",
+                                                     ring_out[40:25], k + 1));
+      wait_cycles(20);
+      responses.delete();
+    end
 
     $display("smoke: reads %0d writes %0d errors %0d", read_commands, write_commands, errors);
     if (errors == 0) begin
@@ -575,7 +596,7 @@ module channel_smoke_tb;
   end
 
   initial begin
-    #(20_000_000);
+    #(40_000_000);
     $error("timeout");
     $finish;
   end
