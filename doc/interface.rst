@@ -357,7 +357,7 @@ Top segment (64 bits)
    * - 63:52
      - tiles of that entry still to write, 0 when idle
 
-Every field of the top segment is status. Status reaches the ring through a holding register that the core refreshes continuously by a request and acknowledge handshake, so a capture returns a value at most 60 ns old.
+Every field of the top segment is status. Status reaches the ring through a holding register that the core refreshes continuously by a request and acknowledge handshake, so a capture returns a value at most 60 ns old. After ``ring_rst_n`` rises, this holds from the sixth rising ``ring_clk`` edge on. A capture on the first five edges can return the holding register's reset value, 0.
 
 Resets
 ------
