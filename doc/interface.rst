@@ -382,7 +382,7 @@ Resets
      - ring shift, update and holding registers, to their reset values, without an update toggle
      - the core copies of configuration
 
-``por_rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain. The minimum length of ``core_rst_n`` covers the synchronizer, the drain of a full write FIFO at 8 cycles a line, and the clear. ``core_rst_n`` is synchronized on both edges. At its synchronized assertion the block stops accepting requests and issuing READs, and state that the reset keeps stops changing. Every write line that entered the write FIFO was answered, so write launch issues them all, then parks ``ca`` at NOP. The traffic state is cleared 12 cycles after the assertion or once the write FIFO is empty, whichever is later, and held until the synchronized release. A core reset therefore never loses an answered write. The strobe-side pointers are cleared asynchronously by that clear and released with it, while the strobes are idle, since every read returns within ``tRL + 8`` = 24 cycles of its command.
+``por_rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain. The minimum length of ``core_rst_n`` covers the synchronizer, the drain of a full write FIFO at 8 cycles a line, and the clear. ``core_rst_n`` is synchronized on both edges. At its synchronized assertion, the third ``core_clk`` edge after ``core_rst_n`` falls, the block stops accepting requests and state that the reset keeps stops changing. A READ may still leave on that edge, and none after it. Every write line that entered the write FIFO was answered, so write launch issues them all, then parks ``ca`` at NOP. The traffic state is cleared 12 cycles after the assertion or once the write FIFO is empty, whichever is later, and held until the synchronized release. A core reset therefore never loses an answered write. The strobe-side pointers are cleared asynchronously by that clear and released with it, while the strobes are idle, since every read returns within ``tRL + 8`` = 24 cycles of its command.
 
 After a core reset, the walker resumes its range. A tile whose reads were in flight is read again. A tile whose write-back had started is written again from its buffer slot. A DRAINING entry is PENDING again, and the host repeats its unanswered flush writes and its FLUSH_DONE. ``ring_rst_n`` leaves the core running with its configuration, and a later update loads the reset values only if the host shifts them in.
 

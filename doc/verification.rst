@@ -39,9 +39,11 @@ Models
 Core dies
 ~~~~~~~~~
 
-Each die holds a sparse memory of 72-bit beats. A beat that was never written holds a word derived from the seed and its address, with clean check bits. Commands are taken from ``ca`` on each rising edge of ``wr_clk[0]`` and executed in bus order. A READ returns the line's 8 beats on all four lanes, beat ``i`` with its raw strobe rising ``tRL + i`` cycles after the command plus the channel's strobe phase, and the data changes with the raw strobe. The raw strobe of lane ``l`` passes one ``dte_strobe_trim``, coded from ``ch<c>_rd_trim``, to ``ch<c>_rd_dqs[l]``. A WRITE's beats are sampled per lane on the rising edge of ``wr_clk[l]`` in the 8 cycles after the command. A READ sees every WRITE issued before it, including beats still on their way, and no WRITE issued after it.
+Each die holds a sparse memory of 72-bit beats. A beat that was never written holds a word derived from the seed and its address, with clean check bits. Commands are taken from ``ca`` on each rising edge of ``wr_clk[0]`` and executed in bus order. A READ returns the line's 8 beats on all four lanes, beat ``i`` with its raw strobe rising ``tRL + i`` cycles after the command plus the channel's strobe phase (``tRL`` is the ring's ``trl`` taken to the nearest of 8 and 16), and the data changes with the raw strobe. The raw strobe of lane ``l`` passes one ``dte_strobe_trim``, coded from ``ch<c>_rd_trim``, to ``ch<c>_rd_dqs[l]``. A WRITE's beats are sampled per lane on the rising edge of ``wr_clk[l]`` in the 8 cycles after the command. A READ sees every WRITE issued before it, including beats still on their way, and no WRITE issued after it.
 
-A die fails the run when two READs or two WRITEs are fewer than 8 cycles apart, a lane misses a beat of a WRITE, a written beat carries check bits that are neither its own nor the poison pattern, ``ca`` holds command 3 or is unknown outside a reset, a command appears more than 5 cycles after ``core_rst_n`` falls (the block stops issuing at the synchronized assertion, on the third edge), or a lane's trim code changes less than ``trl + 12`` cycles after a READ command. A test can flip one or two bits of a chosen beat of a chosen line as it is returned. Every returned beat that decodes as corrected or uncorrectable is logged with its time for the error counters.
+A die fails the run when two READs or two WRITEs are fewer than 8 cycles apart, a lane misses a beat of a WRITE, a written beat carries check bits that are neither its own nor the poison pattern, ``ca`` holds command 3 or is unknown outside a reset, or a lane's trim code changes less than ``trl + 12`` cycles after a READ command.
+
+A core reset is asserted in the block on the third ``core_clk`` edge after ``core_rst_n`` falls. From that edge no READ may appear on ``ca``, while write launch still issues the lines of the write FIFO. A die therefore fails the run on a READ launched on or after that edge, on a WRITE launched more than 64 cycles after it, or on a ninth WRITE in one reset (8 lines of 8 cycles, after the burst in progress). A power-on reset stops both commands at once, and a command more than 5 cycles after ``por_rst_n`` falls fails the run. A test can flip one or two bits of a chosen beat of a chosen line as it is returned. Every returned beat that decodes as corrected or uncorrectable is logged with its time for the error counters.
 
 Strobe trim cell
 ~~~~~~~~~~~~~~~~
@@ -53,14 +55,22 @@ Hosts
 
 Each host sends headers and data flits in request order, with gaps and ``rsp_ready`` back-pressure where a run asks for them, and can fill the header bits that the Interface chapter leaves unnamed with random values. The monitor checks the operation, tag and order of every response, the status against the bench's lock table, the allocated entry of an ENTER, and for a READ the eight words and the trailer against the expected image and any injected fault. Each response is judged when its header arrives, from the image at that moment, since responses leave in request order.
 
-At a core or power-on reset the host withdraws valid, drops partial requests and responses, and after release repeats every request that was not answered, header first. From the third ``core_clk`` edge after a reset falls until the third edge after it rises, every ``host<c>_req_ready`` and ``host<c>_rsp_valid`` must be low. Because a core reset clears the write FIFO, the host also repeats every WRITE answered in the 600 cycles before the reset.
+At a core or power-on reset the host withdraws valid, drops partial requests and responses, and after release repeats every READ and WRITE that was not answered, header first. From the third ``core_clk`` edge after a reset falls until the third edge after it rises, every ``host<c>_req_ready`` and ``host<c>_rsp_valid`` must be low.
+
+A core reset keeps every answered write, so the host repeats none of them. At the release it compares each line that it wrote and had answered before the reset with the dies, and fails the run if the line is not there. Lines inside a CONVERTING, VERTICAL or RESTORING range, and lines with a later WRITE still unanswered, are left to the final image check.
+
+A command (ENTER, FLUSH_DONE or EXIT) whose response the reset cut off may have been taken. The host waits one status age after the release, captures the table states over the ring, and then either counts the command as taken with status OK or sends it again. The same capture settles every entry that the bench's table had in DRAINING, which is PENDING again unless its drain ended before the reset.
+
+A power-on reset clears the write FIFO without a drain and clears the table, so after it the host sends its commands again at once and also repeats every WRITE answered in the 600 cycles before the reset.
 
 The bench's lock table takes READ and WRITE at the cycle their header is accepted, and ENTER, FLUSH_DONE and EXIT one a cycle in channel order. An access to a PENDING range that is still unanswered when FLUSH_DONE is accepted, or one accepted before that FLUSH_DONE is answered, may be OK or LOCKED, since the ports do not show when its check ends. The image then follows the answer, so a write answered OK must appear in the converted range. The lock run forms its races on idle ports and holds the design to the exact rule: an access whose header is accepted in the cycle of FLUSH_DONE is OK, one accepted a cycle later is LOCKED.
+
+Ranges queue for the walker in the order in which their drains end, and the ports do not show that order. The bench therefore checks that ranges convert one at a time, and checks the order itself only in the lock run, where two drains are made to end in one cycle.
 
 Ring driver
 ~~~~~~~~~~~
 
-The driver changes ``ring_capture``, ``ring_shift``, ``ring_update`` and ``ring_si`` on falling ``ring_clk`` edges and reads ``ring_so`` there. An access is a capture, 292 shifts and, for a write, an update, about 2.9 us. The bench always shifts in its own configuration, so a read leaves the update registers unchanged. Each capture is checked against the bench: ``trl`` and the trim codes equal the update registers (16 after a ring or power-on reset), each error counter lies between the faults that are older than the status age (60 ns plus 16 cycles for decode) and all faults up to the capture, the table states agree with the bench's table or its previous state within the status age, and the walker fields name a converting entry with no more tiles to go than it has.
+The driver changes ``ring_capture``, ``ring_shift``, ``ring_update`` and ``ring_si`` on falling ``ring_clk`` edges and reads ``ring_so`` there. An access is a capture, 292 shifts and, for a write, an update, about 2.9 us. The bench always shifts in its own configuration, so a read leaves the update registers unchanged. Each capture is checked against the bench: ``trl`` and the trim codes equal the update registers (16 after a ring or power-on reset), each error counter lies between the faults that are older than the status age (60 ns plus 16 cycles for decode) and all faults up to the capture, the table states agree with the bench's table or with one of its two previous states within the status age, and the walker fields name a converting entry with no more tiles to go than it has.
 
 Scoreboard
 ~~~~~~~~~~
@@ -95,23 +105,23 @@ Runs
      - R1
      - power-on
    * - ``+test=lock +seed=4``
-     - ENTER refusals in their order of checks (unaligned base, unaligned size, empty, beyond 2 GiB, overlap, full), the last tile of the quadrant, unknown operations, four ENTERs and four FLUSH_DONEs in one cycle, conversion order, WRITE and READ in the cycle of FLUSH_DONE and one cycle later, a flush write behind a backlog, accesses refused in DRAINING, CONVERTING, VERTICAL and RESTORING, FLUSH_DONE and EXIT refused, walker fields on the ring
-     - R3
+     - ENTER refusals in their order of checks (unaligned base, unaligned size, empty, beyond 2 GiB, overlap, full), the last tile of the quadrant, unknown operations, four ENTERs in one cycle, FLUSH_DONE of one entry on two channels in one cycle, four FLUSH_DONEs in one cycle, ranges converted one at a time, WRITE and READ in the cycle of FLUSH_DONE and one cycle later, a flush write behind a backlog, accesses refused in DRAINING, CONVERTING, VERTICAL and RESTORING, FLUSH_DONE and EXIT refused, walker fields on the ring, and two drains that end in one cycle (host 1 holds its responses with six reads accepted, FLUSH_DONE of the higher entry is taken a cycle before that of the lower one, and the lower entry must convert first)
+     - R3, M2
      - power-on
    * - ``+test=hosttraffic +seed=5``
      - a read trickle on all hosts and a write burst during a 48-tile entry, the worst wait at the head of a queue against 256 + 8 cycles and 16 of pipeline; host 1 holds ``rsp_ready`` low with six reads outstanding while a 32-tile entry and the other hosts complete
      - R4, R5, S6
      - power-on
    * - ``+test=errors +seed=6``
-     - single flips in every lane and check bit, two flips in beat 7 and in beat 0 of host reads, an uncorrectable and a corrected word on walker reads at entry and at exit, host reads of poisoned words, error counters by capture 60 ns plus decode after the last fault and after a core reset
+     - single flips in every lane and check bit, two flips in beat 7 and in beat 0 of host reads, three flips whose syndrome is above 71, 288 corrected words on channel 0 and 288 uncorrectable words on channel 1, an uncorrectable and a corrected word on walker reads at entry and at exit, host reads of poisoned words, error counters by capture 60 ns plus decode after the last fault and after a core reset
      - R6, R12
      - power-on, core
    * - ``+test=core_reset +seed=7``
-     - core resets early, mid-way and late in an entry, with a range VERTICAL and a READ in the first cycle after release (LOCKED), twice in an exit, while DRAINING (the repeated flush write and FLUSH_DONE convert), in a write transfer and in a read response, with edges 1, 20, 150 and 300 ps before and after a core edge
-     - R7, S1, S3, S4
+     - core resets early, mid-way and late in an entry, with a range VERTICAL and a READ in the first cycle after release (LOCKED), twice in an exit, while DRAINING (the repeated flush write and FLUSH_DONE convert), in a write transfer and in a read response, with answered host writes behind walker lines in the write FIFO and host reads still queued behind the walker, and in ENTER, FLUSH_DONE and EXIT at two offsets from their acceptance, with edges 1, 20, 150 and 300 ps before and after a core edge
+     - R7, S1, S3, S4, M1, C1
      - core, each walker state
    * - ``+test=ring +seed=8``
-     - trained ``trl`` and trims, a ring reset under traffic (traffic and ``rd_trim`` unchanged), a trim update while reads stream, a ring reset and then a core reset during an entry (trims survive, the conversion is correct)
+     - trained ``trl`` and trims, a ring reset under traffic (traffic and ``rd_trim`` unchanged), a trim update while reads stream, a ring reset and then a core reset during an entry (trims survive, the conversion is correct), ``trl`` of 24 and 3 (taken as 16 and 8), and trims of 0 on lanes 0 to 2 and 31 on lane 3 of channel 2 at eight strobe phases
      - R8, R12, S2
      - ring, core
    * - ``+test=resets +seed=9``
@@ -127,7 +137,7 @@ Runs
      - R3, R6
      - power-on
 
-R9 to R11 are physical and have no bench run. Every run holds ``por_rst_n`` low for its minimum length from the start. ``scripts/run_bench.sh`` builds the bench with Verilator and runs the list above, and runs it in the four-state simulator as well, whose command line tools/ gives.
+R9 to R11 are physical and have no bench run. Every run holds ``por_rst_n`` low for its minimum length from the start. Core resets last 96 cycles and power-on resets 96 cycles, which also covers 4 ring cycles, the minimum lengths at a write FIFO depth of 8. ``scripts/run_bench.sh`` builds the bench with Verilator and runs the list above, and runs it in the four-state simulator as well, whose command line tools/ gives.
 
 Readings of the Interface chapter
 ---------------------------------
@@ -137,7 +147,8 @@ Where the Interface chapter leaves a choice, the bench takes these readings:
 - A READ or WRITE is checked a fixed number of cycles after its header is accepted, the same on every channel and for every operation, in the directed races of the lock run. Elsewhere the order against a FLUSH_DONE on another channel is judged only within the bounds the ports show.
 - The host ports rest during a power-on reset by the same rule as during a core reset.
 - The status age bound holds again one status age after ``ring_rst_n`` rises. A capture in the first ring cycle after a ring reset may be ignored, so that capture is checked only for its configuration fields.
-- A core reset may lose a WRITE that was answered but still in the write FIFO, so the host repeats recent answered writes.
+- A READ on ``ca`` that was launched on the third edge after ``core_rst_n`` falls is issued at the synchronized assertion, and fails the run like a later one, since the host ports are already at rest from that edge.
+- A power-on reset may lose a WRITE that was answered but still in the write FIFO, so the host repeats recent answered writes after it.
 - The worst host wait is measured from acceptance or from the service of the request ahead, plus 16 cycles for the lock check and the queues, and a WRITE counts as served when it is answered.
 
 Not checked
@@ -149,6 +160,6 @@ The bench does not check:
 - timing, pulse widths and data valid windows at the pins, since the RTL and the netlists run without delays
 - the core copy of ``trl``, which no port shows, so only the trim codes show that trained values survive a reset
 - scan shift and ``scan_out``, and ``scan_mode`` or ``scan_en`` at 1
-- counter saturation at 65,535, and ``trl`` outside 8 to 16
+- counter saturation at 65,535
 - the bits of a response header that the Interface chapter does not name
-- a host that holds ``rsp_ready`` low with reads outstanding from before a FLUSH_DONE, which the drain rule would wait on
+- the order of conversions whose drains end at times that the ports do not show

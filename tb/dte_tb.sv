@@ -279,6 +279,8 @@ module dte_tb;
       state_at_capture = seen_state;
       previous_at_capture = previous_state;
       changed_at_capture = changed_ps;
+      earlier_at_capture = earlier_state;
+      previous_changed_at_capture = previous_changed_ps;
       @(negedge ring_clk);
       ring_capture = 1'b0;
     end
@@ -351,6 +353,110 @@ module dte_tb;
   function automatic logic [2:0] ring_state(int entry);
     return ring_bits[TOP_OFFSET + 3 * entry +: 3];
   endfunction
+
+  // commands cut off by a core reset
+  function automatic void answer_from_ring(int id, int entry);
+    done[id] = 1'b1;
+    result_status[id] = STATUS_OK;
+    result_entry[id] = entry;
+    answered_ps[id] = now_ps();
+    count_check("host: command cut off by a core reset found taken");
+  endfunction
+
+  function automatic bit settle_command(pending_t pending);
+    logic [63:0] header;
+    int id;
+    int entry;
+    logic [2:0] shown;
+    header = pending.request.header;
+    id = int'(pending.request.id);
+    entry = int'(header[3:0]);
+    shown = ring_state(entry);
+    case (header[63:60])
+      OP_ENTER: begin
+        if (pending.status == STATUS_OK) begin
+          entry = int'(pending.entry);
+          if (ring_state(entry) == 3'(ENTRY_PENDING)) begin
+            answer_from_ring(id, entry);
+            return 1'b1;
+          end
+          locks.restored(entry);
+        end else if (pending.status == STATUS_UNKNOWN) begin
+          for (int e = 0; e < TABLE_ENTRIES; e++) begin
+            if (locks.state[e] == ENTRY_FREE && ring_state(e) == 3'(ENTRY_PENDING)) begin
+              void'(locks.enter(header[30:0], header[51:32], entry));
+              if (entry != e) begin
+                fail($sformatf("ring: entry %0d appeared PENDING after a core reset, not the lowest free entry %0d", e, entry));
+              end
+              answer_from_ring(id, e);
+              return 1'b1;
+            end
+          end
+        end
+      end
+      OP_FLUSH_DONE: begin
+        if (locks.state[entry] inside {ENTRY_PENDING, ENTRY_CONVERTING}
+            && shown inside {3'(ENTRY_CONVERTING), 3'(ENTRY_VERTICAL)}) begin
+          locks.state[entry] = ENTRY_CONVERTING;
+          answer_from_ring(id, entry);
+          return 1'b1;
+        end
+        if (locks.state[entry] == ENTRY_CONVERTING && shown == 3'(ENTRY_PENDING)) begin
+          locks.state[entry] = ENTRY_PENDING;
+        end
+      end
+      OP_EXIT: begin
+        if (locks.state[entry] inside {ENTRY_VERTICAL, ENTRY_RESTORING} && shown inside {3'(ENTRY_RESTORING), 3'(ENTRY_FREE)}) begin
+          locks.state[entry] = ENTRY_RESTORING;
+          answer_from_ring(id, entry);
+          return 1'b1;
+        end
+        if (locks.state[entry] == ENTRY_RESTORING && shown == 3'(ENTRY_VERTICAL)) begin
+          locks.state[entry] = ENTRY_VERTICAL;
+        end
+      end
+      default: begin
+      end
+    endcase
+    count_check("host: command cut off by a core reset repeated");
+    return 1'b0;
+  endfunction
+
+  task automatic wait_settled();
+    cycles(4);
+    while (!table_settled()) begin
+      @(posedge sample_clk);
+    end
+  endtask
+
+  // the host reads the table over the ring, one status age after the release, before it repeats a command
+  initial begin
+    int channel;
+    pending_t pending;
+    forever begin
+      @(posedge sample_clk);
+      if (!table_settled() && !core_domain_in_reset) begin
+        cycles(int'(scoreboard::status_age_ps() / period_ps) + 2);
+        ring_peek();
+        for (int e = 0; e < TABLE_ENTRIES; e++) begin
+          if (draining_at_reset[e] && locks.state[e] == ENTRY_PENDING
+              && ring_state(e) inside {3'(ENTRY_CONVERTING), 3'(ENTRY_VERTICAL)}) begin
+            locks.state[e] = ENTRY_CONVERTING;
+            count_check("table: drain ended before a core reset");
+          end
+          draining_at_reset[e] = 1'b0;
+        end
+        while (unsettled.size() > 0) begin
+          pending = unsettled.pop_front();
+          channel = unsettled_channel.pop_front();
+          if (!settle_command(pending)) begin
+            requests[channel].push_front(pending.request);
+          end
+        end
+        note_table_changes();
+      end
+    end
+  end
 
   task automatic wait_trims(int limit = 400);
     int deadline;
@@ -434,13 +540,26 @@ module dte_tb;
   endtask
 
   function automatic void core_domain_released();
+    if (por_rst_n) begin
+      power_on_in_reset = 1'b0;
+    end
     if (core_rst_n && por_rst_n) begin
       core_domain_in_reset = 1'b0;
       counters_cleared_ps = now_ps();
     end
   endfunction
 
-  task automatic core_reset(int fall_offset_ps = 200, int rise_offset_ps = 200, int length = 64);
+  // synchronized assertion of a core reset
+  always @(negedge core_rst_n) begin
+    core_reset_assert_ps = -1;
+    drain_writes = '{0, 0, 0, 0};
+    repeat (3) @(posedge core_clk);
+    if (!core_rst_n) begin
+      core_reset_assert_ps = now_ps();
+    end
+  end
+
+  task automatic core_reset(int fall_offset_ps = 200, int rise_offset_ps = 200, int length = 96);
     int hold;
     hold = length + (rise_offset_ps < fall_offset_ps ? 1 : 0);
     at_edge_offset(fall_offset_ps);
@@ -469,7 +588,7 @@ module dte_tb;
   function automatic int por_cycles();
     int ring_part;
     ring_part = int'((40_000 + period_ps - 1) / period_ps) + 1;
-    return ring_part > 64 ? ring_part : 64;
+    return ring_part > 96 ? ring_part : 96;
   endfunction
 
   task automatic power_on_reset(int offset_ps = 200);
@@ -478,6 +597,7 @@ module dte_tb;
     at_edge_offset(offset_ps);
     por_rst_n = 1'b0;
     core_domain_in_reset = 1'b1;
+    power_on_in_reset = 1'b1;
     core_reset_fall_ps = now_ps();
     #(real'(longint'(hold) * period_ps) / 1000.0);
     por_rst_n = 1'b1;
@@ -643,7 +763,10 @@ module dte_tb;
     int write_late;
     int read_late;
     int backlog_write;
-    int order_start;
+    int lower;
+    int higher;
+    int flush_higher;
+    int flush_lower;
     logic [511:0] data;
     findings = "R3 R7";
     noisy_headers = 1'b1;
@@ -691,13 +814,24 @@ module dte_tb;
     expect_status(enter_bytes(2, 31'(512 * 300 + 1), 20'd512), STATUS_INVALID, "unaligned ENTER on a full table");
     expect_status(enter_tiles(1, 201, 1), STATUS_OVERLAP, "overlapping ENTER on a full table");
     expect_status(enter_tiles(0, 300, 1), STATUS_FULL, "ENTER on a full table");
+    // FLUSH_DONEs of one cycle
     start = cycle + 6;
-    order_start = walker_order.size();
+    conversion_start_ps[4] = now_ps();
+    ids[0] = table_command(1, OP_FLUSH_DONE, 4, start);
+    ids[1] = table_command(2, OP_FLUSH_DONE, 4, start);
+    wait_done(ids[1]);
+    if (accepted_cycle[ids[0]] != start || accepted_cycle[ids[1]] != start || status_of(ids[0]) != STATUS_OK
+        || status_of(ids[1]) != STATUS_INVALID) begin
+      fail($sformatf("FLUSH_DONE of one entry on channels 1 and 2 in one cycle: statuses %0d and %0d", status_of(ids[0]),
+                     status_of(ids[1])));
+    end
+    count_check("table: FLUSH_DONEs of one cycle in channel order");
+    start = cycle + 6;
     for (int c = 0; c < 4; c++) begin
       conversion_start_ps[3 - c] = now_ps();
       ids[c] = table_command(c, OP_FLUSH_DONE, 3 - c, start);
     end
-    for (int e = 4; e < 16; e++) begin
+    for (int e = 5; e < 16; e++) begin
       conversion_start_ps[e] = now_ps();
       void'(table_command(e % 4, OP_FLUSH_DONE, e));
     end
@@ -712,14 +846,13 @@ module dte_tb;
       wait_conversion(e);
     end
 
-    // conversion order
-    if (walker_order.size() < order_start + 16 || walker_order[order_start] != 3 || walker_order[order_start + 1] != 2
-        || walker_order[order_start + 2] != 1 || walker_order[order_start + 3] != 0) begin
-      fail("FLUSH_DONEs of one cycle were not taken in channel order");
-    end
-    for (int k = order_start; k + 1 < order_start + 16 && k + 1 < walker_order.size(); k++) begin
-      if (scoreboard::walker_writes(walker_order[k], 1'b1) > scoreboard::walker_writes(walker_order[k + 1], 1'b0)) begin
-        fail($sformatf("entry %0d was still written after entry %0d had started", walker_order[k], walker_order[k + 1]));
+    // one range at a time
+    for (int e = 0; e < 16; e++) begin
+      for (int f = 0; f < 16; f++) begin
+        if (e != f && scoreboard::walker_writes(e, 1'b0) < scoreboard::walker_writes(f, 1'b0)
+            && scoreboard::walker_writes(e, 1'b1) > scoreboard::walker_writes(f, 1'b0)) begin
+          fail($sformatf("entry %0d was still written after entry %0d had started", e, f));
+        end
       end
     end
     count_check("table: conversion order");
@@ -790,6 +923,7 @@ module dte_tb;
     wait_done(backlog_write);
     wait_conversion(entry);
     count_check("table: backlog drained into the conversion");
+
     expect_status(read_line(2, tile_line(1030, 2)), STATUS_LOCKED, "READ of a VERTICAL range");
     expect_status(write_line(3, tile_line(1031, 3), random_line()), STATUS_LOCKED, "WRITE to a VERTICAL range");
     conversion_start_ps[big] = now_ps();
@@ -798,6 +932,39 @@ module dte_tb;
     expect_status(write_line(1, tile_line(1041, 1), random_line()), STATUS_LOCKED, "WRITE to a RESTORING range");
     wait_conversion(big);
     expect_status(read_line(0, tile_line(1040, 0)), STATUS_OK, "READ after the range is freed");
+
+    // drains that end in one cycle queue in entry order
+    // Host 1 holds its responses, so its last reads find no line of the read return buffer and are not served.
+    // Both drains then end when host 1 lets go, although the higher entry's FLUSH_DONE was taken first.
+    enter_range(0, 2100, 2, lower);
+    enter_range(0, 2200, 2, higher);
+    hold_ready_low[1] = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      id = read_line(1, 23'(24'h6400 + 2 * k));
+    end
+    wait_accepted(id);
+    start = cycle + 4;
+    conversion_start_ps[lower] = now_ps();
+    conversion_start_ps[higher] = now_ps();
+    flush_higher = table_command(0, OP_FLUSH_DONE, higher, start);
+    flush_lower = table_command(2, OP_FLUSH_DONE, lower, start);
+    wait_done(flush_higher);
+    wait_done(flush_lower);
+    cycles(200);
+    if (done.exists(id)) begin
+      fail("the held host's last READ was answered, so the drains did not wait on it");
+    end
+    hold_ready_low[1] = 1'b0;
+    wait_conversion(lower);
+    wait_conversion(higher);
+    if (scoreboard::walker_writes(lower, 1'b1) > scoreboard::walker_writes(higher, 1'b0)) begin
+      fail($sformatf("entry %0d converted before entry %0d, although their drains ended together", higher, lower));
+    end
+    count_check("table: drains of one cycle queue in entry order");
+    start_conversion(1, lower, 1'b1);
+    start_conversion(2, higher, 1'b1);
+    wait_conversion(lower);
+    wait_conversion(higher);
     start_conversion(2, entry, 1'b1);
     wait_conversion(entry);
     start_conversion(3, race, 1'b1);
@@ -926,6 +1093,23 @@ module dte_tb;
     void'(read_line(2, 23'h2102));
     wait_hosts();
     count_check("double-bit error in beat 7");
+
+    // three flips whose syndrome points past position 71
+    inject(3, 23'h2104, 4, scoreboard::flip(0) | scoreboard::flip(8) | scoreboard::flip(64));
+    void'(read_line(3, 23'h2104));
+    wait_hosts();
+    count_check("syndrome beyond the codeword");
+
+    // more than 256 corrected and uncorrectable words on one channel each
+    for (int k = 0; k < 36; k++) begin
+      for (int beat = 0; beat < 8; beat++) begin
+        inject(0, 23'(24'h2200 + k), beat, scoreboard::flip((k + 9 * beat) % 72));
+        inject(1, 23'(24'h2300 + k), beat, scoreboard::flip(1 + beat) | scoreboard::flip(20 + k));
+      end
+      void'(read_line(0, 23'(24'h2200 + k)));
+      void'(read_line(1, 23'(24'h2300 + k)));
+    end
+    wait_hosts();
     read_counters_after(scoreboard::last_fault_ps(), "counters soon after host-read errors");
 
     // faults on walker reads at entry
@@ -965,8 +1149,12 @@ module dte_tb;
     int locked_read;
     int release_cycle;
     int offsets[8];
+    int ids[3];
+    int id;
+    int cut;
+    int start;
     logic [511:0] data;
-    findings = "R7";
+    findings = "R7 M1 C1";
     offsets = '{-300, -20, -1, 1, 20, 300, -150, 150};
     traffic_channels = '{1'b0, 1'b0, 1'b1, 1'b1};
     ready_percent[3] = 70;
@@ -1021,9 +1209,12 @@ module dte_tb;
       fail("the flush write was answered before the reset, so DRAINING was not reset");
     end
     core_reset(offsets[6], offsets[7]);
+    wait_settled();
     wait_done(write_id);
-    conversion_start_ps[backlog] = now_ps();
-    expect_status(table_command(0, OP_FLUSH_DONE, backlog), STATUS_OK, "repeated FLUSH_DONE after a reset while DRAINING");
+    if (locks.state[backlog] == ENTRY_PENDING) begin
+      conversion_start_ps[backlog] = now_ps();
+      expect_status(table_command(0, OP_FLUSH_DONE, backlog), STATUS_OK, "repeated FLUSH_DONE after a reset while DRAINING");
+    end
     wait_conversion(busy);
     wait_conversion(backlog);
     count_check("reset while DRAINING");
@@ -1052,6 +1243,55 @@ module dte_tb;
     start_conversion(3, backlog, 1'b1);
     wait_conversion(busy);
     wait_conversion(backlog);
+
+    // answered writes behind walker lines in the write FIFO
+    enter_range(0, 9500, 32, busy);
+    start_conversion(0, busy, 1'b0);
+    for (int k = 0; k < 3; k++) begin
+      ids[k] = write_line(2, tile_line(21200 + k, 2), random_line());
+    end
+    wait_done(ids[0]);
+
+    // host reads still queued behind the walker must not issue in the drain
+    for (int c = 0; c < 4; c++) begin
+      id = read_line(c, tile_line(21300 + c, c));
+    end
+    wait_accepted(id);
+    cycles(8);
+    core_reset(offsets[2], offsets[3]);
+    wait_hosts();
+    wait_conversion(busy);
+    count_check("core reset with answered writes in the write FIFO");
+
+    // commands cut off by a core reset, which the host settles over the ring
+    for (int k = 0; k < 6; k++) begin
+      start = cycle + 6;
+      case (k % 3)
+        0: id = enter_tiles(k % 4, 9600 + 4 * k, 2, start);
+        1: begin
+          conversion_start_ps[cut] = now_ps();
+          id = table_command(1, OP_FLUSH_DONE, cut, start);
+        end
+        default: begin
+          conversion_start_ps[cut] = now_ps();
+          id = table_command(2, OP_EXIT, cut, start);
+        end
+      endcase
+      cycles(start - cycle + 2 * (k / 3) - 2);
+      core_reset(offsets[k], offsets[7 - k]);
+      wait_done(id);
+      if (status_of(id) != STATUS_OK) begin
+        fail($sformatf("command %0d cut off by a core reset ended with status %0d", k, status_of(id)));
+      end
+      if (k % 3 == 0) begin
+        cut = result_entry[id];
+      end else begin
+        wait_conversion(cut);
+      end
+    end
+    count_check("core reset in table commands");
+    start_conversion(1, busy, 1'b1);
+    wait_conversion(busy);
   endtask
 
   function automatic void train(int seed_offset);
@@ -1124,6 +1364,31 @@ module dte_tb;
     count_check("trained values through ring and core resets");
     start_conversion(2, entry, 1'b1);
     wait_conversion(entry);
+
+    // trl outside 8 to 16 is taken at the nearest bound
+    shift_trl[0] = 5'd24;
+    shift_trl[1] = 5'd3;
+    ring_write();
+    for (int k = 0; k < 8; k++) begin
+      void'(read_line(k % 2, 23'(24'h7100 + k)));
+      void'(write_line(k % 2, 23'(24'h7200 + k), random_line()));
+    end
+    wait_hosts();
+    count_check("trl out of range");
+
+    // lanes of one channel far apart in trim, so their pointers cross on different core edges
+    train(2);
+    for (int l = 0; l < 4; l++) begin
+      shift_trim[2][l] = l == 3 ? 5'd31 : 5'd0;
+    end
+    ring_write();
+    wait_trims();
+    for (int k = 0; k < 8; k++) begin
+      phase_ps[2] = int'(period_ps) * k / 8;
+      void'(read_line(2, 23'(24'h7300 + k)));
+      wait_hosts();
+    end
+    count_check("lane trims far apart");
   endtask
 
   // resets alone and together

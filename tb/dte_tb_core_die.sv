@@ -101,7 +101,39 @@ module dte_tb_core_die #(
     strobe = 4'h0;
   endtask
 
-  // command bus, sampled in the middle of its cycle; the block stops issuing on the third edge of a core reset
+  // commands in a reset
+  // A core reset stops READs at its synchronized assertion (the third edge; a READ may still leave on that edge),
+  // while write launch still issues every line of the write FIFO, so WRITEs may follow for 8 lines of 8 cycles.
+  // A power-on reset stops both at once.
+  function automatic void check_command_in_reset(logic [1:0] command, logic [22:0] line, longint time_ps);
+    if (power_on_in_reset) begin
+      if (time_ps > core_reset_fall_ps + 5 * period_ps) begin
+        fail($sformatf("%s: command %0d to line %0h %0.1f cycles after por_rst_n fell", where(), command, line,
+                       cycles_between(core_reset_fall_ps, time_ps)));
+      end
+      return;
+    end
+    if (core_reset_assert_ps < 0 || time_ps < core_reset_assert_ps + period_ps) begin
+      return;
+    end
+    if (command != CA_WRITE) begin
+      fail($sformatf("%s: command %0d to line %0h %0.1f cycles after the synchronized core reset", where(), command, line,
+                     cycles_between(core_reset_assert_ps, time_ps)));
+      return;
+    end
+    drain_writes[CHANNEL]++;
+    if (time_ps > core_reset_assert_ps + 64 * period_ps) begin
+      fail($sformatf("%s: WRITE to line %0h %0.1f cycles after the synchronized core reset, later than the drain of a full write FIFO",
+                     where(), line, cycles_between(core_reset_assert_ps, time_ps)));
+    end else if (drain_writes[CHANNEL] > 8) begin
+      fail($sformatf("%s: WRITE %0d to line %0h in one core reset, more than the write FIFO holds", where(),
+                     drain_writes[CHANNEL], line));
+    end else begin
+      count_check("die: WRITE drained in a core reset");
+    end
+  endfunction
+
+  // command bus, sampled in the middle of its cycle
   always @(posedge wr_clk[0]) begin
     longint time_ps;
     logic [22:0] line;
@@ -121,9 +153,8 @@ module dte_tb_core_die #(
       record.command = ca[24:23];
       record.line = line;
       commands[CHANNEL].push_back(record);
-      if (core_domain_in_reset && time_ps > core_reset_fall_ps + 5 * period_ps) begin
-        fail($sformatf("%s: command %0d to line %0h %0.1f cycles after core_rst_n fell", where(), ca[24:23], line,
-                       cycles_between(core_reset_fall_ps, time_ps)));
+      if (core_domain_in_reset) begin
+        check_command_in_reset(ca[24:23], line, time_ps);
       end
     end
 
@@ -144,7 +175,7 @@ module dte_tb_core_die #(
       for (int beat = 0; beat < 8; beat++) begin
         automatic int beat_index = beat;
         automatic int id = read_count;
-        automatic longint at_ps = time_ps + longint'(trl[CHANNEL] + beat) * period_ps + phase_ps[CHANNEL];
+        automatic longint at_ps = time_ps + longint'(effective_trl() + beat) * period_ps + phase_ps[CHANNEL];
         fork
           return_beat(id, beat_index, at_ps);
         join_none

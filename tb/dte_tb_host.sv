@@ -167,9 +167,6 @@ module dte_tb_host (
       end
       default: status = STATUS_INVALID;
     endcase
-    if (header[63:60] inside {OP_FLUSH_DONE, OP_EXIT} && status == STATUS_OK) begin
-      walker_order.push_back(entry);
-    end
     if (verbose) begin
       $display("cycle %0d: table takes %h from host %0d with status %0d", cycle, header, control.channel, status);
     end
@@ -353,14 +350,61 @@ module dte_tb_host (
     end
   endfunction
 
+  // answered writes after a core reset
+  // Write launch drains the write FIFO before the reset clears it, so every write answered before the reset must be
+  // in DRAM by the release. A line with a later write still unanswered, or inside a locked range, is left to the
+  // final image check.
+  function automatic void check_answered_writes(int channel);
+    logic [22:0] line;
+    logic [24:0] quadrant_line;
+    logic [64:0] word;
+    bit unsure;
+    foreach (answered_writes[channel][i]) begin
+      line = answered_writes[channel][i].line;
+      quadrant_line = global_line(channel, line);
+      unsure = 1'b0;
+      for (int e = 0; e < TABLE_ENTRIES; e++) begin
+        if (locks.covers(e, line_tile(line)) && locks.state[e] inside {ENTRY_CONVERTING, ENTRY_VERTICAL, ENTRY_RESTORING}) begin
+          unsure = 1'b1;
+        end
+      end
+      foreach (outstanding[channel][k]) begin
+        if (outstanding[channel][k].request.header[63:60] == OP_WRITE && outstanding[channel][k].request.header[22:0] == line) begin
+          unsure = 1'b1;
+        end
+      end
+      if (!unsure && longint'(answered_writes[channel][i].answer_ps) < fall_ps) begin
+        for (int w = 0; w < 8; w++) begin
+          word = image_word(quadrant_line, w);
+          if (dram_beat(channel, line, w) != encode_beat(word[63:0], word[64])) begin
+            fail($sformatf("host %0d: WRITE to line %0h answered %0.1f cycles before the core reset is not in DRAM (word %0d)",
+                           channel, line, cycles_between(longint'(answered_writes[channel][i].answer_ps), fall_ps), w));
+            break;
+          end
+        end
+        count_check("host: answered write in DRAM after a core reset");
+      end
+    end
+  endfunction
+
   // repeats after a reset
-  function automatic void repeat_after_reset(int channel);
+  // Accesses that were not answered are sent again. A command may have been taken, so it waits for the ring. Only a
+  // power-on reset may lose answered writes, and then the host writes the recent ones again.
+  function automatic void repeat_after_reset(int channel, bit power_on);
     response_flit[channel] = 0;
+    if (!power_on) begin
+      check_answered_writes(channel);
+    end
     for (int i = outstanding[channel].size() - 1; i >= 0; i--) begin
-      requests[channel].push_front(outstanding[channel][i].request);
+      if (outstanding[channel][i].request.header[63:60] inside {OP_READ, OP_WRITE} || power_on) begin
+        requests[channel].push_front(outstanding[channel][i].request);
+      end else begin
+        unsettled.push_back(outstanding[channel][i]);
+        unsettled_channel.push_back(channel);
+      end
     end
     outstanding[channel].delete();
-    for (int i = answered_writes[channel].size() - 1; i >= 0; i--) begin
+    for (int i = answered_writes[channel].size() - 1; i >= 0 && power_on; i--) begin
       if (longint'(answered_writes[channel][i].answer_ps) >= fall_ps - longint'(rewrite_window_cycles) * period_ps) begin
         request_t request;
         request.id = 0;
@@ -444,17 +488,20 @@ module dte_tb_host (
     end
     if (reset_n && host_in_reset) begin
       host_in_reset = 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        repeat_after_reset(c, por_seen);
+      end
       if (por_seen) begin
         locks.clear();
         por_seen = 1'b0;
       end else begin
+        for (int e = 0; e < TABLE_ENTRIES; e++) begin
+          draining_at_reset[e] |= locks.state[e] == ENTRY_DRAINING;
+        end
         locks.core_reset();
       end
       note_table_changes();
       controls.delete();
-      for (int c = 0; c < 4; c++) begin
-        repeat_after_reset(c);
-      end
     end
 
     // next flits

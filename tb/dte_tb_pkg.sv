@@ -189,7 +189,10 @@ package dte_tb_pkg;
 
   fault_record_t faults[$];
   bit core_domain_in_reset = 1'b1;
+  bit power_on_in_reset = 1'b1;
   longint core_reset_fall_ps = 0;
+  longint core_reset_assert_ps = -1;
+  int drain_writes[4] = '{0, 0, 0, 0};
   longint counters_cleared_ps = 0;
 
   function automatic void count_fault(int channel, word_status_t status);
@@ -262,7 +265,22 @@ package dte_tb_pkg;
   real latency_max = 0.0;
   int latency_count = 0;
   int rewrite_window_cycles = 600;
-  int walker_order[$];
+
+  // commands whose response a core reset cut off, settled from the ring before they are repeated
+  pending_t unsettled[$];
+  int unsettled_channel[$];
+
+  // a DRAINING entry is PENDING after a core reset unless its drain ended first, which only the ring shows
+  bit draining_at_reset[TABLE_ENTRIES] = '{default: 1'b0};
+
+  function automatic bit table_settled();
+    foreach (draining_at_reset[e]) begin
+      if (draining_at_reset[e]) begin
+        return 1'b0;
+      end
+    end
+    return unsettled.size() == 0;
+  endfunction
   int response_position[4] = '{0, 0, 0, 0};
 
   function automatic bit first_response_flit_seen(int channel);
@@ -274,11 +292,15 @@ package dte_tb_pkg;
   // table states as last seen, since the ring's snapshot may lag
   entry_state_t seen_state[TABLE_ENTRIES] = '{default: ENTRY_FREE};
   entry_state_t previous_state[TABLE_ENTRIES] = '{default: ENTRY_FREE};
+  entry_state_t earlier_state[TABLE_ENTRIES] = '{default: ENTRY_FREE};
   longint changed_ps[TABLE_ENTRIES] = '{default: 0};
+  longint previous_changed_ps[TABLE_ENTRIES] = '{default: 0};
 
   function automatic void note_table_changes();
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
       if (locks.state[e] != seen_state[e]) begin
+        earlier_state[e] = previous_state[e];
+        previous_changed_ps[e] = changed_ps[e];
         previous_state[e] = seen_state[e];
         seen_state[e] = locks.state[e];
         changed_ps[e] = now_ps();
@@ -369,7 +391,9 @@ package dte_tb_pkg;
   longint ring_capture_ps = 0;
   entry_state_t state_at_capture[TABLE_ENTRIES];
   entry_state_t previous_at_capture[TABLE_ENTRIES];
+  entry_state_t earlier_at_capture[TABLE_ENTRIES];
   longint changed_at_capture[TABLE_ENTRIES];
+  longint previous_changed_at_capture[TABLE_ENTRIES];
 
   // checks sit in a class, since Verilator copies package and module functions into every caller and the bench
   // then builds too slowly
@@ -565,6 +589,7 @@ package dte_tb_pkg;
       logic [3:0] walker;
       logic [11:0] remaining;
       bit recent;
+      bit earlier;
       bit counters_settled;
       int low;
       int high;
@@ -597,7 +622,9 @@ package dte_tb_pkg;
       for (int e = 0; e < TABLE_ENTRIES; e++) begin
         shown = top[3 * e +: 3];
         recent = capture_ps - changed_at_capture[e] < status_age_ps();
-        if (!state_shows(state_at_capture[e], shown) && !(recent && state_shows(previous_at_capture[e], shown))) begin
+        earlier = capture_ps - previous_changed_at_capture[e] < status_age_ps();
+        if (!state_shows(state_at_capture[e], shown) && !(recent && state_shows(previous_at_capture[e], shown))
+            && !(earlier && state_shows(earlier_at_capture[e], shown))) begin
           fail($sformatf("ring: entry %0d shows state %0d, the table model has %s", e, shown, state_at_capture[e].name()));
         end
       end
