@@ -147,7 +147,7 @@ These faults of the plan were found by the protocol models and while the RTL was
      - FLUSH_DONE of entry 1 and then of entry 0 in the next cycle drained in the same cycle, and entry 0 converted first, against the plan's claim that conversions follow FLUSH_DONE order.
      - moderate
      - The specification states the order as the order of drain ends, same-cycle ones in entry order.
-     - pipeline model (order check)
+     - pipeline model (order check); bench ``lock`` (two drains ending together)
    * - C1
      - A core reset cut off the response to an ENTER that had been taken. The repeated ENTER got OVERLAP, and the host never learned its entry. A repeated EXIT or FLUSH_DONE got INVALID the same way.
      - moderate
