@@ -39,7 +39,7 @@ Models
 Core dies
 ~~~~~~~~~
 
-Each die holds a sparse memory of 72-bit beats. A beat that was never written holds a word derived from the seed and its address, with clean check bits. Commands are taken from ``ca`` on each rising edge of ``wr_clk[0]`` and executed in bus order. A READ returns the line's 8 beats on all four lanes, beat ``i`` with its raw strobe rising ``tRL + i`` cycles after the command plus the channel's strobe phase (``tRL`` is the ring's ``trl`` taken to the nearest of 8 and 16), and the data changes with the raw strobe. The raw strobe of lane ``l`` passes one ``dte_strobe_trim``, coded from ``ch<c>_rd_trim``, to ``ch<c>_rd_dqs[l]``. A WRITE's beats are sampled per lane on the rising edge of ``wr_clk[l]`` in the 8 cycles after the command. A READ sees every WRITE issued before it, including beats still on their way, and no WRITE issued after it.
+Each die holds a sparse memory of 72-bit beats. A beat that was never written holds a word derived from the seed and its address, with clean check bits. Commands are taken from ``ca`` on each rising edge of ``wr_clk[0]`` after the first ``core_clk`` edge, and executed in bus order. The edge at time 0 is ignored, since a random start state can show on ``ca`` until the first core edge takes the reset. A READ returns the line's 8 beats on all four lanes, beat ``i`` with its raw strobe rising ``tRL + i`` cycles after the command plus the channel's strobe phase (``tRL`` is the ring's ``trl`` taken to the nearest of 8 and 16), and the data changes with the raw strobe. The raw strobe of lane ``l`` passes one ``dte_strobe_trim``, coded from ``ch<c>_rd_trim``, to ``ch<c>_rd_dqs[l]``. A WRITE's beats are sampled per lane on the rising edge of ``wr_clk[l]`` in the 8 cycles after the command. A READ sees every WRITE issued before it, including beats still on their way, and no WRITE issued after it.
 
 A die fails the run when two READs or two WRITEs are fewer than 8 cycles apart, a lane misses a beat of a WRITE, a written beat carries check bits that are neither its own nor the poison pattern, ``ca`` holds command 3 or is unknown outside a reset, or a lane's trim code changes less than ``trl + 12`` cycles after a READ command.
 
@@ -66,6 +66,8 @@ A power-on reset clears the write FIFO without a drain and clears the table, so 
 The bench's lock table takes READ and WRITE at the cycle their header is accepted, and ENTER, FLUSH_DONE and EXIT one a cycle in channel order. An access to a PENDING range that is still unanswered when FLUSH_DONE is accepted, or one accepted before that FLUSH_DONE is answered, may be OK or LOCKED, since the ports do not show when its check ends. The image then follows the answer, so a write answered OK must appear in the converted range. The lock run forms its races on idle ports and holds the design to the exact rule: an access whose header is accepted in the cycle of FLUSH_DONE is OK, one accepted a cycle later is LOCKED.
 
 Ranges queue for the walker in the order in which their drains end, and the ports do not show that order. The bench therefore checks that ranges convert one at a time, and checks the order itself only in the lock run, where two drains are made to end in one cycle.
+
+In the latency run and in the trim case of the ring run, the host also holds every read to a floor. Each lane's write pointer passes two synchronizer stages, and the lane alignment, decode, partition, top and host output registers follow (read latency table of the Specification chapter). The first data flit of a read must therefore launch no earlier than the seventh ``core_clk`` edge after the latest of the four lanes' beat 0 strobe edges at the pins. A flit launched earlier was built from a lane whose pointer had not been synchronized.
 
 Ring driver
 ~~~~~~~~~~~
@@ -97,7 +99,7 @@ Runs
      - R1, R2
      - power-on
    * - ``+test=latency``
-     - 24 uncontended reads, the first at a strobe phase that puts the strobe edge at the pins 20 ps after a core edge, two more phases; figure ``read_latency_cycles``
+     - 24 uncontended reads, the first at a strobe phase that puts the strobe edge at the pins 20 ps after a core edge, two more phases, each held to the latency floor; figure ``read_latency_cycles``
      - R13
      - power-on
    * - ``+test=roundtrip +seed=3``
@@ -117,11 +119,11 @@ Runs
      - R6, R12
      - power-on, core
    * - ``+test=core_reset +seed=7``
-     - core resets early, mid-way and late in an entry, with a range VERTICAL and a READ in the first cycle after release (LOCKED), twice in an exit, while DRAINING (the repeated flush write and FLUSH_DONE convert), in a write transfer and in a read response, with answered host writes behind walker lines in the write FIFO and host reads still queued behind the walker, and in ENTER, FLUSH_DONE and EXIT at two offsets from their acceptance, with edges 1, 20, 150 and 300 ps before and after a core edge
+     - core resets early, mid-way and late in an entry, with a range VERTICAL and a READ in the first cycle after release (LOCKED), twice in an exit, while DRAINING (the repeated flush write and FLUSH_DONE convert), in a write transfer and in a read response, with three host reads queued on each idle channel at four offsets from the first READ, with host writes waiting for write FIFO space during an entry, with answered host writes behind walker lines in the write FIFO and host reads still queued behind the walker, and in ENTER, FLUSH_DONE and EXIT at two offsets from their acceptance, with edges 1, 20, 150 and 300 ps before and after a core edge
      - R7, S1, S3, S4, M1, C1
      - core, each walker state
    * - ``+test=ring +seed=8``
-     - trained ``trl`` and trims, a ring reset under traffic (traffic and ``rd_trim`` unchanged), a trim update while reads stream, a ring reset and then a core reset during an entry (trims survive, the conversion is correct), ``trl`` of 24 and 3 (taken as 16 and 8), and trims of 0 on lanes 0 to 2 and 31 on lane 3 of channel 2 at eight strobe phases
+     - trained ``trl`` and trims, a ring reset under traffic (traffic and ``rd_trim`` unchanged), a trim update while reads stream, a ring reset and then a core reset during an entry (trims survive, the conversion is correct), ``trl`` of 24 and 3 (taken as 16 and 8), and trims of 0 on lanes 0 to 2 and 31 on lane 3 of channel 2 at eight strobe phases, with the latency floor
      - R8, R12, S2
      - ring, core
    * - ``+test=resets +seed=9``
@@ -138,6 +140,33 @@ Runs
      - power-on
 
 R9 to R11 are physical and have no bench run. Every run holds ``por_rst_n`` low for its minimum length from the start. Core resets last 96 cycles and power-on resets 96 cycles, which also covers 4 ring cycles, the minimum lengths at a write FIFO depth of 8. ``scripts/run_bench.sh`` builds the bench with Verilator and runs the list above, and runs it in the four-state simulator as well, whose command line tools/ gives.
+
+Mutants
+-------
+
+The mutants check of the sign-off command left the five survivors below. With the latency floor it catches 27 of 30 mutants drawn over all modules and 19 of 20 in control logic. Traces of every port were compared cycle by cycle between each survivor and the design, over all runs and over cases that hold back one channel's walker path at a time (``rsp_ready`` low on one host, 40 host writes on one channel during an entry and an exit, one channel's strobes about 1.4 ns ahead of the others). The signals of each mutated line were observed in a separate simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - ``rtl/dte_read_lane.sv:54``, channel 2 lane 3
+     - bit 3 of the synchronized write pointer inverted in ``not_empty``
+     - Caught by the ring run. Lane 3 then never holds back the pop of a beat. With trims of 0, 0, 0 and 31 its strobe is 620 ps behind the others, so at some phases the first data flit leaves a cycle early, with the right data, and fails the latency floor. Wrong data cannot be produced, since that would need lane 3 more than two cycles late.
+   * - ``rtl/dte_sequencer.sv:287``, channel 3
+     - ``!quiesce`` stuck at 1 in ``host_ok``
+     - Not shown at the ports. In every cycle of a quiesce with a host request at the head of the queue, the other term was already low (``read_slot`` for a READ, ``host_line_ready`` for a WRITE), so the term is redundant. The core reset run still resets with host reads queued on idle channels and with host writes waiting for write FIFO space, which checks the rule itself.
+   * - ``rtl/dte_reset_sync.sv:11``, ``u_channel2.u_por_sync``
+     - ``stage1`` stuck at 1
+     - Not shown at the ports. Partition 2 leaves a power-on reset one cycle early. Its outputs hold their idle values both in the reset and after it, and nothing reaches the partition in that cycle, because host requests wait for the top's own synchronizer, ring updates for the ring domain's, and strobes come only after READs.
+   * - ``rtl/dte_walker_path.sv:94``, channel 2
+     - ``in_count[0]`` inverted in ``in_count != 2'd2``
+     - Not shown at the ports. ``in_entry`` changes only while both input line buffers are full, and ``tile_in_ready`` is then low, so no word is taken. The cases above filled both buffers for up to 600 cycles without a difference at any port.
+   * - ``rtl/dte_walker_path.sv:197``, channel 1 (control)
+     - ``skid_valid`` stuck at 1 in ``skid_valid || out_load``
+     - Not shown at the ports. ``tile_out_data`` also loads in cycles without a new word, but ``tile_out_valid`` is low after each such load, and the next word reloads the register before valid rises, so the crossbar never takes the extra value.
 
 Readings of the Interface chapter
 ---------------------------------

@@ -686,6 +686,7 @@ module dte_tb;
     longint just_after;
     findings = "R13";
     measure_latency = 1'b1;
+    latency_floor = 1'b1;
     just_after = (3 * period_ps - high_ps - 444 + 20) % period_ps;
     for (int round = 0; round < 3; round++) begin
       for (int c = 0; c < 4; c++) begin
@@ -700,6 +701,7 @@ module dte_tb;
       end
     end
     measure_latency = 1'b0;
+    latency_floor = 1'b0;
     if (latency_count < 24) begin
       fail($sformatf("latency: only %0d reads measured", latency_count));
     end else begin
@@ -1244,6 +1246,41 @@ module dte_tb;
     wait_conversion(busy);
     wait_conversion(backlog);
 
+    // host reads queued on idle channels, each READ waiting for its spacing when the reset is asserted
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        for (int r = 0; r < 3; r++) begin
+          id = read_line(c, tile_line(21400 + 4 * k + r, c));
+        end
+      end
+      start = commands[3].size();
+      while (commands[3].size() == start) begin
+        cycles(1);
+      end
+      cycles(k);
+      core_reset(offsets[k], offsets[k + 4]);
+      wait_hosts();
+    end
+    count_check("core reset with host reads queued");
+
+    // host writes waiting for write FIFO space must not enter it in the drain
+    enter_range(0, 9700, 32, busy);
+    start_conversion(0, busy, 1'b0);
+    cycles(200);
+    for (int k = 0; k < 12; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        id = write_line(c, tile_line(21500 + 4 * k + c, c), random_line());
+      end
+    end
+    wait_accepted(id);
+    cycles(20);
+    core_reset(offsets[6], offsets[1]);
+    wait_hosts();
+    wait_conversion(busy);
+    count_check("core reset with host writes waiting for the write FIFO");
+    start_conversion(1, busy, 1'b1);
+    wait_conversion(busy);
+
     // answered writes behind walker lines in the write FIFO
     enter_range(0, 9500, 32, busy);
     start_conversion(0, busy, 1'b0);
@@ -1383,11 +1420,13 @@ module dte_tb;
     end
     ring_write();
     wait_trims();
+    latency_floor = 1'b1;
     for (int k = 0; k < 8; k++) begin
       phase_ps[2] = int'(period_ps) * k / 8;
       void'(read_line(2, 23'(24'h7300 + k)));
       wait_hosts();
     end
+    latency_floor = 1'b0;
     count_check("lane trims far apart");
   endtask
 

@@ -62,6 +62,17 @@ module dte_tb_core_die #(
     return trl[CHANNEL];
   endfunction
 
+  function automatic logic [4:0] latest_code();
+    logic [4:0] code;
+    code = 5'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rd_trim[5 * lane +: 5] > code) begin
+        code = rd_trim[5 * lane +: 5];
+      end
+    end
+    return code;
+  endfunction
+
   // returned beats
   task automatic return_beat(int id, int beat, longint at_ps);
     logic [71:0] value;
@@ -87,6 +98,7 @@ module dte_tb_core_die #(
     count_fault(CHANNEL, status);
     if (beat == 0) begin
       first_beat_pin_ps[line_key(CHANNEL, line)] = now_ps() + 124 + 20 * longint'(rd_trim[4:0]);
+      last_lane_pin_ps[line_key(CHANNEL, line)] = now_ps() + 124 + 20 * longint'(latest_code());
     end
     if (beat == 7) begin
       reads.delete(index);
@@ -140,75 +152,78 @@ module dte_tb_core_die #(
     time_ps = now_ps();
     line = ca[22:0];
 
-    if ($isunknown(ca)) begin
-      if (!core_domain_in_reset) begin
-        fail($sformatf("%s: ca is unknown", where()));
+    // a random start state shows on ca until the first core edge takes the reset
+    if (cycle > 0) begin
+      if ($isunknown(ca)) begin
+        if (!core_domain_in_reset) begin
+          fail($sformatf("%s: ca is unknown", where()));
+        end
+      end else if (ca[24:23] != CA_NOP) begin
+        command_record_t record;
+        if (verbose) begin
+          $display("%0.3f ns: %s takes command %0d for line %0h", $realtime, where(), ca[24:23], line);
+        end
+        record.time_ps = time_ps;
+        record.command = ca[24:23];
+        record.line = line;
+        commands[CHANNEL].push_back(record);
+        if (core_domain_in_reset) begin
+          check_command_in_reset(ca[24:23], line, time_ps);
+        end
       end
-    end else if (ca[24:23] != CA_NOP) begin
-      command_record_t record;
-      if (verbose) begin
-        $display("%0.3f ns: %s takes command %0d for line %0h", $realtime, where(), ca[24:23], line);
-      end
-      record.time_ps = time_ps;
-      record.command = ca[24:23];
-      record.line = line;
-      commands[CHANNEL].push_back(record);
-      if (core_domain_in_reset) begin
-        check_command_in_reset(ca[24:23], line, time_ps);
-      end
-    end
 
-    if (!$isunknown(ca) && ca[24:23] == CA_READ) begin
-      read_t record;
-      if (last_read_ps >= 0 && time_ps - last_read_ps < 8 * period_ps - period_ps / 2) begin
-        fail($sformatf("%s: READ %0.1f cycles after the previous READ", where(), cycles_between(last_read_ps, time_ps)));
+      if (!$isunknown(ca) && ca[24:23] == CA_READ) begin
+        read_t record;
+        if (last_read_ps >= 0 && time_ps - last_read_ps < 8 * period_ps - period_ps / 2) begin
+          fail($sformatf("%s: READ %0.1f cycles after the previous READ", where(), cycles_between(last_read_ps, time_ps)));
+        end
+        last_read_ps = time_ps;
+        count_check("die: read spacing");
+        record.id = read_count;
+        record.command_ps = time_ps;
+        record.line = line;
+        for (int beat = 0; beat < 8; beat++) begin
+          record.beats[72 * beat +: 72] = dram_beat(CHANNEL, line, beat);
+        end
+        reads.push_back(record);
+        for (int beat = 0; beat < 8; beat++) begin
+          automatic int beat_index = beat;
+          automatic int id = read_count;
+          automatic longint at_ps = time_ps + longint'(effective_trl() + beat) * period_ps + phase_ps[CHANNEL];
+          fork
+            return_beat(id, beat_index, at_ps);
+          join_none
+        end
+        read_count++;
       end
-      last_read_ps = time_ps;
-      count_check("die: read spacing");
-      record.id = read_count;
-      record.command_ps = time_ps;
-      record.line = line;
-      for (int beat = 0; beat < 8; beat++) begin
-        record.beats[72 * beat +: 72] = dram_beat(CHANNEL, line, beat);
-      end
-      reads.push_back(record);
-      for (int beat = 0; beat < 8; beat++) begin
-        automatic int beat_index = beat;
-        automatic int id = read_count;
-        automatic longint at_ps = time_ps + longint'(effective_trl() + beat) * period_ps + phase_ps[CHANNEL];
-        fork
-          return_beat(id, beat_index, at_ps);
-        join_none
-      end
-      read_count++;
-    end
 
-    if (!$isunknown(ca) && ca[24:23] == CA_WRITE) begin
-      burst_t burst;
-      if (last_write_ps_any >= 0 && time_ps - last_write_ps_any < 8 * period_ps - period_ps / 2) begin
-        fail($sformatf("%s: WRITE %0.1f cycles after the previous WRITE", where(), cycles_between(last_write_ps_any, time_ps)));
+      if (!$isunknown(ca) && ca[24:23] == CA_WRITE) begin
+        burst_t burst;
+        if (last_write_ps_any >= 0 && time_ps - last_write_ps_any < 8 * period_ps - period_ps / 2) begin
+          fail($sformatf("%s: WRITE %0.1f cycles after the previous WRITE", where(), cycles_between(last_write_ps_any, time_ps)));
+        end
+        last_write_ps_any = time_ps;
+        count_check("die: write spacing");
+        last_write_ps[line_key(CHANNEL, line)] = time_ps;
+        burst.command_ps = time_ps;
+        burst.line = line;
+        burst.seen = '0;
+        burst.beats = '0;
+        bursts.push_back(burst);
       end
-      last_write_ps_any = time_ps;
-      count_check("die: write spacing");
-      last_write_ps[line_key(CHANNEL, line)] = time_ps;
-      burst.command_ps = time_ps;
-      burst.line = line;
-      burst.seen = '0;
-      burst.beats = '0;
-      bursts.push_back(burst);
-    end
 
-    if (!$isunknown(ca) && ca[24:23] == 2'd3) begin
-      fail($sformatf("%s: command code 3 on ca", where()));
-    end
-
-    while (bursts.size() > 0 && time_ps > longint'(bursts[0].command_ps) + 9 * period_ps + period_ps / 2) begin
-      if (bursts[0].seen != 32'hffff_ffff) begin
-        fail($sformatf("%s: WRITE to line %0h is missing lane beats (seen %h)", where(), bursts[0].line, bursts[0].seen));
-      end else begin
-        count_check("die: write beats present");
+      if (!$isunknown(ca) && ca[24:23] == 2'd3) begin
+        fail($sformatf("%s: command code 3 on ca", where()));
       end
-      void'(bursts.pop_front());
+
+      while (bursts.size() > 0 && time_ps > longint'(bursts[0].command_ps) + 9 * period_ps + period_ps / 2) begin
+        if (bursts[0].seen != 32'hffff_ffff) begin
+          fail($sformatf("%s: WRITE to line %0h is missing lane beats (seen %h)", where(), bursts[0].line, bursts[0].seen));
+        end else begin
+          count_check("die: write beats present");
+        end
+        void'(bursts.pop_front());
+      end
     end
   end
 

@@ -332,7 +332,8 @@ module dte_tb_host (
   function automatic void measure(int channel);
     logic [24:0] key;
     real latency;
-    if (!measure_latency || response_flit[channel] != 1 || first_data_seen[channel] || outstanding[channel].size() == 0) begin
+    if (!(measure_latency || latency_floor) || response_flit[channel] != 1 || first_data_seen[channel]
+        || outstanding[channel].size() == 0) begin
       return;
     end
     first_data_seen[channel] = 1'b1;
@@ -341,12 +342,26 @@ module dte_tb_host (
       fail($sformatf("host %0d: no strobe time for the read being measured", channel));
       return;
     end
-    latency = cycles_between(first_beat_pin_ps[key], last_edge_ps);
-    $display("latency: host %0d line %0h: %0.2f cycles from the first strobe edge to the first data flit", channel,
-             outstanding[channel][0].request.header[22:0], latency);
-    latency_count++;
-    if (latency > latency_max) begin
-      latency_max = latency;
+
+    // Every lane's pointer passes both synchronizer stages and four registers follow, so the first data flit
+    // launches on the seventh core edge after the latest lane's strobe edge at the earliest.
+    if (latency_floor) begin
+      if (last_edge_ps - last_lane_pin_ps[key] < 6 * period_ps - 1) begin
+        fail($sformatf("host %0d: first data flit of line %0h launched %0.2f cycles after the latest lane's strobe edge, before its pointer was synchronized",
+                       channel, outstanding[channel][0].request.header[22:0], cycles_between(last_lane_pin_ps[key], last_edge_ps)));
+      end else begin
+        count_check("host: read data after every lane's synchronizer");
+      end
+    end
+
+    if (measure_latency) begin
+      latency = cycles_between(first_beat_pin_ps[key], last_edge_ps);
+      $display("latency: host %0d line %0h: %0.2f cycles from the first strobe edge to the first data flit", channel,
+               outstanding[channel][0].request.header[22:0], latency);
+      latency_count++;
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
     end
   endfunction
 

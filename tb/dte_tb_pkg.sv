@@ -140,6 +140,7 @@ package dte_tb_pkg;
   command_record_t commands[4][$];
   longint last_write_ps[logic [24:0]];
   longint first_beat_pin_ps[logic [24:0]];
+  longint last_lane_pin_ps[logic [24:0]];
 
   function automatic logic [24:0] line_key(int channel, logic [22:0] line);
     return {channel[1:0], line};
@@ -262,6 +263,7 @@ package dte_tb_pkg;
   bit hold_ready_low[4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   int gap_percent[4] = '{0, 0, 0, 0};
   bit measure_latency = 1'b0;
+  bit latency_floor = 1'b0;
   real latency_max = 0.0;
   int latency_count = 0;
   int rewrite_window_cycles = 600;
