@@ -11,7 +11,7 @@ define pnr_stage
 	@echo "place and route: $(1) $(4)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_RESULTS=$(BUILD)/$(1)/flow FLOW_LEVEL=$(1) \
 	  SDC=$(SDC_$(1)) STAGE_INPUT=$(2) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
-	  VIEW_DIR=$(CHANNEL_VIEWS) VIEW_CORNER=$(or $(5),SS) \
+	  VIEW_DIR=$(CHANNEL_VIEWS) VIEW_CORNER=$(or $(5),SS) TOOL_OPTIONS=tools/pnr_options.tcl \
 	  $(PNR) $(3) > $(BUILD)/$(1)/flow/logs/$(4).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/flow/logs/$(4).log; exit 1; }
 	@grep -h "^floorplan:\|^scan swap:\|^scan stitch:\|^placed:\|^checks passed" $(BUILD)/$(1)/flow/logs/$(4).log || true
 endef
@@ -54,3 +54,31 @@ ci-place:
 	$(MAKE) $(BUILD)/dte_channel/flow/3_1_global_place.odb
 	$(call pnr_stage,dte_channel,$(BUILD)/dte_channel/flow/3_1_global_place.odb,flow/common/checks.tcl,3_1_checks)
 	$(MAKE) $(BUILD)/dte_channel/flow/3_place.odb
+
+.SECONDARY: $(addprefix $(BUILD)/dte_channel/flow/,4_cts.odb 4_cts.def 4_cts.hash 5_route.hash 5_2_route.odb)
+
+$(BUILD)/%/flow/4_cts.odb: $(BUILD)/%/flow/4_cts.hash $(BUILD)/%/flow/3_place.odb
+	$(call pnr_stage,$*,$(BUILD)/$*/flow/3_place.odb,flow/$*/cts.tcl,4_cts)
+	@grep -h "^clock tree:\|^write lane" $(BUILD)/$*/flow/logs/4_cts.log
+
+# each corner in a session of its own, since a forwarded clock's latency would mix them
+$(BUILD)/%/flow/reports/4_cts_clocks_ss.txt: $(BUILD)/%/flow/4_cts.odb
+	$(call pnr_stage,$*,$(BUILD)/$*/flow/4_cts.odb,flow/common/clock_report.tcl,4_cts_clocks_ss,SS)
+	@grep -h "^clock tree SS" $(BUILD)/$*/flow/logs/4_cts_clocks_ss.log
+
+$(BUILD)/%/flow/reports/4_cts_clocks_ff.txt: $(BUILD)/%/flow/4_cts.odb
+	$(call pnr_stage,$*,$(BUILD)/$*/flow/4_cts.odb,flow/common/clock_report.tcl,4_cts_clocks_ff,FF)
+	@grep -h "^clock tree FF" $(BUILD)/$*/flow/logs/4_cts_clocks_ff.log
+
+# global routing saves 5_1_global_route on its way to the detailed route
+$(BUILD)/%/flow/5_2_route.odb: $(BUILD)/%/flow/5_route.hash $(BUILD)/%/flow/4_cts.odb
+	$(call pnr_stage,$*,$(BUILD)/$*/flow/4_cts.odb,flow/$*/route.tcl,5_route)
+	@grep -h "GRT-9038\|^global route\|^detailed route:" $(BUILD)/$*/flow/logs/5_route.log
+
+$(BUILD)/%/flow/reports/5_2_route_clocks_ss.txt: $(BUILD)/%/flow/5_2_route.odb
+	$(call pnr_stage,$*,$(BUILD)/$*/flow/5_2_route.odb,flow/common/clock_report.tcl,5_2_route_clocks_ss,SS)
+	@grep -h "^clock tree SS" $(BUILD)/$*/flow/logs/5_2_route_clocks_ss.log
+
+$(BUILD)/%/flow/reports/5_2_route_clocks_ff.txt: $(BUILD)/%/flow/5_2_route.odb
+	$(call pnr_stage,$*,$(BUILD)/$*/flow/5_2_route.odb,flow/common/clock_report.tcl,5_2_route_clocks_ff,FF)
+	@grep -h "^clock tree FF" $(BUILD)/$*/flow/logs/5_2_route_clocks_ff.log
