@@ -303,6 +303,70 @@ Both levels run the same placement steps. Without the setup repair, the top's wo
 
 ``build/<level>/flow/reports/3_place_timing.txt`` holds the worst slack, the TNS, the area, the ten worst paths other than the write lanes and the worst slack of each path group.
 
+Clock trees
+-----------
+
+The partition's trees are built in stage ``4_cts`` from the placed database, and the layout is routed in stage ``5_route``, which saves ``5_1_global_route`` after global routing and ``5_2_route`` after detailed routing and fill. ``make cts-dte_channel`` and ``make route-dte_channel`` run them and measure the trees at SS and FF, one corner a session, into ``build/dte_channel/flow/reports/<stage>_clocks_<corner>.txt``.
+
+Every root is the output of its ``dte_clock_mux``, so the functional clock and ``scan_clk`` share one tree below it. The core clock mux is placed at the ``core_clk`` pin on the south edge, and the root buffer of the tree beside it, because the synthesized mux (``OA222x2``) is too weak to drive the trunk. The tree builder strings three buffers from each clock pin to its mux (about 45 ps on the core tree), and ``scan_clk`` reaches its six muxes unbuffered, with a slew of 470 ps at SS. After the tree, each clock pin therefore drives its muxes through one ``BUFx4f`` placed at the pin, which is also the port's buffer. The inverter of ``scan_mode`` that feeds every mux select stands among the strobe muxes in the north, so the core clock mux gets a copy of its own. The trees use SLVT ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` cells, with clock wires estimated on M5, a slew of 45 ps at the flops, at most 64 flops on a leaf and a skew bound of 25 ps. The clock gates stay ``ICGx1``. The strobe trees (148 flops a lane) and the ring tree (122 flops) are built in the same call, so no clock is left without a tree.
+
+Write lanes
+~~~~~~~~~~~
+
+Synthesis merges the four forwarded clock inverters into one that drives all four ``wr_clk`` pins across the partition. Before the tree that inverter is removed, and after it each lane gets its own forwarded clock:
+
+* a ``BUFx24`` leaf buffer, placed among the lane's launch flops and fed from the tree level above the leaf that drove most of them, clocks all the lane's launch flops (18, or 43 in lane 0 with ``ca``)
+* the same leaf net feeds the forwarded clock through ``HB1xp67``, ``HB1xp67``, ``BUFx2``, ``BUFx2`` and ``INVx2``, placed at the ``wr_clk`` pin, whose delay stands in for the launch flop's clock-to-output
+* each launch flop drives its pin through one ``INVx3``, and any other reader of the flop (the scan chain) is moved behind a ``BUFx2``, so that every bit of a lane sees the same load
+
+Clock and data thus part after one common net, and the clock reconvergence pessimism removes the rest of the tree from the window. The partition window of ±50 ps less the clock uncertainty (25 ps setup, 10 ps hold) leaves the data between 40 ps before and 25 ps after the forwarded clock's falling edge. The lane cells are kept out of timing repair, which leaves the lanes to this structure.
+
+Repair and routing
+~~~~~~~~~~~~~~~~~~
+
+After the tree the functional constraints are read again with ``clock_tree_built`` set, so the south ports count from the mean arrival of the built tree. Timing is repaired with the SS and FF libraries loaded together, so hold is repaired at the corner where it is tightest. The ``HB`` delay cells, which the placement leaves out, are allowed from this stage on. Most hold cells go on scan hops between flops on different leaves at FF and on the south inputs, whose minimum delay counts from the mean arrival while the capturing flops lie later in the tree. The partition routes on M2 to M6. Hold is repaired again on the global routes with a margin of 2 ps, and after detailed routing on extracted wires.
+
+Results
+~~~~~~~
+
+The figures are taken on the routed partition with the flow's extraction rules and the 5% derates. Insertion counts from the clock pin, so the port's driving cell is left to the top. Spread is the difference between the latest and the earliest late arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - budget
+   * - core clock insertion, min to max (mean)
+     - 236.3 to 266.0 ps (252.9)
+     - 155.2 to 178.5 ps (166.3)
+     - 250 ps at SS
+   * - core clock spread
+     - 29.8 ps
+     - 23.2 ps
+     -
+   * - strobe spread, worst lane
+     - 2.2 ps
+     - 2.2 ps
+     - 25 ps
+   * - write lane data against clock, worst lane
+     - -35.8 to +24.5 ps
+     - -19.8 to +7.3 ps
+     - -40 to +25 ps
+   * - setup and hold WNS
+     - +0.5 ps, +4.2 ps
+     - +17.7 ps, +7.3 ps
+     - 0
+   * - detailed routing violations
+     - 0
+     -
+     - 0
+
+The core tree misses its 250 ps budget by 16.0 ps at its latest flops. These sit behind a clock gate, whose ``ICGx1`` (about 40 ps) and a sub-tree of two levels follow three levels of the trunk, and the buffer at the pin adds about 15 ps. The partition holds 30,175 cells after routing, 521 of them clock buffers and 3,786 hold delay cells, at a utilization of 68.7%.
+
+The sign-off command's clock, slew and capacitance checks pass on the routed partition. Its slack check fails only on paths that this flow does not time, because the flow removes ``scan_clk`` in the functional mode and does not load the shift-mode constraints: the ``scan_in`` paths, hold and reset removal in the shift mode, and the path from ``core_clk`` to ``wr_clk`` in the shift mode.
+
 Checks
 ------
 

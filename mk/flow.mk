@@ -68,3 +68,15 @@ runs/dte_placed.png: $(TOP_FLOW)/3_place.def flow/common/picture.tcl
 	  PICTURE_LEFS="$(SRAM_LEF) $(CHANNEL_VIEWS)/dte_channel.lef" QT_QPA_PLATFORM=offscreen \
 	  openroad -threads 4 -no_init -no_splash -exit flow/common/picture.tcl
 	convert $@ -colors 16 $@
+
+# clock tree and routing of the partition
+$(CHANNEL_FLOW)/4_cts.hash: $(CHANNEL_FLOW)/3_place.hash $(CHANNEL_SETUP) flow/dte_channel/cts.tcl tools/pnr_options.tcl
+$(CHANNEL_FLOW)/5_route.hash: $(CHANNEL_FLOW)/4_cts.hash $(CHANNEL_SETUP) flow/dte_channel/route.tcl
+CLOCK_REPORTS := $(addprefix $(CHANNEL_FLOW)/reports/4_cts_clocks_,ss.txt ff.txt)
+ROUTED_CLOCK_REPORTS := $(addprefix $(CHANNEL_FLOW)/reports/5_2_route_clocks_,ss.txt ff.txt)
+$(CLOCK_REPORTS) $(ROUTED_CLOCK_REPORTS): $(KIT_SCRIPTS) flow/dte_channel/settings.tcl flow/common/clock_report.tcl \
+  $(SDC_dte_channel)
+
+.PHONY: cts-dte_channel route-dte_channel
+cts-dte_channel: $(CHANNEL_FLOW)/4_cts.odb $(CLOCK_REPORTS)
+route-dte_channel: $(CHANNEL_FLOW)/5_2_route.odb $(ROUTED_CLOCK_REPORTS)
