@@ -39,17 +39,17 @@ The core is sized from the synthesized netlist. Every ``DFFHQN`` flip-flop is co
    * - figure
      - value
    * - cell area with scan flip-flops
-     - 7,112 um2
+     - 5,423 um2
    * - core
-     - 97.794 x 117.180 um
+     - 85.374 x 102.600 um
    * - die
-     - 99.954 x 119.340 um
+     - 87.534 x 104.760 um
    * - starting utilization
-     - 62.1%
+     - 61.9%
    * - utilization after placement
      - 65%
 
-These figures are those of the current netlist, and they move with the RTL. The partition came out 15% larger than the first sizing (6,200 um2 of cells), so the block is about 429 x 172 um rather than 400 x 165 um.
+These figures are those of the netlist at the landing check run of this release (write FIFO depth 8), and they move with the RTL. At depth 8 the partition's cells take 5,423 um2 rather than the first sizing's 6,200 um2, so the block is about 379 x 157 um rather than 400 x 165 um.
 
 Pins
 ~~~~
@@ -148,7 +148,7 @@ The strip below the partitions is the higher of two figures, rounded up to an ev
 * the SRAM stack: 33.6 um of SRAM, 1.08 um of keep-out above and below, a crossbar band of 8.64 um and a host band of 5.4 um, together 49.8 um
 * the top's cells at a utilization of 55% plus the SRAMs with their keep-outs, spread over the core width
 
-The top's 4,734 um2 of cells (scan flip-flops counted) give 27 um by the second figure, so the SRAM stack sets the strip at 50.22 um. The core margin is 1.296 um at the sides (a multiple of the 0.432 um grid) and 1.08 um at the top and bottom.
+The top's 4,764 um2 of cells (scan flip-flops counted) give 27 um by the second figure, so the SRAM stack sets the strip at 50.22 um. The core margin is 1.296 um at the sides (a multiple of the 0.432 um grid) and 1.08 um at the top and bottom.
 
 .. list-table::
    :header-rows: 1
@@ -156,13 +156,13 @@ The top's 4,734 um2 of cells (scan flip-flops counted) give 27 um by the second 
    * - figure
      - value
    * - partition pitch
-     - 108.864 um
+     - 96.336 um
    * - channel between partitions
-     - 8.910 um
+     - 8.802 um
    * - strip height
      - 50.22 um
    * - die
-     - 429.138 x 171.720 um
+     - 379.134 x 157.140 um
 
 SRAMs
 ~~~~~
@@ -289,17 +289,17 @@ The placed levels are timed at SS with the functional constraints: 5% OCV derate
      - write lanes, worst slack
      - TNS with the write lanes
    * - ``dte_channel``
-     - +66.7 ps
-     - ``g_lane[3].u_lane.u_pointer_sync.stage2`` to ``read_pointer``
-     - -182.4 ps
+     - +58.9 ps
+     - ``u_read_return.decode_index`` to ``skid_data``
+     - -236.3 ps
      - -14.0 ns
    * - ``dte``
-     - +48.2 ps
-     - ``u_host_port0.s1_low`` to ``s2_match``
-     - -173.4 ps
-     - -52.6 ns
+     - +60.8 ps
+     - ``u_host_port1.s1_low`` to ``s1_invalid``
+     - -227.1 ps
+     - -52.7 ns
 
-Both levels run the same placement steps. Without the setup repair, the top's worst path was the stage-1 range compare of the host ports (``s1_low`` to ``s2_match``) at -180 ps. The compare is about 16 gates deep, and its inputs come from the lock table at the centre of the strip, so the wires and buffers between a host port and the table added up to 320 ps. The repair meets it by sizing, threshold voltage and buffering, with 48 ps to spare.
+Both levels run the same placement steps. Without the setup repair, the top's worst path was the stage-1 range compare of the host ports (``s1_low`` to ``s2_match``) at -180 ps. The compare is about 16 gates deep, and its inputs come from the lock table at the centre of the strip, so the wires and buffers between a host port and the table added up to 320 ps. The repair meets it by sizing, threshold voltage and buffering.
 
 ``build/<level>/flow/reports/3_place_timing.txt`` holds the worst slack, the TNS, the area, the ten worst paths other than the write lanes and the worst slack of each path group.
 

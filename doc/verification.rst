@@ -67,6 +67,8 @@ The bench's lock table takes READ and WRITE at the cycle their header is accepte
 
 Ranges queue for the walker in the order in which their drains end, and the ports do not show that order. The bench therefore checks that ranges convert one at a time, and checks the order itself only in the lock run, where two drains are made to end in one cycle.
 
+At the end of every run, each host READ answered OK is held to the worst host wait of the Interface chapter. It must appear on ``ca`` within 256 + 8 cycles of reaching the head of its partition's host queue. The bench takes the head as the latest of 7 cycles after acceptance (the uncontended delay from acceptance to ``ca``), 2 cycles after the command of an earlier READ on the channel, the answer of an earlier WRITE or command that was still open at acceptance, and one cycle after a WRITE command of its own line. A READ accepted behind three unanswered reads may lack its line of the read return buffer and is left out, as is every READ behind a request that was never answered.
+
 In the latency run and in the trim case of the ring run, the host also holds every read to a floor. Each lane's write pointer passes two synchronizer stages, and the lane alignment, decode, partition, top and host output registers follow (read latency table of the Specification chapter). The first data flit of a read must therefore launch no earlier than the seventh ``core_clk`` edge after the latest of the four lanes' beat 0 strobe edges at the pins. A flit launched earlier was built from a lane whose pointer had not been synchronized.
 
 Ring driver
@@ -144,6 +146,9 @@ R9 to R11 are physical and have no bench run. Every run holds ``por_rst_n`` low 
 Mutants
 -------
 
+Top level
+~~~~~~~~~
+
 The mutants check of the sign-off command left the five survivors below. With the latency floor it catches 27 of 30 mutants drawn over all modules and 19 of 20 in control logic. Traces of every port were compared cycle by cycle between each survivor and the design, over all runs and over cases that hold back one channel's walker path at a time (``rsp_ready`` low on one host, 40 host writes on one channel during an entry and an exit, one channel's strobes about 1.4 ns ahead of the others). The signals of each mutated line were observed in a separate simulation.
 
 .. list-table::
@@ -168,6 +173,33 @@ The mutants check of the sign-off command left the five survivors below. With th
      - ``skid_valid`` stuck at 1 in ``skid_valid || out_load``
      - Not shown at the ports. ``tile_out_data`` also loads in cycles without a new word, but ``tile_out_valid`` is low after each such load, and the next word reloads the register before valid rises, so the crossbar never takes the extra value.
 
+Partition
+~~~~~~~~~
+
+The partition's mutants check places each mutant in every copy of ``dte_channel`` and runs the top-level bench. With the wait check at the head of the host queue it catches 28 of 30 mutants drawn over all modules and 18 of 20 in control logic. Port traces of each survivor were compared cycle by cycle with the design over all runs, and over cases that hold ``rsp_ready`` low on one host with five or six reads and writes outstanding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - ``rtl/dte_write_fifo.sv:119``
+     - ``host_match[0]`` stuck at 1
+     - Caught by the host traffic and ordering runs. A host READ is then held while entry 0 of the write FIFO holds a line whose WRITE has not been issued, whatever its address. A READ that has waited 256 cycles behind walker priority then lets one more walker READ go first, and reaches ``ca`` 266 and 276 cycles after it reached the head of its queue, against 256 + 8.
+   * - ``rtl/dte_read_return.sv:305``
+     - ``response_pop`` inverted in ``!response_pop`` (``response_space``)
+     - Open. The ports differ in the core reset, ring, resets and random runs, but only in time. A host READ that finds responses queued can leave one READ slot (8 cycles) later, with the right data. The wait stays far inside 256 + 8, and the Interface chapter gives no tighter bound on the time from acceptance to the command.
+   * - ``rtl/dte_read_return.sv:243``
+     - ``response_count != 3'd4`` stuck at 1 (``response_is_ack``)
+     - Not shown at the ports. No port differs in any run. The partition serves no request while its response queue holds 4 responses, so a response is never pushed into a full queue and the term is redundant. With six reads and writes held behind ``rsp_ready`` low, the queue fills to 4 and the sixth request waits in the host queue until the host takes a response.
+   * - ``rtl/dte_read_return.sv:345``
+     - a constant bit inverted in the ``quiesce`` branch (``rsp_valid``)
+     - Not shown at the ports. The partition offers a response while a reset quiesces it, and only ``host<c>_rsp_data`` changes, in cycles where ``host<c>_rsp_valid`` is low. The Interface chapter gives the data no meaning without valid. Valid and ready stay low over the whole reset window, as the host checks.
+   * - ``rtl/dte_reset_sync.sv:22``, ``u_ring_por_sync``
+     - ``scan_mode`` stuck at 0 in ``scan_mode | stage2``
+     - Not shown in the functional runs. The term only holds the synchronized reset released while ``scan_mode`` is high. The bench holds ``scan_mode`` at 0, and the Specification chapter defines no function with it high, since this release has no capture mode.
+
 Readings of the Interface chapter
 ---------------------------------
 
@@ -178,7 +210,7 @@ Where the Interface chapter leaves a choice, the bench takes these readings:
 - The status age bound holds again one status age after ``ring_rst_n`` rises. A capture in the first ring cycle after a ring reset may be ignored, so that capture is checked only for its configuration fields.
 - A READ on ``ca`` that was launched on the third edge after ``core_rst_n`` falls is issued at the synchronized assertion, and fails the run like a later one, since the host ports are already at rest from that edge.
 - A power-on reset may lose a WRITE that was answered but still in the write FIFO, so the host repeats recent answered writes after it.
-- The worst host wait is measured from acceptance or from the service of the request ahead, plus 16 cycles for the lock check and the queues, and a WRITE counts as served when it is answered.
+- In the host traffic run, the worst host wait is measured from acceptance or from the service of the request ahead, plus 16 cycles for the lock check and the queues, and a WRITE counts as served when it is answered. The check of every READ at the end of a run takes the tighter head described under Hosts, since a READ at the head with its resource is issued next once it has waited 256 cycles.
 
 Not checked
 -----------

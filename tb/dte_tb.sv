@@ -1807,6 +1807,8 @@ module dte_tb;
 
   initial begin
     int seed;
+    int slowest_wait;
+    int slowest_read;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1837,6 +1839,17 @@ module dte_tb;
     traffic_on = 1'b0;
     wait_hosts();
     scoreboard::check_everything();
+
+    // host reads at the head of a queue
+    slowest_wait = scoreboard::slowest_host_read(slowest_read);
+    if (slowest_wait >= 0) begin
+      $display("host reads: longest wait from the head of a queue to ca: %0d cycles (request %0d)", slowest_wait, slowest_read);
+      if (slowest_wait > 256 + 8) begin
+        fail($sformatf("host READ %0h on channel %0d issued %0d cycles after it reached the head of its queue, over 256 + 8",
+                       header_of[slowest_read][22:0], channel_of[slowest_read], slowest_wait));
+      end
+      count_check("host READ issued within 256 + 8 cycles of the head");
+    end
     finish_run();
   end
 

@@ -778,6 +778,84 @@ package dte_tb_pkg;
       return worst;
     endfunction
 
+    // A READ reaches the head of its queue 7 cycles before its command would leave uncontended (the latency run
+    // shows 7 from acceptance to ca), 2 cycles after the command of the READ ahead of it, and no earlier than the
+    // answer of a WRITE or command ahead of it or one cycle after a WRITE of its line. A READ behind three
+    // unanswered reads may lack a line of the read return buffer, so it is left out.
+    static function int slowest_host_read(output int slowest);
+      longint issued[int];
+      longint start;
+      int channel;
+      int waited;
+      int worst;
+      int unanswered;
+      bit unsure;
+      logic [3:0] op;
+      logic [22:0] line;
+      worst = -1;
+      slowest = -1;
+      foreach (accepted_ps[id]) begin
+        if (channel_of.exists(id) && header_of[id][63:60] == OP_READ) begin
+          channel = channel_of[id];
+          for (int i = 0; i < commands[channel].size(); i++) begin
+            if (commands[channel][i].command == CA_READ && commands[channel][i].line == header_of[id][22:0]
+                && longint'(commands[channel][i].time_ps) > accepted_ps[id]) begin
+              issued[id] = commands[channel][i].time_ps;
+              break;
+            end
+          end
+        end
+      end
+
+      foreach (issued[id]) begin
+        if (!done.exists(id) || result_status[id] != int'(STATUS_OK)) begin
+          continue;
+        end
+        channel = channel_of[id];
+        line = header_of[id][22:0];
+        start = accepted_ps[id] + 7 * period_ps;
+        unanswered = 0;
+        unsure = 1'b0;
+        foreach (accepted_ps[other]) begin
+          if (!channel_of.exists(other) || channel_of[other] != channel || accepted_ps[other] >= accepted_ps[id]) begin
+            continue;
+          end
+          if (!answered_ps.exists(other)) begin
+            unsure = 1'b1;
+            break;
+          end
+          op = header_of[other][63:60];
+          if (op == OP_READ) begin
+            if (result_status[other] == int'(STATUS_OK)) begin
+              if (answered_ps[other] > accepted_ps[id]) begin
+                unanswered++;
+              end
+              if (issued.exists(other) && issued[other] < issued[id] && issued[other] + 2 * period_ps > start) begin
+                start = issued[other] + 2 * period_ps;
+              end
+            end
+          end else if (answered_ps[other] > accepted_ps[id] && answered_ps[other] > start) begin
+            start = answered_ps[other];
+          end
+        end
+        if (unsure || unanswered >= 3) begin
+          continue;
+        end
+        for (int i = 0; i < commands[channel].size(); i++) begin
+          if (commands[channel][i].command == CA_WRITE && commands[channel][i].line == line
+              && longint'(commands[channel][i].time_ps) < issued[id] && longint'(commands[channel][i].time_ps) + period_ps > start) begin
+            start = longint'(commands[channel][i].time_ps) + period_ps;
+          end
+        end
+        waited = int'(cycles_between(start, issued[id]));
+        if (waited > worst) begin
+          worst = waited;
+          slowest = id;
+        end
+      end
+      return worst;
+    endfunction
+
     static function logic [71:0] flip(int position);
       return 72'd1 << beat_bit_of_position(position);
     endfunction
