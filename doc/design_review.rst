@@ -59,7 +59,7 @@ First review
      - 300 ps at the top and 270 ps in the partition, plus the port driver's 45 ps and the 5% derate, give about 646 ps against 595.
      - serious
      - 280 ps from the block pin to each partition pin, driver included, and 250 ps inside the partition, both derated SS figures.
-     - the flat insertion and skew script on every clocked layout (not yet run: no clock tree in this release)
+     - the partition's clock report (run 07: 266 ps at its latest flop, 16 ps over its share, listed as open); the flat insertion and skew script across the levels is not yet written
    * - R10
      - The only bound on the Gray pointers was 888.9 ps, so bit 0 at 60 ps and bit 2 at 700 ps met every constraint with 640 ps of skew.
      - moderate

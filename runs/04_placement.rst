@@ -31,4 +31,4 @@ Run 04: placement of both levels
 
 The first flow ran no setup repair. With it, the repair spent its passes on the write lanes, which are timed against forwarded clocks that have no tree before clock tree synthesis and cannot be met here. Leaving them out of the repair let it meet the stage-1 range compare by sizing, threshold voltage and buffering. Two RTL changes that were tried on the compare (a balanced comparator tree, +2,830 cells) proved unnecessary and were dropped. The write lanes stay open until the clock tree is built. Hold was not judged at placement.
 
-Partition: 97.8 x 117.2 um core, 62.1% utilization at the start. Top: 429.1 x 171.7 um, channels of 8.91 um between partitions. SLVT: 3.4% in the partition and 5.6% at the top.
+The sizes and figures of the layout at the landing commit are in run 08.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Slacks are setup slacks at SS with 5% derates and 25 ps uncertainty. Hold, overflow and DRC are not yet measured, since no layout has reached clock tree synthesis or routing.
+Each run that decided something has a record beside this table. Slacks are setup slacks at SS with 5% derates and 25 ps uncertainty. Hold, overflow and DRC are measured only where a layout has reached clock tree synthesis or routing. Run 07's figures are the flow's own, not the sign-off command's.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +70,34 @@ Each run that decided something has a record beside this table. Slacks are setup
      - not run
      - 44,258 with partitions and SRAMs
 
+   * - 07
+     - ``dte_channel``
+     - detailed route
+     - +0.5 SS, +17.7 FF
+     - 0
+     - +4.2 SS, +7.3 FF
+     - 0
+     - 0 (router)
+     - 30,175 cells, 68.7%
+   * - 08
+     - ``dte_channel``
+     - placement
+     - +58.9 (write lanes -236.3)
+     - 0 (-14,020 with the write lanes)
+     - not run
+     - not run
+     - not run
+     - 5,656
+   * - 08
+     - ``dte``
+     - placement
+     - +60.8 (write lanes -227.1)
+     - 0 (-52,737 with the write lanes)
+     - not run
+     - not run
+     - not run
+     - 44,269 with partitions and SRAMs
+
 .. list-table::
    :header-rows: 1
 
@@ -87,3 +115,7 @@ Each run that decided something has a record beside this table. Slacks are setup
      - the protocol models and the faults they found
    * - ``06_bench.rst``
      - the testbench on the RTL, its figures and the design faults it found
+   * - ``07_partition_clock_trees.rst``
+     - the partition's clock trees, write lanes and routing
+   * - ``08_landing_checks.rst``
+     - the landing checks in a clean clone and the figures of that build
