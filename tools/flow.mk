@@ -82,3 +82,5 @@ $(BUILD)/%/flow/reports/5_2_route_clocks_ss.txt: $(BUILD)/%/flow/5_2_route.odb
 $(BUILD)/%/flow/reports/5_2_route_clocks_ff.txt: $(BUILD)/%/flow/5_2_route.odb
 	$(call pnr_stage,$*,$(BUILD)/$*/flow/5_2_route.odb,flow/common/clock_report.tcl,5_2_route_clocks_ff,FF)
 	@grep -h "^clock tree FF" $(BUILD)/$*/flow/logs/5_2_route_clocks_ff.log
+
+.SECONDARY: $(addprefix $(BUILD)/dte/flow/,4_cts.odb 4_cts.def 4_cts.hash 5_route.hash 5_1_global_route.odb 5_2_route.odb)
