@@ -367,6 +367,51 @@ The core tree misses its 250 ps budget by 16.0 ps at its latest flops. These sit
 
 The sign-off command's clock, slew and capacitance checks pass on the routed partition. Its slack check fails only on paths that this flow does not time, because the flow removes ``scan_clk`` in the functional mode and does not load the shift-mode constraints: the ``scan_in`` paths, hold and reset removal in the shift mode, and the path from ``core_clk`` to ``wr_clk`` in the shift mode.
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's trees are built in stage ``4_cts`` and routed in stage ``5_route`` of ``dte``, run by ``make cts-dte`` and ``make route-dte``. The partitions' ``core_clk`` pins hang on the port net, ahead of the top's own clock mux, while the top's flops and SRAMs sit behind that mux. The tree builder buffers the port net from a ``BUFx24`` root and builds the register tree behind the mux, with the settings of the partition: SLVT ``BUFx12f``, ``BUFx16f`` and ``BUFx24``, clock wires estimated on M5, a slew of 45 ps, 64 flops a leaf and a skew bound of 25 ps.
+
+The SRAM clock pins (``rclk`` and ``wclk`` of all eight macros) are disconnected before the tree, because the tree builder would otherwise put them with the partitions on one macro tree. After the tree, each SRAM gets a ``BUFx12f`` of its own beside its pin edge, fed from the parent net of the nearest leaf buffer, so that it sits at the level of the flops and adds no load to their leaves.
+
+The partitions' placed views time every arc from the clock pin with no tree inside. Paths between the top and a partition are therefore repaired with each partition clock pin set ideal at its arrival plus the partition's insertion from its routed clock report. One session can hold one pair of figures, so setup is repaired with the SS late and early figures (253 and 194 ps) and hold with the FF ones (179 and 129 ps). The write lanes stay out of the repair until the views carry the partition's tree.
+
+The figures below are late arrivals from the ``core_clk`` pin, with the port's driving cell, placement estimates and the 5% derates, taken with one corner loaded. The stage's own report (``reports/4_cts_insertion.txt``) loads both corners, so it gives late arrivals at SS and early ones at FF. The partitions' flops are their pin arrival plus the partition's own insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - target
+   * - partition ``core_clk`` pins, min to max (mean)
+     - 123.6 to 126.1 ps (125.1)
+     - 80.9 to 84.6 ps (83.2)
+     - 280 ps at SS
+   * - top flops, 6,264
+     - 351.9 to 369.1 ps (357.3)
+     - 230.7 to 247.2 ps (236.3)
+     - at the partitions' flops
+   * - SRAM clock pins, 16
+     - 362.7 to 371.6 ps (366.5)
+     - 235.5 to 247.6 ps (240.9)
+     - at the partitions' flops
+   * - partitions' flops
+     - 359.9 to 392.1 ps (378.0)
+     - 236.1 to 263.1 ps (249.5)
+     -
+   * - spread over all flops and SRAM pins
+     - 40.2 ps
+     - 32.4 ps
+     - 100 ps
+
+On the global routes at SS, the partition pins come at 125.2 to 128.2 ps, the top's flops at 362.6 to 401.7 ps (mean 374.1) and the SRAM pins at 378.5 to 394.2 ps, so the spread stays at 40 ps, and at FF it is 26 ps.
+
+After the tree the stage reads a setup WNS of -31.8 ps and a hold WNS of +0.4 ps, with the write lanes left out. The setup misses are the walker's read and write addresses, host port flops and ``ch<c>_rd_trim``. The partition's own output budget for ``rd_trim`` (380 ps against 355 ps at the top) leaves the top about 25 ps for its part of that path, less the 20 ps by which the partitions' flops trail the top's.
+
+The top's flops come about 20 ps ahead of the partitions' flops at SS and 13 ps at FF. A ``BUFx2`` ahead of the top's clock mux moved them 28 ps later but cost 70 ps of setup in the stage, so the tree is left as built. Global routing ends with no overflow, but 5% of the die asks for more tracks than detailed routing can fill, up to 140% over the SRAM stack. The detailed router leaves 2,853 violations, 2,418 of them over the stack (mostly M4 and M6, end-of-line spacing and shorts), and more calls on the same routes bring it no further, so ``5_route`` stops after ``5_1_global_route`` with an error. Derating the layers' capacity for global routing only moved the overflow into global routing and cost 46 ps or more of setup.
+
 Checks
 ------
 

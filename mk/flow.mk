@@ -80,3 +80,13 @@ $(CLOCK_REPORTS) $(ROUTED_CLOCK_REPORTS): $(KIT_SCRIPTS) flow/dte_channel/settin
 .PHONY: cts-dte_channel route-dte_channel
 cts-dte_channel: $(CHANNEL_FLOW)/4_cts.odb $(CLOCK_REPORTS)
 route-dte_channel: $(CHANNEL_FLOW)/5_2_route.odb $(ROUTED_CLOCK_REPORTS)
+
+# clock tree and routing of the top
+$(TOP_FLOW)/4_cts.hash: $(TOP_FLOW)/3_place.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/cts.tcl \
+  tools/pnr_options.tcl
+$(TOP_FLOW)/5_route.hash: $(TOP_FLOW)/4_cts.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/route.tcl
+
+.PHONY: cts-dte route-dte
+cts-dte: $(TOP_FLOW)/4_cts.odb
+	@cat $(TOP_FLOW)/reports/4_cts_insertion.txt
+route-dte: $(TOP_FLOW)/5_2_route.odb

@@ -44,3 +44,26 @@ set m6_m7_cut_pitch 0.078
 set place_density 0.6
 set setup_margin 20
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# clock tree
+# the kit holds a second SIMPLE_RVT_FF set (250407) beside the one sign-off reads, so the releases are named
+set library_releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+set cts_corners {SS FF}
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew 25
+set clock_max_slew 45
+set clock_cluster_size 64
+# insertion inside a partition from its clock pin, late and early, at SS and at FF, from its routed clock report
+set partition_insertion_ss {253 194}
+set partition_insertion_ff {179 129}
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set cts_setup_margin 10
+set cts_hold_margin 0
+set cts_hold_buffer_percent 40
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# routing stages
+set route_hold_margin 2
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}

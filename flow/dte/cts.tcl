@@ -1,0 +1,199 @@
+source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/dte/settings.tcl
+
+# both corners, so that hold is repaired where it is tightest
+define_corners {*}$cts_corners
+foreach corner $cts_corners {
+  foreach flavor $threshold_flavors {
+    foreach {family release} $library_releases {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${flavor}VT_${corner}_nldm_$release
+    }
+  }
+  read_liberty -corner $corner $::env(SRAM_LIB)
+  read_liberty -corner $corner $::env(VIEW_DIR)/dte_channel_[string tolower $corner].lib
+}
+read_db $::env(STAGE_INPUT)
+read_sdc $::env(SDC)
+delete_clock [get_clocks scan_clk]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc place_at {inst x y} {
+  global dbu
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# SRAM clock pins off the tree
+# the tree builder would put them on one macro tree with the partitions, far ahead of the flops
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  foreach name {rclk wclk} {
+    set iterm [$inst findITerm $name]
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# tree
+set_wire_rc -clock -layer $clock_wire_layer
+source $::env(TOOL_OPTIONS)
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
+  -apply_ndr none {*}[tool_clock_tree_macro_options] {*}[tool_clock_tree_options $clock_max_skew $clock_max_slew]
+file mkdir $flow_results/reports
+report_cts -out_file $flow_results/reports/4_cts_tree.txt
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clock pins back on the register tree
+# each SRAM gets a leaf buffer of its own beside its pins, fed by the parent of the nearest leaf, so that it
+# sits at the level of the flops and adds no load to their leaves
+set leaf_drivers {}
+foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+  set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  set driver [net_driver [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
+  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    dict set leaf_drivers [$driver getName] 1
+  }
+}
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set srams {}
+foreach iterm $sram_clock_pins {
+  dict lappend srams [[$iterm getInst] getName] $iterm
+}
+dict for {name iterms} $srams {
+  set sram [$block findInst $name]
+  lassign [[lindex $iterms 0] getAvgXY] -> pin_x pin_y
+  set nearest NULL
+  set best Inf
+  foreach leaf [dict keys $leaf_drivers] {
+    set driver [$block findInst $leaf]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $driver
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+  set label [string map {[ _ ] {} . _} $name]
+  set clock_net [odb::dbNet_create $block ${label}_clock]
+  $clock_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $sram_buffer_master ${label}_clock_buffer]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $clock_net
+  foreach iterm $iterms {
+    $iterm connect $clock_net
+  }
+
+  # beside the pin edge, just outside the macro's keep-out
+  set box [$sram getBBox]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] / double($dbu) - $sram_halo - 0.5}]
+  } else {
+    set x [expr {[$box xMax] / double($dbu) + $sram_halo}]
+  }
+  place_at $buffer $x [expr {$pin_y / double($dbu)}]
+  puts [format "SRAM clock: %s on %s from %s, beside %s" $name [$clock_net getName] [$parent getName] [$nearest getName]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# budgets against the mean clock arrival become exact once the tree stands
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+delete_clock [get_clocks scan_clk]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# partition clock pins as ideal, at their pin arrival plus the partition's own insertion
+# the placed views time every arc from the pin with no tree inside, so without this the repair works on paths
+# whose partition end is up to 250 ps off; one session holds one pair of figures, so setup is repaired with
+# the slow ones and hold with the fast ones
+proc partition_latency {late_insertion early_insertion} {
+  unset_clock_latency [get_pins u_channel*/core_clk]
+  foreach pin [get_pins u_channel*/core_clk] {
+    set_clock_latency -max [expr {[get_property $pin arrival_max_rise] + $late_insertion}] $pin
+    set_clock_latency -min [expr {[get_property $pin arrival_min_rise] + $early_insertion}] $pin
+  }
+}
+
+# the write lanes are timed against forwarded clocks through the partitions' placed views, which have no tree
+set write_lanes [get_ports {ch*_wr_dq* ch*_ca*}]
+set_false_path -to $write_lanes
+partition_latency {*}$partition_insertion_ss
+repair_timing -setup -setup_margin $cts_setup_margin
+partition_latency {*}$partition_insertion_ff
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+unset_path_exceptions -to $write_lanes
+read_sdc $::env(SDC)
+delete_clock [get_clocks scan_clk]
+set_propagated_clock [all_clocks]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage 4_cts
+set_false_path -to $write_lanes
+partition_latency {*}$partition_insertion_ss
+set setup [sta::worst_slack -max]
+set setup_total [sta::total_negative_slack -max]
+partition_latency {*}$partition_insertion_ff
+puts [format "clock tree: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, write lanes left out" \
+  $setup $setup_total [sta::worst_slack -min] [sta::total_negative_slack -min]]
+
+# insertion from the core_clk pin, port driver included
+# late arrivals are those of SS and early ones those of FF, the extremes of the two corners loaded
+proc insertion {pins property} {
+  set origin [get_property [get_ports core_clk] $property]
+  set values [lmap pin $pins {expr {[get_property $pin $property] - $origin}}]
+  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc report_insertion {stage} {
+  global flow_results partition_insertion_ss
+  unset_clock_latency [get_pins u_channel*/core_clk]
+  set flops {}
+  foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    set cell [get_property [get_property $pin instance] ref_name]
+    if {![string match ICG* $cell] && $cell ne "dte_channel" && ![string match fakeregfile* $cell]} {
+      lappend flops $pin
+    }
+  }
+  set groups [list "partition pins" [get_pins u_channel*/core_clk] "top flops" $flops \
+    "SRAM pins" [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64" *] -filter "name == rclk || name == wclk"]]
+  set report [open $flow_results/reports/${stage}_insertion.txt w]
+  puts $report [format "%-16s %6s %8s %8s %8s %8s %8s %8s" group pins "SS min" "SS max" "SS mean" "FF min" "FF max" "FF mean"]
+  foreach {name pins} $groups {
+    lassign [insertion $pins arrival_max_rise] low high mean
+    lassign [insertion $pins arrival_min_rise] early_low early_high early_mean
+    puts $report [format "%-16s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $name [llength $pins] $low $high $mean \
+      $early_low $early_high $early_mean]
+    puts [format "clock tree SS: %s, %d pins, insertion %.1f to %.1f ps, mean %.1f" $name [llength $pins] $low $high $mean]
+    dict set late $name [list $low $high $mean]
+  }
+  puts $report "SS columns are late arrivals, FF columns early ones (derated by 0.95)"
+  set partition_mean [expr {[lindex [dict get $late "partition pins"] 2] + [lindex $partition_insertion_ss 0]}]
+  puts $report [format "partition flops at SS, pin plus %.0f ps: mean %.1f ps" [lindex $partition_insertion_ss 0] $partition_mean]
+  close $report
+  puts [format "clock tree SS: partition flops at about %.1f ps" $partition_mean]
+}
+report_insertion 4_cts
