@@ -97,6 +97,15 @@ Each run that decided something has a record beside this table. Slacks are setup
      - not run
      - not run
      - 44,269 with partitions and SRAMs
+   * - 09
+     - ``dte``
+     - global route (detailed route failed)
+     - -116.9 after global route
+     - not recorded
+     - -40.0
+     - 0
+     - 2,853 (router)
+     - not recorded
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +128,5 @@ Each run that decided something has a record beside this table. Slacks are setup
      - the partition's clock trees, write lanes and routing
    * - ``08_landing_checks.rst``
      - the landing checks in a clean clone and the figures of that build
+   * - ``09_top_clock_tree.rst``
+     - the top's clock tree, global routing and the failed detailed routing
