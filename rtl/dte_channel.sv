@@ -152,6 +152,12 @@ module dte_channel (
   assign unused_scan_in = ^scan_in;
   assign scan_out = '0;
 
+  // the assertions wait for the raw power-on reset to end, since from a random start state the traffic
+  // reset reaches them only on the third edge, through the synchronizer and the clear flop
+  logic checks_on;
+
+  assign checks_on = por_rst_n;
+
   // read lanes
   logic [3:0]  lane_not_empty;
   logic [71:0] lane_beat;
@@ -191,6 +197,7 @@ module dte_channel (
     .scan_en           (scan_en),
     .rst_n             (traffic_rst_n),
     .quiesce           (quiesce),
+    .checks_on         (checks_on),
     .lane_not_empty    (lane_not_empty),
     .lane_beat         (lane_beat),
     .lane_pop          (lane_pop),
@@ -252,6 +259,7 @@ module dte_channel (
     .scan_en           (scan_en),
     .rst_n             (traffic_rst_n),
     .quiesce           (quiesce),
+    .checks_on         (checks_on),
     .tile_exit         (tile_exit),
     .walker_word_valid (walker_word_valid),
     .walker_word_data  (walker_word_data),
@@ -292,6 +300,7 @@ module dte_channel (
     .clk                 (clk),
     .rst_n               (traffic_rst_n),
     .quiesce             (quiesce),
+    .checks_on           (checks_on),
     .req_host_valid      (req_host_valid),
     .req_host_ready      (req_host_ready),
     .req_host_write      (req_host_write),

@@ -3,6 +3,7 @@ module dte_read_return (
   input  logic        scan_en,
   input  logic        rst_n,
   input  logic        quiesce,
+  input  logic        checks_on,
 
   // lane FIFO heads
   input  logic [3:0]  lane_not_empty,
@@ -98,7 +99,7 @@ module dte_read_return (
   end
 
   always @(posedge clk) begin
-    if (rst_n && lane_pop) begin
+    if (checks_on && rst_n && lane_pop) begin
       assert (!reads_idle)
       else $error("read beat with no READ outstanding");
     end

@@ -2,6 +2,7 @@ module dte_sequencer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        quiesce,
+  input  logic        checks_on,
 
   // host line requests
   input  logic        req_host_valid,
@@ -318,7 +319,7 @@ module dte_sequencer (
   assign push_addr = push_walker ? walker_write_head_addr : host_head_addr;
 
   always @(posedge clk) begin
-    if (rst_n && push) begin
+    if (checks_on && rst_n && push) begin
       assert (push_walker == serve_walker_write)
       else $error("write FIFO push source differs from the arbiter");
     end

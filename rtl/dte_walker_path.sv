@@ -3,6 +3,7 @@ module dte_walker_path (
   input  logic         scan_en,
   input  logic         rst_n,
   input  logic         quiesce,
+  input  logic         checks_on,
   input  logic         tile_exit,
 
   // walker read words from the return buffer
@@ -68,7 +69,7 @@ module dte_walker_path (
   end
 
   always @(posedge clk) begin
-    if (rst_n && !quiesce && exit_mode != tile_exit) begin
+    if (checks_on && rst_n && !quiesce && exit_mode != tile_exit) begin
       assert (idle && !walker_word_valid)
       else $error("tile_exit changed while the walker path held a word");
     end

@@ -152,8 +152,9 @@ module dte_tb_core_die #(
     time_ps = now_ps();
     line = ca[22:0];
 
-    // a random start state shows on ca until the first core edge takes the reset
-    if (cycle > 0) begin
+    // a random start state shows on ca until the power-on reset has passed the synchronizer, the traffic clear
+    // and the command register, on the third core edge
+    if (cycle > 3) begin
       if ($isunknown(ca)) begin
         if (!core_domain_in_reset) begin
           fail($sformatf("%s: ca is unknown", where()));

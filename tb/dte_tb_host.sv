@@ -480,8 +480,9 @@ module dte_tb_host (
     settle_drains();
     note_table_changes();
 
-    // response flits
-    for (int c = 0; c < 4; c++) begin
+    // response flits, once the power-on reset has reached quiesce through its synchronizer, since a random start
+    // state shows on rsp_valid until then
+    for (int c = 0; c < 4 && cycle > 3; c++) begin
       if (valid_sampled[c] === 1'b1) begin
         measure(c);
       end
