@@ -425,3 +425,109 @@ Strobe trim cell
 ----------------
 
 The trim cell ``dte_strobe_trim`` sits outside the block on each strobe line, between the core dies and ``ch<c>_rd_dqs[l]``. It delays its input strobe ``strobe_in`` by ``124 + 20 * code`` ps to ``strobe_out``, with ``code[4:0]`` taken from ``ch<c>_rd_trim``. The core dies return strobes edge-aligned with their data, so code 16 (444 ps, half a period) centres the strobe in the data eye. A code that changes while a strobe pulse is in the cell can split the pulse, which is why the block changes a lane's code only while the lane is idle.
+
+Views of the trim cell
+~~~~~~~~~~~~~~~~~~~~~~
+
+Chip integration places the trim cell as a black box. Its abstract and its timing views are generated together (``make trim-views``) and committed beside the behavioural model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``views/dte_strobe_trim``
+     - content
+   * - ``dte_strobe_trim.sv``
+     - behavioural model, used by the testbench
+   * - ``dte_strobe_trim.lef``
+     - abstract, macro of class BLOCK
+   * - ``dte_strobe_trim_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing views at SS, TT and FF
+
+The cell is sized for a line of 31 buffer stages between its 32 taps, a 32-to-1 select of 31 two-input AND-OR gates, buffered and inverted code bits, and an input and an output stage. In the kit's cells this is about 8 um2 (a BUFx2 is 0.073 um2 and an AO22x1 0.131 um2). The line is given about 45% utilization, so that the tap wiring can be matched and decoupling and tap cells fit, which makes 18.7 um2. The outline is the square of 4.32 um, a multiple of the grid common to the placement sites and the M4 and M5 tracks (0.432 um across and 2.16 um up), so the macro can be placed on that grid with every pin on a track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - direction
+     - use
+     - layer and edge
+   * - ``strobe_in``
+     - input
+     - clock
+     - M4, west, track 50
+   * - ``code[4:0]``
+     - input
+     - signal
+     - M4, west, tracks 38, 32, 26, 20 and 14
+   * - ``strobe_out``
+     - output
+     - clock
+     - M4, east, track 50
+   * - ``VDD``, ``VSS``
+     - inout
+     - power, ground
+     - M5, two straps each, 0.12 um wide, over the full height
+
+Track ``n`` is the M4 track at ``0.012 + 0.048 n`` um from the bottom edge. The strobe pins are declared as clock pins, because they carry the read strobes that clock the block's read capture and should get the routing rules of clock nets. M1 to M3 are obstructed over the whole cell, and M4 outside the 0.12 um pin columns at the west and east edges. M5 is obstructed between the straps, so no signal is routed across the delay line below M6, to keep coupling off the taps. The straps are joined from M6 by the chip's power grid.
+
+Each timing view holds one arc from ``strobe_in`` to ``strobe_out`` for each code, selected by its ``when`` condition. A case analysis on ``code`` therefore times exactly that tap, and with ``code`` left open a timing tool takes the shortest and the longest tap as the minimum and the maximum. The arcs are positive unate, since the cell delays both edges alike. The code pins have no arc to ``strobe_out``, because the block changes a lane's code only while the lane is idle. A code change under a strobe pulse, which the model shows as a split pulse, is therefore not timed.
+
+At TT, with a 20 ps input transition and a 5.76 fF load, the delay is the model's ``124 + 20 * code`` ps. Around that point it grows by 0.25 ps for each ps of input transition and by 1.0 ps for each fF of load, and the output transition is ``8 + 2.2 C`` ps for a load of ``C`` fF. SS and FF scale the TT delays and transitions by factors taken from the kit's RVT buffers (BUFx2 and BUFx4 at mid-table), since the line is a chain of such buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - supply, temperature
+     - delay factor
+     - transition factor
+     - code 0
+     - code 16
+     - code 31
+   * - SS
+     - 0.63 V, 100 C
+     - 1.42
+     - 1.60
+     - 176.1 ps
+     - 630.5 ps
+     - 1056.5 ps
+   * - TT
+     - 0.70 V, 25 C
+     - 1.00
+     - 1.00
+     - 124.0 ps
+     - 444.0 ps
+     - 744.0 ps
+   * - FF
+     - 0.77 V, 0 C
+     - 0.73
+     - 0.69
+     - 90.5 ps
+     - 324.1 ps
+     - 543.1 ps
+
+The line is not compensated for process, voltage or temperature, so the code that delays the strobe by half a period is about 9 at SS and 24 at FF, against 16 at TT. The input capacitance is 0.60 fF on ``strobe_in`` and 0.55 fF on each code bit at every corner, and ``strobe_out`` drives at most 46.08 fF. Leakage is an estimate of 1.5 nW, and the views carry no internal power.
+
+Checks of the trim cell views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - checks
+   * - ``check-trim-views``
+     - the model's port list, the abstract and the three timing views have the same pins, directions and bus ranges, and the abstract and the timing views have the same supply pins
+   * - ``check-trim-views-fails``
+     - that check fails on an abstract with ``strobe_in`` and ``strobe_out`` swapped, on one without ``strobe_out``, on a timing view with a 4-bit code and an extra pin, and, as a check that could not run, on a cut-off timing view
+   * - ``trim-views-read``
+     - the router reads the kit's technology LEF, the abstract and the three timing views with no warning, and times the cell at codes 0, 1, 16, 30 and 31 at each corner, where TT must match the model within 0.5 ps and SS must be slowest and FF fastest
+   * - ``trim-views-read-fails``
+     - that read fails on a cut-off timing view and on one without arcs
+   * - ``trim-views-yosys``
+     - Yosys reads the three timing views as black boxes with no warning
+   * - ``trim-views-yosys-fails``
+     - that read fails on the cut-off timing view
+
+The views are estimates for integration, not a characterization. No layout of the cell exists, so the abstract is not compared with one, and the delays, capacitances and corner factors were not simulated.
