@@ -4,6 +4,7 @@
 import argparse
 import glob
 import gzip
+import hashlib
 import os
 import re
 import sys
@@ -34,7 +35,7 @@ def read_settings(path):
 
 
 def read_lef(path, macros):
-    """Sizes of every macro, and the pin rectangles of blocks."""
+    """Sizes and classes of every macro, and the pin rectangles of blocks."""
     name = None
     pin = None
     opener = gzip.open if path.endswith(".gz") else open
@@ -45,7 +46,9 @@ def read_lef(path, macros):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"size": (0.0, 0.0), "pins": {}}
+                macros[name] = {"size": (0.0, 0.0), "pins": {}, "class": ""}
+            elif name and words[0] == "CLASS":
+                macros[name]["class"] = " ".join(word for word in words[1:] if word != ";")
             elif name and words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "PIN":
@@ -146,13 +149,17 @@ def bus_and_bit(name):
     return name, None
 
 
-def cell_area(design, macros):
+def cell_area(design, macros, skip_class=None):
     total = 0.0
     for component in design["components"].values():
         master = macros.get(component["master"])
-        if master is not None:
+        if master is not None and master["class"] != skip_class:
             total += master["size"][0] * master["size"][1]
     return total
+
+
+def row_area(design):
+    return sum(sites * step / design["units"] * 0.27 for x, y, sites, step in design["rows"])
 
 
 def check_settings(level, settings, failures):
@@ -183,19 +190,25 @@ def check_layers(level, design, failures):
             failures.append(f"{level}: pin {name} on {pin['layer']}, above {TOP_LAYER[level]}")
 
 
-def check_channel(start, placed, macros, failures):
-    rows = start["rows"]
-    units = start["units"]
-    row_area = 0.0
-    for x, y, sites, step in rows:
-        row_area += sites * step / units * 0.27
-    if row_area <= 0:
+def check_channel(start, placed, macros, failures, figures):
+    rows = row_area(start)
+    if rows <= 0:
         failures.append("dte_channel: the starting layout has no rows")
     else:
-        utilization = cell_area(start, macros) / row_area
+        utilization = cell_area(start, macros) / rows
+        figures.append(("dte_channel", "starting utilization", f"{100 * utilization:.1f}%",
+                        f"{100 * UTILIZATION_TARGET:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%"))
         if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
             failures.append(f"dte_channel: starting utilization {100 * utilization:.1f}%, "
                             f"not {100 * UTILIZATION_TARGET:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
+
+    # the starting figure describes the later layout only while its rows are the same
+    if sorted(placed["rows"]) != sorted(start["rows"]):
+        failures.append(f"dte_channel: the rows of the later layout differ from the starting layout's "
+                        f"({len(placed['rows'])} rows against {len(start['rows'])})")
+    elif rows > 0:
+        utilization = cell_area(placed, macros, skip_class="CORE SPACER") / rows
+        figures.append(("dte_channel", "utilization without fill", f"{100 * utilization:.1f}%", "-"))
 
     die = placed["die"]
     lane_width = (die[2] - die[0]) / 4
@@ -226,7 +239,7 @@ def check_channel(start, placed, macros, failures):
                 failures.append(f"dte_channel: pin {name} on the {side} edge")
 
 
-def check_top(placed, macros, settings, failures):
+def check_top(placed, macros, settings, failures, figures):
     die = placed["die"]
     components = placed["components"]
     partitions = sorted((name for name, component in components.items() if component["master"] == "dte_channel"))
@@ -246,6 +259,8 @@ def check_top(placed, macros, settings, failures):
             failures.append(f"dte: {name} does not stand at the north edge")
     for west, east in zip(partitions, partitions[1:]):
         channel = boxes[east][0] - boxes[west][2]
+        figures.append(("dte", f"channel {west} to {east}", f"{channel:.3f} um",
+                        f"0 to {PARTITION_CHANNEL_LIMIT:.0f} um"))
         if not 0 < channel <= PARTITION_CHANNEL_LIMIT:
             failures.append(f"dte: channel of {channel:.2f} um between {west} and {east}")
         if abs(boxes[east][1] - boxes[west][1]) > 0.01:
@@ -322,7 +337,7 @@ def check_top(placed, macros, settings, failures):
                 failures.append(f"dte: port {name} is not at the centre of the south edge")
 
 
-def check(args):
+def check(args, figures):
     macros = {}
     for path in sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))):
         read_lef(path, macros)
@@ -350,9 +365,9 @@ def check(args):
         check_settings(level, settings, failures)
         check_layers(level, placed, failures)
         if level == "dte_channel":
-            check_channel(read_def(start_path), placed, macros, failures)
+            check_channel(read_def(start_path), placed, macros, failures, figures)
         else:
-            check_top(placed, macros, settings, failures)
+            check_top(placed, macros, settings, failures, figures)
     return failures
 
 
@@ -361,6 +376,7 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--report", metavar="FILE", help="also print the figures as a table and write them with the verdict")
     parser.add_argument("--self-test", metavar="CASE",
                         help="run on a bad case, whose expected.txt lists a pattern for each failure it must show")
     parser.add_argument("levels", nargs="*", metavar="LEVEL:START_DEF:PLACED_DEF")
@@ -371,8 +387,13 @@ def main():
         args.flow = os.path.join(case, "flow")
         args.lef = sorted(glob.glob(os.path.join(case, "*.lef")))
         args.lef.append(os.path.join(args.platform, "lef", "fakeregfile_128x64.lef"))
-        args.levels = [f"{level}:{case}/{level}_start.def:{case}/{level}_placed.def" for level in ("dte_channel", "dte")]
-        failures = check(args)
+        args.levels = []
+        for level in ("dte_channel", "dte"):
+            later = f"{case}/{level}_final.def"
+            if not os.path.exists(later):
+                later = f"{case}/{level}_placed.def"
+            args.levels.append(f"{level}:{case}/{level}_start.def:{later}")
+        failures = check(args, [])
         with open(os.path.join(case, "expected.txt")) as source:
             expected = [line.strip() for line in source if line.strip()]
         missed = [pattern for pattern in expected if not any(re.search(pattern, failure) for failure in failures)]
@@ -386,14 +407,26 @@ def main():
     if not args.levels:
         print("no level given")
         return 1
-    failures = check(args)
-    for failure in failures:
-        print(f"floorplan: {failure}")
+    figures = []
+    failures = check(args, figures)
+    lines = [f"floorplan: {failure}" for failure in failures]
     if failures:
-        print(f"floorplan: {len(failures)} targets missed")
-        return 1
-    print(f"floorplan: {len(args.levels)} levels meet their targets")
-    return 0
+        lines.append(f"floorplan: {len(failures)} targets missed")
+    else:
+        lines.append(f"floorplan: {len(args.levels)} levels meet their targets")
+    if args.report:
+        table = [("level", "figure", "value", "target")] + figures
+        widths = [max(len(row[column]) for row in table) for column in range(4)]
+        lines = ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in table] + lines
+        with open(args.report, "w") as report:
+            for spec in args.levels:
+                for path in dict.fromkeys(spec.split(":")[1:]):
+                    if os.path.exists(path):
+                        with open(path, "rb") as source:
+                            report.write(f"layout {path} sha256 {hashlib.sha256(source.read()).hexdigest()[:12]}\n")
+            report.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

@@ -1,0 +1,66 @@
+set report [open $out/tree.tsv w]
+set clock [get_clocks core_clk]
+
+# partition clock pins, taken at the cell inputs right behind the pin
+if {$level eq "dte"} {
+  foreach partition $partitions {
+    set loads [get_pins -of_objects [get_nets $partition/core_clk] -filter "direction == input"]
+    if {![llength $loads]} {
+      error "clock tree: nothing behind $partition/core_clk"
+    }
+    set late [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin arrival_max_rise }]]
+    row $report pin $partition $late [get_full_name [lindex $loads 0]]
+  }
+} else {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"]
+  set late [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin arrival_max_rise }]]
+  row $report pin dte_channel $late [get_full_name [lindex $loads 0]]
+}
+
+# macro masters from the LEF, since Liberty marks the SRAMs as memories only
+set macros {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isBlock]} {
+      lappend macros [$master getName]
+    }
+  }
+}
+
+proc sink_group {pin} {
+  global level
+  if {$level eq "dte_channel"} {
+    return dte_channel
+  }
+  if {[regexp {^(u_channel\d)/} [get_full_name $pin] -> partition]} {
+    return $partition
+  }
+  return top
+}
+
+# register clock pins, late and early arrival of the rising edge; clock gates are no sinks
+set falling [all_registers -edge_triggered -clock_pins -fall_clock $clock]
+if {[llength $falling]} {
+  error "clock tree: [llength $falling] registers take core_clk's falling edge, first [get_full_name [lindex $falling 0]]"
+}
+foreach pin [all_registers -edge_triggered -clock_pins -rise_clock $clock] {
+  set cell [get_property $pin instance]
+  if {[get_property $cell is_clock_gate] || [get_property $cell ref_name] in $macros} continue
+  row $report sink [sink_group $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
+    [get_full_name $pin]
+}
+
+# every SRAM clock pin, the write clock too, which clocks no output and so is no register clock pin
+foreach master $macros {
+  foreach cell [get_cells -hierarchical -filter "ref_name == $master" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        row $report sink sram [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
+          [get_full_name $pin]
+      }
+    }
+  }
+}
+
+row $report end
+close $report

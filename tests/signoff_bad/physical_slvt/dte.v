@@ -1,0 +1,32 @@
+module dte (core_clk, a, y);
+ input core_clk;
+ input a;
+ output [3:0] y;
+
+ dte_channel u_channel0 (.core_clk(core_clk), .a(a), .y(y[0]));
+ dte_channel u_channel1 (.core_clk(core_clk), .a(a), .y(y[1]));
+ dte_channel u_channel2 (.core_clk(core_clk), .a(a), .y(y[2]));
+ dte_channel u_channel3 (.core_clk(core_clk), .a(a), .y(y[3]));
+ INVx1_ASAP7_75t_R _00_ (.A(a), .Y());
+ INVx1_ASAP7_75t_R _01_ (.A(a), .Y());
+ INVx1_ASAP7_75t_R _02_ (.A(a), .Y());
+ INVx1_ASAP7_75t_R _03_ (.A(a), .Y());
+ INVx1_ASAP7_75t_R _04_ (.A(a), .Y());
+ INVx1_ASAP7_75t_R _05_ (.A(a), .Y());
+ INVx1_ASAP7_75t_R _06_ (.A(a), .Y());
+ INVx1_ASAP7_75t_R _07_ (.A(a), .Y());
+ INVx1_ASAP7_75t_R _08_ (.A(a), .Y());
+ INVx1_ASAP7_75t_R _09_ (.A(a), .Y());
+ INVx1_ASAP7_75t_R _10_ (.A(a), .Y());
+ INVx1_ASAP7_75t_R _11_ (.A(a), .Y());
+ INVx1_ASAP7_75t_R _12_ (.A(a), .Y());
+ INVx1_ASAP7_75t_R _13_ (.A(a), .Y());
+ INVx1_ASAP7_75t_R _14_ (.A(a), .Y());
+ INVx1_ASAP7_75t_R _15_ (.A(a), .Y());
+ INVx1_ASAP7_75t_R _16_ (.A(a), .Y());
+ INVx1_ASAP7_75t_R _17_ (.A(a), .Y());
+ BUFx16f_ASAP7_75t_SL clkbuf_0 (.A(core_clk), .Y());
+ BUFx16f_ASAP7_75t_SL clkbuf_1 (.A(core_clk), .Y());
+ fakeregfile_128x64 u_bank0 ();
+ TAPCELL_ASAP7_75t_R TAP_0 ();
+endmodule

@@ -1,0 +1,33 @@
+module dte_channel (core_clk, a, y);
+ input core_clk;
+ input a;
+ output y;
+ wire n0;
+ wire n1;
+ wire n2;
+ wire n3;
+
+ DFFHQNx1_ASAP7_75t_R \u_lane.stage[0]$_DFF_P_  (.CLK(core_clk), .D(a), .QN(n0));
+ INVx1_ASAP7_75t_R _01_ (.A(n0), .Y(n1));
+ INVx1_ASAP7_75t_R _02_ (.A(n1), .Y(n2));
+ BUFx2_ASAP7_75t_R _03_ (.A(n2), .Y(n3));
+ BUFx2_ASAP7_75t_R _04_ (.A(n3), .Y(y));
+ NAND2xp5_ASAP7_75t_R _05_ (.A(a), .B(n0), .Y());
+ AND2x2_ASAP7_75t_R _06_ (.A(a), .B(n1), .Y());
+ BUFx12f_ASAP7_75t_SL clkbuf_0 (.A(core_clk), .Y());
+ BUFx12f_ASAP7_75t_SL clkbuf_1 (.A(core_clk), .Y());
+ INVx2_ASAP7_75t_SL _07_ (.A(n2), .Y());
+ TAPCELL_ASAP7_75t_R TAP_0 ();
+ FILLERxp5_ASAP7_75t_R FILLER_0_0 ();
+ FILLERxp5_ASAP7_75t_R FILLER_0_1 ();
+ FILLERxp5_ASAP7_75t_R FILLER_0_2 ();
+ FILLERxp5_ASAP7_75t_R FILLER_0_3 ();
+ FILLERxp5_ASAP7_75t_R FILLER_0_4 ();
+ FILLERxp5_ASAP7_75t_R FILLER_0_5 ();
+ FILLERxp5_ASAP7_75t_R FILLER_1_0 ();
+ FILLERxp5_ASAP7_75t_R FILLER_1_1 ();
+ FILLERxp5_ASAP7_75t_R FILLER_1_2 ();
+ FILLERxp5_ASAP7_75t_R FILLER_1_3 ();
+ FILLERxp5_ASAP7_75t_R FILLER_1_4 ();
+ FILLERxp5_ASAP7_75t_R FILLER_1_5 ();
+endmodule
