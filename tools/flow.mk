@@ -10,8 +10,8 @@ define pnr_stage
 	@mkdir -p $(BUILD)/$(1)/flow/logs
 	@echo "place and route: $(1) $(4)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_RESULTS=$(BUILD)/$(1)/flow FLOW_LEVEL=$(1) \
-	  SDC=$(SDC_$(1)) STAGE_INPUT=$(2) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
-	  VIEW_DIR=$(CHANNEL_VIEWS) VIEW_CORNER=$(or $(5),SS) TOOL_OPTIONS=tools/pnr_options.tcl \
+	  SDC=$(SDC_$(1)) SHIFT_SDC=constraints/$(1)_shift.sdc STAGE_INPUT=$(2) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
+	  FINAL_DIR=$(BUILD)/$(1)/final VIEW_DIR=$(CHANNEL_VIEWS) VIEW_CORNER=$(or $(5),SS) TOOL_OPTIONS=tools/pnr_options.tcl \
 	  $(PNR) $(3) > $(BUILD)/$(1)/flow/logs/$(4).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/flow/logs/$(4).log; exit 1; }
 	@grep -h "^floorplan:\|^scan swap:\|^scan stitch:\|^placed:\|^checks passed" $(BUILD)/$(1)/flow/logs/$(4).log || true
 endef
@@ -32,14 +32,14 @@ $(BUILD)/%/flow/3_place.odb: $(BUILD)/%/flow/3_place.hash $(BUILD)/%/flow/3_2_sc
 	$(call pnr_stage,$*,$(BUILD)/$*/flow/3_2_scan_stitch.odb,flow/$*/place.tcl,3_place)
 
 # each corner in a session of its own; the SS session also writes the LEF
-$(BUILD)/%/views/dte_channel_ss.lib: $(BUILD)/%/views/views.hash $(BUILD)/%/flow/3_place.odb
-	$(call pnr_stage,$*,$(BUILD)/$*/flow/3_place.odb,flow/$*/views.tcl,views_ss,SS)
+$(BUILD)/%/views/dte_channel_ss.lib: $(BUILD)/%/views/views.hash $(BUILD)/%/final/dte_channel.odb
+	$(call pnr_stage,$*,$(BUILD)/$*/final/dte_channel.odb,flow/$*/views.tcl,views_ss,SS)
 
-$(BUILD)/%/views/dte_channel_tt.lib: $(BUILD)/%/views/views.hash $(BUILD)/%/flow/3_place.odb
-	$(call pnr_stage,$*,$(BUILD)/$*/flow/3_place.odb,flow/$*/views.tcl,views_tt,TT)
+$(BUILD)/%/views/dte_channel_tt.lib: $(BUILD)/%/views/views.hash $(BUILD)/%/final/dte_channel.odb
+	$(call pnr_stage,$*,$(BUILD)/$*/final/dte_channel.odb,flow/$*/views.tcl,views_tt,TT)
 
-$(BUILD)/%/views/dte_channel_ff.lib: $(BUILD)/%/views/views.hash $(BUILD)/%/flow/3_place.odb
-	$(call pnr_stage,$*,$(BUILD)/$*/flow/3_place.odb,flow/$*/views.tcl,views_ff,FF)
+$(BUILD)/%/views/dte_channel_ff.lib: $(BUILD)/%/views/views.hash $(BUILD)/%/final/dte_channel.odb
+	$(call pnr_stage,$*,$(BUILD)/$*/final/dte_channel.odb,flow/$*/views.tcl,views_ff,FF)
 
 $(BUILD)/%/views/dte_channel.lef: $(BUILD)/%/views/dte_channel_ss.lib ;
 $(BUILD)/%/flow/2_scan.def: $(BUILD)/%/flow/2_scan.odb ;
@@ -60,6 +60,8 @@ ci-place:
 $(BUILD)/%/flow/4_cts.odb: $(BUILD)/%/flow/4_cts.hash $(BUILD)/%/flow/3_place.odb
 	$(call pnr_stage,$*,$(BUILD)/$*/flow/3_place.odb,flow/$*/cts.tcl,4_cts)
 	@grep -h "^clock tree:\|^write lane" $(BUILD)/$*/flow/logs/4_cts.log
+	$(call pnr_stage,$*,$(BUILD)/$*/flow/4_cts.odb,flow/common/shift_hold.tcl,4_cts_shift_hold)
+	@grep -h "^shift mode" $(BUILD)/$*/flow/logs/4_cts_shift_hold.log
 
 # each corner in a session of its own, since a forwarded clock's latency would mix them
 $(BUILD)/%/flow/reports/4_cts_clocks_ss.txt: $(BUILD)/%/flow/4_cts.odb
@@ -84,3 +86,14 @@ $(BUILD)/%/flow/reports/5_2_route_clocks_ff.txt: $(BUILD)/%/flow/5_2_route.odb
 	@grep -h "^clock tree FF" $(BUILD)/$*/flow/logs/5_2_route_clocks_ff.log
 
 .SECONDARY: $(addprefix $(BUILD)/dte/flow/,4_cts.odb 4_cts.def 4_cts.hash 5_route.hash 5_1_global_route.odb 5_2_route.odb)
+
+# the hand-off copy of each routed level
+$(BUILD)/dte_channel/final/dte_channel.odb: $(BUILD)/dte_channel/flow/5_2_route.odb flow/common/final.tcl
+	$(call pnr_stage,dte_channel,$(BUILD)/dte_channel/flow/5_2_route.odb,flow/common/final.tcl,6_final)
+
+$(BUILD)/dte/final/dte.odb: $(BUILD)/dte/flow/5_2_route.odb flow/common/final.tcl
+	$(call pnr_stage,dte,$(BUILD)/dte/flow/5_2_route.odb,flow/common/final.tcl,6_final)
+
+$(BUILD)/%/final/dte_channel.def $(BUILD)/%/final/dte_channel.v: $(BUILD)/%/final/dte_channel.odb ;
+$(BUILD)/%/final/dte.def $(BUILD)/%/final/dte.v: $(BUILD)/%/final/dte.odb ;
+.SECONDARY: $(addprefix $(BUILD)/dte_channel/final/dte_channel.,odb def v) $(addprefix $(BUILD)/dte/final/dte.,odb def v)
