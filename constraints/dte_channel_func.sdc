@@ -80,19 +80,24 @@ set_output_delay {*}$ring -max 6000 [get_ports ring_so]
 set_output_delay {*}$ring -min 0 [get_ports ring_so]
 
 # scan inputs
-set_input_delay -clock scan_clk -max 2500 [get_ports scan_in*]
-set_input_delay -clock scan_clk -min 0 [get_ports scan_in*]
+set scan [at_mean_arrival scan_clk]
+set_input_delay {*}$scan -max 2500 [get_ports scan_in*]
+set_input_delay {*}$scan -min 0 [get_ports scan_in*]
+# scan_en = 0 holds every scan mux on its data input, so a scan input has no effect in this mode and is held
+set_case_analysis 0 [get_ports scan_in*]
 
 # scan outputs show the last flop of each chain, which no scan_clk edge captures in this mode
 set_max_delay -ignore_clock_latency 533.3 -to [get_ports scan_out*]
 
 # core and power-on resets are asserted asynchronously and released through synchronizers
 set_max_delay -ignore_clock_latency 533.3 -from [get_ports {core_rst_n por_rst_n}]
+# no hold check on an asynchronous assertion
 set_false_path -hold -from [get_ports {core_rst_n por_rst_n}]
 
 # strobe to core: lane FIFO words are read only after the synchronized Gray pointer shows them
 set strobes [get_clocks {rd_dqs0 rd_dqs1 rd_dqs2 rd_dqs3}]
 set_max_delay -ignore_clock_latency $period -from $strobes -to [get_clocks core_clk]
+# no hold check on the strobe crossing
 set_false_path -hold -from $strobes -to [get_clocks core_clk]
 
 # a tighter bound on each Gray pointer bus keeps its bit-to-bit skew under 400 ps
@@ -100,20 +105,25 @@ set_max_delay -ignore_clock_latency 400 -from [get_cells *write_gray*] -to [get_
 
 # core to strobe: the lane pointers' asynchronous clear, released only while the strobes are idle
 set_max_delay -ignore_clock_latency $period -from [get_clocks core_clk] -to $strobes
+# no hold check on the pointer clear
 set_false_path -hold -from [get_clocks core_clk] -to $strobes
 
 # ring to core: update registers, read by the core only after the synchronized update toggle
 set_max_delay -ignore_clock_latency $period -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# no hold check on the ring update crossing
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # core to ring: status snapshot and request, sampled only after the synchronized request
 set_max_delay -ignore_clock_latency $period -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# no hold check on the status crossing
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # scan chain hops between clock roots: each lockup latch drives the first scan input of the next root, which
 # scan_en = 0 holds off in this mode; the latches exist from scan stitching on
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
+  # one core period from each lockup latch
   set_max_delay -ignore_clock_latency $period -from $lockups
+  # no hold check from a lockup latch in this mode
   set_false_path -hold -from $lockups
 }

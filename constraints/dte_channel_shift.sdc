@@ -11,6 +11,10 @@ set_timing_derate -late 1.05
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# with scan_mode at 1 the functional clocks have no effect at the clock muxes, but the muxes' synthesized
+# form keeps a consensus term whose arcs would pass them on as data; they are held low to cut those arcs
+set_case_analysis 0 [get_ports {core_clk rd_dqs* ring_clk}]
+
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -22,5 +26,23 @@ set scan [at_mean_arrival scan_clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$scan -max 2500 $inputs
 set_input_delay {*}$scan -min 0 $inputs
-set_output_delay {*}$scan -max 2500 [all_outputs]
-set_output_delay {*}$scan -min 0 [all_outputs]
+set outputs {}
+foreach port [all_outputs] {
+  if {![string match wr_clk* [get_full_name $port]]} {
+    lappend outputs $port
+  }
+}
+set_output_delay {*}$scan -max 2500 $outputs
+set_output_delay {*}$scan -min 0 $outputs
+
+# the forwarded write clocks are the inverted scan_clk, so each of their edges is timed from the scan_clk
+# edge that makes it: a falling one from the rising edge, a rising one from the falling edge
+set_output_delay {*}$scan -fall -max 2500 [get_ports wr_clk*]
+set_output_delay {*}$scan -fall -min 0 [get_ports wr_clk*]
+set_output_delay {*}$scan -clock_fall -rise -max 2500 -add_delay [get_ports wr_clk*]
+set_output_delay {*}$scan -clock_fall -rise -min 0 -add_delay [get_ports wr_clk*]
+
+
+# scan_en = 1 makes every scan flop take its scan input, so no data input is captured in this mode; the
+# Liberty functions of the kit's scan flops show it (make check-scan-mux)
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]

@@ -1,13 +1,10 @@
 # scan clock
-create_clock -name scan_clk -period 5000 [get_ports scan_clk]
-
-# idle functional clocks at the partitions
-# the partition views are written in the functional mode, so their clock pins need a clock here too; it is created
-# on the partition pins, not on the ports, to keep it out of the top's clock muxes, whose synthesized form would pass it
-set period 888.9
-create_clock -name core_clk -period $period [get_pins u_channel*/core_clk]
-create_clock -name rd_dqs -period $period [get_pins u_channel*/rd_dqs*]
-create_clock -name ring_clk -period 10000 [get_pins u_channel*/ring_clk]
+# inside the partitions every register runs on scan_clk in this mode, but their views are written in the
+# functional mode and clock their registers from core_clk, rd_dqs and ring_clk; scan_clk therefore also starts
+# at those partition pins, not at the ports, to keep it out of the top's clock muxes, whose synthesized form
+# would pass a port clock on to the top's registers
+create_clock -name scan_clk -period 5000 \
+  [concat [get_ports scan_clk] [get_pins {u_channel*/core_clk u_channel*/rd_dqs* u_channel*/ring_clk}]]
 
 # margins
 set_clock_uncertainty -setup 25 [all_clocks]
@@ -37,10 +34,25 @@ set_input_delay {*}$scan -min 0 $inputs
 set_output_delay {*}$scan -max 2000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
 
-# top to partition and back: inside a partition every register runs on scan_clk in this mode, so no transfer between
-# scan_clk and an idle clock is real; the paths keep the functional mode's one-period bound, without a hold check
-set idle [get_clocks {core_clk rd_dqs ring_clk}]
-set_max_delay -ignore_clock_latency $period -from [get_clocks scan_clk] -to $idle
-set_max_delay -ignore_clock_latency $period -from $idle -to [get_clocks scan_clk]
-set_false_path -hold -from [get_clocks scan_clk] -to $idle
-set_false_path -hold -from $idle -to [get_clocks scan_clk]
+# the top's clock muxes are the loads of scan_clk behind the port and its buffers; in this mode they pass
+# scan_clk, while the functional clock ports reach their other inputs as data, so their clock gating checks
+# are not real
+set clock_muxes {}
+set nets [get_nets -of_objects [get_ports scan_clk]]
+while {[llength $nets]} {
+  set next {}
+  foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    } else {
+      lappend clock_muxes $cell
+    }
+  }
+  set nets $next
+}
+set_disable_inferred_clock_gating $clock_muxes
+
+# scan_en = 1 makes every scan flop take its scan input, so no data input is captured in this mode; the
+# Liberty functions of the kit's scan flops show it (make check-scan-mux)
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]

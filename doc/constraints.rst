@@ -16,7 +16,9 @@ The block and its partition are constrained in two modes, each in its own file. 
      - ``constraints/dte_channel_func.sdc``
      - ``constraints/dte_channel_shift.sdc``
 
-In the functional mode ``scan_mode`` and ``scan_en`` are held at 0 by case analysis. In the shift mode both are held at 1, every clock mux selects ``scan_clk``, and only ``scan_clk`` is defined at the ports. The synthesis and the layout flow use the functional files.
+In the functional mode ``scan_mode`` and ``scan_en`` are held at 0 by case analysis. In the shift mode both are held at 1, every clock mux selects ``scan_clk``, and only ``scan_clk`` is defined at the ports. The synthesis and the layout flow use the functional files, and the layout flow repairs hold in the shift mode with the shift files after the clock tree is built.
+
+In the partition's shift mode the functional clock ports (``core_clk``, ``rd_dqs``, ``ring_clk``) are also held at 0. With ``scan_mode`` at 1 they have no effect at the clock muxes, but the synthesized muxes keep a consensus term whose timing arcs would otherwise pass a functional clock port on to the forwarded write clocks as data. The top cannot hold these ports, because its shift mode starts ``scan_clk`` at the partition pins behind them (see Partitions in the shift mode).
 
 Clocks
 ------
@@ -56,27 +58,11 @@ In the shift mode the forwarded write clocks carry the inverted ``scan_clk`` and
 Partitions in the shift mode
 ----------------------------
 
-The top is timed on the partition's Liberty views, which are written from the functional constraints. In a view every register is clocked from ``core_clk``, ``rd_dqs[l]`` or ``ring_clk``, and ``scan_clk`` has no arcs, because it is held at 0 in that mode. Sign-off takes one view a corner for every mode, so in the top's shift mode these clock pins must still carry a clock. The shift constraints of ``dte`` therefore define three idle clocks on the partition pins.
+The top is timed on the partition's Liberty views, which are written from the functional constraints. In a view every register is clocked from ``core_clk``, ``rd_dqs[l]`` or ``ring_clk``, and ``scan_clk`` has no arcs, because it is held at 0 in that mode. Inside the partition every register runs on ``scan_clk`` in the shift mode. The shift constraints of ``dte`` therefore give ``scan_clk`` further source points on the partition clock pins ``u_channel<c>/core_clk``, ``u_channel<c>/rd_dqs[l]`` and ``u_channel<c>/ring_clk``, so that every path between the top and a partition is timed as a ``scan_clk`` path of the 5000 ps period, with its hold check.
 
-.. list-table::
-   :header-rows: 1
+The extra source points are pins and not the ports, because the top's own clock muxes keep a consensus term in their synthesized form and would pass a port clock on to the top's registers beside ``scan_clk``. Holding the ports by case analysis is no alternative, because a register clock pin of a view that is held constant counts as unclocked. The same muxes see the functional clock ports as data in this mode, so their inferred clock gating checks are disabled.
 
-   * - clock
-     - source
-     - period
-   * - ``core_clk``
-     - pins ``u_channel<c>/core_clk``
-     - 888.9
-   * - ``rd_dqs``
-     - pins ``u_channel<c>/rd_dqs[l]``
-     - 888.9
-   * - ``ring_clk``
-     - pins ``u_channel<c>/ring_clk``
-     - 10000
-
-They are created on the partition pins and not on the ports, because the top's own clock muxes keep a consensus term in their synthesized form and would pass a port clock to the top's registers beside ``scan_clk``. Holding the ports by case analysis is no alternative, because a register clock pin of a view that is held constant counts as unclocked. Inside the partition every register runs on ``scan_clk`` in this mode, so no transfer between ``scan_clk`` and an idle clock is real. Sign-off still asks a bound of every crossing, so these paths keep the functional mode's bound of one core period (888.9 ps, clock latency ignored), and their hold checks are removed.
-
-As a result, the top's shift mode times its own registers and ports, and the paths between them and a partition only against that bound. The block's forwarded write clocks and scan outputs are driven through the views' ``core_clk`` arcs, so at the top they too are bounded by it and not by their 2000 ps output delay. The partition's scan chains are timed by its own shift-mode sign-off, whose port budgets are given under Partition port budgets. Note that hold on the top wiring between a partition's scan pins and the block's scan ports is judged at neither level.
+The partition's scan chains are timed by its own shift-mode sign-off, whose port budgets are given under Partition port budgets. The partition clock pins are ideal source points, so the top does not see the delay of the top wiring to a partition's ``scan_clk`` pin.
 
 Block port budgets
 ------------------
@@ -195,6 +181,15 @@ The south ports run between flops in the partition and flops of the top beside i
 The ring runs from segment to segment, flop to flop, on ``ring_clk``. The block's 4000 ps outside delay plus up to 2000 ps of buffered wiring across the top strip gives the partition 6000 ps against it, which leaves 4000 ps inside. A path from one segment's ``ring_so`` to the next segment's first flop then takes at most 4000 + 2000 + 4000 ps of the 10000 ps period.
 
 In the shift mode every partition port is timed at 2500 ps, half the scan period. This is the block's 2000 ps plus 500 ps for the top wiring between the west edge and the partition, and it splits flop-to-flop paths between the levels evenly.
+
+Scan ports and resets outside their mode
+----------------------------------------
+
+In the functional mode ``scan_en`` holds every scan mux on its data input, so no flop captures a scan input. The scan inputs still keep their shift-mode input delay against ``scan_clk``, counted from the registers' mean ``scan_clk`` arrival, and the crossing from ``scan_clk`` into the functional clocks is bounded by a maximum delay of that input delay plus 1000 ps (3500 ps in the partition, 3000 ps at the block), with no hold check. The 1000 ps cover the mean arrival, about 300 ps, and the path to the first scan flop.
+
+In the shift mode the resets stay released, and each reaches only the synchronizer flops, which ``scan_clk`` clocks in this mode. They keep the same bound as the scan inputs and have no removal check.
+
+The forwarded write clocks are the inverted ``scan_clk`` in the shift mode and change on its falling edge. Their output delay in the partition therefore counts from that edge, which gives them the same 2500 ps as every other port.
 
 Functional-mode scan outputs
 ----------------------------

@@ -145,10 +145,12 @@ The partitions stand at the north edge of the core, in channel order from west t
 
 The strip below the partitions is the higher of two figures, rounded up to an even number of rows:
 
-* the SRAM stack: 33.6 um of SRAM, 1.08 um of keep-out above and below, a crossbar band of 8.64 um and a host band of 5.4 um, together 49.8 um
+* the SRAM stack: 33.6 um of SRAM, 1.08 um of keep-out above and below, a crossbar band of 12.96 um and a host band of 8.64 um, together 57.36 um
 * the top's cells at a utilization of 55% plus the SRAMs with their keep-outs, spread over the core width
 
-The top's 4,764 um2 of cells (scan flip-flops counted) give 27 um by the second figure, so the SRAM stack sets the strip at 50.22 um. The core margin is 1.296 um at the sides (a multiple of the 0.432 um grid) and 1.08 um at the top and bottom.
+The top's 4,764 um2 of cells (scan flip-flops counted) give 27 um by the second figure, so the SRAM stack sets the strip at 57.78 um.
+
+The bands carry the wiring that crosses the stack. The SRAMs block M1 to M4, so over them only M6 runs east to west, while the crossbar and the host ports join all four partitions to the stack and to the west edge. With bands of 8.64 and 5.4 um, global routing asked up to 139% of the routable tracks over the middle of the stack and detailed routing left 2,853 violations (run 09). Bands of 12.96 and 8.64 um, with the pin placement below, routed with none (run 10). The core margin is 1.296 um at the sides (a multiple of the 0.432 um grid) and 1.08 um at the top and bottom.
 
 .. list-table::
    :header-rows: 1
@@ -160,14 +162,14 @@ The top's 4,764 um2 of cells (scan flip-flops counted) give 27 um by the second 
    * - channel between partitions
      - 8.802 um
    * - strip height
-     - 50.22 um
+     - 57.78 um
    * - die
-     - 379.134 x 157.140 um
+     - 379.134 x 164.700 um
 
 SRAMs
 ~~~~~
 
-The eight ``fakeregfile_128x64`` macros (8.36 x 33.6 um, pins on the west edge on M4) stand at the centre of the strip as four pairs. The first SRAM of a pair is mirrored (MY), so that its pin edge faces east, toward the second (R0), across a shared channel of 17.28 um. The channel leaves rows of about 15.1 um between the 1.08 um keep-outs, which take taps and the hold buffers that the SRAM inputs need. Pairs stand back to back, 1.08 um apart, with no rows between them. The SRAMs are taken in the order of their instance names, from west to east. The stack is about 139 um wide and is centred on the die. Each SRAM lies on a 2.16 um grid in y, a multiple of both the row height and the M4 track pitch, so that its pins fall on M4 tracks, and on the site grid in x. The crossbar band between the SRAMs and the partitions is about 9 um high.
+The eight ``fakeregfile_128x64`` macros (8.36 x 33.6 um, pins on the west edge on M4) stand at the centre of the strip as four pairs. The first SRAM of a pair is mirrored (MY), so that its pin edge faces east, toward the second (R0), across a shared channel of 17.28 um. The channel leaves rows of about 15.1 um between the 1.08 um keep-outs, which take taps and the hold buffers that the SRAM inputs need. Pairs stand back to back, 1.08 um apart, with no rows between them. The SRAMs are taken in the order of their instance names, from west to east. The stack is about 139 um wide and is centred on the die. Each SRAM lies on a 2.16 um grid in y, a multiple of both the row height and the M4 track pitch, so that its pins fall on M4 tracks. In x each SRAM is set so that its pins lie midway between two M5 tracks. The pins are 24 nm squares 24 nm from the macro's own M4 rails, and a via dropped onto one from an M5 track breaks the rails' spacing rules. Off the M5 tracks, every pin is reached along M4 from the channel. In run 09 the four SRAMs whose pins happened to lie under an M5 track held most of the violations at the pin edges. The crossbar band between the SRAMs and the partitions is about 13 um high.
 
 Every macro keeps 1.08 um clear of rows on every side. Rows of less than 14 um beside a macro are dropped, since they could not be tapped.
 
@@ -273,7 +275,7 @@ The top is placed on an abstract LEF and the SS Liberty view of the placed parti
    * - ``dte_channel_ff.lib``
      - timing model at FF, the fast corner
 
-Each Liberty view is written in a session of its own with that corner's kit libraries alone. With several corners loaded, every view would take the slow clock-to-output, which hides hold misses at the top. The kit holds two SIMPLE_RVT libraries at FF, so the views read the 211120 release by name, as sign-off does. Each view is written from a copy of the functional constraints without the ``set_driving_cell`` lines, since the top times the partition's inputs with its own drivers. Those constraints hold ``scan_clk`` at 0, so the views carry no ``scan_clk`` arcs, and the top's shift mode gives their functional clock pins idle clocks (Timing constraints, section Partitions in the shift mode).
+Each Liberty view is written in a session of its own with that corner's kit libraries alone. With several corners loaded, every view would take the slow clock-to-output, which hides hold misses at the top. The kit holds two SIMPLE_RVT libraries at FF, so the views read the 211120 release by name, as sign-off does. Each view is written from a copy of the functional constraints without the ``set_driving_cell`` lines, since the top times the partition's inputs with its own drivers. Those constraints hold ``scan_clk`` at 0, so the views carry no ``scan_clk`` arcs, and the top's shift mode starts ``scan_clk`` at their functional clock pins (Timing constraints, section Partitions in the shift mode). The views are written from the routed partition with its clock tree and extracted wires, so their arcs hold the partition's own clock insertion.
 
 Timing at placement
 -------------------

@@ -30,8 +30,8 @@ $(CHANNEL_FLOW)/3_1_global_place.hash: $(CHANNEL_FLOW)/2_scan.hash $(CHANNEL_SET
 $(CHANNEL_FLOW)/3_2_scan_stitch.hash: $(CHANNEL_FLOW)/3_1_global_place.hash $(CHANNEL_SETUP) flow/common/scan_stitch.tcl
 $(CHANNEL_FLOW)/3_place.hash: $(CHANNEL_FLOW)/3_2_scan_stitch.hash $(CHANNEL_SETUP) flow/dte_channel/place.tcl \
   flow/common/timing_report.tcl
-$(CHANNEL_VIEWS)/views.hash: $(CHANNEL_FLOW)/3_place.hash $(KIT_SCRIPTS) flow/dte_channel/settings.tcl \
-  flow/dte_channel/views.tcl $(SDC_dte_channel)
+$(CHANNEL_VIEWS)/views.hash: $(CHANNEL_FLOW)/5_route.hash $(KIT_SCRIPTS) flow/dte_channel/settings.tcl \
+  flow/dte_channel/views.tcl flow/common/final.tcl $(SDC_dte_channel)
 
 $(TOP_FLOW)/1_floorplan.hash: $(NETLIST_dte) $(TOP_SETUP) $(SRAM_LEF) $(SRAM_LIB) flow/common/pins.tcl \
   flow/dte/floorplan.tcl flow/dte/pins.tcl flow/dte/macros.tcl flow/dte/pdn.tcl
@@ -70,7 +70,8 @@ runs/dte_placed.png: $(TOP_FLOW)/3_place.def flow/common/picture.tcl
 	convert $@ -colors 16 $@
 
 # clock tree and routing of the partition
-$(CHANNEL_FLOW)/4_cts.hash: $(CHANNEL_FLOW)/3_place.hash $(CHANNEL_SETUP) flow/dte_channel/cts.tcl tools/pnr_options.tcl
+$(CHANNEL_FLOW)/4_cts.hash: $(CHANNEL_FLOW)/3_place.hash $(CHANNEL_SETUP) flow/dte_channel/cts.tcl tools/pnr_options.tcl \
+  flow/common/shift_hold.tcl constraints/dte_channel_shift.sdc
 $(CHANNEL_FLOW)/5_route.hash: $(CHANNEL_FLOW)/4_cts.hash $(CHANNEL_SETUP) flow/dte_channel/route.tcl
 CLOCK_REPORTS := $(addprefix $(CHANNEL_FLOW)/reports/4_cts_clocks_,ss.txt ff.txt)
 ROUTED_CLOCK_REPORTS := $(addprefix $(CHANNEL_FLOW)/reports/5_2_route_clocks_,ss.txt ff.txt)
@@ -83,10 +84,31 @@ route-dte_channel: $(CHANNEL_FLOW)/5_2_route.odb $(ROUTED_CLOCK_REPORTS)
 
 # clock tree and routing of the top
 $(TOP_FLOW)/4_cts.hash: $(TOP_FLOW)/3_place.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/cts.tcl \
-  tools/pnr_options.tcl
+  tools/pnr_options.tcl flow/common/shift_hold.tcl constraints/dte_shift.sdc
 $(TOP_FLOW)/5_route.hash: $(TOP_FLOW)/4_cts.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/route.tcl
 
 .PHONY: cts-dte route-dte
 cts-dte: $(TOP_FLOW)/4_cts.odb
 	@cat $(TOP_FLOW)/reports/4_cts_insertion.txt
 route-dte: $(TOP_FLOW)/5_2_route.odb
+
+# gds of each level, streamed from its final def with the kit's layouts, and the partition's at the top
+STREAM_PYTHON := $(or $(PYTHON_EXE),python3)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+KIT_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+CHANNEL_FINAL := $(BUILD)/dte_channel/final
+TOP_FINAL := $(BUILD)/dte/final
+
+$(CHANNEL_FINAL)/dte_channel.gds: $(CHANNEL_FINAL)/dte_channel.def flow/common/stream_gds.py
+	$(STREAM_PYTHON) flow/common/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< \
+	  $(addprefix --lef ,$(abspath $(KIT_LEFS))) $(addprefix --gds ,$(abspath $(KIT_GDS))) --top dte_channel $@
+
+# the srams have an abstract only, so their cells stay empty in the gds
+$(TOP_FINAL)/dte.gds: $(TOP_FINAL)/dte.def $(CHANNEL_FINAL)/dte_channel.gds flow/common/stream_gds.py
+	$(STREAM_PYTHON) flow/common/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< \
+	  $(addprefix --lef ,$(abspath $(KIT_LEFS) $(SRAM_LEF) $(CHANNEL_VIEWS)/dte_channel.lef)) \
+	  $(addprefix --gds ,$(abspath $(KIT_GDS) $(CHANNEL_FINAL)/dte_channel.gds)) --empty 'fakeregfile_128x64' --top dte $@
+
+.PHONY: final-dte_channel final-dte
+final-dte_channel: $(CHANNEL_FINAL)/dte_channel.gds views-dte_channel
+final-dte: $(TOP_FINAL)/dte.gds

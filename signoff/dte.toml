@@ -24,7 +24,7 @@ model = ["views/fakeregfile_128x64/fakeregfile_128x64.sv"]
 [[macro]]
 name = "dte_channel"
 lef = "build/dte_channel/views/dte_channel.lef"
-gds = "build/dte_channel/views/dte_channel.gds"
+gds = "build/dte_channel/final/dte_channel.gds"
 lib = { slow = "build/dte_channel/views/dte_channel_ss.lib", typical = "build/dte_channel/views/dte_channel_tt.lib", fast = "build/dte_channel/views/dte_channel_ff.lib" }
 
 # crossings

@@ -100,7 +100,7 @@ reason = "status snapshot, held while its request is in flight and taken into th
 
 [[crossing]]
 scheme = "other"
-from = ["u_core_reset.clear*", "u_por_sync.stage2*"]
+from = ["u_core_reset.clear*"]
 reason = "the lane pointers are cleared asynchronously by the core-side traffic reset and released only while the strobes are idle"
 
 [[crossing]]

@@ -20,8 +20,10 @@ proc read_kit_libs {corner} {
   }
 }
 
+# cells that repair, the trees and the fill add after the grid is built get their supplies here
 proc save_stage {name} {
   global flow_results
+  global_connect
   write_db $flow_results/$name.odb
   write_def $flow_results/$name.def
   write_verilog $flow_results/$name.v

@@ -123,24 +123,12 @@ delete_clock [get_clocks scan_clk]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# partition clock pins as ideal, at their pin arrival plus the partition's own insertion
-# the placed views time every arc from the pin with no tree inside, so without this the repair works on paths
-# whose partition end is up to 250 ps off; one session holds one pair of figures, so setup is repaired with
-# the slow ones and hold with the fast ones
-proc partition_latency {late_insertion early_insertion} {
-  unset_clock_latency [get_pins u_channel*/core_clk]
-  foreach pin [get_pins u_channel*/core_clk] {
-    set_clock_latency -max [expr {[get_property $pin arrival_max_rise] + $late_insertion}] $pin
-    set_clock_latency -min [expr {[get_property $pin arrival_min_rise] + $early_insertion}] $pin
-  }
-}
-
-# the write lanes are timed against forwarded clocks through the partitions' placed views, which have no tree
+# the partitions' views come from the routed partition with its clock tree, so their arcs hold the
+# partition's own insertion and its clock pins are timed as propagated like any other
+# the write lanes are set by the partitions' forwarded clocks, which top repair cannot improve
 set write_lanes [get_ports {ch*_wr_dq* ch*_ca*}]
 set_false_path -to $write_lanes
-partition_latency {*}$partition_insertion_ss
 repair_timing -setup -setup_margin $cts_setup_margin
-partition_latency {*}$partition_insertion_ff
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 unset_path_exceptions -to $write_lanes
 read_sdc $::env(SDC)
@@ -153,10 +141,8 @@ estimate_parasitics -placement
 
 save_stage 4_cts
 set_false_path -to $write_lanes
-partition_latency {*}$partition_insertion_ss
 set setup [sta::worst_slack -max]
 set setup_total [sta::total_negative_slack -max]
-partition_latency {*}$partition_insertion_ff
 puts [format "clock tree: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, write lanes left out" \
   $setup $setup_total [sta::worst_slack -min] [sta::total_negative_slack -min]]
 

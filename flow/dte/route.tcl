@@ -24,27 +24,18 @@ unset_dont_use $hold_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 file mkdir $flow_results/reports
 
-# partition clock pins as ideal, at their pin arrival plus the partition's own insertion, as in the clock tree stage
-proc partition_latency {late_insertion early_insertion} {
-  unset_clock_latency [get_pins u_channel*/core_clk]
-  foreach pin [get_pins u_channel*/core_clk] {
-    set_clock_latency -max [expr {[get_property $pin arrival_max_rise] + $late_insertion}] $pin
-    set_clock_latency -min [expr {[get_property $pin arrival_min_rise] + $early_insertion}] $pin
-  }
-}
+# the partitions' views come from the routed partition with its clock tree, so their arcs hold the
+# partition's own insertion and its clock pins are timed as propagated like any other
 
 # setup with the slow figures, hold with the fast ones
 proc report_slack {label} {
-  global partition_insertion_ss partition_insertion_ff
-  partition_latency {*}$partition_insertion_ss
   set setup [sta::worst_slack -max]
   set setup_total [sta::total_negative_slack -max]
-  partition_latency {*}$partition_insertion_ff
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, write lanes left out" $label \
     $setup $setup_total [sta::worst_slack -min] [sta::total_negative_slack -min]]
 }
 
-# the write lanes wait for views of the partition with its tree
+# the write lanes are set by the partitions' forwarded clocks, which top repair cannot improve
 set write_lanes [get_ports {ch*_wr_dq* ch*_ca*}]
 set_false_path -to $write_lanes
 
@@ -55,18 +46,15 @@ report_slack "global route"
 
 # hold on the routed estimate
 global_route -start_incremental
-partition_latency {*}$partition_insertion_ff
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
 set report $flow_results/reports/5_1_global_route_timing.txt
-partition_latency {*}$partition_insertion_ss
 report_worst_slack -max > $report
 report_tns >> $report
 report_checks -path_delay max -group_path_count 1 -format end >> $report
-partition_latency {*}$partition_insertion_ff
 report_worst_slack -min >> $report
 report_checks -path_delay min -group_path_count 1 -format end >> $report
 save_stage 5_1_global_route
@@ -104,7 +92,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-partition_latency {*}$partition_insertion_ff
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 set changed 0

@@ -7,8 +7,8 @@ set partition_channel 8.64
 set partition_grid 0.432
 set partition_halo 1.08
 set strip_utilization 0.55
-set crossbar_band 8.64
-set host_band 5.4
+set crossbar_band 12.96
+set host_band 8.64
 set tap_distance 25
 set row_minimum_width 14
 
@@ -41,6 +41,7 @@ set strap_m7_pitch 10.8
 set m6_m7_cut_pitch 0.078
 
 # placement
+set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.6
 set setup_margin 20
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -56,12 +57,13 @@ set clock_max_skew 25
 set clock_max_slew 45
 set clock_cluster_size 64
 # insertion inside a partition from its clock pin, late and early, at SS and at FF, from its routed clock report
-set partition_insertion_ss {253 194}
-set partition_insertion_ff {179 129}
+set partition_insertion_ss {252 225}
+set partition_insertion_ff {180 157}
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set cts_setup_margin 10
 set cts_hold_margin 0
 set cts_hold_buffer_percent 40
+set shift_hold_margin 15
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing stages

@@ -118,7 +118,7 @@ dict for {lane ports} $lane_ports {
     }
     if {[llength $readers]} {
       set tap_net [odb::dbNet_create $block [string map {[ _ ] {}} ${name}_tap]]
-      set tap [odb::dbInst_create $block [[ord::get_db] findMaster $lane_tap] [string map {[ _ ] {}} ${name}_tap]]
+      set tap [odb::dbInst_create $block [[ord::get_db] findMaster $lane_tap] [string map {[ _ ] {}} ${name}_tap_buffer]]
       [$tap findITerm A] connect $flop_net
       [$tap findITerm Y] connect $tap_net
       foreach iterm $readers {
@@ -187,6 +187,18 @@ foreach iterm [$core_mux getITerms] {
   }
 }
 detailed_placement
+
+# clock gates
+# the gated branches arrive last, so the gates are taken to a stronger and faster cell before the tree is balanced
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gate_count
+  }
+}
+puts "clock gates: $gate_count taken to $clock_gate_cell"
 
 # tree
 set_wire_rc -clock -layer $clock_wire_layer
@@ -322,6 +334,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 delete_clock [get_clocks scan_clk]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# the stronger clock gates load the scan enable tree more than the cells it was buffered for
+repair_design -slew_margin $design_slew_margin
 estimate_parasitics -placement
 
 # the write lanes are balanced by the forwarded clock's stages, not by repair

@@ -18,12 +18,13 @@ set max_routing_layer M6
 set supply_pin_layer M6
 set strap_m5_width 0.12
 set strap_m5_spacing 0.072
-set strap_m5_pitch 5.4
+set strap_m5_pitch 2.7
 set strap_m6_width 0.288
 set strap_m6_spacing 0.096
-set strap_m6_pitch 5.4
+set strap_m6_pitch 2.7
 
 # placement
+set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.68
 set setup_margin 20
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -36,18 +37,21 @@ set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_pin_buffer BUFx4f_ASAP7_75t_SL
+set clock_gate_cell ICGx2_ASAP7_75t_SL
 set clock_max_skew 25
-set clock_max_slew 45
+set clock_max_slew 35
 set clock_cluster_size 64
 set lane_leaf_buffer BUFx24_ASAP7_75t_SL
 set lane_driver INVx3_ASAP7_75t_R
 set lane_tap BUFx2_ASAP7_75t_R
 set forward_stages {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R INVx2_ASAP7_75t_R}
 set cts_setup_margin 10
+set design_slew_margin 10
 set cts_hold_margin 0
 set cts_hold_buffer_percent 40
+set shift_hold_margin 15
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing stages
-set route_hold_margin 2
+set route_hold_margin 5
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}

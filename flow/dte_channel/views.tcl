@@ -14,6 +14,7 @@ foreach flavor $threshold_flavors {
   }
 }
 read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
 
 # the top times its own drivers, so the model must not count the port's driving cell into its arcs
 set source [open $::env(SDC)]
@@ -28,9 +29,10 @@ foreach line [split $text "\n"] {
 }
 close $output
 read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+# the views are written from the routed partition, with its clock tree and extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 write_timing_model -library_name ${design}_$suffix $views/${design}_$suffix.lib
 if {$corner eq "SS"} {

@@ -1,0 +1,54 @@
+source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/$::env(FLOW_LEVEL)/settings.tcl
+
+# both corners, as for the clock tree
+define_corners {*}$cts_corners
+foreach corner $cts_corners {
+  foreach flavor $threshold_flavors {
+    foreach {family release} $library_releases {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${flavor}VT_${corner}_nldm_$release
+    }
+  }
+  if {$design eq "dte"} {
+    read_liberty -corner $corner $::env(SRAM_LIB)
+    read_liberty -corner $corner $::env(VIEW_DIR)/dte_channel_[string tolower $corner].lib
+  }
+}
+read_db $::env(STAGE_INPUT)
+
+# the functional stages never see the shift mode, whose scan chains and scan ports need hold of their own
+# the margin covers the change from placement estimates to routed wires
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+estimate_parasitics -placement
+
+# hold is repaired only where the chains run: scan inputs, lockup latches and the scan outputs; buffers on
+# functional ports and macro pins would only slow the functional paths that share them
+set functional_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend functional_outputs $port
+  }
+}
+if {[llength $functional_outputs]} {
+  set_false_path -hold -to $functional_outputs
+}
+set macros [get_cells -quiet -filter "ref_name == dte_channel || ref_name == fakeregfile_128x64"]
+if {[llength $macros]} {
+  set_false_path -hold -to [get_pins -of_objects $macros -filter "direction == input"]
+}
+
+puts [format "shift mode before repair: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+repair_timing -hold -hold_margin $shift_hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts [format "shift mode: setup WNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+  [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+
+save_stage 4_cts
