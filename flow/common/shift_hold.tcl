@@ -27,17 +27,10 @@ set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 estimate_parasitics -placement
 
-# hold is repaired only where the chains run: scan inputs, lockup latches and the scan outputs; buffers on
-# functional ports and macro pins would only slow the functional paths that share them
-set functional_outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_out* [get_full_name $port]]} {
-    lappend functional_outputs $port
-  }
-}
-if {[llength $functional_outputs]} {
-  set_false_path -hold -to $functional_outputs
-}
+# hold is repaired only inside the chains, at scan inputs and lockup latches; buffers on ports, reset inputs and
+# macro pins would lengthen the functional paths that share them, whose bounds are tighter
+set_false_path -hold -to [all_outputs]
+set_false_path -hold -from [get_ports {core_rst_n por_rst_n ring_rst_n}]
 set macros [get_cells -quiet -filter "ref_name == dte_channel || ref_name == fakeregfile_128x64"]
 if {[llength $macros]} {
   set_false_path -hold -to [get_pins -of_objects $macros -filter "direction == input"]
