@@ -38,7 +38,7 @@ set_output_delay {*}$scan -min 0 [all_outputs]
 # scan_clk, while the functional clock ports reach their other inputs as data, so their clock gating checks
 # are not real
 set clock_muxes {}
-set nets [get_nets -of_objects [get_ports scan_clk]]
+set nets [get_nets scan_clk]
 while {[llength $nets]} {
   set next {}
   foreach pin [get_pins -of_objects $nets -filter "direction == input"] {

@@ -93,7 +93,7 @@ dict for {name iterms} $srams {
     }
   }
   set parent [[$nearest findITerm A] getNet]
-  set label [string map {[ _ ] {} . _} $name]
+  set label [string map {\\ {} [ _ ] {} . _} $name]
   set clock_net [odb::dbNet_create $block ${label}_clock]
   $clock_net setSigType CLOCK
   set buffer [odb::dbInst_create $block $sram_buffer_master ${label}_clock_buffer]
