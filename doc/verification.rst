@@ -31,7 +31,7 @@ Structure
      - ``dte_tb``
      - clocks and resets, the ring driver, conversion checks and the tests
 
-``core_clk`` takes its period from the plusarg ``+period_ns``. The bench samples the block's outputs 50 ps before each rising ``core_clk`` edge and drives its inputs 100 ps after it, so the bench works unchanged on a netlist without delays. ``ring_clk`` runs at 10 ns and ``scan_clk`` at 5 ns, with ``scan_mode``, ``scan_en`` and ``scan_in`` held at 0. Random choices come from the bench's own generator, seeded by ``+seed``, so a run repeats exactly in any simulator.
+``core_clk`` takes its period from the plusarg ``+period_ns``. The bench samples the block's outputs 50 ps before each rising ``core_clk`` edge and drives its inputs 100 ps after it, so the bench works unchanged on a netlist without delays. ``ring_clk`` runs at 10 ns and ``scan_clk`` at 5 ns, with ``scan_en`` and ``scan_in`` held at 0. ``scan_mode`` is 0 except in one case of the resets run, where it rises during a power-on reset while ``scan_clk`` is stopped. ``scan_clk`` then gives two pulses, and every ``ch<c>_wr_clk`` must follow it inverted and no longer follow ``core_clk``. Two pulses are the most the read lanes allow, because the strobe roots follow ``scan_clk`` too, and a third edge would bring a beat that no READ asked for to the core side. Random choices come from the bench's own generator, seeded by ``+seed``, so a run repeats exactly in any simulator.
 
 Models
 ------
@@ -129,7 +129,7 @@ Runs
      - R8, R12, S2
      - ring, core
    * - ``+test=resets +seed=9``
-     - power-on at its minimum length, core, ring and power-on resets alone and all together under traffic, each with an access in the first cycle after it, core resets swept across a ring update and across a read return, ring resets across the status handshake with a capture one status age after each
+     - power-on at its minimum length, core, ring and power-on resets alone and all together under traffic, each with an access in the first cycle after it, core resets swept across a ring update and across a read return, ring resets across the status handshake with a capture one status age after each, ``scan_mode`` raised in a power-on reset with two ``scan_clk`` pulses on the write clocks, then a write and a read on every channel
      - R7, R8, R12
      - all, alone and together
    * - ``+test=ordering +seed=10``
@@ -141,7 +141,42 @@ Runs
      - R3, R6
      - power-on
 
-R9 to R11 are physical and have no bench run. Every run holds ``por_rst_n`` low for its minimum length from the start. Core resets last 96 cycles and power-on resets 96 cycles, which also covers 4 ring cycles, the minimum lengths at a write FIFO depth of 8. ``scripts/run_bench.sh`` builds the bench with Verilator and runs the list above, and runs it in the four-state simulator as well, whose command line tools/ gives.
+R9 to R11 are physical and have no bench run. Every run holds ``por_rst_n`` low for its minimum length from the start. Core resets last 96 cycles and power-on resets 96 cycles, which also covers 4 ring cycles, the minimum lengths at a write FIFO depth of 8. ``scripts/run_bench.sh`` builds the bench with Verilator and runs the list above, and runs it in the four-state simulator as well, whose command line tools/ gives. ``BENCH_OUT`` sets its output folder (``build/bench`` by default).
+
+Coverage
+--------
+
+The coverage check of the sign-off command merges the line and branch coverage of all twelve runs on the RTL, and counts each module once over its instances. The partition is measured where it stands in the top-level bench, as ``dut.u_channel0``. Constant functions and code that parameters switch off (10 points at each level) are not counted. The figures below were taken on 2026-12-25 with ``signoff run signoff/dte_channel.toml --only coverage`` and ``signoff run signoff/dte.toml --only coverage``, and again with a copy of each configuration that includes its exclusion file (``signoff/dte_channel.coverage.toml``, ``signoff/dte.coverage.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - without exclusions
+   * - partition ``dte_channel``
+     - 100 % (583 of 583)
+     - 100 % (314 of 314)
+     - the same, since nothing is excluded
+   * - top ``dte``
+     - 100 % (1209 of 1209)
+     - 100 % (556 of 556)
+     - lines 99.83 % (1209 of 1211), branches 99.82 % (557 of 558)
+
+The bar is 90 % of lines and of branches at each level. The ``scan_clk`` arm of ``dte_clock_mux`` is reached only by the ``scan_mode`` case of the resets run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - excluded
+     - reason
+   * - ``dte_host_port``
+     - ``end else if (grant)`` and the ``s2_granted`` set under it (lines and branch, 2 points)
+     - Cannot be reached from the ports. A READ or WRITE is granted only while the port's response order queue (4 entries) has space. Every request in the partition's host queue (4 entries, the registered take included) holds an order entry until its response reaches the host output register, so ``req_host_ready`` is high whenever ``grant`` is. The quiesce flops of the top and of the partition follow the same resets through equal synchronizers, and a core reset of its minimum length clears both queues before its release. A granted request therefore always leaves stage 2 in its own cycle, and ``s2_granted`` never sets.
+
+Nothing else was left unreached at either level. Line and branch coverage says nothing of the terms of a condition, for which the mutants check below stands, and scan shift stays outside the bench (section Not checked).
 
 Mutants
 -------
@@ -160,16 +195,16 @@ The mutants check of the sign-off command left the five survivors below. With th
    * - ``rtl/dte_read_lane.sv:54``, channel 2 lane 3
      - bit 3 of the synchronized write pointer inverted in ``not_empty``
      - Caught by the ring run. Lane 3 then never holds back the pop of a beat. With trims of 0, 0, 0 and 31 its strobe is 620 ps behind the others, so at some phases the first data flit leaves a cycle early, with the right data, and fails the latency floor. Wrong data cannot be produced, since that would need lane 3 more than two cycles late.
-   * - ``rtl/dte_sequencer.sv:287``, channel 3
+   * - ``rtl/dte_sequencer.sv:288``, channel 3
      - ``!quiesce`` stuck at 1 in ``host_ok``
      - Not shown at the ports. In every cycle of a quiesce with a host request at the head of the queue, the other term was already low (``read_slot`` for a READ, ``host_line_ready`` for a WRITE), so the term is redundant. The core reset run still resets with host reads queued on idle channels and with host writes waiting for write FIFO space, which checks the rule itself.
    * - ``rtl/dte_reset_sync.sv:11``, ``u_channel2.u_por_sync``
      - ``stage1`` stuck at 1
      - Not shown at the ports. Partition 2 leaves a power-on reset one cycle early. Its outputs hold their idle values both in the reset and after it, and nothing reaches the partition in that cycle, because host requests wait for the top's own synchronizer, ring updates for the ring domain's, and strobes come only after READs.
-   * - ``rtl/dte_walker_path.sv:94``, channel 2
+   * - ``rtl/dte_walker_path.sv:95``, channel 2
      - ``in_count[0]`` inverted in ``in_count != 2'd2``
      - Not shown at the ports. ``in_entry`` changes only while both input line buffers are full, and ``tile_in_ready`` is then low, so no word is taken. The cases above filled both buffers for up to 600 cycles without a difference at any port.
-   * - ``rtl/dte_walker_path.sv:197``, channel 1 (control)
+   * - ``rtl/dte_walker_path.sv:198``, channel 1 (control)
      - ``skid_valid`` stuck at 1 in ``skid_valid || out_load``
      - Not shown at the ports. ``tile_out_data`` also loads in cycles without a new word, but ``tile_out_valid`` is low after each such load, and the next word reloads the register before valid rises, so the crossbar never takes the extra value.
 
@@ -187,18 +222,18 @@ The partition's mutants check places each mutant in every copy of ``dte_channel`
    * - ``rtl/dte_write_fifo.sv:119``
      - ``host_match[0]`` stuck at 1
      - Caught by the host traffic and ordering runs. A host READ is then held while entry 0 of the write FIFO holds a line whose WRITE has not been issued, whatever its address. A READ that has waited 256 cycles behind walker priority then lets one more walker READ go first, and reaches ``ca`` 266 and 276 cycles after it reached the head of its queue, against 256 + 8.
-   * - ``rtl/dte_read_return.sv:305``
+   * - ``rtl/dte_read_return.sv:306``
      - ``response_pop`` inverted in ``!response_pop`` (``response_space``)
      - Open. The ports differ in the core reset, ring, resets and random runs, but only in time. A host READ that finds responses queued can leave one READ slot (8 cycles) later, with the right data. The wait stays far inside 256 + 8, and the Interface chapter gives no tighter bound on the time from acceptance to the command.
-   * - ``rtl/dte_read_return.sv:243``
+   * - ``rtl/dte_read_return.sv:244``
      - ``response_count != 3'd4`` stuck at 1 (``response_is_ack``)
      - Not shown at the ports. No port differs in any run. The partition serves no request while its response queue holds 4 responses, so a response is never pushed into a full queue and the term is redundant. With six reads and writes held behind ``rsp_ready`` low, the queue fills to 4 and the sixth request waits in the host queue until the host takes a response.
-   * - ``rtl/dte_read_return.sv:345``
+   * - ``rtl/dte_read_return.sv:346``
      - a constant bit inverted in the ``quiesce`` branch (``rsp_valid``)
      - Not shown at the ports. The partition offers a response while a reset quiesces it, and only ``host<c>_rsp_data`` changes, in cycles where ``host<c>_rsp_valid`` is low. The Interface chapter gives the data no meaning without valid. Valid and ready stay low over the whole reset window, as the host checks.
    * - ``rtl/dte_reset_sync.sv:22``, ``u_ring_por_sync``
      - ``scan_mode`` stuck at 0 in ``scan_mode | stage2``
-     - Not shown in the functional runs. The term only holds the synchronized reset released while ``scan_mode`` is high. The bench holds ``scan_mode`` at 0, and the Specification chapter defines no function with it high, since this release has no capture mode.
+     - Not shown in the functional runs. The term only holds the synchronized reset released while ``scan_mode`` is high. The bench raises ``scan_mode`` only inside a power-on reset, which clears the ring registers again before its release, and the Specification chapter defines no function with it high, since this release has no capture mode.
 
 Readings of the Interface chapter
 ---------------------------------
@@ -220,7 +255,7 @@ The bench does not check:
 - anything inside the block, such as lane FIFO overflow, the Gray pointers, the read return buffer's reservations or the ``tile_*`` ports of a partition, except through their effect at the ports
 - timing, pulse widths and data valid windows at the pins, since the RTL and the netlists run without delays
 - the core copy of ``trl``, which no port shows, so only the trim codes show that trained values survive a reset
-- scan shift and ``scan_out``, and ``scan_mode`` or ``scan_en`` at 1
+- scan shift and ``scan_out``, ``scan_en`` at 1, and ``scan_mode`` at 1 beyond the clock roots that the write clocks show
 - counter saturation at 65,535
 - the bits of a response header that the Interface chapter does not name
 - the order of conversions whose drains end at times that the ports do not show

@@ -12,3 +12,18 @@ check-scan-mux-fails:
 	else \
 	  echo "the check failed on the swapped scan mux, as it must"; \
 	fi
+
+# the write lanes' multicycle paths rest on the bench's check that a lane changes with its clock's fall; the
+# check must fail on launch flops that take the other edge
+LANE_BAD := $(BUILD)/lane_bad
+.PHONY: check-lane-assertion-fails
+check-lane-assertion-fails:
+	@mkdir -p $(LANE_BAD)
+	python3 tests/cases/write_lane_bad/launch_on_fall.py rtl/dte_write_launch.sv $(LANE_BAD)/dte_write_launch.sv
+	@files=$$(python3 -c 'import json; print(" ".join(json.load(open("designs/dte.json"))["files"]))' \
+	  | sed 's|rtl/dte_write_launch.sv|$(LANE_BAD)/dte_write_launch.sv|'); \
+	if RTL_FILES="$$files" BENCH_OUT=$(LANE_BAD)/bench scripts/run_bench.sh verilator "+test=workload"; then \
+	  echo "the bench passed launch flops on the wrong edge"; exit 1; \
+	fi; \
+	grep -q "not with the fall" $(LANE_BAD)/bench/*.log || { echo "the bench failed for another reason"; exit 1; }; \
+	echo "the bench fails on launch flops on the wrong edge, as it must"

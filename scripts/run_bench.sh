@@ -24,9 +24,9 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
-# RTL_FILES and PERIOD_NS override the design's files and the core clock period
+# RTL_FILES, PERIOD_NS and BENCH_OUT override the design's files, the core clock period and the output folder
 period="${PERIOD_NS:-0.8889}"
-out=build/bench
+out="${BENCH_OUT:-build/bench}"
 mkdir -p "$out"
 
 rtl="${RTL_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("designs/dte.json"))["files"]))')}"

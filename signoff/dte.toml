@@ -1,4 +1,4 @@
-include = "signoff/dte.limits.toml"
+include = ["signoff/dte.limits.toml", "signoff/dte.coverage.toml"]
 design = "designs/dte.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/dte_channel.limits.toml"
+include = ["signoff/dte_channel.limits.toml", "signoff/dte_channel.coverage.toml"]
 design = "designs/dte_channel.json"
 
 [files]

@@ -11,7 +11,11 @@ module dte_tb;
   logic core_clk = 1'b0;
   logic sample_clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic scan_clk = 1'b0;
+  logic scan_free = 1'b0;
+  logic scan_manual = 1'b0;
+  logic scan_level = 1'b0;
+  wire scan_clk = scan_manual ? scan_level : scan_free;
+  logic scan_mode = 1'b0;
   logic core_rst_n = 1'b1;
   logic por_rst_n = 1'b0;
   logic ring_rst_n = 1'b1;
@@ -98,7 +102,7 @@ module dte_tb;
     .ring_shift(ring_shift),
     .ring_update(ring_update),
     .scan_clk(scan_clk),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_en(1'b0),
     .scan_in(36'd0),
     .scan_out(scan_out),
@@ -169,7 +173,7 @@ module dte_tb;
 
   initial begin
     forever begin
-      #2.5 scan_clk = ~scan_clk;
+      #2.5 scan_free = ~scan_free;
     end
   end
 
@@ -622,6 +626,68 @@ module dte_tb;
       end
     end
     count_check("ring reset at minimum length");
+  endtask
+
+  // scan_mode inside a power-on reset
+  // scan_clk is stopped and then pulsed twice, because every clock root follows it, the strobe lanes included, and
+  // a third edge would let a lane's pointer reach the core side as a beat that no READ asked for.
+  task automatic between_clock_edges();
+    @(negedge ring_clk);
+    @(negedge core_clk);
+    #0.1;
+  endtask
+
+  task automatic expect_write_clocks(logic [3:0] level, string when);
+    for (int c = 0; c < 4; c++) begin
+      if (wr_clk[c] !== level) begin
+        fail($sformatf("channel %0d wr_clk is %b %s with scan_mode high, expected %b", c, wr_clk[c], when, level));
+      end
+    end
+    count_check("wr_clk follows scan_clk under scan_mode");
+  endtask
+
+  task automatic scan_mode_in_reset();
+    at_edge_offset(200);
+    por_rst_n = 1'b0;
+    core_domain_in_reset = 1'b1;
+    power_on_in_reset = 1'b1;
+    core_reset_fall_ps = now_ps();
+    cycles(8);
+    scan_manual = 1'b1;
+    scan_level = 1'b0;
+    between_clock_edges();
+    scan_mode = 1'b1;
+
+    // core_clk no longer reaches the roots
+    for (int k = 0; k < 6; k++) begin
+      @(posedge core_clk);
+      #0.1;
+      expect_write_clocks(4'hf, "after a core_clk rise");
+      @(negedge core_clk);
+      #0.1;
+      expect_write_clocks(4'hf, "after a core_clk fall");
+    end
+
+    // two scan_clk pulses
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      scan_level = 1'b1;
+      #1.25;
+      expect_write_clocks(4'h0, "in a scan_clk pulse");
+      #1.25;
+      scan_level = 1'b0;
+      #1.25;
+      expect_write_clocks(4'hf, "between scan_clk pulses");
+      #1.25;
+    end
+
+    between_clock_edges();
+    scan_mode = 1'b0;
+    scan_manual = 1'b0;
+    #(real'(longint'(por_cycles()) * period_ps) / 1000.0);
+    por_rst_n = 1'b1;
+    configuration_reset();
+    core_domain_released();
+    count_check("power-on reset at minimum length");
   endtask
 
   // background host traffic
@@ -1568,6 +1634,17 @@ module dte_tb;
       ring_read();
     end
     count_check("ring reset across the status handshake");
+
+    // scan_mode raised and lowered in a power-on reset, then traffic on every channel
+    scan_mode_in_reset();
+    wait_trims(60);
+    for (int c = 0; c < 4; c++) begin
+      void'(write_line(c, 23'(24'h3400 + c), random_line()));
+      void'(read_line(c, 23'(24'h3400 + c)));
+    end
+    wait_hosts();
+    ring_read();
+    count_check("traffic after scan_mode in a power-on reset");
   endtask
 
   // ordering and depth

@@ -249,6 +249,31 @@ module dte_tb_core_die #(
   endfunction
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    // the lane's data, and ca with lane 0, change only on the core edge that makes the lane's forwarded clock
+    // fall; the constraints' setup multicycle of 0 and hold multicycle of -1 on these ports rest on it. The
+    // value at a rising edge must still stand just ahead of the next fall, where the launch flops' update follows.
+    logic [42:0] lane_value;
+    logic [42:0] rise_value;
+    bit rise_taken = 1'b0;
+
+    assign lane_value = {lane == 0 ? ca : 25'd0, wr_dq[18 * lane +: 18]};
+
+    always @(posedge wr_clk[lane]) begin
+      rise_value = lane_value;
+      rise_taken = cycle > 3 && !power_on_in_reset;
+    end
+
+    always @(negedge wr_clk[lane]) begin
+      if (rise_taken) begin
+        if (lane_value !== rise_value) begin
+          fail($sformatf("%s: write lane %0d changed between the rise of its clock and its fall, not with the fall",
+                         where(), lane));
+        end else begin
+          count_check("die: write lane changes with its clock's fall");
+        end
+      end
+    end
+
     always @(posedge wr_clk[lane]) begin
       longint elapsed;
       int beat;

@@ -1,0 +1,1 @@
+# nothing is excluded: every line and branch of the partition is reached
