@@ -54,5 +54,6 @@ while {[llength $nets]} {
 set_disable_inferred_clock_gating $clock_muxes
 
 # scan_en = 1 makes every scan flop take its scan input, so no data input is captured in this mode; the
-# Liberty functions of the kit's scan flops show it (make check-scan-mux)
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
+# Liberty functions of the kit's scan flops show it (make check-scan-mux); paths from ports keep their hold check
+set scan_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
+set_false_path -hold -from [concat [all_registers] [get_cells -quiet -filter "ref_name == dte_channel"]] -to $scan_data

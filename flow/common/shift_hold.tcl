@@ -27,10 +27,14 @@ set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 estimate_parasitics -placement
 
-# hold is repaired only inside the chains, at scan inputs and lockup latches; buffers on ports, reset inputs and
-# macro pins would lengthen the functional paths that share them, whose bounds are tighter
+# hold is repaired only inside the chains, at scan inputs and lockup latches, and where a level allows it, at the
+# flops off the chains (synchronizers) and their resets; buffers on ports and macro pins would lengthen functional
+# paths whose bounds are tighter
 set_false_path -hold -to [all_outputs]
-set_false_path -hold -from [get_ports {core_rst_n por_rst_n ring_rst_n}]
+if {!$shift_hold_off_chain} {
+  set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ DFF*"] -filter "name == D"]
+  set_false_path -hold -from [get_ports {core_rst_n por_rst_n ring_rst_n}]
+}
 set macros [get_cells -quiet -filter "ref_name == dte_channel || ref_name == fakeregfile_128x64"]
 if {[llength $macros]} {
   set_false_path -hold -to [get_pins -of_objects $macros -filter "direction == input"]

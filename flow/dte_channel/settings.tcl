@@ -50,6 +50,8 @@ set design_slew_margin 10
 set cts_hold_margin 0
 set cts_hold_buffer_percent 40
 set shift_hold_margin 15
+# the synchronizers and resets take shift-mode hold repair here, where their functional bounds leave room
+set shift_hold_off_chain 1
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing stages
