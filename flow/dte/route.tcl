@@ -44,8 +44,11 @@ global_route -verbose -congestion_report_file $flow_results/reports/5_1_congesti
 estimate_parasitics -global_routing
 report_slack "global route"
 
-# hold on the routed estimate
+# setup and hold on the routed estimate
+# the wires of signals that cross the strip, such as tile_exit to every partition, come out longer than placement
+# estimated them
 global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
