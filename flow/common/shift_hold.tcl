@@ -28,11 +28,11 @@ unset_dont_use $hold_cells
 estimate_parasitics -placement
 
 # hold is repaired only inside the chains, at scan inputs and lockup latches, and where a level allows it, at the
-# flops off the chains (synchronizers) and their resets; buffers on ports and macro pins would lengthen functional
-# paths whose bounds are tighter
+# data inputs of flops (synchronizers, and scan flops fed from ports) and at the resets; buffers on ports and macro
+# pins would lengthen functional paths whose bounds are tighter
 set_false_path -hold -to [all_outputs]
 if {!$shift_hold_off_chain} {
-  set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ DFF*"] -filter "name == D"]
+  set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ DFF* || ref_name =~ SDFH*"] -filter "name == D"]
   set_false_path -hold -from [get_ports {core_rst_n por_rst_n ring_rst_n}]
 }
 set macros [get_cells -quiet -filter "ref_name == dte_channel || ref_name == fakeregfile_128x64"]

@@ -64,8 +64,8 @@ set cts_setup_margin 10
 set cts_hold_margin 0
 set cts_hold_buffer_percent 40
 set shift_hold_margin 15
-# the top's scan clock skew would put some 250 to 500 ps on synchronizer and reset paths, more than their
-# functional bounds leave, so those are left to sign-off
+# the top's scan clock skew would put 250 to 500 ps on synchronizer, reset and host input paths, 2,800 delay
+# cells that cost 1.8 ns of functional setup, so those are left to sign-off
 set shift_hold_off_chain 0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
