@@ -123,6 +123,13 @@ delete_clock [get_clocks scan_clk]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# scan_clk runs from the west edge to the clock muxes at the core clock pin, and scan_en to every scan flop, as
+# plain nets that the functional constraints hold constant; freed from case analysis, both are repaired for slew,
+# since an unbuffered scan_clk put some 3 ns into the shift-mode clock
+unset_case_analysis [get_ports {scan_clk scan_en}]
+repair_design -slew_margin $design_slew_margin
+estimate_parasitics -placement
+
 # the partitions' views come from the routed partition with its clock tree, so their arcs hold the
 # partition's own insertion and its clock pins are timed as propagated like any other
 # the write lanes are set by the partitions' forwarded clocks, which top repair cannot improve

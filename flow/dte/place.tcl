@@ -1,9 +1,10 @@
 source $::env(FLOW_DIR)/dte/setup.tcl
 
 # a buffer at every port, so that no port meets logic directly
-# the scan inputs are held by case analysis in the functional constraints, and buffer_ports leaves them out
+# the scan inputs and scan_clk are held by case analysis in the functional constraints, and buffer_ports leaves
+# them out
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-foreach port [get_ports scan_in*] {
+foreach port [get_ports {scan_in* scan_clk}] {
   insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port]
 }
 estimate_parasitics -placement

@@ -61,6 +61,7 @@ set partition_insertion_ss {252 225}
 set partition_insertion_ff {180 157}
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set cts_setup_margin 10
+set design_slew_margin 10
 set cts_hold_margin 0
 set cts_hold_buffer_percent 40
 set shift_hold_margin 15
