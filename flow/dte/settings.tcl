@@ -7,7 +7,7 @@ set partition_channel 8.64
 set partition_grid 0.432
 set partition_halo 1.08
 set strip_utilization 0.55
-set crossbar_band 12.96
+set crossbar_band 15.12
 set host_band 8.64
 set tap_distance 25
 set row_minimum_width 14
