@@ -44,6 +44,12 @@ from = ["u_top_ring.snapshot*"]
 reason = "walker and table status snapshot, held while its request is in flight and taken into the holding register after the synchronized request"
 
 [[crossing]]
+scheme = "other"
+from = ["por_rst_n", "core_rst_n", "ring_rst_n"]
+to = ["u_channel*"]
+reason = "each partition releases the resets through synchronizers of its own, which the partition's sign-off checks as a reset crossing"
+
+[[crossing]]
 scheme = "reset"
 from = ["por_rst_n", "core_rst_n", "ring_rst_n"]
 modes = ["func"]

@@ -52,6 +52,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the strobes run as plain wires from their ports to the partition pins right below them
+delete_clock [get_clocks ch*_rd_dqs*]
+
 # tree
 set_wire_rc -clock -layer $clock_wire_layer
 source $::env(TOOL_OPTIONS)
@@ -123,10 +126,11 @@ delete_clock [get_clocks scan_clk]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# scan_clk runs from the west edge to the clock muxes at the core clock pin, and scan_en to every scan flop, as
-# plain nets that the functional constraints hold constant; freed from case analysis, both are repaired for slew,
-# since an unbuffered scan_clk put some 3 ns into the shift-mode clock
-unset_case_analysis [get_ports {scan_clk scan_en}]
+# scan_clk runs from the west edge to the clock muxes at the core clock pin, and the other scan ports to every
+# scan flop and partition, as plain nets that the constraints hold constant; freed from case analysis, they are
+# repaired for slew, since an unbuffered scan_clk put some 3 ns into the shift-mode clock and the scan inputs
+# reached the far partitions with 800 ps edges
+unset_case_analysis [get_ports {scan_clk scan_en scan_mode scan_in*}]
 repair_design -slew_margin $design_slew_margin
 estimate_parasitics -placement
 

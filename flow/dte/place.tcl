@@ -1,5 +1,10 @@
 source $::env(FLOW_DIR)/dte/setup.tcl
 
+# the partitions' TSV lanes, strobes and command buses run straight up to ports right above their pins, where no
+# cell can stand; a buffer or repair cell on them would sit in the strip below and skew the lanes, so these nets
+# are left as wires, with the partitions' own buffers at their pins; the trim codes are static and keep theirs
+set_dont_touch [get_nets -of_objects [get_ports {ch*_rd_dq* ch*_wr_dq* ch*_wr_clk* ch*_ca*}]]
+
 # a buffer at every port, so that no port meets logic directly
 # the scan inputs and scan_clk are held by case analysis in the functional constraints, and buffer_ports leaves
 # them out

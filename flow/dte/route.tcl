@@ -40,6 +40,9 @@ set write_lanes [get_ports {ch*_wr_dq* ch*_ca*}]
 set_false_path -to $write_lanes
 
 # global routing
+# only M6 crosses the SRAM stack from east to west, and the detailed router runs out of it there before the
+# global router does, so global routing sees less of it
+set_global_routing_layer_adjustment M6 $m6_adjustment
 global_route -verbose -congestion_report_file $flow_results/reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 report_slack "global route"
@@ -64,7 +67,7 @@ save_stage 5_1_global_route
 report_slack "global route repaired"
 
 # detailed routing
-# a second call picks up where the first one stopped
+# each further call picks up where the last one stopped, for as long as the count falls
 proc route_violations {drc_report} {
   set source [open $drc_report]
   set count [regexp -all -line {^\s*violation type} [read $source]]
@@ -73,10 +76,17 @@ proc route_violations {drc_report} {
 }
 set drc_report $flow_results/reports/5_2_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
-if {[route_violations $drc_report]} {
-  detailed_route -output_drc $drc_report -verbose 1
-}
 set violations [route_violations $drc_report]
+for {set call 1} {$violations && $call < $route_calls} {incr call} {
+  detailed_route -output_drc $drc_report -verbose 1
+  set left [route_violations $drc_report]
+  puts "detailed route call [expr {$call + 1}]: $left violations"
+  if {$left >= $violations} {
+    set violations $left
+    break
+  }
+  set violations $left
+}
 if {$violations} {
   write_def $flow_results/5_2_route_failed.def
   error "detailed route: $violations violations left, see $drc_report"

@@ -65,12 +65,14 @@ set design_slew_margin 10
 set cts_hold_margin 0
 set cts_hold_buffer_percent 40
 set shift_hold_margin 15
-# the top's scan clock skew would put 250 to 500 ps on synchronizer, reset and host input paths, 2,800 delay
-# cells that cost 1.8 ns of functional setup, so those are left to sign-off
-set shift_hold_off_chain 0
+# with scan_clk buffered the shift-mode hold at the synchronizers and resets is some 40 to 70 ps, which their
+# functional bounds leave room for
+set shift_hold_off_chain 1
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing stages
+set m6_adjustment 0.35
+set route_calls 5
 set route_setup_margin 10
 set route_hold_margin 2
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
