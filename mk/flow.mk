@@ -56,7 +56,7 @@ check-floorplan: $(CHANNEL_FLOW)/3_place.def $(TOP_FLOW)/3_place.def
 
 # pictures of the placed levels, drawn by OpenROAD from the DEF
 # the renderer draws no cells at a coarser scale than 0.25 um a pixel, so the files are kept small by fewer colours
-pictures: runs/dte_channel_placed.png runs/dte_placed.png
+pictures: runs/dte_channel_placed.png runs/dte_placed.png runs/dte_channel_final.png runs/dte_final.png
 
 runs/dte_channel_placed.png: $(CHANNEL_FLOW)/3_place.def flow/common/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_RESULTS=$(CHANNEL_FLOW) PICTURE_DEF=$< PICTURE=$@ \
@@ -64,6 +64,17 @@ runs/dte_channel_placed.png: $(CHANNEL_FLOW)/3_place.def flow/common/picture.tcl
 	convert $@ -colors 16 $@
 
 runs/dte_placed.png: $(TOP_FLOW)/3_place.def flow/common/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_RESULTS=$(TOP_FLOW) PICTURE_DEF=$< PICTURE=$@ \
+	  PICTURE_LEFS="$(SRAM_LEF) $(CHANNEL_VIEWS)/dte_channel.lef" QT_QPA_PLATFORM=offscreen \
+	  openroad -threads 4 -no_init -no_splash -exit flow/common/picture.tcl
+	convert $@ -colors 16 $@
+
+runs/dte_channel_final.png: $(BUILD)/dte_channel/final/dte_channel.def flow/common/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_RESULTS=$(CHANNEL_FLOW) PICTURE_DEF=$< PICTURE=$@ \
+	  PICTURE_LEFS= QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -no_splash -exit flow/common/picture.tcl
+	convert $@ -colors 16 $@
+
+runs/dte_final.png: $(BUILD)/dte/final/dte.def flow/common/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_RESULTS=$(TOP_FLOW) PICTURE_DEF=$< PICTURE=$@ \
 	  PICTURE_LEFS="$(SRAM_LEF) $(CHANNEL_VIEWS)/dte_channel.lef" QT_QPA_PLATFORM=offscreen \
 	  openroad -threads 4 -no_init -no_splash -exit flow/common/picture.tcl
