@@ -132,10 +132,7 @@ Every session runs anew, so no figure outlives its inputs. A session whose input
 Results
 -------
 
-Partition
-~~~~~~~~~
-
-The partition was timed on the netlist and parasitics of its whole sign-off run (SHA-256 ``df8cb2c72ae202a0`` and ``cb684364c8e690ae``, the same file at both corners, since ASAP7 has one set of extraction rules). The constraints were those of the working tree at the time, which were being changed for the shift mode (functional and shift files of the partition ``0949692e523d7022`` and ``b890fffc45188931``, of the block ``e8d02e80089e1f83`` and ``57eccc48880ee4a7``).
+The figures are those of run 13, on the netlists and parasitics of the whole sign-off runs 11 and 12.
 
 .. list-table::
    :header-rows: 1
@@ -144,94 +141,56 @@ The partition was timed on the netlist and parasitics of its whole sign-off run 
      - SS
      - FF
      - bar
-   * - setup and hold WNS, func
-     - +1.4 ps, +6.3 ps
-     - +17.3 ps, +5.4 ps
+   * - partition alone, setup and hold WNS, func
+     - +1.1 ps, +2.5 ps
+     - +17.6 ps, +16.3 ps
      - 0
-   * - setup and hold WNS, shift
-     - +1819.7 ps, -97.1 ps (125 endpoints)
-     - +2139.0 ps, -63.7 ps (732)
+   * - partition alone, setup and hold WNS, shift
+     - +1670.6 ps, +39.4 ps
+     - +2045.1 ps, +3.3 ps
      - 0
-   * - pin to flops, ``core_clk``
-     - 276.0 ps
-     -
-     - 250 ps
-   * - spread, ``core_clk``
-     - 28.1 ps
-     -
-     - 100 ps
-   * - strobe spread, worst lane
-     - 2.1 ps
-     - 2.3 ps
-     - 25 ps
-   * - write data minus clock, worst lane
-     - -33.7 to +23.6 ps
-     - -18.3 to +7.7 ps
-     - ±50 ps
-   * - Gray pointer skew, worst lane
-     - 87.9 ps
-     - 42.1 ps
-     - 400 ps
-   * - Gray pointer delay, worst bit
-     - 167.4 ps
-     - 79.1 ps
-     - 888.9 ps
-   * - clock-path slew, highest (shift mode)
-     - 136.1 ps
-     - 116.5 ps
-     - Liberty's 320 ps
-
-The slack script fails on hold in the shift mode, at scan inputs and synchronizer hops, and the clock tree script fails on the partition's insertion, 26 ps over its budget. The constraints set no clock-path slew limit. The highest clock slew is at the ``scan_clk`` inputs of the clock muxes.
-
-Block
-~~~~~
-
-The block has no routed database yet, so its flat figures are not measured. The sessions of ``dte`` stop on the missing ``build/signoff/dte/layout/final.v``.
-
-To try the flat sessions, the block was also timed once on its unfinished detailed route (``5_2_route_failed.def``, 2,853 routing violations), extracted with connection faults allowed, with the partition's sign-off files above. These figures are no sign-off figures. Linked flat, the run found 46,720 ``core_clk`` sinks, of which 16 are SRAM clock pins.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - SS
-     - FF
-     - bar
-   * - setup and hold WNS, func
-     - -68.1 ps (168 endpoints, ``core_clk``), -13.7 ps (576, lane 3 of every channel)
-     - +27.3 ps, +5.9 ps
+   * - flat, setup and hold WNS, func
+     - -186.1 ps (507 endpoints), +12.4 ps
+     - +27.6 ps, +13.2 ps
      - 0
-   * - setup and hold WNS, shift
-     - -6.6 ps (1), -2199.3 ps (1,920)
-     - +173.4 ps, -2327.3 ps (2,188)
+   * - flat, setup and hold WNS, shift
+     - +74.3 ps, -174.7 ps (1,195 endpoints)
+     - +228.1 ps, -100.7 ps (1,881)
      - 0
-   * - latest ``core_clk`` sink, spread
-     - 394.8 ps, 53.2 ps
+   * - latest ``core_clk`` sink, spread over 46,720 sinks
+     - 418.4 ps, 51.5 ps
      -
      - 595 ps, 100 ps
    * - block pin to partition pins
-     - 115.9 to 118.2 ps
+     - 147.4 to 150.5 ps
      -
      - 280 ps
    * - partition pin to flops, worst copy
-     - 277.7 ps
+     - 245.5 ps
      -
      - 250 ps
    * - write data minus clock, worst of 16 lanes
-     - -33.8 to +23.7 ps
-     - -18.3 to +7.7 ps
+     - -37.6 to +24.0 ps
+     - -19.3 to +7.4 ps
      - ±60 ps
-   * - strobe spread, Gray pointer skew, worst
-     - 2.1 ps, 96.3 ps
-     - 2.3 ps, 47.4 ps
-     - 25 ps, 400 ps
+   * - strobe spread, worst of 16 lanes
+     - 2.1 ps
+     - 2.2 ps
+     - 25 ps
+   * - Gray pointer skew and delay, worst lane
+     - 86.6 ps, 166.8 ps
+     - 40.2 ps, 78.1 ps
+     - 400 ps, 888.9 ps
+   * - clock-path slew, highest (shift mode at SS)
+     - 141.9 ps
+     - 136.1 ps
+     - Liberty's 320 ps, the constraints set none
 
-In this trial the worst setup paths cross a partition pin, from ``u_sequencer.walker_read_valid`` of a partition to the walker's write address in the block, and miss by up to 68.1 ps at SS, which neither level's sign-off sees. The read data of lane 3 of every channel misses hold at SS by up to 13.7 ps between the block pins and the capture flops. In the shift mode the largest misses are clock gating checks at the block's own clock muxes, whose ``core_clk`` and ``ring_clk`` inputs the block's shift constraints time as data inputs. Those constraints exempt the muxes as the loads of the ``scan_clk`` port, but in this route a buffer stands between the port and the muxes. Hold on the read data of lane 3 of channel 3 follows (up to -173 ps). All of these are to be checked again on a routed block.
+The flat setup misses at SS are the trim codes ``ch<c>_rd_trim`` (up to 186.1 ps) and the paths from each partition's ``u_sequencer.walker_write_valid`` into the walker (up to 161.7 ps). The top's sign-off, timed on the partitions' views, sees neither; the views' clock-to-output arcs of these pins read up to about 170 ps shorter than the flat paths, and the cause was not found. The flat hold misses in the shift mode are at the block outputs that the partitions drive, where the partitions' registers take ``scan_clk`` well ahead of the top's, and up to 5.7 ps at the top's power-on reset synchronizers. The write lanes, which the top's sign-off reads up to 17 ps short through the views, are inside their window flat. All of these stand in ``signoff/pending``.
 
 Not measured
 ------------
 
-* The block's flat figures, until its routed database and sign-off files exist.
 * The typical corner, whose parasitics the scripts do not read.
 * Whether every net that crosses a partition pin is annotated from both files. The sessions do not count unannotated nets, and the place-and-route tool's log is not read.
 * The flat parts of the scripts (the partition copies and the flat constraint files) on a bad input, since the bad inputs change the partition alone.

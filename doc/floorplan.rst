@@ -127,13 +127,13 @@ Power grid
    * - M5
      - upright straps, VDD and VSS
      - 0.12, 0.072 apart
-     - 5.4
+     - 2.7
    * - M6
      - level straps, VDD and VSS, supply pins
      - 0.288, 0.096 apart
-     - 5.4
+     - 2.7
 
-The supply pins are the full M6 straps, and the top joins them from M7. The partition's share of the IR drop is 1%, or 6.3 mV at 0.63 V. At placement the partition draws about 6.4 mW at SS (10% input activity, no clock tree), so 15 mW with the tree, or about 2 uA/um2, is taken for the estimate. A cell is at most 2.7 um along its rails from an M5 strap, and an M5 strap at most 2.7 um from an M6 strap. With the kit's estimate of the wire resistance (46 ohm/um for a rail, so 27 ohm/um for M1 and M2 together, and 3.9 ohm/um for a 0.12 um M5 strap), a span of 5.4 um fed from both ends drops 0.1 mV along the rails and 0.15 mV along M5. The drop inside the partition is thus well under its 1%, and the pitch is set by routing, not by the drop: the M5 straps take 7% of the M5 tracks. This is an estimate, and the sign-off command measures the drop.
+The supply pins are the full M6 straps, and the top joins them from M7. The partition's share of the IR drop is 1%, or 6.3 mV at 0.63 V. The straps were first laid at a pitch of 5.4 um, sized for an estimate of about 2 uA/um2. The project's own drop analysis then found clusters of adders and XOR gates near the north edge drawing about 11 uA/um2 over 20 x 10 um, which took the partition to 1.45% on VDD and 1.65% on VSS at an estimated 16.8 mW at SS (Power integrity). At a pitch of 2.7 um the M5 straps take 14% of the M5 tracks and the partition still routes without violations; the sign-off command measures 0.27% on its workload at TT (5.6 mW).
 
 Top
 ---
@@ -145,12 +145,12 @@ The partitions stand at the north edge of the core, in channel order from west t
 
 The strip below the partitions is the higher of two figures, rounded up to an even number of rows:
 
-* the SRAM stack: 33.6 um of SRAM, 1.08 um of keep-out above and below, a crossbar band of 12.96 um and a host band of 8.64 um, together 57.36 um
+* the SRAM stack: 33.6 um of SRAM, 1.08 um of keep-out above and below, a crossbar band of 15.12 um and a host band of 8.64 um, together 59.52 um
 * the top's cells at a utilization of 55% plus the SRAMs with their keep-outs, spread over the core width
 
-The top's 4,764 um2 of cells (scan flip-flops counted) give 27 um by the second figure, so the SRAM stack sets the strip at 57.78 um.
+The top's 4,764 um2 of cells (scan flip-flops counted) give 27 um by the second figure, so the SRAM stack sets the strip at 59.94 um.
 
-The bands carry the wiring that crosses the stack. The SRAMs block M1 to M4, so over them only M6 runs east to west, while the crossbar and the host ports join all four partitions to the stack and to the west edge. With bands of 8.64 and 5.4 um, global routing asked up to 139% of the routable tracks over the middle of the stack and detailed routing left 2,853 violations (run 09). Bands of 12.96 and 8.64 um, with the pin placement below, routed with none (run 10). The core margin is 1.296 um at the sides (a multiple of the 0.432 um grid) and 1.08 um at the top and bottom.
+The bands carry the wiring that crosses the stack. The SRAMs block M1 to M4, so over them only M6 runs east to west, while the crossbar and the host ports join all four partitions to the stack and to the west edge. With bands of 8.64 and 5.4 um, global routing asked up to 139% of the routable tracks over the middle of the stack and detailed routing left 2,853 violations (run 09). Bands of 12.96 and 8.64 um, with the pin placement below, routed with none (run 10), until setup was also repaired on the global routes; the extra buffers then left 298 violations on M6 over the stack, and a crossbar band of 15.12 um routed clean again. The core margin is 1.296 um at the sides (a multiple of the 0.432 um grid) and 1.08 um at the top and bottom.
 
 .. list-table::
    :header-rows: 1
@@ -162,14 +162,14 @@ The bands carry the wiring that crosses the stack. The SRAMs block M1 to M4, so 
    * - channel between partitions
      - 8.802 um
    * - strip height
-     - 57.78 um
+     - 59.94 um
    * - die
-     - 379.134 x 164.700 um
+     - 379.134 x 166.860 um
 
 SRAMs
 ~~~~~
 
-The eight ``fakeregfile_128x64`` macros (8.36 x 33.6 um, pins on the west edge on M4) stand at the centre of the strip as four pairs. The first SRAM of a pair is mirrored (MY), so that its pin edge faces east, toward the second (R0), across a shared channel of 17.28 um. The channel leaves rows of about 15.1 um between the 1.08 um keep-outs, which take taps and the hold buffers that the SRAM inputs need. Pairs stand back to back, 1.08 um apart, with no rows between them. The SRAMs are taken in the order of their instance names, from west to east. The stack is about 139 um wide and is centred on the die. Each SRAM lies on a 2.16 um grid in y, a multiple of both the row height and the M4 track pitch, so that its pins fall on M4 tracks. In x each SRAM is set so that its pins lie midway between two M5 tracks. The pins are 24 nm squares 24 nm from the macro's own M4 rails, and a via dropped onto one from an M5 track breaks the rails' spacing rules. Off the M5 tracks, every pin is reached along M4 from the channel. In run 09 the four SRAMs whose pins happened to lie under an M5 track held most of the violations at the pin edges. The crossbar band between the SRAMs and the partitions is about 13 um high.
+The eight ``fakeregfile_128x64`` macros (8.36 x 33.6 um, pins on the west edge on M4) stand at the centre of the strip as four pairs. The first SRAM of a pair is mirrored (MY), so that its pin edge faces east, toward the second (R0), across a shared channel of 17.28 um. The channel leaves rows of about 15.1 um between the 1.08 um keep-outs, which take taps and the hold buffers that the SRAM inputs need. Pairs stand back to back, 1.08 um apart, with no rows between them. The SRAMs are taken in the order of their instance names, from west to east. The stack is about 139 um wide and is centred on the die. Each SRAM lies on a 2.16 um grid in y, a multiple of both the row height and the M4 track pitch, so that its pins fall on M4 tracks. In x each SRAM is set so that its pins lie midway between two M5 tracks. The pins are 24 nm squares 24 nm from the macro's own M4 rails, and a via dropped onto one from an M5 track breaks the rails' spacing rules. Off the M5 tracks, every pin is reached along M4 from the channel. In run 09 the four SRAMs whose pins happened to lie under an M5 track held most of the violations at the pin edges. The crossbar band between the SRAMs and the partitions is about 15 um high.
 
 Every macro keeps 1.08 um clear of rows on every side. Rows of less than 14 um beside a macro are dropped, since they could not be tapped.
 
@@ -310,7 +310,7 @@ Clock trees
 
 The partition's trees are built in stage ``4_cts`` from the placed database, and the layout is routed in stage ``5_route``, which saves ``5_1_global_route`` after global routing and ``5_2_route`` after detailed routing and fill. ``make cts-dte_channel`` and ``make route-dte_channel`` run them and measure the trees at SS and FF, one corner a session, into ``build/dte_channel/flow/reports/<stage>_clocks_<corner>.txt``.
 
-Every root is the output of its ``dte_clock_mux``, so the functional clock and ``scan_clk`` share one tree below it. The core clock mux is placed at the ``core_clk`` pin on the south edge, and the root buffer of the tree beside it, because the synthesized mux (``OA222x2``) is too weak to drive the trunk. The tree builder strings three buffers from each clock pin to its mux (about 45 ps on the core tree), and ``scan_clk`` reaches its six muxes unbuffered, with a slew of 470 ps at SS. After the tree, each clock pin therefore drives its muxes through one ``BUFx4f`` placed at the pin, which is also the port's buffer. The inverter of ``scan_mode`` that feeds every mux select stands among the strobe muxes in the north, so the core clock mux gets a copy of its own. The trees use SLVT ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` cells, with clock wires estimated on M5, a slew of 45 ps at the flops, at most 64 flops on a leaf and a skew bound of 25 ps. The clock gates stay ``ICGx1``. The strobe trees (148 flops a lane) and the ring tree (122 flops) are built in the same call, so no clock is left without a tree.
+Every root is the output of its ``dte_clock_mux``, so the functional clock and ``scan_clk`` share one tree below it. The core clock mux is placed at the ``core_clk`` pin on the south edge, and the root buffer of the tree beside it, because the synthesized mux (``OA222x2``) is too weak to drive the trunk. The tree builder strings three buffers from each clock pin to its mux (about 45 ps on the core tree), and ``scan_clk`` reaches its six muxes unbuffered, with a slew of 470 ps at SS. After the tree, each clock pin therefore drives its muxes through one ``BUFx4f`` placed at the pin, which is also the port's buffer. The inverter of ``scan_mode`` that feeds every mux select stands among the strobe muxes in the north, so the core clock mux gets a copy of its own. The trees use SLVT ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` cells, with clock wires estimated on M5, a slew aim of 35 ps at the flops, at most 64 flops on a leaf and a skew bound of 25 ps. The latest flops sit behind the clock gates, so before the tree is built every clock gate is taken from the RTL's ``ICGx1`` (RVT) to ``ICGx2`` SLVT, which saves about 10 ps a gate. After the tree the scan enable tree is repaired for slew again, with ``scan_en`` freed from its case analysis, since the larger gates load it more. The strobe trees (148 flops a lane) and the ring tree (122 flops) are built in the same call, so no clock is left without a tree.
 
 Write lanes
 ~~~~~~~~~~~
@@ -326,7 +326,7 @@ Clock and data thus part after one common net, and the clock reconvergence pessi
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
 
-After the tree the functional constraints are read again with ``clock_tree_built`` set, so the south ports count from the mean arrival of the built tree. Timing is repaired with the SS and FF libraries loaded together, so hold is repaired at the corner where it is tightest. The ``HB`` delay cells, which the placement leaves out, are allowed from this stage on. Most hold cells go on scan hops between flops on different leaves at FF and on the south inputs, whose minimum delay counts from the mean arrival while the capturing flops lie later in the tree. The partition routes on M2 to M6. Hold is repaired again on the global routes with a margin of 2 ps, and after detailed routing on extracted wires.
+After the tree the functional constraints are read again with ``clock_tree_built`` set, so the south ports count from the mean arrival of the built tree. Timing is repaired with the SS and FF libraries loaded together, so hold is repaired at the corner where it is tightest. The ``HB`` delay cells, which the placement leaves out, are allowed from this stage on. Most hold cells go on scan hops between flops on different leaves at FF and on the south inputs, whose minimum delay counts from the mean arrival while the capturing flops lie later in the tree. A second session then reads the shift-mode constraints and repairs hold there, with a margin of 15 ps, on the scan inputs, the lockup latches, the synchronizers and the resets; ports and data inputs of scan flops are left out, since buffers there would only slow functional paths. The partition routes on M2 to M6. Slew and hold are repaired again on the global routes, with a hold margin of 5 ps, and hold once more after detailed routing on extracted wires.
 
 Results
 ~~~~~~~
@@ -341,33 +341,31 @@ The figures are taken on the routed partition with the flow's extraction rules a
      - FF
      - budget
    * - core clock insertion, min to max (mean)
-     - 236.3 to 266.0 ps (252.9)
-     - 155.2 to 178.5 ps (166.3)
+     - 222.2 to 247.4 ps (233.3)
+     - 152.6 to 175.6 ps (163.1)
      - 250 ps at SS
    * - core clock spread
-     - 29.8 ps
-     - 23.2 ps
+     - 25.2 ps
+     - 23.0 ps
      -
    * - strobe spread, worst lane
-     - 2.2 ps
+     - 2.1 ps
      - 2.2 ps
      - 25 ps
-   * - write lane data against clock, worst lane
-     - -35.8 to +24.5 ps
-     - -19.8 to +7.3 ps
+   * - write lane data against clock, worst lanes
+     - -40.4 to +24.7 ps
+     - -20.2 to +7.8 ps
      - -40 to +25 ps
    * - setup and hold WNS
-     - +0.5 ps, +4.2 ps
-     - +17.7 ps, +7.3 ps
+     - +0.3 ps, -0.4 ps
+     - +17.2 ps, +17.2 ps
      - 0
    * - detailed routing violations
      - 0
      -
      - 0
 
-The core tree misses its 250 ps budget by 16.0 ps at its latest flops. These sit behind a clock gate, whose ``ICGx1`` (about 40 ps) and a sub-tree of two levels follow three levels of the trunk, and the buffer at the pin adds about 15 ps. The partition holds 30,175 cells after routing, 521 of them clock buffers and 3,786 hold delay cells, at a utilization of 68.7%.
-
-The sign-off command's clock, slew and capacitance checks pass on the routed partition. Its slack check fails only on paths that this flow does not time, because the flow removes ``scan_clk`` in the functional mode and does not load the shift-mode constraints: the ``scan_in`` paths, hold and reset removal in the shift mode, and the path from ``core_clk`` to ``wr_clk`` in the shift mode.
+These figures come from the flow's own extraction of the partition built for this release. The sign-off command, with its own extraction, reads +1.0 ps of setup and +2.5 ps of hold at SS, and passes every check (run 11); the flow's -0.4 ps of hold is on the earliest bit of write lane 1. The partition holds 34,603 cells after routing, taps and fill included, at a utilization of 72.0%.
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -376,9 +374,11 @@ The top's trees are built in stage ``4_cts`` and routed in stage ``5_route`` of 
 
 The SRAM clock pins (``rclk`` and ``wclk`` of all eight macros) are disconnected before the tree, because the tree builder would otherwise put them with the partitions on one macro tree. After the tree, each SRAM gets a ``BUFx12f`` of its own beside its pin edge, fed from the parent net of the nearest leaf buffer, so that it sits at the level of the flops and adds no load to their leaves.
 
-The partitions' placed views time every arc from the clock pin with no tree inside. Paths between the top and a partition are therefore repaired with each partition clock pin set ideal at its arrival plus the partition's insertion from its routed clock report. One session can hold one pair of figures, so setup is repaired with the SS late and early figures (253 and 194 ps) and hold with the FF ones (179 and 129 ps). The write lanes stay out of the repair until the views carry the partition's tree.
+The partitions' views are written from the routed partition with its tree, so their arcs hold the partition's own insertion, and the partition clock pins are timed as propagated like any other sink. The tree builder reads that insertion from the views and builds the top's register tree later by about the same amount. The write lanes are left out of the top's repairs, since their window is set inside the partitions. After the tree a second session repairs hold in the shift mode at the top's scan inputs and lockup latches only (see Repair and routing above).
 
-The figures below are late arrivals from the ``core_clk`` pin, with the port's driving cell, placement estimates and the 5% derates, taken with one corner loaded. The stage's own report (``reports/4_cts_insertion.txt``) loads both corners, so it gives late arrivals at SS and early ones at FF. The partitions' flops are their pin arrival plus the partition's own insertion.
+``scan_clk`` runs from the west edge to the top's clock muxes beside the ``core_clk`` pin. The functional constraints hold it at 0, so no stage repaired it, and unbuffered its slew put about 3 ns into the shift-mode clock of every top register. It now gets a buffer at its pin, and after the tree ``scan_clk`` and ``scan_en`` are repaired for slew with their case analysis lifted.
+
+The figures below are late arrivals from the ``core_clk`` pin at the end of ``4_cts``, with the port's driving cell, placement estimates and the 5% derates (``reports/4_cts_insertion.txt``; SS columns are late arrivals and FF columns early ones). The partitions' flops are their pin arrival plus the partition's own insertion at SS (233.3 ps mean, 247.4 ps latest).
 
 .. list-table::
    :header-rows: 1
@@ -388,31 +388,23 @@ The figures below are late arrivals from the ``core_clk`` pin, with the port's d
      - FF
      - target
    * - partition ``core_clk`` pins, min to max (mean)
-     - 123.6 to 126.1 ps (125.1)
-     - 80.9 to 84.6 ps (83.2)
+     - 143.5 to 150.9 ps (147.3)
+     - 83.8 to 89.6 ps (86.8)
      - 280 ps at SS
    * - top flops, 6,264
-     - 351.9 to 369.1 ps (357.3)
-     - 230.7 to 247.2 ps (236.3)
+     - 361.2 to 371.3 ps (364.8)
+     - 203.3 to 211.3 ps (206.8)
      - at the partitions' flops
    * - SRAM clock pins, 16
-     - 362.7 to 371.6 ps (366.5)
-     - 235.5 to 247.6 ps (240.9)
+     - 371.9 to 379.0 ps (375.7)
+     - 210.3 to 215.4 ps (213.0)
      - at the partitions' flops
    * - partitions' flops
-     - 359.9 to 392.1 ps (378.0)
-     - 236.1 to 263.1 ps (249.5)
+     - about 366 to 398 ps (381)
      -
-   * - spread over all flops and SRAM pins
-     - 40.2 ps
-     - 32.4 ps
-     - 100 ps
+     -
 
-On the global routes at SS, the partition pins come at 125.2 to 128.2 ps, the top's flops at 362.6 to 401.7 ps (mean 374.1) and the SRAM pins at 378.5 to 394.2 ps, so the spread stays at 40 ps, and at FF it is 26 ps.
-
-After the tree the stage reads a setup WNS of -31.8 ps and a hold WNS of +0.4 ps, with the write lanes left out. The setup misses are the walker's read and write addresses, host port flops and ``ch<c>_rd_trim``. The partition's own output budget for ``rd_trim`` (380 ps against 355 ps at the top) leaves the top about 25 ps for its part of that path, less the 20 ps by which the partitions' flops trail the top's.
-
-The top's flops come about 20 ps ahead of the partitions' flops at SS and 13 ps at FF. A ``BUFx2`` ahead of the top's clock mux moved them 28 ps later but cost 70 ps of setup in the stage, so the tree is left as built. Global routing ends with no overflow, but 5% of the die asks for more tracks than detailed routing can fill, up to 140% over the SRAM stack. The detailed router leaves 2,853 violations, 2,418 of them over the stack (mostly M4 and M6, end-of-line spacing and shorts), and more calls on the same routes bring it no further, so ``5_route`` stops after ``5_1_global_route`` with an error. Derating the layers' capacity for global routing only moved the overflow into global routing and cost 46 ps or more of setup.
+The top's flops lead the partitions' flops by about 16 ps at SS. Global routing of the top now repairs setup as well as hold, because signals that cross the strip to all four partitions, such as ``tile_exit``, come out longer than placement estimated them (-62 ps before that repair, +30.2 ps after it). Detailed routing ends with no violation, and the flow reads +7.1 ps of setup and +15.6 ps of hold with the write lanes left out. The sign-off command's figures are in run 12.
 
 Checks
 ------
@@ -453,5 +445,8 @@ Continuous integration places the partition through global placement and stops o
    * - keep-outs
      - ``dte``
      - no cell within the keep-out of any macro
+   * - rows
+     - both
+     - the rows after placement are those after the scan swap
 
 The checker is run once on ``tests/cases/floorplan_bad``, a small pair of layouts that breaks each rule, and passes only if it reports every fault listed there.

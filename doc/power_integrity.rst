@@ -144,19 +144,7 @@ Bad inputs
 Figures
 -------
 
-The partition's figures come from its whole sign-off run (verdict FAIL), whose final layout is the routed partition of stage ``5_2_route``. That run's power and IR checks stopped on its final netlist, so its report holds no workload power and the estimate is used. The top has no whole sign-off run, since its detailed routing does not complete (Floorplan and power grid, section Top clock tree), so its figures come from the placed top (stage ``3_place``), and its power is an estimate too.
-
-.. list-table::
-   :header-rows: 1
-
-   * - input
-     - SHA-256, first 12 digits
-   * - partition DEF and netlist, from the sign-off run
-     - ``f375b7edef14``, ``df8cb2c72ae2``
-   * - top DEF and netlist
-     - ``73ab81e64d05``, ``8b5965a13f4b``
-   * - partition and top after the scan swap
-     - ``e81620cfa5c6``, ``e77d9e365842``
+The figures are those of run 13, on the layouts and workload power of the whole sign-off runs 11 and 12. Each report names the SHA-256 of its inputs. In the first measurement, on an earlier partition with M5 and M6 straps at 5.4 um and the power estimate of 16.8 mW, the partition's own drop was 1.45% on ``VDD`` and 1.65% on ``VSS``, over its 1% share, at clusters of XOR gates and full adders near the north edge that drew about 11 uA/um2 against the 2 uA/um2 for which the grid had been sized. The straps now stand at 2.7 um.
 
 .. list-table::
    :header-rows: 1
@@ -168,19 +156,19 @@ The partition's figures come from its whole sign-off run (verdict FAIL), whose f
      - 62.4%
      - 60 to 64%
    * - partition utilization without fill, final
-     - 68.1%
+     - 72.0%
      -
    * - channels between partitions
      - 8.802 um, all three
      - at most 10 um
    * - SLVT share, partition
-     - 2.0% (600 of 29,291)
+     - 2.3% (789 of 34,603)
      - 28%
    * - SLVT share, top
-     - 5.4% (1,969 of 36,242)
+     - 8.4% (3,570 of 42,426)
      - 28%
    * - SLVT share, die
-     - 2.8% (4,369 of 153,406)
+     - 3.7% (6,726 of 180,838)
      - 28%
    * - unknown control outputs after reset
      - none in 200 cycles
@@ -196,16 +184,16 @@ The partition's figures come from its whole sign-off run (verdict FAIL), whose f
      - top cells, worst
      - SRAMs, worst
    * - ``VDD``
-     - 9.13 mV (1.45%)
-     - 0.78 mV
-     - 9.91 mV (1.57%)
-     - 3.46 mV
-     - 3.26 mV
+     - 1.91 mV
+     - 0.13 mV
+     - 2.04 mV (0.32%)
+     - 2.87 mV (0.46%)
+     - 3.04 mV (0.48%)
    * - ``VSS``
-     - 10.42 mV (1.65%)
-     - 0.90 mV
-     - 11.32 mV (1.80%)
-     - 3.62 mV
-     - 3.17 mV
+     - 1.95 mV
+     - 0.15 mV
+     - 2.10 mV (0.33%)
+     - 2.97 mV (0.47%)
+     - 2.95 mV (0.47%)
 
-The partition's cells draw 16.8 mW by the estimate and the top's own cells 2.5 mW, without a clock tree. The sums are within 3%, but the partition's own drop is over its 1% share on both rails. Its worst cells stand among clusters of XOR gates and full adders near the north edge, where the estimate puts about 11 uA/um2 over a patch of 20 by 10 um against the 2 uA/um2 for which the grid was sized. In the partition, 225 cells placed with the clock trees and write lanes (lane drivers and taps, forwarded clock stages, clock pin buffers) have their supply pins on no net, which the sign-off run's grid check also reports, and they were joined for the analysis.
+The partition's cells draw 5.53 mW and the top's own cells 15.3 mW on the sign-off workloads, at the sign-off command's typical power corner.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Slacks are setup slacks at SS with 5% derates and 25 ps uncertainty. Hold, overflow and DRC are measured only where a layout has reached clock tree synthesis or routing. Run 07's figures are the flow's own, not the sign-off command's.
+Each run that decided something has a record beside this table. Slacks are setup slacks at SS with 5% derates and 25 ps uncertainty. Hold, overflow and DRC are measured only where a layout has reached clock tree synthesis or routing. Run 07's figures are the flow's own, not the sign-off command's; runs 11 and 12 are the sign-off command's.
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +106,33 @@ Each run that decided something has a record beside this table. Slacks are setup
      - 0
      - 2,853 (router)
      - not recorded
+   * - 10
+     - ``dte``
+     - detailed route, trials of the stack's floorplan
+     - see the record
+     - 
+     - 
+     - under 115% of tracks
+     - 2,853 down to 0
+     - 
+   * - 11
+     - ``dte_channel``
+     - whole sign-off, SIGNOFF PASS
+     - +1.0
+     - 0
+     - +2.5
+     - 0
+     - 0 (deck and router)
+     - 6,266
+   * - 12
+     - ``dte``
+     - whole sign-off, misses listed as open
+     - -17.1 (write lanes through the views; +29.0 for the rest)
+     - -6,140 (the write lanes)
+     - -17.0 (write lanes), -258.8 in the shift mode
+     - 0
+     - 0 (deck and router)
+     - 5,934 (top cells)
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +157,11 @@ Each run that decided something has a record beside this table. Slacks are setup
      - the landing checks in a clean clone and the figures of that build
    * - ``09_top_clock_tree.rst``
      - the top's clock tree, global routing and the failed detailed routing
+   * - ``10_top_routing.rst``
+     - the SRAM stack's floorplan and pin placement that let the top route
+   * - ``11_partition_signoff.rst``
+     - the partition's whole sign-off
+   * - ``12_top_signoff.rst``
+     - the top's whole sign-off runs
+   * - ``13_own_measurements.rst``
+     - the project's own measurements across the levels on the signed-off layouts
