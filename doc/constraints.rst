@@ -113,7 +113,7 @@ The budgets of ``dte`` are fixed by the specification. Budgets against the core,
      - 0
      - 2000
 
-Read data is valid from 200 ps before to 200 ps after its strobe edge, so it is launched by the previous strobe edge and settles 888.9 - 200 = 688.9 ps after it. Write data must switch within 60 ps of its forwarded clock's falling edge. That edge and the data are launched by the same ``core_clk`` edge, so the output checks use that one edge (setup multicycle 0, hold multicycle -1), and the window reads as a delay of -60 ps for setup and 60 ps for hold.
+Read data is valid from 200 ps before to 200 ps after its strobe edge, so it is launched by the previous strobe edge and settles 888.9 - 200 = 688.9 ps after it. Write data must switch within 60 ps of its forwarded clock's falling edge. That edge and the data are launched by the same ``core_clk`` edge, so the output checks use that one edge (setup multicycle 0, hold multicycle -1), and the window reads as a delay of -60 ps for setup and 60 ps for hold. The testbench checks that every write lane, and ``ca`` with lane 0, changes only on the edge that makes its forwarded clock fall, and ``make check-lane-assertion-fails`` shows that check failing on launch flops moved to the other edge.
 
 Partition port budgets
 ----------------------
@@ -182,14 +182,14 @@ The ring runs from segment to segment, flop to flop, on ``ring_clk``. The block'
 
 In the shift mode every partition port is timed at 2500 ps, half the scan period. This is the block's 2000 ps plus 500 ps for the top wiring between the west edge and the partition, and it splits flop-to-flop paths between the levels evenly.
 
-Scan ports and resets outside their mode
-----------------------------------------
+Scan ports outside their mode
+-----------------------------
 
-In the functional mode ``scan_en`` holds every scan mux on its data input, so no flop captures a scan input. The scan inputs still keep their shift-mode input delay against ``scan_clk``, counted from the registers' mean ``scan_clk`` arrival, and the crossing from ``scan_clk`` into the functional clocks is bounded by a maximum delay of that input delay plus 1000 ps (3500 ps in the partition, 3000 ps at the block), with no hold check. The 1000 ps cover the mean arrival, about 300 ps, and the path to the first scan flop.
+In the functional mode ``scan_en`` holds every scan mux on its data input, so a scan input has no effect, and the scan inputs are held at 0 by case analysis. They keep their shift-mode input delay against ``scan_clk``, counted from the registers' mean ``scan_clk`` arrival, which the port budgets ask for.
 
-In the shift mode the resets stay released, and each reaches only the synchronizer flops, which ``scan_clk`` clocks in this mode. They keep the same bound as the scan inputs and have no removal check.
+In the shift mode ``scan_en`` makes every scan flop take its scan input, so no data input of a scan flop is captured, and the hold checks from registers to those data inputs are removed. ``make check-scan-mux`` shows from the kit's Liberty functions that every scan flop (``SDFHx1`` to ``SDFHx4``, three flavors, three corners) takes ``SI`` and never ``D`` while ``SE`` is 1, and fails on a flop whose function is swapped. Paths from ports keep their hold checks.
 
-The forwarded write clocks are the inverted ``scan_clk`` in the shift mode and change on its falling edge. Their output delay in the partition therefore counts from that edge, which gives them the same 2500 ps as every other port.
+The forwarded write clocks are the inverted ``scan_clk`` in the shift mode. Each of their edges is timed from the ``scan_clk`` edge that makes it, a falling one from the rising edge and a rising one from the falling edge, so that they too get the partition's 2500 ps.
 
 Functional-mode scan outputs
 ----------------------------

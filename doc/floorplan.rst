@@ -326,7 +326,7 @@ Clock and data thus part after one common net, and the clock reconvergence pessi
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
 
-After the tree the functional constraints are read again with ``clock_tree_built`` set, so the south ports count from the mean arrival of the built tree. Timing is repaired with the SS and FF libraries loaded together, so hold is repaired at the corner where it is tightest. The ``HB`` delay cells, which the placement leaves out, are allowed from this stage on. Most hold cells go on scan hops between flops on different leaves at FF and on the south inputs, whose minimum delay counts from the mean arrival while the capturing flops lie later in the tree. A second session then reads the shift-mode constraints and repairs hold there, with a margin of 15 ps, on the scan inputs, the lockup latches, the synchronizers and the resets; ports and data inputs of scan flops are left out, since buffers there would only slow functional paths. The partition routes on M2 to M6. Slew and hold are repaired again on the global routes, with a hold margin of 5 ps, and hold once more after detailed routing on extracted wires.
+After the tree the functional constraints are read again with ``clock_tree_built`` set, so the south ports count from the mean arrival of the built tree. Timing is repaired with the SS and FF libraries loaded together, so hold is repaired at the corner where it is tightest. The ``HB`` delay cells, which the placement leaves out, are allowed from this stage on. Most hold cells go on scan hops between flops on different leaves at FF and on the south inputs, whose minimum delay counts from the mean arrival while the capturing flops lie later in the tree. A second session then reads the shift-mode constraints and repairs hold there, with a margin of 15 ps, on the scan inputs, the lockup latches, the synchronizers, the resets and the data inputs that ports feed; ports and macro pins are left out, since buffers there would only slow functional paths. The partition routes on M2 to M6. Slew and hold are repaired again on the global routes, with a hold margin of 5 ps, and hold once more after detailed routing on extracted wires.
 
 Results
 ~~~~~~~
@@ -374,7 +374,7 @@ The top's trees are built in stage ``4_cts`` and routed in stage ``5_route`` of 
 
 The SRAM clock pins (``rclk`` and ``wclk`` of all eight macros) are disconnected before the tree, because the tree builder would otherwise put them with the partitions on one macro tree. After the tree, each SRAM gets a ``BUFx12f`` of its own beside its pin edge, fed from the parent net of the nearest leaf buffer, so that it sits at the level of the flops and adds no load to their leaves.
 
-The partitions' views are written from the routed partition with its tree, so their arcs hold the partition's own insertion, and the partition clock pins are timed as propagated like any other sink. The tree builder reads that insertion from the views and builds the top's register tree later by about the same amount. The write lanes are left out of the top's repairs, since their window is set inside the partitions. After the tree a second session repairs hold in the shift mode at the top's scan inputs and lockup latches only (see Repair and routing above).
+The partitions' views are written from the routed partition with its tree, so their arcs hold the partition's own insertion, and the partition clock pins are timed as propagated like any other sink. The tree builder reads that insertion from the views and builds the top's register tree later by about the same amount. The write lanes are left out of the top's repairs, since their window is set inside the partitions. After the tree a second session repairs hold in the shift mode as in the partition (see Repair and routing above). The TSV lanes, strobes and command buses are left as plain wires at the top: their ports stand right above the partition pins, where no cell can stand, and the partitions' own buffers sit at those pins. Port buffers and repair cells on these nets stood in the strip below in the first whole sign-off of the top and skewed the lanes by up to 120 ps (run 12), so the nets are kept from every repair, and the strobes get no tree at the top.
 
 ``scan_clk`` runs from the west edge to the top's clock muxes beside the ``core_clk`` pin. The functional constraints hold it at 0, so no stage repaired it, and unbuffered its slew put about 3 ns into the shift-mode clock of every top register. It now gets a buffer at its pin, and after the tree ``scan_clk`` and ``scan_en`` are repaired for slew with their case analysis lifted.
 
