@@ -33,7 +33,7 @@ The changed top then routed with 20 to 434 violations on M6 over the SRAM stack 
 Final run
 ---------
 
-The top built by the flow of commit 33ed2b0 routed without violations (setup +15.7 ps and hold +18.2 ps by the flow's extraction, write lanes left out). Its whole run, with ``--record``, passed 27 checks and failed two, each on items that now stand in ``signoff/pending``. A repeat of the run with that list is recorded in the README.
+The top built by the flow of commit 33ed2b0 routed without violations (setup +15.7 ps and hold +18.2 ps by the flow's extraction, write lanes left out). Its whole run, with ``--record``, passed 27 checks and failed two, each on items that now stand in ``signoff/pending``. The run was repeated without ``--record`` once that list was written, and ended in ``SIGNOFF OPEN dte (not signed off): 28 passed; open: slack, electrical``, the record check passing against the figures of the first.
 
 .. code-block:: text
 
