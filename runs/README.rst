@@ -165,3 +165,5 @@ Each run that decided something has a record beside this table. Slacks are setup
      - the top's whole sign-off runs
    * - ``13_own_measurements.rst``
      - the project's own measurements across the levels on the signed-off layouts
+   * - ``14_make_signoff.rst``
+     - ``make signoff`` from a fresh build folder
