@@ -165,10 +165,10 @@ The figures are those of run 13, on the layouts and workload power of the whole 
      - 2.3% (789 of 34,603)
      - 28%
    * - SLVT share, top
-     - 8.4% (3,570 of 42,426)
+     - 6.3% (2,802 of 44,415)
      - 28%
    * - SLVT share, die
-     - 3.7% (6,726 of 180,838)
+     - 3.3% (5,958 of 182,827)
      - 28%
    * - unknown control outputs after reset
      - none in 200 cycles
@@ -187,13 +187,13 @@ The figures are those of run 13, on the layouts and workload power of the whole 
      - 1.91 mV
      - 0.13 mV
      - 2.04 mV (0.32%)
-     - 2.87 mV (0.46%)
+     - 2.84 mV (0.45%)
      - 3.04 mV (0.48%)
    * - ``VSS``
      - 1.95 mV
      - 0.15 mV
      - 2.10 mV (0.33%)
-     - 2.97 mV (0.47%)
+     - 3.13 mV (0.50%)
      - 2.95 mV (0.47%)
 
-The partition's cells draw 5.53 mW and the top's own cells 15.3 mW on the sign-off workloads, at the sign-off command's typical power corner.
+The partition's cells draw 5.53 mW and the top's own cells 14.5 mW on the sign-off workloads, at the sign-off command's typical power corner.

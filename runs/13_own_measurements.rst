@@ -1,7 +1,7 @@
 Run 13: the project's own measurements on the signed-off layouts
 ================================================================
 
-``make signoff-timing`` and ``make signoff-physical`` on the netlists, parasitics and layouts of runs 11 and 12 (``build/signoff/<level>``), the top's being those of run 12's final run. ``make check-signoff-timing-fails`` and ``make check-signoff-physical-fails`` were run as well and pass: each script fails on its bad input.
+``make signoff-timing`` and ``make signoff-physical`` on the netlists, parasitics and layouts of runs 11 and 12 (``build/signoff/<level>``), the top's being those of run 12's final run. ``make signoff`` from a fresh build folder gave the same figures (run 14). ``make check-signoff-timing-fails`` and ``make check-signoff-physical-fails`` were run as well and pass: each script fails on its bad input.
 
 Flat timing across the levels
 -----------------------------
@@ -71,16 +71,16 @@ Physical figures
      - 8.802 um, all three
      - 10 um
    * - SLVT share of standard cells
-     - 2.3% partition, 8.4% top, 3.7% over the die
+     - 2.3% partition, 6.3% top, 3.3% over the die
      - 28%
    * - static IR drop summed over the levels, worst partition copy
      - 0.32% VDD, 0.33% VSS
      - 3% per rail
    * - static IR drop at the top's own cells and SRAMs
-     - 0.46% and 0.48% VDD, 0.47% VSS
+     - 0.45% and 0.48% on VDD, 0.50% and 0.47% on VSS
      - 3% per rail
    * - control outputs unknown after reset (four-state run)
      - none in 200 cycles
      - none
 
-The IR drop takes the power of the sign-off runs' workloads (5.53 mW a partition, 15.3 mW of the top's cells), 3 mW for each SRAM, 0.63 V, and supplies fed over the levels' supply pins, since the specification gives no bumps.
+The IR drop takes the power of the sign-off runs' workloads (5.53 mW a partition, 14.5 mW of the top's cells), 3 mW for each SRAM, 0.63 V, and supplies fed over the levels' supply pins, since the specification gives no bumps.
