@@ -81,5 +81,9 @@ figure = "bench_cycles_per_tile"
 max = 16.0
 
 [[goal]]
-figure = "bench_max_read_latency_cycles"
+figure = "bench_read_latency_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 64700
