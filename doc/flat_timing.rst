@@ -67,7 +67,7 @@ The bars are the specification's (Specification chapter, section Clocks) and the
      - worst setup and hold slack and their TNS in each mode and corner, with the failing endpoints counted by launch and capture clock
      - no negative slack
    * - ``timing_tree.tcl``
-     - ``core_clk`` rising edge at SS at every register and SRAM clock pin (``rclk`` and ``wclk``), counted from the edge at the port with the port's driving cell, clock gates left out
+     - ``core_clk`` rising edge at SS at every register, clock gate and SRAM clock pin (``rclk`` and ``wclk``), counted from the edge at the port with the port's driving cell
      - latest 595 ps, spread over all sinks 100 ps, block pin to each partition pin 280 ps, partition pin to its flops 250 ps
    * - ``timing_lanes.tcl``
      - spread of each strobe at its lane's capture flops, and each write port's data minus its forwarded clock's falling edge at the pins, at SS and FF
@@ -79,7 +79,7 @@ The bars are the specification's (Specification chapter, section Clocks) and the
      - slew at every pin of the clock networks and at the clock ports, in every mode and corner
      - the constraints' clock-path limit where they set one, otherwise Liberty's
 
-A partition pin's arrival is taken at the cell inputs right behind it (the pin buffer), and the partition's figure is its latest flop less that arrival. The partition timed alone is held to that figure and to the spread, since the other two bars are the block's. Spread is the latest minus the earliest late arrival. Data minus clock compares the latest data with the earliest clock, and the earliest data with the latest clock, with the clock path common to both credited and without the clock uncertainty, which the constraints' window also holds. The Gray pointer skew compares late with early arrivals and so carries the derates of both. Where the constraints set no clock-path limit, the slew script says so in its report and holds every pin to its own Liberty ``max_transition``, or else to its library's ``default_max_transition``, which is taken for input pins too. The sign-off command's own clock slew bound is not repeated here.
+A partition pin's arrival is taken at the cell inputs right behind it (the pin buffer), and the partition's figure is its latest flop less that arrival. The clock gates of both levels form a group of their own, which counts in the latest sink and the spread but not in a partition's pin to flops figure. The partition timed alone is held to that figure and to the spread, since the other two bars are the block's. Spread is the latest minus the earliest late arrival. Data minus clock compares the latest data with the earliest clock, and the earliest data with the latest clock, with the clock path common to both credited and without the clock uncertainty, which the constraints' window also holds. The Gray pointer skew compares late with early arrivals and so carries the derates of both. Where the constraints set no clock-path limit, the slew script says so in its report and holds every pin to its own Liberty ``max_transition``, or else to its library's ``default_max_transition``, which is taken for input pins too. The sign-off command's own clock slew bound is not repeated here.
 
 Running
 -------
@@ -115,7 +115,7 @@ Every session runs anew, so no figure outlives its inputs. A session whose input
      - setup from that flop, ``core_clk`` to ``core_clk``
    * - ``timing_tree``
      - 150 ps on the clock wire of that flop
-     - spread over 100 ps
+     - spread over 100 ps and partition pin to flops over 250 ps, with that flop as the latest sink and the 74 clock gates counted
    * - ``timing_lanes``
      - 100 ps on the wire of ``wr_dq[20]``, and 40 ps on the clock wire of one lane 2 capture flop
      - lane 1 outside its window, lane 2 strobe spread over 25 ps
@@ -157,10 +157,14 @@ The figures are those of run 13, on the netlists and parasitics of the whole sig
      - +74.3 ps, -174.7 ps (1,195 endpoints)
      - +228.1 ps, -100.7 ps (1,881)
      - 0
-   * - latest ``core_clk`` sink, spread over 46,720 sinks
-     - 418.4 ps, 51.5 ps
+   * - latest ``core_clk`` sink, spread over 47,016 sinks with the clock gates
+     - 418.4 ps, 157.3 ps
      -
      - 595 ps, 100 ps
+   * - the same over the 46,720 flops and SRAM clock pins alone
+     - 418.4 ps, 51.5 ps
+     -
+     -
    * - block pin to partition pins
      - 147.4 to 150.5 ps
      -
@@ -187,6 +191,97 @@ The figures are those of run 13, on the netlists and parasitics of the whole sig
      - Liberty's 320 ps, the constraints set none
 
 The flat setup misses at SS are the trim codes ``ch<c>_rd_trim`` (up to 186.1 ps) and the paths from each partition's ``u_sequencer.walker_write_valid`` into the walker (up to 161.7 ps). The top's sign-off, timed on the partitions' views, sees neither; the views' clock-to-output arcs of these pins read up to about 170 ps shorter than the flat paths, and the cause was not found. The flat hold misses in the shift mode are at the block outputs that the partitions drive, where the partitions' registers take ``scan_clk`` well ahead of the top's, and up to 5.7 ps at the top's power-on reset synchronizers. The write lanes, which the top's sign-off reads up to 17 ps short through the views, are inside their window flat. All of these stand in ``signoff/pending``.
+
+The clock tree figures were taken again once the clock gates were counted, on the same inputs. The spread of 157.3 ps misses the bar of 100 ps. The 296 clock gates, 74 in each partition copy, sit a level or more above the flops that they clock, so they arrive from 261.1 ps on, 105.8 ps ahead of the earliest flop. The partition alone spreads 131.1 ps, against 25.3 ps over its flops, and misses the bar too.
+
+Clock figures of sign-off
+-------------------------
+
+Sign-off reports a clock latency of 541.9 ps and a clock skew of 128.0 ps for the top (run 12), against the tree script's 418.4 ps and 51.5 ps (run 13). The figures count different clocks, pins and arrivals. Each was reproduced to 0.1 ps, sign-off's in a session of its own on its layout database, its SS parasitics, the partition view that run 12 read and the block's constraints, pin by pin against its own list of sinks.
+
+For every clock in every mode and corner, sign-off takes each register clock pin of the top and its active edge, and sets the pin's latency midway between the early and the late arrival of that edge. The partition pins and the SRAM clock pins are macro pins and are left out, and so are clock gates. The clock latency is the largest mean of these latencies and the clock skew the largest spread. Both come from ``scan_clk`` in the shift mode at SS, where the scan clock reaches all 6,400 register clock pins of the top through the core and ring clock muxes. For ``core_clk`` in the functional mode at SS the same measure gives a mean of 368.4 ps over 6,264 flops, which the clocks check reports with its port skew, and a spread of 15.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tool
+     - clocks
+     - sinks
+     - corner
+     - derates
+     - value
+     - run
+   * - clock latency
+     - sign-off
+     - ``scan_clk``, shift mode
+     - 6,400 register clock pins of the top, the lockup latch on its falling edge
+     - SS
+     - midway between early and late
+     - 541.9 ps, mean
+     - 12
+   * - clock skew
+     - sign-off
+     - ``scan_clk``, shift mode
+     - the same 6,400
+     - SS
+     - midway between early and late
+     - 128.0 ps
+     - 12
+   * - mean arrival
+     - sign-off
+     - ``core_clk``, functional mode
+     - 6,264 flops of the top
+     - SS
+     - midway between early and late
+     - 368.4 ps, spread 15.6 ps
+     - 12
+   * - latest sink, spread
+     - ``timing_tree.tcl``
+     - ``core_clk``, functional mode
+     - 46,720, the top's 6,264 flops, 40,440 partition flops and 16 SRAM clock pins
+     - SS
+     - late, 5%
+     - 418.4 ps, 51.5 ps
+     - 13
+   * - latest sink, spread
+     - ``timing_tree.tcl``
+     - ``core_clk``, functional mode
+     - 47,016, the 46,720 above and 296 clock gates
+     - SS
+     - late, 5%
+     - 418.4 ps, 157.3 ps
+     - ``make timing-dte-tree`` on the inputs of run 13
+
+Both take the wires of sign-off's own extraction, sign-off the block's alone with the partitions as views and the tree script both levels flat. Neither holds the clock uncertainty, which enters only the checks. Both count from the clock's edge at its port, where each clock is also defined. The port's driving cell sets the slew at the port and adds no delay of its own, so the arrival at the port is 0. The tree script counts the rising edge, which is the active edge of every ``core_clk`` sink, since no latch takes ``core_clk``. The inverters that drive the forwarded write clocks are loads of the tree but clock no register, and the lane script judges them.
+
+The two latencies are related as follows, all at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ps
+   * - sign-off's clock latency, ``scan_clk`` over the top's 6,400 register clock pins
+     - 541.9
+   * - the 136 registers of the ring tree left out, which ``scan_clk`` reaches at 423.8 to 454.8 ps
+     - 543.8
+   * - ``core_clk`` in place of ``scan_clk``, whose path from its port to the core clock mux is 175.4 ps longer at every flop
+     - 368.4
+   * - the partitions flat in place of their views
+     - 370.1
+   * - the late arrival in place of the midpoint
+     - 401.5
+   * - the latest flop of the top in place of the mean
+     - 410.2
+   * - the latest sink of both levels, an SRAM ``rclk``
+     - 418.4
+
+The skew of 128.0 ps lies between the ring tree's lockup latch ``scan_lockup_32_0`` at 423.8 ps on its falling edge and the core tree's latest flop at 551.8 ps. The core tree's flops spread 15.6 ps in the shift mode as in the functional one. The tree script's 51.5 ps runs from a flop of ``u_channel0`` at 366.9 ps to an SRAM ``rclk`` at 418.4 ps.
+
+The derates nearly cancel in sign-off's midpoint, which moves by less than 1 ps when they are set to 1.0. The early and late arrivals at the top's flops still differ by about 23 ps without them, because ``core_clk`` reaches the top's synthesized clock mux at two inputs from different leaf buffers, and the early path takes one and the late path the other. The late arrival that the tree script reads carries the later input and the 5% late derate.
+
+The tree script reads each pin's arrival properties, which hold data arrivals as well as the clock's. In the functional mode they equal the clock's own arrivals at all 47,016 sinks. In the shift mode they do not, because ``core_clk`` and ``ring_clk`` are data inputs there with an input delay of 2,000 ps, and their arrivals pass the clock muxes to the register clock pins. Sign-off reads the clock's own paths alone.
 
 Not measured
 ------------

@@ -20,8 +20,8 @@ STROBE_SPREAD = 25.0
 WRITE_WINDOW = {"dte": 60.0, "dte_channel": 50.0}
 LANES = {"dte": 16, "dte_channel": 4}
 TREE_GROUPS = {
-    "dte": {"top", "sram", "u_channel0", "u_channel1", "u_channel2", "u_channel3"},
-    "dte_channel": {"dte_channel"},
+    "dte": {"top", "sram", "gates", "u_channel0", "u_channel1", "u_channel2", "u_channel3"},
+    "dte_channel": {"dte_channel", "gates"},
 }
 GRAY_SKEW = 400.0
 STROBE_PERIOD = 888.9
@@ -159,7 +159,7 @@ def judge_tree(sessions, level):
         for row in session.rows:
             if row[0] == "sink":
                 groups.setdefault(row[1], []).append((number(row[2]), row[4]))
-        if set(groups) != TREE_GROUPS[level] or not TREE_GROUPS[level] - {"top", "sram"} <= set(pins):
+        if set(groups) != TREE_GROUPS[level] or not TREE_GROUPS[level] - {"top", "sram", "gates"} <= set(pins):
             raise Unreadable(f"{session.folder}/tree.tsv holds sinks of {sorted(groups)} and pins of {sorted(pins)}")
         every = [late for sinks in groups.values() for late, _ in sinks]
         rows = []
@@ -181,7 +181,10 @@ def judge_tree(sessions, level):
         lines += [f"{session.name}: late arrivals of core_clk's rising edge, counted from the clock port's edge, ps"]
         lines += table(["sinks", "count", "earliest", "latest", "mean", "pin", "pin to flops"], rows)
         last = max((value, name) for sinks in groups.values() for value, name in sinks)
-        lines += ["", f"latest sink {last[1]} at {last[0]:.1f} ps; spread {spread:.1f} ps", ""]
+        first = min((value, name) for sinks in groups.values() for value, name in sinks)
+        leaves = [late for group, sinks in groups.items() if group != "gates" for late, _ in sinks]
+        lines += ["", f"latest sink {last[1]} at {last[0]:.1f} ps, earliest {first[1]} at {first[0]:.1f} ps; "
+                  f"spread {spread:.1f} ps, {max(leaves) - min(leaves):.1f} ps without the clock gates", ""]
         if level == "dte" and latest > LATEST_SINK:
             failures.append(f"latest sink {latest:.1f} ps, over {LATEST_SINK:.0f}")
         if spread > SINK_SPREAD:

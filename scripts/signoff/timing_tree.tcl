@@ -38,7 +38,7 @@ proc sink_group {pin} {
   return top
 }
 
-# register clock pins, late and early arrival of the rising edge; clock gates are no sinks
+# register clock pins, late and early arrival of the rising edge
 set falling [all_registers -edge_triggered -clock_pins -fall_clock $clock]
 if {[llength $falling]} {
   error "clock tree: [llength $falling] registers take core_clk's falling edge, first [get_full_name [lindex $falling 0]]"
@@ -48,6 +48,14 @@ foreach pin [all_registers -edge_triggered -clock_pins -rise_clock $clock] {
   if {[get_property $cell is_clock_gate] || [get_property $cell ref_name] in $macros} continue
   row $report sink [sink_group $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
     [get_full_name $pin]
+}
+
+# clock gates, which all_registers leaves out, as one group of both levels
+foreach cell [get_cells -quiet -hierarchical -filter "is_clock_gate == 1" *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input && is_clock == 1"] {
+    if {"core_clk" ni [lmap reaching [get_property $pin clocks] { get_name $reaching }]} continue
+    row $report sink gates [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_full_name $pin]
+  }
 }
 
 # every SRAM clock pin, the write clock too, which clocks no output and so is no register clock pin
