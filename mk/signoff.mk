@@ -6,8 +6,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
-	for step in signoff-dte_channel signoff-dte signoff-timing check-signoff-timing-fails signoff-physical \
-	  check-signoff-physical-fails; do \
+	for step in signoff-dte_channel check-views-dte_channel check-views-fails signoff-dte signoff-timing \
+	  check-signoff-timing-fails signoff-physical check-signoff-physical-fails; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
