@@ -1,0 +1,1 @@
+VIEW_CHECK_ROUTER := laypnr -threads 4 -exit
