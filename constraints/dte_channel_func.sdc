@@ -72,6 +72,11 @@ set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" $south
 set_output_delay {*}$core -max 380 [get_ports rd_trim*]
 set_output_delay {*}$core -min 0 [get_ports rd_trim*]
 
+# tile_out_ready comes back in the same cycle from the walker's AND of all four partitions' tile_out_valid, through
+# compare logic and the strip's buffers, so it changes well after the edge; a hold buffer at this pin would only
+# lengthen the handshake between the partitions
+set_input_delay {*}$core -min 60 [get_ports tile_out_ready]
+
 # register ring
 set ring [at_mean_arrival ring_clk]
 set_input_delay {*}$ring -max 6000 [get_ports {ring_rst_n ring_si ring_capture ring_shift ring_update}]

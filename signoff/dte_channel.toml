@@ -33,6 +33,11 @@ modes = ["func"]
 output_ns = [0.0, 0.380]
 
 [[timing.port]]
+name = ["tile_out_ready"]
+modes = ["func"]
+input_ns = [0.060, 0.3556]
+
+[[timing.port]]
 name = ["req_*", "wdata_*", "rsp_*", "tile_*"]
 modes = ["func"]
 input_ns = [0.0, 0.3556]

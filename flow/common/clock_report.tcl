@@ -21,9 +21,8 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 if {[[ord::get_db_block] designIsRouted]} {
   set spef $flow_results/${stage}_[string tolower $corner].spef
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
+  source $::env(FLOW_DIR)/common/extract.tcl
+  extract_wires $spef
   set parasitics extracted
 } else {
   estimate_parasitics -placement

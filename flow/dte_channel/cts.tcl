@@ -76,6 +76,36 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   dict set lane_ports $lane $ports
 }
 
+# lane cells in the fastest flavor
+# a lane's window through the partition's views widens with its whole delay from core_clk, so its flops, drivers
+# and forwarded clock stages are all taken at SLVT, the stages matching the flop's clock-to-output and driver
+dict for {lane flops} $launch_flops {
+  foreach flop $flops {
+    regsub {_75t_(R|L|SL)$} [[$flop getMaster] getName] $lane_flavor fast
+    $flop swapMaster [[ord::get_db] findMaster $fast]
+  }
+}
+
+# launch flops under their pins
+# the drivers take the core's top row at their pins and the flops the four rows below in the order of the pins,
+# which gives every bit of a lane about the same short wires
+set row_height 0.27
+set driver_row [expr {[[$block getCoreArea] yMax] / double($dbu) - $row_height}]
+dict for {lane ports} $lane_ports {
+  set order {}
+  foreach name $ports {
+    lappend order [list $name [expr {[[[$block findBTerm $name] getBBox] xMin] / double($dbu)}]]
+  }
+  set index 0
+  foreach entry [lsort -real -index 1 $order] {
+    lassign $entry name port_x
+    set flop [launch_flop [[$block findBTerm $name] getNet]]
+    set width [expr {[[$flop getMaster] getWidth] / double($dbu)}]
+    place_at $flop [expr {$port_x - $width / 2}] [expr {$driver_row - (1 + $index % 4) * $row_height}]
+    incr index
+  }
+}
+
 # one inverter between each launch flop and its pin
 # placement left a mix of inverters and buffer chains there, which spread a lane's bits by tens of picoseconds
 set driver_master [[ord::get_db] findMaster $lane_driver]
@@ -110,6 +140,7 @@ dict for {lane ports} $lane_ports {
     }
 
     # other readers of the flop, the scan chain among them, move behind a buffer to keep its load that of its pin
+    # timing repair would take the buffer out again as redundant, so it is kept untouched
     set readers {}
     foreach iterm [$flop_net getITerms] {
       if {![$iterm isOutputSignal] && [$iterm getInst] ne $driver} {
@@ -126,8 +157,9 @@ dict for {lane ports} $lane_ports {
         $iterm connect $tap_net
       }
       place_at $tap [expr {$flop_x / double($dbu)}] [expr {$flop_y / double($dbu)}]
+      set_dont_touch [get_cells [$tap getName]]
     }
-    place_at $driver [expr {[[$port getBBox] xMin] / double($dbu)}] [expr {$flop_y / double($dbu)}]
+    place_at $driver [expr {[[$port getBBox] xMin] / double($dbu)}] $driver_row
     set_dont_touch [get_cells [$driver getName]]
   }
 }
@@ -266,35 +298,46 @@ foreach iterm [$mux_net getITerms] {
 lassign [$core_mux getLocation] mux_x mux_y
 place_at $root_buffer [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu) + 0.27}]
 
+# lane trunk off the root buffer
+# the lanes lie a full tree depth from the root at the north edge, so a trunk takes the root straight to their
+# leaves, with its last buffer 70% of the way up, where the wires before and after it are about equally long
+# the trunk starts with two buffers beside the root, because flops clocked any earlier would change the lane
+# outputs less than the hold uncertainty after the mean scan clock arrival in the shift mode
+set lane_top [expr {[[$block getDieArea] yMax] / double($dbu) - 3.0}]
+set root_y [expr {$mux_y / double($dbu)}]
+set trunk_net [[$root_buffer findITerm Y] getNet]
+set stage 0
+foreach trunk_y [list [expr {$root_y + 0.54}] [expr {$root_y + 0.81}] [expr {0.3 * $root_y + 0.7 * $lane_top}]] {
+  set trunk_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $lane_leaf_buffer] wr_clk_trunk_buffer$stage]
+  set output [odb::dbNet_create $block wr_clk_trunk$stage]
+  $output setSigType CLOCK
+  [$trunk_buffer findITerm A] connect $trunk_net
+  [$trunk_buffer findITerm Y] connect $output
+  place_at $trunk_buffer [expr {$mux_x / double($dbu)}] $trunk_y
+  set_dont_touch [get_cells [$trunk_buffer getName]]
+  set trunk_net $output
+  incr stage
+}
+
 # forwarded clocks on the launch flops' own leaf
-# a new leaf buffer beside the one that drives most of the lane's flops takes them all, and the lane's
-# forwarded clock leaves from it, so clock and data part after one common leaf net
+# a new leaf buffer on the trunk takes all of the lane's flops, and the lane's forwarded clock leaves from it,
+# so clock and data part after one common leaf net
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set flops [dict get $launch_flops $lane]
-  set leaves {}
   set sum_x 0.0
   set sum_y 0.0
   foreach flop $flops {
-    dict incr leaves [[[$flop findITerm CLK] getNet] getName]
     lassign [$flop getLocation] x y
     set sum_x [expr {$sum_x + $x / double($dbu)}]
     set sum_y [expr {$sum_y + $y / double($dbu)}]
   }
   set center_x [expr {$sum_x / [llength $flops]}]
   set center_y [expr {$sum_y / [llength $flops]}]
-  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
 
-  set sibling NULL
-  foreach iterm [[$block findNet $leaf] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set sibling [$iterm getInst]
-    }
-  }
-  set parent [[$sibling findITerm A] getNet]
   set leaf_net [odb::dbNet_create $block wr_clk_leaf$lane]
   $leaf_net setSigType CLOCK
   set leaf_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $lane_leaf_buffer] wr_clk_leaf_buffer$lane]
-  [$leaf_buffer findITerm A] connect $parent
+  [$leaf_buffer findITerm A] connect $trunk_net
   [$leaf_buffer findITerm Y] connect $leaf_net
   place_at $leaf_buffer $center_x [expr {$center_y - 1.0}]
   foreach flop $flops {
@@ -318,13 +361,13 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     }
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
-    place_at $inst $port_x $center_y
+    place_at $inst $port_x [expr {$stage == [llength $forward_stages] - 1 ? $driver_row : $driver_row - $row_height}]
     set_dont_touch [get_cells [$inst getName]]
     set input $output
     incr stage
   }
   set_dont_touch [get_cells [$leaf_buffer getName]]
-  puts "write lane $lane: [llength $flops] launch flops and forwarded clock on [$leaf_buffer getName], beside $leaf"
+  puts "write lane $lane: [llength $flops] launch flops and forwarded clock on [$leaf_buffer getName]"
 }
 detailed_placement
 

@@ -60,11 +60,9 @@ detailed_route -output_drc $drc_report -verbose 1
 
 # hold on extracted wires, as an ECO round on the routed layout
 # cells that the repair adds, resizes or moves lose their wires and are routed again
-set rules $platform_dir/rcx_patterns.rules
+source $::env(FLOW_DIR)/common/extract.tcl
 set spef $flow_results/5_2_route.spef
-extract_parasitics -ext_model_file $rules
-write_spef $spef
-read_spef $spef
+extract_wires $spef
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -103,8 +101,6 @@ save_stage 5_2_route
 set source [open $drc_report]
 set violations [regexp -all -line {^\s*violation type} [read $source]]
 close $source
-extract_parasitics -ext_model_file $rules
-write_spef $spef
-read_spef $spef
+extract_wires $spef
 puts [format "detailed route: %d violations, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $violations \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
