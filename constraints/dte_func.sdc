@@ -37,6 +37,13 @@ set_case_analysis 0 [get_ports scan_en]
 # the scan clock is idle in this mode; holding it stops it at the clock muxes, whose synthesized form
 # keeps a consensus term that the timer would otherwise pass it through
 set_case_analysis 0 [get_ports scan_clk]
+# the gates that pass the core clock to the partitions' scan clock pins and to the ring's clock mux are shut by
+# scan_mode in this mode, which the timer does not carry through a clock gate, so their outputs are held too
+# synthesis reads this file before the gates are cells
+set scan_gates [get_cells -quiet {g_partition_scan_gate*u_icg u_ring_scan_gate*u_icg}]
+if {[llength $scan_gates]} {
+  set_case_analysis 0 [get_pins -of_objects $scan_gates -filter "direction == output"]
+}
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,10 +1,14 @@
 # scan clock
-# inside the partitions every register runs on scan_clk in this mode, but their views are written in the
-# functional mode and clock their registers from core_clk, rd_dqs and ring_clk; scan_clk therefore also starts
-# at those partition pins, not at the ports, to keep it out of the top's clock muxes, whose synthesized form
-# would pass a port clock on to the top's registers
-create_clock -name scan_clk -period 5000 \
-  [concat [get_ports scan_clk] [get_pins {u_channel*/core_clk u_channel*/rd_dqs* u_channel*/ring_clk}]]
+# scan_clk reaches every core-domain register of both levels through the top's core clock mux and tree, and each
+# partition's clock and scan clock pins with it. The partitions' views are written in the functional mode, so their
+# core_clk arcs stand in for the shift mode's, and their strobe and ring registers, which the views clock from the
+# rd_dqs and ring_clk pins, take a copy of scan_clk whose source is that partition's own scan clock pin
+create_clock -name scan_clk -period 5000 [get_ports scan_clk]
+foreach partition [get_cells -filter "ref_name =~ dte_channel*" u_channel*] {
+  set name [get_name $partition]
+  create_generated_clock -name scan_clk_$name -source [get_pins $name/scan_clk] -master_clock scan_clk -divide_by 1 \
+    [get_pins "$name/rd_dqs* $name/ring_clk"]
+}
 
 # margins
 set_clock_uncertainty -setup 25 [all_clocks]
@@ -19,6 +23,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # shift mode: every clock mux selects scan_clk and every scan mux its scan input
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
+# core_clk is held low in this mode; ring_clk and the strobes are not held here, since the copies of scan_clk for the
+# partition views start behind them
+set_case_analysis 0 [get_ports core_clk]
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -34,11 +41,11 @@ set_input_delay {*}$scan -min 0 $inputs
 set_output_delay {*}$scan -max 2000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
 
-# the top's clock muxes are the loads of scan_clk behind the port and its buffers; in this mode they pass
-# scan_clk, while the functional clock ports reach their other inputs as data, so their clock gating checks
+# the clock muxes and the scan clock gates are the loads of scan_mode behind the port and its buffers; in this mode
+# they pass scan_clk, while the functional clock ports reach their other inputs as data, so their clock gating checks
 # are not real
 set clock_muxes {}
-set nets [get_nets scan_clk]
+set nets [get_nets -of_objects [get_ports scan_mode]]
 while {[llength $nets]} {
   set next {}
   foreach pin [get_pins -of_objects $nets -filter "direction == input"] {

@@ -31,7 +31,7 @@ $(CHANNEL_FLOW)/3_2_scan_stitch.hash: $(CHANNEL_FLOW)/3_1_global_place.hash $(CH
 $(CHANNEL_FLOW)/3_place.hash: $(CHANNEL_FLOW)/3_2_scan_stitch.hash $(CHANNEL_SETUP) flow/dte_channel/place.tcl \
   flow/common/timing_report.tcl
 $(CHANNEL_VIEWS)/views.hash: $(CHANNEL_FLOW)/5_route.hash $(KIT_SCRIPTS) flow/dte_channel/settings.tcl \
-  flow/dte_channel/views.tcl flow/common/final.tcl $(SDC_dte_channel)
+  flow/dte_channel/views.tcl flow/common/final.tcl flow/common/extract_def.tcl $(SDC_dte_channel)
 
 $(TOP_FLOW)/1_floorplan.hash: $(NETLIST_dte) $(TOP_SETUP) $(SRAM_LEF) $(SRAM_LIB) flow/common/pins.tcl \
   flow/dte/floorplan.tcl flow/dte/pins.tcl flow/dte/macros.tcl flow/dte/pdn.tcl
@@ -83,11 +83,11 @@ runs/dte_final.png: $(BUILD)/dte/final/dte.def flow/common/picture.tcl
 # clock tree and routing of the partition
 $(CHANNEL_FLOW)/4_cts.hash: $(CHANNEL_FLOW)/3_place.hash $(CHANNEL_SETUP) flow/dte_channel/cts.tcl tools/pnr_options.tcl \
   flow/common/shift_hold.tcl constraints/dte_channel_shift.sdc
-$(CHANNEL_FLOW)/5_route.hash: $(CHANNEL_FLOW)/4_cts.hash $(CHANNEL_SETUP) flow/dte_channel/route.tcl
+$(CHANNEL_FLOW)/5_route.hash: $(CHANNEL_FLOW)/4_cts.hash $(CHANNEL_SETUP) flow/dte_channel/route.tcl flow/common/extract.tcl
 CLOCK_REPORTS := $(addprefix $(CHANNEL_FLOW)/reports/4_cts_clocks_,ss.txt ff.txt)
 ROUTED_CLOCK_REPORTS := $(addprefix $(CHANNEL_FLOW)/reports/5_2_route_clocks_,ss.txt ff.txt)
 $(CLOCK_REPORTS) $(ROUTED_CLOCK_REPORTS): $(KIT_SCRIPTS) flow/dte_channel/settings.tcl flow/common/clock_report.tcl \
-  $(SDC_dte_channel)
+  flow/common/extract.tcl $(SDC_dte_channel)
 
 .PHONY: cts-dte_channel route-dte_channel
 cts-dte_channel: $(CHANNEL_FLOW)/4_cts.odb $(CLOCK_REPORTS)
@@ -96,12 +96,26 @@ route-dte_channel: $(CHANNEL_FLOW)/5_2_route.odb $(ROUTED_CLOCK_REPORTS)
 # clock tree and routing of the top
 $(TOP_FLOW)/4_cts.hash: $(TOP_FLOW)/3_place.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/cts.tcl \
   tools/pnr_options.tcl flow/common/shift_hold.tcl constraints/dte_shift.sdc
-$(TOP_FLOW)/5_route.hash: $(TOP_FLOW)/4_cts.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/route.tcl
+$(TOP_FLOW)/5_route.hash: $(TOP_FLOW)/4_cts.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/route.tcl \
+  flow/common/extract.tcl
+$(TOP_FLOW)/5_3_eco.hash: $(TOP_FLOW)/5_route.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/eco.tcl \
+  flow/common/extract.tcl tools/repair_options.tcl
 
 .PHONY: cts-dte route-dte
 cts-dte: $(TOP_FLOW)/4_cts.odb
 	@cat $(TOP_FLOW)/reports/4_cts_insertion.txt
-route-dte: $(TOP_FLOW)/5_2_route.odb
+route-dte: $(TOP_FLOW)/5_3_eco.odb
+
+# parasitics of the routed partition for its views, extracted by OpenROAD from the DEF as the sign-off extracts them;
+# the kit's rules hold one model, so every corner gets the same wires
+$(CHANNEL_VIEWS)/dte_channel_ss.spef: $(BUILD)/dte_channel/final/dte_channel.def flow/common/extract_def.tcl
+	@mkdir -p $(@D)
+	EXTRACT_LEFS="$(KIT_LEFS)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -no_splash -threads 4 -exit flow/common/extract_def.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -n 20 $(@D)/extract.log; exit 1; }
+$(CHANNEL_VIEWS)/dte_channel_tt.spef $(CHANNEL_VIEWS)/dte_channel_ff.spef: $(CHANNEL_VIEWS)/dte_channel_ss.spef
+	cp $< $@
+$(foreach corner,ss tt ff,$(eval $(CHANNEL_VIEWS)/dte_channel_$(corner).lib: $(CHANNEL_VIEWS)/dte_channel_$(corner).spef))
 
 # gds of each level, streamed from its final def with the kit's layouts, and the partition's at the top
 STREAM_PYTHON := $(or $(PYTHON_EXE),python3)
@@ -123,3 +137,4 @@ $(TOP_FINAL)/dte.gds: $(TOP_FINAL)/dte.def $(CHANNEL_FINAL)/dte_channel.gds flow
 .PHONY: final-dte_channel final-dte
 final-dte_channel: $(CHANNEL_FINAL)/dte_channel.gds views-dte_channel
 final-dte: $(TOP_FINAL)/dte.gds
+.SECONDARY: $(foreach corner,ss tt ff,$(CHANNEL_VIEWS)/dte_channel_$(corner).spef)

@@ -81,9 +81,13 @@ module dte (
 
   import dte_pkg::*;
 
-  // clocks of the top's own flops
-  logic core_clock;
-  logic ring_clock;
+  // clock roots of the top
+  // the partitions take core_clock on their core clock pins, and on their scan clock pins through a gate that only
+  // the shift mode opens, so that scan_clk reaches the registers of both levels through one tree and a partition's
+  // clock muxes never see their scan inputs toggle in the functional mode
+  logic       core_clock;
+  logic       ring_clock;
+  logic [3:0] partition_scan_clock;
 
   dte_clock_mux u_core_clock_mux (
     .func_clk (core_clk),
@@ -92,9 +96,29 @@ module dte (
     .clk_out  (core_clock)
   );
 
+  for (genvar c = 0; c < 4; c++) begin : g_partition_scan_gate
+    dte_clock_gate u_gate (
+      .clk      (core_clock),
+      .enable   (scan_mode),
+      .scan_en  (scan_en),
+      .gated_clk(partition_scan_clock[c])
+    );
+  end
+
+  // the ring registers take scan_clk from the core tree as well, so that they are not far ahead of the core
+  // registers that their synchronizers feed
+  logic ring_scan_clock;
+
+  dte_clock_gate u_ring_scan_gate (
+    .clk      (core_clock),
+    .enable   (scan_mode),
+    .scan_en  (scan_en),
+    .gated_clk(ring_scan_clock)
+  );
+
   dte_clock_mux u_ring_clock_mux (
     .func_clk (ring_clk),
-    .scan_clk (scan_clk),
+    .scan_clk (ring_scan_clock),
     .scan_mode(scan_mode),
     .clk_out  (ring_clock)
   );
@@ -531,12 +555,12 @@ module dte (
     .ring_capture    (ring_capture),
     .ring_shift      (ring_shift),
     .ring_update     (ring_update),
-    .scan_clk        (scan_clk),
+    .scan_clk        (partition_scan_clock[0]),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:0]),
     .scan_out        (scan_out[7:0]),
-    .core_clk        (core_clk),
+    .core_clk        (core_clock),
     .core_rst_n      (core_rst_n),
     .por_rst_n       (por_rst_n)
   );
@@ -584,12 +608,12 @@ module dte (
     .ring_capture    (ring_capture),
     .ring_shift      (ring_shift),
     .ring_update     (ring_update),
-    .scan_clk        (scan_clk),
+    .scan_clk        (partition_scan_clock[1]),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[15:8]),
     .scan_out        (scan_out[15:8]),
-    .core_clk        (core_clk),
+    .core_clk        (core_clock),
     .core_rst_n      (core_rst_n),
     .por_rst_n       (por_rst_n)
   );
@@ -637,12 +661,12 @@ module dte (
     .ring_capture    (ring_capture),
     .ring_shift      (ring_shift),
     .ring_update     (ring_update),
-    .scan_clk        (scan_clk),
+    .scan_clk        (partition_scan_clock[2]),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[23:16]),
     .scan_out        (scan_out[23:16]),
-    .core_clk        (core_clk),
+    .core_clk        (core_clock),
     .core_rst_n      (core_rst_n),
     .por_rst_n       (por_rst_n)
   );
@@ -690,12 +714,12 @@ module dte (
     .ring_capture    (ring_capture),
     .ring_shift      (ring_shift),
     .ring_update     (ring_update),
-    .scan_clk        (scan_clk),
+    .scan_clk        (partition_scan_clock[3]),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[31:24]),
     .scan_out        (scan_out[31:24]),
-    .core_clk        (core_clk),
+    .core_clk        (core_clock),
     .core_rst_n      (core_rst_n),
     .por_rst_n       (por_rst_n)
   );

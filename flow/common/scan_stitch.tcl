@@ -33,6 +33,30 @@ foreach clock [all_clocks] {
   }
 }
 
+# a gate that scan_mode opens passes a functional clock only in the shift mode, where scan_clk is the one root
+# the enable is followed back through buffers to its port
+proc shift_only_gate {inst} {
+  set net [[$inst findITerm ENA] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_mode"} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set domain_of [dict create]
 foreach {clock port} $roots {
   set queue [list [$port getNet]]
@@ -65,7 +89,7 @@ foreach {clock port} $roots {
       if {[$master isBlock] || [regexp {^(DFF|DLL|DHL|SDFL)} $master_name]} {
         continue
       }
-      if {[regexp {^ICG} $master_name] && $pin ne "CLK"} {
+      if {[regexp {^ICG} $master_name] && ($pin ne "CLK" || [shift_only_gate $inst])} {
         continue
       }
       foreach output [$inst getITerms] {

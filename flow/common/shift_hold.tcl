@@ -20,6 +20,14 @@ read_db $::env(STAGE_INPUT)
 # the margin covers the change from placement estimates to routed wires
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
+
+# the timer passes no rising edge through the kit's clock gate while its enable or test enable is held at 1, so
+# where a level's scan clock runs through such gates, scan_mode and scan_en are freed for the repair; both are
+# static in this mode, so their own paths need no hold
+if {[info exists shift_hold_free_enables] && $shift_hold_free_enables} {
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  set_false_path -hold -from [get_ports {scan_mode scan_en}]
+}
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

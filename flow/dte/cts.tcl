@@ -52,8 +52,40 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the strobes run as plain wires from their ports to the partition pins right below them
+# the strobes run from their ports through their port cells to the partition pins right below them, with no tree
 delete_clock [get_clocks ch*_rd_dqs*]
+
+# the top's clock root at the middle of its registers, where their tree starts
+set top_root [$block findInst core_clock_top_root]
+set sink_x 0
+set sink_y 0
+set sinks 0
+foreach iterm [[[$top_root findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    set sink_x [expr {$sink_x + $x}]
+    set sink_y [expr {$sink_y + $y}]
+    incr sinks
+  }
+}
+$top_root setLocation [expr {$sink_x / $sinks}] [expr {$sink_y / $sinks}]
+
+# the core clock mux at the middle of the partitions' pins, their gates and the top's root, so that the tree's
+# branches to them part as late as they can; the way in from the port is common to every sink
+set clock_mux [net_driver [[$top_root findITerm A] getNet]]
+set sink_x 0
+set sink_y 0
+set sinks 0
+foreach iterm [[[$clock_mux findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] -> x y
+    set sink_x [expr {$sink_x + $x}]
+    set sink_y [expr {$sink_y + $y}]
+    incr sinks
+  }
+}
+$clock_mux setLocation [expr {$sink_x / $sinks}] [expr {$sink_y / $sinks}]
+detailed_placement
 
 # tree
 set_wire_rc -clock -layer $clock_wire_layer
@@ -68,12 +100,30 @@ estimate_parasitics -placement
 # SRAM clock pins back on the register tree
 # each SRAM gets a leaf buffer of its own beside its pins, fed by the parent of the nearest leaf, so that it
 # sits at the level of the flops and adds no load to their leaves
+# the register tree is walked from the top's root, since the timer also counts the ring's registers under core_clk
+# once the ring's scan clock gate hangs on the core tree
 set leaf_drivers {}
-foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
-  set inst [$block findInst [get_full_name [get_property $pin instance]]]
-  set driver [net_driver [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
-  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
-    dict set leaf_drivers [$driver getName] 1
+set top_flop_pins {}
+set nets [list [[$top_root findITerm Y] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master]} {
+      lappend nets [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {^(SDFH|DFF)} $master]} {
+      set driver [net_driver $net]
+      if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+        dict set leaf_drivers [$driver getName] 1
+      }
+      lappend top_flop_pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
   }
 }
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
@@ -116,6 +166,96 @@ dict for {name iterms} $srams {
   place_at $buffer $x [expr {$pin_y / double($dbu)}]
   puts [format "SRAM clock: %s on %s from %s, beside %s" $name [$clock_net getName] [$parent getName] [$nearest getName]]
 }
+
+# the partitions' clock pins within a few picoseconds of each other
+# a handshake runs from one partition through the walker into another in one cycle, so the tree's skew between
+# partitions counts in full there; a pin that the tree left early gets delay cells in front of it
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set delay_cell [[ord::get_db] findMaster $partition_pin_delay_cell]
+for {set round 0} {$round < 4} {incr round} {
+  set pins [get_pins u_channel*/core_clk]
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+  set added 0
+  foreach pin $pins {
+    set gap [expr {$latest - [get_property $pin arrival_max_rise]}]
+    if {$gap <= $partition_pin_tolerance} {
+      continue
+    }
+    set iterm [[$block findInst [get_full_name [get_property $pin instance]]] findITerm core_clk]
+    set label [string map {/ _} [get_full_name $pin]]_delay$round
+    set net [odb::dbNet_create $block $label]
+    $net setSigType CLOCK
+    set cell [odb::dbInst_create $block $delay_cell ${label}_cell]
+    [$cell findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$cell findITerm Y] connect $net
+    lassign [$iterm getAvgXY] -> x y
+    $cell setLocation $x [expr {$y - round(($partition_halo + 0.3) * $dbu)}]
+    $cell setPlacementStatus PLACED
+    puts [format "partition clock pin: %s %.1f ps early, delay cell %s" [get_full_name $pin] $gap [$cell getName]]
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# the gates of the partitions' scan clock pins one tree level earlier than the partitions' clock pins, which makes
+# up for the gate's own delay in the shift mode
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dte_channel"} {
+    continue
+  }
+  set gate [net_driver [[$inst findITerm scan_clk] getNet]]
+  set clock_pin [$gate findITerm CLK]
+  set leaf [net_driver [$clock_pin getNet]]
+  if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
+    set parent [[$leaf findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    puts [format "scan clock gate: %s from %s, ahead of %s" [$gate getName] [$parent getName] [$leaf getName]]
+  }
+}
+
+# the top's registers as late as the partitions' on average
+# the partitions' clock pin gates and the top's root buffer share one tree level, and a partition adds more
+# insertion than the top's own tree, so buffers go ahead of the root until the means meet within half a buffer's
+# delay
+proc mean_late_arrival {pins} {
+  set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+set top_flops [get_pins $top_flop_pins]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set partition_target [expr {[mean_late_arrival [get_pins u_channel*/core_clk]] + $partition_mean_insertion}]
+set delay_master [[ord::get_db] findMaster $clock_root_buffer]
+for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
+  set top_mean [mean_late_arrival $top_flops]
+  set step [expr {$partition_target - $top_mean}]
+  puts [format "clock balance: top flops %.1f ps, partition flops about %.1f ps" $top_mean $partition_target]
+  if {$step < $clock_balance_step / 2.0} {
+    break
+  }
+  set root_input [$top_root findITerm A]
+  set net [odb::dbNet_create $block core_clock_top_delay$stage]
+  $net setSigType CLOCK
+  set delay [odb::dbInst_create $block $delay_master core_clock_top_delay_buffer$stage]
+  [$delay findITerm A] connect [$root_input getNet]
+  $root_input disconnect
+  $root_input connect $net
+  [$delay findITerm Y] connect $net
+  lassign [$top_root getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -131,7 +271,7 @@ estimate_parasitics -placement
 # repaired for slew, since an unbuffered scan_clk put some 3 ns into the shift-mode clock and the scan inputs
 # reached the far partitions with 800 ps edges
 unset_case_analysis [get_ports {scan_clk scan_en scan_mode scan_in*}]
-repair_design -slew_margin $design_slew_margin
+repair_design -slew_margin $design_slew_margin -max_wire_length $scan_wire_length
 estimate_parasitics -placement
 
 # the partitions' views come from the routed partition with its clock tree, so their arcs hold the
@@ -166,15 +306,9 @@ proc insertion {pins property} {
 }
 
 proc report_insertion {stage} {
-  global flow_results partition_insertion_ss
+  global flow_results partition_insertion_ss top_flop_pins
   unset_clock_latency [get_pins u_channel*/core_clk]
-  set flops {}
-  foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
-    set cell [get_property [get_property $pin instance] ref_name]
-    if {![string match ICG* $cell] && $cell ne "dte_channel" && ![string match fakeregfile* $cell]} {
-      lappend flops $pin
-    }
-  }
+  set flops [get_pins $top_flop_pins]
   set groups [list "partition pins" [get_pins u_channel*/core_clk] "top flops" $flops \
     "SRAM pins" [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64" *] -filter "name == rclk || name == wclk"]]
   set report [open $flow_results/reports/${stage}_insertion.txt w]

@@ -28,3 +28,45 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
+
+# no M5 straps in the port rows above the partitions, where M5 carries the TSV lanes straight from each port to its
+# cell and on to the partition pin; the rails there are fed from the straps in the channels and at the core's ends
+set strip_bottom [expr {round(($core_margin_y + $strip_height + $partition_height) * $micron)}]
+set spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dte_channel"} {
+    lappend spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box yMin] < $strip_bottom} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layers [list [$via getTopLayer] [$via getBottomLayer]]
+      } else {
+        set layers [list [$box getTechLayer]]
+      }
+      set names [lmap layer $layers {$layer getName}]
+      if {"M3" ni $names && "M4" ni $names && "M5" ni $names} {
+        continue
+      }
+      foreach span $spans {
+        lassign $span low high
+        if {[$box xMin] >= $low && [$box xMax] <= $high} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "power grid: $removed M5 straps and vias taken out of the port rows"

@@ -87,6 +87,23 @@ for {set call 1} {$violations && $call < $route_calls} {incr call} {
   }
   set violations $left
 }
+
+# violations that further calls leave in place are routed again from scratch: their nets lose their wires
+set block [ord::get_db_block]
+for {set retry 0} {$violations && $retry < 2} {incr retry} {
+  set source [open $drc_report]
+  set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $source]] {set name}]]
+  close $source
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations [route_violations $drc_report]
+  puts "detailed route after rerouting [llength $names] nets: $violations violations"
+}
 if {$violations} {
   write_def $flow_results/5_2_route_failed.def
   error "detailed route: $violations violations left, see $drc_report"
@@ -94,11 +111,9 @@ if {$violations} {
 
 # hold on extracted wires, as an ECO round on the routed layout
 # cells that the repair adds, resizes or moves lose their wires and are routed again
-set rules $platform_dir/rcx_patterns.rules
+source $::env(FLOW_DIR)/common/extract.tcl
 set spef $flow_results/5_2_route.spef
-extract_parasitics -ext_model_file $rules
-write_spef $spef
-read_spef $spef
+extract_wires $spef
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -130,8 +145,6 @@ check_placement -verbose
 save_stage 5_2_route
 
 set violations [route_violations $drc_report]
-extract_parasitics -ext_model_file $rules
-write_spef $spef
-read_spef $spef
+extract_wires $spef
 puts "detailed route: $violations violations"
 report_slack "detailed route"

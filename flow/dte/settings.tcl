@@ -10,6 +10,8 @@ set strip_utilization 0.55
 set crossbar_band 15.12
 set host_band 8.64
 set tap_distance 25
+# rows for the TSV ports' cells above the partitions' halo
+set port_rows 4
 set row_minimum_width 14
 
 # macros
@@ -43,7 +45,9 @@ set m6_m7_cut_pitch 0.078
 # placement
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.6
-set setup_margin 20
+# the core clock now runs through the mux and the partitions' level before the top's own tree, and the deeper
+# tree costs the top's paths some of their slack in derates, so placement and routing repair keep more in hand
+set setup_margin 50
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # clock tree
@@ -58,21 +62,37 @@ set clock_max_slew 45
 set clock_cluster_size 64
 # insertion inside a partition from its clock pin, late and early, at SS and at FF, from its routed clock report
 set partition_insertion_ss {252 225}
+# mean late insertion from a partition's clock pin to its core flops at SS, from its routed clock report
+set partition_mean_insertion 233
+# delay stages allowed ahead of the top's own clock root, and the delay that one adds at SS
+set clock_balance_stages 4
+# the partitions' clock pins are held this close at SS, with delay cells of this kind
+set partition_pin_tolerance 6
+set partition_pin_delay_cell BUFx4f_ASAP7_75t_SL
+set clock_balance_step 25
 set partition_insertion_ff {180 157}
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set cts_setup_margin 10
 set design_slew_margin 10
+# the scan ports run across the strip to the far partitions, and get repeaters at this spacing in um
+set scan_wire_length 80
 set cts_hold_margin 0
 set cts_hold_buffer_percent 40
 set shift_hold_margin 15
 # with scan_clk buffered the shift-mode hold at the synchronizers and resets is some 40 to 70 ps, which their
 # functional bounds leave room for
 set shift_hold_off_chain 1
+# the scan clock reaches the partitions and the ring through clock gates that scan_mode opens
+set shift_hold_free_enables 1
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing stages
 set m6_adjustment 0.35
 set route_calls 5
-set route_setup_margin 10
+set route_setup_margin 25
 set route_hold_margin 2
+set eco_setup_margin 5
+set eco_hold_margin 3
+# area in percent that the ECO may spend for one percent of the period
+set eco_area_per_period 20
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}

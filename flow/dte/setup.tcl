@@ -26,6 +26,10 @@ puts -nonewline $sdc_messages
 # so it is removed here, as in synthesis, and the shift mode is timed at sign-off
 delete_clock [get_clocks scan_clk]
 
+# until the tree stands, the core clock mux drives every sink of the core clock unbuffered, so ideal clocks take
+# the tree's slew aim instead of that net's
+set_clock_transition $clock_max_slew [all_clocks]
+
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 if {[[ord::get_db_block] getTrackGrids] ne {}} {

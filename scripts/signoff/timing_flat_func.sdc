@@ -30,6 +30,10 @@ foreach partition $partitions {
   set_max_delay -ignore_clock_latency $period -from $core -to $strobes
   set_false_path -hold -from $core -to $strobes
 
+  # the copy's scan clock pin carries core_clk in this mode, and is held low behind the pin as its own constraints
+  # hold that port
+  set_case_analysis 0 [get_pins -of_objects [get_nets $partition/scan_clk] -filter "direction == input"]
+
   # scan chain hops between clock roots, held off by scan_en = 0 in this mode
   set lockups [get_cells -quiet $partition/scan_lockup_*]
   if {[llength $lockups]} {

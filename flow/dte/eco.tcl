@@ -1,0 +1,87 @@
+source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/dte/settings.tcl
+
+# both corners, as for the clock tree
+define_corners {*}$cts_corners
+foreach corner $cts_corners {
+  foreach flavor $threshold_flavors {
+    foreach {family release} $library_releases {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${flavor}VT_${corner}_nldm_$release
+    }
+  }
+  read_liberty -corner $corner $::env(SRAM_LIB)
+  read_liberty -corner $corner $::env(VIEW_DIR)/dte_channel_[string tolower $corner].lib
+}
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+delete_clock [get_clocks scan_clk]
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# the write lanes are set by the partitions' forwarded clocks, which top repair cannot improve
+set write_lanes [get_ports {ch*_wr_dq* ch*_ca*}]
+set_false_path -to $write_lanes
+
+source $::env(FLOW_DIR)/common/extract.tcl
+
+proc report_slack {label} {
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, write lanes left out" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+}
+
+# the last misses of the routed layout, repaired on its extracted wires
+# only cells that the repair adds, resizes or moves lose their wires and are routed again
+set spef $flow_results/5_3_eco.spef
+extract_wires $spef
+report_slack "before the ECO"
+
+set block [ord::get_db_block]
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+# the strip has room to spare, so the repair may spend area on the last picoseconds
+source $::env(REPAIR_OPTIONS)
+tool_repair_effort $eco_area_per_period
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+set drc_report $flow_results/reports/5_3_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set source [open $drc_report]
+set violations [regexp -all -line {^\s*violation type} [read $source]]
+close $source
+if {$violations} {
+  write_def $flow_results/5_3_eco_failed.def
+  error "ECO: $violations routing violations left, see $drc_report"
+}
+
+filler_placement $fill_cells
+check_placement -verbose
+save_stage 5_3_eco
+
+extract_wires $spef
+puts "ECO: $changed cells added, resized or moved, $violations routing violations"
+report_slack "after the ECO"
