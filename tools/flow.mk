@@ -12,6 +12,7 @@ define pnr_stage
 	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_RESULTS=$(BUILD)/$(1)/flow FLOW_LEVEL=$(1) \
 	  SDC=$(SDC_$(1)) SHIFT_SDC=constraints/$(1)_shift.sdc STAGE_INPUT=$(2) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
 	  FINAL_DIR=$(BUILD)/$(1)/final VIEW_DIR=$(CHANNEL_VIEWS) VIEW_CORNER=$(or $(5),SS) TOOL_OPTIONS=tools/pnr_options.tcl \
+	  REPAIR_OPTIONS=tools/repair_options.tcl \
 	  $(PNR) $(3) > $(BUILD)/$(1)/flow/logs/$(4).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/flow/logs/$(4).log; exit 1; }
 	@grep -h "^floorplan:\|^scan swap:\|^scan stitch:\|^placed:\|^checks passed" $(BUILD)/$(1)/flow/logs/$(4).log || true
 endef
@@ -85,14 +86,20 @@ $(BUILD)/%/flow/reports/5_2_route_clocks_ff.txt: $(BUILD)/%/flow/5_2_route.odb
 	$(call pnr_stage,$*,$(BUILD)/$*/flow/5_2_route.odb,flow/common/clock_report.tcl,5_2_route_clocks_ff,FF)
 	@grep -h "^clock tree FF" $(BUILD)/$*/flow/logs/5_2_route_clocks_ff.log
 
-.SECONDARY: $(addprefix $(BUILD)/dte/flow/,4_cts.odb 4_cts.def 4_cts.hash 5_route.hash 5_1_global_route.odb 5_2_route.odb)
+.SECONDARY: $(addprefix $(BUILD)/dte/flow/,4_cts.odb 4_cts.def 4_cts.hash 5_route.hash 5_1_global_route.odb 5_2_route.odb \
+  5_3_eco.hash 5_3_eco.odb)
 
 # the hand-off copy of each routed level
 $(BUILD)/dte_channel/final/dte_channel.odb: $(BUILD)/dte_channel/flow/5_2_route.odb flow/common/final.tcl
 	$(call pnr_stage,dte_channel,$(BUILD)/dte_channel/flow/5_2_route.odb,flow/common/final.tcl,6_final)
 
-$(BUILD)/dte/final/dte.odb: $(BUILD)/dte/flow/5_2_route.odb flow/common/final.tcl
-	$(call pnr_stage,dte,$(BUILD)/dte/flow/5_2_route.odb,flow/common/final.tcl,6_final)
+# the top's last misses are repaired by an ECO round on its routed database
+$(BUILD)/dte/flow/5_3_eco.odb: $(BUILD)/dte/flow/5_3_eco.hash $(BUILD)/dte/flow/5_2_route.odb
+	$(call pnr_stage,dte,$(BUILD)/dte/flow/5_2_route.odb,flow/dte/eco.tcl,5_3_eco)
+	@grep -h "^before the ECO\|^after the ECO\|^ECO:" $(BUILD)/dte/flow/logs/5_3_eco.log
+
+$(BUILD)/dte/final/dte.odb: $(BUILD)/dte/flow/5_3_eco.odb flow/common/final.tcl
+	$(call pnr_stage,dte,$(BUILD)/dte/flow/5_3_eco.odb,flow/common/final.tcl,6_final)
 
 $(BUILD)/%/final/dte_channel.def $(BUILD)/%/final/dte_channel.v: $(BUILD)/%/final/dte_channel.odb ;
 $(BUILD)/%/final/dte.def $(BUILD)/%/final/dte.v: $(BUILD)/%/final/dte.odb ;

@@ -50,7 +50,13 @@ if {[llength $gates]} {
 }
 
 # aim at 90% of the period, so that placement, the clock tree and the derates find margin left
-set_layout_estimate -figures {aim 0.9}
+# the top aims at 85%: its host ports' range compare came out as a chain of twelve gates, which the top's clock
+# tree, one mux and one partition level deeper since the scan clock rebuild, no longer affords
+if {$level eq "dte"} {
+  set_layout_estimate -figures {aim 0.85}
+} else {
+  set_layout_estimate -figures {aim 0.9}
+}
 
 synthesize -stages $out/stages
 write_netlist $out/$level.v
