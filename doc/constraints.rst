@@ -18,7 +18,7 @@ The block and its partition are constrained in two modes, each in its own file. 
 
 In the functional mode ``scan_mode`` and ``scan_en`` are held at 0 by case analysis. In the shift mode both are held at 1, every clock mux selects ``scan_clk``, and only ``scan_clk`` is defined at the ports. The synthesis and the layout flow use the functional files, and the layout flow repairs hold in the shift mode with the shift files after the clock tree is built.
 
-In the partition's shift mode the functional clock ports (``core_clk``, ``rd_dqs``, ``ring_clk``) are also held at 0. With ``scan_mode`` at 1 they have no effect at the clock muxes, but the synthesized muxes keep a consensus term whose timing arcs would otherwise pass a functional clock port on to the forwarded write clocks as data. The top cannot hold these ports, because its shift mode starts ``scan_clk`` at the partition pins behind them (see Partitions in the shift mode).
+In the partition's shift mode the functional clock ports (``core_clk``, ``rd_dqs``, ``ring_clk``) are also held at 0. With ``scan_mode`` at 1 they have no effect at the clock muxes, but the synthesized muxes keep a consensus term whose timing arcs would otherwise pass a functional clock port on to the forwarded write clocks as data. The top holds ``core_clk`` at 0 in the same way, but not ``ring_clk`` or the strobes, because copies of ``scan_clk`` start at the partition pins behind them (see Partitions in the shift mode).
 
 Clocks
 ------
@@ -58,11 +58,13 @@ In the shift mode the forwarded write clocks carry the inverted ``scan_clk`` and
 Partitions in the shift mode
 ----------------------------
 
-The top is timed on the partition's Liberty views, which are written from the functional constraints. In a view every register is clocked from ``core_clk``, ``rd_dqs[l]`` or ``ring_clk``, and ``scan_clk`` has no arcs, because it is held at 0 in that mode. Inside the partition every register runs on ``scan_clk`` in the shift mode. The shift constraints of ``dte`` therefore give ``scan_clk`` further source points on the partition clock pins ``u_channel<c>/core_clk``, ``u_channel<c>/rd_dqs[l]`` and ``u_channel<c>/ring_clk``, so that every path between the top and a partition is timed as a ``scan_clk`` path of the 5000 ps period, with its hold check.
+In the shift mode ``scan_clk`` is defined at its port only. It passes the top's core clock mux and reaches every core-domain register of both levels through the tree that carries ``core_clk`` in the functional mode: the top's registers, and each partition's ``core_clk`` pin and, through the partition's scan clock gate, its ``scan_clk`` pin (Specification, section Clocks). The top's shift mode is therefore timed from the block's ``scan_clk`` port along the real path into each partition.
 
-The extra source points are pins and not the ports, because the top's own clock muxes keep a consensus term in their synthesized form and would pass a port clock on to the top's registers beside ``scan_clk``. Holding the ports by case analysis is no alternative, because a register clock pin of a view that is held constant counts as unclocked. The same muxes see the functional clock ports as data in this mode, so their inferred clock gating checks are disabled.
+The top is timed on the partition's Liberty views, which are written from the functional constraints, one corner a session. In a view every register is clocked from ``core_clk``, ``rd_dqs[l]`` or ``ring_clk``, and ``scan_clk`` has no arcs, because it is held at 0 in that mode. Two things stand in for the partition's shift-mode arcs. The ``core_clk`` arcs stand for the core-domain registers, which in the shift mode take ``scan_clk`` from the ``scan_clk`` pin: that path is 26 to 41 ps longer inside the partition at SS than the one from ``core_clk``, and the top takes its gate one tree level earlier, which makes up for the gate's own delay. For the strobe and ring registers, which a view clocks from the ``rd_dqs`` and ``ring_clk`` pins, the top's shift constraints generate a copy of ``scan_clk`` on those pins of each partition, whose source is that partition's ``scan_clk`` pin, so that its latency is the real arrival there. One view a corner cannot carry both modes, so the shift mode is also timed flat across the levels, on the partitions' netlists and parasitics, where every register runs on its real scan clock path (Flat timing chapter).
 
-The partition's scan chains are timed by its own shift-mode sign-off, whose port budgets are given under Partition port budgets. The partition clock pins are ideal source points, so the top does not see the delay of the top wiring to a partition's ``scan_clk`` pin.
+The same muxes see the functional clock ports as data in this mode, so their inferred clock gating checks are disabled.
+
+The partition's scan chains are timed by its own shift-mode sign-off, whose port budgets are given under Partition port budgets.
 
 Block port budgets
 ------------------
@@ -138,7 +140,12 @@ The partition's budgets are derived from the block's and are listed in ``signoff
      - falling edge of ``wr_clk<l>`` at the pin
      - 50
      - -50
-   * - ``req_*``, ``wdata_*``, ``rsp_*``, ``tile_*``
+   * - ``tile_out_ready``
+     - func
+     - ``core_clk``
+     - 60
+     - 355.6
+   * - other ``req_*``, ``wdata_*``, ``rsp_*``, ``tile_*``
      - func
      - ``core_clk``
      - 0
@@ -176,11 +183,55 @@ The partition's budgets are derived from the block's and are listed in ``signoff
 
 The partition's north edge is the block's north edge, so a TSV lane runs from the block pin to the partition pin over a few microns of top wiring. The top keeps 10 ps for the difference between the data and the clock of one lane on that wiring, and the partition takes the rest of the block's window: 190 to 698.9 ps for read data and ±50 ps for write data. The trim codes leave the partition on the same edge and take the block's 355 ps plus 25 ps, which covers the top wiring and the offset between the two levels' mean core clock arrivals.
 
-The south ports run between flops in the partition and flops of the top beside it. The period is split with 40% outside the partition (0.4 × 888.9 = 355.6 ps) and 533.3 ps inside, since the partition's logic behind the port is the deeper side. The asynchronous resets get the same inside share as a maximum delay.
+The south ports run between flops in the partition and flops of the top beside it. The period is split with 40% outside the partition (0.4 × 888.9 = 355.6 ps) and 533.3 ps inside, since the partition's logic behind the port is the deeper side. The asynchronous resets get the same inside share as a maximum delay. The top's side of such a path is its logic and the strip's wiring, from the partitions' south edge to flops that the placer keeps within about 60 um of them; flat across the levels these paths met their shares with the partitions' views corrected (run 15), and the trim codes, which run 2 um from the partition pin through the port cell to the port, need only their 25 ps.
+
+One handshake is not flop to flop. The walker takes the AND of all four partitions' ``tile_out_valid`` and returns it to every partition's ``tile_out_ready`` in the same cycle, so a path leaves one partition, crosses the strip to the walker and returns to another partition up to 290 um away: a partition's clock-to-output through its view (184 ps after its registers' clock), the top's AND and buffered wire (180 ps at SS), and the other partition's input path. With the usual minimum input delay of 0, the partition's hold repair had put a hold cell in place of the port buffer and another behind it on ``tile_out_ready``, 160 ps in all, and the handshake missed by 21 ps at SS in the top's layout. Its earliest change comes from the walker's own registers through compare logic and the strip's buffers, 85 ps after the mean clock arrival at the partition's registers at FF in that layout, so the partition takes a minimum input delay of 60 ps on this pin and keeps no hold cell there.
 
 The ring runs from segment to segment, flop to flop, on ``ring_clk``. The block's 4000 ps outside delay plus up to 2000 ps of buffered wiring across the top strip gives the partition 6000 ps against it, which leaves 4000 ps inside. A path from one segment's ``ring_so`` to the next segment's first flop then takes at most 4000 + 2000 + 4000 ps of the 10000 ps period.
 
 In the shift mode every partition port is timed at 2500 ps, half the scan period. This is the block's 2000 ps plus 500 ps for the top wiring between the west edge and the partition, and it splits flop-to-flop paths between the levels evenly.
+
+Write lanes through the partition's views
+-----------------------------------------
+
+The launch flops of a write lane and its forwarded clock hang on one leaf buffer of the partition's clock tree, so the lane's data and clock share the clock path from the ``core_clk`` pin to that leaf and part only at its output. Flat timing credits the shared path by clock reconvergence pessimism removal. The partition's view has one arc from ``core_clk`` to each ``wr_dq`` and ``ca`` pin and another to each ``wr_clk`` pin, and the top's timer cannot see that the two arcs share a path. It takes the shared path late for one arc and early for the other.
+
+The credit lost through the view, K, is the late minus the early arrival at the lane's leaf, as the timer computes them on the extracted partition. It is lost once in the setup check and once in the hold check of every bit. The 5% derates alone account for 0.1 × C of a shared path of C, about 21 ps at SS and 15 ps at FF. The early and late arcs of the clock mux and the slews on the long clock wires add about as much again. The view's arcs hold the partition's delays without its derates, and the top applies its own 5% to them, so the top loses the whole credit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - corner
+     - early arrival at the lane's leaf, ps
+     - late arrival at the lane's leaf, ps
+     - K, ps
+   * - leaves in the core tree (run 11)
+     - SS
+     - 188.2 to 197.2
+     - 231.5 to 241.4
+     - 43.3 to 45.3
+   * - leaves in the core tree (run 11)
+     - FF
+     - 135.9 to 141.4
+     - 166.2 to 172.2
+     - 30.3 to 31.3
+   * - leaves on the lane trunk (run 18)
+     - SS
+     - 188.1 to 191.3
+     - 223.2 to 227.5
+     - 35.1 to 36.2
+   * - leaves on the lane trunk (run 18)
+     - FF
+     - 130.1 to 132.5
+     - 153.4 to 156.5
+     - 23.3 to 24.0
+
+The top leaves ±50 ps of its ±60 ps window to the partition. After the clock uncertainty of 25 ps for setup and 10 ps for hold, the latest data may follow the earliest clock by at most 25 ps and the earliest data may lead the latest clock by at most 40 ps, so a lane is centred at -7.5 ps. Through the view it loses K on each side, so a lane measured flat with the shared path credited, as the partition's sign-off and the hand-off table measure it, fits through the view only if it lies within -40 + K to 25 - K ps: its flat width plus 2K must stay within 65 ps. With K of 35 ps at SS this asks for a negative width, so no lane can fit through a view at SS, however narrow; at FF, with K of 24 ps, 17 ps of width is left.
+
+A lane's width through the view grows with the whole delay from ``core_clk`` to its pins, data and forwarded clock together, by a sixth to a fifth of that sum at SS. The partition's flow keeps that delay short. A trunk of three buffers takes the root buffer straight to the four lane leaves at the north edge, and the launch flops, their output inverters and the forwarded clock stages are SLVT cells. The inverters stand in the core's top row at their pins, with the flops in the four rows below in the order of the pins, and the forwarded clock's last stage is the same inverter at its own pin. The lanes cannot be made much faster. In the shift mode a lane's outputs are timed against the mean arrival of ``scan_clk``, and flops clocked earlier than the trunk's first two buffers allow would change them less than the hold uncertainty after it.
+
+The partition's own lane constraints keep their ±50 ps window, since its flat check with the credit is the right measure of the lanes, and a window tightened by K would ask for a negative width at SS. At the top, the write lanes are judged flat across the levels (Flat timing chapter, and the hand-off table), and the sign-off's view-based lane checks stay open with this derivation as their reason.
 
 Scan ports outside their mode
 -----------------------------

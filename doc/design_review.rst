@@ -153,3 +153,63 @@ These faults of the plan were found by the protocol models and while the RTL was
      - moderate
      - After a core reset the host reads the table states over the ring before it repeats a command.
      - Interface chapter, section Reset and the host port; bench ``core_reset``
+
+Review of the scan clock across the levels
+------------------------------------------
+
+The scan clock was rebuilt in closure so that ``scan_clk`` reaches the core-domain registers of both levels through one tree: the partitions' ``core_clk`` pins take the top's muxed core clock, and their ``scan_clk`` pins take it through a gate that only the shift mode opens (Specification, section Clocks). Before the change was made, it was reviewed against the requirements and the plan by a reviewer who had no part in it, from a written proposal. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SC1
+     - With the partitions' ``scan_clk`` pins on the muxed core clock in the functional mode, each partition's six clock muxes see their scan input toggle. The mux cell keeps a consensus term, so a strobe's edge moves by about 10 ps with the phase of ``core_clk``, which is asynchronous to it (circuit simulation of the mux cell at SS).
+     - moderate
+     - Each partition's ``scan_clk`` pin is driven by a ``dte_clock_gate`` that ``scan_mode`` opens, beside the pin, so the pin is constant in the functional mode, as the partition's own constraints and views assume.
+     - top sign-off (crossings, clocks, slack) and flat functional timing, runs 17 and 19
+   * - SC2
+     - The partitions' views are written in the functional mode, and their ``core_clk`` arcs stand in for the shift mode's, which run from the ``scan_clk`` pin 26 to 41 ps longer inside the partition. The views hold no checks on ``scan_in``. The views' output arcs were also up to 170 ps short.
+     - moderate
+     - The views now carry the extracted wires (run 15). The gate of each ``scan_clk`` pin is taken one tree level ahead of the ``core_clk`` pin, which makes up for the gate. Shift-mode results are judged flat across the levels as well as on the views, and the remaining offset is stated in the Constraints chapter.
+     - flat shift timing at SS and FF, ``make signoff-timing``; the view-against-flat check; runs 17 and 19
+   * - SC3
+     - The top's ring registers take ``scan_clk`` behind the ring mux, well ahead of the core registers on the longer tree, so the ring-to-core synchronizer stages, which are not scanned and are timed in the shift mode, lose hold.
+     - moderate
+     - The top's shift-mode hold repair runs on the new tree and serves the synchronizer stages, within the crossings' functional maximum delay.
+     - top sign-off hold in the shift mode at SS, TT and FF; flat shift hold at FF; runs 17 and 19
+   * - SC4
+     - The proposal put the strobe and ring roots 150 to 190 ps ahead of the core registers in the shift mode. The partition's reports give 55 to 95 ps at SS, and the core domains hold about 94% of the scan flops.
+     - minor
+     - Figures corrected. These roots stay separate in the shift mode, with a lockup latch at every chain hop between roots (Floorplan chapter, section Scan chains).
+     - partition sign-off in the shift mode; flat shift timing
+   * - SC5
+     - In the shift mode both inputs of a partition's core clock mux carry ``scan_clk``, which moves its rising edge by about 7 ps, but the flat constraints held the cells behind the ``core_clk`` pin at 0.
+     - minor
+     - The flat shift constraints no longer hold the ``core_clk`` pin, so both arcs are timed.
+     - flat shift hold at the partition-driven outputs, ``make signoff-timing``
+   * - SC6
+     - The specification did not say that ``scan_clk`` is held low in the functional mode and the functional clocks in the shift mode; an unselected input that toggles moves a clock mux's edge by 7 to 12 ps.
+     - minor
+     - Both conditions are stated in the Specification (section Modes) and the Integration notes.
+     - document
+   * - SC7
+     - The draft joined the partitions' scan clock pins to the tree after the top's clock balance, so the balance ignored their load.
+     - minor
+     - The scan clock gates are on the tree before the balance.
+     - the top's clock tree report, run 17
+   * - SC8
+     - The Constraints chapter and the Specification described the old scan clock, and the top's shift constraints did not hold ``core_clk``.
+     - minor
+     - Both chapters rewritten; the top's shift constraints hold ``core_clk`` at 0, and leave ``ring_clk`` and the strobes free for the copies of ``scan_clk`` at the partition pins.
+     - sign-off sdc and constrained checks, runs 17 and 19
+   * - SC9
+     - The top's clock balance was set at SS only, while hold is tightest at FF.
+     - minor
+     - The balance is reported at both corners, and the shift mode's output hold is judged at SS, TT and FF.
+     - top sign-off output hold in the shift mode at every corner; flat shift hold at FF

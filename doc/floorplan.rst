@@ -49,7 +49,9 @@ The core is sized from the synthesized netlist. Every ``DFFHQN`` flip-flop is co
    * - utilization after placement
      - 65%
 
-These figures are those of the netlist at the landing check run of this release (write FIFO depth 8), and they move with the RTL. At depth 8 the partition's cells take 5,423 um2 rather than the first sizing's 6,200 um2, so the block is about 379 x 157 um rather than 400 x 165 um.
+These figures are those of the netlist at RTL freeze (write FIFO depth 8). At depth 8 the partition's cells take 5,423 um2 rather than the first sizing's 6,200 um2, so the block is about 379 x 169 um rather than 400 x 165 um.
+
+The outline is frozen at RTL freeze: the partition is 87.534 x 104.760 um, 9,170.1 um2, against the sign-off goal of at most 9,171 um2, and it is no longer sized from the netlist. The goal is this outline rounded up to the next um2. A later RTL change must fit inside it, at a higher utilization.
 
 Pins
 ~~~~
@@ -150,6 +152,10 @@ The strip below the partitions is the higher of two figures, rounded up to an ev
 
 The top's 4,764 um2 of cells (scan flip-flops counted) give 27 um by the second figure, so the SRAM stack sets the strip at 59.94 um.
 
+Above the partitions the core keeps the partitions' keep-out of 1.08 um and then four rows (1.08 um) for the TSV ports' cells (Ports). The core height is the strip, the partition and these 2.16 um, 166.86 um, and the die adds the 1.08 um margin above and below.
+
+The die goal of at most 64,700 um2 is derived from these figures. Four partitions and three channels of 8.802 um give a core width of 376.542 um and a die width of 379.134 um. The strip, the partitions, their keep-out and the margins take 166.86 um of height, 63,262 um2, and the goal leaves 3.79 um of height above that, enough for the port rows of 2.16 um (64,081 um2) and about 1.6 um to spare. Channels up to the 10 um limit would add 3.6 um of width, 610 um2 at this height, which the goal also covers.
+
 The bands carry the wiring that crosses the stack. The SRAMs block M1 to M4, so over them only M6 runs east to west, while the crossbar and the host ports join all four partitions to the stack and to the west edge. With bands of 8.64 and 5.4 um, global routing asked up to 139% of the routable tracks over the middle of the stack and detailed routing left 2,853 violations (run 09). Bands of 12.96 and 8.64 um, with the pin placement below, routed with none (run 10), until setup was also repaired on the global routes; the extra buffers then left 298 violations on M6 over the stack, and a crossbar band of 15.12 um routed clean again. The core margin is 1.296 um at the sides (a multiple of the 0.432 um grid) and 1.08 um at the top and bottom.
 
 .. list-table::
@@ -163,8 +169,10 @@ The bands carry the wiring that crosses the stack. The SRAMs block M1 to M4, so 
      - 8.802 um
    * - strip height
      - 59.94 um
+   * - port rows above the partitions' keep-out
+     - 4 rows, 1.08 um
    * - die
-     - 379.134 x 166.860 um
+     - 379.134 x 169.020 um, 64,081 um2
 
 SRAMs
 ~~~~~
@@ -194,6 +202,10 @@ Ports
    * - ``ring_*``, ``scan_*``
      - west, M4
      - spread over the strip's height
+
+Each TSV port (``rd_dq``, ``rd_dqs``, ``rd_trim``, ``wr_dq``, ``wr_clk``, ``ca`` of every channel, 788 ports) has a port cell of its own, a ``BUFx2_ASAP7_75t_R``, in the port rows between the port and its partition pin. The cell stands on the port's track in the lowest port row, so that every bit of a lane, its strobe and its forwarded clock have the same cell and the same wires: M5 down from the port, the cell, and M5 on down to the pin. Where a tap or an end cap takes that site, the cell stands on the nearest free site, one to six sites aside. The port cells, their nets and the partition pins are kept from repair. The port rows hold nothing else: a placement blockage keeps global placement out of them, and the power grid has no M5 straps there over the partitions, so that M5 is free for the lanes. Their rails are fed from the straps in the channels and at the ends of the core.
+
+Every other port has a port buffer, which is also kept from repair, so that no port meets logic directly. The clock ports are left free for their trees.
 
 Routing uses M2 to M7. The partitions block M1 to M6, so only M7 crosses them.
 

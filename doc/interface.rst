@@ -56,28 +56,38 @@ Channel ``c`` runs from 0 to 3, and lane ``l`` from 0 to 3.
      - out, in, out
      - ``core_clk``
      - host response flits
-   * - ``ring_clk``, ``ring_rst_n``
+   * - ``ring_clk``
      - 1
      - in
      - own
-     - register ring clock (100 MHz) and its reset
-   * - ``ring_si``, ``ring_so``
+     - register ring clock, 100 MHz
+   * - ``ring_rst_n``
      - 1
+     - in
+     - asynchronous assertion, release against ``ring_clk``
+     - ring reset, active low
+   * - ``ring_si``, ``ring_so``
+     - 1, 1
      - in, out
      - ``ring_clk``
      - ring serial data
    * - ``ring_capture``, ``ring_shift``, ``ring_update``
-     - 1
+     - 1, 1, 1
      - in
      - ``ring_clk``
      - ring controls, sampled on the rising edge
-   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+   * - ``scan_clk``
      - 1
      - in
      - own
-     - scan shift clock (200 MHz), clock select and shift enable
+     - scan shift clock, 200 MHz
+   * - ``scan_mode``, ``scan_en``
+     - 1, 1
+     - in
+     - static
+     - clock select and shift enable, both 0 in the functional mode
    * - ``scan_in``, ``scan_out``
-     - 36
+     - 36, 36
      - in, out
      - ``scan_clk``
      - chains 8c to 8c+7 in partition c, chains 32 to 35 at the top
@@ -87,12 +97,14 @@ Channel ``c`` runs from 0 to 3, and lane ``l`` from 0 to 3.
      - own
      - core clock, 1.125 GHz
    * - ``core_rst_n``, ``por_rst_n``
-     - 1
+     - 1, 1
      - in
      - asynchronous
      - core reset and power-on reset, active low
 
-A value/ready transfer takes place on a rising ``core_clk`` edge where both are high. A source holds valid and its data until the transfer. Ready may depend on valid.
+A valid/ready transfer takes place on a rising ``core_clk`` edge where both are high. A source holds valid and its data until the transfer. Ready may depend on valid.
+
+Every rising edge of a read strobe writes a beat into its lane's FIFO, so a strobe must rise exactly 8 times for each READ and at no other time. ``scan_mode`` selects ``scan_clk`` at every clock root through a plain multiplexer, so it changes only while the clocks are stopped.
 
 Host protocol
 -------------
@@ -120,7 +132,7 @@ Request header
    * - 3:0
      - FLUSH_DONE, EXIT: table entry
 
-Bits not named are ignored. A line address ``a`` on channel ``c`` is global line ``4a + c`` and lies in tile ``a >> 1``. A range of ENTER covers the tiles ``base / 512`` to ``(base + size) / 512 - 1``.
+Bits not named are ignored. A line address ``a`` on channel ``c`` is global line ``4a + c`` and lies in tile ``a >> 1``. A range of ENTER covers the tiles ``base / 512`` to ``(base + size) / 512 - 1``. Since base and size must be multiples of 512, a range holds at most 2,047 tiles (a size of 1,048,064 bytes).
 
 Response header and trailer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -131,15 +143,17 @@ Response header and trailer
    * - bits
      - field
    * - 63:60
-     - operation of the request
+     - operation of the request, also an unknown one
    * - 59:52
      - tag of the request
    * - 51:48
      - status: 0 OK, 1 LOCKED, 2 INVALID, 3 OVERLAP, 4 FULL
+   * - 47:4
+     - 0
    * - 3:0
-     - ENTER with status OK: the table entry allocated
+     - ENTER, FLUSH_DONE, EXIT: the lowest free table entry when the command was taken (0 if none was free), which for ENTER with status OK is the entry allocated. READ, WRITE and unknown operations: 0
 
-The trailer of a read holds the SEC-DED status of data word ``i`` in bits ``2i+1:2i`` (0 clean, 1 corrected, 2 uncorrectable). Its other bits are 0. The response header of a READ with status OK can leave before the data has returned, and data flits follow as they arrive. A WRITE is answered when its line enters the write FIFO.
+The field in bits 3:0 carries meaning only for ENTER with status OK. The trailer of a read holds the SEC-DED status of data word ``i`` in bits ``2i+1:2i`` (0 clean, 1 corrected, 2 uncorrectable). Its other bits are 0. The response header of a READ with status OK can leave before the data has returned, and data flits follow as they arrive. A WRITE is answered when its line enters the write FIFO. The response data has no meaning in cycles where ``host<c>_rsp_valid`` is low.
 
 Operations
 ~~~~~~~~~~
@@ -195,13 +209,11 @@ The table has 16 entries. ENTER allocates the lowest free entry as PENDING.
      - LOCKED
      - free once every WRITE command of its last tile has been issued to DRAM
 
-A host READ or WRITE passes two pipeline stages. Stage 1 matches its tile against the ranges of the valid entries. Stage 2 reads the states of the matched entries in the current cycle, and the check ends there. ENTER, FLUSH_DONE and EXIT also end in stage 2, where they are taken one a cycle. Commands that reach stage 2 in the same cycle are taken in channel order 0 to 3, and a command that waits is taken before any that reaches stage 2 later.
+A host request passes two pipeline stages. Stage 1 matches its tile against the ranges of the valid entries. Stage 2 reads the states of the matched entries in the current cycle, and the check of a READ or WRITE ends there. Without contention, a request whose header is taken on a rising edge enters stage 1 on the next edge and stage 2 on the edge after, and its check, or its take by the command arbiter, ends in the cycle that follows. ENTER spends two more cycles in stage 1, where its end tile is formed. A request waits in stage 2 while its channel holds four earlier requests whose responses have not yet passed to the host output register.
 
-An access whose check ends in the cycle that FLUSH_DONE is taken counts as before it, is allowed, and is drained. An access whose check ends a cycle later is LOCKED. The order between an access on one channel and ENTER on another in the same cycle is free, since a PENDING entry allows access.
+ENTER, FLUSH_DONE and EXIT end in stage 2, where the command arbiter takes one command a cycle. It takes them in batches. When no batch is open, every command then in stage 2 forms a batch, whose commands are taken one a cycle in channel order 0 to 3. A command that reaches stage 2 while a batch is open waits for the next batch. In the cycle after an ENTER allocates an entry, and while a core reset holds the block, no command is taken and no batch is formed, so a command that reaches stage 2 in such a cycle joins the batch formed in the next cycle with the commands that arrive then. Every command is checked against the table as the commands taken before it have left it.
 
 A host request is served by its partition when a READ command is issued to DRAM for it, or when a WRITE's line enters the write FIFO. A partition serves host requests in the order it accepted them.
-
-The walker converts one range at a time. Ranges queue for the walker when they become CONVERTING or RESTORING, in that order, and ranges that become ready in the same cycle queue in entry order. While a range converts, walker requests have priority on each channel. A host request at the head of its partition's host queue that has waited 256 cycles is issued next, if it has its resource (a free line of the read return buffer for a READ, space in the write FIFO for a WRITE). A host request that lacks its resource never holds up the walker.
 
 Pipeline rules
 ~~~~~~~~~~~~~~
@@ -215,20 +227,61 @@ These rules were settled with the protocol models (see the Protocol model chapte
 - A request counts as answered once the host has taken its whole response.
 - After a core reset, a tile whose reads were in flight is read again whole, and a tile whose write-back had started is written again whole from its slot.
 
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - requests
+     - outcome
+   * - one line
+     - host requests of its channel
+     - They take effect in the order in which their headers were taken. A READ returns the data of every WRITE to its line taken before it and of none taken after it. A line is reached only from its own host channel and from the walker, so two host channels never meet on one line.
+   * - one line
+     - a host request and the walker
+     - They do not meet. The walker reads and writes only ranges in CONVERTING or RESTORING, where host access is LOCKED, and a range converts only after every access that passed before its FLUSH_DONE has been served.
+   * - one line, in the write FIFO
+     - a READ and an earlier WRITE
+     - A READ, host or walker, is held while a line of the write FIFO has its address and that line's WRITE command has not been issued. The core dies execute commands in bus order, so the READ returns the written data. Writes leave the write FIFO in the order they entered it.
+   * - one range
+     - a READ or WRITE and a FLUSH_DONE of the PENDING entry that covers it, on any channels
+     - An access whose check ends in or before the cycle in which FLUSH_DONE is taken is allowed and drained. One whose check ends later is LOCKED.
+   * - one range
+     - a READ or WRITE and an ENTER of a range that covers it, on another channel in the same cycle
+     - The order is free. The access is allowed either way, since a PENDING entry allows access.
+   * - the lock table
+     - commands of several channels
+     - Taken in batches as given under Range-lock table. Of two ENTERs of overlapping ranges the first gets OK and the second OVERLAP, and of two FLUSH_DONEs or EXITs of one entry the first gets OK and the second INVALID.
+   * - the walker
+     - ranges that become CONVERTING or RESTORING
+     - The walker converts one range at a time. Ranges queue in the order in which they become CONVERTING or RESTORING, and ranges that do so in the same cycle queue in entry order.
+   * - the sequencer of a channel
+     - host and walker requests
+     - One request is served a cycle, the first of these that has its resources: a host request that has waited 256 cycles at the head of the partition's host queue, a walker READ, a walker WRITE, the host request at the head. A READ needs a free line of the read return buffer, no hold by the write FIFO, and a cycle at least 8 after the last READ in which no WRITE command starts. A WRITE needs its 8 words and space in the write FIFO. A host request also needs space for its response. A host request that lacks its resource never holds up the walker.
+   * - ``ch<c>_ca``
+     - READ commands and the head of the write FIFO
+     - The head of the write FIFO goes as a WRITE command in any cycle without a burst in progress, and a READ takes only the other cycles.
+   * - the read return buffer of a channel
+     - host and walker READs
+     - It holds 4 lines, and a line is reserved before each READ. Host reads hold at most 3, so a host that holds its response ready low stops neither the walker nor the other channels.
+   * - the ring
+     - ``ring_capture``, ``ring_shift`` and ``ring_update`` high on one edge
+     - Capture takes precedence over shift, and an update loads the shift stages as they stood before the edge.
+   * - the ring and the core
+     - an update and the datapath
+     - No register that the datapath reads changes during a shift. Core copies of configuration load only on the update toggle, and a trim code reaches ``rd_trim`` only while its channel is idle (section Register ring).
+
 Worst host wait
 ~~~~~~~~~~~~~~~
 
-A host request that reaches the head of its partition's host queue, and has its resource, is issued within 256 + 8 cycles, since a walker command ahead of it occupies its lane for at most 8 cycles. Host reads can hold at most 3 of the 4 lines of the read return buffer, so a host that holds its response ready low stops neither the walker nor the other channels.
-
-Ordering in a channel
-~~~~~~~~~~~~~~~~~~~~~
-
-The core dies execute commands in bus order. A READ, host or walker, is held while its line address equals that of a line in the write FIFO, so a read never overtakes an older write to its line. Writes leave the write FIFO in the order they entered it.
+A host request that reaches the head of its partition's host queue, and has its resource, is issued within 256 + 8 cycles, since a walker command ahead of it occupies its lane for at most 8 cycles.
 
 Reset and the host port
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From the third ``core_clk`` edge after ``core_rst_n`` falls until the third edge after it rises, every ``host<c>_req_ready`` and ``host<c>_rsp_valid`` is low. A core reset ends every host transfer in flight. The host withdraws valid, drops partial requests and partial responses, and sends a header as its first flit after the reset. The block's first response flit after the reset is a header. Requests that were accepted and not answered are dropped without response, and the host repeats them after the reset. A command (ENTER, FLUSH_DONE or EXIT) whose response the reset cut off may have been taken, so the host reads the table states over the ring before it repeats one.
+From the third ``core_clk`` edge after ``core_rst_n`` falls until the third edge after it rises, every ``host<c>_req_ready`` and ``host<c>_rsp_valid`` is low. During a power-on reset the same holds from the first edge after ``por_rst_n`` falls until the fifth edge after it rises, or until the third edge after ``core_rst_n`` rises if that is later. A core reset ends every host transfer in flight. The host withdraws valid, drops partial requests and partial responses, and sends a header as its first flit after the reset. The block's first response flit after the reset is a header. Requests that were accepted and not answered are dropped without response, and the host repeats them after the reset. A command (ENTER, FLUSH_DONE or EXIT) whose response the reset cut off may have been taken, so the host reads the table states over the ring before it repeats one.
 
 Transform
 ---------
@@ -277,15 +330,18 @@ A beat is a word with its check bits. Lane ``l`` carries data bits ``16l`` to ``
      - rule
    * - 0
      - NOP
-     -
+     - ``ca[22:0]`` is 0
    * - 1
      - READ
      - the core dies return the line's 8 beats on all four lanes, beat ``i`` with strobe rising edge ``tRL + i`` cycles after the command, at any phase
    * - 2
      - WRITE
      - the block drives beat ``i`` of the line in the ``i+1``-th cycle after the command
+   * - 3
+     - never driven
+     -
 
-``ca[22:0]`` is the channel-local line address: column ``ca[4:0]``, bank ``ca[8:5]``, row ``ca[22:9]``. The core dies open and close rows and refresh on their own. READs are at least 8 cycles apart, and so are WRITEs. Read data at the pins is valid from 200 ps before to 200 ps after its strobe's rising edge, and write data switches within 60 ps of its forwarded clock's falling edge. ``tRL`` is 8 to 16 cycles, and the ring holds the value that the core dies use.
+``ca[22:0]`` is the channel-local line address: column ``ca[4:0]``, bank ``ca[8:5]``, row ``ca[22:9]``. A command is driven for one cycle. ``wr_dq`` is 0 in every cycle that carries no beat. The core dies open and close rows and refresh on their own. READs are at least 8 cycles apart, and so are WRITEs. Read data at the pins is valid from 200 ps before to 200 ps after its strobe's rising edge, and write data switches within 60 ps of its forwarded clock's falling edge. ``tRL`` is 8 to 16 cycles, and the ring holds the value that the core dies use.
 
 Register ring
 -------------
@@ -302,11 +358,37 @@ The ring runs from ``ring_si`` through the top segment and partitions 0 to 3 to 
    * - ``ring_shift``
      - every segment shifts one bit toward ``ring_so``; a segment's highest bit takes the bit from upstream
    * - ``ring_update``
-     - configuration update registers load from their shift stages, and an update toggle is sent to the core
+     - the partitions' configuration update registers load from their shift stages, and an update toggle is sent to the core
    * - none
      - every register holds
 
 At most one control is high in a cycle. Bit 0 of the last segment drives ``ring_so``, so fields shift out lowest bit first, partition 3 first. No register that the datapath reads changes during a shift: core copies of configuration load only on the update toggle, a few cycles after ``ring_update``.
+
+The ring holds 292 bits. An access is a capture, 292 shifts and, for a write, an update. After a capture, ``ring_so`` shows ring position 0, and each shift brings the next position. A bit driven on ``ring_si`` for shift ``n``, counted from 0, lies at position ``n`` after the 292nd shift, so the bits go in and come out in the same order. Bit ``b`` of a segment lies at these positions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - positions
+     - bit ``b`` at
+   * - partition 3, ``u_channel3``
+     - 0 to 56
+     - ``b``
+   * - partition 2, ``u_channel2``
+     - 57 to 113
+     - ``57 + b``
+   * - partition 1, ``u_channel1``
+     - 114 to 170
+     - ``114 + b``
+   * - partition 0, ``u_channel0``
+     - 171 to 227
+     - ``171 + b``
+   * - top
+     - 228 to 291
+     - ``228 + b``
+
+Configuration fields are written by shifting the new value into their positions followed by an update, and read by a capture. Status fields are read only: a value shifted into them is lost at the next capture. Every shift stage is 0 after a ring or power-on reset.
 
 Partition segment (57 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,31 +398,31 @@ Partition segment (57 bits)
 
    * - bits
      - field
-     - kind
+     - access
      - reset
      - capture loads
    * - 4:0
      - ``trl``, core dies' read latency in cycles, 8 to 16
-     - configuration
-     - 16
+     - read, write
+     - 16, by ring and power-on reset
      - update register
    * - 9:5, 14:10, 19:15, 24:20
      - ``trim0`` to ``trim3``, strobe trim codes of lanes 0 to 3
-     - configuration
-     - 16
+     - read, write
+     - 16, by ring and power-on reset
      - update register
    * - 40:25
-     - ``corrected``, corrected words read, saturating
-     - status
-     - 0
+     - ``corrected``, corrected words read, saturating at 65,535
+     - read
+     - 0, by core and power-on reset
      - holding register
    * - 56:41
-     - ``uncorrectable``, uncorrectable words read, saturating
-     - status
-     - 0
+     - ``uncorrectable``, uncorrectable words read, saturating at 65,535
+     - read
+     - 0, by core and power-on reset
      - holding register
 
-A ``trl`` outside 8 to 16 is used as the nearest bound. A new trim code reaches ``rd_trim`` only while its lane is idle: no READ is outstanding, and ``trl + 12`` cycles have passed since the last READ command. The error counters clear on a core reset.
+A capture returns the update registers, not the core copies. The core copies of ``trl`` and of the trim codes are 16 after a power-on reset and are kept through core and ring resets. A ``trl`` outside 8 to 16 is used as the nearest bound. A new trim code reaches ``rd_trim`` only while its channel is idle: every READ issued has returned its 8 beats on all four lanes, and ``trl + 12`` cycles have passed since the last READ command and since the end of any core or power-on reset. All four codes of a channel change together.
 
 Top segment (64 bits)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -353,11 +435,11 @@ Top segment (64 bits)
    * - 47:0
      - state of table entry ``e`` at bits ``3e+2:3e``: 0 free, 1 PENDING, 2 DRAINING, 3 CONVERTING, 4 VERTICAL, 5 RESTORING
    * - 51:48
-     - entry that the walker is converting
+     - entry that the walker is converting, or the last one it converted while it is idle
    * - 63:52
-     - tiles of that entry still to write, 0 when idle
+     - tiles of that entry not yet written back, 0 when idle
 
-Every field of the top segment is status. Status reaches the ring through a holding register that the core refreshes continuously by a request and acknowledge handshake, so a capture returns a value at most 60 ns old. After ``ring_rst_n`` rises, this holds from the sixth rising ``ring_clk`` edge on. A capture on the first five edges can return the holding register's reset value, 0.
+Every field of the top segment is status and read only, and ``ring_update`` does not act on it. A tile counts as written back once every partition has issued both of its WRITE commands. Status reaches the ring through a holding register that the core refreshes continuously by a request and acknowledge handshake, so a capture returns a value at most 60 ns old. The partitions' error counters reach their segments the same way. After ``ring_rst_n`` rises, this holds from the sixth rising ``ring_clk`` edge on. A capture on the first five edges can return the holding register's reset value, 0.
 
 Resets
 ------
@@ -376,50 +458,94 @@ Resets
    * - ``core_rst_n``
      - ``32 + 8 * WRITE_FIFO_DEPTH`` cycles, 96 at the depth of 8
      - requests in flight (dropped without response), queues, the lane FIFOs, the read return buffer, the sequencer, the transpose unit, the error counters, the strobe-side pointers; DRAINING entries return to PENDING
-     - the lock table otherwise, the walker's progress, the buffer slots and the transpose buffer's contents, the core copies of configuration and the applied trim codes
+     - the lock table otherwise, the walker's queue of ranges and its progress, the buffer slots and the transpose buffer's contents, the core copies of configuration and the applied trim codes
    * - ``ring_rst_n``
      - 4 ring cycles
      - ring shift, update and holding registers, to their reset values, without an update toggle
      - the core copies of configuration
 
-``por_rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain. The minimum length of ``core_rst_n`` covers the synchronizer, the drain of a full write FIFO at 8 cycles a line, and the clear. ``core_rst_n`` is synchronized on both edges. At its synchronized assertion, the third ``core_clk`` edge after ``core_rst_n`` falls, the block stops accepting requests and state that the reset keeps stops changing. A READ may still leave on that edge, and none after it. Every write line that entered the write FIFO was answered, so write launch issues them all, then parks ``ca`` at NOP. The traffic state is cleared 12 cycles after the assertion or once the write FIFO is empty, whichever is later, and held until the synchronized release. A core reset therefore never loses an answered write. The strobe-side pointers are cleared asynchronously by that clear and released with it, while the strobes are idle, since every read returns within ``tRL + 8`` = 24 cycles of its command.
+``por_rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain. The minimum length of ``core_rst_n`` covers the synchronizer, the drain of a full write FIFO at 8 cycles a line, and the clear. ``core_rst_n`` is synchronized on both edges. At its synchronized assertion, the third ``core_clk`` edge after ``core_rst_n`` falls, the block stops accepting requests and state that the reset keeps stops changing. A READ may still leave on that edge, and none after it. Every write line that entered the write FIFO was answered, so write launch issues them all, then parks ``ca`` at NOP. The traffic state is cleared 12 cycles after the assertion or once the write FIFO is empty, whichever is later, and held until the synchronized release. A core reset therefore never loses an answered write. The strobe-side pointers are cleared asynchronously by that clear and released with it, while the strobes are idle, since every read returns within ``tRL + 8`` = 24 cycles of its command. While ``scan_mode`` is 1 every synchronized reset is held released.
 
 After a core reset, the walker resumes its range. A tile whose reads were in flight is read again. A tile whose write-back had started is written again from its buffer slot. A DRAINING entry is PENDING again, and the host repeats its unanswered flush writes and its FLUSH_DONE. ``ring_rst_n`` leaves the core running with its configuration, and a later update loads the reset values only if the host shifts them in.
 
 Partition ports
 ---------------
 
-``dte_channel`` has the block's TSV groups without the ``ch<c>_`` prefix on its north edge, and these on its south edge.
+``dte_channel`` has its TSV pins on its north edge and the rest on its south edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - port
+     - width
+     - direction
      - function
-   * - ``req_host_valid``, ``_ready``, ``_write``, ``_addr[22:0]``
+   * - ``rd_dq``, ``rd_dqs``, ``rd_trim``, ``wr_dq``, ``wr_clk``, ``ca``
+     - 72, 4, 20, 72, 4, 25
+     - in, in, out, out, out, out
+     - the block's ``ch<c>_`` ports of the same name
+   * - ``req_host_valid``, ``req_host_ready``, ``req_host_write``, ``req_host_addr``
+     - 1, 1, 1, 23
+     - in, out, in, in
      - host line request (READ or WRITE) that has passed its lock check
    * - ``req_host_served``
+     - 1
+     - out
      - one-cycle pulse for each host request served, in acceptance order
-   * - ``req_walk_valid``, ``_ready``, ``_write``, ``_addr[22:0]``
+   * - ``req_walk_valid``, ``req_walk_ready``, ``req_walk_write``, ``req_walk_addr``
+     - 1, 1, 1, 23
+     - in, out, in, in
      - walker line request
    * - ``req_walk_written``
+     - 1
+     - out
      - one-cycle pulse for each walker WRITE command issued to DRAM
-   * - ``wdata_valid``, ``_ready``, ``_data[63:0]``
+   * - ``wdata_valid``, ``wdata_ready``, ``wdata_data``
+     - 1, 1, 64
+     - in, out, in
      - host write words, 8 per WRITE, in request order
-   * - ``rsp_valid``, ``_ready``, ``_ack``, ``_data[63:0]``, ``_status[1:0]``
+   * - ``rsp_valid``, ``rsp_ready``, ``rsp_ack``, ``rsp_data``, ``rsp_status``
+     - 1, 1, 1, 64, 2
+     - out, in, out, out, out
      - host responses in acceptance order: one flit with ``rsp_ack`` high for a WRITE, eight data words with their SEC-DED status for a READ
    * - ``tile_exit``
-     - 0 for entry, 1 for exit; changes only while ``tile_idle`` is high
-   * - ``tile_out_valid``, ``_ready``, ``_data[63:0]``, ``_poison``
+     - 1
+     - in
+     - 0 for entry and 1 for exit, changed only while ``tile_idle`` is high
+   * - ``tile_out_valid``, ``tile_out_ready``, ``tile_out_data``, ``tile_out_poison``
+     - 1, 1, 64, 1
+     - out, in, out, out
      - walker words to the crossbar: the read words of walker READs on entry, the column words of each line slot on exit
-   * - ``tile_in_valid``, ``_ready``, ``_data[63:0]``, ``_poison``
+   * - ``tile_in_valid``, ``tile_in_ready``, ``tile_in_data``, ``tile_in_poison``
+     - 1, 1, 64, 1
+     - in, out, in, in
      - walker words from the crossbar: column words on entry, row words on exit
    * - ``tile_idle``
+     - 1
+     - out
      - no walker request, word or line is held in the partition
-   * - ``ring_*``, ``scan_*`` (8 chains), ``core_clk``, ``core_rst_n``, ``por_rst_n``
-     - as at the block
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_si``, ``ring_capture``, ``ring_shift``, ``ring_update``
+     - 1 each
+     - in
+     - as at the block, with ``ring_si`` from the segment upstream
+   * - ``ring_so``
+     - 1
+     - out
+     - bit 0 of the segment, to the segment downstream
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - 1 each
+     - in
+     - scan clock, clock select and shift enable
+   * - ``scan_in``, ``scan_out``
+     - 8, 8
+     - in, out
+     - the partition's 8 chains
+   * - ``core_clk``, ``core_rst_n``, ``por_rst_n``
+     - 1 each
+     - in
+     - core clock and the block's resets
 
-A walker WRITE takes its data from the next line of walker words that the partition assembles: on entry, the 8 planes of the next column from ``tile_in``; on exit, the next 8 row words from ``tile_in``. On entry the words of a column arrive in row order ``r`` = 0 to 7; on exit a slot's planes are read in order ``b`` = 0 to 7 and leave as column words in row order. A poisoned word on ``tile_in`` poisons every word written from its column on entry, and its own word on exit.
+The valid/ready pairs follow the rule of the block ports. A walker WRITE takes its data from the next line of walker words that the partition assembles: on entry, the 8 planes of the next column from ``tile_in``; on exit, the next 8 row words from ``tile_in``. On entry the words of a column arrive in row order ``r`` = 0 to 7; on exit a slot's planes are read in order ``b`` = 0 to 7 and leave as column words in row order. A poisoned word on ``tile_in`` poisons every word written from its column on entry, and its own word on exit.
 
 Strobe trim cell
 ----------------

@@ -19,15 +19,77 @@ Levels
    * - top
      - ``dte``
      - 1
-     - 17,000 own
+     - about 30,700 own
      - eight transpose-buffer banks, rotation crossbar, tile walker, range-lock table, four host ports, top ring segment
    * - partition
      - ``dte_channel``
      - ``u_channel0`` to ``u_channel3``
-     - 22,000 each
+     - about 24,200 each
      - four read-capture lanes, read return buffer, SEC-DED decode and encode, write FIFO, double-buffered bit-plane transpose, command sequencer, write launch, ring segment
 
-The partition is one hardened block, placed four times in orientation R0 and instantiated without parameter overrides, so a partition does not know its channel number. Its one sizing parameter is ``WRITE_FIFO_DEPTH`` (legal 8 to 24), a localparam of ``dte_channel``.
+The partition is one hardened block, placed four times in orientation R0 and instantiated without parameter overrides, so a partition does not know its channel number. Its one sizing parameter is ``WRITE_FIFO_DEPTH`` (legal 8 to 24), a localparam of ``dte_channel``, which is set to 8.
+
+Size
+----
+
+The first estimates were 22,000 cells for a partition and 17,000 for the top, 105,000 for the block. The planned sizes are corrected from the first synthesis runs: a partition of about 24,200 cells at a write FIFO depth of 8 and a top of about 30,700, so the block takes about 127,000 cells.
+
+The first synthesis put the partition 35% over its estimate at a write FIFO depth of 16 (run 01). The write FIFO is the unit that moves the size most, since each entry takes 547 flip-flops for its line, address and compare, and a share of the head read. After the partition's retiming it cost about 890 cells an entry between the depths of 8 and 16, and the depth was set to 8, the lowest that is accepted (run 02). The top's host ports, crossbar, lock table and walker each came out larger than planned, and no function was cut to reach the estimate (run 03).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - cells
+     - run
+   * - partition
+     - write FIFO, 8 entries
+     - about 7,100
+     - 02
+   * - partition
+     - read lanes, read return buffer, SEC-DED, transpose, host write stage, walker path, sequencer, write launch, ring segment, resets and clock muxes
+     - about 17,000
+     - 02
+   * - partition
+     - all
+     - 24,157
+     - 11
+   * - top
+     - host ports
+     - 4 x 3,330
+     - 03
+   * - top
+     - crossbar
+     - 7,028
+     - 03
+   * - top
+     - lock table
+     - 5,188
+     - 03
+   * - top
+     - walker
+     - 3,715
+     - 03
+   * - top
+     - top ring segment, resets and clock muxes
+     - about 1,500
+     - 03
+   * - top
+     - all
+     - 30,719
+     - 12
+   * - block
+     - four partitions and the top
+     - 127,289
+     - 12
+
+The sign-off limits lock the planned cells at 44,000 for the partition and 34,000 for the top, twice the first estimates, because synthesis settings alone can move a count by half. These figures bound synthesis rather than estimate it: the sign-off command's size check passes a synthesized netlist of up to 1.5 times them, 66,000 and 51,000 cells.
+
+Outline
+-------
+
+The partition's die is 87.534 x 104.760 um (9,170.1 um2), against a limit of 9,171 um2. It was derived from the partition's netlist at a starting utilization of 62% (Floorplan and power grid chapter, section Partition), and it is frozen at RTL freeze, so it is no longer sized from the netlist. The block's die is limited to 64,700 um2. The layouts of this release have a die of 379.134 x 166.860 um, 63,262.3 um2 (run 12).
 
 Data layout
 -----------
@@ -137,6 +199,8 @@ Clocks
 
 Every level muxes its own clock roots to ``scan_clk`` under ``scan_mode`` through ``dte_clock_mux``. Clock gates are ``dte_clock_gate`` (an ICG cell whose test enable is ``scan_en``), and synchronizers are ``dte_sync`` and ``dte_reset_sync``.
 
+The top's core clock mux is the root of one tree for both levels. Its output reaches the top's registers, clock gates and SRAMs, and each partition's ``core_clk`` pin. Each partition's ``scan_clk`` pin takes the same clock through a ``dte_clock_gate`` that ``scan_mode`` opens, so the pin is low in the functional mode and carries ``scan_clk`` in the shift mode. In the shift mode, ``scan_clk`` thus reaches the core-domain registers of both levels along the paths that ``core_clk`` takes in the functional mode, with the partitions' own scan path (26 to 41 ps longer than their core path at SS) and the pin gate, which is taken one tree level earlier to make up for its own delay. The strobe and ring domains remain roots of their own in the shift mode, behind their muxes, and receive ``scan_clk`` 55 to 95 ps ahead of the core registers of their level at SS. Every scan chain hop between roots has a lockup latch.
+
 The crossings are:
 
 .. list-table::
@@ -165,7 +229,7 @@ Core clock tree budget, at SS with the 5% late derate and the port's driving cel
 Modes and resets
 ----------------
 
-Sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and ``scan_en`` are 1 by case analysis and ``scan_clk`` clocks every flop. There is no capture mode in this release.
+Sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and ``scan_en`` are 1 by case analysis and ``scan_clk`` clocks every flop. There is no capture mode in this release. ``scan_clk`` must be held low in the functional mode, and ``core_clk``, ``ring_clk`` and the strobes in the shift mode, since a clock mux moves its output edge by 7 to 12 ps when its unselected input toggles.
 
 The resets, their minimum lengths and what each clears are given in the Interface chapter (section Resets). The core reset is synchronized on both edges, so the state that it keeps (lock table, walker progress, buffer slots, core copies of configuration) never sees a partial update. Its synchronized assertion first stops every port and every state update, lets write launch issue every line of the write FIFO (each was answered when it entered), and clears the traffic state once the FIFO is empty, at least 12 cycles later. The minimum length of 96 cycles at a FIFO depth of 8 covers a full FIFO at 8 cycles a line, and the return of every outstanding read (``tRL + 8`` = 24 cycles), so the strobe-side pointers are released while the strobes are idle. Control flops take synchronous resets from these synchronizers, since ASAP7's scan flops have no asynchronous reset. Only the strobe-side write pointers, whose clock does not run during a reset, and the reset synchronizers themselves reset asynchronously.
 
