@@ -126,7 +126,7 @@ foreach port [get_ports {scan_in* scan_clk}] {
 # the clock ports are left free for their trees
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getName] in {core_clk ring_clk scan_clk} || [$net isDoNotTouch]} {
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in {core_clk ring_clk scan_clk} || [$net isDoNotTouch]} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -138,6 +138,12 @@ foreach bterm [$block getBTerms] {
 }
 estimate_parasitics -placement
 repair_design
+
+foreach name {VDD VSS} {
+  if {[[$block findNet $name] isDoNotTouch]} {
+    error "place: the supply net $name is kept from changes, and global connection would skip it"
+  }
+}
 
 # the write lanes are timed against forwarded clocks that have no tree yet, so timing repair leaves them out
 set write_lanes [get_ports {ch*_wr_dq* ch*_ca*}]
