@@ -154,7 +154,7 @@ The top's 4,764 um2 of cells (scan flip-flops counted) give 27 um by the second 
 
 Above the partitions the core keeps the partitions' keep-out of 1.08 um and then four rows (1.08 um) for the TSV ports' cells (Ports). The core height is the strip, the partition and these 2.16 um, 166.86 um, and the die adds the 1.08 um margin above and below.
 
-The die goal of at most 64,700 um2 is derived from these figures. Four partitions and three channels of 8.802 um give a core width of 376.542 um and a die width of 379.134 um. The strip, the partitions, their keep-out and the margins take 166.86 um of height, 63,262 um2, and the goal leaves 3.79 um of height above that, enough for the port rows of 2.16 um (64,081 um2) and about 1.6 um to spare. Channels up to the 10 um limit would add 3.6 um of width, 610 um2 at this height, which the goal also covers.
+The die goal of at most 64,700 um2 is derived from these figures. Four partitions and three channels of 8.802 um give a core width of 376.542 um and a die width of 379.134 um. The strip, the partitions and the die margins take 166.86 um of height, 63,262 um2, and the goal leaves 3.79 um of height above that, enough for the partitions' keep-out and the port rows, 2.16 um together (64,081 um2), with about 1.6 um to spare. Channels up to the 10 um limit would add 3.6 um of width, 610 um2 at this height, which the goal also covers.
 
 The bands carry the wiring that crosses the stack. The SRAMs block M1 to M4, so over them only M6 runs east to west, while the crossbar and the host ports join all four partitions to the stack and to the west edge. With bands of 8.64 and 5.4 um, global routing asked up to 139% of the routable tracks over the middle of the stack and detailed routing left 2,853 violations (run 09). Bands of 12.96 and 8.64 um, with the pin placement below, routed with none (run 10), until setup was also repaired on the global routes; the extra buffers then left 298 violations on M6 over the stack, and a crossbar band of 15.12 um routed clean again. The core margin is 1.296 um at the sides (a multiple of the 0.432 um grid) and 1.08 um at the top and bottom.
 
@@ -382,15 +382,20 @@ These figures come from the flow's own extraction of the partition built for thi
 Top clock tree
 ~~~~~~~~~~~~~~
 
-The top's trees are built in stage ``4_cts`` and routed in stage ``5_route`` of ``dte``, run by ``make cts-dte`` and ``make route-dte``. The partitions' ``core_clk`` pins hang on the port net, ahead of the top's own clock mux, while the top's flops and SRAMs sit behind that mux. The tree builder buffers the port net from a ``BUFx24`` root and builds the register tree behind the mux, with the settings of the partition: SLVT ``BUFx12f``, ``BUFx16f`` and ``BUFx24``, clock wires estimated on M5, a slew of 45 ps, 64 flops a leaf and a skew bound of 25 ps.
+The top's trees are built in stage ``4_cts`` and routed in stage ``5_route`` of ``dte``, run by ``make cts-dte`` and ``make route-dte``. One tree serves both levels. Its root is the top's core clock mux, which the stage places at the middle of its sinks, so that the branches to them part as late as they can; the way in from the ``core_clk`` port is common to every sink. The mux's net reaches the four partitions' ``core_clk`` pins, the four gates of their ``scan_clk`` pins, the gate of the ring's clock mux, and one ``BUFx24`` root of the top's own registers. The floorplan puts that root in, because a partition's pin must lead its registers by the partition's own insertion, while the tree builder balances sinks without it: behind the root, the top's register tree is built as a tree of its own, with the settings of the partition (SLVT ``BUFx12f``, ``BUFx16f`` and ``BUFx24``, clock wires estimated on M5, a slew of 45 ps, 64 flops a leaf and a skew bound of 25 ps).
 
-The SRAM clock pins (``rclk`` and ``wclk`` of all eight macros) are disconnected before the tree, because the tree builder would otherwise put them with the partitions on one macro tree. After the tree, each SRAM gets a ``BUFx12f`` of its own beside its pin edge, fed from the parent net of the nearest leaf buffer, so that it sits at the level of the flops and adds no load to their leaves.
+After the tree, four steps set the levels against each other:
 
-The partitions' views are written from the routed partition with its tree, so their arcs hold the partition's own insertion, and the partition clock pins are timed as propagated like any other sink. The tree builder reads that insertion from the views and builds the top's register tree later by about the same amount. The write lanes are left out of the top's repairs, since their window is set inside the partitions. After the tree a second session repairs hold in the shift mode as in the partition (see Repair and routing above). The TSV lanes, strobes and command buses are left as plain wires at the top: their ports stand right above the partition pins, where no cell can stand, and the partitions' own buffers sit at those pins. Port buffers and repair cells on these nets stood in the strip below in the first whole sign-off of the top and skewed the lanes by up to 120 ps (run 12), so the nets are kept from every repair, and the strobes get no tree at the top.
+* the partitions' ``core_clk`` pins are held within 6 ps of the latest, by ``BUFx4f`` delay cells in front of the early ones, since the tile handshake runs from one partition into another in one cycle
+* each gate of a partition's ``scan_clk`` pin is taken one tree level earlier, which makes up for the gate's own delay in the shift mode
+* the SRAM clock pins (``rclk`` and ``wclk`` of all eight macros), disconnected before the tree, each get a ``BUFx12f`` beside the pin edge, fed from the parent net of the nearest leaf of the top's register tree, which the stage finds by walking that tree from its root
+* ``BUFx24`` delay buffers go ahead of the top's root until the top's registers meet the partitions' registers on average at SS within half a buffer's delay; the partitions' registers are taken as their pin plus the partition's mean insertion of 233 ps
 
-``scan_clk`` runs from the west edge to the top's clock muxes beside the ``core_clk`` pin. The functional constraints hold it at 0, so no stage repaired it, and unbuffered its slew put about 3 ns into the shift-mode clock of every top register. It now gets a buffer at its pin, and after the tree ``scan_clk`` and ``scan_en`` are repaired for slew with their case analysis lifted.
+The write lanes are left out of the top's repairs, since their window is set inside the partitions, and the strobes get no tree at the top. After the tree a second session repairs hold in the shift mode as in the partition (see Repair and routing above). There the clock gates pass ``scan_clk`` with both ``scan_mode`` and ``scan_en`` at 1, which the timer reads as a gate that passes no rising edge, so both are freed for that session; they are static in the shift mode, so their own paths get no hold check.
 
-The figures below are late arrivals from the ``core_clk`` pin at the end of ``4_cts``, with the port's driving cell, placement estimates and the 5% derates (``reports/4_cts_insertion.txt``; SS columns are late arrivals and FF columns early ones). The partitions' flops are their pin arrival plus the partition's own insertion at SS (233.3 ps mean, 247.4 ps latest).
+``scan_clk`` runs from the west edge to the core clock mux. It gets a buffer at its pin, and after the tree ``scan_clk``, ``scan_en``, ``scan_mode`` and the scan inputs are repaired for slew with their case analysis lifted, with repeaters at most 80 um apart, since the scan inputs run across the strip to the far partitions.
+
+The figures below are late arrivals at SS and early ones at FF from the ``core_clk`` pin at the end of ``4_cts`` in the layout of run 17, with the port's driving cell, placement estimates and the 5% derates (``reports/4_cts_insertion.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -400,23 +405,25 @@ The figures below are late arrivals from the ``core_clk`` pin at the end of ``4_
      - FF
      - target
    * - partition ``core_clk`` pins, min to max (mean)
-     - 143.5 to 150.9 ps (147.3)
-     - 83.8 to 89.6 ps (86.8)
+     - 242.3 to 245.3 ps (243.8)
+     - 136.7 to 138.9 ps (137.8)
      - 280 ps at SS
    * - top flops, 6,264
-     - 361.2 to 371.3 ps (364.8)
-     - 203.3 to 211.3 ps (206.8)
+     - 469.0 to 481.3 ps (473.6)
+     - 273.8 to 284.8 ps (277.8)
      - at the partitions' flops
    * - SRAM clock pins, 16
-     - 371.9 to 379.0 ps (375.7)
-     - 210.3 to 215.4 ps (213.0)
+     - 480.7 to 489.2 ps (484.7)
+     - 280.6 to 288.5 ps (284.3)
      - at the partitions' flops
-   * - partitions' flops
-     - about 366 to 398 ps (381)
+   * - partitions' flops, pin plus the partition's insertion
+     - about 465 to 490 ps (477)
      -
      -
 
-The top's flops lead the partitions' flops by about 16 ps at SS. Global routing of the top now repairs setup as well as hold, because signals that cross the strip to all four partitions, such as ``tile_exit``, come out longer than placement estimated them (-62 ps before that repair, +30.2 ps after it). Detailed routing ends with no violation, and the flow reads +7.1 ps of setup and +15.6 ps of hold with the write lanes left out. The sign-off command's figures are in run 12.
+The core clock passes the mux and the partitions' level before the top's own tree, so the partitions' pins come about 96 ps later than when they hung on the port net ahead of the mux (run 12), and the top's registers with them. The flat figures of the whole tree are in the Flat timing chapter.
+
+Global routing repairs setup as well as hold, because signals that cross the strip to all four partitions come out longer than placement estimated them, and detailed routing reroutes from scratch the nets of any violation that further calls leave in place. An ECO stage (``5_3_eco``) then extracts the routed layout and repairs its last setup and hold misses with incremental routing. In run 17 the layout routed with no violation, and the flow read +38.4 ps of setup and +19.2 ps of hold with the write lanes left out, before and after the ECO. The sign-off command's figures are in run 19.
 
 Checks
 ------

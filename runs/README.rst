@@ -133,6 +133,33 @@ Each run that decided something has a record beside this table. Slacks are setup
      - 0
      - 0 (deck and router)
      - 5,934 (top cells)
+   * - 15
+     - ``dte``
+     - sign-off slack on corrected partition views
+     - -34.7 (write lanes through the views; all else met)
+     - not recorded
+     - -33.4 (write lanes)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - 17
+     - ``dte``
+     - detailed route and ECO, scan clock and port cells (layout F)
+     - +38.4 (flow, write lanes left out)
+     - 0
+     - +19.2
+     - 0
+     - 0 (router)
+     - not recorded
+   * - 18
+     - ``dte_channel``
+     - whole sign-off, SIGNOFF PASS
+     - +15.8
+     - 0
+     - +6.7
+     - 0
+     - 0 (deck and router)
+     - 6,235
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +194,11 @@ Each run that decided something has a record beside this table. Slacks are setup
      - the project's own measurements across the levels on the signed-off layouts
    * - ``14_make_signoff.rst``
      - ``make signoff`` from a fresh build folder
+   * - ``15_partition_views.rst``
+     - the cause of the views' short arcs, and the top timed on corrected views
+   * - ``16_view_check.rst``
+     - the partition's views against flat timing
+   * - ``17_top_scan_clock_port_cells.rst``
+     - the top's scan clock across the levels, its port cells and its ECO stage
+   * - ``18_partition_lanes.rst``
+     - the partition's write lanes, the tile handshake and the clock gate copies that were not taken
