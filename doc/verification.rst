@@ -31,7 +31,7 @@ Structure
      - ``dte_tb``
      - clocks and resets, the ring driver, conversion checks and the tests
 
-``core_clk`` takes its period from the plusarg ``+period_ns``. The bench samples the block's outputs 50 ps before each rising ``core_clk`` edge and drives its inputs 100 ps after it, so the bench works unchanged on a netlist without delays. ``ring_clk`` runs at 10 ns and ``scan_clk`` at 5 ns, with ``scan_en`` and ``scan_in`` held at 0. ``scan_mode`` is 0 except in one case of the resets run, where it rises during a power-on reset while ``scan_clk`` is stopped. ``scan_clk`` then gives two pulses, and every ``ch<c>_wr_clk`` must follow it inverted and no longer follow ``core_clk``. Two pulses are the most the read lanes allow, because the strobe roots follow ``scan_clk`` too, and a third edge would bring a beat that no READ asked for to the core side. Random choices come from the bench's own generator, seeded by ``+seed``, so a run repeats exactly in any simulator.
+``core_clk`` takes its period from the plusarg ``+period_ns``. The bench samples the block's outputs 50 ps before each rising ``core_clk`` edge and drives its inputs 100 ps after it, so the bench works unchanged on a netlist without delays. ``ring_clk`` runs at 10 ns and ``scan_clk`` at 5 ns, with ``scan_en`` and ``scan_in`` held at 0. ``scan_mode`` is 0 except in one case of the resets run, where it rises during a power-on reset while ``scan_clk`` is stopped. ``scan_clk`` then gives two pulses, and every ``ch<c>_wr_clk`` must follow it inverted and no longer follow ``core_clk``. Two pulses are the most the read lanes allow, because the strobe roots follow ``scan_clk`` too, and a third edge would bring a beat that no READ asked for to the core side. Random choices come from the bench's own generator, seeded by ``+seed``, so a run repeats exactly in one simulator. It does not repeat across simulators, which order some events of one time step differently: run ``random`` with seed 11 on the partition's sign-off netlist took 16,009 cycles in the four-state simulator and 15,818 in Verilator, with no error in either.
 
 Models
 ------
@@ -234,6 +234,11 @@ The partition's mutants check places each mutant in every copy of ``dte_channel`
    * - ``rtl/dte_reset_sync.sv:22``, ``u_ring_por_sync``
      - ``scan_mode`` stuck at 0 in ``scan_mode | stage2``
      - Not shown in the functional runs. The term only holds the synchronized reset released while ``scan_mode`` is high. The bench raises ``scan_mode`` only inside a power-on reset, which clears the ring registers again before its release, and the Specification chapter defines no function with it high, since this release has no capture mode.
+
+Gate-level runs
+---------------
+
+``make gatesim`` runs ``random`` with seeds 11 and 12 on the final netlists of both levels in the four-state simulator, with the kit's cell models and no delays, starting from unknown values; both pass, and ``make check-gatesim-fails`` shows the run failing on a netlist with one XOR gate turned into an XNOR. The kit's flop models are tables, and under Verilator a flop whose clock passes a cell (a clock mux, a clock gate or a tree buffer) takes the data that another flop launches on the same edge, which made the project's first gate-level runs fail on walker writes and read data (run 06). ``make gatesim`` therefore first runs a small case of flops behind a mux, a clock gate and eight buffers, which passes only where the simulator keeps the old value, and ``make check-gatesim-same-edge-fails`` shows that case failing under Verilator. The sign-off command's own gate-level check builds its cell models from Liberty as edge-triggered processes and does not meet the race.
 
 Readings of the Interface chapter
 ---------------------------------

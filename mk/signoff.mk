@@ -1,4 +1,6 @@
 SIGNOFF_OUT := $(BUILD)/signoff
+# --release for a release run, which allows no open item
+SIGNOFF_FLAGS ?=
 
 # the partition's whole run comes first, since the top's run judges the partition by it
 # a failed run does not stop the next one, and the verdicts are judged together at the end
@@ -7,7 +9,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
 	for step in signoff-dte_channel check-views-dte_channel check-views-fails signoff-dte signoff-timing \
-	  check-signoff-timing-fails signoff-physical check-signoff-physical-fails; do \
+	  check-signoff-timing-fails signoff-physical check-signoff-physical-fails gatesim check-gatesim-fails; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -16,12 +18,12 @@ signoff:
 
 signoff-dte_channel: $(CHANNEL_FINAL)/dte_channel.gds views-dte_channel
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/dte_channel.toml --out $(SIGNOFF_OUT)/dte_channel > $(SIGNOFF_OUT)/dte_channel.log 2>&1; \
+	signoff run signoff/dte_channel.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dte_channel > $(SIGNOFF_OUT)/dte_channel.log 2>&1; \
 	  status=$$?; tail -n 3 $(SIGNOFF_OUT)/dte_channel.log; exit $$status
 
 signoff-dte: $(TOP_FINAL)/dte.gds
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/dte.toml --out $(SIGNOFF_OUT)/dte > $(SIGNOFF_OUT)/dte.log 2>&1; \
+	signoff run signoff/dte.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dte > $(SIGNOFF_OUT)/dte.log 2>&1; \
 	  status=$$?; tail -n 3 $(SIGNOFF_OUT)/dte.log; exit $$status
 
 signoff-verdicts:
