@@ -45,7 +45,7 @@ set_output_delay {*}$scan -min 0 [all_outputs]
 # they pass scan_clk, while the functional clock ports reach their other inputs as data, so their clock gating checks
 # are not real
 set clock_muxes {}
-set nets [get_nets -of_objects [get_ports scan_mode]]
+set nets [get_nets scan_mode]
 while {[llength $nets]} {
   set next {}
   foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
