@@ -1,18 +1,10 @@
 # scan clock
 # scan_clk reaches every core-domain register of both levels through the top's core clock mux and tree, and each
 # partition's clock and scan clock pins with it. The partitions' views are written in the functional mode, so their
-# core_clk arcs stand in for the shift mode's, and their strobe and ring registers, which the views clock from the
-# rd_dqs and ring_clk pins, take a copy of scan_clk whose source is that partition's own scan clock pin
+# core_clk arcs stand in for the shift mode's
 create_clock -name scan_clk -period 5000 [get_ports scan_clk]
-foreach partition [get_cells -filter "ref_name =~ dte_channel*" u_channel*] {
-  set name [get_name $partition]
-  create_generated_clock -name scan_clk_$name -source [get_pins $name/scan_clk] -master_clock scan_clk -divide_by 1 \
-    [get_pins "$name/rd_dqs* $name/ring_clk"]
-}
 
-# margins
-set_clock_uncertainty -setup 25 [all_clocks]
-set_clock_uncertainty -hold 10 [all_clocks]
+# derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
@@ -23,8 +15,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # shift mode: every clock mux selects scan_clk and every scan mux its scan input
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
-# core_clk is held low in this mode; ring_clk and the strobes are not held here, since the copies of scan_clk for the
-# partition views start behind them
+# core_clk is held low in this mode; ring_clk and the strobes are not held here, since scan_clk also starts at the
+# partition pins behind them
 set_case_analysis 0 [get_ports core_clk]
 
 # port drivers and loads
@@ -32,6 +24,32 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
+
+# scan_clk at the partitions' strobe and ring pins
+# a view clocks a partition's strobe and ring registers from those pins, while in this mode they run on scan_clk
+# from the partition's scan clock pin, which the tree reaches with its core_clk pin; so those pins are further sources
+# of scan_clk, with the arrival at that partition's core_clk pin as their source latency once the tree stands
+set partition_arrivals {}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks scan_clk]
+  foreach partition [get_cells -filter "ref_name =~ dte_channel*" u_channel*] {
+    set pin [get_pins [get_full_name $partition]/core_clk]
+    if {![catch {list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]} arrival]
+        && [string is double -strict [lindex $arrival 0]] && [string is double -strict [lindex $arrival 1]]} {
+      dict set partition_arrivals [get_full_name $partition] $arrival
+    }
+  }
+}
+create_clock -name scan_clk -period 5000 [concat [get_ports scan_clk] [get_pins {u_channel*/rd_dqs* u_channel*/ring_clk}]]
+dict for {partition arrival} $partition_arrivals {
+  set sources [get_pins "$partition/rd_dqs* $partition/ring_clk"]
+  set_clock_latency -source -clock [get_clocks scan_clk] -early [lindex $arrival 0] $sources
+  set_clock_latency -source -clock [get_clocks scan_clk] -late [lindex $arrival 1] $sources
+}
+
+# margins
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
 
 # every port against the scan clock, the forwarded write clocks too
 set scan [at_mean_arrival scan_clk]
@@ -41,16 +59,16 @@ set_input_delay {*}$scan -min 0 $inputs
 set_output_delay {*}$scan -max 2000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
 
-# the clock muxes and the scan clock gates are the loads of scan_mode behind the port and its buffers; in this mode
-# they pass scan_clk, while the functional clock ports reach their other inputs as data, so their clock gating checks
-# are not real
+# the clock muxes and the scan clock gates are the loads of scan_mode behind the port and its buffers and delay
+# cells; in this mode they pass scan_clk, while the functional clock ports reach their other inputs as data, so their
+# clock gating checks are not real
 set clock_muxes {}
 set nets [get_nets scan_mode]
 while {[llength $nets]} {
   set next {}
   foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
-    if {[string match BUF* [get_property $cell ref_name]]} {
+    if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
       lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
     } else {
       lappend clock_muxes $cell

@@ -152,9 +152,9 @@ The strip below the partitions is the higher of two figures, rounded up to an ev
 
 The top's 4,764 um2 of cells (scan flip-flops counted) give 27 um by the second figure, so the SRAM stack sets the strip at 59.94 um.
 
-Above the partitions the core keeps the partitions' keep-out of 1.08 um and then four rows (1.08 um) for the TSV ports' cells (Ports). The core height is the strip, the partition and these 2.16 um, 166.86 um, and the die adds the 1.08 um margin above and below.
+The partitions stand flush with the top of the core, and the die adds the 1.08 um margin above and below, so the die is 166.86 um high.
 
-The die goal of at most 64,700 um2 is derived from these figures. Four partitions and three channels of 8.802 um give a core width of 376.542 um and a die width of 379.134 um. The strip, the partitions and the die margins take 166.86 um of height, 63,262 um2, and the goal leaves 3.79 um of height above that, enough for the partitions' keep-out and the port rows, 2.16 um together (64,081 um2), with about 1.6 um to spare. Channels up to the 10 um limit would add 3.6 um of width, 610 um2 at this height, which the goal also covers.
+The die goal of at most 64,700 um2 is derived from these figures. Four partitions and three channels of 8.802 um give a core width of 376.542 um and a die width of 379.134 um. The strip, the partitions and the die margins take 166.86 um of height, 63,262 um2, and the goal leaves 3.79 um of height above that, enough for the partitions' keep-out and four rows of port cells above them, 2.16 um together (64,081 um2). Channels up to the 10 um limit would add 3.6 um of width, 610 um2 at this height, which the goal also covers.
 
 The bands carry the wiring that crosses the stack. The SRAMs block M1 to M4, so over them only M6 runs east to west, while the crossbar and the host ports join all four partitions to the stack and to the west edge. With bands of 8.64 and 5.4 um, global routing asked up to 139% of the routable tracks over the middle of the stack and detailed routing left 2,853 violations (run 09). Bands of 12.96 and 8.64 um, with the pin placement below, routed with none (run 10), until setup was also repaired on the global routes; the extra buffers then left 298 violations on M6 over the stack, and a crossbar band of 15.12 um routed clean again. The core margin is 1.296 um at the sides (a multiple of the 0.432 um grid) and 1.08 um at the top and bottom.
 
@@ -169,10 +169,8 @@ The bands carry the wiring that crosses the stack. The SRAMs block M1 to M4, so 
      - 8.802 um
    * - strip height
      - 59.94 um
-   * - port rows above the partitions' keep-out
-     - 4 rows, 1.08 um
    * - die
-     - 379.134 x 169.020 um, 64,081 um2
+     - 379.134 x 166.860 um, 63,262 um2
 
 SRAMs
 ~~~~~
@@ -203,7 +201,7 @@ Ports
      - west, M4
      - spread over the strip's height
 
-Each TSV port (``rd_dq``, ``rd_dqs``, ``rd_trim``, ``wr_dq``, ``wr_clk``, ``ca`` of every channel, 788 ports) has a port cell of its own, a ``BUFx2_ASAP7_75t_R``, in the port rows between the port and its partition pin. The cell stands on the port's track in the lowest port row, so that every bit of a lane, its strobe and its forwarded clock have the same cell and the same wires: M5 down from the port, the cell, and M5 on down to the pin. Where a tap or an end cap takes that site, the cell stands on the nearest free site, one to six sites aside. The port cells, their nets and the partition pins are kept from repair. The port rows hold nothing else: a placement blockage keeps global placement out of them, and the power grid has no M5 straps there over the partitions, so that M5 is free for the lanes. Their rails are fed from the straps in the channels and at the ends of the core.
+The TSV lanes, strobes, trim codes and command buses run as plain wires from their ports straight down to the partition pins 1.08 um below them, where no row can hold a cell, and each such pin has the partition's own port buffer or lane driver. A port buffer of a trim code, placed in the strip below the partitions, took the code twice across the partition and missed setup by 25 ps (run 17). They are kept from every repair, and the strobes get no tree at the top. Port cells at the top were built in run 17: four rows above the partitions' keep-out, with one ``BUFx2_ASAP7_75t_R`` a port on the port's own track, the die 2.16 um higher, and no M5 straps in those rows over the partitions so that M5 stayed free for the lanes. Their rails, fed only through the channels between the partitions and at the ends of the core, dropped by up to 18% in the sign-off's static IR analysis, so the rows were taken out again and the port cells stay open (``signoff/pending``). A second attempt would need M2 to M7 connections in those rows over the partitions.
 
 Every other port has a port buffer, which is also kept from repair, so that no port meets logic directly. The clock ports are left free for their trees.
 

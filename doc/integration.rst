@@ -6,7 +6,7 @@ The logic die carries four copies of ``dte``, one for each quadrant of four DRAM
 Outline
 -------
 
-The outline is the one that the Floorplan and power grid chapter (section Top, Size) derives and that the release's abstract ``dte.lef`` states. In the layouts of this release the die is 379.134 x 169.020 um (64,080.9 um2, run 17), against the specification's limit of 64,700 um2. The four partitions stand in a row 2.16 um below the north edge, 96.336 um apart, with four rows of the TSV ports' cells above their keep-out, and the strip below them, 59.94 um high, holds the eight SRAMs, the crossbar, the walker, the lock table and the host ports.
+The outline is the one that the Floorplan and power grid chapter (section Top, Size) derives and that the release's abstract ``dte.lef`` states. In the layouts of this release the die is 379.134 x 166.860 um (63,262.3 um2, run 19), against the specification's limit of 64,700 um2. The four partitions stand in a row along the north edge, 96.336 um apart, and the strip below them, 59.94 um high, holds the eight SRAMs, the crossbar, the walker, the lock table and the host ports.
 
 The eight SRAMs are ``fakeregfile_128x64`` macros of the platform. They have an abstract and a typical timing view only, so their cells are empty in the block's GDS, and timing into and out of them is an estimate (Timing constraints chapter, section Clocks).
 
@@ -39,7 +39,7 @@ Every signal pin is on a track of its layer at the die edge. The east edge has n
      - ``ring_clk``, ``ring_rst_n``, ``ring_si``, ``ring_so``, ``ring_capture``, ``ring_shift``, ``ring_update``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[0]`` to ``[35]``, ``scan_out[0]`` to ``[35]``, 82 pins
      - in that order from the south, spread over the strip from y = 1.08 to 61.02 um
 
-A channel's span holds four lane windows of 21.88 um, lane 0 at the west end. Each window holds, from west to east, ``rd_dq[18l]`` to ``[18l+17]`` and ``rd_dqs[l]``, ``wr_dq[18l]`` to ``[18l+17]`` and ``wr_clk[l]``, and ``rd_trim[5l]`` to ``[5l+4]``, and lane 0's window ends with ``ca[0]`` to ``[24]``. Each TSV port stands 3.24 um above the partition pin that it feeds, within 0.1 um of it in x, and between them stands the port's own cell, a ``BUFx2_ASAP7_75t_R`` on the same track, so that every bit of a lane, its strobe and its forwarded clock pass the same cell and the same wires. The channels of 8.802 um between the partitions hold no pins.
+A channel's span holds four lane windows of 21.88 um, lane 0 at the west end. Each window holds, from west to east, ``rd_dq[18l]`` to ``[18l+17]`` and ``rd_dqs[l]``, ``wr_dq[18l]`` to ``[18l+17]`` and ``wr_clk[l]``, and ``rd_trim[5l]`` to ``[5l+4]``, and lane 0's window ends with ``ca[0]`` to ``[24]``. Each TSV port stands 1.08 um above the partition pin that it feeds, within 0.1 um of it in x, and no cell of the top lies between them: the partition's own buffer or lane driver serves the port. The channels of 8.802 um between the partitions hold no pins.
 
 TSV lanes and the strobe trim cells
 -----------------------------------
@@ -134,7 +134,7 @@ The flat timing of run 13 takes the tree at SS only, so the insertion through th
 Strobes and forwarded clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A read strobe rises once for each beat, at any phase to ``core_clk``, and every rising edge writes a beat into its lane's FIFO. The top carries each strobe through its port cell to the partition pin below it, with no tree, and inside the partition it reaches the lane's 148 capture flip-flops within 2.1 ps at SS and 2.2 ps at FF (run 13).
+A read strobe rises once for each beat, at any phase to ``core_clk``, and every rising edge writes a beat into its lane's FIFO. The top carries each strobe as a plain wire from its pin to the partition pin below it, and inside the partition it reaches the lane's 148 capture flip-flops within 2.1 ps at SS and 2.2 ps at FF (run 13).
 
 Each write lane and its forwarded clock leave the partition from one leaf of its core clock tree. At the pins, every ``ch<c>_wr_dq`` bit of lane ``l`` and every ``ch<c>_ca`` bit with lane 0 switch within 60 ps of the falling edge of ``ch<c>_wr_clk[l]``, and the core dies sample them on the rising edge half a period later. Flat, the lanes lie between -37.6 and +24.0 ps at SS and between -19.3 and +7.4 ps at FF (run 13). The figures of each lane are in the Hand-off table chapter. The forwarded clocks need no balancing with ``core_clk`` at the chip, since the core dies see each lane's clock and data together.
 

@@ -1,7 +1,7 @@
 Run 17: the top's scan clock, port cells and ECO stage
 ======================================================
 
-The top was rebuilt six times in this run, each time from the stage that changed, on the partition views of run 15 and then on the partition of run 18. The runs are named A to F below; F is the layout of this release.
+The top was rebuilt eight times in this run, each time from the stage that changed, on the partition views of run 15 and then on the partition of run 18. The runs are named A to H below; H, which is F without the port cells, is the layout of this release.
 
 Scan clock across the levels
 ----------------------------
@@ -41,6 +41,14 @@ Three delay buffers stand ahead of the top's own root, so that its registers mee
 Port cells
 ----------
 
-Each of the 788 TSV ports has a ``BUFx2_ASAP7_75t_R`` on its own track in four rows above the partitions' keep-out, all but one right under its port (one stands beside a tap). The die grew from 166.860 to 169.020 um, 64,081 um2 against the goal of 64,700 um2. In run B two host ports had lost their port buffers to repair, so every port buffer and port net is now kept from it.
+In layouts F and G each of the 788 TSV ports had a ``BUFx2_ASAP7_75t_R`` on its own track in four rows above the partitions' keep-out, all but one right under its port (one stood beside a tap), and the die grew from 166.860 to 169.020 um, 64,081 um2 against the goal of 64,700 um2. To keep M5 free for the lanes, those rows had no M5 straps over the partitions, so their rails were fed only through the channels between the partitions and at the core's ends. The whole sign-off of layout G (with ``--record``) then failed its static IR check:
 
-Not run here: the whole sign-off and the flat timing of layout F, which follow in the release run (run 19).
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1064 s
+           fail drop/VDD: 18.09 % (at most 2), 127 mV at ch3_wr_clk3_port_cell (375.057, 167.13)
+           fail drop/VSS: 16.228 % (at most 2), 114 mV at ch0_rd_dq0_port_cell (1.539, 166.86)
+
+The port cells near a channel saw 1 to 3% and those at the ends of the core up to 18%. The rows were taken out again (layout H), and the port cells stay open. The same run found that the loop keeping port buffers from repair had also marked the supply nets, so that global connection skipped every cell added later (1,853,890 supply pins of fill cells and late buffers on no net), and that the shift constraints used a search from a port that only the router reads; both were fixed before layout H. In layout B two host ports had lost their port buffers to repair, so every port buffer and port net is now kept from it.
+
+Not run here: the whole sign-off and the flat timing of layout H, which are those of the release run (run 19).

@@ -10,8 +10,6 @@ set strip_utilization 0.55
 set crossbar_band 15.12
 set host_band 8.64
 set tap_distance 25
-# rows for the TSV ports' cells above the partitions' halo
-set port_rows 4
 set row_minimum_width 14
 
 # macros
