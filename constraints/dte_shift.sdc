@@ -27,25 +27,9 @@ source /opt/signoff/sdc.tcl
 
 # scan_clk at the partitions' strobe and ring pins
 # a view clocks a partition's strobe and ring registers from those pins, while in this mode they run on scan_clk
-# from the partition's scan clock pin, which the tree reaches with its core_clk pin; so those pins are further sources
-# of scan_clk, with the arrival at that partition's core_clk pin as their source latency once the tree stands
-set partition_arrivals {}
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [get_clocks scan_clk]
-  foreach partition [get_cells -filter "ref_name =~ dte_channel*" u_channel*] {
-    set pin [get_pins [get_full_name $partition]/core_clk]
-    if {![catch {list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]} arrival]
-        && [string is double -strict [lindex $arrival 0]] && [string is double -strict [lindex $arrival 1]]} {
-      dict set partition_arrivals [get_full_name $partition] $arrival
-    }
-  }
-}
+# from the partition's scan clock pin, so those pins are further sources of scan_clk; they start at the clock's edge,
+# ahead of the arrival at the partition's scan clock pin, which the flat timing across the levels counts in full
 create_clock -name scan_clk -period 5000 [concat [get_ports scan_clk] [get_pins {u_channel*/rd_dqs* u_channel*/ring_clk}]]
-dict for {partition arrival} $partition_arrivals {
-  set sources [get_pins "$partition/rd_dqs* $partition/ring_clk"]
-  set_clock_latency -source -clock [get_clocks scan_clk] -early [lindex $arrival 0] $sources
-  set_clock_latency -source -clock [get_clocks scan_clk] -late [lindex $arrival 1] $sources
-}
 
 # margins
 set_clock_uncertainty -setup 25 [all_clocks]

@@ -1,7 +1,7 @@
 Run 17: the top's scan clock, port cells and ECO stage
 ======================================================
 
-The top was rebuilt eight times in this run, each time from the stage that changed, on the partition views of run 15 and then on the partition of run 18. The runs are named A to H below; H, which is F without the port cells, is the layout of this release.
+The top was rebuilt nine times in this run, each time from the stage that changed, on the partition views of run 15 and then on the partition of run 18. The runs are named A to I below; I, which is F without the port cells and with the trim codes as plain wires, is the layout of this release.
 
 Scan clock across the levels
 ----------------------------
@@ -49,6 +49,6 @@ In layouts F and G each of the 788 TSV ports had a ``BUFx2_ASAP7_75t_R`` on its 
            fail drop/VDD: 18.09 % (at most 2), 127 mV at ch3_wr_clk3_port_cell (375.057, 167.13)
            fail drop/VSS: 16.228 % (at most 2), 114 mV at ch0_rd_dq0_port_cell (1.539, 166.86)
 
-The port cells near a channel saw 1 to 3% and those at the ends of the core up to 18%. The rows were taken out again (layout H), and the port cells stay open. The same run found that the loop keeping port buffers from repair had also marked the supply nets, so that global connection skipped every cell added later (1,853,890 supply pins of fill cells and late buffers on no net), and that the shift constraints used a search from a port that only the router reads; both were fixed before layout H. In layout B two host ports had lost their port buffers to repair, so every port buffer and port net is now kept from it.
+The port cells near a channel saw 1 to 3% and those at the ends of the core up to 18%. The rows were taken out again (layout H), and the port cells stay open. In layout H the trim codes' port buffers, placed in the strip below the partitions, took each code twice across its partition and missed setup by up to 25 ps; in layout I the trim codes are plain wires like the other TSV nets, and the flow read +33.1 ps of setup and +18.4 ps of hold after the ECO, with no routing violation. The same run found that the loop keeping port buffers from repair had also marked the supply nets, so that global connection skipped every cell added later (1,853,890 supply pins of fill cells and late buffers on no net), and that the shift constraints used a search from a port that only the router reads; both were fixed before layout H. In layout B two host ports had lost their port buffers to repair, so every port buffer and port net is now kept from it.
 
-Not run here: the whole sign-off and the flat timing of layout H, which are those of the release run (run 19).
+Not run here: the whole sign-off and the flat timing of layout I, which are those of the release run (run 19).

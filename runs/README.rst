@@ -144,10 +144,10 @@ Each run that decided something has a record beside this table. Slacks are setup
      - not recorded
    * - 17
      - ``dte``
-     - detailed route and ECO, scan clock and port cells (layout F)
-     - +38.4 (flow, write lanes left out)
+     - detailed route and ECO, scan clock across the levels (layout I)
+     - +33.1 (flow, write lanes left out)
      - 0
-     - +19.2
+     - +18.4
      - 0
      - 0 (router)
      - not recorded

@@ -34,7 +34,7 @@ proc report_slack {label} {
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
 }
 
-# the last misses of the routed layout, repaired on its extracted wires
+# the last misses of the routed layout, slew among them, repaired on its extracted wires
 # only cells that the repair adds, resizes or moves lose their wires and are routed again
 set spef $flow_results/5_3_eco.spef
 extract_wires $spef
@@ -50,6 +50,7 @@ foreach inst [$block getInsts] {
 source $::env(REPAIR_OPTIONS)
 tool_repair_effort $eco_area_per_period
 global_route -start_incremental
+repair_design -slew_margin $design_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
