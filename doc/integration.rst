@@ -311,8 +311,6 @@ Open items
 
 The release leaves these items open, each listed with its figures among the pending items of the sign-off:
 
-* Through the partitions' views the top reads its write lanes up to 17.1 ps outside their window at SS (run 12). Flat, every lane lies inside it (run 13).
-* In the shift mode, the ports that the partitions drive change up to 258.8 ps before the mean ``scan_clk`` arrival from which their budget counts (run 12, 174.7 ps flat in run 13), because the partitions' scan clock is not balanced to the top's.
-* Flat, setup misses by up to 186.1 ps at SS on the trim codes and by up to 161.7 ps on each partition's walker handshake, which the partitions' views do not show (run 13). The cause is not found.
-* The 692 ports of the TSV lanes, strobes and command buses meet the partitions' own port buffers and lane drivers and have no buffer of the top's.
-* The cell counts stand over the specification's first estimates (Specification chapter, section Size).
+* Through the partitions' views the top's sign-off reads its write lanes up to 10.2 ps outside their window at SS, since a view cannot credit the clock path that a lane's data and forwarded clock share inside the partition (Timing constraints chapter, section Write lanes through the partition's views). Flat, every lane lies inside its window at SS and FF (run 19, and the per-lane table).
+* The 788 ports of the TSV lanes, strobes, trim codes and command buses meet the partitions' own port buffers and lane drivers and have no cell of the top's. Port cells in rows above the partitions were built and taken out again, since those rows' rails dropped by up to 18% (run 17).
+* Counted with the clock gates' clock pins, the core clock's spread is over its 100 ps bar, because each gate stands ahead of its own subtree (run 19).

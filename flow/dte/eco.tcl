@@ -50,7 +50,18 @@ foreach inst [$block getInsts] {
 source $::env(REPAIR_OPTIONS)
 tool_repair_effort $eco_area_per_period
 global_route -start_incremental
-repair_design -slew_margin $design_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+
+# slew and load on the extracted wires, then setup again for what that cost; the scan ports' nets, which the
+# functional constraints hold constant, are freed for it as in the clock tree stage, so that their repeaters are
+# kept and repaired like any other
+unset_case_analysis [get_ports {scan_clk scan_en scan_mode scan_in*}]
+repair_design -slew_margin $design_slew_margin -max_wire_length $scan_wire_length
+read_sdc $::env(SDC)
+delete_clock [get_clocks scan_clk]
+set_propagated_clock [all_clocks]
+set_false_path -to $write_lanes
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
