@@ -89,7 +89,7 @@ set m6_adjustment 0.35
 set route_calls 5
 set route_setup_margin 25
 set route_hold_margin 2
-set eco_setup_margin 5
+set eco_setup_margin 15
 set eco_hold_margin 3
 # area in percent that the ECO may spend for one percent of the period
 set eco_area_per_period 20
