@@ -1,20 +1,20 @@
 name,figure,value
 dte,bench_cycles_per_tile,16
 dte,bench_read_latency_cycles,6.98
-dte,cell_area_um2,5933.58
+dte,cell_area_um2,6039.84
 dte,core_area_um2,22163.3
 dte,die_area_um2,63262.3
 dte,excepted_endpoints,7365
-dte,exceptions,19
-dte,hold_slack_ns,-0.258754
+dte,exceptions,21
+dte,hold_slack_ns,-0.009062
 dte,max_delays_ns,0.8889
 dte,multicycles,-1
 dte,period_ns,0.8889
-dte,power_mw,110.139
-dte,setup_slack_ns,-0.017075
-dte,synth_cells,30719
+dte,power_mw,110.868
+dte,setup_slack_ns,-0.010177
+dte,synth_cells,30642
 dte,timed_endpoints,30520
-dte,wire_length_um,451402
+dte,wire_length_um,435031
 dte_channel,bench_cycles_per_tile,16
 dte_channel,bench_read_latency_cycles,6.98
 dte_channel,cell_area_um2,6266.5
