@@ -127,7 +127,7 @@ The specification bounds the core clock's insertion through the hierarchy at 595
      - 418.4
      - 383.0
 
-The latest sink is 418.4 ps against the bound of 595 ps, and the spread 51.5 ps against 100 ps. The partitions' clock pins are reached in 147.4 to 150.5 ps. A driver weaker than ``BUFx4`` or a longer wire to the pin adds its delay to every sink alike.
+The latest sink is 418.4 ps against the bound of 595 ps, and the spread 51.5 ps against 100 ps. The partitions' clock pins are reached in 147.4 to 150.5 ps. Since the scan clock rebuild of this release the partitions' pins hang behind the core clock mux, and in the layouts of release 1.0 the flat run gives 238.8 to 244.7 ps to the partition pins, 245.3 ps from a pin to its flops, and a latest register or SRAM sink of 490.0 ps at SS (run 19); the flow puts the partition pins at 136.7 to 138.9 ps and the top's registers at 273.8 to 284.8 ps at FF, early (run 17). The spread over every counted sink is open (Open items). A driver weaker than ``BUFx4`` or a longer wire to the pin adds its delay to every sink alike.
 
 The flat timing of run 13 takes the tree at SS only, so the insertion through the hierarchy at FF has not been measured, and the final runs of the release are to give it. The sign-off command, which times the top on the partitions' views, reads a mean arrival at the top's registers of 248.0 ps at FF against 368.4 ps at SS (run 12). The flow's estimates after the top's clock tree put the partitions' clock pins at 83.8 to 89.6 ps and the top's registers at 203.3 to 211.3 ps at FF, and the partition's own insertion at 152.6 to 175.6 ps (Floorplan and power grid chapter, sections Results and Top clock tree).
 

@@ -160,6 +160,15 @@ Each run that decided something has a record beside this table. Slacks are setup
      - 0
      - 0 (deck and router)
      - 6,235
+   * - 19
+     - both
+     - release 1.0: partition SIGNOFF PASS at the release bars; top fails only its open items
+     - partition +15.8; top -10.2 (write lanes through the views), all else met
+     - 
+     - partition +6.7; top -9.1 (write lanes)
+     - 0
+     - 0 (deck and router)
+     - 6,235 and 6,040
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +211,5 @@ Each run that decided something has a record beside this table. Slacks are setup
      - the top's scan clock across the levels, its port cells and its ECO stage
    * - ``18_partition_lanes.rst``
      - the partition's write lanes, the tile handshake and the clock gate copies that were not taken
+   * - ``19_release.rst``
+     - release 1.0 from a clean checkout and a fresh build folder
