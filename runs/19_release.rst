@@ -36,4 +36,4 @@ The project's own measurements (``make signoff-timing``, ``signoff-physical``, `
    SLVT 2.7% partition, 7.7% top, 3.9% over the die; IR summed 0.36% VDD, 0.33% VSS: PASS
    gate-level random runs of both levels in the simulator: PASS, and the damaged netlist fails
 
-The flat functional setup misses of run 13 (-186.1 ps) are gone. Shift-mode hold flat still misses on about 2,600 endpoints, the worst (-55.9 ps) at the write lanes' outputs: the lane trunk of run 18 clocks their launch flops ahead of the mean scan clock arrival from which the outputs' hold counts in the shift mode, and the top's sign-off does not see it, since it times the shift mode on the partitions' functional views. The flat tree count takes in the partitions' strobe and ring registers, which was not diagnosed. ``make handoff`` built and read back all hand-off files and wrote the manifest; the block's Liberty read +1.9 ps and +4.3 ps at TT and +7.7 and +10.5 ps at FF for the write lanes, -10.9 and -9.8 ps at SS. ``make check-views-dte`` failed at SS, TT and FF on 16 of the block's pins each, by up to 9.6 ps at SS (``scan_out[4]``, view 817.2 ps against 826.8 ps flat); the block's views were not corrected in this release. ``make check-handoff-fails`` passed. Every hand-off file is stamped with the commit and ``-dirty``, because the clone's ``build`` link was an untracked file. Not run: ``signoff run --release`` as a separate command after ``make signoff``, since ``make signoff`` ran both levels' sign-off at the release bars; CI, which the landing runs.
+The flat functional setup misses of run 13 (-186.1 ps) are gone. Shift-mode hold flat still misses on about 2,600 endpoints, the worst (-55.9 ps) at the write lanes' outputs: the lane trunk of run 18 clocks their launch flops ahead of the mean scan clock arrival from which the outputs' hold counts in the shift mode, and the top's sign-off does not see it, since it times the shift mode on the partitions' functional views. The flat tree count takes in the partitions' strobe and ring registers, which was not diagnosed. ``make handoff`` built and read back all hand-off files and wrote the manifest; the block's Liberty read +1.9 ps and +4.3 ps at TT and +7.7 and +10.5 ps at FF for the write lanes, -10.9 and -9.8 ps at SS. ``make check-views-dte`` failed at SS, TT and FF on 16 of the block's pins each, by up to 9.6 ps at SS (``scan_out[4]``, view 817.2 ps against 826.8 ps flat); the block's views were not corrected in this release. ``make check-handoff-fails`` passed. Every hand-off file is stamped with the commit and ``-dirty``, because ``make signoff`` had rewritten the lane table in ``doc/`` of the checkout with the release's figures before ``make handoff`` stamped the views. Not run: ``signoff run --release`` as a separate command after ``make signoff``, since ``make signoff`` ran both levels' sign-off at the release bars; CI, which the landing runs.
