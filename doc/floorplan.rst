@@ -152,9 +152,9 @@ The strip below the partitions is the higher of two figures, rounded up to an ev
 
 The top's 4,764 um2 of cells (scan flip-flops counted) give 27 um by the second figure, so the SRAM stack sets the strip at 59.94 um.
 
-The partitions stand flush with the top of the core, and the die adds the 1.08 um margin above and below, so the die is 166.86 um high.
+Above the partitions stand their keep-out of 1.08 um and four rows of port cells (Ports), 2.16 um together, and the die adds the 1.08 um margin above and below, so the die is 169.02 um high.
 
-The die goal of at most 64,700 um2 is derived from these figures. Four partitions and three channels of 8.802 um give a core width of 376.542 um and a die width of 379.134 um. The strip, the partitions and the die margins take 166.86 um of height, 63,262 um2, and the goal leaves 3.79 um of height above that, enough for the partitions' keep-out and four rows of port cells above them, 2.16 um together (64,081 um2). Channels up to the 10 um limit would add 3.6 um of width, 610 um2 at this height, which the goal also covers.
+The die goal of at most 64,700 um2 is derived from these figures. Four partitions and three channels of 8.802 um give a core width of 376.542 um and a die width of 379.134 um. The strip, the partitions and the die margins take 166.86 um of height, 63,262 um2, and the goal leaves 3.79 um of height above that, enough for the partitions' keep-out and four rows of port cells above them, 2.16 um together, which give the die of 379.134 x 169.020 um (64,081 um2). Channels up to the 10 um limit would add 3.6 um of width, 610 um2 at this height, which the goal also covers.
 
 The bands carry the wiring that crosses the stack. The SRAMs block M1 to M4, so over them only M6 runs east to west, while the crossbar and the host ports join all four partitions to the stack and to the west edge. With bands of 8.64 and 5.4 um, global routing asked up to 139% of the routable tracks over the middle of the stack and detailed routing left 2,853 violations (run 09). Bands of 12.96 and 8.64 um, with the pin placement below, routed with none (run 10), until setup was also repaired on the global routes; the extra buffers then left 298 violations on M6 over the stack, and a crossbar band of 15.12 um routed clean again. The core margin is 1.296 um at the sides (a multiple of the 0.432 um grid) and 1.08 um at the top and bottom.
 
@@ -170,7 +170,7 @@ The bands carry the wiring that crosses the stack. The SRAMs block M1 to M4, so 
    * - strip height
      - 59.94 um
    * - die
-     - 379.134 x 166.860 um, 63,262 um2
+     - 379.134 x 169.020 um, 64,081 um2
 
 SRAMs
 ~~~~~
@@ -201,7 +201,7 @@ Ports
      - west, M4
      - spread over the strip's height
 
-The TSV lanes, strobes, trim codes and command buses run as plain wires from their ports straight down to the partition pins 1.08 um below them, where no row can hold a cell, and each such pin has the partition's own port buffer or lane driver. A port buffer of a trim code, placed in the strip below the partitions, took the code twice across the partition and missed setup by 25 ps (run 17). They are kept from every repair, and the strobes get no tree at the top. Port cells at the top were built in run 17: four rows above the partitions' keep-out, with one ``BUFx2_ASAP7_75t_R`` a port on the port's own track, the die 2.16 um higher, and no M5 straps in those rows over the partitions so that M5 stayed free for the lanes. Their rails, fed only through the channels between the partitions and at the ends of the core, dropped by up to 18% in the sign-off's static IR analysis, so the rows were taken out again and the port cells stay open (``signoff/pending``). A second attempt would need M2 to M7 connections in those rows over the partitions.
+Each of the 788 TSV ports (lanes, strobes, trim codes and command buses) has a port cell of the top, a ``BUFx2_ASAP7_75t_R`` in four rows of port cells between the partitions' keep-out and the core's north edge. The cell stands right under its port, on the port's own M5 track, in the lowest row with a free site there (one cell in the release stands one site aside, beside a tap), so that the data, strobe and forwarded clock bits of a lane have the same cell and the same short wires, port to cell to partition pin. The cells and their nets are placed by script in the placement stage, a placement blockage keeps every other cell out of those rows, and they are kept from every repair. The strobes get no tree at the top. A port buffer of a trim code placed in the strip below the partitions instead took the code twice across the partition and missed setup by 25 ps (run 17).
 
 Every other port has a port buffer, which is also kept from repair, so that no port meets logic directly. The clock ports are left free for their trees.
 
@@ -213,6 +213,8 @@ Power grid
 The strip has the partition's rails and M5 and M6 straps. M7 straps (0.544 um wide, 0.096 um apart, at a pitch of 10.8 um) cross the whole block and carry its supply pins. Over each partition they join the partition's M6 pins in a grid of the partition's own that adds only the M6 to M7 vias. The via arrays that the grid generator puts between M6 and M7 have cuts 34 nm apart, and the kit's cut spacing wants 45 nm, so every M6 to M7 connection gets a cut pitch of 0.078 um.
 
 Each SRAM has its own grid: M5 straps at a pitch of 2.16 um across its M4 supply rails, joined to the strip's M6 straps. That grid has no keep-out of its own, so the rails of the rows next to an SRAM still meet the strip's M5 straps.
+
+The port rows have the core's rails, and the core's M6 pair that runs along them joins them to every M7 strap that crosses them. Each lane runs on M5 from its port through its cell to the partition pin, so the M5 straps of the core's grid stay in the port rows only where they keep 0.05 um from every lane's track; the others and their vias are taken out, and 58 of 134 stay. In run 17 all M5 straps over the partitions were taken out of those rows, so that their rails were fed only through the channels between the partitions and at the ends of the core, and the sign-off's static analysis found up to 18% of drop at the port cells. With the straps that the lanes allow it finds 1.86% on VDD at the west end of the port rows, the worst point of the block (run 20).
 
 The top's share of the IR drop is 2%, with 3 mW for each SRAM. The block is fed over its M7 straps, and the sign-off command measures the drop.
 
@@ -421,7 +423,7 @@ The figures below are late arrivals at SS and early ones at FF from the ``core_c
 
 The core clock passes the mux and the partitions' level before the top's own tree, so the partitions' pins come about 96 ps later than when they hung on the port net ahead of the mux (run 12), and the top's registers with them. The flat figures of the whole tree are in the Flat timing chapter.
 
-Global routing repairs setup as well as hold, because signals that cross the strip to all four partitions come out longer than placement estimated them, and detailed routing reroutes from scratch the nets of any violation that further calls leave in place. An ECO stage (``5_3_eco``) then extracts the routed layout and repairs its last setup and hold misses with incremental routing. In run 17 the layout routed with no violation, and the flow read +38.4 ps of setup and +19.2 ps of hold with the write lanes left out, before and after the ECO. The sign-off command's figures are in run 19.
+Global routing repairs setup as well as hold, because signals that cross the strip to all four partitions come out longer than placement estimated them, and detailed routing reroutes from scratch the nets of any violation that further calls leave in place. An ECO stage (``5_3_eco``) then extracts the routed layout and repairs its last setup, slew and hold misses with incremental routing. The repair reads the extracted wires, but the nets that it adds or changes have no wires until they are routed and extracted again, so it takes them as faster than they are. In run 20 the first round inserted 1,525 buffers for slew and long wires, read +15.4 ps of setup, and after routing and extraction left a chain of them from a host port to a partition 73.8 ps short. The stage therefore repeats repair, routing and extraction, up to three rounds, until setup has 5 ps in hand on the new extraction and hold is met. The second round took that layout to +15.3 ps of setup and +18.8 ps of hold, with the write lanes left out and no routing violation.
 
 Checks
 ------

@@ -255,7 +255,10 @@ def check_top(placed, macros, settings, failures, figures):
     for name in partitions:
         if components[name]["orient"] != "N":
             failures.append(f"dte: {name} is oriented {components[name]['orient']}, not R0")
-        if die[3] - boxes[name][3] > 2.0:
+        # the die's margin, the partitions' halo and the rows of the port cells lie between
+        north_gap = float(settings.get("core_margin_y", "0")) + float(settings.get("partition_halo", "0")) \
+            + int(settings.get("port_rows", "0")) * 0.27
+        if die[3] - boxes[name][3] > north_gap + 0.01:
             failures.append(f"dte: {name} does not stand at the north edge")
     for west, east in zip(partitions, partitions[1:]):
         channel = boxes[east][0] - boxes[west][2]

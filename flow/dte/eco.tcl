@@ -28,6 +28,7 @@ set write_lanes [get_ports {ch*_wr_dq* ch*_ca*}]
 set_false_path -to $write_lanes
 
 source $::env(FLOW_DIR)/common/extract.tcl
+source $::env(FLOW_DIR)/common/detail_route.tcl
 
 proc report_slack {label} {
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, write lanes left out" $label \
@@ -40,54 +41,62 @@ set spef $flow_results/5_3_eco.spef
 extract_wires $spef
 report_slack "before the ECO"
 
+# the repair reads extracted wires, and the nets that it adds or changes have none until they are routed and
+# extracted again, so it takes them too fast; a new round repairs what the last one missed on real wires
 set block [ord::get_db_block]
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-# the strip has room to spare, so the repair may spend area on the last picoseconds
 source $::env(REPAIR_OPTIONS)
 tool_repair_effort $eco_area_per_period
-global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin
-
-# slew and load on the extracted wires, then setup again for what that cost; the scan ports' nets, which the
-# functional constraints hold constant, are freed for it as in the clock tree stage, so that their repeaters are
-# kept and repaired like any other
-unset_case_analysis [get_ports {scan_clk scan_en scan_mode scan_in*}]
-repair_design -slew_margin $design_slew_margin -max_wire_length $scan_wire_length
-read_sdc $::env(SDC)
-delete_clock [get_clocks scan_clk]
-set_propagated_clock [all_clocks]
-set_false_path -to $write_lanes
-
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-detailed_placement
 set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin
+
+  # slew and load on the extracted wires, then setup again for what that cost; the scan ports' nets, which the
+  # functional constraints hold constant, are freed for it as in the clock tree stage, so that their repeaters are
+  # kept and repaired like any other
+  unset_case_analysis [get_ports {scan_clk scan_en scan_mode scan_in*}]
+  repair_design -slew_margin $design_slew_margin -max_wire_length $scan_wire_length
+  read_sdc $::env(SDC)
+  delete_clock [get_clocks scan_clk]
+  set_propagated_clock [all_clocks]
+  set_false_path -to $write_lanes
+
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  set round_changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr round_changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
-}
-global_route -end_incremental
-set drc_report $flow_results/reports/5_3_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-set source [open $drc_report]
-set violations [regexp -all -line {^\s*violation type} [read $source]]
-close $source
-if {$violations} {
-  write_def $flow_results/5_3_eco_failed.def
-  error "ECO: $violations routing violations left, see $drc_report"
+  global_route -end_incremental
+  set drc_report $flow_results/reports/5_3_eco_drc.rpt
+  set violations [route_clean $drc_report $route_calls]
+  if {$violations} {
+    write_def $flow_results/5_3_eco_failed.def
+    error "ECO: $violations routing violations left, see $drc_report"
+  }
+  incr changed $round_changed
+
+  extract_wires $spef
+  report_slack "ECO round $round, $round_changed cells added, resized or moved"
+  if {[sta::worst_slack -max] >= $eco_round_target && [sta::worst_slack -min] >= 0} {
+    break
+  }
 }
 
 filler_placement $fill_cells

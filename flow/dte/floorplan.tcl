@@ -37,11 +37,13 @@ set stack_height [expr {$sram_height + 2 * $sram_halo + $crossbar_band + $host_b
 set area_height [expr {($cell_area / $strip_utilization + $sram_area) / $core_width}]
 set strip_height [expr {2 * $row_height * ceil(max($stack_height, $area_height) / (2 * $row_height))}]
 
-set core_height [expr {$strip_height + $partition_height}]
+# rows for the TSV ports' cells above the partitions, beyond their halo
+set port_strip_height [expr {$partition_halo + $port_rows * $row_height}]
+set core_height [expr {$strip_height + $partition_height + $port_strip_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "floorplan: top cells %.1f um2, partition %.3f x %.3f um, channel %.3f um, strip %.3f um, die %.3f x %.3f um" \
-  $cell_area $partition_width $partition_height $channel_width $strip_height $die_width $die_height]
+puts [format "floorplan: top cells %.1f um2, partition %.3f x %.3f um, channel %.3f um, strip %.3f um, port rows %.3f um, die %.3f x %.3f um" \
+  $cell_area $partition_width $partition_height $channel_width $strip_height $port_strip_height $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -51,6 +53,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 source $::env(FLOW_DIR)/dte/macros.tcl
 source $::env(FLOW_DIR)/dte/pins.tcl
+
+# the port rows take the port cells only, which are placed by script
+set port_strip_bottom [expr {$core_margin_y + $strip_height + $partition_height}]
+odb::dbBlockage_create $block [expr {round($core_margin_x * $micron)}] [expr {round($port_strip_bottom * $micron)}] \
+  [expr {round(($core_margin_x + $core_width) * $micron)}] [expr {round(($core_margin_y + $core_height) * $micron)}]
 
 # top registers behind a root buffer of their own
 # core_clock feeds the partitions' clock pins, the gates of their scan clock pins and the top's registers alike, but

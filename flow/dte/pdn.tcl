@@ -29,3 +29,80 @@ add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 
+# port rows: the M5 straps stay only where no TSV lane runs
+# each lane runs on M5 straight down from its port to its cell and on to the partition pin below, so a strap or via
+# within a spacing of that track is taken out; the straps left feed the rails from the M6 pair
+set lane_clearance [expr {round(0.05 * $micron)}]
+set rows_bottom [expr {round(($core_margin_y + $core_height - $port_rows * $row_height) * $micron)}]
+set lane_tracks {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^ch[0-3]_(rd_dq|rd_dqs|rd_trim|wr_dq|wr_clk|ca)\[} [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend lane_tracks [list [expr {[$box xMin] - $lane_clearance}] [expr {[$box xMax] + $lane_clearance}]]
+  }
+}
+set kept 0
+set removed 0
+foreach net_name {VDD VSS} {
+  set crossing 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [$box yMin] >= $rows_bottom} {
+        set crossing 1
+      }
+    }
+  }
+  if {!$crossing} {
+    error "power grid: no $net_name strap on M6 runs along the port rows"
+  }
+}
+foreach net_name {VDD VSS} {
+  set strips {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box yMin] < $rows_bottom - $lane_clearance || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      set blocked 0
+      foreach track $lane_tracks {
+        if {[$box xMin] < [lindex $track 1] && [$box xMax] > [lindex $track 0]} {
+          set blocked 1
+          break
+        }
+      }
+      if {$blocked} {
+        lappend strips [list [$box xMin] [$box xMax]]
+        odb::dbSBox_destroy $box
+        incr removed
+      } else {
+        incr kept
+      }
+    }
+  }
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box yMin] < $rows_bottom - $lane_clearance} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      if {"M3" ni $layers && "M4" ni $layers && "M5" ni $layers} {
+        continue
+      }
+      foreach strip $strips {
+        if {[$box xMin] < [lindex $strip 1] && [$box xMax] > [lindex $strip 0]} {
+          odb::dbSBox_destroy $box
+          break
+        }
+      }
+    }
+  }
+}
+puts "power grid: $kept M5 straps kept in the port rows, $removed taken out beside lanes"

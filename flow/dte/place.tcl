@@ -1,11 +1,118 @@
 source $::env(FLOW_DIR)/dte/setup.tcl
 
-# the partitions' TSV lanes, strobes, trim codes and command buses run straight up to ports right above their pins,
-# where no cell can stand; a buffer or repair cell on them would sit in the strip below, skew the lanes and take the
-# trim codes twice across the partition (25 ps short in run 17), so these nets are left as wires, with the
-# partitions' own buffers at their pins
+# port cells of the TSV lanes, strobes, trim codes and command buses
+# each port stands right above its partition pin, and its cell in the port rows between them, on the port's
+# track, so that every bit of a lane has the same cell and the same wires; repair leaves cells and nets alone
 set block [ord::get_db_block]
-set_dont_touch [get_nets -of_objects [get_ports {ch*_rd_dq* ch*_rd_trim* ch*_wr_dq* ch*_wr_clk* ch*_ca*}]]
+set dbu [$block getDbUnitsPerMicron]
+set port_cell_master [[ord::get_db] findMaster $port_buffer]
+set cell_width [$port_cell_master getWidth]
+set strip_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dte_channel"} {
+    set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
+  }
+}
+set port_rows {}
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] >= $strip_bottom} {
+    lappend port_rows [list [lindex [$row getOrigin] 1] $row]
+  }
+}
+set port_rows [lmap entry [lsort -integer -index 0 $port_rows] {lindex $entry 1}]
+
+# the taps in those rows, and each cell as it is placed, take their sites
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box yMin] >= $strip_bottom} {
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+proc site_free {taken y low high} {
+  if {![dict exists $taken $y]} {
+    return 1
+  }
+  foreach span [dict get $taken $y] {
+    if {$low < [lindex $span 1] && $high > [lindex $span 0]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set port_cells 0
+set shifted 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^ch[0-3]_(rd_dq|rd_dqs|rd_trim|wr_dq|wr_clk|ca)\[} $name]} {
+    continue
+  }
+  set outer [$bterm getNet]
+  set pin NULL
+  foreach iterm [$outer getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "dte_channel"} {
+      set pin $iterm
+    }
+  }
+  if {$pin eq "NULL"} {
+    error "port cells: $name reaches no partition pin"
+  }
+
+  set label [string map {[ {} ] {}} $name]
+  set inner [odb::dbNet_create $block ${label}_pin]
+  set cell [odb::dbInst_create $block $port_cell_master ${label}_port_cell]
+  $pin disconnect
+  $pin connect $inner
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$cell findITerm A] connect $outer
+    [$cell findITerm Y] connect $inner
+  } else {
+    [$cell findITerm A] connect $inner
+    [$cell findITerm Y] connect $outer
+  }
+
+  # the lowest free row right under the port, on the site grid; beside a tap or an end cap, the nearest free site
+  set box [$bterm getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set placed 0
+  foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    foreach row $port_rows {
+      lassign [$row getOrigin] row_x row_y
+      set site [[$row getSite] getWidth]
+      set low [expr {$row_x + $site * (round(($centre - $cell_width / 2.0 - $row_x) / double($site)) + $shift)}]
+      set high [expr {$low + $cell_width}]
+      if {$low >= $row_x && $high <= $row_x + $site * [$row getSiteCount] && [site_free $taken $row_y $low $high]} {
+        $cell setOrient [$row getOrient]
+        $cell setLocation $low $row_y
+        $cell setPlacementStatus FIRM
+        dict lappend taken $row_y [list $low $high]
+        set placed 1
+        if {$shift != 0} {
+          incr shifted
+        }
+        break
+      }
+    }
+    if {$placed} {
+      break
+    }
+  }
+  if {!$placed} {
+    error "port cells: no free site under $name"
+  }
+  $cell setDoNotTouch 1
+  $outer setDoNotTouch 1
+  $inner setDoNotTouch 1
+  incr port_cells
+}
+# the blockage kept global placement out of the port rows; the cells there are fixed now
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMin] >= $strip_bottom} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+puts "port cells: $port_cells in [llength $port_rows] rows above the partitions, $shifted beside their ports"
 
 # a buffer at every port, so that no port meets logic directly
 # the scan inputs and scan_clk are held by case analysis in the functional constraints, and buffer_ports leaves

@@ -67,43 +67,10 @@ save_stage 5_1_global_route
 report_slack "global route repaired"
 
 # detailed routing
-# each further call picks up where the last one stopped, for as long as the count falls
-proc route_violations {drc_report} {
-  set source [open $drc_report]
-  set count [regexp -all -line {^\s*violation type} [read $source]]
-  close $source
-  return $count
-}
+source $::env(FLOW_DIR)/common/detail_route.tcl
 set drc_report $flow_results/reports/5_2_route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-set violations [route_violations $drc_report]
-for {set call 1} {$violations && $call < $route_calls} {incr call} {
-  detailed_route -output_drc $drc_report -verbose 1
-  set left [route_violations $drc_report]
-  puts "detailed route call [expr {$call + 1}]: $left violations"
-  if {$left >= $violations} {
-    set violations $left
-    break
-  }
-  set violations $left
-}
-
-# violations that further calls leave in place are routed again from scratch: their nets lose their wires
+set violations [route_clean $drc_report $route_calls]
 set block [ord::get_db_block]
-for {set retry 0} {$violations && $retry < 2} {incr retry} {
-  set source [open $drc_report]
-  set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $source]] {set name}]]
-  close $source
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $drc_report -verbose 1
-  set violations [route_violations $drc_report]
-  puts "detailed route after rerouting [llength $names] nets: $violations violations"
-}
 if {$violations} {
   write_def $flow_results/5_2_route_failed.def
   error "detailed route: $violations violations left, see $drc_report"

@@ -10,6 +10,8 @@ set strip_utilization 0.55
 set crossbar_band 15.12
 set host_band 8.64
 set tap_distance 25
+# rows for the TSV ports' cells above the partitions' halo
+set port_rows 4
 set row_minimum_width 14
 
 # macros
@@ -91,6 +93,9 @@ set route_setup_margin 25
 set route_hold_margin 2
 set eco_setup_margin 15
 set eco_hold_margin 3
+# rounds of repair and routing, until setup has this much in hand on the new extraction
+set eco_rounds 3
+set eco_round_target 5
 # area in percent that the ECO may spend for one percent of the period
 set eco_area_per_period 20
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
