@@ -9,7 +9,8 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
 	for step in signoff-dte_channel check-views-dte_channel check-views-fails signoff-dte signoff-timing \
-	  check-signoff-timing-fails signoff-physical check-signoff-physical-fails gatesim check-gatesim-fails; do \
+	  check-signoff-timing-fails signoff-physical check-signoff-physical-fails gatesim check-gatesim-fails \
+	  handoff check-views-dte check-views-dte-fails check-handoff-fails; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

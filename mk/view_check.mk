@@ -70,19 +70,34 @@ VIEW_DAMAGE_ARC := --pin $(VIEW_DAMAGE_PIN) --related core_clk
 VIEW_DAMAGE_LINE := FAIL $(VIEW_DAMAGE_PIN)  core_clk rising_edge late rise
 VIEW_DAMAGE_MOVED := FAIL $(VIEW_DAMAGE_PIN)  ring_clk rising_edge late rise
 
-# case, view, exit status, text that the check must print
+# folder, case, view, exit status, text that the check must print
 define view_check_expect
-	@$(VIEW_CHECK_PYTHON) scripts/view_check.py --view $(2) --flat $(VIEW_DAMAGE_DIR)/flat.tsv \
-	  --report $(VIEW_DAMAGE_DIR)/$(1).rpt > $(VIEW_DAMAGE_DIR)/$(1).log 2>&1; status=$$?; \
-	  test $$status -eq $(3) || { cat $(VIEW_DAMAGE_DIR)/$(1).log; echo "view damage $(1): exit $$status, not $(3)"; exit 1; }
-	@grep -F -- "$(4)" $(VIEW_DAMAGE_DIR)/$(1).log | sed "s/^/view damage $(1): /" | grep . \
-	  || { cat $(VIEW_DAMAGE_DIR)/$(1).log; echo "view damage $(1): no line holds '$(4)'"; exit 1; }
+	@$(VIEW_CHECK_PYTHON) scripts/view_check.py --view $(3) --flat $(1)/flat.tsv \
+	  --report $(1)/$(2).rpt > $(1)/$(2).log 2>&1; status=$$?; \
+	  test $$status -eq $(4) || { cat $(1)/$(2).log; echo "view damage $(2): exit $$status, not $(4)"; exit 1; }
+	@grep -F -- "$(5)" $(1)/$(2).log | sed "s/^/view damage $(2): /" | grep . \
+	  || { cat $(1)/$(2).log; echo "view damage $(2): no line holds '$(5)'"; exit 1; }
+endef
+
+# folder, case, the pins that must fail beyond those that fail in the folder's clean case
+define view_damage_pins
+	@grep "^FAIL " $(1)/$(2).log | cut -d " " -f 2 | LC_ALL=C sort > $(1)/$(2).pins
+	@added=$$(LC_ALL=C comm -13 $(1)/clean.pins $(1)/$(2).pins | tr "\n" " "); \
+	  test "$$added" = "$(sort $(3)) " \
+	  || { echo "view damage $(2): newly failing pins '$$added', not '$(sort $(3))'"; exit 1; }
+endef
+
+# folder, view
+define view_check_clean
+	@$(VIEW_CHECK_PYTHON) scripts/view_check.py --view $(2) --flat $(1)/flat.tsv \
+	  --report $(1)/clean.rpt > $(1)/clean.log 2>&1; test $$? -le 1 || { cat $(1)/clean.log; exit 1; }
+	@grep "^FAIL " $(1)/clean.log | cut -d " " -f 2 | LC_ALL=C sort > $(1)/clean.pins
 endef
 
 # case, damage, exit status, text that the check must print
 define view_damage_case
 	@$(VIEW_CHECK_PYTHON) $(VIEW_DAMAGE)/damage_view.py $(VIEW_DAMAGE_VIEW) $(VIEW_DAMAGE_DIR)/$(1).lib $(VIEW_DAMAGE_ARC) $(2)
-	$(call view_check_expect,$(1),$(VIEW_DAMAGE_DIR)/$(1).lib,$(3),$(4))
+	$(call view_check_expect,$(VIEW_DAMAGE_DIR),$(1),$(VIEW_DAMAGE_DIR)/$(1).lib,$(3),$(4))
 
 endef
 
@@ -90,18 +105,44 @@ endef
 check-views-fails: $(VIEW_DAMAGE)/damage_view.py
 	$(call view_check_session,dte_channel,SS,$(VIEW_DAMAGE_DIR),$(VIEW_DAMAGE_VIEW))
 	@rm -f $(VIEW_DAMAGE_DIR)/absent.lib
-	@$(VIEW_CHECK_PYTHON) scripts/view_check.py --view $(VIEW_DAMAGE_VIEW) --flat $(VIEW_DAMAGE_DIR)/flat.tsv \
-	  --report $(VIEW_DAMAGE_DIR)/clean.rpt > $(VIEW_DAMAGE_DIR)/clean.log 2>&1; \
-	  if grep "^FAIL $(VIEW_DAMAGE_PIN) " $(VIEW_DAMAGE_DIR)/clean.log; then \
-	    echo "view damage: $(VIEW_DAMAGE_PIN) fails in the undamaged view already, so the cases prove nothing"; exit 1; fi
+	$(call view_check_clean,$(VIEW_DAMAGE_DIR),$(VIEW_DAMAGE_VIEW))
+	@if grep -Fx "$(VIEW_DAMAGE_PIN)" $(VIEW_DAMAGE_DIR)/clean.pins; then \
+	  echo "view damage: $(VIEW_DAMAGE_PIN) fails in the undamaged view already, so the cases prove nothing"; exit 1; fi
 	$(call view_damage_case,late_clock_to_output,--add 30,1,$(VIEW_DAMAGE_LINE))
-	@grep "^FAIL " $(VIEW_DAMAGE_DIR)/clean.log | cut -d " " -f 2 | sort > $(VIEW_DAMAGE_DIR)/clean.pins
-	@grep "^FAIL " $(VIEW_DAMAGE_DIR)/late_clock_to_output.log | cut -d " " -f 2 | sort > $(VIEW_DAMAGE_DIR)/damaged.pins
-	@added=$$(comm -13 $(VIEW_DAMAGE_DIR)/clean.pins $(VIEW_DAMAGE_DIR)/damaged.pins | tr "\n" " "); \
-	  test "$$added" = "$(VIEW_DAMAGE_PIN) " \
-	  || { echo "view damage late_clock_to_output: newly failing pins '$$added', not $(VIEW_DAMAGE_PIN) alone"; exit 1; }
+	$(call view_damage_pins,$(VIEW_DAMAGE_DIR),late_clock_to_output,$(VIEW_DAMAGE_PIN))
 	$(call view_damage_case,missing_arc,--drop,1,$(VIEW_DAMAGE_LINE): no view arc)
 	$(call view_damage_case,foreign_clock,--relate ring_clk,1,$(VIEW_DAMAGE_MOVED): no flat path)
 	$(call view_damage_case,foreign_group,--foreign-group internal_power,2,group internal_power in a timing group)
-	$(call view_check_expect,absent_view,$(VIEW_DAMAGE_DIR)/absent.lib,2,cannot read the view)
+	$(call view_check_expect,$(VIEW_DAMAGE_DIR),absent_view,$(VIEW_DAMAGE_DIR)/absent.lib,2,cannot read the view)
 	@echo "view damage: every damaged view fails the check, as it must"
+
+# the block's SS view: the model as the writer gives it, with edge arcs at the forwarded clocks, must fail at
+# those 16 pins alone, and a forwarded clock whose clock arc is late or missing at that pin alone
+BLOCK_DAMAGE_DIR = $(VIEW_CHECK_DIR)/damage_dte
+BLOCK_DAMAGE_VIEW = $(VIEW_CHECK_LIB_dte_SS)
+BLOCK_DAMAGE_MODEL = $(VIEW_CHECK_VIEWS_dte)/dte_ss_model.lib
+BLOCK_DAMAGE_PIN := ch0_wr_clk[0]
+BLOCK_DAMAGE_ARC := --pin $(BLOCK_DAMAGE_PIN) --related core_clk --timing-type combinational
+BLOCK_DAMAGE_EDGE := FAIL $(BLOCK_DAMAGE_PIN)  core_clk rising_edge late fall: no flat path
+BLOCK_DAMAGE_LINE := FAIL $(BLOCK_DAMAGE_PIN)  core_clk combinational negative_unate late fall: view
+FORWARDED_CLOCKS := $(foreach channel,0 1 2 3,$(foreach lane,0 1 2 3,ch$(channel)_wr_clk[$(lane)]))
+
+# case, damage, exit status, text that the check must print
+define block_damage_case
+	@$(VIEW_CHECK_PYTHON) $(VIEW_DAMAGE)/damage_view.py $(BLOCK_DAMAGE_VIEW) $(BLOCK_DAMAGE_DIR)/$(1).lib \
+	  $(BLOCK_DAMAGE_ARC) $(2)
+	$(call view_check_expect,$(BLOCK_DAMAGE_DIR),$(1),$(BLOCK_DAMAGE_DIR)/$(1).lib,$(3),$(4))
+	$(call view_damage_pins,$(BLOCK_DAMAGE_DIR),$(1),$(BLOCK_DAMAGE_PIN))
+
+endef
+
+.PHONY: check-views-dte-fails
+check-views-dte-fails: $(VIEW_DAMAGE)/damage_view.py
+	@test -f $(BLOCK_DAMAGE_MODEL) || { echo "view damage: missing $(BLOCK_DAMAGE_MODEL)"; exit 1; }
+	$(call view_check_session,dte,SS,$(BLOCK_DAMAGE_DIR),$(BLOCK_DAMAGE_VIEW))
+	$(call view_check_clean,$(BLOCK_DAMAGE_DIR),$(BLOCK_DAMAGE_VIEW))
+	$(call view_check_expect,$(BLOCK_DAMAGE_DIR),writer_model,$(BLOCK_DAMAGE_MODEL),1,$(BLOCK_DAMAGE_EDGE))
+	$(call view_damage_pins,$(BLOCK_DAMAGE_DIR),writer_model,$(FORWARDED_CLOCKS))
+	$(call block_damage_case,late_forwarded_clock,--table cell_fall --add 30,1,$(BLOCK_DAMAGE_LINE))
+	$(call block_damage_case,missing_forwarded_clock,--drop,1,no view arc for this clock output)
+	@echo "view damage: every damaged block view fails the check, as it must"
