@@ -64,6 +64,8 @@ The top is timed on the partition's Liberty views, which are written from the fu
 
 The same muxes see the functional clock ports as data in this mode, so their inferred clock gating checks are disabled.
 
+A partition's ``core_clk`` pin is fed from the top's core clock mux, so in the shift mode it carries ``scan_clk`` too, unlike the port that the partition's own shift constraints hold at 0. The partition's core clock mux then sees ``scan_clk`` at both inputs, reaching its ``core_clk`` input 20 to 30 ps ahead of its ``scan_clk`` input at SS. With ``scan_mode`` at 1 the mux follows its scan input alone, and the flat timing across the levels holds the ``core_clk`` pin at 0 behind each copy's pin as the partition's constraints hold the port (Timing across the levels chapter, section Sessions). Neither the flat timing nor sign-off models the 7 to 12 ps by which the toggling unselected input moves the mux's output edge (Specification, section Modes and resets).
+
 The partition's scan chains are timed by its own shift-mode sign-off, whose port budgets are given under Partition port budgets.
 
 Block port budgets

@@ -10,6 +10,10 @@ A session loads one corner and one mode. It reads the kit's LEF and its SS or FF
 
 The block's constraints carry only the ring crossings, because the strobe crossings lie inside the partition (Timing constraints chapter, section Crossings). A flat session of ``dte`` therefore adds the partition's own exceptions under each copy's name. Exceptions on the partition's ports are not repeated, since the block's constraints on the ports that feed them time the same paths from the block pins. In the shift mode the block's constraints start clocks at the partition pins, because the views clock their registers from those pins. Flat, every partition register runs on ``scan_clk`` from the partition's own ``scan_clk`` pin, and the functional clock inputs that the partition holds at 0 stop those clocks at the first cells behind the pins.
 
+The copy's ``core_clk`` pin must be held as well, although it carries ``scan_clk`` in this mode. The top feeds it from its own core clock mux, so the partition's core clock mux sees ``scan_clk`` at both inputs. While ``scan_mode`` is 1 the mux passes only its scan input, but its synthesized form keeps a consensus term whose timing arc from the ``core_clk`` input is a clock path to the timer. Left open, that path clocked every core register of a copy 36 to 47 ps early at SS and 11 to 21 ps early at FF. Both pins are reached at about the same time, but the buffer behind the ``core_clk`` pin drives two mux inputs, and the one behind the ``scan_clk`` pin drives twelve at a slew of about 85 ps at SS. Most of the flat shift-mode hold misses of release 1.0 came from this path (section Shift-mode hold). The top's ring clock mux has the same arc. Through it the input delay of ``ring_clk`` reaches the clock pins of the top's 135 ring registers as a ``scan_clk`` arrival of about 3,040 ps at SS, which ``at_mean_arrival`` in the place-and-route tool counts into the mean that every port budget starts from. The flat file therefore holds ``ring_clk`` at the block's port too. The block's own shift constraints cannot, since the copies of ``scan_clk`` that the views need start on the same net.
+
+A session stops before any measurement when a register takes no clock, and names the first one, because none of that register's paths would be timed. A case analysis on the wrong pin would stop a copy's scan clock in this way.
+
 .. list-table::
    :header-rows: 1
 
@@ -30,7 +34,7 @@ The block's constraints carry only the ring crossings, because the strobe crossi
      - from ``u_channel<c>/scan_lockup_*``
    * - shift
      - ``core_clk``, ``rd_dqs`` and ``ring_clk`` held at 0
-     - held at 0 at the cells behind the copy's pins, ahead of the block's constraints
+     - held at 0 at the cells behind the copy's pins, and ``ring_clk`` at the block's port, ahead of the block's constraints
 
 The flat forms stand in ``timing_flat_func.sdc`` and ``timing_flat_shift.sdc``, which repeat the partition's constraints and must be changed with them.
 
@@ -79,7 +83,7 @@ The bars are the specification's (Specification chapter, section Clocks) and the
      - slew at every pin of the clock networks and at the clock ports, in every mode and corner
      - the constraints' clock-path limit where they set one, otherwise Liberty's
 
-A partition pin's arrival is taken at the cell inputs right behind it (the pin buffer), and the partition's figure is its latest flop less that arrival. The clock gates of both levels form a group of their own, which counts in the latest sink and the spread but not in a partition's pin to flops figure. The partition timed alone is held to that figure and to the spread, since the other two bars are the block's. Spread is the latest minus the earliest late arrival. Data minus clock compares the latest data with the earliest clock, and the earliest data with the latest clock, with the clock path common to both credited and without the clock uncertainty, which the constraints' window also holds. The Gray pointer skew compares late with early arrivals and so carries the derates of both. Where the constraints set no clock-path limit, the slew script says so in its report and holds every pin to its own Liberty ``max_transition``, or else to its library's ``default_max_transition``, which is taken for input pins too. The sign-off command's own clock slew bound is not repeated here.
+A register counts as a ``core_clk`` sink only where ``core_clk`` is among the clocks at its clock pin. The timer's register search for a clock also returns the registers that the clock reaches only through a mux input held by case analysis. Flat, that is every register of both levels, the strobe and ring registers of the partitions included, whose arrivals are those of their own clocks (late arrivals of 121.2 to 133.8 ps at the strobe registers and 268.3 to 313.5 ps at the ring registers at SS). A partition pin's arrival is taken at the cell inputs right behind it (the pin buffer), and the partition's figure is its latest flop less that arrival. The clock gates of both levels form a group of their own, which counts in the latest sink and the spread but not in a partition's pin to flops figure. The partition timed alone is held to that figure and to the spread, since the other two bars are the block's. Spread is the latest minus the earliest late arrival. Data minus clock compares the latest data with the earliest clock, and the earliest data with the latest clock, with the clock path common to both credited and without the clock uncertainty, which the constraints' window also holds. The Gray pointer skew compares late with early arrivals and so carries the derates of both. Where the constraints set no clock-path limit, the slew script says so in its report and holds every pin to its own Liberty ``max_transition``, or else to its library's ``default_max_transition``, which is taken for input pins too. The sign-off command's own clock slew bound is not repeated here.
 
 Running
 -------
@@ -102,7 +106,7 @@ Running
 
 Every session runs anew, so no figure outlives its inputs. A session whose input is missing stops before the timer starts and names the file. Sessions and reports go to ``build/signoff_timing/<level>``, with ``lanes.csv`` beside the lane report. The lane script of the level named by ``HAND_OFF_LEVEL`` (``dte`` by default) writes the Hand-off table chapter (``doc/hand_off_table.rst``). Targets of the form ``timing-<level>-<figure>`` run one script.
 
-``make check-signoff-timing-fails`` runs each script once on a bad input from ``tests/signoff_bad``, on the partition's files, and passes only if the script ends over its bar and its report holds the failure that the input's ``expected.txt`` names.
+``make check-signoff-timing-fails`` runs each script once on a bad input from ``tests/signoff_bad``, on the partition's files, and passes only if the script ends over its bar and its report holds the failure that the input's ``expected.txt`` names. The inputs whose names start with ``flat_`` change the flat shift-mode session of ``dte`` at SS instead, on the files of both levels, and pass only if the slack script does not pass and its report or the session's log holds the named failure.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +132,12 @@ Every session runs anew, so no figure outlives its inputs. A session whose input
    * - ``timing_missing``
      - a block netlist that is not there
      - the session stops and names the file
+   * - ``flat_shift_hold``
+     - 300 ps in the buffer behind ``u_channel1``'s ``scan_clk`` pin
+     - shift-mode hold from ``ch1_rd_dq`` into ``u_channel1`` over 100 ps
+   * - ``flat_unclocked``
+     - ``u_channel1``'s ``scan_clk`` pin held at 0 behind the pin
+     - the session stops and names a register of ``u_channel1`` that takes no clock
 
 Results
 -------
@@ -283,9 +293,66 @@ The derates nearly cancel in sign-off's midpoint, which moves by less than 1 ps 
 
 The tree script reads each pin's arrival properties, which hold data arrivals as well as the clock's. In the functional mode they equal the clock's own arrivals at all 47,016 sinks. In the shift mode they do not, because ``core_clk`` and ``ring_clk`` are data inputs there with an input delay of 2,000 ps, and their arrivals pass the clock muxes to the register clock pins. Sign-off reads the clock's own paths alone.
 
+Shift-mode hold
+---------------
+
+In the shift mode every port of ``dte`` is budgeted against the mean arrival of ``scan_clk`` at the registers, with a minimum of 0 (Timing constraints chapter, section Block port budgets). ``at_mean_arrival`` turns that mean into the clock arrival at the register nearest it. Sign-off counts the top's own registers only, since it times the partitions as views, and reads a mean of 665.5 ps at SS. Flat, the registers of both levels count, and the mean is 701.7 ps at SS and 401.5 ps at FF. The flat timer launches an input at the reference register's early arrival and credits no clock path that the reference shares with the capturing register. It captures an output at the reference's late arrival, less the clock path that the reference shares with the output's launch flop. The sign-off's hold reports show the reference's early arrival on the output side, without a credit.
+
+The flat shift-mode hold on the layouts of release 1.0 is given below, with the ``core_clk`` and ``ring_clk`` inputs of the clock muxes open as in that release and held as in section Sessions. Each entry is the worst slack and the number of failing endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - SS, muxes open
+     - SS, held
+     - FF, muxes open
+     - FF, held
+   * - ``ch*_wr_dq`` from the write lanes' launch flops
+     - -55.9 ps, 216
+     - -9.5 ps, 144
+     - -36.1 ps, 216
+     - -12.8 ps, 198
+   * - ``ch*_ca`` from the same flops
+     - -51.1 ps, 75
+     - -4.7 ps, 50
+     - -32.1 ps, 75
+     - -8.8 ps, 50
+   * - ``ch*_wr_clk``, the forwarded clocks
+     - -48.6 ps, 12
+     - -2.2 ps, 4
+     - -29.8 ps, 12
+     - -6.5 ps, 8
+   * - ``ch*_rd_dq`` into the read lanes' capture flops
+     - -45.9 ps, 2,297
+     - -8.9 ps, 100
+     - -33.6 ps, 2,304
+     - -19.1 ps, 1,337
+   * - ``scan_in`` into the partitions' scan inputs
+     - -30.8 ps, 3
+     - met
+     - -24.6 ps, 7
+     - -5.5 ps, 2
+   * - host inputs into the top's registers
+     - met
+     - met
+     - -1.9 ps, 3
+     - met
+   * - all
+     - -55.9 ps, 2,603
+     - -9.5 ps, 298
+     - -36.1 ps, 2,617
+     - -19.1 ps, 1,595
+
+In this mode the write lanes' launch flops are not clocked ahead of their copy. Midway between early and late, the 97 flops of each copy arrive on average 1.2 ps ahead of the copy's other core registers at SS and 0.9 ps ahead at FF. Their outputs miss because the path from the flop's clock pin to the block pin is short, while the early arrival that launches it lies well ahead of the flop's mean arrival. For ``ch1_wr_dq[30]`` the path takes 70.6 ps at SS and 40.1 ps at FF, and the early arrival lies 64.1 ps and 36.1 ps ahead. These are misses of the layout against the block's budget. With every port delay set against the clock's edge plus the flat mean, so that the reference carries no derate, the lanes still miss by up to 5.3 ps at SS and 11.4 ps at FF. Against the mean of the top's registers, as sign-off counts it, they meet.
+
+The input misses come from the reference alone. With the port delays set against the flat mean in the same way, every input meets at both corners. The read lanes' capture flops are scan flops, which take no data input while ``scan_en`` is 1, so these paths carry no data in this mode.
+
+The register nearest the mean changes with small changes of the timing, and an output's credit depends on whether that register lies in the same copy as the output's launch flop. At FF, ``ch3_wr_dq[30]`` meets by 19.1 ps with a credit of 67.2 ps, and ``ch1_wr_dq[30]``, the same path in another copy, misses by 12.8 ps with a credit of 29.6 ps.
+
 Not measured
 ------------
 
 * The typical corner, whose parasitics the scripts do not read.
 * Whether every net that crosses a partition pin is annotated from both files. The sessions do not count unannotated nets, and the place-and-route tool's log is not read.
-* The flat parts of the scripts (the partition copies and the flat constraint files) on a bad input, since the bad inputs change the partition alone.
+* The flat functional constraints (``timing_flat_func.sdc``) on a bad input, since the flat bad inputs change the shift mode only.

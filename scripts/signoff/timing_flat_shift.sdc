@@ -3,13 +3,17 @@
 # ports that feed them. The session lists the copies in partitions, and this file must follow the partition's shift
 # constraints
 
-# the strobe and ring clocks held low at the cells behind each copy's pins, which cuts the consensus arcs of the
-# partition's clock muxes as its own constraints do at its ports; the copies of scan_clk that the block's constraints
-# start at those pins for the partition views stop there too, since flat every partition register runs on scan_clk
-# from the copy's scan clock pin. The core clock pin carries scan_clk in this mode as well, so both inputs of the
-# partition's core clock mux are timed
+# functional clocks held low at the cells behind each copy's pins, as the partition's own constraints hold its ports.
+# The copy's core_clk pin carries scan_clk in this mode, but with scan_mode at 1 the core clock mux passes only its
+# scan input, and the consensus arc of its synthesized form would otherwise clock every core register from core_clk,
+# 36 to 47 ps early at SS. The copies of scan_clk that the block's constraints start at the strobe and ring pins for
+# the views stop here too, so every partition register runs on scan_clk from the copy's scan_clk pin
 foreach partition $partitions {
-  foreach name {ring_clk rd_dqs[0] rd_dqs[1] rd_dqs[2] rd_dqs[3]} {
+  foreach name {core_clk ring_clk rd_dqs[0] rd_dqs[1] rd_dqs[2] rd_dqs[3]} {
     set_case_analysis 0 [get_pins -of_objects [get_nets $partition/$name] -filter "direction == input"]
   }
 }
+
+# the top's ring clock mux has the same consensus arc, through which the input delay of ring_clk reaches the top's
+# ring registers' clock pins as a scan_clk arrival and moves the mean that the port budgets count from
+set_case_analysis 0 [get_ports ring_clk]

@@ -112,6 +112,15 @@ if {[info exists ::env(TIMING_OVERLAY)] && $::env(TIMING_OVERLAY) ne ""} {
 
 set_propagated_clock [all_clocks]
 read_spef $port_spef
+
+# no path of a register that takes no clock is timed, as when a case analysis stops the clock that it runs on
+set unclocked [lmap pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]]} continue
+  get_full_name $pin
+}]
+if {[llength $unclocked]} {
+  error "timing session: [llength $unclocked] registers take no clock, first [lindex $unclocked 0]"
+}
 close $record
 
 # measurements

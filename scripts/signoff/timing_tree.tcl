@@ -38,14 +38,23 @@ proc sink_group {pin} {
   return top
 }
 
+proc reaches {clock pin} {
+  expr {[get_name $clock] in [lmap reaching [get_property $pin clocks] { get_name $reaching }]}
+}
+
 # register clock pins, late and early arrival of the rising edge
-set falling [all_registers -edge_triggered -clock_pins -fall_clock $clock]
+# all_registers also lists registers that core_clk reaches only through a mux input held by case analysis (flat, the
+# partitions' strobe and ring registers), with their own clock's arrivals, so the pin's clocks decide
+set falling [lmap pin [all_registers -edge_triggered -clock_pins -fall_clock $clock] {
+  if {![reaches $clock $pin]} continue
+  set pin
+}]
 if {[llength $falling]} {
   error "clock tree: [llength $falling] registers take core_clk's falling edge, first [get_full_name [lindex $falling 0]]"
 }
 foreach pin [all_registers -edge_triggered -clock_pins -rise_clock $clock] {
   set cell [get_property $pin instance]
-  if {[get_property $cell is_clock_gate] || [get_property $cell ref_name] in $macros} continue
+  if {[get_property $cell is_clock_gate] || [get_property $cell ref_name] in $macros || ![reaches $clock $pin]} continue
   row $report sink [sink_group $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
     [get_full_name $pin]
 }
@@ -53,7 +62,7 @@ foreach pin [all_registers -edge_triggered -clock_pins -rise_clock $clock] {
 # clock gates, which all_registers leaves out, as one group of both levels
 foreach cell [get_cells -quiet -hierarchical -filter "is_clock_gate == 1" *] {
   foreach pin [get_pins -of_objects $cell -filter "direction == input && is_clock == 1"] {
-    if {"core_clk" ni [lmap reaching [get_property $pin clocks] { get_name $reaching }]} continue
+    if {![reaches $clock $pin]} continue
     row $report sink gates [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_full_name $pin]
   }
 }
