@@ -70,8 +70,11 @@ signoff-timing:
 # each bad input must fail its script on the bar that it breaks, with the partition's files
 TIMING_BAD := $(patsubst tests/signoff_bad/%/overlay.tcl,%,$(wildcard tests/signoff_bad/timing_*/overlay.tcl))
 
+# and each bad input of the flat sessions the block's shift-mode slack at SS, with the files of both levels
+TIMING_BAD_FLAT := $(patsubst tests/signoff_bad/%/overlay.tcl,%,$(wildcard tests/signoff_bad/flat_*/overlay.tcl))
+
 .PHONY: check-signoff-timing-fails
-check-signoff-timing-fails: $(addprefix timing-bad-,$(TIMING_BAD)) timing-bad-missing
+check-signoff-timing-fails: $(addprefix timing-bad-,$(TIMING_BAD)) timing-bad-missing $(addprefix timing-bad-,$(TIMING_BAD_FLAT))
 	@echo "signoff timing: every bad input fails"
 
 timing-bad-timing_%:
@@ -93,3 +96,22 @@ timing-bad-missing:
 	@grep -Eq -f tests/signoff_bad/timing_missing/expected.txt $(TIMING_DIR)/bad/missing.log \
 	  || { cat $(TIMING_DIR)/bad/missing.log; echo "bad input timing_missing: not failed as expected"; exit 1; }
 	@grep "^timing .*: missing" $(TIMING_DIR)/bad/missing.log | sed "s/^/bad input timing_missing: /"
+
+# a flat bad input may stop its session, so the session's log and the slack report are both searched
+timing-bad-flat_%:
+	@mkdir -p $(TIMING_DIR)/bad
+	@rm -f $(TIMING_DIR)/bad/flat_$*/slack.rpt
+	@$(MAKE) --no-print-directory timing-bad-flat-session TIMING_BAD_INPUT=flat_$* > $(TIMING_DIR)/bad/flat_$*.log 2>&1; \
+	  $(TIMING_PYTHON) $(TIMING_SCRIPTS)/timing_judge.py slack --level dte --report $(TIMING_DIR)/bad/flat_$*/slack.rpt \
+	  $(TIMING_DIR)/bad/flat_$* >> $(TIMING_DIR)/bad/flat_$*.log 2>&1; \
+	  test $$? -ne 0 || { cat $(TIMING_DIR)/bad/flat_$*.log; echo "bad input flat_$*: the flat slack passed"; exit 1; }
+	@while read -r expected; do \
+	  grep -Eqs -- "$$expected" $(TIMING_DIR)/bad/flat_$*.log $(TIMING_DIR)/bad/flat_$*/slack.rpt \
+	    || { cat $(TIMING_DIR)/bad/flat_$*.log; echo "bad input flat_$*: no line matches '$$expected'"; exit 1; }; \
+	done < tests/signoff_bad/flat_$*/expected.txt
+	@grep -Ehs "^FAIL|take no clock" $(TIMING_DIR)/bad/flat_$*/slack.rpt $(TIMING_DIR)/bad/flat_$*.log | sort -u \
+	  | sed "s/^/bad input flat_$*: /"
+
+.PHONY: timing-bad-flat-session
+timing-bad-flat-session:
+	$(call timing_session,dte,shift,SS,$(TIMING_DIR)/bad/$(TIMING_BAD_INPUT),slack,tests/signoff_bad/$(TIMING_BAD_INPUT)/overlay.tcl)
