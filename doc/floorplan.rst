@@ -324,6 +324,8 @@ The partition's trees are built in stage ``4_cts`` from the placed database, and
 
 Every root is the output of its ``dte_clock_mux``, so the functional clock and ``scan_clk`` share one tree below it. The core clock mux is placed at the ``core_clk`` pin on the south edge, and the root buffer of the tree beside it, because the synthesized mux (``OA222x2``) is too weak to drive the trunk. The tree builder strings three buffers from each clock pin to its mux (about 45 ps on the core tree), and ``scan_clk`` reaches its six muxes unbuffered, with a slew of 470 ps at SS. After the tree, each clock pin therefore drives its muxes through one ``BUFx4f`` placed at the pin, which is also the port's buffer. The inverter of ``scan_mode`` that feeds every mux select stands among the strobe muxes in the north, so the core clock mux gets a copy of its own. The trees use SLVT ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` cells, with clock wires estimated on M5, a slew aim of 35 ps at the flops, at most 64 flops on a leaf and a skew bound of 25 ps. The latest flops sit behind the clock gates, so before the tree is built every clock gate is taken from the RTL's ``ICGx1`` (RVT) to ``ICGx2`` SLVT, which saves about 10 ps a gate. After the tree the scan enable tree is repaired for slew again, with ``scan_en`` freed from its case analysis, since the larger gates load it more. The strobe trees (148 flops a lane) and the ring tree (122 flops) are built in the same call, so no clock is left without a tree.
 
+A clock gate stands ahead of its own registers, so a tree built through the 74 gates of the RTL reaches their clock pins a whole subtree before the registers, and counted over every ``core_clk`` sink the partition spread 133.8 ps, against 27.1 ps over its flops alone (run 19). Before the tree is built, the registers of each gate are therefore split by location into clusters of at most 20, by halving them across the longer side of their box, and every cluster but the one nearest the gate gets a copy of the gate, named ``<gate>_clone<n>``, on the gate's clock, enable and test enable nets, placed at the middle of the cluster and legalized. Gates and copies are ``ICGx5`` SLVT cells, and their output nets are kept from the tree builder, which would otherwise even out a branch with a buffer under the gate. The tree then reaches the 488 gates one level above their registers, and each gate drives its registers directly. In run 20 the tree script counted a spread of 56.8 ps at SS over every sink and 24.6 ps over the flops alone, with 229.4 ps from the partition pin to the latest flop, on the sign-off's extraction. Clock power at SS, at the router's default activity on the routed wires, rose from 1.82 to 2.44 mW. On the flow's own extraction, clusters of 28 spread 66.9 ps at 2.22 mW, too close to the 70 ps that leave the top 30 ps of the 100 ps bar, since the spread moved by up to 16 ps between settings that differed only in the gate cell. With the copies, the shift-mode hold margin of 15 ps left ``scan_in[1]`` at FF at +2.0 ps in sign-off and -3.5 ps in the flat timing of the partition, so the partition's margin is now 25 ps. The equivalence check of the routed partition joins the output of each copy to its gate's, which ``make check-gate-copies`` first shows to be exact: every copy takes its gate's input signals, followed back through the buffers and inverters that the tree and repair add.
+
 Write lanes
 ~~~~~~~~~~~
 
@@ -338,7 +340,7 @@ Clock and data thus part after one common net, and the clock reconvergence pessi
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
 
-After the tree the functional constraints are read again with ``clock_tree_built`` set, so the south ports count from the mean arrival of the built tree. Timing is repaired with the SS and FF libraries loaded together, so hold is repaired at the corner where it is tightest. The ``HB`` delay cells, which the placement leaves out, are allowed from this stage on. Most hold cells go on scan hops between flops on different leaves at FF and on the south inputs, whose minimum delay counts from the mean arrival while the capturing flops lie later in the tree. A second session then reads the shift-mode constraints and repairs hold there, with a margin of 15 ps, on the scan inputs, the lockup latches, the synchronizers, the resets and the data inputs that ports feed; ports and macro pins are left out, since buffers there would only slow functional paths. The partition routes on M2 to M6. Slew and hold are repaired again on the global routes, with a hold margin of 5 ps, and hold once more after detailed routing on extracted wires.
+After the tree the functional constraints are read again with ``clock_tree_built`` set, so the south ports count from the mean arrival of the built tree. Timing is repaired with the SS and FF libraries loaded together, so hold is repaired at the corner where it is tightest. The ``HB`` delay cells, which the placement leaves out, are allowed from this stage on. Most hold cells go on scan hops between flops on different leaves at FF and on the south inputs, whose minimum delay counts from the mean arrival while the capturing flops lie later in the tree. A second session then reads the shift-mode constraints and repairs hold there, with a margin of 25 ps (15 ps at the top), on the scan inputs, the lockup latches, the synchronizers, the resets and the data inputs that ports feed; ports and macro pins are left out, since buffers there would only slow functional paths. The partition routes on M2 to M6. Slew and hold are repaired again on the global routes, with a hold margin of 5 ps, and hold once more after detailed routing on extracted wires.
 
 Results
 ~~~~~~~

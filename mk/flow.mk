@@ -82,7 +82,7 @@ runs/dte_final.png: $(BUILD)/dte/final/dte.def flow/common/picture.tcl
 
 # clock tree and routing of the partition
 $(CHANNEL_FLOW)/4_cts.hash: $(CHANNEL_FLOW)/3_place.hash $(CHANNEL_SETUP) flow/dte_channel/cts.tcl tools/pnr_options.tcl \
-  flow/common/shift_hold.tcl constraints/dte_channel_shift.sdc
+  flow/common/clone_gates.tcl flow/common/shift_hold.tcl constraints/dte_channel_shift.sdc
 $(CHANNEL_FLOW)/5_route.hash: $(CHANNEL_FLOW)/4_cts.hash $(CHANNEL_SETUP) flow/dte_channel/route.tcl flow/common/extract.tcl
 CLOCK_REPORTS := $(addprefix $(CHANNEL_FLOW)/reports/4_cts_clocks_,ss.txt ff.txt)
 ROUTED_CLOCK_REPORTS := $(addprefix $(CHANNEL_FLOW)/reports/5_2_route_clocks_,ss.txt ff.txt)

@@ -8,7 +8,8 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
-	for step in signoff-dte_channel check-views-dte_channel check-views-fails signoff-dte signoff-timing \
+	for step in signoff-dte_channel check-views-dte_channel check-views-fails equiv-routed check-gate-copies-fails \
+	  signoff-dte signoff-timing \
 	  check-signoff-timing-fails signoff-physical check-signoff-physical-fails gatesim check-gatesim-fails \
 	  handoff check-views-dte check-views-dte-fails check-handoff-fails; do \
 	  echo "== $$step"; \

@@ -232,6 +232,11 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: $gate_count taken to $clock_gate_cell"
 
+# copies of the clock gates at their registers
+if {$clone_gates} {
+  source $::env(FLOW_DIR)/common/clone_gates.tcl
+}
+
 # tree
 set_wire_rc -clock -layer $clock_wire_layer
 source $::env(TOOL_OPTIONS)

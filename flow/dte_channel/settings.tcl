@@ -38,6 +38,11 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_pin_buffer BUFx4f_ASAP7_75t_SL
 set clock_gate_cell ICGx2_ASAP7_75t_SL
+# a clock gate's clock pin would lead its registers by a whole subtree, so each cluster of at most this many of
+# its registers gets a copy of the gate placed at it, and gates and copies take this cell where one is named
+set clone_gates 1
+set clone_gate_size 20
+set clone_gate_cell ICGx5_ASAP7_75t_SL
 set clock_max_skew 25
 set clock_max_slew 35
 set clock_cluster_size 64
@@ -51,7 +56,9 @@ set cts_setup_margin 10
 set design_slew_margin 10
 set cts_hold_margin 0
 set cts_hold_buffer_percent 40
-set shift_hold_margin 15
+# with the clock gate copies, 15 ps left the hold of scan_in[1] at FF at +2.0 ps in sign-off and -3.5 ps flat,
+# while 25 ps without them cost 65 ps of setup after routing
+set shift_hold_margin [expr {$clone_gates ? 25 : 15}]
 # the synchronizers and resets take shift-mode hold repair here, where their functional bounds leave room
 set shift_hold_off_chain 1
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
