@@ -2,6 +2,7 @@ EQUIV_JOB := tools/equiv_job.yaml
 EQUIV_BUDGET := 150
 EQUIV_SYNTH := $(BUILD)/dte_channel/synth
 EQUIV_PLACED := $(BUILD)/dte_channel/flow/3_place.v
+EQUIV_ROUTED := $(BUILD)/dte_channel/final/dte_channel.v
 
 # the checker refuses paths through a symbolic link, and build/ is one
 EQUIV_ROOT = $(or $(realpath $(BUILD)),$(error no build folder $(BUILD)))/dte_channel/equiv
@@ -14,7 +15,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-# run folder, netlist
+# run folder, netlist, options of the netlist copy
 define equiv_prepare
 	@test -n "$(EQUIV_LIBERTY)" || { echo "equivalence: no SS libraries under $(PLATFORM_DIR)/lib/NLDM"; exit 1; }
 	@test -f $(2) || { echo "equivalence: no netlist $(2)"; exit 1; }
@@ -25,7 +26,7 @@ define equiv_prepare
 	@gatesyn ref --top dte_channel $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
 	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(EQUIV_SOURCES) > $(1)/ref.log 2>&1 \
 	  || { tail -n 20 $(1)/ref.log; exit 1; }
-	@python3 tools/equiv_netlist.py --top dte_channel --remove-port scan_out $(2) $(1)/in/netlist.v
+	@python3 tools/equiv_netlist.py --top dte_channel --remove-port scan_out $(3) $(2) $(1)/in/netlist.v
 	@cp -r $(EQUIV_SYNTH)/stages $(1)/in/stages
 	@sed -e "s|@TOP@|dte_channel|g" -e "s|@CLOCKS@|$(EQUIV_CLOCKS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
 	  -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(EQUIV_LIBERTY)))|" \
@@ -34,12 +35,12 @@ endef
 
 # only exit 0 is a proof, since a real difference can also end without an answer (exit 2)
 define equiv_prove
-	$(call equiv_prepare,$(1),$(2))
+	$(call equiv_prepare,$(1),$(2),$(3))
 	@cd $(1) && eqcheck --config job.yaml > run.log 2>&1 || { tail -n 12 run.log; echo "equivalence: FAIL"; exit 1; }
 	@grep -h "Verdict:" $(1)/run.log | sed "s/.*Verdict: /equivalence: /"
 endef
 
-.PHONY: ci-equiv equiv-synth check-equiv-fails check-equiv-scan-form
+.PHONY: ci-equiv equiv-synth equiv-routed check-equiv-fails check-equiv-scan-form
 
 # the placed netlist is read with its scan flops rewritten, so that rewrite is proved first
 ci-equiv: check-equiv-scan-form $(BUILD)/dte_channel/flow/3_place.odb $(EQUIV_JOB) tools/equiv_netlist.py
@@ -47,6 +48,12 @@ ci-equiv: check-equiv-scan-form $(BUILD)/dte_channel/flow/3_place.odb $(EQUIV_JO
 
 equiv-synth: $(EQUIV_SYNTH)/dte_channel.v $(EQUIV_JOB) tools/equiv_netlist.py
 	$(call equiv_prove,$(EQUIV_ROOT)/synth,$(EQUIV_SYNTH)/dte_channel.v)
+
+# the routed netlist is read with its clock gate copies joined to their gates as well, so the copies are checked
+# first on the same netlist
+equiv-routed: GATE_COPY_NETLIST = $(EQUIV_ROUTED)
+equiv-routed: check-equiv-scan-form check-gate-copies $(EQUIV_ROUTED) $(EQUIV_JOB) tools/equiv_netlist.py
+	$(call equiv_prove,$(EQUIV_ROOT)/routed,$(EQUIV_ROUTED),--merge-gate-copies)
 
 # one exclusive-or gate of the synthesized netlist is inverted, and the check must not pass it; the checker
 # names the difference (exit 1) or runs out of its budget without a proof (exit 2), and both fail the check
