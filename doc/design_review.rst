@@ -191,8 +191,8 @@ The scan clock was rebuilt in closure so that ``scan_clk`` reaches the core-doma
    * - SC5
      - In the shift mode both inputs of a partition's core clock mux carry ``scan_clk``, which moves its rising edge by about 7 ps, but the flat constraints held the cells behind the ``core_clk`` pin at 0.
      - minor
-     - The flat shift constraints no longer hold the ``core_clk`` pin, so both arcs are timed.
-     - flat shift hold at the partition-driven outputs, ``make signoff-timing``
+     - The flat shift constraints first left the ``core_clk`` pin free, so both arcs were timed. That clocked every core register of a copy through the mux's consensus arc, 36 to 47 ps early at SS, though with ``scan_mode`` at 1 the mux passes only its scan input, so the arc is false and the flat constraints hold the pin again (run 20). The edge shift itself is modelled by neither timer and stays open: the pin toggles with the scan input, 20 to 30 ps ahead of it at SS, against the rule of SC6.
+     - flat shift hold, ``make signoff-timing``; open, listed with the sign-off's pending items
    * - SC6
      - The specification did not say that ``scan_clk`` is held low in the functional mode and the functional clocks in the shift mode; an unselected input that toggles moves a clock mux's edge by 7 to 12 ps.
      - minor

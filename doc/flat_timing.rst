@@ -134,7 +134,7 @@ Every session runs anew, so no figure outlives its inputs. A session whose input
      - the session stops and names the file
    * - ``flat_shift_hold``
      - 300 ps in the buffer behind ``u_channel1``'s ``scan_clk`` pin
-     - shift-mode hold from ``ch1_rd_dq`` into ``u_channel1`` over 100 ps
+     - shift-mode hold from ``scan_in`` into ``u_channel1``'s scan inputs over 100 ps
    * - ``flat_unclocked``
      - ``u_channel1``'s ``scan_clk`` pin held at 0 behind the pin
      - the session stops and names a register of ``u_channel1`` that takes no clock

@@ -201,9 +201,9 @@ Ports
      - west, M4
      - spread over the strip's height
 
-Each of the 788 TSV ports (lanes, strobes, trim codes and command buses) has a port cell of the top, a ``BUFx2_ASAP7_75t_R`` in four rows of port cells between the partitions' keep-out and the core's north edge. The cell stands right under its port, on the port's own M5 track, in the lowest row with a free site there (one cell in the release stands one site aside, beside a tap), so that the data, strobe and forwarded clock bits of a lane have the same cell and the same short wires, port to cell to partition pin. The cells and their nets are placed by script in the placement stage, a placement blockage keeps every other cell out of those rows, and they are kept from every repair. The strobes get no tree at the top. A port buffer of a trim code placed in the strip below the partitions instead took the code twice across the partition and missed setup by 25 ps (run 17).
+Each of the 788 TSV ports (lanes, strobes, trim codes and command buses) has port cells of the top, ``BUFx2_ASAP7_75t_R``, in four rows of port cells between the partitions' keep-out and the core's north edge. An input or trim code port has one cell, and each write lane port (``wr_dq``, ``wr_clk``, ``ca``) a chain of three. In the shift mode an output's hold counts from the block's mean scan clock arrival, and a write lane's launch flop drives its pin through a path of about 70 ps at SS, short against the early derates of a clock path of 500 to 700 ps, so flat across the levels the write lanes missed shift-mode hold by up to 12.8 ps at FF with one cell (run 20). A chain of three adds about 28 ps at FF, and since the data and the forwarded clock of a lane take the same chain, whose rise and fall delays agree within 2 ps, the lane's window stays centred; a single ``HB1xp67`` delay cell, tried first, has rise and fall delays 19 ps apart at SS and moved the lanes' late side by 22 ps. Each cell stands right under its port, on the port's own M5 track, in the lowest row with a free site there (16 of the 1,596 cells stand a few sites aside, beside a tap), so that the data, strobe and forwarded clock bits of a lane have the same cells and the same short wires, port to cells to partition pin. The cells and their nets are placed by script in the placement stage, a placement blockage keeps every other cell out of those rows, and they are kept from every repair. The strobes get no tree at the top. A port buffer of a trim code placed in the strip below the partitions instead took the code twice across the partition and missed setup by 25 ps (run 17).
 
-Every other port has a port buffer, which is also kept from repair, so that no port meets logic directly. The clock ports are left free for their trees.
+Every other port has a port buffer, which is also kept from repair, so that no port meets logic directly. The scan inputs take an ``HB1xp67`` delay cell as their port buffer, since their hold into the partitions' first scan flops also counts from the block's mean scan clock arrival, and flat it missed by 5.5 ps at FF with a ``BUFx2``. The clock ports are left free for their trees.
 
 Routing uses M2 to M7. The partitions block M1 to M6, so only M7 crosses them.
 

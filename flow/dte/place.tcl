@@ -1,8 +1,8 @@
 source $::env(FLOW_DIR)/dte/setup.tcl
 
 # port cells of the TSV lanes, strobes, trim codes and command buses
-# each port stands right above its partition pin, and its cell in the port rows between them, on the port's
-# track, so that every bit of a lane has the same cell and the same wires; repair leaves cells and nets alone
+# each port stands right above its partition pin, and its cells in the port rows between them, on the port's
+# track, so that every bit of a lane has the same cells and the same wires; repair leaves cells and nets alone
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_cell_master [[ord::get_db] findMaster $port_buffer]
@@ -45,9 +45,10 @@ set port_cells 0
 set shifted 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {![regexp {^ch[0-3]_(rd_dq|rd_dqs|rd_trim|wr_dq|wr_clk|ca)\[} $name]} {
+  if {![regexp {^ch[0-3]_(rd_dq|rd_dqs|rd_trim|wr_dq|wr_clk|ca)\[} $name -> bus]} {
     continue
   }
+  set stages [expr {$bus in {wr_dq wr_clk ca} ? $write_port_stages : 1}]
   set outer [$bterm getNet]
   set pin NULL
   foreach iterm [$outer getITerms] {
@@ -59,52 +60,64 @@ foreach bterm [$block getBTerms] {
     error "port cells: $name reaches no partition pin"
   }
 
+  # a chain of cells from the partition pin to the port, or from the port to the pin
   set label [string map {[ {} ] {}} $name]
   set inner [odb::dbNet_create $block ${label}_pin]
-  set cell [odb::dbInst_create $block $port_cell_master ${label}_port_cell]
   $pin disconnect
   $pin connect $inner
+  set nets [list $inner]
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    lappend nets [odb::dbNet_create $block ${label}_port_stage$stage]
+  }
+  lappend nets $outer
   if {[$bterm getIoType] eq "INPUT"} {
-    [$cell findITerm A] connect $outer
-    [$cell findITerm Y] connect $inner
-  } else {
-    [$cell findITerm A] connect $inner
-    [$cell findITerm Y] connect $outer
+    set nets [lreverse $nets]
+  }
+  set cells {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set cell [odb::dbInst_create $block $port_cell_master ${label}_port_cell[expr {$stage ? $stage : ""}]]
+    [$cell findITerm A] connect [lindex $nets $stage]
+    [$cell findITerm Y] connect [lindex $nets [expr {$stage + 1}]]
+    lappend cells $cell
   }
 
-  # the lowest free row right under the port, on the site grid; beside a tap or an end cap, the nearest free site
+  # each cell in the lowest free row right under the port, on the site grid; beside a tap or an end cap, the
+  # nearest free site
   set box [$bterm getBBox]
   set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  set placed 0
-  foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
-    foreach row $port_rows {
-      lassign [$row getOrigin] row_x row_y
-      set site [[$row getSite] getWidth]
-      set low [expr {$row_x + $site * (round(($centre - $cell_width / 2.0 - $row_x) / double($site)) + $shift)}]
-      set high [expr {$low + $cell_width}]
-      if {$low >= $row_x && $high <= $row_x + $site * [$row getSiteCount] && [site_free $taken $row_y $low $high]} {
-        $cell setOrient [$row getOrient]
-        $cell setLocation $low $row_y
-        $cell setPlacementStatus FIRM
-        dict lappend taken $row_y [list $low $high]
-        set placed 1
-        if {$shift != 0} {
-          incr shifted
+  foreach cell $cells {
+    set placed 0
+    foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+      foreach row $port_rows {
+        lassign [$row getOrigin] row_x row_y
+        set site [[$row getSite] getWidth]
+        set low [expr {$row_x + $site * (round(($centre - $cell_width / 2.0 - $row_x) / double($site)) + $shift)}]
+        set high [expr {$low + $cell_width}]
+        if {$low >= $row_x && $high <= $row_x + $site * [$row getSiteCount] && [site_free $taken $row_y $low $high]} {
+          $cell setOrient [$row getOrient]
+          $cell setLocation $low $row_y
+          $cell setPlacementStatus FIRM
+          dict lappend taken $row_y [list $low $high]
+          set placed 1
+          if {$shift != 0} {
+            incr shifted
+          }
+          break
         }
+      }
+      if {$placed} {
         break
       }
     }
-    if {$placed} {
-      break
+    if {!$placed} {
+      error "port cells: no free site under $name"
     }
+    $cell setDoNotTouch 1
+    incr port_cells
   }
-  if {!$placed} {
-    error "port cells: no free site under $name"
+  foreach net $nets {
+    $net setDoNotTouch 1
   }
-  $cell setDoNotTouch 1
-  $outer setDoNotTouch 1
-  $inner setDoNotTouch 1
-  incr port_cells
 }
 # the blockage kept global placement out of the port rows; the cells there are fixed now
 foreach blockage [$block getBlockages] {
@@ -118,9 +131,12 @@ puts "port cells: $port_cells in [llength $port_rows] rows above the partitions,
 # the scan inputs and scan_clk are held by case analysis in the functional constraints, and buffer_ports leaves
 # them out
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-foreach port [get_ports {scan_in* scan_clk}] {
-  insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port]
+insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports scan_clk]]
+unset_dont_use $scan_port_cell
+foreach port [get_ports scan_in*] {
+  insert_buffer -buffer_cell $scan_port_cell -net [get_nets -of_objects $port]
 }
+set_dont_use $dont_use_cells
 
 # repair may move or remove a port buffer on a tight path, so the buffers and the port nets are kept as they are;
 # the clock ports are left free for their trees
@@ -130,7 +146,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+    if {[[[$iterm getInst] getMaster] getName] in [list $port_buffer $scan_port_cell]} {
       [$iterm getInst] setDoNotTouch 1
       $net setDoNotTouch 1
     }

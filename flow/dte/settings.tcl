@@ -44,6 +44,11 @@ set m6_m7_cut_pitch 0.078
 
 # placement
 set port_buffer BUFx2_ASAP7_75t_R
+# in the shift mode an output's hold counts from the block's mean scan clock arrival, which the early derates of a
+# write lane's short launch path fall short of, so each write lane port takes a chain of port cells, the same for
+# the data and the forwarded clock, and the scan inputs a delay cell as their port buffer
+set write_port_stages 3
+set scan_port_cell HB1xp67_ASAP7_75t_R
 set place_density 0.6
 # the core clock now runs through the mux and the partitions' level before the top's own tree, and the deeper
 # tree costs the top's paths some of their slack in derates, so placement and routing repair keep more in hand
@@ -61,16 +66,16 @@ set clock_max_skew 25
 set clock_max_slew 45
 set clock_cluster_size 64
 # insertion inside a partition from its clock pin, late and early, at SS and at FF, from its routed clock report
-set partition_insertion_ss {252 225}
+set partition_insertion_ss {234 209}
 # mean late insertion from a partition's clock pin to its core flops at SS, from its routed clock report
-set partition_mean_insertion 233
+set partition_mean_insertion 223
 # delay stages allowed ahead of the top's own clock root, and the delay that one adds at SS
 set clock_balance_stages 4
 # the partitions' clock pins are held this close at SS, with delay cells of this kind
 set partition_pin_tolerance 6
 set partition_pin_delay_cell BUFx4f_ASAP7_75t_SL
 set clock_balance_step 25
-set partition_insertion_ff {180 157}
+set partition_insertion_ff {159 139}
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set cts_setup_margin 10
 set design_slew_margin 10

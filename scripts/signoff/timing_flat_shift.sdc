@@ -17,3 +17,15 @@ foreach partition $partitions {
 # the top's ring clock mux has the same consensus arc, through which the input delay of ring_clk reaches the top's
 # ring registers' clock pins as a scan_clk arrival and moves the mean that the port budgets count from
 set_case_analysis 0 [get_ports ring_clk]
+
+# scan_en at 1 makes every scan flop take its scan input, so no data input is captured in this mode (make
+# check-scan-mux), and flat each copy's scan data inputs take that exception from every start point. The partition's
+# and the block's sign-off keep the paths from ports for their port budgets; flat, the timer starts an input at the
+# early arrival of the register nearest the mean and credits no clock path that it shares with the capturing flop
+foreach partition $partitions {
+  set scan_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" $partition/*] -filter "name == D"]
+  if {![llength $scan_data]} {
+    error "flat shift constraints: no scan flop in $partition"
+  }
+  set_false_path -hold -to $scan_data
+}
