@@ -6,7 +6,7 @@ The logic die carries four copies of ``dte``, one for each quadrant of four DRAM
 Outline
 -------
 
-The outline is the one that the Floorplan and power grid chapter (section Top, Size) derives and that the release's abstract ``dte.lef`` states. In the layouts of this release the die is 379.134 x 166.860 um (63,262.3 um2, run 19), against the specification's limit of 64,700 um2. The four partitions stand in a row along the north edge, 96.336 um apart, and the strip below them, 59.94 um high, holds the eight SRAMs, the crossbar, the walker, the lock table and the host ports.
+The outline is the one that the Floorplan and power grid chapter (section Top, Size) derives and that the release's abstract ``dte.lef`` states. In the layouts of this release the die is 379.134 x 169.020 um (64,081.2 um2, run 20), against the specification's limit of 64,700 um2. The four partitions stand in a row along the north edge, 96.336 um apart, and the strip below them, 59.94 um high, holds the eight SRAMs, the crossbar, the walker, the lock table and the host ports.
 
 The eight SRAMs are ``fakeregfile_128x64`` macros of the platform. They have an abstract and a typical timing view only, so their cells are empty in the block's GDS, and timing into and out of them is an estimate (Timing constraints chapter, section Clocks).
 
