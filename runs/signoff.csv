@@ -1,33 +1,33 @@
 name,figure,value
 dte,bench_cycles_per_tile,16
 dte,bench_read_latency_cycles,6.98
-dte,cell_area_um2,6039.84
-dte,core_area_um2,22163.3
-dte,die_area_um2,63262.3
+dte,cell_area_um2,6494.33
+dte,core_area_um2,62829.8
+dte,die_area_um2,64081.2
 dte,excepted_endpoints,7365
 dte,exceptions,21
-dte,hold_slack_ns,-0.009062
+dte,hold_slack_ns,-0.024983
 dte,max_delays_ns,0.8889
 dte,multicycles,-1
 dte,period_ns,0.8889
-dte,power_mw,110.868
-dte,setup_slack_ns,-0.010177
+dte,power_mw,116.204
+dte,setup_slack_ns,-0.015594
 dte,synth_cells,30642
 dte,timed_endpoints,30520
-dte,wire_length_um,435031
+dte,wire_length_um,430932
 dte_channel,bench_cycles_per_tile,16
 dte_channel,bench_read_latency_cycles,6.98
-dte_channel,cell_area_um2,6266.5
+dte_channel,cell_area_um2,6273.51
 dte_channel,core_area_um2,8759.37
 dte_channel,die_area_um2,9170.06
 dte_channel,excepted_endpoints,10796
 dte_channel,exceptions,24
-dte_channel,hold_slack_ns,0.002466
+dte_channel,hold_slack_ns,0.010542
 dte_channel,max_delays_ns,1.8222
 dte_channel,multicycles,-1
 dte_channel,period_ns,0.8889
-dte_channel,power_mw,5.52573
-dte_channel,setup_slack_ns,0.001031
+dte_channel,power_mw,6.84309
+dte_channel,setup_slack_ns,0.012218
 dte_channel,synth_cells,24157
-dte_channel,timed_endpoints,43936
-dte_channel,wire_length_um,218209
+dte_channel,timed_endpoints,44764
+dte_channel,wire_length_um,216416
