@@ -183,9 +183,9 @@ The partition's budgets are derived from the block's and are listed in ``signoff
      - 0
      - 2500
 
-The partition's north edge is the block's north edge, so a TSV lane runs from the block pin to the partition pin over a few microns of top wiring. The top keeps 10 ps for the difference between the data and the clock of one lane on that wiring, and the partition takes the rest of the block's window: 190 to 698.9 ps for read data and ±50 ps for write data. The trim codes leave the partition on the same edge and take the block's 355 ps plus 25 ps, which covers the top wiring and the offset between the two levels' mean core clock arrivals.
+The partition's north edge lies 2.16 um below the block's north edge, so a TSV lane runs from the block pin to the partition pin over a few microns of top wiring, through the top's port cells (Floorplan and power grid chapter, section Ports). The top keeps 10 ps for the difference between the data and the clock of one lane on that wiring and those cells, and the partition takes the rest of the block's window: 190 to 698.9 ps for read data and ±50 ps for write data. The trim codes leave the partition on the same edge and take the block's 355 ps plus 25 ps, which covers the top wiring and the offset between the two levels' mean core clock arrivals.
 
-The south ports run between flops in the partition and flops of the top beside it. The period is split with 40% outside the partition (0.4 × 888.9 = 355.6 ps) and 533.3 ps inside, since the partition's logic behind the port is the deeper side. The asynchronous resets get the same inside share as a maximum delay. The top's side of such a path is its logic and the strip's wiring, from the partitions' south edge to flops that the placer keeps within about 60 um of them; flat across the levels these paths met their shares with the partitions' views corrected (run 15), and the trim codes, whose ports stand right above their partition pins as plain wires, need only their 25 ps.
+The south ports run between flops in the partition and flops of the top beside it. The period is split with 40% outside the partition (0.4 × 888.9 = 355.6 ps) and 533.3 ps inside, since the partition's logic behind the port is the deeper side. The asynchronous resets get the same inside share as a maximum delay. The top's side of such a path is its logic and the strip's wiring, from the partitions' south edge to flops that the placer keeps within about 60 um of them; flat across the levels these paths met their shares with the partitions' views corrected (run 15), and the trim codes, whose ports stand right above their partition pins with one port cell between, need only their 25 ps.
 
 One handshake is not flop to flop. The walker takes the AND of all four partitions' ``tile_out_valid`` and returns it to every partition's ``tile_out_ready`` in the same cycle, so a path leaves one partition, crosses the strip to the walker and returns to another partition up to 290 um away: a partition's clock-to-output through its view (184 ps after its registers' clock), the top's AND and buffered wire (180 ps at SS), and the other partition's input path. With the usual minimum input delay of 0, the partition's hold repair had put a hold cell in place of the port buffer and another behind it on ``tile_out_ready``, 160 ps in all, and the handshake missed by 21 ps at SS in the top's layout. Its earliest change comes from the walker's own registers through compare logic and the strip's buffers, 85 ps after the mean clock arrival at the partition's registers at FF in that layout, so the partition takes a minimum input delay of 60 ps on this pin and keeps no hold cell there.
 

@@ -127,16 +127,16 @@ The specification bounds the core clock's insertion through the hierarchy at 595
      - 418.4
      - 383.0
 
-The latest sink is 418.4 ps against the bound of 595 ps, and the spread 51.5 ps against 100 ps. The partitions' clock pins are reached in 147.4 to 150.5 ps. Since the scan clock rebuild of this release the partitions' pins hang behind the core clock mux, and in the layouts of release 1.0 the flat run gives 238.8 to 244.7 ps to the partition pins, 245.3 ps from a pin to its flops, and a latest register or SRAM sink of 490.0 ps at SS (run 19); the flow puts the partition pins at 136.7 to 138.9 ps and the top's registers at 273.8 to 284.8 ps at FF, early (run 17). The spread over every counted sink is open (Open items). A driver weaker than ``BUFx4`` or a longer wire to the pin adds its delay to every sink alike.
+The latest sink is 418.4 ps against the bound of 595 ps, and the spread 51.5 ps against 100 ps. The partitions' clock pins are reached in 147.4 to 150.5 ps. Since the scan clock rebuild of this release the partitions' pins hang behind the core clock mux, and in the layouts of run 20 the flat run gives 242.6 to 243.5 ps to the partition pins, at most 232.2 ps from a pin to its flops, and a latest register or SRAM sink of 492.6 ps at SS; the flow puts the partition pins at 136.7 to 138.9 ps and the top's registers at 273.8 to 284.8 ps at FF, early (run 17). The spread over every counted sink is open (Open items). A driver weaker than ``BUFx4`` or a longer wire to the pin adds its delay to every sink alike.
 
 The flat timing of run 13 takes the tree at SS only, so the insertion through the hierarchy at FF has not been measured, and the final runs of the release are to give it. The sign-off command, which times the top on the partitions' views, reads a mean arrival at the top's registers of 248.0 ps at FF against 368.4 ps at SS (run 12). The flow's estimates after the top's clock tree put the partitions' clock pins at 83.8 to 89.6 ps and the top's registers at 203.3 to 211.3 ps at FF, and the partition's own insertion at 152.6 to 175.6 ps (Floorplan and power grid chapter, sections Results and Top clock tree).
 
 Strobes and forwarded clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A read strobe rises once for each beat, at any phase to ``core_clk``, and every rising edge writes a beat into its lane's FIFO. The top carries each strobe as a plain wire from its pin to the partition pin below it, and inside the partition it reaches the lane's 148 capture flip-flops within 2.1 ps at SS and 2.2 ps at FF (run 13).
+A read strobe rises once for each beat, at any phase to ``core_clk``, and every rising edge writes a beat into its lane's FIFO. The top carries each strobe from its pin through one port cell to the partition pin below it, the same cell and wires as the lane's data bits, and inside the partition it reaches the lane's 148 capture flip-flops within 1.6 ps at SS and 1.9 ps at FF (run 20).
 
-Each write lane and its forwarded clock leave the partition from one leaf of its core clock tree. At the pins, every ``ch<c>_wr_dq`` bit of lane ``l`` and every ``ch<c>_ca`` bit with lane 0 switch within 60 ps of the falling edge of ``ch<c>_wr_clk[l]``, and the core dies sample them on the rising edge half a period later. Flat, the lanes lie between -37.6 and +24.0 ps at SS and between -19.3 and +7.4 ps at FF (run 13). The figures of each lane are in the Hand-off table chapter. The forwarded clocks need no balancing with ``core_clk`` at the chip, since the core dies see each lane's clock and data together.
+Each write lane and its forwarded clock leave the partition from one leaf of its core clock tree. At the pins, every ``ch<c>_wr_dq`` bit of lane ``l`` and every ``ch<c>_ca`` bit with lane 0 switch within 60 ps of the falling edge of ``ch<c>_wr_clk[l]``, and the core dies sample them on the rising edge half a period later. Each write lane port passes a chain of three port cells at the top, the same for data and clock. Flat, the lanes lie between -40.0 and +15.9 ps at SS and between -21.6 and +7.2 ps at FF (run 20). The figures of each lane are in the Hand-off table chapter. The forwarded clocks need no balancing with ``core_clk`` at the chip, since the core dies see each lane's clock and data together.
 
 Ring clock
 ~~~~~~~~~~
@@ -311,6 +311,6 @@ Open items
 
 The release leaves these items open, each listed with its figures among the pending items of the sign-off:
 
-* Through the partitions' views the top's sign-off reads its write lanes up to 10.2 ps outside their window at SS, since a view cannot credit the clock path that a lane's data and forwarded clock share inside the partition (Timing constraints chapter, section Write lanes through the partition's views). Flat, every lane lies inside its window at SS and FF (run 19, and the per-lane table).
-* The 788 ports of the TSV lanes, strobes, trim codes and command buses meet the partitions' own port buffers and lane drivers and have no cell of the top's. Port cells in rows above the partitions were built and taken out again, since those rows' rails dropped by up to 18% (run 17).
-* Counted with the clock gates' clock pins, the core clock's spread is over its 100 ps bar, because each gate stands ahead of its own subtree (run 19).
+* Through the partitions' views the top's sign-off reads its write lanes up to 15.6 ps (setup) and 25.0 ps (hold) outside their window at SS, since a view cannot credit the clock path that a lane's data and forwarded clock share inside the partition (Timing constraints chapter, section Write lanes through the partition's views). Flat, every lane lies inside its window at SS and FF (run 20, and the per-lane table).
+* Counted with the clock gates' clock pins, the core clock's spread over the block is 281.3 ps against its 100 ps bar, because the top's five scan clock gates stand at the partitions' clock pins. Within a partition, where each gate now has a copy for every cluster of its registers, it is 56.8 ps (run 20).
+* In the shift mode each partition's ``core_clk`` pin carries ``scan_clk``, so the partition's core clock mux sees its unselected input toggle, 20 to 30 ps ahead of the selected one at SS; the edge shift that this causes is not modelled.

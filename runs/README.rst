@@ -169,6 +169,15 @@ Each run that decided something has a record beside this table. Slacks are setup
      - 0
      - 0 (deck and router)
      - 6,235 and 6,040
+   * - 20
+     - both
+     - port cells, clock gate copies, flat shift hold; ``make signoff`` in the working build: partition PASS, top open only on the 'tool:' rows
+     - partition +12.2; top -15.6 (write lanes through the views), all else met
+     - 
+     - partition +10.5; top -25.0 (write lanes)
+     - 0
+     - 0 (deck and router)
+     - 6,274 and 6,494
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +222,5 @@ Each run that decided something has a record beside this table. Slacks are setup
      - the partition's write lanes, the tile handshake and the clock gate copies that were not taken
    * - ``19_release.rst``
      - release 1.0 from a clean checkout and a fresh build folder
+   * - ``20_port_cells_gate_copies.rst``
+     - port cells with their rows fed, ECO rounds, the flat shift-mode hold, the clock gate copies and the block's views
