@@ -230,7 +230,7 @@ The partitions route on M2 to M6 and have their supply pins on M6. The top route
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from the final layouts into ``build/handoff/<level>/``, reads every view back in the router, and writes ``build/handoff/MANIFEST.tsv``, which lists each file with its format, corner or mode, check and SHA-256. Every file but the GDS, the table and its CSV opens with a comment that names the make target and the commit that wrote it. The block's Liberty is its own timing model at its pins in the functional mode, written from the routed top with the partitions' views and the top's extracted wires, one corner a session, from the functional constraints without their ``set_driving_cell`` lines, so that the chip's timer adds its own drivers. Each data input has setup and hold checks against ``core_clk``, ``ring_clk`` or its lane's ``rd_dqs``, each register output has a clock-to-output arc, and the clock pins carry their insertion delay. The 16 forwarded write clocks ``ch<c>_wr_clk[l]`` carry only a negative-unate combinational arc from ``core_clk``. The model writer also gives them edge arcs that repeat that arc, as if a register launched them, and the views' script takes those out, after checking that they equal the clock arc, so that the chip's timer propagates the core clock through these pins and times each lane against the generated clock that the chip defines there, as ``dte_func.sdc`` does. ``scan_clk``, ``scan_mode``, ``scan_en`` and ``scan_in`` have no arcs, since the functional mode holds them, so the shift mode must be timed on the block's netlist and parasitics. The model as written is kept beside each view as ``dte_<corner>_model.lib``. The kit's extraction rules hold one RC model, so the three SPEF files of a level carry the same parasitics. The strobe trim cell's views and the per-lane table ship with the block's views. The constraint files are shipped as the sign-off command reads them. They source its SDC helpers, which give ``at_mean_arrival``, so a timing run elsewhere must supply that procedure.
+``make handoff`` builds the views of both levels from the final layouts into ``build/handoff/<level>/``, reads every view back in the router, and writes ``build/handoff/MANIFEST.tsv``, which lists each file with its format, corner or mode, check and SHA-256. Every file but the GDS, the table and its CSV opens with a comment that names the make target and the commit that wrote it. The block's Liberty is its own timing model at its pins in the functional mode, written from the routed top with the partitions' views and the top's extracted wires, one corner a session, from the functional constraints without their ``set_driving_cell`` lines, so that the chip's timer adds its own drivers. Each data input has setup and hold checks against ``core_clk``, ``ring_clk`` or its lane's ``rd_dqs``, each register output has a clock-to-output arc, and the clock pins carry their insertion delay. The 16 forwarded write clocks ``ch<c>_wr_clk[l]`` carry only a negative-unate combinational arc from ``core_clk``. With the partition's views of release 1.0 the model writer also gave them edge arcs that repeat that arc, as if a register launched them, and the views' script takes such arcs out, after checking that they equal the clock arc, so that the chip's timer propagates the core clock through these pins and times each lane against the generated clock that the chip defines there, as ``dte_func.sdc`` does. The writer also leaves out paths that run from one output of a cell to another, such as a full adder's ``CON`` to ``SN``, so an input check could come out up to 11 ps too loose (``host1_req_valid`` at SS, run 20). The views' script therefore measures every data input's setup, hold, recovery and removal again in the same session and raises a table by its shortfall, logging each raise. ``scan_clk``, ``scan_mode``, ``scan_en`` and ``scan_in`` have no arcs, since the functional mode holds them, so the shift mode must be timed on the block's netlist and parasitics. The model as written is kept beside each view as ``dte_<corner>_model.lib``. The kit's extraction rules hold one RC model, so the three SPEF files of a level carry the same parasitics. The strobe trim cell's views and the per-lane table ship with the block's views. The constraint files are shipped as the sign-off command reads them. They source its SDC helpers, which give ``at_mean_arrival``, so a timing run elsewhere must supply that procedure.
 
 .. list-table::
    :header-rows: 1

@@ -116,16 +116,16 @@ check-views-fails: $(VIEW_DAMAGE)/damage_view.py
 	$(call view_check_expect,$(VIEW_DAMAGE_DIR),absent_view,$(VIEW_DAMAGE_DIR)/absent.lib,2,cannot read the view)
 	@echo "view damage: every damaged view fails the check, as it must"
 
-# the block's SS view: the model as the writer gives it, with edge arcs at the forwarded clocks, must fail at
-# those 16 pins alone, and a forwarded clock whose clock arc is late or missing at that pin alone
+# the block's SS view: the model as the writer gives it must fail, and only at pins that the views' script
+# corrects in it (edge arcs at a forwarded clock, input checks that the writer left too loose), and a forwarded
+# clock whose clock arc is late or missing at that pin alone
 BLOCK_DAMAGE_DIR = $(VIEW_CHECK_DIR)/damage_dte
 BLOCK_DAMAGE_VIEW = $(VIEW_CHECK_LIB_dte_SS)
 BLOCK_DAMAGE_MODEL = $(VIEW_CHECK_VIEWS_dte)/dte_ss_model.lib
 BLOCK_DAMAGE_PIN := ch0_wr_clk[0]
 BLOCK_DAMAGE_ARC := --pin $(BLOCK_DAMAGE_PIN) --related core_clk --timing-type combinational
-BLOCK_DAMAGE_EDGE := FAIL $(BLOCK_DAMAGE_PIN)  core_clk rising_edge late fall: no flat path
+BLOCK_DAMAGE_LOG = $(BLOCK_VIEWS)/logs/views_SS.log
 BLOCK_DAMAGE_LINE := FAIL $(BLOCK_DAMAGE_PIN)  core_clk combinational negative_unate late fall: view
-FORWARDED_CLOCKS := $(foreach channel,0 1 2 3,$(foreach lane,0 1 2 3,ch$(channel)_wr_clk[$(lane)]))
 
 # case, damage, exit status, text that the check must print
 define block_damage_case
@@ -141,8 +141,23 @@ check-views-dte-fails: $(VIEW_DAMAGE)/damage_view.py
 	@test -f $(BLOCK_DAMAGE_MODEL) || { echo "view damage: missing $(BLOCK_DAMAGE_MODEL)"; exit 1; }
 	$(call view_check_session,dte,SS,$(BLOCK_DAMAGE_DIR),$(BLOCK_DAMAGE_VIEW))
 	$(call view_check_clean,$(BLOCK_DAMAGE_DIR),$(BLOCK_DAMAGE_VIEW))
-	$(call view_check_expect,$(BLOCK_DAMAGE_DIR),writer_model,$(BLOCK_DAMAGE_MODEL),1,$(BLOCK_DAMAGE_EDGE))
-	$(call view_damage_pins,$(BLOCK_DAMAGE_DIR),writer_model,$(FORWARDED_CLOCKS))
+	@test -f $(BLOCK_DAMAGE_LOG) || { echo "view damage: missing $(BLOCK_DAMAGE_LOG)"; exit 1; }
+	@sed -n -E 's/^views: ([^ ,]+)(, [1-9][0-9]* edge arcs taken out| .* raised by ).*/\1/p' $(BLOCK_DAMAGE_LOG) \
+	  | LC_ALL=C sort -u > $(BLOCK_DAMAGE_DIR)/corrected.pins
+	@if [ -s $(BLOCK_DAMAGE_DIR)/corrected.pins ]; then \
+	  $(VIEW_CHECK_PYTHON) scripts/view_check.py --view $(BLOCK_DAMAGE_MODEL) --flat $(BLOCK_DAMAGE_DIR)/flat.tsv \
+	    --report $(BLOCK_DAMAGE_DIR)/writer_model.rpt > $(BLOCK_DAMAGE_DIR)/writer_model.log 2>&1; status=$$?; \
+	  test $$status -eq 1 || { cat $(BLOCK_DAMAGE_DIR)/writer_model.log; echo "view damage writer_model: exit $$status, not 1"; exit 1; }; \
+	  grep "^FAIL " $(BLOCK_DAMAGE_DIR)/writer_model.log | cut -d " " -f 2 | LC_ALL=C sort -u > $(BLOCK_DAMAGE_DIR)/writer_model.pins; \
+	  LC_ALL=C comm -13 $(BLOCK_DAMAGE_DIR)/clean.pins $(BLOCK_DAMAGE_DIR)/writer_model.pins > $(BLOCK_DAMAGE_DIR)/writer_model.added; \
+	  test -s $(BLOCK_DAMAGE_DIR)/writer_model.added \
+	    && test -z "$$(LC_ALL=C comm -23 $(BLOCK_DAMAGE_DIR)/writer_model.added $(BLOCK_DAMAGE_DIR)/corrected.pins)" \
+	    || { echo "view damage writer_model: newly failing pins '$$(tr '\n' ' ' < $(BLOCK_DAMAGE_DIR)/writer_model.added)'," \
+	      "corrected '$$(tr '\n' ' ' < $(BLOCK_DAMAGE_DIR)/corrected.pins)'"; exit 1; }; \
+	  echo "view damage writer_model: fails at $$(tr '\n' ' ' < $(BLOCK_DAMAGE_DIR)/writer_model.added)among the pins that the views' script corrects"; \
+	else \
+	  echo "view damage writer_model: not run, since the views' script corrected nothing in the writer's model"; \
+	fi
 	$(call block_damage_case,late_forwarded_clock,--table cell_fall --add 30,1,$(BLOCK_DAMAGE_LINE))
 	$(call block_damage_case,missing_forwarded_clock,--drop,1,no view arc for this clock output)
 	@echo "view damage: every damaged block view fails the check, as it must"

@@ -156,6 +156,141 @@ foreach pin [lsort -unique $forwarded] {
   set text [string replace $text $start $end [forwarded_pin [string range $text $start $end] $pin]]
 }
 
+# input checks
+# the writer leaves out paths that run from one output of a cell to another (CON to SN of the full adders), which
+# makes an input's setup or hold too loose where such a path is the worst. Each data input's checks are measured
+# again in this session, as the view check measures them, and a table that falls short is raised by the shortfall
+if {[sta::unit_scale time] != 1e-12 || ![regexp {time_unit : "1ps";} $text]} {
+  error "views: the input checks are measured in ps, and the session or the model uses another time unit"
+}
+
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [$clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+
+# {pin related side edge transition} figure, the largest over the pin's ends
+set measured {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $clock_sources} continue
+  foreach side {max min} {
+    foreach transition {rise fall} {
+      foreach end [find_timing_paths -${transition}_from $port -path_delay $side \
+          -group_path_count 100 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {[[get_property $end endpoint] is_top_level_port] || [$end is_path_delay]} continue
+        set edge [$end target_clk_edge]
+        if {$edge eq "NULL" || [[$edge clock] is_generated]} continue
+        set sources [lmap source [[$edge clock] sources] {get_full_name $source}]
+        if {[llength $sources] != 1} {
+          error "views: the clock [get_name [$edge clock]] at $name has [llength $sources] sources"
+        }
+        foreach pin [list $port {*}[[$edge clock] sources]] {
+          foreach slew {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+            if {[get_property $pin $slew] != 0} {
+              error "views: [get_full_name $pin] has an input slew, where the tables are read at 0 ps"
+            }
+          }
+        }
+        set arrival [sta::time_sta_ui [$end data_arrival_time]]
+        set start_arrival [sta::time_sta_ui [[lindex [$end points] 0] arrival]]
+        set required [sta::time_sta_ui [$end data_required_time]]
+        set own_required [expr {$required - ($arrival - $start_arrival)}]
+        set margin [sta::time_sta_ui [$end margin]]
+        set clock_delay [sta::time_sta_ui [$end target_clk_delay]]
+        if {$side eq "max"} {
+          set figure [expr {$required + $margin - $clock_delay - $own_required}]
+        } else {
+          set figure [expr {$own_required - ($required - $margin - $clock_delay)}]
+        }
+        set edge_name [expr {[$edge transition] eq "^" ? "rising" : "falling"}]
+        set key [list $name [lindex $sources 0] $side $edge_name $transition]
+        if {![dict exists $measured $key] || $figure > [dict get $measured $key]} {
+          dict set measured $key $figure
+        }
+      }
+    }
+  }
+}
+
+# templates whose first point is 0 ps on both slews
+proc zero_templates {text} {
+  set found {}
+  foreach {all name body} [regexp -all -inline {lu_table_template\((\w+)\) \{([^\}]*)\}} $text] {
+    if {[regexp {variable_1 : related_pin_transition;\s*variable_2 : constrained_pin_transition;\s*index_1\("0,[^"]*"\);\s*index_2\("0,} $body]} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+proc raise_table {group table amount} {
+  if {![regexp -indices "${table}_constraint\\((\\w+)\\) \\S\\s*values\\((\[^;\]*)\\);" $group -> template values]} {
+    return $group
+  }
+  set rows {}
+  foreach {all row} [regexp -all -inline {"([^"]*)"} [string range $group {*}$values]] {
+    lappend rows "\"[join [lmap number [split $row ,] {format %.2f [expr {$number + $amount}]}] ,]\""
+  }
+  return [string replace $group {*}$values [join $rows ",\\\n "]]
+}
+
+set zero_templates [zero_templates $text]
+set by_pin {}
+dict for {key figure} $measured {
+  dict lappend by_pin [lindex $key 0] $key $figure
+}
+
+set raised 0
+dict for {pin checks} $by_pin {
+  set head "pin(\"$pin\") \{"
+  set start [string first $head $text]
+  if {$start < 0} {
+    error "views: no pin group of the input $pin in the model"
+  }
+  set end [closing_brace $text [expr {$start + [string length $head] - 1}]]
+  set pin_text [string range $text $start $end]
+  set changed 0
+  foreach {key figure} $checks {
+    lassign $key pin related side edge_name transition
+    set types [lmap role [dict get {max {setup recovery} min {hold removal}} $side] {string cat $role _ $edge_name}]
+    set type [join $types " or "]
+    set spans {}
+    foreach span [timing_groups $pin_text] {
+      set group [string range $pin_text {*}$span]
+      if {[string first "related_pin : \"$related\";" $group] >= 0
+          && [regexp {timing_type : (\w+);} $group -> group_type] && $group_type in $types} {
+        lappend spans $span
+      }
+    }
+    if {[llength $spans] != 1} {
+      error "views: $pin has [llength $spans] $type groups from $related, where the session has a check"
+    }
+    set span [lindex $spans 0]
+    set group [string range $pin_text {*}$span]
+    regexp {timing_type : (\w+);} $group -> group_type
+    if {![regexp "${transition}_constraint\\((\\w+)\\) \\S\\s*values\\(\"(\[-+0-9.eE\]+)" $group -> template first]} {
+      error "views: the $group_type group of $pin from $related has no $transition table"
+    }
+    if {$template ni $zero_templates} {
+      error "views: the $group_type table of $pin uses $template, which does not start at zero slew"
+    }
+    set shortfall [expr {$figure - $first}]
+    if {$shortfall <= 0.05} continue
+    puts [format "views: %s %s %s %s raised by %.2f ps, from %.2f to %.2f" $pin $related $group_type $transition \
+      $shortfall $first $figure]
+    set pin_text [string replace $pin_text {*}$span [raise_table $group $transition $shortfall]]
+    set changed 1
+    incr raised
+  }
+  if {$changed} {
+    set text [string replace $text $start $end $pin_text]
+  }
+}
+puts "views: [dict size $measured] input checks measured, $raised tables raised"
+
 set output [open $views/${design}_$suffix.lib.part w]
 puts -nonewline $output $text
 close $output
