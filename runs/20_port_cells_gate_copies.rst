@@ -146,4 +146,4 @@ Whole sign-off of the last layout
      - 183,689
      - 191,200 (34,479 a partition, 53,284 at the top)
 
-The three port cells of every write lane port cost the lanes through the views 5 to 16 ps more than one cell did, since the derates apply to each chain on its own; flat the lanes stay inside their window at both corners. ``make signoff`` failed on four steps: ``signoff-timing`` on the block's spread only; ``check-signoff-timing-fails``, whose tree case still expected the 74 gates of the release (corrected, and passed on its own afterwards); ``check-views-dte`` on two host inputs, ``host0_req_valid`` and ``host1_req_valid``, whose setup arcs in the block's views read 6 to 11 ps more pessimistic than flat at all three corners; and ``check-views-dte-fails``, whose first case found those two pins failing already. The partition's view check, ``equiv-routed``, ``check-gate-copies-fails``, the physical checks, the gate-level runs, the hand-off and ``check-handoff-fails`` passed.
+The three port cells of every write lane port cost the lanes through the views 5 to 16 ps more than one cell did, since the derates apply to each chain on its own; flat the lanes stay inside their window at both corners. ``make signoff`` failed on four steps: ``signoff-timing`` on the block's spread only; ``check-signoff-timing-fails``, whose tree case still expected the 74 gates of the release (corrected, and passed on its own afterwards); ``check-views-dte`` on two host inputs, ``host0_req_valid`` and ``host1_req_valid``, whose setup arcs in the block's views read 6 to 11 ps more pessimistic than flat at all three corners; and ``check-views-dte-fails``, whose first case found those two pins failing already. The model writer leaves out paths from one output of a cell to another, here a full adder's ``CON`` to ``SN``, which after the ECO rounds had become the worst from those inputs; the views' script now measures each data input's checks again and raises a table that falls short (commit d058db9), and with the views rebuilt both checks passed, the block's at SS, TT and FF with a worst difference of +4.9 ps (``por_rst_n`` at FF). The partition's view check, ``equiv-routed``, ``check-gate-copies-fails``, the physical checks, the gate-level runs, the hand-off and ``check-handoff-fails`` passed.
