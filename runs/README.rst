@@ -178,6 +178,15 @@ Each run that decided something has a record beside this table. Slacks are setup
      - 0
      - 0 (deck and router)
      - 6,274 and 6,494
+   * - 21
+     - both
+     - release 1.1 from a fresh build folder: partition SIGNOFF PASS at the release bars; top fails only its 'tool:' rows
+     - partition +12.2; top -15.6 (write lanes through the views), all else met
+     - 
+     - partition +10.5; top -25.0 (write lanes)
+     - 0
+     - 0 (deck and router)
+     - 6,274 and 6,494
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +233,5 @@ Each run that decided something has a record beside this table. Slacks are setup
      - release 1.0 from a clean checkout and a fresh build folder
    * - ``20_port_cells_gate_copies.rst``
      - port cells with their rows fed, ECO rounds, the flat shift-mode hold, the clock gate copies and the block's views
+   * - ``21_release.rst``
+     - release 1.1 from a clean checkout and a fresh build folder
