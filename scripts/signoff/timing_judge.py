@@ -263,10 +263,17 @@ def write_lane_csv(sessions, level, path):
 
 
 def digest(path):
+    # a parasitics file's header carries the date of its extraction, which is left out so that the same wires
+    # give the same fingerprint
     hasher = hashlib.sha256()
     with open(path, "rb") as source:
-        for block in iter(lambda: source.read(1 << 20), b""):
-            hasher.update(block)
+        if path.endswith(".spef"):
+            for line in source:
+                if not line.startswith(b"*DATE "):
+                    hasher.update(line)
+        else:
+            for block in iter(lambda: source.read(1 << 20), b""):
+                hasher.update(block)
     return hasher.hexdigest()[:16]
 
 
@@ -308,7 +315,7 @@ def write_hand_off(sessions, level, path):
         text += [f"     - {values[corner]['early']:+.1f} to {values[corner]['late']:+.1f}" for corner in corners]
         text += [f"     - {'yes' if ok else 'no'}"]
     text += ["", "Inputs", "------", "", ".. list-table::", "   :header-rows: 1", "", "   * - input", "     - file",
-             "     - SHA-256, first 16 digits"]
+             "     - SHA-256, first 16 digits, of a parasitics file without its date line"]
     listed = {}
     for session in sessions:
         for kind, design, source in session.inputs:
