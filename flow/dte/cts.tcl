@@ -271,6 +271,7 @@ estimate_parasitics -placement
 # repaired for slew, since an unbuffered scan_clk put some 3 ns into the shift-mode clock and the scan inputs
 # reached the far partitions with 800 ps edges
 unset_case_analysis [get_ports {scan_clk scan_en scan_mode scan_in*}]
+set_dont_use $hold_cells
 repair_design -slew_margin $design_slew_margin -max_wire_length $scan_wire_length
 estimate_parasitics -placement
 
@@ -280,6 +281,7 @@ estimate_parasitics -placement
 set write_lanes [get_ports {ch*_wr_dq* ch*_ca*}]
 set_false_path -to $write_lanes
 repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 unset_path_exceptions -to $write_lanes
 read_sdc $::env(SDC)

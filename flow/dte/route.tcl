@@ -48,10 +48,14 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # setup and hold on the routed estimate
+# the delay cells serve hold repair only: setup repair had taken them as its cheapest buffers, 590 of them on
+# setup paths in one layout
 # the wires of signals that cross the strip, such as tile_exit to every partition, come out longer than placement
 # estimated them
 global_route -start_incremental
+set_dont_use $hold_cells
 repair_timing -setup -setup_margin $route_setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
