@@ -213,3 +213,53 @@ The scan clock was rebuilt in closure so that ``scan_clk`` reaches the core-doma
      - minor
      - The balance is reported at both corners, and the shift mode's output hold is judged at SS, TT and FF.
      - top sign-off output hold in the shift mode at every corner; flat shift hold at FF
+
+Review of latch-free scan gates
+-------------------------------
+
+The block's clock spread, counted with every clock gate that ``core_clk`` reaches, was 281.3 ps in release 1.1, because the top's five scan gates (the four at the partitions' ``scan_clk`` pins and the ring's) stand at the partitions' clock pins. A proposal replaced those ICG cells by two-input AND cells on ``scan_mode``, which hold no latch, and left their inputs out of the count. It was reviewed against the requirements and the plan by a reviewer who had no part in it, from a written proposal and its RTL change. The change was built once and then withdrawn on finding MG1, and the scan gates stay ``dte_clock_gate`` cells. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MG1
+     - An AND gate passes a short pulse if ``scan_mode`` reaches it while its clock input is high. The gates' clock inputs see a ``core_clk`` edge 211 to 255 ps after the port at SS, and nothing times ``scan_mode`` to them, so a mode change soon after a clock edge at the port can cut a pulse. The ICG's latch, closed while its clock is high, blocks this.
+     - moderate
+     - Proposal withdrawn. The scan gates keep their latches.
+     - RTL unchanged (``rtl/dte.sv``); top sign-off and flat timing of run 22
+   * - MG2
+     - The spread would have fallen only because the AND cell lacks Liberty's clock gating attribute. At release 1.1 the functional constraints already hold the five ICG outputs at 0, so those gates clock nothing in the functional mode either, and a latch-free gate on a functional clock would escape a count by cell type.
+     - moderate
+     - A clock gate is a sink of the tree where it passes ``core_clk`` on. Gates whose outputs carry no ``core_clk`` in the mode are listed apart with their arrivals (Timing across the levels chapter, section Core clock).
+     - ``make timing-dte-tree``; bad input ``top_tree_held`` (the scan gates' outputs freed) must fail it, in ``make check-signoff-timing-fails``
+   * - MG3
+     - The spread of 75.3 ps and the shift-mode margins were projections from run 21, and flat shift hold at FF kept only 3.8 ps.
+     - moderate
+     - Moot with the proposal withdrawn. The figures of the kept design are measured on the new layout.
+     - run 22
+   * - MG4
+     - The flow's matching of the new gates was silent on zero matches or matched by name only.
+     - minor
+     - Moot with the proposal withdrawn.
+     - none needed
+   * - MG5
+     - The gate-level runs' own model of the AND cell would also have replaced the kit's model of 10 other cells of the top and 18 of each partition.
+     - minor
+     - Moot with the proposal withdrawn.
+     - none needed
+   * - MG6
+     - A stuck-at-1 fault on a scan gate's enable escapes both the shift test and the bench, and opens the partition's ``scan_clk`` pin in the functional mode. The ICGs' ``ENA`` and ``SE`` pins have the same escape.
+     - minor
+     - Listed among the faults that no test covers (Verification chapter).
+     - document
+   * - MG7
+     - The plan names ``dte_clock_gate`` as the clock gate, and a second wrapper would change the architecture and stale several chapters.
+     - minor
+     - Moot with the proposal withdrawn.
+     - none needed

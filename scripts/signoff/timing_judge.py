@@ -39,7 +39,7 @@ SESSION_KEYS = {"level", "mode", "corner", "library", "netlist", "parasitics", "
 CHECK_KEYS = {
     "slack": {"setup_wns", "setup_tns", "setup_failing", "hold_wns", "hold_tns", "hold_failing",
               "setup_path", "hold_path", "setup_pair", "hold_pair"},
-    "tree": {"pin", "sink"},
+    "tree": {"pin", "sink", "held"},
     "lanes": {"strobe", "write"},
     "gray": {"bit"},
     "slew": {"sdc_limit", "pin", "port"},
@@ -180,6 +180,11 @@ def judge_tree(sessions, level):
         rows.append(["all", len(every), ps(min(every)), ps(latest), ps(sum(every) / len(every)), "", ""])
         lines += [f"{session.name}: late arrivals of core_clk's rising edge, counted from the clock port's edge, ps"]
         lines += table(["sinks", "count", "earliest", "latest", "mean", "pin", "pin to flops"], rows)
+        held = sorted((number(row[2]), row[4]) for row in session.rows if row[0] == "held")
+        if held:
+            lines += ["", f"held gates, not sinks: {len(held)} clock gates whose outputs carry no core_clk in this mode, "
+                      f"reached at {held[0][0]:.1f} to {held[-1][0]:.1f} ps"]
+            lines += [f"  {name} at {late:.1f} ps" for late, name in held]
         last = max((value, name) for sinks in groups.values() for value, name in sinks)
         first = min((value, name) for sinks in groups.values() for value, name in sinks)
         leaves = [late for group, sinks in groups.items() if group != "gates" for late, _ in sinks]

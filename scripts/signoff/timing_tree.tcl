@@ -60,10 +60,19 @@ foreach pin [all_registers -edge_triggered -clock_pins -rise_clock $clock] {
 }
 
 # clock gates, which all_registers leaves out, as one group of both levels
+# a gate is a sink where it passes core_clk on; one whose output the mode holds (the top's scan gates, shut by
+# scan_mode) clocks nothing in this mode, and is listed apart with its arrivals
 foreach cell [get_cells -quiet -hierarchical -filter "is_clock_gate == 1" *] {
+  set passes 0
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[reaches $clock $output]} {
+      set passes 1
+    }
+  }
   foreach pin [get_pins -of_objects $cell -filter "direction == input && is_clock == 1"] {
     if {![reaches $clock $pin]} continue
-    row $report sink gates [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_full_name $pin]
+    row $report [expr {$passes ? "sink" : "held"}] gates [get_property $pin arrival_max_rise] \
+      [get_property $pin arrival_min_rise] [get_full_name $pin]
   }
 }
 
