@@ -73,8 +73,12 @@ TIMING_BAD := $(patsubst tests/signoff_bad/%/overlay.tcl,%,$(wildcard tests/sign
 # and each bad input of the flat sessions the block's shift-mode slack at SS, with the files of both levels
 TIMING_BAD_FLAT := $(patsubst tests/signoff_bad/%/overlay.tcl,%,$(wildcard tests/signoff_bad/flat_*/overlay.tcl))
 
+# and each bad input of the block's tree its tree figures, with the files of both levels
+TIMING_BAD_TOP := $(patsubst tests/signoff_bad/%/overlay.tcl,%,$(wildcard tests/signoff_bad/top_*/overlay.tcl))
+
 .PHONY: check-signoff-timing-fails
-check-signoff-timing-fails: $(addprefix timing-bad-,$(TIMING_BAD)) timing-bad-missing $(addprefix timing-bad-,$(TIMING_BAD_FLAT))
+check-signoff-timing-fails: $(addprefix timing-bad-,$(TIMING_BAD)) timing-bad-missing $(addprefix timing-bad-,$(TIMING_BAD_FLAT)) \
+  $(addprefix timing-bad-,$(TIMING_BAD_TOP))
 	@echo "signoff timing: every bad input fails"
 
 timing-bad-timing_%:
@@ -86,6 +90,16 @@ timing-bad-timing_%:
 	  grep -Eq -- "$$expected" $(TIMING_DIR)/bad/$*/$*.rpt || { echo "bad input timing_$*: no line matches '$$expected'"; exit 1; }; \
 	done < tests/signoff_bad/timing_$*/expected.txt
 	@grep "^FAIL" $(TIMING_DIR)/bad/$*/$*.rpt | sed "s/^/bad input timing_$*: /"
+
+timing-bad-top_%:
+	$(call timing_session,dte,func,SS,$(TIMING_DIR)/bad/top_$*,tree,tests/signoff_bad/top_$*/overlay.tcl)
+	@$(TIMING_PYTHON) $(TIMING_SCRIPTS)/timing_judge.py tree --level dte --report $(TIMING_DIR)/bad/top_$*/tree.rpt \
+	  $(TIMING_DIR)/bad/top_$* > $(TIMING_DIR)/bad/top_$*/judge.log 2>&1; status=$$?; \
+	  test $$status -eq 1 || { cat $(TIMING_DIR)/bad/top_$*/judge.log; echo "bad input top_$*: ended with $$status, not 1"; exit 1; }
+	@while read -r expected; do \
+	  grep -Eq -- "$$expected" $(TIMING_DIR)/bad/top_$*/tree.rpt || { echo "bad input top_$*: no line matches '$$expected'"; exit 1; }; \
+	done < tests/signoff_bad/top_$*/expected.txt
+	@grep "^FAIL" $(TIMING_DIR)/bad/top_$*/tree.rpt | sed "s/^/bad input top_$*: /"
 
 # a top netlist that is not there must stop the top's sessions, naming the file
 timing-bad-missing:
