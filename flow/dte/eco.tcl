@@ -43,22 +43,119 @@ report_slack "before the ECO"
 
 # the repair reads extracted wires, and the nets that it adds or changes have none until they are routed and
 # extracted again, so it takes them too fast; a new round repairs what the last one missed on real wires
+proc destroy_changed_wires {before} {
+  set block [ord::get_db_block]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  return $changed
+}
+
+proc placement_of {block} {
+  set placement {}
+  foreach inst [$block getInsts] {
+    dict set placement [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $placement
+}
+
+# port cells are kept from repair, and keep that after the swap
+proc swap_kept {inst master} {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch $kept
+}
+
+# scan input port cells
+# flat across the levels the scan inputs' shift-mode hold into the partitions' first scan flops missed by 3.5 ps at
+# FF with the placement's delay cell; the slower one goes in here, where only those cells and their nets change
+set block [ord::get_db_block]
+set eco_cell [[ord::get_db] findMaster $scan_port_eco_cell]
+remove_fillers
+set before [placement_of $block]
+set swapped 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $scan_port_cell} {
+      swap_kept $inst $eco_cell
+      incr swapped
+    }
+  }
+}
+if {$swapped != [llength [get_ports scan_in*]]} {
+  error "ECO: $swapped scan input port cells swapped, not [llength [get_ports scan_in*]]"
+}
+
+# scan clock across the levels
+# in the shift mode the top's ring registers, a root of their own behind the ring's scan gate, lay 38 ps ahead of
+# the top's core registers, and the partitions' registers some 60 ps behind them: scan_clk spread 134.9 ps over the
+# registers of both levels at SS. With its clock taken behind the top's root the ring's scan gate, which is shut in
+# the functional mode, brings the ring level with the top's core registers
+set top_clock [$block findNet core_clock_top]
+set ring_gate NULL
+foreach inst [$block getInsts] {
+  if {[string match *u_ring_scan_gate* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    set ring_gate $inst
+  }
+}
+if {$top_clock eq "NULL" || $ring_gate eq "NULL"} {
+  error "ECO: top root net $top_clock, ring scan gate $ring_gate"
+}
+set ring_clock [$ring_gate findITerm CLK]
+set ring_old_clock [$ring_clock getNet]
+$ring_clock disconnect
+$ring_clock connect $top_clock
+global_route -start_incremental
+detailed_placement
+set moved [destroy_changed_wires $before]
+foreach net [list $ring_old_clock $top_clock] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set violations [route_clean $flow_results/reports/5_3_eco_drc.rpt $route_calls]
+if {$violations} {
+  write_def $flow_results/5_3_eco_failed.def
+  error "ECO: $violations routing violations left after the scan port cells"
+}
+extract_wires $spef
+report_slack "scan port cells and the ring's scan gate, $moved cells changed"
+
 # each round's layout is kept, and the stage goes on from the best, since a round can lose what the last one won
 # (-7.8 to -62.4 ps once, on buffers whose new wires came out long)
 set block [ord::get_db_block]
 source $::env(REPAIR_OPTIONS)
 tool_repair_effort $eco_area_per_period
-set changed 0
+set changed $moved
 set rounds [open $flow_results/5_3_eco_rounds.tsv w]
 puts $rounds "round\tsetup_wns_ps\thold_wns_ps\tchanged\tdatabase"
 write_db $flow_results/5_3_eco_round0.odb
-puts $rounds [format "0\t%.1f\t%.1f\t0\t%s" [sta::worst_slack -max] [sta::worst_slack -min] $flow_results/5_3_eco_round0.odb]
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  remove_fillers
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+puts $rounds [format "0\t%.1f\t%.1f\t%d\t%s" [sta::worst_slack -max] [sta::worst_slack -min] $changed \
+  $flow_results/5_3_eco_round0.odb]
+# rounds only while the layout misses its aim
+set round 1
+if {[sta::worst_slack -max] >= $eco_round_target && [sta::worst_slack -min] >= 0} {
+  set round [expr {$eco_rounds + 1}]
+}
+for {} {$round <= $eco_rounds} {incr round} {
+  set before [placement_of $block]
   global_route -start_incremental
   set_dont_use $hold_cells
   repair_timing -setup -setup_margin $eco_setup_margin
@@ -77,20 +174,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
-  set round_changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    incr round_changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
+  set round_changed [destroy_changed_wires $before]
   global_route -end_incremental
   set drc_report $flow_results/reports/5_3_eco_drc.rpt
   set violations [route_clean $drc_report $route_calls]

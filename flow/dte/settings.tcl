@@ -49,6 +49,9 @@ set port_buffer BUFx2_ASAP7_75t_R
 # the data and the forwarded clock, and the scan inputs a delay cell as their port buffer
 set write_port_stages 3
 set scan_port_cell HB1xp67_ASAP7_75t_R
+# the ECO stage swaps the scan inputs' port cells for this slower one, which their shift-mode hold into the
+# partitions asks for; made in placement, the change moved the whole layout
+set scan_port_eco_cell HB3xp67_ASAP7_75t_R
 set place_density 0.6
 # the core clock now runs through the mux and the partitions' level before the top's own tree, and the deeper
 # tree costs the top's paths some of their slack in derates, so placement and routing repair keep more in hand
