@@ -159,7 +159,8 @@ def judge_tree(sessions, level):
         for row in session.rows:
             if row[0] == "sink":
                 groups.setdefault(row[1], []).append((number(row[2]), row[4]))
-        if set(groups) != TREE_GROUPS[level] or not TREE_GROUPS[level] - {"top", "sram", "gates"} <= set(pins):
+        expected = TREE_GROUPS[level] - ({"gates"} if session.mode == "shift" else set())
+        if set(groups) != expected or not TREE_GROUPS[level] - {"top", "sram", "gates"} <= set(pins):
             raise Unreadable(f"{session.folder}/tree.tsv holds sinks of {sorted(groups)} and pins of {sorted(pins)}")
         every = [late for sinks in groups.values() for late, _ in sinks]
         rows = []
@@ -169,19 +170,26 @@ def judge_tree(sessions, level):
             if group in pins:
                 inside = max(late) - pins[group]
                 row[5:] = [ps(pins[group]), ps(inside)]
-                if inside > PARTITION_PIN_TO_FLOPS:
+                # the insertion bars are the core clock's; the scan clock is held to the spread alone
+                if session.mode == "shift":
+                    pass
+                elif inside > PARTITION_PIN_TO_FLOPS:
                     failures.append(f"{group}: pin to flops {inside:.1f} ps, over {PARTITION_PIN_TO_FLOPS:.0f}")
-                if level == "dte" and pins[group] > BLOCK_TO_PARTITION_PIN:
+                if level == "dte" and pins[group] > BLOCK_TO_PARTITION_PIN and session.mode != "shift":
                     failures.append(f"{group}: block pin to partition pin {pins[group]:.1f} ps, "
                                     f"over {BLOCK_TO_PARTITION_PIN:.0f}")
             rows.append(row)
         latest = max(every)
         spread = latest - min(every)
         rows.append(["all", len(every), ps(min(every)), ps(latest), ps(sum(every) / len(every)), "", ""])
-        lines += [f"{session.name}: late arrivals of core_clk's rising edge, counted from the clock port's edge, ps"]
+        clock = "scan_clk" if session.mode == "shift" else "core_clk"
+        lines += [f"{session.name}: late arrivals of {clock}'s rising edge, counted from the clock port's edge, ps"]
         lines += table(["sinks", "count", "earliest", "latest", "mean", "pin", "pin to flops"], rows)
         held = sorted((number(row[2]), row[4]) for row in session.rows if row[0] == "held")
-        if held:
+        if held and session.mode == "shift":
+            lines += ["", f"clock gates, not sinks: {len(held)}, all held open by scan_en in this mode, "
+                      f"reached at {held[0][0]:.1f} to {held[-1][0]:.1f} ps"]
+        elif held:
             lines += ["", f"held gates, not sinks: {len(held)} clock gates whose outputs carry no core_clk in this mode, "
                       f"reached at {held[0][0]:.1f} to {held[-1][0]:.1f} ps"]
             lines += [f"  {name} at {late:.1f} ps" for late, name in held]
@@ -190,7 +198,7 @@ def judge_tree(sessions, level):
         leaves = [late for group, sinks in groups.items() if group != "gates" for late, _ in sinks]
         lines += ["", f"latest sink {last[1]} at {last[0]:.1f} ps, earliest {first[1]} at {first[0]:.1f} ps; "
                   f"spread {spread:.1f} ps, {max(leaves) - min(leaves):.1f} ps without the clock gates", ""]
-        if level == "dte" and latest > LATEST_SINK:
+        if level == "dte" and latest > LATEST_SINK and session.mode != "shift":
             failures.append(f"latest sink {latest:.1f} ps, over {LATEST_SINK:.0f}")
         if spread > SINK_SPREAD:
             failures.append(f"spread {spread:.1f} ps, over {SINK_SPREAD:.0f}")

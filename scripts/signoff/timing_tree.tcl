@@ -1,18 +1,24 @@
 set report [open $out/tree.tsv w]
-set clock [get_clocks core_clk]
+# the core clock in the functional mode, the scan clock in the shift mode, where it reaches every register through
+# the core clock's tree and each partition's scan clock pin
+set clock_pin [expr {$mode eq "shift" ? "scan_clk" : "core_clk"}]
+set clock [get_clocks $clock_pin]
 
 # partition clock pins, taken at the cell inputs right behind the pin
 if {$level eq "dte"} {
   foreach partition $partitions {
-    set loads [get_pins -of_objects [get_nets $partition/core_clk] -filter "direction == input"]
+    set loads [get_pins -of_objects [get_nets $partition/$clock_pin] -filter "direction == input"]
     if {![llength $loads]} {
-      error "clock tree: nothing behind $partition/core_clk"
+      error "clock tree: nothing behind $partition/$clock_pin"
     }
     set late [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin arrival_max_rise }]]
+    if {$late < -1e9 || $late > 1e9} {
+      error "clock tree: no rising edge of [get_name $clock] at $partition/$clock_pin"
+    }
     row $report pin $partition $late [get_full_name [lindex $loads 0]]
   }
 } else {
-  set loads [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"]
+  set loads [get_pins -of_objects [get_nets -of_objects [get_ports $clock_pin]] -filter "direction == input"]
   set late [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin arrival_max_rise }]]
   row $report pin dte_channel $late [get_full_name [lindex $loads 0]]
 }
@@ -50,7 +56,7 @@ set falling [lmap pin [all_registers -edge_triggered -clock_pins -fall_clock $cl
   set pin
 }]
 if {[llength $falling]} {
-  error "clock tree: [llength $falling] registers take core_clk's falling edge, first [get_full_name [lindex $falling 0]]"
+  error "clock tree: [llength $falling] registers take [get_name $clock]'s falling edge, first [get_full_name [lindex $falling 0]]"
 }
 foreach pin [all_registers -edge_triggered -clock_pins -rise_clock $clock] {
   set cell [get_property $pin instance]
@@ -62,10 +68,11 @@ foreach pin [all_registers -edge_triggered -clock_pins -rise_clock $clock] {
 # clock gates, which all_registers leaves out, as one group of both levels
 # a gate is a sink where it passes core_clk on; one whose output the mode holds (the top's scan gates, shut by
 # scan_mode) clocks nothing in this mode, and is listed apart with its arrivals
+# in the shift mode scan_en holds every gate open, so none gates the scan clock and all are listed apart
 foreach cell [get_cells -quiet -hierarchical -filter "is_clock_gate == 1" *] {
   set passes 0
   foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-    if {[reaches $clock $output]} {
+    if {[reaches $clock $output] && $mode ne "shift"} {
       set passes 1
     }
   }
