@@ -17,13 +17,13 @@ HAND_OFF_TABLE := doc/hand_off_table.rst
 
 TIMING_CHECKS := slack tree lanes gray slew
 TIMING_RUNS_slack := func_SS func_FF shift_SS shift_FF
-TIMING_RUNS_tree := func_SS
+TIMING_RUNS_tree := func_SS shift_SS
 TIMING_RUNS_lanes := func_SS func_FF
 TIMING_RUNS_gray := func_SS func_FF
 TIMING_RUNS_slew := func_SS func_FF shift_SS shift_FF
 TIMING_MEASURES_func_SS := slack tree lanes gray slew
 TIMING_MEASURES_func_FF := slack lanes gray slew
-TIMING_MEASURES_shift_SS := slack slew
+TIMING_MEASURES_shift_SS := slack tree slew
 TIMING_MEASURES_shift_FF := slack slew
 
 timing_inputs = $(CHANNEL_NETLIST) $(CHANNEL_SPEF_$(2)) $(if $(filter dte,$(1)),$(TOP_NETLIST) $(TOP_SPEF_$(2)))
@@ -73,7 +73,8 @@ TIMING_BAD := $(patsubst tests/signoff_bad/%/overlay.tcl,%,$(wildcard tests/sign
 # and each bad input of the flat sessions the block's shift-mode slack at SS, with the files of both levels
 TIMING_BAD_FLAT := $(patsubst tests/signoff_bad/%/overlay.tcl,%,$(wildcard tests/signoff_bad/flat_*/overlay.tcl))
 
-# and each bad input of the block's tree its tree figures, with the files of both levels
+# and each bad input of the block's tree its tree figures, with the files of both levels, in the shift mode where
+# its name says so
 TIMING_BAD_TOP := $(patsubst tests/signoff_bad/%/overlay.tcl,%,$(wildcard tests/signoff_bad/top_*/overlay.tcl))
 
 .PHONY: check-signoff-timing-fails
@@ -92,7 +93,7 @@ timing-bad-timing_%:
 	@grep "^FAIL" $(TIMING_DIR)/bad/$*/$*.rpt | sed "s/^/bad input timing_$*: /"
 
 timing-bad-top_%:
-	$(call timing_session,dte,func,SS,$(TIMING_DIR)/bad/top_$*,tree,tests/signoff_bad/top_$*/overlay.tcl)
+	$(call timing_session,dte,$(if $(filter shift_%,$*),shift,func),SS,$(TIMING_DIR)/bad/top_$*,tree,tests/signoff_bad/top_$*/overlay.tcl)
 	@$(TIMING_PYTHON) $(TIMING_SCRIPTS)/timing_judge.py tree --level dte --report $(TIMING_DIR)/bad/top_$*/tree.rpt \
 	  $(TIMING_DIR)/bad/top_$* > $(TIMING_DIR)/bad/top_$*/judge.log 2>&1; status=$$?; \
 	  test $$status -eq 1 || { cat $(TIMING_DIR)/bad/top_$*/judge.log; echo "bad input top_$*: ended with $$status, not 1"; exit 1; }
