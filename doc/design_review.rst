@@ -263,3 +263,58 @@ The block's clock spread, counted with every clock gate that ``core_clk`` reache
      - minor
      - Moot with the proposal withdrawn.
      - none needed
+
+Review of the partitions' clock pins on the port
+------------------------------------------------
+
+In the shift mode each partition's ``core_clk`` pin carries ``scan_clk`` from the top's core clock mux, against finding SC6. A proposal fed the partitions' ``core_clk`` pins from the block's ``core_clk`` port, which the shift mode holds low, and joined a shift-mode model into each partition view, so that the top's shift mode would be timed along the real scan path. It was reviewed against the requirements and the plan by a reviewer who had no part in it, from a written proposal. The change was then built in a branch and not taken (run 23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PC1
+     - Nothing bounds the shift-mode skew between the levels once the partitions leave the tree that they share with the top in the functional mode, and the top's shift hold repair leaves partition pins out.
+     - major
+     - Not taken. Built, the partitions' registers lay behind the top's in the shift mode, and sign-off read -102.3 ps of shift-mode hold at SS into the partitions' scan inputs.
+     - run 23
+   * - PC2
+     - The levels lose the clock path that they share through the mux, on every path between a partition and the top and between partitions, and the flat functional setup at SS had only a few picoseconds.
+     - major
+     - Not taken. Built, the tile handshake from ``u_channel0`` to ``u_channel3`` missed setup by 15.0 ps at SS.
+     - run 23
+   * - PC3
+     - A joined view has arcs that the view check's single functional session cannot match, and the rules of the join were not stated.
+     - moderate
+     - In the branch the check ran a session a mode on the arcs of that mode's clock pins, and the join refused models of different corners. Not taken with the change.
+     - run 23
+   * - PC4
+     - A timing session that passes no rising edge through the scan gates leaves the partitions untimed in the shift mode without an error.
+     - moderate
+     - The flat sessions pass the rising edge at the partitions' ``scan_clk`` pins (447.5 ps at SS on run 21's layouts); the tree script stops where a partition's pin takes none.
+     - run 23; ``scripts/signoff/timing_tree.tcl``
+   * - PC5
+     - A shift model written from the partition's shift constraints keeps hold checks at scan flops' data inputs from the ports, which capture nothing in that mode.
+     - moderate
+     - Not taken with the change. Built, they failed at FF by 22.9 ps on the read lanes' data inputs.
+     - run 23
+   * - PC6
+     - The tree steps of the top assume one tree for both levels.
+     - minor
+     - Not taken with the change.
+     - none needed
+   * - PC7
+     - The integration notes say that clocks are stopped for a change of ``scan_mode``, not that they are held low.
+     - minor
+     - Integration notes, section Scan: held low.
+     - document
+   * - PC8
+     - Several chapters and comments describe the shared tree.
+     - minor
+     - Not taken with the change.
+     - none needed

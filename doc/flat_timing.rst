@@ -73,6 +73,9 @@ The bars are the specification's (Specification chapter, section Clocks) and the
    * - ``timing_tree.tcl``
      - ``core_clk`` rising edge at SS at every register, clock gate and SRAM clock pin (``rclk`` and ``wclk``), counted from the edge at the port with the port's driving cell
      - latest 595 ps, spread over all sinks 100 ps, block pin to each partition pin 280 ps, partition pin to its flops 250 ps
+   * - ``timing_tree.tcl`` in the shift mode
+     - ``scan_clk`` rising edge at SS at every register and SRAM clock pin of both levels, counted from the edge at the ``scan_clk`` port
+     - spread over all sinks 100 ps, the core clock's skew
    * - ``timing_lanes.tcl``
      - spread of each strobe at its lane's capture flops, and each write port's data minus its forwarded clock's falling edge at the pins, at SS and FF
      - spread 25 ps, window ±60 ps at the block and ±50 ps at the partition
@@ -83,7 +86,7 @@ The bars are the specification's (Specification chapter, section Clocks) and the
      - slew at every pin of the clock networks and at the clock ports, in every mode and corner
      - the constraints' clock-path limit where they set one, otherwise Liberty's
 
-A register counts as a ``core_clk`` sink only where ``core_clk`` is among the clocks at its clock pin. The timer's register search for a clock also returns the registers that the clock reaches only through a mux input held by case analysis. Flat, that is every register of both levels, the strobe and ring registers of the partitions included, whose arrivals are those of their own clocks (late arrivals of 121.2 to 133.8 ps at the strobe registers and 268.3 to 313.5 ps at the ring registers at SS). A partition pin's arrival is taken at the cell inputs right behind it (the pin buffer), and the partition's figure is its latest flop less that arrival. The clock gates of both levels form a group of their own, which counts in the latest sink and the spread but not in a partition's pin to flops figure. A clock gate is a sink where its output carries ``core_clk`` on. The top's five scan gates, which only ``scan_mode`` opens, pass nothing in the functional mode, where the constraints hold their outputs, so the report lists them apart with their arrivals (211.3 to 254.7 ps at SS in run 21) and leaves them out of the figures. A gate whose output is free counts, whatever its cell (Design review chapter, finding MG2). The partition timed alone is held to that figure and to the spread, since the other two bars are the block's. Spread is the latest minus the earliest late arrival. Data minus clock compares the latest data with the earliest clock, and the earliest data with the latest clock, with the clock path common to both credited and without the clock uncertainty, which the constraints' window also holds. The Gray pointer skew compares late with early arrivals and so carries the derates of both. Where the constraints set no clock-path limit, the slew script says so in its report and holds every pin to its own Liberty ``max_transition``, or else to its library's ``default_max_transition``, which is taken for input pins too. The sign-off command's own clock slew bound is not repeated here.
+A register counts as a ``core_clk`` sink only where ``core_clk`` is among the clocks at its clock pin. The timer's register search for a clock also returns the registers that the clock reaches only through a mux input held by case analysis. Flat, that is every register of both levels, the strobe and ring registers of the partitions included, whose arrivals are those of their own clocks (late arrivals of 121.2 to 133.8 ps at the strobe registers and 268.3 to 313.5 ps at the ring registers at SS). A partition pin's arrival is taken at the cell inputs right behind it (the pin buffer), and the partition's figure is its latest flop less that arrival. The clock gates of both levels form a group of their own, which counts in the latest sink and the spread but not in a partition's pin to flops figure. A clock gate is a sink where its output carries ``core_clk`` on. The top's five scan gates, which only ``scan_mode`` opens, pass nothing in the functional mode, where the constraints hold their outputs, so the report lists them apart with their arrivals (211.3 to 254.7 ps at SS in run 21) and leaves them out of the figures. A gate whose output is free counts, whatever its cell (Design review chapter, finding MG2). In the shift mode ``scan_en`` holds every clock gate open, so no gate gates ``scan_clk`` and all are listed apart, and ``scan_clk`` is held only to the spread, since the insertion bars are the core clock's. Every register of both levels takes ``scan_clk`` in that mode, the strobe and ring registers behind their own muxes included (Specification, section Clocks), and the script stops if a partition's ``scan_clk`` pin takes no rising edge. The partition timed alone is held to that figure and to the spread, since the other two bars are the block's. Spread is the latest minus the earliest late arrival. Data minus clock compares the latest data with the earliest clock, and the earliest data with the latest clock, with the clock path common to both credited and without the clock uncertainty, which the constraints' window also holds. The Gray pointer skew compares late with early arrivals and so carries the derates of both. Where the constraints set no clock-path limit, the slew script says so in its report and holds every pin to its own Liberty ``max_transition``, or else to its library's ``default_max_transition``, which is taken for input pins too. The sign-off command's own clock slew bound is not repeated here.
 
 Running
 -------
@@ -106,7 +109,7 @@ Running
 
 Every session runs anew, so no figure outlives its inputs. A session whose input is missing stops before the timer starts and names the file. Sessions and reports go to ``build/signoff_timing/<level>``, with ``lanes.csv`` beside the lane report. The lane script of the level named by ``HAND_OFF_LEVEL`` (``dte`` by default) writes the Hand-off table chapter (``doc/hand_off_table.rst``). Targets of the form ``timing-<level>-<figure>`` run one script.
 
-``make check-signoff-timing-fails`` runs each script once on a bad input from ``tests/signoff_bad``, on the partition's files, and passes only if the script ends over its bar and its report holds the failure that the input's ``expected.txt`` names. The inputs whose names start with ``flat_`` change the flat shift-mode session of ``dte`` at SS instead, on the files of both levels, and pass only if the slack script does not pass and its report or the session's log holds the named failure. Those whose names start with ``top_`` change the functional session of ``dte`` at SS and must fail the tree script.
+``make check-signoff-timing-fails`` runs each script once on a bad input from ``tests/signoff_bad``, on the partition's files, and passes only if the script ends over its bar and its report holds the failure that the input's ``expected.txt`` names. The inputs whose names start with ``flat_`` change the flat shift-mode session of ``dte`` at SS instead, on the files of both levels, and pass only if the slack script does not pass and its report or the session's log holds the named failure. Those whose names start with ``top_`` change the functional session of ``dte`` at SS, or its shift-mode session where the name goes on with ``shift_``, and must fail the tree script.
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +144,9 @@ Every session runs anew, so no figure outlives its inputs. A session whose input
    * - ``top_tree_held``
      - ``scan_mode`` and the outputs of the top's five scan gates freed in the block's functional session
      - spread over 100 ps, with a scan gate as the earliest sink
+   * - ``top_shift_tree``
+     - 150 ps on the scan clock wire from ``u_channel1``'s scan gate into the partition, in the block's shift-mode session
+     - ``scan_clk`` spread over 100 ps, with a register of ``u_channel1`` as the latest sink
 
 Results
 -------

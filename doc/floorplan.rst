@@ -203,7 +203,7 @@ Ports
 
 Each of the 788 TSV ports (lanes, strobes, trim codes and command buses) has port cells of the top, ``BUFx2_ASAP7_75t_R``, in four rows of port cells between the partitions' keep-out and the core's north edge. An input or trim code port has one cell, and each write lane port (``wr_dq``, ``wr_clk``, ``ca``) a chain of three. In the shift mode an output's hold counts from the block's mean scan clock arrival, and a write lane's launch flop drives its pin through a path of about 70 ps at SS, short against the early derates of a clock path of 500 to 700 ps, so flat across the levels the write lanes missed shift-mode hold by up to 12.8 ps at FF with one cell (run 20). A chain of three adds about 28 ps at FF, and since the data and the forwarded clock of a lane take the same chain, whose rise and fall delays agree within 2 ps, the lane's window stays centred; a single ``HB1xp67`` delay cell, tried first, has rise and fall delays 19 ps apart at SS and moved the lanes' late side by 22 ps. Each cell stands right under its port, on the port's own M5 track, in the lowest row with a free site there (16 of the 1,596 cells stand a few sites aside, beside a tap), so that the data, strobe and forwarded clock bits of a lane have the same cells and the same short wires, port to cells to partition pin. The cells and their nets are placed by script in the placement stage, a placement blockage keeps every other cell out of those rows, and they are kept from every repair. The strobes get no tree at the top. A port buffer of a trim code placed in the strip below the partitions instead took the code twice across the partition and missed setup by 25 ps (run 17).
 
-Every other port has a port buffer, which is also kept from repair, so that no port meets logic directly. The scan inputs take an ``HB1xp67`` delay cell as their port buffer, since their hold into the partitions' first scan flops also counts from the block's mean scan clock arrival, and flat it missed by 5.5 ps at FF with a ``BUFx2``. The clock ports are left free for their trees.
+Every other port has a port buffer, which is also kept from repair, so that no port meets logic directly. The scan inputs take an ``HB3xp67`` delay cell as their port buffer, since their hold into the partitions' first scan flops also counts from the block's mean scan clock arrival. Flat it missed by 5.5 ps at FF with a ``BUFx2`` (run 20), and by 3.5 ps with an ``HB1xp67`` once the top's repair no longer took delay cells for setup (run 22). The clock ports are left free for their trees.
 
 Routing uses M2 to M7. The partitions block M1 to M6, so only M7 crosses them.
 
@@ -425,7 +425,11 @@ The figures below are late arrivals at SS and early ones at FF from the ``core_c
 
 The core clock passes the mux and the partitions' level before the top's own tree, so the partitions' pins come about 96 ps later than when they hung on the port net ahead of the mux (run 12), and the top's registers with them. The flat figures of the whole tree are in the Flat timing chapter.
 
-Global routing repairs setup as well as hold, because signals that cross the strip to all four partitions come out longer than placement estimated them, and detailed routing reroutes from scratch the nets of any violation that further calls leave in place. An ECO stage (``5_3_eco``) then extracts the routed layout and repairs its last setup, slew and hold misses with incremental routing. The repair reads the extracted wires, but the nets that it adds or changes have no wires until they are routed and extracted again, so it takes them as faster than they are. In run 20 the first round inserted 1,525 buffers for slew and long wires, read +15.4 ps of setup, and after routing and extraction left a chain of them from a host port to a partition 73.8 ps short. The stage therefore repeats repair, routing and extraction, up to three rounds, until setup has 5 ps in hand on the new extraction and hold is met. The second round took that layout to +15.3 ps of setup and +18.8 ps of hold, with the write lanes left out and no routing violation.
+Global routing repairs setup as well as hold, because signals that cross the strip to all four partitions come out longer than placement estimated them, and detailed routing reroutes from scratch the nets of any violation that further calls leave in place. An ECO stage (``5_3_eco``) then extracts the routed layout and repairs its last setup, slew and hold misses with incremental routing. The repair reads the extracted wires, but the nets that it adds or changes have no wires until they are routed and extracted again, so it takes them as faster than they are. In run 20 the first round inserted 1,525 buffers for slew and long wires, read +15.4 ps of setup, and after routing and extraction left a chain of them from a host port to a partition 73.8 ps short. The stage therefore repeats repair, routing and extraction, up to three rounds, until setup has 5 ps in hand on the new extraction and hold is met. The second round took that layout to +15.3 ps of setup and +18.8 ps of hold, with the write lanes left out and no routing violation. A round can also lose what the last one won: on a later layout the third round turned -7.8 ps into -62.4 ps, through a chain of slew buffers from an SRAM whose new wires came out long. Each round's database is therefore saved with its slack, rounds run only while the layout misses 5 ps of setup or hold, and a second session (``eco_keep.tcl``) finishes the best round that keeps hold, the layout before the rounds included, with fill and the stage's outputs.
+
+Before any round the stage makes three changes for the shift mode, which touch only a few cells and their nets and so leave the routed layout as it is. The 36 scan inputs' port cells become ``HB3xp67``: their hold into the partitions' first scan flops counts from the block's mean scan clock arrival, and with ``HB1xp67`` it missed by 3.5 ps at FF flat (run 22). The same change made in placement moved the whole layout and cost the tile handshake 2.5 ps of setup. The ring's scan gate takes its clock from the top's root net instead of the level of the partition pins. In the shift mode the top's ring registers, behind that gate, lay 38 ps ahead of the top's core registers and the partitions' registers some 60 ps behind them, so ``scan_clk`` spread over 134.9 ps across the registers of both levels at SS (run 22). The gate is shut in the functional mode. A faster gate at each partition's ``scan_clk`` pin (``ICGx2``) took another 12 ps off, but its clock pin sits on the nets that feed the partitions' ``core_clk`` pins: with it the sign-off read -0.7 ps of setup on the tile handshake between partitions, and +0.5 ps without it, so it was not taken.
+
+The ``HB`` delay cells serve hold repair only. Setup and slew repair had taken them as their cheapest buffers, and 590 stood on setup paths of one layout, so they are excluded while those repairs run, in the clock tree, global routing and ECO stages.
 
 Checks
 ------

@@ -148,7 +148,7 @@ Scan clock
 
 ``scan_clk`` clocks every flip-flop while ``scan_mode`` is 1 and is otherwise unused. It enters the top's core clock mux and reaches the core-domain registers of both levels along the tree that carries ``core_clk`` in the functional mode: the partitions' ``core_clk`` pins and, through gates that only ``scan_mode`` opens, their ``scan_clk`` pins and the ring's clock mux (Specification, section Clocks). Its insertion in the shift mode is therefore that of ``core_clk`` plus the path from the ``scan_clk`` pin on the west edge to the mux. The strobe and ring domains of each level take it behind their own muxes, 55 to 95 ps ahead of the core registers of their level at SS, and every scan chain hop between such roots has a lockup latch. In the shift mode every port is budgeted 2000 ps of input and output delay against the mean arrival of ``scan_clk``, with a minimum of 0.
 
-``scan_clk`` must be held low in the functional mode, and ``core_clk``, ``ring_clk`` and the strobes in the shift mode: the clock muxes are plain multiplexers whose output edge moves by 7 to 12 ps when the unselected input toggles. ``scan_mode`` must change only while every clock of the block is stopped, and a power-on reset must follow the return to the functional mode.
+``scan_clk`` must be held low in the functional mode, and ``core_clk``, ``ring_clk`` and the strobes in the shift mode: the clock muxes are plain multiplexers whose output edge moves by 7 to 12 ps when the unselected input toggles. ``scan_mode`` must change only while every clock of the block is stopped low, and a power-on reset must follow the return to the functional mode.
 
 Resets
 ------
