@@ -127,7 +127,7 @@ The specification bounds the core clock's insertion through the hierarchy at 595
      - 418.4
      - 383.0
 
-The latest sink is 418.4 ps against the bound of 595 ps, and the spread 51.5 ps against 100 ps. The partitions' clock pins are reached in 147.4 to 150.5 ps. Since the scan clock rebuild of this release the partitions' pins hang behind the core clock mux, and in the layouts of run 20 the flat run gives 242.6 to 243.5 ps to the partition pins, at most 232.2 ps from a pin to its flops, and a latest register or SRAM sink of 492.6 ps at SS; the flow puts the partition pins at 136.7 to 138.9 ps and the top's registers at 273.8 to 284.8 ps at FF, early (run 17). The spread over every counted sink is open (Open items). A driver weaker than ``BUFx4`` or a longer wire to the pin adds its delay to every sink alike.
+The latest sink is 418.4 ps against the bound of 595 ps, and the spread 51.5 ps against 100 ps. The partitions' clock pins are reached in 147.4 to 150.5 ps. Since the scan clock rebuild of this release the partitions' pins hang behind the core clock mux, and in the layouts of run 20 the flat run gives 242.6 to 243.5 ps to the partition pins, at most 232.2 ps from a pin to its flops, and a latest register or SRAM sink of 492.6 ps at SS; the flow puts the partition pins at 136.7 to 138.9 ps and the top's registers at 273.8 to 284.8 ps at FF, early (run 17). Counted with the clock gates that pass ``core_clk`` on, the spread over the block is 68.5 ps in the layouts of run 22, and the top's five scan gates, shut in the functional mode, are reached from 206.2 ps. A driver weaker than ``BUFx4`` or a longer wire to the pin adds its delay to every sink alike.
 
 The flat timing of run 13 takes the tree at SS only, so the insertion through the hierarchy at FF has not been measured, and the final runs of the release are to give it. The sign-off command, which times the top on the partitions' views, reads a mean arrival at the top's registers of 248.0 ps at FF against 368.4 ps at SS (run 12). The flow's estimates after the top's clock tree put the partitions' clock pins at 83.8 to 89.6 ps and the top's registers at 203.3 to 211.3 ps at FF, and the partition's own insertion at 152.6 to 175.6 ps (Floorplan and power grid chapter, sections Results and Top clock tree).
 
@@ -146,7 +146,7 @@ Ring clock
 Scan clock
 ~~~~~~~~~~
 
-``scan_clk`` clocks every flip-flop while ``scan_mode`` is 1 and is otherwise unused. It enters the top's core clock mux and reaches the core-domain registers of both levels along the tree that carries ``core_clk`` in the functional mode: the partitions' ``core_clk`` pins and, through gates that only ``scan_mode`` opens, their ``scan_clk`` pins and the ring's clock mux (Specification, section Clocks). Its insertion in the shift mode is therefore that of ``core_clk`` plus the path from the ``scan_clk`` pin on the west edge to the mux. The strobe and ring domains of each level take it behind their own muxes, 55 to 95 ps ahead of the core registers of their level at SS, and every scan chain hop between such roots has a lockup latch. In the shift mode every port is budgeted 2000 ps of input and output delay against the mean arrival of ``scan_clk``, with a minimum of 0.
+``scan_clk`` clocks every flip-flop while ``scan_mode`` is 1 and is otherwise unused. It enters the top's core clock mux and reaches the core-domain registers of both levels along the tree that carries ``core_clk`` in the functional mode: the partitions' ``core_clk`` pins and, through gates that only ``scan_mode`` opens, their ``scan_clk`` pins and the ring's clock mux (Specification, section Clocks). Its insertion in the shift mode is therefore that of ``core_clk`` plus the path from the ``scan_clk`` pin on the west edge to the mux. The strobe and ring domains of each level take it behind their own muxes, in a partition 25 to 40 ps ahead of its core registers on average at SS, and every scan chain hop between such roots has a lockup latch. Over the registers of both levels it spreads 98.0 ps at SS (run 22). In the shift mode every port is budgeted 2000 ps of input and output delay against the mean arrival of ``scan_clk``, with a minimum of 0.
 
 ``scan_clk`` must be held low in the functional mode, and ``core_clk``, ``ring_clk`` and the strobes in the shift mode: the clock muxes are plain multiplexers whose output edge moves by 7 to 12 ps when the unselected input toggles. ``scan_mode`` must change only while every clock of the block is stopped low, and a power-on reset must follow the return to the functional mode.
 
@@ -312,5 +312,4 @@ Open items
 The release leaves these items open, each listed with its figures among the pending items of the sign-off:
 
 * Through the partitions' views the top's sign-off reads its write lanes up to 15.6 ps (setup) and 25.0 ps (hold) outside their window at SS, since a view cannot credit the clock path that a lane's data and forwarded clock share inside the partition (Timing constraints chapter, section Write lanes through the partition's views). Flat, every lane lies inside its window at SS and FF (run 20, and the per-lane table).
-* Counted with the clock gates' clock pins, the core clock's spread over the block is 281.3 ps against its 100 ps bar, because the top's five scan clock gates stand at the partitions' clock pins. Within a partition, where each gate now has a copy for every cluster of its registers, it is 56.8 ps (run 20).
-* In the shift mode each partition's ``core_clk`` pin carries ``scan_clk``, so the partition's core clock mux sees its unselected input toggle, 20 to 30 ps ahead of the selected one at SS; the edge shift that this causes is not modelled.
+* In the shift mode each partition's ``core_clk`` pin carries ``scan_clk``, so the partition's core clock mux sees its unselected input toggle, 20 to 30 ps ahead of the selected one at SS; the edge shift that this causes is not modelled. Feeding the pins from the ``core_clk`` port was tried and not taken (run 23).

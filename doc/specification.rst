@@ -199,7 +199,7 @@ Clocks
 
 Every level muxes its own clock roots to ``scan_clk`` under ``scan_mode`` through ``dte_clock_mux``. Clock gates are ``dte_clock_gate`` (an ICG cell whose test enable is ``scan_en``), and synchronizers are ``dte_sync`` and ``dte_reset_sync``.
 
-The top's core clock mux is the root of one tree for both levels. Its output reaches the top's registers, clock gates and SRAMs, and each partition's ``core_clk`` pin. Each partition's ``scan_clk`` pin takes the same clock through a ``dte_clock_gate`` that ``scan_mode`` opens, so the pin is low in the functional mode and carries ``scan_clk`` in the shift mode. In the shift mode, ``scan_clk`` thus reaches the core-domain registers of both levels along the paths that ``core_clk`` takes in the functional mode, with the partitions' own scan path (26 to 41 ps longer than their core path at SS) and the pin gate, which is taken one tree level earlier to make up for its own delay. The strobe and ring domains remain roots of their own in the shift mode, behind their muxes, and receive ``scan_clk`` 55 to 95 ps ahead of the core registers of their level at SS. Every scan chain hop between roots has a lockup latch.
+The top's core clock mux is the root of one tree for both levels. Its output reaches the top's registers, clock gates and SRAMs, and each partition's ``core_clk`` pin. Each partition's ``scan_clk`` pin takes the same clock through a ``dte_clock_gate`` that ``scan_mode`` opens, so the pin is low in the functional mode and carries ``scan_clk`` in the shift mode. In the shift mode, ``scan_clk`` thus reaches the core-domain registers of both levels along the paths that ``core_clk`` takes in the functional mode, with the partitions' own scan path (26 to 41 ps longer than their core path at SS) and the pin gate, which is taken one tree level earlier to make up for its own delay. The strobe and ring domains remain roots of their own in the shift mode, behind their muxes. In a partition they receive ``scan_clk`` 25 to 40 ps ahead of its core registers on average at SS. The top's ring scan gate takes its clock behind the top's root, level with the top's core registers. Over the registers of both levels ``scan_clk`` spreads 98.0 ps at SS, within the core clock's 100 ps, with the partitions' registers some 60 ps behind the top's (run 22). Every scan chain hop between roots has a lockup latch.
 
 The crossings are:
 

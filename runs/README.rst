@@ -235,3 +235,7 @@ Each run that decided something has a record beside this table. Slacks are setup
      - port cells with their rows fed, ECO rounds, the flat shift-mode hold, the clock gate copies and the block's views
    * - ``21_release.rst``
      - release 1.1 from a clean checkout and a fresh build folder
+   * - ``22_eco_and_scan_clock.rst``
+     - delay cells for hold only, the ECO stage's kept rounds and shift-mode changes, the clock gate count and the scan clock across the levels
+   * - ``23_port_fed_partition_clock.rst``
+     - the partitions' clock pins fed from the port, with joined views, tried and not taken
