@@ -137,7 +137,7 @@ Every session runs anew, so no figure outlives its inputs. A session whose input
      - the session stops and names the file
    * - ``flat_shift_hold``
      - 300 ps in the buffer behind ``u_channel1``'s ``scan_clk`` pin
-     - shift-mode hold from ``scan_in`` into ``u_channel1``'s scan inputs over 100 ps
+     - shift-mode hold from ``scan_in`` into ``u_channel1``'s scan inputs fails (52 to 96 ps at SS in run 24, with the slower scan input port cells)
    * - ``flat_unclocked``
      - ``u_channel1``'s ``scan_clk`` pin held at 0 behind the pin
      - the session stops and names a register of ``u_channel1`` that takes no clock
