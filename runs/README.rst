@@ -239,3 +239,5 @@ Each run that decided something has a record beside this table. Slacks are setup
      - delay cells for hold only, the ECO stage's kept rounds and shift-mode changes, the clock gate count and the scan clock across the levels
    * - ``23_port_fed_partition_clock.rst``
      - the partitions' clock pins fed from the port, with joined views, tried and not taken
+   * - ``24_release.rst``
+     - release 1.2 from a clean checkout and a fresh build folder
