@@ -232,7 +232,7 @@ The block's clock spread, counted with every clock gate that ``core_clk`` reache
      - An AND gate passes a short pulse if ``scan_mode`` reaches it while its clock input is high. The gates' clock inputs see a ``core_clk`` edge 211 to 255 ps after the port at SS, and nothing times ``scan_mode`` to them, so a mode change soon after a clock edge at the port can cut a pulse. The ICG's latch, closed while its clock is high, blocks this.
      - moderate
      - Proposal withdrawn. The scan gates keep their latches.
-     - RTL unchanged (``rtl/dte.sv``); top sign-off and flat timing of run 22
+     - the top's RTL as released; top sign-off and flat timing of runs 22 and 24
    * - MG2
      - The spread would have fallen only because the AND cell lacks Liberty's clock gating attribute. At release 1.1 the functional constraints already hold the five ICG outputs at 0, so those gates clock nothing in the functional mode either, and a latch-free gate on a functional clock would escape a count by cell type.
      - moderate
