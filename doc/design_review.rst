@@ -318,3 +318,78 @@ In the shift mode each partition's ``core_clk`` pin carries ``scan_clk`` from th
      - minor
      - Not taken with the change.
      - none needed
+
+Review of the partitions' core clock branch
+-------------------------------------------
+
+A second proposal for finding SC6 kept the partitions' ``core_clk`` pins on the ``core_clk`` port, which the shift mode holds low, as the first did, but gave them one branch of the port's tree that leaves it beside the top's core clock mux, with the delay that places the partitions in the shift mode shared ahead of that branch's root. The top's shift constraints would time each partition on a copy of ``scan_clk`` at its ``core_clk`` pin. It was reviewed against the requirements and the plan by a reviewer who had no part in it, from a written proposal. The change was then built in a branch and not taken (run 25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ST1
+     - A generated clock at a partition's ``core_clk`` pin, sourced from its ``scan_clk`` pin, has no path from ``scan_clk`` to the pin where it is defined, so the timer starts it at 0 ps, against an arrival of 341.5 to 355.9 ps at the scan pins. Shift hold at the ports that the partitions drive then misses by up to 220 ps.
+     - major
+     - Not taken. The branch set the scan pin's arrival as each copy's source latency, which the sign-off refuses on a pin, on a generated clock, and on a clock of its own name, which the limits hold to the core clock's period. Started at the ``core_clk`` port's edge, the copy misses shift hold at those ports by 50.8 ps.
+     - run 25
+   * - ST2
+     - A case analysis 0 on the ``core_clk`` port reaches the partitions' pins and drops their clocks, which leaves every partition port unconstrained. On the mux's inputs it names synthesized pins.
+     - major
+     - Not taken with the change. In the branch the 0 stood on the mux inputs that ``core_clk`` reaches through its buffers, found by query, and the sign-off's ``constrained`` and ``exceptions`` checks passed.
+     - run 25
+   * - ST3
+     - Bringing the partitions level with the top in the shift mode moves the flat mean scan clock arrival about 48 ps earlier, and the inputs into the top's registers lose that much hold at FF, where flat shift hold had 1.8 ps.
+     - major
+     - Not taken with the change. In the branch the partitions lagged the top by about 55 ps, and flat shift hold at FF read +3.0 ps.
+     - run 25
+   * - ST4
+     - The rule puts the partitions' pins near 310 to 325 ps, against the plan's 280 ps from the block pin.
+     - moderate
+     - Not taken with the change. With the scan gates on the mux's first level and ``ICGx3`` SLVT, the branch's pins read 211.9 to 217.9 ps flat at SS.
+     - run 25
+   * - ST5
+     - The ring's scan gate on the mux's net, where run 22 measured a 134.9 ps shift spread, while the ECO stage moves it behind the top's root.
+     - moderate
+     - Not taken with the change. The branch kept the ECO stage's move, and its shift spread read 94.4 ps.
+     - run 25
+   * - ST6
+     - The levels part at the port tree's root, so paths between a partition and the top lose common clock path, an estimated 15 to 20 ps at SS.
+     - moderate
+     - Not taken with the change. Measured in the branch: partition to top setup +18.6 ps at SS (+25.2 ps in run 24), top to partition +33.6 ps (+87.1 ps), and the tile handshake +4.9 ps (+0.5 ps).
+     - run 25
+   * - ST7
+     - The balance is solved at SS only, and nothing bounds the skew between the levels in the shift mode at FF.
+     - moderate
+     - Not taken with the change. A ``scan_clk`` spread at FF is not measured in either design, which the README lists.
+     - none; listed as a weakness
+   * - ST8
+     - Delay cells in front of single pins are not common to the tile handshake's launch and capture, and the scan gates are not levelled.
+     - minor
+     - Not taken with the change. The branch's levelling loop added no cell, and its scan pins spread 326.7 to 346.5 ps at SS.
+     - run 25
+   * - ST9
+     - A ``core_clk`` left running in the shift mode, or high at a change of ``scan_mode``, would reach each partition's own clock mux directly, which can pass a runt.
+     - moderate
+     - Not taken with the change. The Integration notes already require every clock low around a change of ``scan_mode``.
+     - none needed
+   * - ST10
+     - The stronger scan gate cell is not named.
+     - minor
+     - Not taken with the change (``ICGx3`` SLVT in the branch).
+     - none needed
+   * - ST11
+     - The views' ``core_clk`` arcs fall short of the shift path inside a partition, and no FF figure is given.
+     - minor
+     - Stands for the released design too: 48 ps on average at SS (flat tree report, run 24, 269 ps from the scan pin against 221 ps from the core pin), and flat shift hold at FF is the bar that covers both corners.
+     - ``make signoff-timing``
+   * - ST12
+     - Several chapters, comments and the pending item describe the shared tree.
+     - minor
+     - Not taken with the change.
+     - none needed

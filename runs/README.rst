@@ -241,3 +241,5 @@ Each run that decided something has a record beside this table. Slacks are setup
      - the partitions' clock pins fed from the port, with joined views, tried and not taken
    * - ``24_release.rst``
      - release 1.2 from a clean checkout and a fresh build folder
+   * - ``25_partition_clock_branch.rst``
+     - the partitions' clock pins on a branch of the port's tree, tried and not taken, with the flow's findings on the way
