@@ -82,9 +82,9 @@ module dte (
   import dte_pkg::*;
 
   // clock roots of the top
-  // the partitions take core_clock on their core clock pins, and on their scan clock pins through a gate that only
-  // the shift mode opens, so that scan_clk reaches the registers of both levels through one tree and a partition's
-  // clock muxes never see their scan inputs toggle in the functional mode
+  // the partitions take core_clk on their core clock pins, which the shift mode holds low, and core_clock on their
+  // scan clock pins through a gate that only the shift mode opens, so that scan_clk reaches the registers of both
+  // levels through one tree and a partition's core clock mux never sees its unselected input toggle
   logic       core_clock;
   logic       ring_clock;
   logic [3:0] partition_scan_clock;
@@ -560,7 +560,7 @@ module dte (
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:0]),
     .scan_out        (scan_out[7:0]),
-    .core_clk        (core_clock),
+    .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .por_rst_n       (por_rst_n)
   );
@@ -613,7 +613,7 @@ module dte (
     .scan_en         (scan_en),
     .scan_in         (scan_in[15:8]),
     .scan_out        (scan_out[15:8]),
-    .core_clk        (core_clock),
+    .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .por_rst_n       (por_rst_n)
   );
@@ -666,7 +666,7 @@ module dte (
     .scan_en         (scan_en),
     .scan_in         (scan_in[23:16]),
     .scan_out        (scan_out[23:16]),
-    .core_clk        (core_clock),
+    .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .por_rst_n       (por_rst_n)
   );
@@ -719,7 +719,7 @@ module dte (
     .scan_en         (scan_en),
     .scan_in         (scan_in[31:24]),
     .scan_out        (scan_out[31:24]),
-    .core_clk        (core_clock),
+    .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .por_rst_n       (por_rst_n)
   );
