@@ -70,8 +70,8 @@ foreach iterm [[[$top_root findITerm Y] getNet] getITerms] {
 }
 $top_root setLocation [expr {$sink_x / $sinks}] [expr {$sink_y / $sinks}]
 
-# the core clock mux at the middle of the partitions' pins, their gates and the top's root, so that the tree's
-# branches to them part as late as they can; the way in from the port is common to every sink
+# the core clock mux at the middle of the scan clock gates and the top's root, so that the tree's branches to them
+# part as late as they can
 set clock_mux [net_driver [[$top_root findITerm A] getNet]]
 set sink_x 0
 set sink_y 0
@@ -85,6 +85,29 @@ foreach iterm [[[$clock_mux findITerm Y] getNet] getITerms] {
   }
 }
 $clock_mux setLocation [expr {$sink_x / $sinks}] [expr {$sink_y / $sinks}]
+
+# the partitions' root below the middle of their clock pins
+set partition_root [$block findInst core_clock_partition_root]
+set sink_x 0
+set sink_y Inf
+set sinks 0
+foreach iterm [[[$partition_root findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] -> x y
+    set sink_x [expr {$sink_x + $x}]
+    set sink_y [expr {min($sink_y, $y)}]
+    incr sinks
+  }
+}
+$partition_root setLocation [expr {$sink_x / $sinks}] [expr {round($sink_y - ($partition_halo + 2.0) * $dbu)}]
+
+# scan clock gates strong enough for a partition's scan clock pin
+foreach iterm [[[$clock_mux findITerm Y] getNet] getITerms] {
+  set gate [$iterm getInst]
+  if {[string match *g_partition_scan_gate* [$gate getName]] && [string match ICG* [[$gate getMaster] getName]]} {
+    $gate swapMaster [[ord::get_db] findMaster $scan_gate_cell]
+  }
+}
 detailed_placement
 
 # tree
@@ -221,14 +244,55 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the top's registers as late as the partitions' on average
-# the partitions' clock pin gates and the top's root buffer share one tree level, and a partition adds more
-# insertion than the top's own tree, so buffers go ahead of the root until the means meet within half a buffer's
-# delay
 proc mean_late_arrival {pins} {
   set values [lmap pin $pins {get_property $pin arrival_max_rise}]
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
+
+# the partitions' clock pins as late as the shift mode asks
+# in the shift mode a partition's registers follow its scan clock pin, behind the top's mux and scan clock gate,
+# and run further inside than from its core clock pin, while the functional balance sets the top's registers by
+# the core clock pins; delay stages shared by all four pins go ahead of the partitions' root until the
+# partitions' registers lag the top's in the shift mode by about the aim
+# the gates are opened here by case analysis only to read their arrivals in this session
+set gate_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" g_partition_scan_gate*] -filter "direction == output"]
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" g_partition_scan_gate*] -filter "name == SE"]
+set chain_master [[ord::get_db] findMaster $partition_pin_delay_cell]
+set stage 0
+while {1} {
+  unset_case_analysis $gate_outputs
+  set_case_analysis 1 $gate_enables
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set scan_pins [mean_late_arrival [get_pins u_channel*/scan_clk]]
+  set core_pins [mean_late_arrival [get_pins u_channel*/core_clk]]
+  unset_case_analysis $gate_enables
+  set_case_analysis 0 $gate_outputs
+  set lag [expr {$scan_pins - $core_pins + $partition_scan_extra}]
+  puts [format "partition root: scan clock pins %.1f ps, core clock pins %.1f ps, shift-mode lag about %.1f ps" \
+    $scan_pins $core_pins $lag]
+  if {$lag - $shift_partition_lag < $partition_chain_step / 2.0 || $stage >= $partition_chain_stages} {
+    break
+  }
+  set root_input [$partition_root findITerm A]
+  set net [odb::dbNet_create $block core_clock_partition_delay$stage]
+  $net setSigType CLOCK
+  set delay [odb::dbInst_create $block $chain_master core_clock_partition_delay_buffer$stage]
+  [$delay findITerm A] connect [$root_input getNet]
+  $root_input disconnect
+  $root_input connect $net
+  [$delay findITerm Y] connect $net
+  lassign [$partition_root getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  detailed_placement
+  incr stage
+}
+
+# the top's registers as late as the partitions' on average
+# the partitions' clock pin gates and the top's root buffer share one tree level, and a partition adds more
+# insertion than the top's own tree, so buffers go ahead of the root until the means meet within half a buffer's
+# delay
 set top_flops [get_pins $top_flop_pins]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -59,25 +59,37 @@ set port_strip_bottom [expr {$core_margin_y + $strip_height + $partition_height}
 odb::dbBlockage_create $block [expr {round($core_margin_x * $micron)}] [expr {round($port_strip_bottom * $micron)}] \
   [expr {round(($core_margin_x + $core_width) * $micron)}] [expr {round(($core_margin_y + $core_height) * $micron)}]
 
-# top registers behind a root buffer of their own
-# core_clock feeds the partitions' clock pins, the gates of their scan clock pins and the top's registers alike, but
-# a partition's pin must lead its registers by the partition's own insertion; the tree builder balances sinks without
-# it, so the top's registers go behind one buffer, which it balances like a partition pin, and their tree starts there
+# partitions' clock pins behind a root buffer of their own
+# they take core_clk straight from the port, which the shift mode holds low, so their branch leaves the port's net
+# beside the mux; the delay that balances them against the top goes ahead of this root, shared by all four
+set partition_clock_net [odb::dbNet_create $block core_clock_partition]
+$partition_clock_net setSigType CLOCK
+set partition_root [odb::dbInst_create $block [$db findMaster $clock_root_buffer] core_clock_partition_root]
+set port_clock_net NULL
 set partition_sinks {}
-set core_clock_net NULL
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "dte_channel"} {
     continue
   }
-  set core_clock_net [[$inst findITerm core_clk] getNet]
-  lappend partition_sinks $inst
+  set pin [$inst findITerm core_clk]
+  set port_clock_net [$pin getNet]
+  $pin disconnect
+  $pin connect $partition_clock_net
   foreach iterm [[[$inst findITerm scan_clk] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       lappend partition_sinks [$iterm getInst]
     }
   }
 }
-# the ring's scan clock gate stays on the partitions' level too, which keeps the ring registers near the core
+[$partition_root findITerm A] connect $port_clock_net
+[$partition_root findITerm Y] connect $partition_clock_net
+
+# top registers behind a root buffer of their own
+# core_clock feeds the gates of the partitions' scan clock pins and the top's registers, but in the shift mode a
+# partition's scan pin must lead its registers by the partition's own insertion; the tree builder balances sinks
+# without it, so the top's registers go behind one buffer, which it balances like a gate, and their tree starts there
+set core_clock_net [[[lindex $partition_sinks 0] findITerm CLK] getNet]
+# the ring's scan clock gate stays on the gates' level too, which keeps the ring registers near the core
 # registers in the shift mode
 foreach iterm [$core_clock_net getITerms] {
   if {[string match *u_ring_scan_gate* [[$iterm getInst] getName]]} {
@@ -98,7 +110,8 @@ foreach iterm [$core_clock_net getITerms] {
 }
 [$top_root findITerm A] connect $core_clock_net
 [$top_root findITerm Y] connect $top_clock_net
-puts "floorplan: [llength $partition_sinks] partitions and scan clock gates on [$core_clock_net getName], $moved sinks behind core_clock_top_root"
+puts "floorplan: partitions' clock pins behind core_clock_partition_root on [$port_clock_net getName],\
+ [llength $partition_sinks] scan clock gates on [$core_clock_net getName], $moved sinks behind core_clock_top_root"
 
 # rows beside the partitions and in the sram back gaps are too short to tap, so they are dropped
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

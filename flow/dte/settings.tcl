@@ -79,6 +79,14 @@ set partition_pin_tolerance 6
 set partition_pin_delay_cell BUFx4f_ASAP7_75t_SL
 set clock_balance_step 25
 set partition_insertion_ff {159 139}
+# in the shift mode a partition's mean insertion from its scan clock pin exceeds the functional one from its core
+# clock pin by this much at SS (flat tree report of run 24), and its registers should lag the top's by about the
+# aim, which centres the two levels' spreads; the delay stages ahead of the partitions' root serve both
+set partition_scan_extra 48
+set shift_partition_lag 55
+set partition_chain_step 15
+set partition_chain_stages 10
+set scan_gate_cell ICGx3_ASAP7_75t_SL
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set cts_setup_margin 10
 set design_slew_margin 10
