@@ -4,10 +4,10 @@
 # constraints
 
 # functional clocks held low at the cells behind each copy's pins, as the partition's own constraints hold its ports.
-# The copy's core_clk pin carries scan_clk in this mode, but with scan_mode at 1 the core clock mux passes only its
-# scan input, and the consensus arc of its synthesized form would otherwise clock every core register from core_clk,
-# 36 to 47 ps early at SS. The copies of scan_clk that the block's constraints start at the strobe and ring pins for
-# the views stop here too, so every partition register runs on scan_clk from the copy's scan_clk pin
+# With scan_mode at 1 the core clock mux passes only its scan input, but the consensus arc of its synthesized form
+# would clock every core register from the core_clk pin, where the block's constraints start a stand-in clock for
+# the views. That clock and the copies of scan_clk at the strobe and ring pins stop here, so every partition
+# register runs on scan_clk from the copy's scan_clk pin
 foreach partition $partitions {
   foreach name {core_clk ring_clk rd_dqs[0] rd_dqs[1] rd_dqs[2] rd_dqs[3]} {
     set_case_analysis 0 [get_pins -of_objects [get_nets $partition/$name] -filter "direction == input"]
