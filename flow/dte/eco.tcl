@@ -41,6 +41,28 @@ set spef $flow_results/5_3_eco.spef
 extract_wires $spef
 report_slack "before the ECO"
 
+# nets on the tile handshake's paths, from each partition through the walker's join into every partition
+proc handshake_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach path_end [find_timing_paths -from [get_pins u_channel*/tile_out_valid] -to [get_pins u_channel*/tile_out_ready] \
+    -group_path_count 64 -endpoint_path_count 16] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  if {![dict size $nets]} {
+    error "ECO: no tile handshake path found"
+  }
+  get_nets [dict keys $nets]
+}
+
 # the repair reads extracted wires, and the nets that it adds or changes have none until they are routed and
 # extracted again, so it takes them too fast; a new round repairs what the last one missed on real wires
 proc destroy_changed_wires {before} {
@@ -162,9 +184,14 @@ for {} {$round <= $eco_rounds} {incr round} {
 
   # slew and load on the extracted wires, then setup again for what that cost; the scan ports' nets, which the
   # functional constraints hold constant, are freed for it as in the clock tree stage, so that their repeaters are
-  # kept and repaired like any other
+  # kept and repaired like any other. The tile handshake's nets are kept out: on those that setup repair has just
+  # buffered and left unrouted, the wire length limit cut long wires again, 21 ps on the leg from u_channel0 to the
+  # walker's join
+  set handshake [handshake_nets]
+  set_dont_touch $handshake
   unset_case_analysis [get_ports {scan_clk scan_en scan_mode scan_in*}]
   repair_design -slew_margin $design_slew_margin -max_wire_length $scan_wire_length
+  unset_dont_touch $handshake
   read_sdc $::env(SDC)
   delete_clock [get_clocks scan_clk]
   set_propagated_clock [all_clocks]
