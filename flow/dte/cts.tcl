@@ -39,7 +39,7 @@ proc net_driver {net} {
 }
 
 # SRAM clock pins off the tree
-# the tree builder would put them on one macro tree with the partitions, far ahead of the flops
+# the tree builder would put them on one macro tree with the scan clock gates, far ahead of the flops
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
@@ -227,8 +227,8 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 
-# the gates of the partitions' scan clock pins one tree level earlier than the partitions' clock pins, which makes
-# up for the gate's own delay in the shift mode
+# the gates of the partitions' scan clock pins one tree level earlier, which takes the gate's own delay off the
+# partitions' shift-mode arrival and so off the delay that their branch needs
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "dte_channel"} {
     continue
@@ -290,9 +290,8 @@ while {1} {
 }
 
 # the top's registers as late as the partitions' on average
-# the partitions' clock pin gates and the top's root buffer share one tree level, and a partition adds more
-# insertion than the top's own tree, so buffers go ahead of the root until the means meet within half a buffer's
-# delay
+# a partition adds more insertion than the top's own tree, so buffers go ahead of the root until the means meet
+# within half a buffer's delay
 set top_flops [get_pins $top_flop_pins]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
