@@ -56,8 +56,9 @@ foreach channel $channels {
   set name [get_full_name $channel]
   # a copy of scan_clk at each core clock pin, as late as scan_clk reaches the same partition's scan clock pin, so
   # that the view's core_clk arcs fall short of the real path only by the partition's longer scan path inside,
-  # which the flat timing across the levels counts in full
-  create_clock -name scan_clk_$name -period 5000 [get_pins $name/core_clk]
+  # which the flat timing across the levels counts in full; no path joins scan_clk to the pin, so the timer warns
+  # and takes the source latency given here
+  create_generated_clock -name scan_clk_$name -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 [get_pins $name/core_clk]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks scan_clk]
     set scan_pin [get_pins $name/scan_clk]
