@@ -15,8 +15,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 # core_clk is held low in this mode, here at the core clock mux's inputs that it reaches through its buffers, since
-# a 0 at the port would also reach the partitions' core clock pins and drop the copies of scan_clk there; ring_clk
-# and the strobes are not held, since scan_clk also starts at the partition pins behind them
+# the port also stands in for scan_clk at the partitions' core clock pins; ring_clk and the strobes are not held,
+# since scan_clk also starts at the partition pins behind them
 set core_mux_inputs {}
 set nets [get_nets core_clk]
 while {[llength $nets]} {
@@ -43,34 +43,14 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# scan_clk at the partitions' clock, strobe and ring pins
-# a view clocks a partition's registers from those pins, while in this mode they run on scan_clk from the
-# partition's scan clock pin, so those pins stand in for it. The strobe and ring pins are further sources of
-# scan_clk, from the clock's edge
-create_clock -name scan_clk -period 5000 [concat [get_ports scan_clk] [get_pins {u_channel*/rd_dqs* u_channel*/ring_clk}]]
-set channels [get_cells -filter "ref_name =~ dte_channel*" u_channel*]
-if {[llength $channels] != 4} {
-  error "shift constraints: [llength $channels] partitions, not 4"
-}
-foreach channel $channels {
-  set name [get_full_name $channel]
-  # a copy of scan_clk at each core clock pin, as late as scan_clk reaches the same partition's scan clock pin, so
-  # that the view's core_clk arcs fall short of the real path only by the partition's longer scan path inside,
-  # which the flat timing across the levels counts in full; no path joins scan_clk to the pin, so the timer warns
-  # and takes the source latency given here
-  create_generated_clock -name scan_clk_$name -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 [get_pins $name/core_clk]
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [get_clocks scan_clk]
-    set scan_pin [get_pins $name/scan_clk]
-    set late [get_property $scan_pin arrival_max_rise]
-    set early [get_property $scan_pin arrival_min_rise]
-    if {![string is double -strict $late] || ![string is double -strict $early] || $late > 1e6 || $early < -1e6} {
-      error "shift constraints: no rising scan_clk at $name/scan_clk"
-    }
-    set_clock_latency -source -late $late [get_clocks scan_clk_$name]
-    set_clock_latency -source -early $early [get_clocks scan_clk_$name]
-  }
-}
+# scan_clk at the core_clk port and the partitions' strobe and ring pins
+# a view clocks a partition's registers from its core_clk, rd_dqs and ring_clk pins, while in this mode they run on
+# scan_clk from its scan_clk pin, so those pins stand in for it. The core_clk port is a further source of scan_clk,
+# held at the core clock mux's inputs, so that it reaches only the partitions' core clock pins, along their own
+# branch; the block's trees bring scan_clk to the partitions' scan clock pins and core_clk to their core clock pins
+# at about the same time. The strobe and ring pins start at the clock's edge. The flat timing across the levels
+# counts the real paths in full
+create_clock -name scan_clk -period 5000 [concat [get_ports {scan_clk core_clk}] [get_pins {u_channel*/rd_dqs* u_channel*/ring_clk}]]
 
 # margins
 set_clock_uncertainty -setup 25 [all_clocks]

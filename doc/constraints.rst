@@ -58,13 +58,13 @@ In the shift mode the forwarded write clocks carry the inverted ``scan_clk`` and
 Partitions in the shift mode
 ----------------------------
 
-In the shift mode ``scan_clk`` is defined at its port only. It passes the top's core clock mux and reaches every core-domain register of both levels through the tree that carries ``core_clk`` in the functional mode: the top's registers, and each partition's ``core_clk`` pin and, through the partition's scan clock gate, its ``scan_clk`` pin (Specification, section Clocks). The top's shift mode is therefore timed from the block's ``scan_clk`` port along the real path into each partition.
+In the shift mode ``scan_clk`` is defined at its port. It passes the top's core clock mux and reaches the top's core-domain registers through the tree that carries ``core_clk`` in the functional mode, and each partition's ``scan_clk`` pin through the partition's scan clock gate (Specification, section Clocks). The partitions' ``core_clk`` pins take the ``core_clk`` port, which the mode holds low.
 
-The top is timed on the partition's Liberty views, which are written from the functional constraints, one corner a session. In a view every register is clocked from ``core_clk``, ``rd_dqs[l]`` or ``ring_clk``, and ``scan_clk`` has no arcs, because it is held at 0 in that mode. Two things stand in for the partition's shift-mode arcs. The ``core_clk`` arcs stand for the core-domain registers, which in the shift mode take ``scan_clk`` from the ``scan_clk`` pin: that path is 26 to 41 ps longer inside the partition at SS than the one from ``core_clk``, and the top takes its gate one tree level earlier, which makes up for the gate's own delay. For the strobe and ring registers, which a view clocks from the ``rd_dqs`` and ``ring_clk`` pins, the top's shift constraints generate a copy of ``scan_clk`` on those pins of each partition, whose source is that partition's ``scan_clk`` pin, so that its latency is the real arrival there. One view a corner cannot carry both modes, so the shift mode is also timed flat across the levels, on the partitions' netlists and parasitics, where every register runs on its real scan clock path (Flat timing chapter).
+The top is timed on the partition's Liberty views, which are written from the functional constraints, one corner a session. In a view every register is clocked from ``core_clk``, ``rd_dqs[l]`` or ``ring_clk``, and ``scan_clk`` has no arcs, because it is held at 0 in that mode. The top's shift constraints therefore make the ``core_clk`` port a further source of ``scan_clk``, and hold it at 0 at the mux's inputs, which they find by following the port's net through its buffers, so that this copy reaches only the partitions' ``core_clk`` pins, along their own branch. The block's trees bring ``core_clk`` to those pins and ``scan_clk`` to the partitions' ``scan_clk`` pins at about the same time after their ports (Floorplan chapter, section Top clock tree), so the view's ``core_clk`` arcs stand for the core-domain registers, whose real path from the ``scan_clk`` pin is 48 ps longer on average at SS (flat tree report, run 24). The partitions' strobe and ring pins are further sources of ``scan_clk`` as well, from the clock's edge, ahead of the real arrival. A stand-in that carries the real arrival at each partition's scan pin, as a source latency on each copy, is refused by the sign-off, on a pin, on a generated clock or on a clock of another name, which the limits hold to the core clock's period (run 25). One view a corner cannot carry both modes, so the shift mode is also timed flat across the levels, on the partitions' netlists and parasitics, where every register runs on its real scan clock path (Timing across the levels chapter), and flat shift hold at FF is the bar for both corners.
 
 The same muxes see the functional clock ports as data in this mode, so their inferred clock gating checks are disabled.
 
-A partition's ``core_clk`` pin is fed from the top's core clock mux, so in the shift mode it carries ``scan_clk`` too, unlike the port that the partition's own shift constraints hold at 0. The partition's core clock mux then sees ``scan_clk`` at both inputs, reaching its ``core_clk`` input 20 to 30 ps ahead of its ``scan_clk`` input at SS. With ``scan_mode`` at 1 the mux follows its scan input alone, and the flat timing across the levels holds the ``core_clk`` pin at 0 behind each copy's pin as the partition's constraints hold the port (Timing across the levels chapter, section Sessions). Neither the flat timing nor sign-off models the 7 to 12 ps by which the toggling unselected input moves the mux's output edge (Specification, section Modes and resets).
+A partition's ``core_clk`` pin is low in the shift mode, so the partition's core clock mux sees only its scan input toggle. The flat timing across the levels holds the cells behind each copy's ``core_clk`` pin at 0, as the partition's constraints hold the port, so the copy of ``scan_clk`` that the block's constraints bring to those pins goes no further there (Timing across the levels chapter, section Sessions).
 
 The partition's scan chains are timed by its own shift-mode sign-off, whose port budgets are given under Partition port budgets.
 

@@ -237,7 +237,7 @@ The block's clock spread, counted with every clock gate that ``core_clk`` reache
      - The spread would have fallen only because the AND cell lacks Liberty's clock gating attribute. At release 1.1 the functional constraints already hold the five ICG outputs at 0, so those gates clock nothing in the functional mode either, and a latch-free gate on a functional clock would escape a count by cell type.
      - moderate
      - A clock gate is a sink of the tree where it passes ``core_clk`` on. Gates whose outputs carry no ``core_clk`` in the mode are listed apart with their arrivals (Timing across the levels chapter, section Core clock).
-     - ``make timing-dte-tree``; bad input ``top_tree_held`` (the scan gates' outputs freed) must fail it, in ``make check-signoff-timing-fails``
+     - ``make timing-dte-tree``; bad input ``top_tree_held`` (the scan gates' outputs freed and their test enables held at 1) must fail it, in ``make check-signoff-timing-fails``
    * - MG3
      - The spread of 75.3 ps and the shift-mode margins were projections from run 21, and flat shift hold at FF kept only 3.8 ps.
      - moderate
@@ -318,3 +318,78 @@ In the shift mode each partition's ``core_clk`` pin carries ``scan_clk`` from th
      - minor
      - Not taken with the change.
      - none needed
+
+Review of the partitions' core clock branch
+-------------------------------------------
+
+The second attempt at finding SC6 keeps the partitions' ``core_clk`` pins on the ``core_clk`` port, which the shift mode holds low, as the first did, but gives them one branch of the port's tree that leaves it beside the top's core clock mux. The delay that places the partitions in the shift mode goes ahead of that branch's root, shared by all four pins, and the top's shift constraints time each partition on a copy of ``scan_clk`` at its ``core_clk`` pin (Specification, section Clocks; Constraints chapter, section Partitions in the shift mode). It was reviewed against the requirements and the plan by a reviewer who had no part in it, from a written proposal, before the layout was judged (run 25). The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ST1
+     - A generated clock at a partition's ``core_clk`` pin, sourced from its ``scan_clk`` pin, has no path from ``scan_clk`` to the pin where it is defined, so the timer starts it at 0 ps, against an arrival of 341.5 to 355.9 ps at the scan pins. Shift hold at the ports that the partitions drive then misses by up to 220 ps.
+     - major
+     - The ``core_clk`` port is a further source of ``scan_clk`` in the top's shift constraints, so the copy reaches each partition's ``core_clk`` pin along the partitions' own branch, and ``scan_clk`` reaches the mux through buffers that the clock tree stage places along its way. A source latency on each copy, which would carry the real arrival at the scan pins, is refused by the sign-off on a pin, on a generated clock, and on a clock of its own name, which the limits hold to the core clock's period. The copy reaches the pins about 100 to 120 ps ahead of the real arrival at SS, and the shift-mode hold at the ports that the partitions drive reads +45.9 ps at SS and +20.9 ps at FF in sign-off.
+     - top sign-off, shift mode at SS, TT and FF, ``sdc``, ``constrained`` and ``exceptions``; flat shift timing; run 25
+   * - ST2
+     - A case analysis 0 on the ``core_clk`` port reaches the partitions' pins and drops their clocks, which leaves every partition port unconstrained. On the mux's inputs it names synthesized pins.
+     - major
+     - The 0 stands on the mux inputs that ``core_clk`` reaches through its buffers, found by query. The port is a source of ``scan_clk`` in this mode and has no input delay.
+     - top sign-off ``constrained``, ``sdc`` and ``exceptions``, run 25
+   * - ST3
+     - Bringing the partitions level with the top in the shift mode moves the flat mean scan clock arrival about 48 ps earlier, and the inputs into the top's registers lose that much hold at FF, where flat shift hold had 1.8 ps.
+     - major
+     - The partitions are placed to lag the top by about 55 ps in the shift mode, near release 1.2's 63 ps, so the mean stays. Flat shift hold at FF reads +3.6 ps.
+     - ``make signoff-timing``, run 25
+   * - ST4
+     - The rule puts the partitions' pins near 310 to 325 ps, against the plan's 280 ps from the block pin.
+     - moderate
+     - The scan gates hang on the mux's first tree level and are ``ICGx3`` SLVT, so the scan pins come earlier. The core pins read 215.9 to 217.9 ps flat at SS.
+     - tree report of ``make signoff-timing``, run 25
+   * - ST5
+     - The proposal puts the ring's scan gate on the mux's net, where run 22 measured a 134.9 ps shift spread, while the ECO stage moves it behind the top's root.
+     - moderate
+     - The ECO stage keeps moving it behind the top's root, as in release 1.2. The shift spread reads 95.7 ps.
+     - tree report of ``make signoff-timing``, run 25
+   * - ST6
+     - The levels now part at the port tree's root, so paths between a partition and the top lose common clock path, an estimated 15 to 20 ps at SS.
+     - moderate
+     - Measured: partition to top setup +13.4 ps at SS (+25.2 ps in run 24), top to partition +24.8 ps (+87.1 ps). The tile handshake between partitions gains common path and reads +3.8 ps (+0.5 ps).
+     - top sign-off and flat functional timing, run 25
+   * - ST7
+     - The balance is solved at SS only, and nothing bounds the skew between the levels in the shift mode at FF.
+     - moderate
+     - Flat shift hold at FF is met (+3.6 ps). A shift spread figure at FF is not measured, and is listed among the weaknesses.
+     - ``make signoff-timing``, run 25; open as a weakness
+   * - ST8
+     - Delay cells in front of single pins are not common to the tile handshake's launch and capture, and the scan gates are not levelled.
+     - minor
+     - The levelling loop adds no cell in run 25, since the branch's tree leaves the pins within 6 ps. The partitions' scan pins spread 314.2 to 335.5 ps at SS, which the shift spread of 95.7 ps includes.
+     - clock tree log and tree report, run 25
+   * - ST9
+     - A ``core_clk`` left running in the shift mode, or high at a change of ``scan_mode``, now reaches each partition's own clock mux, which can pass a runt.
+     - moderate
+     - The Integration notes require every clock low for at least 1 ns before and after a change of ``scan_mode``. No gate-level run crosses such a change, which the Verification chapter lists.
+     - document
+   * - ST10
+     - The stronger scan gate cell is not named.
+     - minor
+     - ``ICGx3`` SLVT, named in the flow's settings. The worst clock slew in the shift mode, 144.4 ps at SS, is at the mux's scan input.
+     - slew report of ``make signoff-timing``, run 25
+   * - ST11
+     - The views' ``core_clk`` arcs fall short of the shift path inside a partition, and no FF figure is given.
+     - minor
+     - The Constraints chapter gives 48 ps at SS from the flat tree report. Flat shift hold at FF is the bar that covers both corners.
+     - ``make signoff-timing``, run 25
+   * - ST12
+     - The Specification, Constraints, Timing across the levels, Floorplan and Integration chapters, the comments of the shift constraints and the flow, and the pending item describe the shared tree.
+     - minor
+     - Rewritten with the change.
+     - document

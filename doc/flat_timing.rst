@@ -10,7 +10,7 @@ A session loads one corner and one mode. It reads the kit's LEF and its SS or FF
 
 The block's constraints carry only the ring crossings, because the strobe crossings lie inside the partition (Timing constraints chapter, section Crossings). A flat session of ``dte`` therefore adds the partition's own exceptions under each copy's name. Exceptions on the partition's ports are not repeated, since the block's constraints on the ports that feed them time the same paths from the block pins. In the shift mode the block's constraints start clocks at the partition pins, because the views clock their registers from those pins. Flat, every partition register runs on ``scan_clk`` from the partition's own ``scan_clk`` pin, and the functional clock inputs that the partition holds at 0 stop those clocks at the first cells behind the pins.
 
-The copy's ``core_clk`` pin must be held as well, although it carries ``scan_clk`` in this mode. The top feeds it from its own core clock mux, so the partition's core clock mux sees ``scan_clk`` at both inputs. While ``scan_mode`` is 1 the mux passes only its scan input, but its synthesized form keeps a consensus term whose timing arc from the ``core_clk`` input is a clock path to the timer. Left open, that path clocked every core register of a copy 36 to 47 ps early at SS and 11 to 21 ps early at FF. Both pins are reached at about the same time, but the buffer behind the ``core_clk`` pin drives two mux inputs, and the one behind the ``scan_clk`` pin drives twelve at a slew of about 85 ps at SS. Most of the flat shift-mode hold misses of release 1.0 came from this path (section Shift-mode hold). The top's ring clock mux has the same arc. Through it the input delay of ``ring_clk`` reaches the clock pins of the top's 135 ring registers as a ``scan_clk`` arrival of about 3,040 ps at SS, which ``at_mean_arrival`` in the place-and-route tool counts into the mean that every port budget starts from. The flat file therefore holds ``ring_clk`` at the block's port too. The block's own shift constraints cannot, since the copies of ``scan_clk`` that the views need start on the same net.
+The copy's ``core_clk`` pin must be held as well. It takes the block's ``core_clk`` port, which the mode holds low, and the block's shift constraints bring a copy of ``scan_clk`` there from that port for the views. In release 1.2 the top fed it from its own core clock mux, so the partition's core clock mux saw ``scan_clk`` at both inputs. While ``scan_mode`` is 1 the mux passes only its scan input, but its synthesized form keeps a consensus term whose timing arc from the ``core_clk`` input is a clock path to the timer. Left open, that path clocked every core register of a copy 36 to 47 ps early at SS and 11 to 21 ps early at FF. Most of the flat shift-mode hold misses of release 1.0 came from this path (section Shift-mode hold). The top's ring clock mux has the same arc. Through it the input delay of ``ring_clk`` reaches the clock pins of the top's 135 ring registers as a ``scan_clk`` arrival of about 3,040 ps at SS, which ``at_mean_arrival`` in the place-and-route tool counts into the mean that every port budget starts from. The flat file therefore holds ``ring_clk`` at the block's port too. The block's own shift constraints cannot, since the copies of ``scan_clk`` that the views need start on the same net.
 
 A session stops before any measurement when a register takes no clock, and names the first one, because none of that register's paths would be timed. A case analysis on the wrong pin would stop a copy's scan clock in this way.
 
@@ -137,12 +137,12 @@ Every session runs anew, so no figure outlives its inputs. A session whose input
      - the session stops and names the file
    * - ``flat_shift_hold``
      - 300 ps in the buffer behind ``u_channel1``'s ``scan_clk`` pin
-     - shift-mode hold from ``scan_in`` into ``u_channel1``'s scan inputs fails (52 to 96 ps at SS in run 24, with the slower scan input port cells)
+     - shift-mode hold from ``scan_in`` into ``u_channel1``'s scan inputs fails (up to 112.6 ps at SS in run 25)
    * - ``flat_unclocked``
      - ``u_channel1``'s ``scan_clk`` pin held at 0 behind the pin
      - the session stops and names a register of ``u_channel1`` that takes no clock
    * - ``top_tree_held``
-     - ``scan_mode`` and the outputs of the top's five scan gates freed in the block's functional session
+     - the outputs of the top's five scan gates freed and their test enables held at 1 in the block's functional session, as a stuck test enable would open them (freeing ``scan_mode`` instead, as up to release 1.2, also sends its input delay through the core clock mux)
      - spread over 100 ps, with a scan gate as the earliest sink
    * - ``top_shift_tree``
      - 150 ps on the scan clock wire from ``u_channel1``'s scan gate into the partition, in the block's shift-mode session

@@ -384,20 +384,21 @@ These figures come from the flow's own extraction of the partition built for thi
 Top clock tree
 ~~~~~~~~~~~~~~
 
-The top's trees are built in stage ``4_cts`` and routed in stage ``5_route`` of ``dte``, run by ``make cts-dte`` and ``make route-dte``. One tree serves both levels. Its root is the top's core clock mux, which the stage places at the middle of its sinks, so that the branches to them part as late as they can; the way in from the ``core_clk`` port is common to every sink. The mux's net reaches the four partitions' ``core_clk`` pins, the four gates of their ``scan_clk`` pins, the gate of the ring's clock mux, and one ``BUFx24`` root of the top's own registers. The floorplan puts that root in, because a partition's pin must lead its registers by the partition's own insertion, while the tree builder balances sinks without it: behind the root, the top's register tree is built as a tree of its own, with the settings of the partition (SLVT ``BUFx12f``, ``BUFx16f`` and ``BUFx24``, clock wires estimated on M5, a slew of 45 ps, 64 flops a leaf and a skew bound of 25 ps).
+The top's trees are built in stage ``4_cts`` and routed in stage ``5_route`` of ``dte``, run by ``make cts-dte`` and ``make route-dte``. The ``core_clk`` port's net carries two sinks, the top's core clock mux and the ``BUFx24`` root of the partitions' branch, which the floorplan puts in front of the four partitions' ``core_clk`` pins and the clock tree stage places below the middle of those pins. The way in from the port is common to both levels. The mux, placed at the middle of its own sinks, drives the four gates of the partitions' ``scan_clk`` pins (``ICGx3`` SLVT, since an ``ICGx1`` gave the pin a 210 ps edge), the gate of the ring's clock mux, and one ``BUFx24`` root of the top's own registers. The floorplan puts that root in, because a partition's pin must lead its registers by the partition's own insertion, while the tree builder balances sinks without it: behind the root, the top's register tree is built as a tree of its own, with the settings of the partition (SLVT ``BUFx12f``, ``BUFx16f`` and ``BUFx24``, clock wires estimated on M5, a slew of 45 ps, 64 flops a leaf and a skew bound of 25 ps).
 
-After the tree, four steps set the levels against each other:
+Before the tree, ``scan_clk``'s net from its port cell to the mux is cut by three ``BUFx16f`` placed along the way, since the top's shift constraints time the partitions from the ``core_clk`` port's edge along their branch (Constraints chapter, section Partitions in the shift mode). The later slew repair sizes them like any other buffer. After the tree, five steps set the levels against each other:
 
-* the partitions' ``core_clk`` pins are held within 6 ps of the latest, by ``BUFx4f`` delay cells in front of the early ones, since the tile handshake runs from one partition into another in one cycle
-* each gate of a partition's ``scan_clk`` pin is taken one tree level earlier, which makes up for the gate's own delay in the shift mode
+* the partitions' ``core_clk`` pins are held within 6 ps of the latest, by ``BUFx4f`` delay cells in front of the early ones, since the tile handshake runs from one partition into another in one cycle (none is needed in run 25)
+* each gate of a partition's ``scan_clk`` pin is taken one tree level earlier, onto the mux's first level
+* ``BUFx4f`` delay stages go ahead of the partitions' root, shared by the four pins, until the partitions' registers lag the top's by about 55 ps in the shift mode; the session reads the scan pins' arrivals with the gates opened by case analysis, and takes the partitions' registers in the shift mode as the scan pin plus 48 ps more than their functional insertion (three stages in run 25)
 * the SRAM clock pins (``rclk`` and ``wclk`` of all eight macros), disconnected before the tree, each get a ``BUFx12f`` beside the pin edge, fed from the parent net of the nearest leaf of the top's register tree, which the stage finds by walking that tree from its root
-* ``BUFx24`` delay buffers go ahead of the top's root until the top's registers meet the partitions' registers on average at SS within half a buffer's delay; the partitions' registers are taken as their pin plus the partition's mean insertion of 233 ps
+* ``BUFx24`` delay buffers go ahead of the top's root until the top's registers meet the partitions' registers on average at SS within half a buffer's delay; the partitions' registers are taken as their pin plus the partition's mean insertion of 223 ps
 
 The write lanes are left out of the top's repairs, since their window is set inside the partitions, and the strobes get no tree at the top. After the tree a second session repairs hold in the shift mode as in the partition (see Repair and routing above). There the clock gates pass ``scan_clk`` with both ``scan_mode`` and ``scan_en`` at 1, which the timer reads as a gate that passes no rising edge, so both are freed for that session; they are static in the shift mode, so their own paths get no hold check.
 
 ``scan_clk`` runs from the west edge to the core clock mux. It gets a buffer at its pin, and after the tree ``scan_clk``, ``scan_en``, ``scan_mode`` and the scan inputs are repaired for slew with their case analysis lifted, with repeaters at most 80 um apart, since the scan inputs run across the strip to the far partitions.
 
-The figures below are late arrivals at SS and early ones at FF from the ``core_clk`` pin at the end of ``4_cts`` in the layout of run 17, with the port's driving cell, placement estimates and the 5% derates (``reports/4_cts_insertion.txt``).
+The figures below are late arrivals at SS and early ones at FF from the ``core_clk`` pin at the end of ``4_cts`` in the layout of run 25, with the port's driving cell, placement estimates and the 5% derates (``reports/4_cts_insertion.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -407,27 +408,29 @@ The figures below are late arrivals at SS and early ones at FF from the ``core_c
      - FF
      - target
    * - partition ``core_clk`` pins, min to max (mean)
-     - 242.3 to 245.3 ps (243.8)
-     - 136.7 to 138.9 ps (137.8)
+     - 225.3 to 227.9 ps (226.7)
+     - 131.7 to 134.4 ps (133.6)
      - 280 ps at SS
    * - top flops, 6,264
-     - 469.0 to 481.3 ps (473.6)
-     - 273.8 to 284.8 ps (277.8)
+     - 449.6 to 459.7 ps (453.1)
+     - 252.6 to 262.3 ps (256.6)
      - at the partitions' flops
    * - SRAM clock pins, 16
-     - 480.7 to 489.2 ps (484.7)
-     - 280.6 to 288.5 ps (284.3)
+     - 460.3 to 467.0 ps (464.0)
+     - 258.7 to 267.1 ps (263.2)
      - at the partitions' flops
    * - partitions' flops, pin plus the partition's insertion
-     - about 465 to 490 ps (477)
+     - about 450 to 475 ps (461)
      -
      -
 
-The core clock passes the mux and the partitions' level before the top's own tree, so the partitions' pins come about 96 ps later than when they hung on the port net ahead of the mux (run 12), and the top's registers with them. The flat figures of the whole tree are in the Flat timing chapter.
+The flat figures of the whole tree are in the Timing across the levels chapter.
 
 Global routing repairs setup as well as hold, because signals that cross the strip to all four partitions come out longer than placement estimated them, and detailed routing reroutes from scratch the nets of any violation that further calls leave in place. An ECO stage (``5_3_eco``) then extracts the routed layout and repairs its last setup, slew and hold misses with incremental routing. The repair reads the extracted wires, but the nets that it adds or changes have no wires until they are routed and extracted again, so it takes them as faster than they are. In run 20 the first round inserted 1,525 buffers for slew and long wires, read +15.4 ps of setup, and after routing and extraction left a chain of them from a host port to a partition 73.8 ps short. The stage therefore repeats repair, routing and extraction, up to three rounds, until setup has 5 ps in hand on the new extraction and hold is met. The second round took that layout to +15.3 ps of setup and +18.8 ps of hold, with the write lanes left out and no routing violation. A round can also lose what the last one won: on a later layout the third round turned -7.8 ps into -62.4 ps, through a chain of slew buffers from an SRAM whose new wires came out long. Each round's database is therefore saved with its slack, rounds run only while the layout misses 5 ps of setup or hold, and a second session (``eco_keep.tcl``) finishes the best round that keeps hold, the layout before the rounds included, with fill and the stage's outputs.
 
-Before any round the stage makes three changes for the shift mode, which touch only a few cells and their nets and so leave the routed layout as it is. The 36 scan inputs' port cells become ``HB3xp67``: their hold into the partitions' first scan flops counts from the block's mean scan clock arrival, and with ``HB1xp67`` it missed by 3.5 ps at FF flat (run 22). The same change made in placement moved the whole layout and cost the tile handshake 2.5 ps of setup. The ring's scan gate takes its clock from the top's root net instead of the level of the partition pins. In the shift mode the top's ring registers, behind that gate, lay 38 ps ahead of the top's core registers and the partitions' registers some 60 ps behind them, so ``scan_clk`` spread over 134.9 ps across the registers of both levels at SS (run 22). The gate is shut in the functional mode. A faster gate at each partition's ``scan_clk`` pin (``ICGx2``) took another 12 ps off, but its clock pin sits on the nets that feed the partitions' ``core_clk`` pins: with it the sign-off read -0.7 ps of setup on the tile handshake between partitions, and +0.5 ps without it, so it was not taken.
+Before any round the stage makes two changes for the shift mode, which touch only a few cells and their nets and so leave the routed layout as it is. The 36 scan inputs' port cells become ``HB3xp67``: their hold into the partitions' first scan flops counts from the block's mean scan clock arrival, and with ``HB1xp67`` it missed by 3.5 ps at FF flat (run 22). The same change made in placement moved the whole layout and cost the tile handshake 2.5 ps of setup. The ring's scan gate takes its clock from the top's root net instead of the mux's net. In the shift mode the top's ring registers, behind that gate, lay 38 ps ahead of the top's core registers, so ``scan_clk`` spread over 134.9 ps across the registers of both levels at SS (run 22). The gate is shut in the functional mode. In run 22 a faster gate at each partition's ``scan_clk`` pin (``ICGx2``) was also tried here, while its clock pin sat on the nets that fed the partitions' ``core_clk`` pins, and it cost the tile handshake 1.2 ps. Since the partitions' core pins have a branch of their own, the clock tree stage puts in ``ICGx3`` SLVT gates instead.
+
+Each round also repairs slew and load with a wire length limit of 80 um, for the scan ports' nets. The tile handshake's nets, found each round by their paths from the partitions' ``tile_out_valid`` pins to their ``tile_out_ready`` pins, are kept out of that repair. On nets that setup repair had just buffered and left unrouted, the limit cut long wires again: in run 25 it put a buffer into the leg from ``u_channel0`` to the walker's join, 83 um long, and the sign-off read -5.2 ps of setup on that handshake. Without the limit anywhere in the stage the handshake read +5.8 ps, but the scan inputs lost repeaters and flat shift hold at FF missed by 5.2 ps.
 
 The ``HB`` delay cells serve hold repair only. Setup and slew repair had taken them as their cheapest buffers, and 590 stood on setup paths of one layout, so they are excluded while those repairs run, in the clock tree, global routing and ECO stages.
 

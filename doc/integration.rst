@@ -146,9 +146,9 @@ Ring clock
 Scan clock
 ~~~~~~~~~~
 
-``scan_clk`` clocks every flip-flop while ``scan_mode`` is 1 and is otherwise unused. It enters the top's core clock mux and reaches the core-domain registers of both levels along the tree that carries ``core_clk`` in the functional mode: the partitions' ``core_clk`` pins and, through gates that only ``scan_mode`` opens, their ``scan_clk`` pins and the ring's clock mux (Specification, section Clocks). Its insertion in the shift mode is therefore that of ``core_clk`` plus the path from the ``scan_clk`` pin on the west edge to the mux. The strobe and ring domains of each level take it behind their own muxes, in a partition 25 to 40 ps ahead of its core registers on average at SS, and every scan chain hop between such roots has a lockup latch. Over the registers of both levels it spreads 98.0 ps at SS (run 22). In the shift mode every port is budgeted 2000 ps of input and output delay against the mean arrival of ``scan_clk``, with a minimum of 0.
+``scan_clk`` clocks every flip-flop while ``scan_mode`` is 1 and is otherwise unused. It enters the top's core clock mux and reaches the top's core-domain registers along the tree that carries ``core_clk`` in the functional mode, and each partition through a gate that only ``scan_mode`` opens, at the partition's ``scan_clk`` pin (Specification, section Clocks). The partitions' ``core_clk`` pins take the ``core_clk`` port directly, so they are low in the shift mode. Its insertion in the shift mode is therefore that of the top's core registers plus the path from the ``scan_clk`` pin on the west edge to the mux. The strobe and ring domains of each level take it behind their own muxes, in a partition 25 to 40 ps ahead of its core registers on average at SS, and every scan chain hop between such roots has a lockup latch. Over the registers of both levels it spreads 95.7 ps at SS, with the partitions' registers 26 to 52 ps behind the top's on average (run 25). In the shift mode every port is budgeted 2000 ps of input and output delay against the mean arrival of ``scan_clk``, with a minimum of 0.
 
-``scan_clk`` must be held low in the functional mode, and ``core_clk``, ``ring_clk`` and the strobes in the shift mode: the clock muxes are plain multiplexers whose output edge moves by 7 to 12 ps when the unselected input toggles. ``scan_mode`` must change only while every clock of the block is stopped low, and a power-on reset must follow the return to the functional mode.
+``scan_clk`` must be held low in the functional mode, and ``core_clk``, ``ring_clk`` and the strobes in the shift mode: the clock muxes are plain multiplexers whose output edge moves by 7 to 12 ps when the unselected input toggles. ``scan_mode`` must change only while every clock of the block is stopped low, from at least 1 ns before the change to 1 ns after it, which is longer than any clock's insertion to the registers (under 700 ps at SS), and a power-on reset must follow the return to the functional mode. ``core_clk`` reaches the partitions' own clock muxes directly, so a ``core_clk`` edge near a change of ``scan_mode`` could pass a partition's mux as a runt.
 
 Resets
 ------

@@ -262,6 +262,7 @@ The bench does not check:
 - the core copy of ``trl``, which no port shows, so only the trim codes show that trained values survive a reset
 - scan shift and ``scan_out``, ``scan_en`` at 1, and ``scan_mode`` at 1 beyond the clock roots that the write clocks show
 - a stuck-at-1 fault on the enable or test enable of one of the top's scan gates, which would open a partition's ``scan_clk`` pin in the functional mode; neither the bench nor the shift test (``make scan-shift``) shows it (Design review chapter, finding MG6)
+- a change of ``scan_mode`` while ``core_clk`` runs or is high: no gate-level run crosses such a change, which the Integration notes forbid, and a runt could pass a partition's own clock mux, since ``core_clk`` reaches it directly (Design review chapter, finding ST9)
 - counter saturation at 65,535
 - the bits of a response header that the Interface chapter does not name
 - the order of conversions whose drains end at times that the ports do not show

@@ -86,6 +86,43 @@ foreach iterm [[[$clock_mux findITerm Y] getNet] getITerms] {
 }
 $clock_mux setLocation [expr {$sink_x / $sinks}] [expr {$sink_y / $sinks}]
 
+# scan_clk's way to the mux cut by clock buffers along it
+# in the shift mode the top's constraints time each partition from the core_clk port's edge along its own branch,
+# so scan_clk should reach the mux not far behind core_clk; with slew repeaters alone it came some 160 ps later,
+# with these buffers, which the later slew repair sizes like any other, about 100 ps
+set scan_port_cell [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+set scan_net [[$scan_port_cell findITerm Y] getNet]
+set mux_pins {}
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    if {[$iterm getInst] ne $clock_mux} {
+      error "clock tree: scan_clk reaches [[$iterm getInst] getName] beside the core clock mux"
+    }
+    lappend mux_pins $iterm
+  }
+}
+lassign [$scan_port_cell getLocation] from_x from_y
+lassign [$clock_mux getLocation] to_x to_y
+set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
+set stages [expr {max(1, int(ceil($length / $scan_trunk_spacing)) - 1)}]
+set trunk_master [[ord::get_db] findMaster $scan_trunk_buffer]
+set driver_net $scan_net
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set buffer [odb::dbInst_create $block $trunk_master scan_clock_trunk_buffer$stage]
+  set net [odb::dbNet_create $block scan_clock_trunk$stage]
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
+  set share [expr {($stage + 1.0) / ($stages + 1)}]
+  $buffer setLocation [expr {round($from_x + $share * ($to_x - $from_x))}] [expr {round($from_y + $share * ($to_y - $from_y))}]
+  $buffer setPlacementStatus PLACED
+  set driver_net $net
+}
+foreach iterm $mux_pins {
+  $iterm disconnect
+  $iterm connect $driver_net
+}
+puts [format "clock tree: scan_clk to the core clock mux through %d buffers over %.0f um" $stages $length]
+
 # the partitions' root below the middle of their clock pins
 set partition_root [$block findInst core_clock_partition_root]
 set sink_x 0

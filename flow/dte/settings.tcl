@@ -87,6 +87,9 @@ set shift_partition_lag 55
 set partition_chain_step 15
 set partition_chain_stages 10
 set scan_gate_cell ICGx3_ASAP7_75t_SL
+# scan_clk's trunk from its port cell to the core clock mux
+set scan_trunk_buffer BUFx16f_ASAP7_75t_SL
+set scan_trunk_spacing 60
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set cts_setup_margin 10
 set design_slew_margin 10
