@@ -39,7 +39,7 @@ proc net_driver {net} {
 }
 
 # SRAM clock pins off the tree
-# the tree builder would put them on one macro tree with the partitions, far ahead of the flops
+# the tree builder would put them on one macro tree with the scan clock gates, far ahead of the flops
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
@@ -70,8 +70,8 @@ foreach iterm [[[$top_root findITerm Y] getNet] getITerms] {
 }
 $top_root setLocation [expr {$sink_x / $sinks}] [expr {$sink_y / $sinks}]
 
-# the core clock mux at the middle of the partitions' pins, their gates and the top's root, so that the tree's
-# branches to them part as late as they can; the way in from the port is common to every sink
+# the core clock mux at the middle of the scan clock gates and the top's root, so that the tree's branches to them
+# part as late as they can
 set clock_mux [net_driver [[$top_root findITerm A] getNet]]
 set sink_x 0
 set sink_y 0
@@ -85,6 +85,66 @@ foreach iterm [[[$clock_mux findITerm Y] getNet] getITerms] {
   }
 }
 $clock_mux setLocation [expr {$sink_x / $sinks}] [expr {$sink_y / $sinks}]
+
+# scan_clk's way to the mux cut by clock buffers along it
+# in the shift mode the top's constraints time each partition from the core_clk port's edge along its own branch,
+# so scan_clk should reach the mux not far behind core_clk; with slew repeaters alone it came some 160 ps later,
+# with these buffers, which the later slew repair sizes like any other, about 100 ps
+set scan_port_cell [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+set scan_net [[$scan_port_cell findITerm Y] getNet]
+set mux_pins {}
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    if {[$iterm getInst] ne $clock_mux} {
+      error "clock tree: scan_clk reaches [[$iterm getInst] getName] beside the core clock mux"
+    }
+    lappend mux_pins $iterm
+  }
+}
+lassign [$scan_port_cell getLocation] from_x from_y
+lassign [$clock_mux getLocation] to_x to_y
+set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
+set stages [expr {max(1, int(ceil($length / $scan_trunk_spacing)) - 1)}]
+set trunk_master [[ord::get_db] findMaster $scan_trunk_buffer]
+set driver_net $scan_net
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set buffer [odb::dbInst_create $block $trunk_master scan_clock_trunk_buffer$stage]
+  set net [odb::dbNet_create $block scan_clock_trunk$stage]
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
+  set share [expr {($stage + 1.0) / ($stages + 1)}]
+  $buffer setLocation [expr {round($from_x + $share * ($to_x - $from_x))}] [expr {round($from_y + $share * ($to_y - $from_y))}]
+  $buffer setPlacementStatus PLACED
+  set driver_net $net
+}
+foreach iterm $mux_pins {
+  $iterm disconnect
+  $iterm connect $driver_net
+}
+puts [format "clock tree: scan_clk to the core clock mux through %d buffers over %.0f um" $stages $length]
+
+# the partitions' root below the middle of their clock pins
+set partition_root [$block findInst core_clock_partition_root]
+set sink_x 0
+set sink_y Inf
+set sinks 0
+foreach iterm [[[$partition_root findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] -> x y
+    set sink_x [expr {$sink_x + $x}]
+    set sink_y [expr {min($sink_y, $y)}]
+    incr sinks
+  }
+}
+$partition_root setLocation [expr {$sink_x / $sinks}] [expr {round($sink_y - ($partition_halo + 2.0) * $dbu)}]
+
+# scan clock gates strong enough for a partition's scan clock pin
+foreach iterm [[[$clock_mux findITerm Y] getNet] getITerms] {
+  set gate [$iterm getInst]
+  if {[string match *g_partition_scan_gate* [$gate getName]] && [string match ICG* [[$gate getMaster] getName]]} {
+    $gate swapMaster [[ord::get_db] findMaster $scan_gate_cell]
+  }
+}
 detailed_placement
 
 # tree
@@ -204,8 +264,8 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 
-# the gates of the partitions' scan clock pins one tree level earlier than the partitions' clock pins, which makes
-# up for the gate's own delay in the shift mode
+# the gates of the partitions' scan clock pins one tree level earlier, which takes the gate's own delay off the
+# partitions' shift-mode arrival and so off the delay that their branch needs
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "dte_channel"} {
     continue
@@ -221,14 +281,54 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the top's registers as late as the partitions' on average
-# the partitions' clock pin gates and the top's root buffer share one tree level, and a partition adds more
-# insertion than the top's own tree, so buffers go ahead of the root until the means meet within half a buffer's
-# delay
 proc mean_late_arrival {pins} {
   set values [lmap pin $pins {get_property $pin arrival_max_rise}]
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
+
+# the partitions' clock pins as late as the shift mode asks
+# in the shift mode a partition's registers follow its scan clock pin, behind the top's mux and scan clock gate,
+# and run further inside than from its core clock pin, while the functional balance sets the top's registers by
+# the core clock pins; delay stages shared by all four pins go ahead of the partitions' root until the
+# partitions' registers lag the top's in the shift mode by about the aim
+# the gates are opened here by case analysis only to read their arrivals in this session
+set gate_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" g_partition_scan_gate*] -filter "direction == output"]
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" g_partition_scan_gate*] -filter "name == SE"]
+set chain_master [[ord::get_db] findMaster $partition_pin_delay_cell]
+set stage 0
+while {1} {
+  unset_case_analysis $gate_outputs
+  set_case_analysis 1 $gate_enables
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set scan_pins [mean_late_arrival [get_pins u_channel*/scan_clk]]
+  set core_pins [mean_late_arrival [get_pins u_channel*/core_clk]]
+  unset_case_analysis $gate_enables
+  set_case_analysis 0 $gate_outputs
+  set lag [expr {$scan_pins - $core_pins + $partition_scan_extra}]
+  puts [format "partition root: scan clock pins %.1f ps, core clock pins %.1f ps, shift-mode lag about %.1f ps" \
+    $scan_pins $core_pins $lag]
+  if {$lag - $shift_partition_lag < $partition_chain_step / 2.0 || $stage >= $partition_chain_stages} {
+    break
+  }
+  set root_input [$partition_root findITerm A]
+  set net [odb::dbNet_create $block core_clock_partition_delay$stage]
+  $net setSigType CLOCK
+  set delay [odb::dbInst_create $block $chain_master core_clock_partition_delay_buffer$stage]
+  [$delay findITerm A] connect [$root_input getNet]
+  $root_input disconnect
+  $root_input connect $net
+  [$delay findITerm Y] connect $net
+  lassign [$partition_root getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  detailed_placement
+  incr stage
+}
+
+# the top's registers as late as the partitions' on average
+# a partition adds more insertion than the top's own tree, so buffers go ahead of the root until the means meet
+# within half a buffer's delay
 set top_flops [get_pins $top_flop_pins]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
