@@ -60,7 +60,7 @@ Partitions in the shift mode
 
 In the shift mode ``scan_clk`` is defined at its port. It passes the top's core clock mux and reaches the top's core-domain registers through the tree that carries ``core_clk`` in the functional mode, and each partition's ``scan_clk`` pin through the partition's scan clock gate (Specification, section Clocks). The partitions' ``core_clk`` pins take the ``core_clk`` port, which the mode holds low.
 
-The top is timed on the partition's Liberty views, which are written from the functional constraints, one corner a session. In a view every register is clocked from ``core_clk``, ``rd_dqs[l]`` or ``ring_clk``, and ``scan_clk`` has no arcs, because it is held at 0 in that mode. The top's shift constraints therefore make the ``core_clk`` port a further source of ``scan_clk``, and hold it at 0 at the mux's inputs, which they find by following the port's net through its buffers, so that this copy reaches only the partitions' ``core_clk`` pins, along their own branch. The block's trees bring ``core_clk`` to those pins and ``scan_clk`` to the partitions' ``scan_clk`` pins at about the same time after their ports (Floorplan chapter, section Top clock tree), so the view's ``core_clk`` arcs stand for the core-domain registers, whose real path from the ``scan_clk`` pin is 48 ps longer on average at SS (flat tree report, run 24). The partitions' strobe and ring pins are further sources of ``scan_clk`` as well, from the clock's edge, ahead of the real arrival. A stand-in that carries the real arrival at each partition's scan pin, as a source latency on each copy, is refused by the sign-off, on a pin, on a generated clock or on a clock of another name, which the limits hold to the core clock's period (run 25). One view a corner cannot carry both modes, so the shift mode is also timed flat across the levels, on the partitions' netlists and parasitics, where every register runs on its real scan clock path (Timing across the levels chapter), and flat shift hold at FF is the bar for both corners.
+The top is timed on the partition's Liberty views, which are written from the functional constraints, one corner a session. In a view every register is clocked from ``core_clk``, ``rd_dqs[l]`` or ``ring_clk``, and ``scan_clk`` has no arcs, because it is held at 0 in that mode. The top's shift constraints therefore make the ``core_clk`` port a further source of ``scan_clk``, and hold it at 0 at the mux's inputs, which they find by following the port's net through its buffers, so that this copy reaches only the partitions' ``core_clk`` pins, along their own branch. The copy reaches those pins at 215.9 to 217.9 ps at SS, 100 to 120 ps before ``scan_clk`` reaches the partitions' ``scan_clk`` pins (314.2 to 335.5 ps), and the view's ``core_clk`` arcs, which stand for the core-domain registers, run 48 ps shorter on average than the real path from the ``scan_clk`` pin (flat tree reports, runs 24 and 26). The partitions' registers thus come some 150 ps early in the top's shift-mode sign-off, which still reads +45.9 ps of hold at SS and +20.9 ps at FF at the ports that they drive (run 26). The partitions' strobe and ring pins are further sources of ``scan_clk`` as well, from the clock's edge, ahead of the real arrival. A stand-in that carries the real arrival at each partition's scan pin, as a source latency on each copy, is refused by the sign-off, on a pin, on a generated clock or on a clock of another name, which the limits hold to the core clock's period (run 25). One view a corner cannot carry both modes, so the shift mode is also timed flat across the levels, on the partitions' netlists and parasitics, where every register runs on its real scan clock path (Timing across the levels chapter), and flat shift hold at FF is the bar for both corners.
 
 The same muxes see the functional clock ports as data in this mode, so their inferred clock gating checks are disabled.
 

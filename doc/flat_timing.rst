@@ -151,7 +151,7 @@ Every session runs anew, so no figure outlives its inputs. A session whose input
 Results
 -------
 
-The figures are those of run 13, on the netlists and parasitics of the whole sign-off runs 11 and 12. Every figure has been taken again since with each release. In release 1.2 (run 24) every one is within its bar: flat setup +0.6 ps and hold +10.0 ps at worst in the functional mode, shift-mode hold +1.8 ps at FF, a ``core_clk`` spread of 68.5 ps over the block and a ``scan_clk`` spread of 98.0 ps over both levels.
+The figures are those of run 13, on the netlists and parasitics of the whole sign-off runs 11 and 12. Every figure has been taken again since with each release. In release 1.2 (run 24) every one is within its bar: flat setup +0.6 ps and hold +10.0 ps at worst in the functional mode, shift-mode hold +1.8 ps at FF, a ``core_clk`` spread of 68.5 ps over the block and a ``scan_clk`` spread of 98.0 ps over both levels. In release 1.3 (run 26), with the partitions' ``core_clk`` pins on their own branch, flat setup is +4.0 ps and hold +10.0 ps at worst in the functional mode, shift-mode hold +3.6 ps at FF, the ``core_clk`` spread 77.5 ps over the block and the ``scan_clk`` spread 95.7 ps over both levels.
 
 .. list-table::
    :header-rows: 1

@@ -309,7 +309,6 @@ A flat timing run of the block reads ``dte.v`` with ``dte_channel.v`` linked und
 Open items
 ----------
 
-The release leaves these items open, each listed with its figures among the pending items of the sign-off:
+The release leaves this item open, listed with its figures among the pending items of the sign-off:
 
-* Through the partitions' views the top's sign-off reads its write lanes up to 15.6 ps (setup) and 25.0 ps (hold) outside their window at SS, since a view cannot credit the clock path that a lane's data and forwarded clock share inside the partition (Timing constraints chapter, section Write lanes through the partition's views). Flat, every lane lies inside its window at SS and FF (run 20, and the per-lane table).
-* In the shift mode each partition's ``core_clk`` pin carries ``scan_clk``, so the partition's core clock mux sees its unselected input toggle, 20 to 30 ps ahead of the selected one at SS; the edge shift that this causes is not modelled. Feeding the pins from the ``core_clk`` port was tried and not taken (run 23).
+* Through the partitions' views the top's sign-off reads its write lanes up to 15.5 ps (setup) and 24.9 ps (hold) outside their window at SS, since a view cannot credit the clock path that a lane's data and forwarded clock share inside the partition (Timing constraints chapter, section Write lanes through the partition's views). Flat, every lane lies inside its window at SS and FF (run 26, and the per-lane table).

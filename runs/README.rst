@@ -242,4 +242,6 @@ Each run that decided something has a record beside this table. Slacks are setup
    * - ``24_release.rst``
      - release 1.2 from a clean checkout and a fresh build folder
    * - ``25_partition_clock_branch.rst``
-     - the partitions' clock pins on a branch of the port's tree, tried and not taken, with the flow's findings on the way
+     - the partitions' clock pins on a branch of the port's tree, the stand-in clock that the sign-off accepts, and the flow's findings on the way
+   * - ``26_release.rst``
+     - release 1.3 from a clean checkout and a fresh build folder

@@ -1,20 +1,20 @@
 name,figure,value
 dte,bench_cycles_per_tile,16
 dte,bench_read_latency_cycles,6.98
-dte,cell_area_um2,6494.33
+dte,cell_area_um2,6153.45
 dte,core_area_um2,62829.8
 dte,die_area_um2,64081.2
 dte,excepted_endpoints,7365
 dte,exceptions,21
-dte,hold_slack_ns,-0.024983
+dte,hold_slack_ns,-0.024905
 dte,max_delays_ns,0.8889
 dte,multicycles,-1
 dte,period_ns,0.8889
-dte,power_mw,116.204
-dte,setup_slack_ns,-0.015594
-dte,synth_cells,30642
+dte,power_mw,116.132
+dte,setup_slack_ns,-0.01549
+dte,synth_cells,30709
 dte,timed_endpoints,30520
-dte,wire_length_um,430932
+dte,wire_length_um,437955
 dte_channel,bench_cycles_per_tile,16
 dte_channel,bench_read_latency_cycles,6.98
 dte_channel,cell_area_um2,6273.51
