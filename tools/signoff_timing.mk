@@ -17,14 +17,14 @@ HAND_OFF_TABLE := doc/hand_off_table.rst
 
 TIMING_CHECKS := slack tree lanes gray slew
 TIMING_RUNS_slack := func_SS func_FF shift_SS shift_FF
-TIMING_RUNS_tree := func_SS shift_SS
+TIMING_RUNS_tree := func_SS func_FF shift_SS shift_FF
 TIMING_RUNS_lanes := func_SS func_FF
 TIMING_RUNS_gray := func_SS func_FF
 TIMING_RUNS_slew := func_SS func_FF shift_SS shift_FF
 TIMING_MEASURES_func_SS := slack tree lanes gray slew
-TIMING_MEASURES_func_FF := slack lanes gray slew
+TIMING_MEASURES_func_FF := slack tree lanes gray slew
 TIMING_MEASURES_shift_SS := slack tree slew
-TIMING_MEASURES_shift_FF := slack slew
+TIMING_MEASURES_shift_FF := slack tree slew
 
 timing_inputs = $(CHANNEL_NETLIST) $(CHANNEL_SPEF_$(2)) $(if $(filter dte,$(1)),$(TOP_NETLIST) $(TOP_SPEF_$(2)))
 
