@@ -366,8 +366,8 @@ The second attempt at finding SC6 keeps the partitions' ``core_clk`` pins on the
    * - ST7
      - The balance is solved at SS only, and nothing bounds the skew between the levels in the shift mode at FF.
      - moderate
-     - Flat shift hold at FF is met (+3.6 ps). A shift spread figure at FF is not measured, and is listed among the weaknesses.
-     - ``make signoff-timing``, run 25; open as a weakness
+     - Flat shift hold at FF is met (+3.6 ps). Since run 28 the tree script measures the shift mode at FF as well and holds it to the same 100 ps: ``scan_clk`` spreads 62.5 ps over both levels at FF, with the partitions 7 to 25 ps behind the top on average, against 26 to 52 ps at SS.
+     - ``make signoff-timing``, runs 25 and 28
    * - ST8
      - Delay cells in front of single pins are not common to the tile handshake's launch and capture, and the scan gates are not levelled.
      - minor
@@ -376,8 +376,8 @@ The second attempt at finding SC6 keeps the partitions' ``core_clk`` pins on the
    * - ST9
      - A ``core_clk`` left running in the shift mode, or high at a change of ``scan_mode``, now reaches each partition's own clock mux, which can pass a runt.
      - moderate
-     - The Integration notes require every clock low for at least 1 ns before and after a change of ``scan_mode``. No gate-level run crosses such a change, which the Verification chapter lists.
-     - document
+     - The Integration notes require every clock low for at least 1 ns before and after a change of ``scan_mode``. Since run 28 the gate-level runs include ``resets``, which changes ``scan_mode`` twice in a low phase of ``core_clk`` and runs ``core_clk`` in the shift mode, on the final netlists of both levels. Those runs have no delays, so a runt cannot show in them, and no run changes ``scan_mode`` with a clock high, which the Verification chapter lists.
+     - ``make gatesim``, run 28
    * - ST10
      - The stronger scan gate cell is not named.
      - minor

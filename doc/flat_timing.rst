@@ -45,14 +45,11 @@ The flat forms stand in ``timing_flat_func.sdc`` and ``timing_flat_shift.sdc``, 
      - corner
      - measured
    * - func
-     - SS
+     - SS, FF
      - slack, clock tree, lanes, Gray pointers, clock slew
-   * - func
-     - FF
-     - slack, lanes, Gray pointers, clock slew
    * - shift
      - SS, FF
-     - slack, clock slew
+     - slack, clock tree, clock slew
 
 Each measurement writes a tab-separated file of its own into the session folder, and ``session.tsv`` is written last, with the inputs, so that a session that stopped is seen as one. ``timing_judge.py`` reads only these files. It prints a short table, writes ``<figure>.rpt`` beside the sessions and ends with 0 when every figure is within its bar, 1 when one is over, and 2 when a session is missing, incomplete or holds a line it can't read.
 
@@ -71,11 +68,11 @@ The bars are the specification's (Specification chapter, section Clocks) and the
      - worst setup and hold slack and their TNS in each mode and corner, with the failing endpoints counted by launch and capture clock
      - no negative slack
    * - ``timing_tree.tcl``
-     - ``core_clk`` rising edge at SS at every register, clock gate and SRAM clock pin (``rclk`` and ``wclk``), counted from the edge at the port with the port's driving cell
-     - latest 595 ps, spread over all sinks 100 ps, block pin to each partition pin 280 ps, partition pin to its flops 250 ps
+     - ``core_clk`` rising edge at SS and FF at every register, clock gate and SRAM clock pin (``rclk`` and ``wclk``), counted from the edge at the port with the port's driving cell
+     - latest 595 ps, spread over all sinks 100 ps, block pin to each partition pin 280 ps, partition pin to its flops 250 ps; the specification sets them at SS, and the same bars hold at FF
    * - ``timing_tree.tcl`` in the shift mode
-     - ``scan_clk`` rising edge at SS at every register and SRAM clock pin of both levels, counted from the edge at the ``scan_clk`` port
-     - spread over all sinks 100 ps, the core clock's skew
+     - ``scan_clk`` rising edge at SS and FF at every register and SRAM clock pin of both levels, counted from the edge at the ``scan_clk`` port
+     - spread over all sinks 100 ps, the core clock's skew, at both corners
    * - ``timing_lanes.tcl``
      - spread of each strobe at its lane's capture flops, and each write port's data minus its forwarded clock's falling edge at the pins, at SS and FF
      - spread 25 ps, window ±60 ps at the block and ±50 ps at the partition
@@ -151,7 +148,7 @@ Every session runs anew, so no figure outlives its inputs. A session whose input
 Results
 -------
 
-The figures are those of run 13, on the netlists and parasitics of the whole sign-off runs 11 and 12. Every figure has been taken again since with each release. In release 1.2 (run 24) every one is within its bar: flat setup +0.6 ps and hold +10.0 ps at worst in the functional mode, shift-mode hold +1.8 ps at FF, a ``core_clk`` spread of 68.5 ps over the block and a ``scan_clk`` spread of 98.0 ps over both levels. In release 1.3 (run 26), with the partitions' ``core_clk`` pins on their own branch, flat setup is +4.0 ps and hold +10.0 ps at worst in the functional mode, shift-mode hold +3.6 ps at FF, the ``core_clk`` spread 77.5 ps over the block and the ``scan_clk`` spread 95.7 ps over both levels.
+The figures are those of run 13, on the netlists and parasitics of the whole sign-off runs 11 and 12. Every figure has been taken again since with each release. In release 1.2 (run 24) every one is within its bar: flat setup +0.6 ps and hold +10.0 ps at worst in the functional mode, shift-mode hold +1.8 ps at FF, a ``core_clk`` spread of 68.5 ps over the block and a ``scan_clk`` spread of 98.0 ps over both levels. In release 1.3 (run 26), with the partitions' ``core_clk`` pins on their own branch, flat setup is +4.0 ps and hold +10.0 ps at worst in the functional mode, shift-mode hold +3.6 ps at FF, the ``core_clk`` spread 77.5 ps over the block and the ``scan_clk`` spread 95.7 ps over both levels. The tree script has taken both modes at FF as well since run 28, on the layout of release 1.3: ``core_clk`` reaches the partitions' pins at 138.8 to 142.3 ps, a partition's flops at most 159.3 ps after its pin, and its latest sink, an SRAM ``rclk``, at 311.4 ps, with a spread of 54.4 ps over the block (40.9 ps in the partition alone); ``scan_clk`` spreads 62.5 ps over the registers of both levels (43.9 ps in a partition), the partitions' registers 7 to 25 ps behind the top's on average, against 26 to 52 ps at SS, since the delay stages that set the lag were sized at SS.
 
 .. list-table::
    :header-rows: 1

@@ -129,7 +129,7 @@ The specification bounds the core clock's insertion through the hierarchy at 595
 
 The latest sink is 418.4 ps against the bound of 595 ps, and the spread 51.5 ps against 100 ps. The partitions' clock pins are reached in 147.4 to 150.5 ps. Since the scan clock rebuild of this release the partitions' pins hang behind the core clock mux, and in the layouts of run 20 the flat run gives 242.6 to 243.5 ps to the partition pins, at most 232.2 ps from a pin to its flops, and a latest register or SRAM sink of 492.6 ps at SS; the flow puts the partition pins at 136.7 to 138.9 ps and the top's registers at 273.8 to 284.8 ps at FF, early (run 17). Counted with the clock gates that pass ``core_clk`` on, the spread over the block is 68.5 ps in the layouts of run 22, and the top's five scan gates, shut in the functional mode, are reached from 206.2 ps. A driver weaker than ``BUFx4`` or a longer wire to the pin adds its delay to every sink alike.
 
-The flat timing of run 13 takes the tree at SS only, so the insertion through the hierarchy at FF has not been measured, and the final runs of the release are to give it. The sign-off command, which times the top on the partitions' views, reads a mean arrival at the top's registers of 248.0 ps at FF against 368.4 ps at SS (run 12). The flow's estimates after the top's clock tree put the partitions' clock pins at 83.8 to 89.6 ps and the top's registers at 203.3 to 211.3 ps at FF, and the partition's own insertion at 152.6 to 175.6 ps (Floorplan and power grid chapter, sections Results and Top clock tree).
+The flat timing has taken the tree at FF too since run 28: on the layout of release 1.3 the partitions' clock pins are reached at 138.8 to 142.3 ps, a partition's flops at most 159.3 ps after its pin, and the latest sink at 311.4 ps, with a spread of 54.4 ps over the block (Timing across the levels chapter, section Results). The sign-off command, which times the top on the partitions' views, reads a mean arrival at the top's registers of 248.0 ps at FF against 368.4 ps at SS (run 12). The flow's estimates after the top's clock tree put the partitions' clock pins at 83.8 to 89.6 ps and the top's registers at 203.3 to 211.3 ps at FF, and the partition's own insertion at 152.6 to 175.6 ps (Floorplan and power grid chapter, sections Results and Top clock tree).
 
 Strobes and forwarded clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -146,7 +146,7 @@ Ring clock
 Scan clock
 ~~~~~~~~~~
 
-``scan_clk`` clocks every flip-flop while ``scan_mode`` is 1 and is otherwise unused. It enters the top's core clock mux and reaches the top's core-domain registers along the tree that carries ``core_clk`` in the functional mode, and each partition through a gate that only ``scan_mode`` opens, at the partition's ``scan_clk`` pin (Specification, section Clocks). The partitions' ``core_clk`` pins take the ``core_clk`` port directly, so they are low in the shift mode. Its insertion in the shift mode is therefore that of the top's core registers plus the path from the ``scan_clk`` pin on the west edge to the mux. The strobe and ring domains of each level take it behind their own muxes, in a partition 25 to 40 ps ahead of its core registers on average at SS, and every scan chain hop between such roots has a lockup latch. Over the registers of both levels it spreads 95.7 ps at SS, with the partitions' registers 26 to 52 ps behind the top's on average (run 25). In the shift mode every port is budgeted 2000 ps of input and output delay against the mean arrival of ``scan_clk``, with a minimum of 0.
+``scan_clk`` clocks every flip-flop while ``scan_mode`` is 1 and is otherwise unused. It enters the top's core clock mux and reaches the top's core-domain registers along the tree that carries ``core_clk`` in the functional mode, and each partition through a gate that only ``scan_mode`` opens, at the partition's ``scan_clk`` pin (Specification, section Clocks). The partitions' ``core_clk`` pins take the ``core_clk`` port directly, so they are low in the shift mode. Its insertion in the shift mode is therefore that of the top's core registers plus the path from the ``scan_clk`` pin on the west edge to the mux. The strobe and ring domains of each level take it behind their own muxes, in a partition 25 to 40 ps ahead of its core registers on average at SS, and every scan chain hop between such roots has a lockup latch. Over the registers of both levels it spreads 95.7 ps at SS, with the partitions' registers 26 to 52 ps behind the top's on average (run 25), and 62.5 ps at FF, with the partitions 7 to 25 ps behind (run 28). In the shift mode every port is budgeted 2000 ps of input and output delay against the mean arrival of ``scan_clk``, with a minimum of 0.
 
 ``scan_clk`` must be held low in the functional mode, and ``core_clk``, ``ring_clk`` and the strobes in the shift mode: the clock muxes are plain multiplexers whose output edge moves by 7 to 12 ps when the unselected input toggles. ``scan_mode`` must change only while every clock of the block is stopped low, from at least 1 ns before the change to 1 ns after it, which is longer than any clock's insertion to the registers (under 700 ps at SS), and a power-on reset must follow the return to the functional mode. ``core_clk`` reaches the partitions' own clock muxes directly, so a ``core_clk`` edge near a change of ``scan_mode`` could pass a partition's mux as a runt.
 

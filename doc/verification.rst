@@ -238,7 +238,9 @@ The partition's mutants check places each mutant in every copy of ``dte_channel`
 Gate-level runs
 ---------------
 
-``make gatesim`` runs ``random`` with seeds 11 and 12 on the final netlists of both levels in the four-state simulator, with the kit's cell models and no delays, starting from unknown values; both pass, and ``make check-gatesim-fails`` shows the run failing on a netlist with one XOR gate turned into an XNOR. The kit's flop models are tables, and under Verilator a flop whose clock passes a cell (a clock mux, a clock gate or a tree buffer) takes the data that another flop launches on the same edge, which made the project's first gate-level runs fail on walker writes and read data (run 06). ``make gatesim`` therefore first runs a small case of flops behind a mux, a clock gate and eight buffers, which passes only where the simulator keeps the old value, and ``make check-gatesim-same-edge-fails`` shows that case failing under Verilator. The sign-off command's own gate-level check builds its cell models from Liberty as edge-triggered processes and does not meet the race.
+``make gatesim`` runs ``random`` with seeds 11 and 12, and ``resets`` with seed 9, as in the bench's list, on the final netlists of both levels in the four-state simulator, with the kit's cell models and no delays, starting from unknown values; all three pass (run 28), and ``make check-gatesim-fails`` shows the run failing on a netlist with one XOR gate turned into an XNOR. The kit's flop models are tables, and under Verilator a flop whose clock passes a cell (a clock mux, a clock gate or a tree buffer) takes the data that another flop launches on the same edge, which made the project's first gate-level runs fail on walker writes and read data (run 06). ``make gatesim`` therefore first runs a small case of flops behind a mux, a clock gate and eight buffers, which passes only where the simulator keeps the old value, and ``make check-gatesim-same-edge-fails`` shows that case failing under Verilator. The sign-off command's own gate-level check builds its cell models from Liberty as edge-triggered processes and does not meet the race.
+
+``resets`` raises ``scan_mode`` inside a power-on reset and lowers it again before the release, each time 0.1 ns after a falling edge of ``core_clk``, in its low phase and with ``scan_clk`` low. ``core_clk`` keeps running while ``scan_mode`` is high, and the run checks after each of its edges that the write clocks follow ``scan_clk`` alone, then sends traffic on every channel. On the netlists this crosses two changes of ``scan_mode`` with the partitions' ``core_clk`` pins on the ``core_clk`` port (Design review chapter, finding ST9). The run has no delays, so a runt at a clock mux cannot show in it, and no run changes ``scan_mode`` with a clock high.
 
 Readings of the Interface chapter
 ---------------------------------
@@ -262,7 +264,7 @@ The bench does not check:
 - the core copy of ``trl``, which no port shows, so only the trim codes show that trained values survive a reset
 - scan shift and ``scan_out``, ``scan_en`` at 1, and ``scan_mode`` at 1 beyond the clock roots that the write clocks show
 - a stuck-at-1 fault on the enable or test enable of one of the top's scan gates, which would open a partition's ``scan_clk`` pin in the functional mode; neither the bench nor the shift test (``make scan-shift``) shows it (Design review chapter, finding MG6)
-- a change of ``scan_mode`` while ``core_clk`` runs or is high: no gate-level run crosses such a change, which the Integration notes forbid, and a runt could pass a partition's own clock mux, since ``core_clk`` reaches it directly (Design review chapter, finding ST9)
+- a change of ``scan_mode`` while ``core_clk`` is high, which the Integration notes forbid, and a runt that such a change, or ``core_clk`` running close to the change, could pass through a partition's own clock mux, since ``core_clk`` reaches it directly: the runs have no delays, and the gate-level run of ``resets`` changes ``scan_mode`` 0.1 ns into a low phase of ``core_clk``, not the Integration notes' 1 ns (Design review chapter, finding ST9)
 - counter saturation at 65,535
 - the bits of a response header that the Interface chapter does not name
 - the order of conversions whose drains end at times that the ports do not show

@@ -1,5 +1,5 @@
 GATESIM_DIR ?= $(BUILD)/gatesim
-GATESIM_RUNS ?= "+test=random +seed=11" "+test=random +seed=12"
+GATESIM_RUNS ?= "+test=random +seed=11" "+test=random +seed=12" "+test=resets +seed=9"
 GATESIM_DAMAGED_RUN ?= "+test=random +seed=11"
 GATESIM_CHANNEL_NETLIST ?= $(BUILD)/dte_channel/final/dte_channel.v
 GATESIM_TOP_NETLIST ?= $(BUILD)/dte/final/dte.v

@@ -28,7 +28,7 @@ STROBE_PERIOD = 888.9
 
 FIGURES = {
     "slack": "setup and hold slack, flat across the levels",
-    "tree": "core_clk insertion and spread at SS",
+    "tree": "core_clk insertion and spread, scan_clk spread, at SS and FF",
     "lanes": "strobe spread and write lane skew against the forwarded clock",
     "gray": "Gray pointer skew and delay into the first synchronizer stage",
     "slew": "clock-path slew against the constraints' and Liberty's limits",
