@@ -245,3 +245,5 @@ Each run that decided something has a record beside this table. Slacks are setup
      - the partitions' clock pins on a branch of the port's tree, the stand-in clock that the sign-off accepts, and the flow's findings on the way
    * - ``26_release.rst``
      - release 1.3 from a clean checkout and a fresh build folder
+   * - ``27_release_confirmed.rst``
+     - release 1.3 again from a clean checkout, on the figures recorded from run 26
