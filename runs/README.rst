@@ -247,3 +247,5 @@ Each run that decided something has a record beside this table. Slacks are setup
      - release 1.3 from a clean checkout and a fresh build folder
    * - ``27_release_confirmed.rst``
      - release 1.3 again from a clean checkout, on the figures recorded from run 26
+   * - ``28_release_ff_tree.rst``
+     - release 1.3's layouts from a clean checkout, with the clock trees measured at FF and the resets run at gate level
