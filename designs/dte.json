@@ -12,6 +12,7 @@
     "rtl/dte_crossbar.sv",
     "rtl/dte_host_port.sv",
     "rtl/dte_line_stage.sv",
+    "rtl/dte_lane_launch.sv",
     "rtl/dte_lock_table.sv",
     "rtl/dte_read_lane.sv",
     "rtl/dte_read_return.sv",

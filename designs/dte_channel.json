@@ -4,7 +4,6 @@
     "rtl/dte_pkg.sv",
     "rtl/dte_channel.sv",
     "rtl/dte_channel_ring.sv",
-    "rtl/dte_clock_forward.sv",
     "rtl/dte_clock_gate.sv",
     "rtl/dte_clock_mux.sv",
     "rtl/dte_core_reset.sv",

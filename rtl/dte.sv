@@ -512,14 +512,53 @@ module dte (
   // scan chains 32 to 35 are stitched after synthesis
   assign scan_out[35:32] = 4'd0;
 
+  // write lanes, launched at the top one cycle after the partitions' registered outputs
+  logic [3:0][71:0] partition_wr_dq;
+  logic [3:0][24:0] partition_ca;
+
+  dte_lane_launch u_lanes0 (
+    .clk          (core_clock),
+    .partition_dq (partition_wr_dq[0]),
+    .partition_ca (partition_ca[0]),
+    .wr_dq        (ch0_wr_dq),
+    .ca           (ch0_ca),
+    .wr_clk       (ch0_wr_clk)
+  );
+
+  dte_lane_launch u_lanes1 (
+    .clk          (core_clock),
+    .partition_dq (partition_wr_dq[1]),
+    .partition_ca (partition_ca[1]),
+    .wr_dq        (ch1_wr_dq),
+    .ca           (ch1_ca),
+    .wr_clk       (ch1_wr_clk)
+  );
+
+  dte_lane_launch u_lanes2 (
+    .clk          (core_clock),
+    .partition_dq (partition_wr_dq[2]),
+    .partition_ca (partition_ca[2]),
+    .wr_dq        (ch2_wr_dq),
+    .ca           (ch2_ca),
+    .wr_clk       (ch2_wr_clk)
+  );
+
+  dte_lane_launch u_lanes3 (
+    .clk          (core_clock),
+    .partition_dq (partition_wr_dq[3]),
+    .partition_ca (partition_ca[3]),
+    .wr_dq        (ch3_wr_dq),
+    .ca           (ch3_ca),
+    .wr_clk       (ch3_wr_clk)
+  );
+
   // partition 0
   dte_channel u_channel0 (
     .rd_dq           (ch0_rd_dq),
     .rd_dqs          (ch0_rd_dqs),
     .rd_trim         (ch0_rd_trim),
-    .wr_dq           (ch0_wr_dq),
-    .wr_clk          (ch0_wr_clk),
-    .ca              (ch0_ca),
+    .wr_dq           (partition_wr_dq[0]),
+    .ca              (partition_ca[0]),
     .req_host_valid  (req_host_valid[0]),
     .req_host_ready  (req_host_ready[0]),
     .req_host_write  (req_host_write[0]),
@@ -570,9 +609,8 @@ module dte (
     .rd_dq           (ch1_rd_dq),
     .rd_dqs          (ch1_rd_dqs),
     .rd_trim         (ch1_rd_trim),
-    .wr_dq           (ch1_wr_dq),
-    .wr_clk          (ch1_wr_clk),
-    .ca              (ch1_ca),
+    .wr_dq           (partition_wr_dq[1]),
+    .ca              (partition_ca[1]),
     .req_host_valid  (req_host_valid[1]),
     .req_host_ready  (req_host_ready[1]),
     .req_host_write  (req_host_write[1]),
@@ -623,9 +661,8 @@ module dte (
     .rd_dq           (ch2_rd_dq),
     .rd_dqs          (ch2_rd_dqs),
     .rd_trim         (ch2_rd_trim),
-    .wr_dq           (ch2_wr_dq),
-    .wr_clk          (ch2_wr_clk),
-    .ca              (ch2_ca),
+    .wr_dq           (partition_wr_dq[2]),
+    .ca              (partition_ca[2]),
     .req_host_valid  (req_host_valid[2]),
     .req_host_ready  (req_host_ready[2]),
     .req_host_write  (req_host_write[2]),
@@ -676,9 +713,8 @@ module dte (
     .rd_dq           (ch3_rd_dq),
     .rd_dqs          (ch3_rd_dqs),
     .rd_trim         (ch3_rd_trim),
-    .wr_dq           (ch3_wr_dq),
-    .wr_clk          (ch3_wr_clk),
-    .ca              (ch3_ca),
+    .wr_dq           (partition_wr_dq[3]),
+    .ca              (partition_ca[3]),
     .req_host_valid  (req_host_valid[3]),
     .req_host_ready  (req_host_ready[3]),
     .req_host_write  (req_host_write[3]),

@@ -6,7 +6,6 @@ module dte_channel (
 
   // write lanes and command bus
   output logic [71:0] wr_dq,
-  output logic [3:0]  wr_clk,
   output logic [24:0] ca,
 
   // host line requests
@@ -91,11 +90,6 @@ module dte_channel (
       .scan_clk (scan_clk),
       .scan_mode(scan_mode),
       .clk_out  (strobe_clk[l])
-    );
-
-    dte_clock_forward u_forward (
-      .clk          (clk),
-      .forwarded_clk(wr_clk[l])
     );
   end
 

@@ -259,14 +259,15 @@ module dte_sequencer (
     end
   end
 
-  // trl clamped to 8..16, plus 12 cycles of strobe and lane drain
+  // trl clamped to 8..16, plus 12 cycles of strobe and lane drain and one for the launch stage at the top,
+  // since trl counts from the command at the pins
   always_ff @(posedge clk) begin
     if (trl < 5'd8) begin
-      idle_threshold <= 5'd20;
+      idle_threshold <= 5'd21;
     end else if (trl > 5'd16) begin
-      idle_threshold <= 5'd28;
+      idle_threshold <= 5'd29;
     end else begin
-      idle_threshold <= trl + 5'd12;
+      idle_threshold <= trl + 5'd13;
     end
   end
 
