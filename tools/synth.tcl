@@ -38,8 +38,6 @@ delete_clock [get_clocks scan_clk]
 # clock's own tree, which synthesis does not model
 if {$level eq "dte"} {
   set_false_path -to [get_ports {ch*_wr_dq* ch*_ca*}]
-} else {
-  set_false_path -to [get_ports {wr_dq* ca*}]
 }
 
 # clock gates that the RTL places stay, also those held open
