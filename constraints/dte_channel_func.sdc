@@ -8,11 +8,6 @@ for {set lane 0} {$lane < 4} {incr lane} {
   create_clock -name rd_dqs$lane -period $period [get_ports "rd_dqs\[$lane\]"]
 }
 
-# forwarded write clocks
-for {set lane 0} {$lane < 4} {incr lane} {
-  create_generated_clock -name wr_clk$lane -source [get_ports core_clk] -divide_by 1 -invert [get_ports "wr_clk\[$lane\]"]
-}
-
 # ring and scan clocks
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 create_clock -name scan_clk -period 5000 [get_ports scan_clk]
@@ -50,18 +45,6 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set_input_delay -clock rd_dqs$lane -min 190 [lane_bits rd_dq $lane]
 }
 
-# write lanes and command bus
-for {set lane 0} {$lane < 4} {incr lane} {
-  set_output_delay -clock wr_clk$lane -clock_fall -max -50 [lane_bits wr_dq $lane]
-  set_output_delay -clock wr_clk$lane -clock_fall -min 50 [lane_bits wr_dq $lane]
-}
-set_output_delay -clock wr_clk0 -clock_fall -max -50 [get_ports ca*]
-set_output_delay -clock wr_clk0 -clock_fall -min 50 [get_ports ca*]
-
-# write data leaves on the same core edge that makes the forwarded clock fall, so both checks use that one edge
-set_multicycle_path -setup 0 -to [get_ports {wr_dq* ca*}]
-set_multicycle_path -hold -1 -to [get_ports {wr_dq* ca*}]
-
 # south interface and trim codes
 set core [at_mean_arrival core_clk]
 set south {req_* wdata_* rsp_* tile_*}
@@ -71,6 +54,11 @@ set_output_delay {*}$core -max 355.6 [get_ports -filter "direction == output" $s
 set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" $south]
 set_output_delay {*}$core -max 380 [get_ports rd_trim*]
 set_output_delay {*}$core -min 0 [get_ports rd_trim*]
+
+# write lanes and command bus into the top's launch flops, which the top's lane branches clock later than this
+# level's mean arrival, so the data must hold that much longer
+set_output_delay {*}$core -max 355.6 [get_ports {wr_dq* ca*}]
+set_output_delay {*}$core -min -40 [get_ports {wr_dq* ca*}]
 
 # tile_out_ready comes back in the same cycle from the walker's AND of all four partitions' tile_out_valid, through
 # compare logic and the strip's buffers, so it changes well after the edge; a hold buffer at this pin would only

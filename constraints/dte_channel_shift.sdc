@@ -21,27 +21,13 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# every port against the scan clock, the forwarded write clocks too
+# every port against the scan clock
 set scan [at_mean_arrival scan_clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$scan -max 2500 $inputs
 set_input_delay {*}$scan -min 0 $inputs
-set outputs {}
-foreach port [all_outputs] {
-  if {![string match wr_clk* [get_full_name $port]]} {
-    lappend outputs $port
-  }
-}
-set_output_delay {*}$scan -max 2500 $outputs
-set_output_delay {*}$scan -min 0 $outputs
-
-# the forwarded write clocks are the inverted scan_clk, so each of their edges is timed from the scan_clk
-# edge that makes it: a falling one from the rising edge, a rising one from the falling edge
-set_output_delay {*}$scan -fall -max 2500 [get_ports wr_clk*]
-set_output_delay {*}$scan -fall -min 0 [get_ports wr_clk*]
-set_output_delay {*}$scan -clock_fall -rise -max 2500 -add_delay [get_ports wr_clk*]
-set_output_delay {*}$scan -clock_fall -rise -min 0 -add_delay [get_ports wr_clk*]
-
+set_output_delay {*}$scan -max 2500 [all_outputs]
+set_output_delay {*}$scan -min 0 [all_outputs]
 
 # scan_en = 1 makes every scan flop take its scan input, so no data input is captured in this mode; the
 # Liberty functions of the kit's scan flops show it (make check-scan-mux); paths from ports keep their hold check

@@ -24,8 +24,7 @@ against = "pin"
 [[timing.port]]
 name = ["wr_dq*", "ca*"]
 modes = ["func"]
-output_ns = [0.050, -0.050]
-against = "pin"
+output_ns = [-0.040, 0.3556]
 
 [[timing.port]]
 name = ["rd_trim*"]

@@ -1,4 +1,5 @@
 # spread ports evenly along a stretch of one die edge, in list order, each on its own track
+# an empty name keeps its slot free
 proc spread_pins {ports side from to layer_name} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -20,6 +21,9 @@ proc spread_pins {ports side from to layer_name} {
       set best [expr {$last + 1}]
     }
     set last $best
+    if {[lindex $ports $index] eq ""} {
+      continue
+    }
     set position [expr {[lindex $tracks $best] / double($micron)}]
     switch $side {
       top    { set location [list $position [expr {[$die yMax] / double($micron)}]] }

@@ -5,13 +5,14 @@ set micron [[ord::get_db_block] getDbUnitsPerMicron]
 set die_width [expr {[$die dx] / double($micron)}]
 
 # north edge, one window a lane, west to east
-# each lane's read and write pins lie side by side, so its strobe tree, capture fifo and launch flops stay together
+# each lane's read and write pins lie side by side, so its strobe tree, capture fifo and write flops stay together
 set lane_width [expr {$die_width / 4.0}]
 for {set lane 0} {$lane < 4} {incr lane} {
   set low [expr {18 * $lane}]
   set high [expr {$low + 17}]
   set read_pins [concat [bus_bits rd_dq $low $high] "rd_dqs\[$lane\]"]
-  set write_pins [concat [bus_bits wr_dq $low $high] "wr_clk\[$lane\]"]
+  # the slot after the write data is kept for the block's forwarded clock port, which the top drives
+  set write_pins [concat [bus_bits wr_dq $low $high] {{}}]
   set trim_pins [bus_bits rd_trim [expr {5 * $lane}] [expr {5 * $lane + 4}]]
   set lane_pins [concat $read_pins $write_pins $trim_pins]
   if {$lane == 0} {

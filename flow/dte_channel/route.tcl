@@ -28,15 +28,11 @@ estimate_parasitics -global_routing
 puts [format "global route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
-# slew on the routed estimate, the scan enable tree included, then hold, with the write lanes left to their
-# forwarded clocks as before
+# slew on the routed estimate, the scan enable tree included, then hold
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $design_slew_margin
-set write_lanes [get_ports {wr_dq* ca*}]
-set_false_path -to $write_lanes
 repair_timing -hold -hold_margin $route_hold_margin
-unset_path_exceptions -to $write_lanes
 read_sdc $::env(SDC)
 delete_clock [get_clocks scan_clk]
 set_propagated_clock [all_clocks]
@@ -69,9 +65,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-set_false_path -to $write_lanes
 repair_timing -hold -hold_margin $route_hold_margin
-unset_path_exceptions -to $write_lanes
 read_sdc $::env(SDC)
 delete_clock [get_clocks scan_clk]
 set_propagated_clock [all_clocks]

@@ -46,12 +46,6 @@ set clone_gate_cell ICGx5_ASAP7_75t_SL
 set clock_max_skew 25
 set clock_max_slew 35
 set clock_cluster_size 64
-set lane_leaf_buffer BUFx24_ASAP7_75t_SL
-# the lanes' flops, drivers and forwarded clock stages are all SLVT, the last stage the data's own driver cell
-set lane_flavor _75t_SL
-set lane_driver INVx3_ASAP7_75t_SL
-set lane_tap BUFx2_ASAP7_75t_R
-set forward_stages {HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL INVx3_ASAP7_75t_SL}
 set cts_setup_margin 10
 set design_slew_margin 10
 set cts_hold_margin 0
