@@ -130,7 +130,8 @@ define handoff_manifest
 endef
 
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) $(HANDOFF_WORK)/read_dte_channel.log $(HANDOFF_WORK)/read_dte.log \
-  $(HANDOFF_WORK)/gds_dte_channel.log $(HANDOFF_WORK)/gds_dte.log $(HANDOFF_WORK)/trim.log $(HANDOFF_WORK)/arcs.txt
+  $(HANDOFF_WORK)/gds_dte_channel.log $(HANDOFF_WORK)/gds_dte.log $(HANDOFF_WORK)/trim.log $(HANDOFF_WORK)/arcs.txt \
+  scripts/signoff/timing_judge.py
 	$(call handoff_manifest,$(HANDOFF))
 
 # bad inputs: a cut-off Liberty file must stop the read, and a view without its stamp or a table that differs

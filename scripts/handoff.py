@@ -12,6 +12,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent / "signoff"))
+from timing_judge import fingerprint
+
 CORNERS = ["ss", "tt", "ff"]
 MODES = ["func", "shift"]
 LEVELS = ["dte_channel", "dte"]
@@ -403,7 +406,7 @@ def table_inputs_changed(table, build):
         local = Path(build) / Path(source).relative_to("build") if source.startswith("build/") else Path(source)
         if not local.is_file():
             changed.append(f"{label} ({source}) is not in this build")
-        elif digest(local)[:16] != short:
+        elif fingerprint(local) != short:
             changed.append(f"{label} ({source}) has changed")
     return changed
 

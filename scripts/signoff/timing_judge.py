@@ -275,12 +275,12 @@ def write_lane_csv(sessions, level, path):
                                  f"{window:.0f}", int(values["strobe_ok"] and values["write_ok"])])
 
 
-def digest(path):
-    # a parasitics file's header carries the date of its extraction, which is left out so that the same wires
-    # give the same fingerprint
+def fingerprint(path):
+    # the first 16 digits of a file's SHA-256, taken without the *DATE line of a parasitics file's header so that
+    # the same wires give the same fingerprint in the hand-off table and in the hand-off's check of it
     hasher = hashlib.sha256()
     with open(path, "rb") as source:
-        if path.endswith(".spef"):
+        if Path(path).suffix == ".spef":
             for line in source:
                 if not line.startswith(b"*DATE "):
                     hasher.update(line)
@@ -337,7 +337,7 @@ def write_hand_off(sessions, level, path):
         for source in session.constraints + session.overlay:
             listed.setdefault(source, "constraints")
     for source, label in listed.items():
-        text += [f"   * - {label}", f"     - ``{source}``", f"     - ``{digest(source)}``"]
+        text += [f"   * - {label}", f"     - ``{source}``", f"     - ``{fingerprint(source)}``"]
     Path(path).write_text("\n".join(text) + "\n")
 
 
