@@ -121,10 +121,11 @@ $(HANDOFF_WORK)/arcs.txt: $(HANDOFF_LIBERTY) scripts/handoff.py
 	@mv $@.part $@
 
 # manifest
-# each file's source is matched with the inputs of the last sign-off runs
+# each file's source is matched with the inputs of the last sign-off runs, and the table's inputs with the build
+# folder's files (the second argument, or the build)
 define handoff_manifest
 	python3 scripts/handoff.py manifest --root $(1) --out $(1)/MANIFEST.tsv --commit $$(cat $(HANDOFF_WORK)/commit) \
-	  --build $(BUILD) $(addprefix --source ,$(HANDOFF_SOURCES)) \
+	  --build $(or $(2),$(BUILD)) $(addprefix --source ,$(HANDOFF_SOURCES)) \
 	  --layout dte_channel=$(CHANNEL_FINAL)/dte_channel.def --layout dte=$(TOP_FINAL)/dte.def \
 	  --signoff dte_channel=$(SIGNOFF_OUT)/dte_channel/report.json --signoff dte=$(SIGNOFF_OUT)/dte/report.json
 endef
@@ -135,9 +136,11 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) $(HANDOFF_WORK)/read_dte_channel.log $
 	$(call handoff_manifest,$(HANDOFF))
 
 # bad inputs: a cut-off Liberty file must stop the read, and a view without its stamp or a table that differs
-# from its CSV must stop the manifest
+# from its CSV must stop the manifest; the manifest must note the table as timed on other files when one of its
+# parasitics files has changed or is missing, but not when only a date line is new
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 HANDOFF_BAD_LOGS := $(HANDOFF_WORK)/bad_logs
+HANDOFF_BAD_BUILD := $(HANDOFF_WORK)/bad_build
 .PHONY: $(HANDOFF_BAD_LOGS)/read_dte_channel.log
 
 check-handoff-fails: $(HANDOFF)/MANIFEST.tsv
@@ -162,6 +165,30 @@ check-handoff-fails: $(HANDOFF)/MANIFEST.tsv
 	  echo "handoff: the manifest took a CSV that differs from the table"; exit 1; fi
 	@grep "the table shows" $(HANDOFF_BAD_LOGS)/lanes.log | sed "s/^/bad input lanes: /" \
 	  || { cat $(HANDOFF_BAD_LOGS)/lanes.log; exit 1; }
+	@ln -f $(HANDOFF)/dte/lanes.csv $(HANDOFF_BAD)/dte/lanes.csv
+	@rm -rf $(HANDOFF_BAD_BUILD)
+	@for level in dte_channel dte; do mkdir -p $(HANDOFF_BAD_BUILD)/signoff/$$level && \
+	  cp -al $(SIGNOFF_OUT)/$$level/layout $(SIGNOFF_OUT)/$$level/parasitics $(HANDOFF_BAD_BUILD)/signoff/$$level/ || exit 1; \
+	done
+	@rm $(HANDOFF_BAD_BUILD)/signoff/dte/parasitics/SS.spef $(HANDOFF_BAD_BUILD)/signoff/dte/parasitics/FF.spef \
+	  $(HANDOFF_BAD_BUILD)/signoff/dte_channel/parasitics/SS.spef
+	@sed '0,/^\*D_NET /s/^\(\*D_NET [^ ]*\) .*/\1 0.001/' $(SIGNOFF_OUT)/dte/parasitics/SS.spef \
+	  > $(HANDOFF_BAD_BUILD)/signoff/dte/parasitics/SS.spef
+	@sed 's/^\*DATE .*/*DATE "extracted again"/' $(SIGNOFF_OUT)/dte_channel/parasitics/SS.spef \
+	  > $(HANDOFF_BAD_BUILD)/signoff/dte_channel/parasitics/SS.spef
+	@$(call handoff_manifest,$(HANDOFF_BAD),$(HANDOFF_BAD_BUILD)) > $(HANDOFF_BAD_LOGS)/table_spef.log 2>&1 \
+	  || { cat $(HANDOFF_BAD_LOGS)/table_spef.log; exit 1; }
+	@grep "note: dte/hand_off_table.rst was timed on other files" $(HANDOFF_BAD_LOGS)/table_spef.log \
+	  > $(HANDOFF_BAD_LOGS)/table_spef.note || { cat $(HANDOFF_BAD_LOGS)/table_spef.log; exit 1; }
+	@for expected in "dte parasitics SS (build/signoff/dte/parasitics/SS.spef) has changed" \
+	  "dte parasitics FF (build/signoff/dte/parasitics/FF.spef) is not in this build"; do \
+	  grep -qF "$$expected" $(HANDOFF_BAD_LOGS)/table_spef.note \
+	    || { echo "handoff: the manifest did not note that $$expected"; exit 1; }; \
+	  echo "bad input table_spef: $$expected"; \
+	done
+	@if grep -q "dte_channel parasitics SS" $(HANDOFF_BAD_LOGS)/table_spef.note; then \
+	  echo "handoff: the manifest took a new date line in a parasitics file for other wires"; exit 1; fi
+	@rm -rf $(HANDOFF_BAD_BUILD)
 	@rm -rf $(HANDOFF_BAD)
 	@echo "handoff: the read and the manifest fail on every bad input, as they must"
 
