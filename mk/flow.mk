@@ -36,7 +36,8 @@ $(CHANNEL_VIEWS)/views.hash: $(CHANNEL_FLOW)/5_route.hash $(KIT_SCRIPTS) flow/dt
 $(TOP_FLOW)/1_floorplan.hash: $(NETLIST_dte) $(TOP_SETUP) $(SRAM_LEF) $(SRAM_LIB) flow/common/pins.tcl \
   flow/dte/floorplan.tcl flow/dte/pins.tcl flow/dte/macros.tcl flow/dte/pdn.tcl
 $(TOP_FLOW)/2_scan.hash: $(TOP_FLOW)/1_floorplan.hash $(TOP_SETUP) flow/common/scan_swap.tcl
-$(TOP_FLOW)/3_1_global_place.hash: $(TOP_FLOW)/2_scan.hash $(TOP_SETUP) flow/dte/global_place.tcl
+$(TOP_FLOW)/3_1_global_place.hash: $(TOP_FLOW)/2_scan.hash $(TOP_SETUP) flow/dte/global_place.tcl flow/dte/lanes.tcl \
+  flow/dte/lane_ports.tcl
 $(TOP_FLOW)/3_2_scan_stitch.hash: $(TOP_FLOW)/3_1_global_place.hash $(TOP_SETUP) flow/common/scan_stitch.tcl
 $(TOP_FLOW)/3_place.hash: $(TOP_FLOW)/3_2_scan_stitch.hash $(TOP_SETUP) flow/dte/place.tcl \
   flow/common/timing_report.tcl
@@ -94,17 +95,22 @@ cts-dte_channel: $(CHANNEL_FLOW)/4_cts.odb $(CLOCK_REPORTS)
 route-dte_channel: $(CHANNEL_FLOW)/5_2_route.odb $(ROUTED_CLOCK_REPORTS)
 
 # clock tree and routing of the top
-$(TOP_FLOW)/4_cts.hash: $(TOP_FLOW)/3_place.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/cts.tcl \
+$(TOP_FLOW)/4_cts.hash: $(TOP_FLOW)/3_place.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/cts.tcl flow/dte/lane_ports.tcl \
   tools/pnr_options.tcl flow/common/shift_hold.tcl constraints/dte_shift.sdc
 $(TOP_FLOW)/5_route.hash: $(TOP_FLOW)/4_cts.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/route.tcl \
   flow/common/extract.tcl flow/common/detail_route.tcl
 $(TOP_FLOW)/5_3_eco.hash: $(TOP_FLOW)/5_route.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/eco.tcl flow/dte/eco_keep.tcl \
   flow/common/extract.tcl flow/common/detail_route.tcl tools/repair_options.tcl
 
+TOP_CLOCK_REPORTS := $(addprefix $(TOP_FLOW)/reports/4_cts_clocks_,ss.txt ff.txt)
+TOP_ROUTED_CLOCK_REPORTS := $(addprefix $(TOP_FLOW)/reports/5_2_route_clocks_,ss.txt ff.txt)
+$(TOP_CLOCK_REPORTS) $(TOP_ROUTED_CLOCK_REPORTS): $(KIT_SCRIPTS) flow/dte/settings.tcl flow/common/clock_report.tcl \
+  flow/common/extract.tcl $(SDC_dte) $(CHANNEL_VIEWS)/dte_channel_ss.lib $(CHANNEL_VIEWS)/dte_channel_ff.lib
+
 .PHONY: cts-dte route-dte
-cts-dte: $(TOP_FLOW)/4_cts.odb
+cts-dte: $(TOP_FLOW)/4_cts.odb $(TOP_CLOCK_REPORTS)
 	@cat $(TOP_FLOW)/reports/4_cts_insertion.txt
-route-dte: $(TOP_FLOW)/5_3_eco.odb
+route-dte: $(TOP_FLOW)/5_3_eco.odb $(TOP_ROUTED_CLOCK_REPORTS)
 
 # parasitics of the routed partition for its views, extracted by OpenROAD from the DEF as the sign-off extracts them;
 # the kit's rules hold one model, so every corner gets the same wires

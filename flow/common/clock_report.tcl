@@ -10,6 +10,10 @@ foreach flavor $threshold_flavors {
     read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${flavor}VT_${corner}_nldm_$release
   }
 }
+if {$::env(FLOW_LEVEL) eq "dte"} {
+  read_liberty $::env(SRAM_LIB)
+  read_liberty $::env(VIEW_DIR)/dte_channel_[string tolower $corner].lib
+}
 read_db $::env(STAGE_INPUT)
 
 set ::clock_tree_built 1
@@ -53,7 +57,11 @@ proc flop_arrivals {clock root} {
 
 puts $report "insertion from the clock pin to the flops, late"
 puts $report [format "%-10s %6s %8s %8s %8s %8s %10s" clock flops min max mean spread early-late]
-set clocks {core_clk core_clk rd_dqs0 rd_dqs[0] rd_dqs1 rd_dqs[1] rd_dqs2 rd_dqs[2] rd_dqs3 rd_dqs[3] ring_clk ring_clk}
+if {$::env(FLOW_LEVEL) eq "dte"} {
+  set clocks {core_clk core_clk ring_clk ring_clk}
+} else {
+  set clocks {core_clk core_clk rd_dqs0 rd_dqs[0] rd_dqs1 rd_dqs[1] rd_dqs2 rd_dqs[2] rd_dqs3 rd_dqs[3] ring_clk ring_clk}
+}
 foreach {clock root} $clocks {
   lassign [flop_arrivals $clock $root] count low high mean early
   puts $report [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f %10.1f" $clock $count $low $high $mean \
@@ -63,28 +71,32 @@ foreach {clock root} $clocks {
 }
 puts $report ""
 
-# write lanes against the falling edge of their forwarded clock at the pin
+# write lanes against the falling edge of their forwarded clock at the pins, which only the top has
 # setup slack s gives data (late) minus clock (early) as 25 - s, and hold slack h gives data (early) minus clock (late) as h - 40
-puts $report "write lanes, data against the forwarded clock's falling edge at the pins"
-puts $report [format "%-6s %8s %8s %10s %10s" lane ports setup hold "offset ps"]
-for {set lane 0} {$lane < 4} {incr lane} {
-  set bits {}
-  for {set bit [expr {18 * $lane}]} {$bit < 18 * $lane + 18} {incr bit} {
-    lappend bits "wr_dq\[$bit\]"
+if {$::env(FLOW_LEVEL) eq "dte"} {
+  puts $report "write lanes, data against the forwarded clock's falling edge at the pins"
+  puts $report [format "%-6s %8s %8s %8s %14s" lane ports setup hold "offset ps"]
+  for {set channel 0} {$channel < 4} {incr channel} {
+    for {set lane 0} {$lane < 4} {incr lane} {
+      set bits {}
+      for {set bit [expr {18 * $lane}]} {$bit < 18 * $lane + 18} {incr bit} {
+        lappend bits "ch${channel}_wr_dq\[$bit\]"
+      }
+      if {$lane == 0} {
+        lappend bits ch${channel}_ca*
+      }
+      set ports [get_ports $bits]
+      set setup [get_property [lindex [find_timing_paths -to $ports -path_delay max] 0] slack]
+      set hold [get_property [lindex [find_timing_paths -to $ports -path_delay min] 0] slack]
+      set latest [expr {25 - $setup}]
+      set earliest [expr {$hold - 40}]
+      puts $report [format "%-6s %8d %8.1f %8.1f %+6.1f..%+6.1f" $channel.$lane [llength $ports] $setup $hold $earliest $latest]
+      puts [format "clock tree %s: write lane %d.%d from %+.1f to %+.1f ps of its clock, setup slack %.1f ps, hold slack %.1f ps" \
+        $corner $channel $lane $earliest $latest $setup $hold]
+    }
   }
-  if {$lane == 0} {
-    lappend bits ca*
-  }
-  set ports [get_ports $bits]
-  set setup [get_property [lindex [find_timing_paths -to $ports -path_delay max] 0] slack]
-  set hold [get_property [lindex [find_timing_paths -to $ports -path_delay min] 0] slack]
-  set latest [expr {25 - $setup}]
-  set earliest [expr {$hold - 40}]
-  puts $report [format "%-6d %8d %8.1f %8.1f %+5.1f..%+5.1f" $lane [llength $ports] $setup $hold $earliest $latest]
-  puts [format "clock tree %s: write lane %d from %+.1f to %+.1f ps of its clock, setup slack %.1f ps, hold slack %.1f ps" \
-    $corner $lane $earliest $latest $setup $hold]
+  puts $report ""
 }
-puts $report ""
 
 puts $report [format "setup WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $report [format "hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]

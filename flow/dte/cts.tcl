@@ -20,6 +20,7 @@ set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+source $::env(FLOW_DIR)/dte/lane_ports.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -50,6 +51,71 @@ foreach inst [$block getInsts] {
     lappend sram_clock_pins $iterm
     $iterm disconnect
   }
+}
+
+# write lanes off the tree
+# each lane's launch flops and forwarded clock get a leaf of their own on a branch that is built after the tree,
+# so the inverter that synthesis shares among the forwarded clock ports is taken out
+set lane_flops {}
+for {set channel 0} {$channel < 4} {incr channel} {
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set flops {}
+    foreach name [lane_ports $channel $lane] {
+      set driver [net_driver [[$block findBTerm $name] getNet]]
+      set delay [net_driver [[$driver findITerm A] getNet]]
+      set flop [net_driver [[$delay findITerm A] getNet]]
+      if {$flop eq "NULL" || [$flop findITerm CLK] eq "NULL"} {
+        error "clock tree: no launch flop behind $name"
+      }
+      [$flop findITerm CLK] disconnect
+      lappend flops $flop
+
+      # the scan chain reads the flop behind a buffer, which keeps the flop's load that of its driver
+      set flop_net [[$flop findITerm QN] getNet]
+      set readers {}
+      foreach iterm [$flop_net getITerms] {
+        if {![$iterm isOutputSignal] && [$iterm getInst] ne $delay} {
+          lappend readers $iterm
+        }
+      }
+      if {[llength $readers]} {
+        set label [string map {[ _ ] {}} $name]
+        set tap_net [odb::dbNet_create $block ${label}_tap]
+        set tap [odb::dbInst_create $block [[ord::get_db] findMaster $lane_tap] ${label}_tap_buffer]
+        [$tap findITerm A] connect $flop_net
+        [$tap findITerm Y] connect $tap_net
+        foreach iterm $readers {
+          $iterm disconnect
+          $iterm connect $tap_net
+        }
+        lassign [$flop getLocation] x y
+        place_at $tap [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+        set_dont_touch [get_cells [$tap getName]]
+      }
+    }
+    dict set lane_flops $channel $lane $flops
+  }
+}
+set forward_cells {}
+for {set channel 0} {$channel < 4} {incr channel} {
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set net [[$block findBTerm "ch${channel}_wr_clk\[$lane\]"] getNet]
+    while {$net ne "NULL"} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || ![regexp {^(BUF|INV)x} [[$driver getMaster] getName]]} {
+        break
+      }
+      lappend forward_cells $driver
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+foreach inst [lsort -unique $forward_cells] {
+  puts "forwarded clock cell removed: [$inst getName] ([[$inst getMaster] getName])"
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
 }
 
 # the strobes run from their ports through their port cells to the partition pins right below them, with no tree
@@ -354,6 +420,123 @@ for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
   $delay setPlacementStatus PLACED
   detailed_placement
   estimate_parasitics -placement
+}
+
+# write lane branches
+# each partition's lanes take a branch of their own from the top's root: a buffer in the strip below the partition,
+# a wire north over it, a buffer in the port rows and a leaf for each lane, which clocks the lane's flops and drives
+# its forwarded clock's stages, so data and clock part only after that leaf
+set branch_master [[ord::get_db] findMaster $lane_branch_buffer]
+set leaf_master [[ord::get_db] findMaster $lane_leaf_buffer]
+set strip_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dte_channel"} {
+    set strip_top [expr {max($strip_top, [[$inst getBBox] yMax])}]
+  }
+}
+set port_rows_bottom [expr {$strip_top / double($dbu) + $partition_halo}]
+set die_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set lane_flop_pins {}
+for {set channel 0} {$channel < 4} {incr channel} {
+  set partition [[$block findInst u_channel$channel] getBBox]
+  set centre [expr {([$partition xMin] + [$partition xMax]) / 2.0 / $dbu}]
+  set south [odb::dbInst_create $block $branch_master lane_branch${channel}_south]
+  set north [odb::dbInst_create $block $branch_master lane_branch${channel}_north]
+  set south_net [odb::dbNet_create $block lane_branch${channel}_wire]
+  set north_net [odb::dbNet_create $block lane_branch${channel}_leaves]
+  foreach net [list $south_net $north_net] {
+    $net setSigType CLOCK
+  }
+  [$south findITerm A] connect [[$top_root findITerm A] getNet]
+  [$south findITerm Y] connect $south_net
+  [$north findITerm A] connect $south_net
+  [$north findITerm Y] connect $north_net
+  place_at $south $centre [expr {[$partition yMin] / double($dbu) - $partition_halo - 1.0}]
+  place_at $north $centre [expr {$port_rows_bottom + 0.27}]
+  set_dont_touch [get_cells [list [$south getName] [$north getName]]]
+
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set flops [dict get $lane_flops $channel $lane]
+    set sum_x 0.0
+    set low_y Inf
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      set sum_x [expr {$sum_x + $x / double($dbu)}]
+      set low_y [expr {min($low_y, $y / double($dbu))}]
+    }
+    set leaf_net [odb::dbNet_create $block lane_leaf${channel}_$lane]
+    $leaf_net setSigType CLOCK
+    set leaf [odb::dbInst_create $block $leaf_master lane_leaf_buffer${channel}_$lane]
+    [$leaf findITerm A] connect $north_net
+    [$leaf findITerm Y] connect $leaf_net
+    place_at $leaf [expr {$sum_x / [llength $flops]}] [expr {$low_y - 0.27}]
+    foreach flop $flops {
+      [$flop findITerm CLK] connect $leaf_net
+      dict lappend lane_flop_pins $channel [$flop getName]/CLK
+    }
+
+    # the stages after the leaf stand in for the flop's clock-to-output, so the lane sits in its window
+    set port [$block findBTerm "ch${channel}_wr_clk\[$lane\]"]
+    set port_x [expr {([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2.0 / $dbu}]
+    set input $leaf_net
+    set stage 0
+    set cells [concat $forward_stages $lane_delay_cell $lane_driver]
+    foreach cell $cells {
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] lane_forward${channel}_${lane}_$stage]
+      if {$stage == [llength $cells] - 1} {
+        set output [$port getNet]
+        place_at $inst $port_x [expr {$die_top - 0.27}]
+      } else {
+        set output [odb::dbNet_create $block lane_forward${channel}_${lane}_$stage]
+        $output setSigType CLOCK
+        if {$stage == [llength $cells] - 2} {
+          place_at $inst $port_x [expr {$die_top - 0.54}]
+        } else {
+          place_at $inst $port_x [expr {$low_y - 0.27}]
+        }
+      }
+      [$inst findITerm A] connect $input
+      [$inst findITerm Y] connect $output
+      set_dont_touch [get_cells [$inst getName]]
+      set input $output
+      incr stage
+    }
+    set_dont_touch [get_cells [$leaf getName]]
+    puts "write lane $channel.$lane: [llength $flops] launch flops and forwarded clock on [$leaf getName]"
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# each branch as late as the top's registers on average, by delay buffers ahead of its south buffer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set top_mean [mean_late_arrival $top_flops]
+for {set channel 0} {$channel < 4} {incr channel} {
+  set south [$block findInst lane_branch${channel}_south]
+  set pins [get_pins [dict get $lane_flop_pins $channel]]
+  for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
+    set lane_mean [mean_late_arrival $pins]
+    puts [format "lane branch %d: launch flops %.1f ps, top flops %.1f ps, aim %.1f ps" $channel $lane_mean $top_mean \
+      [expr {$top_mean + $lane_lag}]]
+    if {$top_mean + $lane_lag - $lane_mean < $clock_balance_step / 2.0} {
+      break
+    }
+    set input [$south findITerm A]
+    set net [odb::dbNet_create $block lane_branch${channel}_delay$stage]
+    $net setSigType CLOCK
+    set delay [odb::dbInst_create $block $delay_master lane_branch${channel}_delay_buffer$stage]
+    [$delay findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$delay findITerm Y] connect $net
+    lassign [$south getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set_dont_touch [get_cells [$delay getName]]
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
 
 detailed_placement

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/dte/setup.tcl
+source $::env(FLOW_DIR)/dte/lanes.tcl
 
 global_placement -timing_driven -routability_driven -density $place_density
 

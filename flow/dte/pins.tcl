@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common/pins.tcl
 
 set die_top [expr {$die_height}]
-set tsv_buses {rd_dq rd_dqs rd_trim wr_dq wr_clk ca}
+set tsv_buses {rd_dq rd_dqs rd_trim wr_dq ca}
 
 for {set channel 0} {$channel < 4} {incr channel} {
   set instance [$block findInst u_channel$channel]
@@ -14,6 +14,17 @@ for {set channel 0} {$channel < 4} {incr channel} {
     }
     set x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0 / $micron}]
     place_pin -pin_name ch${channel}_$pin -layer $north_pin_layer -location [list $x $die_top] -force_to_die_boundary
+  }
+
+  # forwarded clocks in the slot that the partition keeps free after each lane's write data
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $north_pin_layer]] getGridX]
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set last [$instance findITerm "wr_dq\[[expr {18 * $lane + 17}]\]"]
+    set before [$instance findITerm "wr_dq\[[expr {18 * $lane + 16}]\]"]
+    set target [expr {2 * [[$last getBBox] xMin] - [[$before getBBox] xMin] + ([[$last getBBox] xMax] - [[$last getBBox] xMin]) / 2}]
+    set track [lindex $tracks [lsearch -sorted -integer -bisect $tracks $target]]
+    place_pin -pin_name "ch${channel}_wr_clk\[$lane\]" -layer $north_pin_layer -location [list [expr {$track / double($micron)}] $die_top] \
+      -force_to_die_boundary
   }
 
   # south edge: the host channel below its partition

@@ -1,8 +1,8 @@
 source $::env(FLOW_DIR)/dte/setup.tcl
 
-# port cells of the TSV lanes, strobes, trim codes and command buses
-# each port stands right above its partition pin, and its cells in the port rows between them, on the port's
-# track, so that every bit of a lane has the same cells and the same wires; repair leaves cells and nets alone
+# port cells of the read lanes, strobes and trim codes
+# each port stands right above its partition pin, and its cell in the port rows between them, on the port's
+# track, so that every bit of a lane has the same cell and the same wires; repair leaves cells and nets alone
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_cell_master [[ord::get_db] findMaster $port_buffer]
@@ -45,10 +45,10 @@ set port_cells 0
 set shifted 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {![regexp {^ch[0-3]_(rd_dq|rd_dqs|rd_trim|wr_dq|wr_clk|ca)\[} $name -> bus]} {
+  if {![regexp {^ch[0-3]_(rd_dq|rd_dqs|rd_trim)\[} $name -> bus]} {
     continue
   }
-  set stages [expr {$bus in {wr_dq wr_clk ca} ? $write_port_stages : 1}]
+  set stages 1
   set outer [$bterm getNet]
   set pin NULL
   foreach iterm [$outer getITerms] {

@@ -10,8 +10,10 @@ set strip_utilization 0.55
 set crossbar_band 15.12
 set host_band 8.64
 set tap_distance 25
-# rows for the TSV ports' cells above the partitions' halo
-set port_rows 4
+# rows above the partitions' halo for the TSV ports' cells and the write lanes' launch flops, drivers, delay
+# cells and clock leaves; nine rows keep the die within its goal
+set port_rows 9
+set lane_flop_rows 5
 set row_minimum_width 14
 
 # macros
@@ -44,10 +46,7 @@ set m6_m7_cut_pitch 0.078
 
 # placement
 set port_buffer BUFx2_ASAP7_75t_R
-# in the shift mode an output's hold counts from the block's mean scan clock arrival, which the early derates of a
-# write lane's short launch path fall short of, so each write lane port takes a chain of port cells, the same for
-# the data and the forwarded clock, and the scan inputs a delay cell as their port buffer
-set write_port_stages 3
+# the scan inputs take a delay cell as their port buffer, for their shift-mode hold into the partitions
 set scan_port_cell HB1xp67_ASAP7_75t_R
 # the ECO stage swaps the scan inputs' port cells for this slower one, which their shift-mode hold into the
 # partitions asks for; made in placement, the change moved the whole layout
@@ -91,6 +90,20 @@ set scan_gate_cell ICGx3_ASAP7_75t_SL
 set scan_trunk_buffer BUFx16f_ASAP7_75t_SL
 set scan_trunk_spacing 60
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+# write lanes: flops, drivers and forwarded clock stages in the fastest flavor, the stages standing in for the
+# flop's clock-to-output and then taking the data's own delay cell and driver
+set lane_flavor _75t_SL
+set lane_driver INVx3_ASAP7_75t_SL
+set lane_buffer BUFx3_ASAP7_75t_SL
+# in the shift mode a lane output's hold counts from the mean scan clock arrival, which the partitions' registers
+# set flat, so every lane output, data and forwarded clock alike, takes a delay cell ahead of its driver
+set lane_delay_cell HB3xp67_ASAP7_75t_R
+# the lane branches are set this far behind the top's registers at SS, towards the partitions' shift-mode arrival
+set lane_lag 10
+set lane_leaf_buffer BUFx24_ASAP7_75t_SL
+set lane_branch_buffer BUFx24_ASAP7_75t_SL
+set lane_tap BUFx2_ASAP7_75t_R
+set forward_stages {HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 set cts_setup_margin 10
 set design_slew_margin 10
 # the scan ports run across the strip to the far partitions, and get repeaters at this spacing in um
