@@ -63,9 +63,19 @@ for {set channel 0} {$channel < 4} {incr channel} {
     foreach name [lane_ports $channel $lane] {
       set driver [net_driver [[$block findBTerm $name] getNet]]
       set delay [net_driver [[$driver findITerm A] getNet]]
+
+      # repair may have buffered the flop's output for the scan chain, so the delay cell is taken back to the flop
       set flop [net_driver [[$delay findITerm A] getNet]]
+      while {$flop ne "NULL" && [string match BUF* [[$flop getMaster] getName]]} {
+        set flop [net_driver [[$flop findITerm A] getNet]]
+      }
       if {$flop eq "NULL" || [$flop findITerm CLK] eq "NULL"} {
         error "clock tree: no launch flop behind $name"
+      }
+      set delay_input [$delay findITerm A]
+      if {[$delay_input getNet] ne [[$flop findITerm QN] getNet]} {
+        $delay_input disconnect
+        $delay_input connect [[$flop findITerm QN] getNet]
       }
       [$flop findITerm CLK] disconnect
       lappend flops $flop
@@ -106,13 +116,20 @@ for {set channel 0} {$channel < 4} {incr channel} {
         break
       }
       lappend forward_cells $driver
+      if {[string match INV* [[$driver getMaster] getName]]} {
+        break
+      }
       set net [[$driver findITerm A] getNet]
     }
   }
 }
 foreach inst [lsort -unique $forward_cells] {
   puts "forwarded clock cell removed: [$inst getName] ([[$inst getMaster] getName])"
+  $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
     $iterm disconnect
   }
   odb::dbInst_destroy $inst
@@ -502,6 +519,10 @@ for {set channel 0} {$channel < 4} {incr channel} {
       incr stage
     }
     set_dont_touch [get_cells [$leaf getName]]
+    foreach flop $flops {
+      [[$flop findITerm QN] getNet] setDoNotTouch 1
+      $flop setDoNotTouch 1
+    }
     puts "write lane $channel.$lane: [llength $flops] launch flops and forwarded clock on [$leaf getName]"
   }
 }

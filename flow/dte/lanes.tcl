@@ -156,7 +156,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
       foreach cell [list $delay $driver] {
         $cell setDoNotTouch 1
       }
-      foreach net [list $port_net $delay_net $flop_net] {
+      foreach net [list $port_net $delay_net] {
         $net setDoNotTouch 1
       }
       incr drivers
@@ -166,7 +166,6 @@ for {set channel 0} {$channel < 4} {incr channel} {
       $flop swapMaster [[ord::get_db] findMaster $fast]
       set row_index [expr {$index % [llength $flop_rows]}]
       take_site $flop $port_x [concat [lrange $flop_rows $row_index end] [lrange $flop_rows 0 [expr {$row_index - 1}]]]
-      $flop setDoNotTouch 1
       incr flops
       incr index
     }
