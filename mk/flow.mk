@@ -99,19 +99,25 @@ $(TOP_FLOW)/4_cts.hash: $(TOP_FLOW)/3_place.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/d
 $(TOP_FLOW)/5_route.hash: $(TOP_FLOW)/4_cts.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/route.tcl \
   flow/common/extract.tcl flow/common/detail_route.tcl
 $(TOP_FLOW)/5_3_eco.hash: $(TOP_FLOW)/5_route.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/eco.tcl flow/dte/eco_keep.tcl \
-  flow/common/extract.tcl flow/common/detail_route.tcl tools/repair_options.tcl
+  flow/common/extract.tcl flow/common/extract_def.tcl flow/common/detail_route.tcl tools/repair_options.tcl
+
+# the ECO extracts each routed round as the views' rule below does, with the macros' abstracts
+$(TOP_FLOW)/5_3_eco.odb: export EXTRACT_LEFS = $(KIT_LEFS) $(SRAM_LEF) $(CHANNEL_VIEWS)/dte_channel.lef
+$(TOP_FLOW)/5_3_eco.odb: export DEF_EXTRACTOR = $(DEF_EXTRACT)
 
 .PHONY: cts-dte route-dte
 cts-dte: $(TOP_FLOW)/4_cts.odb
 	@cat $(TOP_FLOW)/reports/4_cts_insertion.txt
 route-dte: $(TOP_FLOW)/5_3_eco.odb
 
+DEF_EXTRACT := openroad -no_init -no_splash -threads 4 -exit
+
 # parasitics of the routed partition for its views, extracted by OpenROAD from the DEF as the sign-off extracts them;
 # the kit's rules hold one model, so every corner gets the same wires
 $(CHANNEL_VIEWS)/dte_channel_ss.spef: $(BUILD)/dte_channel/final/dte_channel.def flow/common/extract_def.tcl
 	@mkdir -p $(@D)
 	EXTRACT_LEFS="$(KIT_LEFS)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
-	  openroad -no_init -no_splash -threads 4 -exit flow/common/extract_def.tcl > $(@D)/extract.log 2>&1 \
+	  $(DEF_EXTRACT) flow/common/extract_def.tcl > $(@D)/extract.log 2>&1 \
 	  || { tail -n 20 $(@D)/extract.log; exit 1; }
 $(CHANNEL_VIEWS)/dte_channel_tt.spef $(CHANNEL_VIEWS)/dte_channel_ff.spef: $(CHANNEL_VIEWS)/dte_channel_ss.spef
 	cp $< $@

@@ -10,3 +10,18 @@ proc extract_wires {spef} {
   write_spef $spef
   read_spef $spef
 }
+
+# parasitics of a routed DEF as the sign-off extracts them, in a session of its own, read for each corner
+# the router's own extraction gives the tile handshake's long nets 3 to 16% less capacitance than the sign-off's,
+# from the database and from the DEF read afresh alike, so a stage that judges its slack reads this one
+proc read_def_extraction {def spef corners} {
+  global flow_results
+  set log $flow_results/logs/[file rootname [file tail $spef]]_extract.log
+  if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef {*}$::env(DEF_EXTRACTOR) \
+    $::env(FLOW_DIR)/common/extract_def.tcl >& $log}]} {
+    error "extraction of $def failed, see $log"
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}

@@ -35,10 +35,16 @@ proc report_slack {label} {
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
 }
 
+# each step is judged on the sign-off's extraction of its routed DEF
+proc extract_layout {} {
+  global flow_results cts_corners
+  write_def $flow_results/5_3_eco_wires.def
+  read_def_extraction $flow_results/5_3_eco_wires.def $flow_results/5_3_eco.spef $cts_corners
+}
+
 # the last misses of the routed layout, slew among them, repaired on its extracted wires
 # only cells that the repair adds, resizes or moves lose their wires and are routed again
-set spef $flow_results/5_3_eco.spef
-extract_wires $spef
+extract_layout
 report_slack "before the ECO"
 
 # nets on the tile handshake's paths, from each partition through the walker's join into every partition
@@ -157,7 +163,7 @@ if {$violations} {
   write_def $flow_results/5_3_eco_failed.def
   error "ECO: $violations routing violations left after the scan port cells"
 }
-extract_wires $spef
+extract_layout
 report_slack "scan port cells and the ring's scan gate, $moved cells changed"
 
 # each round's layout is kept, and the stage goes on from the best, since a round can lose what the last one won
@@ -211,7 +217,7 @@ for {} {$round <= $eco_rounds} {incr round} {
   }
   incr changed $round_changed
 
-  extract_wires $spef
+  extract_layout
   report_slack "ECO round $round, $round_changed cells added, resized or moved"
   write_db $flow_results/5_3_eco_round$round.odb
   puts $rounds [format "%d\t%.1f\t%.1f\t%d\t%s" $round [sta::worst_slack -max] [sta::worst_slack -min] $changed \

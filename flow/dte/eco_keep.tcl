@@ -43,7 +43,7 @@ check_placement -verbose
 save_stage 5_3_eco
 
 source $::env(FLOW_DIR)/common/extract.tcl
-extract_wires $flow_results/5_3_eco.spef
+read_def_extraction $flow_results/5_3_eco.def $flow_results/5_3_eco.spef $cts_corners
 puts "ECO: $changed cells added, resized or moved"
 puts [format "after the ECO: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, write lanes left out" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
