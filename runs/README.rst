@@ -249,3 +249,5 @@ Each run that decided something has a record beside this table. Slacks are setup
      - release 1.3 again from a clean checkout, on the figures recorded from run 26
    * - ``28_release_ff_tree.rst``
      - release 1.3's layouts from a clean checkout, with the clock trees measured at FF and the resets run at gate level
+   * - ``29_eco_signoff_extraction.rst``
+     - the cause of the flow's optimism on the tile handshake, and the ECO stage judged on the sign-off's extraction of each round's DEF
