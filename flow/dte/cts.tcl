@@ -543,6 +543,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
     if {$top_mean + $lane_lag - $lane_mean < $clock_balance_step / 2.0} {
       break
     }
+    $south setDoNotTouch 0
     set input [$south findITerm A]
     set net [odb::dbNet_create $block lane_branch${channel}_delay$stage]
     $net setSigType CLOCK
@@ -554,7 +555,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
     lassign [$south getLocation] x y
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
-    set_dont_touch [get_cells [$delay getName]]
+    set_dont_touch [get_cells [list [$delay getName] [$south getName]]]
     detailed_placement
     estimate_parasitics -placement
   }
