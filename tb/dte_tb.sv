@@ -557,6 +557,7 @@ module dte_tb;
   always @(negedge core_rst_n) begin
     core_reset_assert_ps = -1;
     drain_writes = '{0, 0, 0, 0};
+    last_read_in_reset = '{0, 0, 0, 0};
     repeat (3) @(posedge core_clk);
     if (!core_rst_n) begin
       core_reset_assert_ps = now_ps();

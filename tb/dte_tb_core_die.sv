@@ -114,9 +114,10 @@ module dte_tb_core_die #(
   endtask
 
   // commands in a reset
-  // A core reset stops READs at its synchronized assertion (the third edge; a READ may still leave on that edge),
-  // while write launch still issues every line of the write FIFO, so WRITEs may follow for 8 lines of 8 cycles.
-  // A power-on reset stops both at once.
+  // A core reset stops READs at its synchronized assertion (the third edge). A READ that the sequencer issues on
+  // that edge reaches the pins through the top's launch stage on the next one, and none may follow it. Write launch
+  // still issues every line of the write FIFO, so WRITEs may follow for 8 lines of 8 cycles. A power-on reset
+  // stops both at once.
   function automatic void check_command_in_reset(logic [1:0] command, logic [22:0] line, longint time_ps);
     if (power_on_in_reset) begin
       if (time_ps > core_reset_fall_ps + 5 * period_ps) begin
@@ -125,7 +126,11 @@ module dte_tb_core_die #(
       end
       return;
     end
-    if (core_reset_assert_ps < 0 || time_ps < core_reset_assert_ps + period_ps) begin
+    if (core_reset_assert_ps < 0 || time_ps < core_reset_assert_ps + 2 * period_ps) begin
+      if (core_reset_assert_ps >= 0 && time_ps > core_reset_assert_ps + period_ps && command == CA_READ) begin
+        last_read_in_reset[CHANNEL]++;
+        count_check("die: last READ on the edge after the synchronized core reset");
+      end
       return;
     end
     if (command != CA_WRITE) begin
@@ -152,8 +157,8 @@ module dte_tb_core_die #(
     time_ps = now_ps();
     line = ca[22:0];
 
-    // a random start state shows on ca until the power-on reset has passed the synchronizer, the traffic clear
-    // and the command register, on the third core edge
+    // a random start state shows on ca until the power-on reset has passed the synchronizer, the traffic clear,
+    // the command register and the top's launch stage, on the fourth core edge
     if (cycle > 3) begin
       if ($isunknown(ca)) begin
         if (!core_domain_in_reset) begin

@@ -194,6 +194,7 @@ package dte_tb_pkg;
   longint core_reset_fall_ps = 0;
   longint core_reset_assert_ps = -1;
   int drain_writes[4] = '{0, 0, 0, 0};
+  int last_read_in_reset[4] = '{0, 0, 0, 0};
   longint counters_cleared_ps = 0;
 
   function automatic void count_fault(int channel, word_status_t status);
@@ -813,7 +814,7 @@ package dte_tb_pkg;
         end
         channel = channel_of[id];
         line = header_of[id][22:0];
-        start = accepted_ps[id] + 7 * period_ps;
+        start = accepted_ps[id] + 8 * period_ps;
         unanswered = 0;
         unsure = 1'b0;
         foreach (accepted_ps[other]) begin
@@ -834,8 +835,8 @@ package dte_tb_pkg;
                 start = issued[other] + 2 * period_ps;
               end
             end
-          end else if (answered_ps[other] > accepted_ps[id] && answered_ps[other] > start) begin
-            start = answered_ps[other];
+          end else if (answered_ps[other] > accepted_ps[id] && answered_ps[other] + period_ps > start) begin
+            start = answered_ps[other] + period_ps;
           end
         end
         if (unsure || unanswered >= 3) begin
