@@ -268,6 +268,8 @@ module dte_tb;
     end
   endtask
 
+  event ring_last_shift;
+
   task automatic ring_access(bit capture, bit update);
     logic [RING_BITS-1:0] vector;
     vector = scoreboard::ring_vector();
@@ -292,6 +294,9 @@ module dte_tb;
       ring_shift = 1'b1;
       ring_si = vector[k];
       ring_bits[k] = ring_so;
+      if (k == RING_BITS - 1) begin
+        -> ring_last_shift;
+      end
       @(negedge ring_clk);
     end
     ring_shift = 1'b0;
@@ -1222,6 +1227,7 @@ module dte_tb;
     int id;
     int cut;
     int start;
+    int boundary;
     logic [511:0] data;
     findings = "R7 M1 C1";
     offsets = '{-300, -20, -1, 1, 20, 300, -150, 150};
@@ -1330,6 +1336,28 @@ module dte_tb;
     end
     count_check("core reset with host reads queued");
 
+    // a READ issued by the sequencer on the synchronized assertion edge leaves the pins on the next edge, and no
+    // READ follows it; the sweep puts the spaced second READ of channel 3 on each edge around the assertion
+    boundary = 0;
+    for (int k = 0; k < 10; k++) begin
+      for (int r = 0; r < 2; r++) begin
+        id = read_line(3, tile_line(21600 + 2 * k + r, 3));
+      end
+      start = commands[3].size();
+      while (commands[3].size() == start) begin
+        cycles(1);
+      end
+      cycles(k);
+      core_reset(200, 200);
+      boundary += last_read_in_reset[3];
+      wait_hosts();
+    end
+    if (boundary == 0) begin
+      fail("core reset: no READ left the pins on the edge after the synchronized assertion");
+    end else begin
+      count_check("core reset with a READ issued on the synchronized assertion");
+    end
+
     // host writes waiting for write FIFO space must not enter it in the drain
     enter_range(0, 9700, 32, busy);
     start_conversion(0, busy, 1'b0);
@@ -1410,6 +1438,12 @@ module dte_tb;
   // ring
   task automatic test_ring();
     int entry;
+    int id;
+    int held;
+    int gap;
+    longint read_ps;
+    longint change_ps;
+    logic [19:0] trim_before;
     logic [19:0] trims_before[4];
     findings = "R8 R12";
 
@@ -1455,6 +1489,54 @@ module dte_tb;
     wait_hosts();
     wait_trims();
     traffic_channels = '{1'b1, 1'b1, 1'b1, 1'b1};
+
+    // trim update right after a READ, with the READ swept across the update's arrival in the core
+    held = 0;
+    for (int k = 0; k < 12; k++) begin
+      for (int l = 0; l < 4; l++) begin
+        shift_trim[0][l] = 5'(shift_trim[0][l] ^ 5'h05);
+      end
+      trim_before = rd_trim[0];
+      read_ps = -1;
+      change_ps = -1;
+      fork
+        ring_write();
+        begin
+          @(ring_last_shift);
+          cycles(2 * k);
+          id = read_line(0, 23'(24'h7300 + k));
+        end
+        begin
+          @(ring_last_shift);
+          for (int t = 0; t < 600 && change_ps < 0; t++) begin
+            @(posedge core_clk);
+            #0.001;
+            if (rd_trim[0] != trim_before) begin
+              change_ps = now_ps() - 1;
+            end
+          end
+        end
+      join
+      wait_hosts();
+      wait_trims();
+      for (int i = 0; i < commands[0].size(); i++) begin
+        if (commands[0][i].command == CA_READ && commands[0][i].line == 23'(24'h7300 + k)) begin
+          read_ps = longint'(commands[0][i].time_ps) - high_ps;
+        end
+      end
+      if (read_ps >= 0 && change_ps > read_ps) begin
+        gap = int'((change_ps - read_ps + period_ps / 2) / period_ps);
+        $display("ring: trim of channel 0 applied %0d cycles after a READ at the pins (trl %0d)", gap, trl[0]);
+        if (gap <= (trl[0] > 16 ? 16 : trl[0] < 8 ? 8 : trl[0]) + 14) begin
+          held++;
+        end
+      end
+    end
+    if (held == 0) begin
+      fail("ring: no trim update was held behind a READ");
+    end else begin
+      count_check("trim update held behind a READ");
+    end
 
     // ring reset, then core reset
     ring_reset();
