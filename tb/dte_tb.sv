@@ -750,6 +750,26 @@ module dte_tb;
     wait_conversion(entry);
     $display("workload: exit ran at %0.2f cycles per tile", scoreboard::tile_period(4096, 64, conversion_start_ps[entry]));
     scoreboard::compare_initial(4096, 64, "round trip to the original words");
+
+    // the tile rate with the strobes at phases over the whole period, the last one just short of a period, since
+    // the latest strobe holds a line of the read return buffer longest
+    for (int k = 1; k <= 8; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        phase_ps[c] = k == 8 ? int'(period_ps) - 1 : int'(period_ps) * k / 8;
+      end
+      enter_range(k % 4, 4200 + 16 * k, 16, entry);
+      start_conversion(k % 4, entry, 1'b0);
+      wait_conversion(entry);
+      rate = scoreboard::tile_period(4200 + 16 * k, 16, conversion_start_ps[entry]);
+      $display("workload: entry at strobe phase %0d ps ran at %0.2f cycles per tile", phase_ps[0], rate);
+      if (rate > 16.0) begin
+        fail($sformatf("workload: entry at strobe phase %0d ps ran at %0.2f cycles per tile, over 16", phase_ps[0], rate));
+      end else begin
+        count_check("tile rate at a swept strobe phase");
+      end
+      start_conversion((k + 1) % 4, entry, 1'b1);
+      wait_conversion(entry);
+    end
   endtask
 
   // read latency
