@@ -79,8 +79,10 @@
     "top": "dte_tb",
     "files": [
       "rtl/dte.sv",
+      "rtl/dte_clock_forward.sv",
       "rtl/dte_crossbar.sv",
       "rtl/dte_host_port.sv",
+      "rtl/dte_lane_launch.sv",
       "rtl/dte_lock_table.sv",
       "rtl/dte_sram_bank.sv",
       "rtl/dte_top_ring.sv",
