@@ -10,7 +10,6 @@ module channel_smoke_tb;
   logic [3:0]  rd_dqs;
   logic [19:0] rd_trim;
   logic [71:0] wr_dq;
-  logic [3:0]  wr_clk;
   logic [24:0] ca;
   logic        req_host_valid;
   logic        req_host_ready;
@@ -154,24 +153,33 @@ module channel_smoke_tb;
     logic [8*72-1:0] words;
     for (int i = 0; i < 8; i++) begin
       @(negedge core_clk);
-      words[72*i +: 72] = from_beat(wr_dq);
+      words[72*i +: 72] = from_beat(pin_wr_dq);
     end
     memory[addr] = words;
   endtask
 
+  // launch stage of the top, so that tRL and the write beats count from the pins
+  logic [71:0] pin_wr_dq;
+  logic [24:0] pin_ca;
+
+  always_ff @(posedge core_clk) begin
+    pin_wr_dq <= wr_dq;
+    pin_ca <= ca;
+  end
+
   always @(negedge core_clk) begin
     if (por_rst_n) begin
-      case (ca[24:23])
+      case (pin_ca[24:23])
         2'd1: begin
           read_commands++;
           fork
-            return_beats(ca[22:0]);
+            return_beats(pin_ca[22:0]);
           join_none
         end
         2'd2: begin
           write_commands++;
           fork
-            take_write(ca[22:0]);
+            take_write(pin_ca[22:0]);
           join_none
         end
         default: begin
