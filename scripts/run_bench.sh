@@ -24,7 +24,8 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
-# RTL_FILES, PERIOD_NS and BENCH_OUT override the design's files, the core clock period and the output folder
+# RTL_FILES, PERIOD_NS and BENCH_OUT override the design's files, the core clock period and the output folder, and
+# BENCH_EXTRA adds files after the bench's own
 period="${PERIOD_NS:-0.8889}"
 out="${BENCH_OUT:-build/bench}"
 mkdir -p "$out"
@@ -32,7 +33,7 @@ mkdir -p "$out"
 rtl="${RTL_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("designs/dte.json"))["files"]))')}"
 bench="views/fakeregfile_128x64/fakeregfile_128x64.sv tests/models/ICGx1_ASAP7_75t_R.sv
   model/dte_ref_pkg.sv views/dte_strobe_trim/dte_strobe_trim.sv
-  tb/dte_tb_pkg.sv tb/dte_tb_core_die.sv tb/dte_tb_host.sv tb/dte_tb.sv"
+  tb/dte_tb_pkg.sv tb/dte_tb_core_die.sv tb/dte_tb_host.sv tb/dte_tb.sv ${BENCH_EXTRA:-}"
 for file in $rtl $bench; do
   if [ ! -f "$file" ]; then
     echo "run_bench: missing $file" >&2
