@@ -35,17 +35,17 @@ Channel ``c`` runs from 0 to 3, and lane ``l`` from 0 to 3.
      - 72
      - out
      - ``ch<c>_wr_clk[l]`` for bits 18l to 18l+17
-     - write beats
+     - write beats, from the top's launch flops
    * - ``ch<c>_wr_clk``
      - 4
      - out
      - generated
-     - forwarded write clocks, ``core_clk`` inverted
+     - forwarded write clocks, ``core_clk`` inverted at the top's launch stage
    * - ``ch<c>_ca``
      - 25
      - out
      - ``ch<c>_wr_clk[0]``
-     - command (bits 24 to 23) and line address (bits 22 to 0)
+     - command (bits 24 to 23) and line address (bits 22 to 0), from the top's launch flops
    * - ``host<c>_req_valid``, ``_req_ready``, ``_req_data``
      - 1, 1, 64
      - in, out, in
@@ -103,6 +103,8 @@ Channel ``c`` runs from 0 to 3, and lane ``l`` from 0 to 3.
      - core reset and power-on reset, active low
 
 A valid/ready transfer takes place on a rising ``core_clk`` edge where both are high. A source holds valid and its data until the transfer. Ready may depend on valid.
+
+Every ``ch<c>_wr_dq`` and ``ch<c>_ca`` bit leaves a launch flop at the top, which takes the partition's registered output of the same name one cycle later, on the rising ``core_clk`` edge that makes the lane's forwarded clock fall. The flops have no reset, so after a power-on reset ``ch<c>_ca`` shows NOP from the fourth ``core_clk`` edge on. Every time in this chapter that counts from a command counts from the command at the pins.
 
 Every rising edge of a read strobe writes a beat into its lane's FIFO, so a strobe must rise exactly 8 times for each READ and at no other time. ``scan_mode`` selects ``scan_clk`` at every clock root through a plain multiplexer, so it changes only while the clocks are stopped.
 
@@ -422,7 +424,7 @@ Partition segment (57 bits)
      - 0, by core and power-on reset
      - holding register
 
-A capture returns the update registers, not the core copies. The core copies of ``trl`` and of the trim codes are 16 after a power-on reset and are kept through core and ring resets. A ``trl`` outside 8 to 16 is used as the nearest bound. A new trim code reaches ``rd_trim`` only while its channel is idle: every READ issued has returned its 8 beats on all four lanes, and ``trl + 12`` cycles have passed since the last READ command and since the end of any core or power-on reset. All four codes of a channel change together.
+A capture returns the update registers, not the core copies. The core copies of ``trl`` and of the trim codes are 16 after a power-on reset and are kept through core and ring resets. A ``trl`` outside 8 to 16 is used as the nearest bound. A new trim code reaches ``rd_trim`` only while its channel is idle: every READ issued has returned its 8 beats on all four lanes, and ``trl + 12`` cycles have passed since the last READ command on ``ch<c>_ca`` and since the end of any core or power-on reset. All four codes of a channel change together.
 
 Top segment (64 bits)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -464,14 +466,14 @@ Resets
      - ring shift, update and holding registers, to their reset values, without an update toggle
      - the core copies of configuration
 
-``por_rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain. The minimum length of ``core_rst_n`` covers the synchronizer, the drain of a full write FIFO at 8 cycles a line, and the clear. ``core_rst_n`` is synchronized on both edges. At its synchronized assertion, the third ``core_clk`` edge after ``core_rst_n`` falls, the block stops accepting requests and state that the reset keeps stops changing. A READ may still leave on that edge, and none after it. Every write line that entered the write FIFO was answered, so write launch issues them all, then parks ``ca`` at NOP. The traffic state is cleared 12 cycles after the assertion or once the write FIFO is empty, whichever is later, and held until the synchronized release. A core reset therefore never loses an answered write. The strobe-side pointers are cleared asynchronously by that clear and released with it, while the strobes are idle, since every read returns within ``tRL + 8`` = 24 cycles of its command. While ``scan_mode`` is 1 every synchronized reset is held released.
+``por_rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain. The minimum length of ``core_rst_n`` covers the synchronizer, the drain of a full write FIFO at 8 cycles a line, and the clear. ``core_rst_n`` is synchronized on both edges. At its synchronized assertion, the third ``core_clk`` edge after ``core_rst_n`` falls, the block stops accepting requests and state that the reset keeps stops changing. A READ that the sequencer issues on that edge still leaves on ``ch<c>_ca`` on the next edge, through the launch stage, and no READ leaves after it. Every write line that entered the write FIFO was answered, so write launch issues them all, then parks ``ca`` at NOP. The traffic state is cleared 12 cycles after the assertion or once the write FIFO is empty, whichever is later, and held until the synchronized release. A core reset therefore never loses an answered write. The strobe-side pointers are cleared asynchronously by that clear and released with it, while the strobes are idle, since every read returns within ``tRL + 8`` = 24 cycles of its command at the pins. While ``scan_mode`` is 1 every synchronized reset is held released.
 
 After a core reset, the walker resumes its range. A tile whose reads were in flight is read again. A tile whose write-back had started is written again from its buffer slot. A DRAINING entry is PENDING again, and the host repeats its unanswered flush writes and its FLUSH_DONE. ``ring_rst_n`` leaves the core running with its configuration, and a later update loads the reset values only if the host shifts them in.
 
 Partition ports
 ---------------
 
-``dte_channel`` has its TSV pins on its north edge and the rest on its south edge.
+``dte_channel`` has its TSV pins on its north edge and the rest on its south edge. It has no forwarded write clock, since the write lanes are launched at the top.
 
 .. list-table::
    :header-rows: 1
@@ -480,10 +482,14 @@ Partition ports
      - width
      - direction
      - function
-   * - ``rd_dq``, ``rd_dqs``, ``rd_trim``, ``wr_dq``, ``wr_clk``, ``ca``
-     - 72, 4, 20, 72, 4, 25
-     - in, in, out, out, out, out
+   * - ``rd_dq``, ``rd_dqs``, ``rd_trim``
+     - 72, 4, 20
+     - in, in, out
      - the block's ``ch<c>_`` ports of the same name
+   * - ``wr_dq``, ``ca``
+     - 72, 25
+     - out, out
+     - registered write beats and command, one cycle ahead of the block's ``ch<c>_wr_dq`` and ``ch<c>_ca``, which the top's launch flops take from them
    * - ``req_host_valid``, ``req_host_ready``, ``req_host_write``, ``req_host_addr``
      - 1, 1, 1, 23
      - in, out, in, in
@@ -545,7 +551,7 @@ Partition ports
      - in
      - core clock and the block's resets
 
-The valid/ready pairs follow the rule of the block ports. A walker WRITE takes its data from the next line of walker words that the partition assembles: on entry, the 8 planes of the next column from ``tile_in``; on exit, the next 8 row words from ``tile_in``. On entry the words of a column arrive in row order ``r`` = 0 to 7; on exit a slot's planes are read in order ``b`` = 0 to 7 and leave as column words in row order. A poisoned word on ``tile_in`` poisons every word written from its column on entry, and its own word on exit.
+The valid/ready pairs follow the rule of the block ports. Times that this chapter counts from a command at the pins, such as ``tRL``, the write beats and the trim idle count, count from the partition's ``ca`` port plus one cycle. A walker WRITE takes its data from the next line of walker words that the partition assembles: on entry, the 8 planes of the next column from ``tile_in``; on exit, the next 8 row words from ``tile_in``. On entry the words of a column arrive in row order ``r`` = 0 to 7; on exit a slot's planes are read in order ``b`` = 0 to 7 and leave as column words in row order. A poisoned word on ``tile_in`` poisons every word written from its column on entry, and its own word on exit.
 
 Strobe trim cell
 ----------------

@@ -20,7 +20,7 @@ Levels
      - ``dte``
      - 1
      - about 30,700 own
-     - eight transpose-buffer banks, rotation crossbar, tile walker, range-lock table, four host ports, top ring segment
+     - eight transpose-buffer banks, rotation crossbar, tile walker, range-lock table, four host ports, top ring segment, write lane launch stage
    * - partition
      - ``dte_channel``
      - ``u_channel0`` to ``u_channel3``
@@ -118,7 +118,25 @@ Throughput
 
 Per tile each channel reads 16 words and writes 16 words. At one word a cycle each way, a tile takes 16 cycles, 512 bytes every 14.2 ns, or 36 GB/s. This needs every read lane and every write lane busy in every cycle of a conversion: one READ and one WRITE command every 8 cycles on each channel, with reads of tile ``t+1`` overlapping the write-back of tile ``t``.
 
-A line's read round trip is about ``tRL + 14`` cycles (command flop, ``tRL``, eight beats, two synchronizer stages, alignment and decode), 30 cycles at ``tRL = 16``. With a READ every 8 cycles, four lines are in flight, so the read return buffer holds four lines and the sequencer reserves a line before each READ. Host reads may hold at most three of them, so a host that stops taking responses cannot stop the walker. The lane FIFOs never fill, because the core side pops a beat from all four lanes in every cycle in which each holds one.
+A line of the read return buffer is held for a read round trip of about ``tRL + 15`` cycles (command flop, the top's launch flop, ``tRL``, eight beats, two synchronizer stages, alignment and decode, then the hand-off of the last word), 31 cycles at ``tRL = 16``. With a READ every 8 cycles, four lines cover 32 cycles, so the read return buffer holds four lines and the sequencer reserves a line before each READ. The launch flop at the top added one cycle, which leaves one cycle of margin, and a fifth line is not needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measured at ``tRL = 16``
+     - launch in the partition
+     - launch at the top
+   * - reservation to the last decoded word of the line
+     - 28 to 29 cycles
+     - 29 to 30 cycles
+   * - reservation to release of the line
+     - at most 30 cycles
+     - at most 31 cycles
+   * - host READ header accepted to its first data flit, uncontended
+     - 31 cycles
+     - 32 cycles
+
+The figures come from ``make measure-round-trip``, which binds a probe into every read return buffer and host 0's port and runs the bench's workload, with the strobe phase swept over the whole period, and its latency run. The first column is the same measurement on the RTL before the launch stage moved to the top. The workload run fails if any of its eight entries at swept strobe phases takes more than 16 cycles a tile, and the probe fails a line held over 32 cycles. Host reads may hold at most three of them, so a host that stops taking responses cannot stop the walker. The lane FIFOs never fill, because the core side pops a beat from all four lanes in every cycle in which each holds one.
 
 The tile rate is met without host traffic. While a range converts, walker requests come first on each channel, and a host request that has waited 256 cycles at the head of its queue goes next. The worst host wait is stated in the Interface chapter.
 
@@ -158,7 +176,7 @@ Counted in core cycles from the strobe edge at the pins to the ``core_clk`` edge
      - 1
      - 8
 
-About half a cycle is left, since the strobe tree and the phase of the capturing core edge come on top. No stage may be added. The response header of a read leaves as soon as the read is the oldest response on its channel, ahead of the data, and its SEC-DED status follows in a trailer flit.
+About half a cycle is left, since the strobe tree and the phase of the capturing core edge come on top. No stage may be added. The bench's latency run measures 6.98 cycles (figure ``bench_read_latency_cycles`` of ``signoff run signoff/dte.toml --only design,bench``), the same as before the launch stage moved to the top, since that stage is on the write side. The host sees each READ one cycle later, because its command leaves the pins one cycle later (section Throughput). The response header of a read leaves as soon as the read is the oldest response on its channel, ahead of the data, and its SEC-DED status follows in a trailer flit.
 
 Clocks
 ------
@@ -182,8 +200,8 @@ Clocks
      - 888.9 ps, unknown phase
      - one lane's capture FIFO and Gray write pointer
    * - write clocks
-     - ``ch<c>_wr_clk<l>``, ``wr_clk<l>``
-     - generated on the output port from ``core_clk``, inverted
+     - ``ch<c>_wr_clk<l>``
+     - generated on the top's output port from ``core_clk``, inverted
      - 888.9 ps
      - forwarded with write lane ``l``
    * - ring clock
@@ -224,14 +242,14 @@ The crossings are:
 
 Every crossing keeps ``set_max_delay -ignore_clock_latency`` of at most 888.9 ps with ``set_false_path -hold``, and each Gray pointer bus 400 ps, which bounds its bit-to-bit skew to 400 ps and its delay to well under one strobe period. No clock groups are used.
 
-Core clock tree budget, at SS with the 5% late derate and the port's driving cell: block pin to each partition's ``core_clk`` pin at most 280 ps, partition pin to flops at most 250 ps, 530 ps in total against 595 ps. The top's own flops and SRAM clock pins are balanced to the partitions' flops, and flat skew is at most 100 ps. Each strobe tree keeps its lane's capture flops within 25 ps. The launch flops of each write lane and its forwarded clock share one leaf branch, so the lane stays inside its window of 60 ps at SS and FF.
+Core clock tree budget, at SS with the 5% late derate and the port's driving cell: block pin to each partition's ``core_clk`` pin at most 280 ps, partition pin to flops at most 250 ps, 530 ps in total against 595 ps. The top's own flops and SRAM clock pins are balanced to the partitions' flops, and flat skew is at most 100 ps. Each strobe tree keeps its lane's capture flops within 25 ps. The launch flops of each write lane stand at the top, in rows under the lane's ports, and they and the lane's forwarded clock stage hang on one leaf of the top's core clock tree, so the lane stays inside its window of 60 ps at SS and FF. They take the partition's registered ``wr_dq`` and ``ca`` outputs one cycle later, so command and data both leave the pins one cycle later and their timing against each other is unchanged.
 
 Modes and resets
 ----------------
 
 Sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and ``scan_en`` are 1 by case analysis and ``scan_clk`` clocks every flop. There is no capture mode in this release. ``scan_clk`` must be held low in the functional mode, and ``core_clk``, ``ring_clk`` and the strobes in the shift mode, since a clock mux moves its output edge by 7 to 12 ps when its unselected input toggles.
 
-The resets, their minimum lengths and what each clears are given in the Interface chapter (section Resets). The core reset is synchronized on both edges, so the state that it keeps (lock table, walker progress, buffer slots, core copies of configuration) never sees a partial update. Its synchronized assertion first stops every port and every state update, lets write launch issue every line of the write FIFO (each was answered when it entered), and clears the traffic state once the FIFO is empty, at least 12 cycles later. The minimum length of 96 cycles at a FIFO depth of 8 covers a full FIFO at 8 cycles a line, and the return of every outstanding read (``tRL + 8`` = 24 cycles), so the strobe-side pointers are released while the strobes are idle. Control flops take synchronous resets from these synchronizers, since ASAP7's scan flops have no asynchronous reset. Only the strobe-side write pointers, whose clock does not run during a reset, and the reset synchronizers themselves reset asynchronously.
+The resets, their minimum lengths and what each clears are given in the Interface chapter (section Resets). The core reset is synchronized on both edges, so the state that it keeps (lock table, walker progress, buffer slots, core copies of configuration) never sees a partial update. Its synchronized assertion first stops every port and every state update, lets write launch issue every line of the write FIFO (each was answered when it entered), and clears the traffic state once the FIFO is empty, at least 12 cycles later. The launch flops at the top have no reset. They follow the partition's command bus, which is parked at NOP, one cycle later, so a READ that the sequencer issues on the assertion edge leaves the pins on the next edge. The minimum length of 96 cycles at a FIFO depth of 8 covers a full FIFO at 8 cycles a line, and the return of every outstanding read (``tRL + 8`` = 24 cycles), so the strobe-side pointers are released while the strobes are idle. Control flops take synchronous resets from these synchronizers, since ASAP7's scan flops have no asynchronous reset. Only the strobe-side write pointers, whose clock does not run during a reset, and the reset synchronizers themselves reset asynchronously.
 
 Power and IR drop
 -----------------
