@@ -41,9 +41,9 @@ Core dies
 
 Each die holds a sparse memory of 72-bit beats. A beat that was never written holds a word derived from the seed and its address, with clean check bits. Commands are taken from ``ca`` on each rising edge of ``wr_clk[0]`` after the first ``core_clk`` edge, and executed in bus order. The edge at time 0 is ignored, since a random start state can show on ``ca`` until the first core edge takes the reset. A READ returns the line's 8 beats on all four lanes, beat ``i`` with its raw strobe rising ``tRL + i`` cycles after the command plus the channel's strobe phase (``tRL`` is the ring's ``trl`` taken to the nearest of 8 and 16), and the data changes with the raw strobe. The raw strobe of lane ``l`` passes one ``dte_strobe_trim``, coded from ``ch<c>_rd_trim``, to ``ch<c>_rd_dqs[l]``. A WRITE's beats are sampled per lane on the rising edge of ``wr_clk[l]`` in the 8 cycles after the command. The die also checks that each lane's data, and ``ca`` with lane 0, holds from the rise of the lane's forwarded clock to its next fall, so that it changes only with the fall, as the constraints' multicycle paths on these ports assume. A READ sees every WRITE issued before it, including beats still on their way, and no WRITE issued after it.
 
-A die fails the run when two READs or two WRITEs are fewer than 8 cycles apart, a lane misses a beat of a WRITE, a written beat carries check bits that are neither its own nor the poison pattern, ``ca`` holds command 3 or is unknown outside a reset, or a lane's trim code changes less than ``trl + 12`` cycles after a READ command.
+A die fails the run when two READs or two WRITEs are fewer than 8 cycles apart, a lane misses a beat of a WRITE, a written beat carries check bits that are neither its own nor the poison pattern, ``ca`` holds command 3 or is unknown outside a reset, or a lane's trim code changes less than ``trl + 12`` cycles after a READ command at the pins.
 
-A core reset is asserted in the block on the third ``core_clk`` edge after ``core_rst_n`` falls. From that edge no READ may appear on ``ca``, while write launch still issues the lines of the write FIFO. A die therefore fails the run on a READ launched on or after that edge, on a WRITE launched more than 64 cycles after it, or on a ninth WRITE in one reset (8 lines of 8 cycles, after the burst in progress). A power-on reset stops both commands at once, and a command more than 5 cycles after ``por_rst_n`` falls fails the run. A test can flip one or two bits of a chosen beat of a chosen line as it is returned. Every returned beat that decodes as corrected or uncorrectable is logged with its time for the error counters.
+A core reset is asserted in the block on the third ``core_clk`` edge after ``core_rst_n`` falls. The sequencer issues no READ after that edge, and a READ that it issues on that edge reaches ``ca`` on the next edge through the top's launch flops, while write launch still issues the lines of the write FIFO. A die therefore fails the run on a READ launched later than the edge after the assertion, on a WRITE launched more than 64 cycles after the assertion, or on a ninth WRITE in one reset (8 lines of 8 cycles, after the burst in progress). It counts each READ launched on the edge after the assertion, so that a run can show that it reached that case. A power-on reset stops both commands at once, and a command more than 5 cycles after ``por_rst_n`` falls fails the run. A test can flip one or two bits of a chosen beat of a chosen line as it is returned. Every returned beat that decodes as corrected or uncorrectable is logged with its time for the error counters.
 
 Strobe trim cell
 ~~~~~~~~~~~~~~~~
@@ -67,7 +67,7 @@ The bench's lock table takes READ and WRITE at the cycle their header is accepte
 
 Ranges queue for the walker in the order in which their drains end, and the ports do not show that order. The bench therefore checks that ranges convert one at a time, and checks the order itself only in the lock run, where two drains are made to end in one cycle.
 
-At the end of every run, each host READ answered OK is held to the worst host wait of the Interface chapter. It must appear on ``ca`` within 256 + 8 cycles of reaching the head of its partition's host queue. The bench takes the head as the latest of 7 cycles after acceptance (the uncontended delay from acceptance to ``ca``), 2 cycles after the command of an earlier READ on the channel, the answer of an earlier WRITE or command that was still open at acceptance, and one cycle after a WRITE command of its own line. A READ accepted behind three unanswered reads may lack its line of the read return buffer and is left out, as is every READ behind a request that was never answered.
+At the end of every run, each host READ answered OK is held to the worst host wait of the Interface chapter. It must appear on ``ca`` within 256 + 8 cycles of reaching the head of its partition's host queue. The bench takes the head as the latest of 8 cycles after acceptance (the uncontended delay from acceptance to ``ca``), 2 cycles after the command of an earlier READ on the channel, one cycle after the answer of an earlier WRITE or command that was still open at acceptance, and one cycle after a WRITE command of its own line. All four are given as the time at which the READ would reach ``ca`` if it were issued at once, so the wait of an uncontended READ is 0. A READ accepted behind three unanswered reads may lack its line of the read return buffer and is left out, as is every READ behind a request that was never answered.
 
 In the latency run and in the trim case of the ring run, the host also holds every read to a floor. Each lane's write pointer passes two synchronizer stages, and the lane alignment, decode, partition, top and host output registers follow (read latency table of the Specification chapter). The first data flit of a read must therefore launch no earlier than the seventh ``core_clk`` edge after the latest of the four lanes' beat 0 strobe edges at the pins. A flit launched earlier was built from a lane whose pointer had not been synchronized.
 
@@ -97,8 +97,8 @@ Runs
      - review findings
      - resets
    * - ``+test=workload``
-     - entry and exit of 64 tiles at ``tRL`` 16 with no host traffic, figure ``cycles_per_tile``, round trip to the first contents; the activity run for power
-     - R1, R2
+     - entry and exit of 64 tiles at ``tRL`` 16 with no host traffic, figure ``cycles_per_tile``, round trip to the first contents; then eight entries and exits of 16 tiles with every strobe at phases of 111 ps to 888 ps, each entry failing the run above 16 cycles per tile; the activity run for power
+     - R1, R2, LR8
      - power-on
    * - ``+test=latency``
      - 24 uncontended reads, the first at a strobe phase that puts the strobe edge at the pins 20 ps after a core edge, two more phases, each held to the latency floor; figure ``read_latency_cycles``
@@ -121,12 +121,12 @@ Runs
      - R6, R12
      - power-on, core
    * - ``+test=core_reset +seed=7``
-     - core resets early, mid-way and late in an entry, with a range VERTICAL and a READ in the first cycle after release (LOCKED), twice in an exit, while DRAINING (the repeated flush write and FLUSH_DONE convert), in a write transfer and in a read response, with three host reads queued on each idle channel at four offsets from the first READ, with host writes waiting for write FIFO space during an entry, with answered host writes behind walker lines in the write FIFO and host reads still queued behind the walker, and in ENTER, FLUSH_DONE and EXIT at two offsets from their acceptance, with edges 1, 20, 150 and 300 ps before and after a core edge
-     - R7, S1, S3, S4, M1, C1
+     - core resets early, mid-way and late in an entry, with a range VERTICAL and a READ in the first cycle after release (LOCKED), twice in an exit, while DRAINING (the repeated flush write and FLUSH_DONE convert), in a write transfer and in a read response, with three host reads queued on each idle channel at four offsets from the first READ, with host writes waiting for write FIFO space during an entry, with answered host writes behind walker lines in the write FIFO and host reads still queued behind the walker, and in ENTER, FLUSH_DONE and EXIT at two offsets from their acceptance, with edges 1, 20, 150 and 300 ps before and after a core edge; two spaced host reads on channel 3 with the reset 0 to 9 cycles after the first READ on ``ca``, which must put one READ on ``ca`` on the edge after the synchronized assertion and none later
+     - R7, S1, S3, S4, M1, C1, LR3
      - core, each walker state
    * - ``+test=ring +seed=8``
-     - trained ``trl`` and trims, a ring reset under traffic (traffic and ``rd_trim`` unchanged), a trim update while reads stream, a ring reset and then a core reset during an entry (trims survive, the conversion is correct), ``trl`` of 24 and 3 (taken as 16 and 8), and trims of 0 on lanes 0 to 2 and 31 on lane 3 of channel 2 at eight strobe phases, with the latency floor
-     - R8, R12, S2
+     - trained ``trl`` and trims, a ring reset under traffic (traffic and ``rd_trim`` unchanged), a trim update while reads stream, a trim update with one READ placed 0 to 22 cycles after the update's last shift, of which at least one must hold the new code back (the code then changes ``trl + 13`` cycles after the READ on ``ca``), a ring reset and then a core reset during an entry (trims survive, the conversion is correct), ``trl`` of 24 and 3 (taken as 16 and 8), and trims of 0 on lanes 0 to 2 and 31 on lane 3 of channel 2 at eight strobe phases, with the latency floor
+     - R8, R12, S2, LR3
      - ring, core
    * - ``+test=resets +seed=9``
      - power-on at its minimum length, core, ring and power-on resets alone and all together under traffic, each with an access in the first cycle after it, core resets swept across a ring update and across a read return, ring resets across the status handshake with a capture one status age after each, ``scan_mode`` raised in a power-on reset with two ``scan_clk`` pulses on the write clocks, then a write and a read on every channel
@@ -143,10 +143,39 @@ Runs
 
 R9 to R11 are physical and have no bench run. Every run holds ``por_rst_n`` low for its minimum length from the start. Core resets last 96 cycles and power-on resets 96 cycles, which also covers 4 ring cycles, the minimum lengths at a write FIFO depth of 8. ``scripts/run_bench.sh`` builds the bench with Verilator and runs the list above, and runs it in the four-state simulator as well, whose command line tools/ gives. ``BENCH_OUT`` sets its output folder (``build/bench`` by default).
 
+Changes for the launch stage at the top
+---------------------------------------
+
+The write lanes' launch flops moved from the partition to the top, where ``dte_lane_launch`` takes the partition's registered ``wr_dq`` and ``ca`` one cycle later and drives the forwarded clocks. Every command and write beat therefore reaches the pins one cycle later than before, and the partition has no ``wr_clk`` outputs. The bench was changed as follows, with no check relaxed beyond the cycle that the Interface chapter now gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The core die accepts the last READ of a core reset on the edge after the synchronized assertion, and fails one on any later edge (``check_command_in_reset``).
+     - The Interface chapter (section Resets) moves the last READ to that edge. Before the change the ``core_reset`` run failed 7 times on READs on ``ca`` 1.5 cycles after the assertion.
+   * - The host-wait check takes the head of a host queue 8 cycles after acceptance, not 7, and one cycle after the answer of an earlier request.
+     - These two terms count from times at the host port, and the READ reaches ``ca`` one cycle later. Without the change an uncontended READ showed a wait of 1 cycle in the latency run, which tightens the bound of 256 + 8 by a cycle that the Interface chapter does not take.
+   * - New directed case in ``core_reset``: a READ issued on the synchronized assertion edge.
+     - Review finding LR3. The run fails unless one READ is seen on ``ca`` on the edge after the assertion.
+   * - New directed case in ``ring``: a trim update right after a READ.
+     - Review finding LR3. The trim idle count now runs from the READ on ``ca``. The run fails unless one new code is held back by the READ. The code changes ``trl + 13`` cycles after the READ on ``ca``, one cycle inside the ``trl + 12`` that the die checks. With the sequencer's old count it would change after exactly ``trl + 12``, which the die's 20 ps tolerance would still let pass.
+   * - ``workload`` adds eight entries of 16 tiles at strobe phases swept over the period, each held to 16 cycles per tile.
+     - Review finding LR8. The read round trip grew by a cycle against the four lines of the read return buffer.
+   * - The partition's sign-off bench lists ``dte_lane_launch`` and ``dte_clock_forward`` among the rest of the RTL.
+     - The partition is tested where it stands in the top, which now instantiates them. Without them the partition's bench does not build.
+   * - The unit smoke bench of the partition (``tests/unit/channel``) models the top's launch flop ahead of its core die. The top's smoke stub drops ``wr_clk``, and its file list gains the launch stage, the forwarded clock and the clock gate.
+     - The partition's ``wr_dq`` and ``ca`` are one cycle ahead of the pins, and it has no forwarded clocks. The top's smoke bench had also lacked the clock gate since the scan clock rebuild and did not build. Neither smoke bench is part of the sign-off runs.
+   * - ``check-lane-assertion-fails`` moves the flops of ``dte_lane_launch`` to the falling edge instead of those of ``dte_write_launch``.
+     - Review finding LR7. The top's flops re-register the lanes on the rising edge. With the partition's flops on the falling edge the bench failed only on data (the image check), and the failure case failed for another reason than the lane check.
+
+With these changes all twelve runs pass in Verilator (``scripts/run_bench.sh``, 23 s for the twelve runs) and in the four-state simulator (``SIMULATOR`` as in tools/, ``scripts/run_bench.sh simulator``), and ``signoff run signoff/dte.toml --only design,bench`` and ``signoff run signoff/dte_channel.toml --only design,bench`` pass with ``bench_cycles_per_tile`` 16 and ``bench_read_latency_cycles`` 6.98. Every entry of the phase sweep runs at 16.00 cycles per tile. ``make measure-round-trip`` gives the read round trip of the Specification chapter (section Throughput), and ``make check-round-trip-fails`` shows its 32-cycle line budget failing when set to 30. ``make xcheck`` passes and ``make check-xcheck-fails`` finds its forced unknown, with the launch flops, which have no reset, known from the fourth ``core_clk`` edge. The gate-level runs, the scan shift runs and the equivalence of the placed and routed netlists were not run on this change, because they need layouts of the changed RTL, which were not built. ``make equiv-synth`` proves the partition's synthesized netlist equal to its RTL, and ``make check-equiv-fails`` fails on its damaged copy, as it must. The top has no equivalence target of its own that needs only a synthesized netlist.
+
 Coverage
 --------
 
-The coverage check of the sign-off command merges the line and branch coverage of all twelve runs on the RTL, and counts each module once over its instances. The partition is measured where it stands in the top-level bench, as ``dut.u_channel0``. Constant functions and code that parameters switch off (10 points at each level) are not counted. The figures below were taken on 2026-12-25 with ``signoff run signoff/dte_channel.toml --only coverage`` and ``signoff run signoff/dte.toml --only coverage``, and again with a copy of each configuration that includes its exclusion file (``signoff/dte_channel.coverage.toml``, ``signoff/dte.coverage.toml``).
+The coverage check of the sign-off command merges the line and branch coverage of all twelve runs on the RTL, and counts each module once over its instances. The partition is measured where it stands in the top-level bench, as ``dut.u_channel0``. Constant functions and code that parameters switch off (10 points at each level) are not counted. The figures below were taken with ``signoff run signoff/dte_channel.toml --only coverage`` and ``signoff run signoff/dte.toml --only coverage`` on the RTL with the write lanes launched at the top, and for the top again with a copy of its configuration that leaves out its exclusion file (``signoff/dte.coverage.toml``).
 
 .. list-table::
    :header-rows: 1
@@ -160,9 +189,9 @@ The coverage check of the sign-off command merges the line and branch coverage o
      - 100 % (314 of 314)
      - the same, since nothing is excluded
    * - top ``dte``
-     - 100 % (1209 of 1209)
+     - 100 % (1212 of 1212)
      - 100 % (556 of 556)
-     - lines 99.83 % (1209 of 1211), branches 99.82 % (557 of 558)
+     - lines 99.84 % (1212 of 1214), branches 99.82 % (557 of 558)
 
 The bar is 90 % of lines and of branches at each level. The ``scan_clk`` arm of ``dte_clock_mux`` is reached only by the ``scan_mode`` case of the resets run.
 
@@ -184,7 +213,7 @@ Mutants
 Top level
 ~~~~~~~~~
 
-The mutants check of the sign-off command left the five survivors below. With the latency floor it catches 27 of 30 mutants drawn over all modules and 19 of 20 in control logic. Traces of every port were compared cycle by cycle between each survivor and the design, over all runs and over cases that hold back one channel's walker path at a time (``rsp_ready`` low on one host, 40 host writes on one channel during an entry and an exit, one channel's strobes about 1.4 ns ahead of the others). The signals of each mutated line were observed in a separate simulation.
+On the RTL with the write lanes launched at the top, ``signoff run signoff/dte.toml --only mutants`` catches 28 of 30 mutants drawn over all modules and 19 of 20 in control logic, and sets one aside by its rule (a clock gate's test enable stuck at 0). One drawn mutant lies in ``dte_lane_launch`` (``wr_dq[29]`` of channel 2 stuck at 1) and is caught by the round trip run. The three survivors of this draw are the first three rows below. The last two rows are survivors of the draw before the change, which this draw does not contain. Traces of every port were compared cycle by cycle between each survivor and the design, over all runs and over cases that hold back one channel's walker path at a time (``rsp_ready`` low on one host, 40 host writes on one channel during an entry and an exit, one channel's strobes about 1.4 ns ahead of the others). The signals of each mutated line were observed in a separate simulation.
 
 .. list-table::
    :header-rows: 1
@@ -192,12 +221,6 @@ The mutants check of the sign-off command left the five survivors below. With th
    * - mutant
      - change
      - answer
-   * - ``rtl/dte_read_lane.sv:54``, channel 2 lane 3
-     - bit 3 of the synchronized write pointer inverted in ``not_empty``
-     - Caught by the ring run. Lane 3 then never holds back the pop of a beat. With trims of 0, 0, 0 and 31 its strobe is 620 ps behind the others, so at some phases the first data flit leaves a cycle early, with the right data, and fails the latency floor. Wrong data cannot be produced, since that would need lane 3 more than two cycles late.
-   * - ``rtl/dte_sequencer.sv:288``, channel 3
-     - ``!quiesce`` stuck at 1 in ``host_ok``
-     - Not shown at the ports. In every cycle of a quiesce with a host request at the head of the queue, the other term was already low (``read_slot`` for a READ, ``host_line_ready`` for a WRITE), so the term is redundant. The core reset run still resets with host reads queued on idle channels and with host writes waiting for write FIFO space, which checks the rule itself.
    * - ``rtl/dte_reset_sync.sv:11``, ``u_channel2.u_por_sync``
      - ``stage1`` stuck at 1
      - Not shown at the ports. Partition 2 leaves a power-on reset one cycle early. Its outputs hold their idle values both in the reset and after it, and nothing reaches the partition in that cycle, because host requests wait for the top's own synchronizer, ring updates for the ring domain's, and strobes come only after READs.
@@ -207,11 +230,17 @@ The mutants check of the sign-off command left the five survivors below. With th
    * - ``rtl/dte_walker_path.sv:198``, channel 1 (control)
      - ``skid_valid`` stuck at 1 in ``skid_valid || out_load``
      - Not shown at the ports. ``tile_out_data`` also loads in cycles without a new word, but ``tile_out_valid`` is low after each such load, and the next word reloads the register before valid rises, so the crossbar never takes the extra value.
+   * - ``rtl/dte_read_lane.sv:54``, channel 2 lane 3 (earlier draw)
+     - bit 3 of the synchronized write pointer inverted in ``not_empty``
+     - Caught by the ring run. Lane 3 then never holds back the pop of a beat. With trims of 0, 0, 0 and 31 its strobe is 620 ps behind the others, so at some phases the first data flit leaves a cycle early, with the right data, and fails the latency floor. Wrong data cannot be produced, since that would need lane 3 more than two cycles late.
+   * - ``rtl/dte_sequencer.sv:288``, channel 3 (earlier draw)
+     - ``!quiesce`` stuck at 1 in ``host_ok``
+     - Not shown at the ports. In every cycle of a quiesce with a host request at the head of the queue, the other term was already low (``read_slot`` for a READ, ``host_line_ready`` for a WRITE), so the term is redundant. The core reset run still resets with host reads queued on idle channels and with host writes waiting for write FIFO space, which checks the rule itself.
 
 Partition
 ~~~~~~~~~
 
-The partition's mutants check places each mutant in every copy of ``dte_channel`` and runs the top-level bench. With the wait check at the head of the host queue it catches 28 of 30 mutants drawn over all modules and 18 of 20 in control logic. Port traces of each survivor were compared cycle by cycle with the design over all runs, and over cases that hold ``rsp_ready`` low on one host with five or six reads and writes outstanding.
+The partition's mutants check places each mutant in every copy of ``dte_channel`` and runs the top-level bench. On the RTL with the write lanes launched at the top, ``signoff run signoff/dte_channel.toml --only mutants`` catches 26 of 30 mutants drawn over all modules and 17 of 20 in control logic, against bars of 26 and 14. Before the change it caught 28 and 18. The changed sequencer file gave a new draw of its mutants, and the mutant of the write FIFO's host compare, caught before, now survives (first row). Port traces of the earlier survivors were compared cycle by cycle with the design over all runs, and over cases that hold ``rsp_ready`` low on one host with five or six reads and writes outstanding. The two new survivors (last two rows) are answered from the RTL alone and have not been traced.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +250,7 @@ The partition's mutants check places each mutant in every copy of ``dte_channel`
      - answer
    * - ``rtl/dte_write_fifo.sv:119``
      - ``host_match[0]`` stuck at 1
-     - Caught by the host traffic and ordering runs. A host READ is then held while entry 0 of the write FIFO holds a line whose WRITE has not been issued, whatever its address. A READ that has waited 256 cycles behind walker priority then lets one more walker READ go first, and reaches ``ca`` 266 and 276 cycles after it reached the head of its queue, against 256 + 8.
+     - Open, a miss of the bench. A host READ is then held while entry 0 of the write FIFO holds a line whose WRITE has not been issued, whatever its address. Before the change, a READ that had waited 256 cycles behind walker priority then let one more walker READ go first, and reached ``ca`` 266 and 276 cycles after it reached the head of its queue in the host traffic and ordering runs, against 256 + 8, so the runs failed. The same mutant on the RTL of the change gives 262 and 261 cycles, with either the old or the new head rule of the host-wait check, so the bench change did not hide it: the launch stage moved the expiries of the host reads against the walker's WRITE bursts. Host reads during the exits of the host traffic run were tried and gave 263 cycles with and without the mutant. The hold shows at the ports only as a delay, the Interface chapter bounds that delay by 256 + 8 cycles alone, and a single host cannot keep an unissued line in entry 0 while it waits, since a WRITE takes 9 host flits and a burst 8 cycles.
    * - ``rtl/dte_read_return.sv:306``
      - ``response_pop`` inverted in ``!response_pop`` (``response_space``)
      - Open. The ports differ in the core reset, ring, resets and random runs, but only in time. A host READ that finds responses queued can leave one READ slot (8 cycles) later, with the right data. The wait stays far inside 256 + 8, and the Interface chapter gives no tighter bound on the time from acceptance to the command.
@@ -234,6 +263,12 @@ The partition's mutants check places each mutant in every copy of ``dte_channel`
    * - ``rtl/dte_reset_sync.sv:22``, ``u_ring_por_sync``
      - ``scan_mode`` stuck at 0 in ``scan_mode | stage2``
      - Not shown in the functional runs. The term only holds the synchronized reset released while ``scan_mode`` is high. The bench raises ``scan_mode`` only inside a power-on reset, which clears the ring registers again before its release, and the Specification chapter defines no function with it high, since this release has no capture mode.
+   * - ``rtl/dte_read_return.sv:429``
+     - ``walker_lines_idle`` stuck at 1
+     - Not shown at the ports, from the RTL. ``tile_idle`` could then rise while walker words are still in the read return buffer. The walker changes ``tile_exit`` only between ranges, and a range ends only once every tile is written back, which needs every walker word taken, so no port differs in any run.
+   * - ``rtl/dte_sequencer.sv:293`` (control)
+     - ``!walker_head_changed`` stuck at 1 in ``walker_read_ok``
+     - Not shown at the ports, from the RTL. A walker READ could then issue in the cycle after its queue head changed, against the write FIFO's compare of the previous head. After a pop the next READ waits 8 cycles anyway. After a push into an empty queue the READ could go at once, but a walker READ meets an unissued WRITE of its own line only if the walker reads a line whose WRITE command is still in the write FIFO, and a range converts, or is restored, only after every WRITE of its previous pass has been issued.
 
 Gate-level runs
 ---------------
@@ -250,7 +285,7 @@ Where the Interface chapter leaves a choice, the bench takes these readings:
 - A READ or WRITE is checked a fixed number of cycles after its header is accepted, the same on every channel and for every operation, in the directed races of the lock run. Elsewhere the order against a FLUSH_DONE on another channel is judged only within the bounds the ports show.
 - The host ports rest during a power-on reset by the same rule as during a core reset.
 - The status age bound holds again one status age after ``ring_rst_n`` rises. A capture in the first ring cycle after a ring reset may be ignored, so that capture is checked only for its configuration fields.
-- A READ on ``ca`` that was launched on the third edge after ``core_rst_n`` falls is issued at the synchronized assertion, and fails the run like a later one, since the host ports are already at rest from that edge.
+- The last READ of a core reset is the one that the sequencer issues on the synchronized assertion edge, and it reaches ``ca`` on the next edge. A READ on ``ca`` one edge later than that fails the run, since the host ports are already at rest from the assertion.
 - A power-on reset may lose a WRITE that was answered but still in the write FIFO, so the host repeats recent answered writes after it.
 - In the host traffic run, the worst host wait is measured from acceptance or from the service of the request ahead, plus 16 cycles for the lock check and the queues, and a WRITE counts as served when it is answered. The check of every READ at the end of a run takes the tighter head described under Hosts, since a READ at the head with its resource is issued next once it has waited 256 cycles.
 
