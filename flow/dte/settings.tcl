@@ -103,7 +103,7 @@ set lane_lag 10
 set lane_leaf_buffer BUFx24_ASAP7_75t_SL
 set lane_branch_buffer BUFx24_ASAP7_75t_SL
 set lane_tap BUFx2_ASAP7_75t_R
-set forward_stages {HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set forward_stages {HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set cts_setup_margin 10
 set design_slew_margin 10
 # the scan ports run across the strip to the far partitions, and get repeaters at this spacing in um
