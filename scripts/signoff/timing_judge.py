@@ -17,7 +17,7 @@ SINK_SPREAD = 100.0
 BLOCK_TO_PARTITION_PIN = 280.0
 PARTITION_PIN_TO_FLOPS = 250.0
 STROBE_SPREAD = 25.0
-WRITE_WINDOW = {"dte": 60.0, "dte_channel": 50.0}
+WRITE_WINDOW = 60.0
 LANES = {"dte": 16, "dte_channel": 4}
 TREE_GROUPS = {
     "dte": {"top", "sram", "gates", "u_channel0", "u_channel1", "u_channel2", "u_channel3"},
@@ -208,7 +208,8 @@ def judge_tree(sessions, level):
 # read and write lanes
 
 def lane_figures(sessions, level):
-    window = WRITE_WINDOW[level]
+    # the block launches every write lane, so a partition's lanes have their strobe side only
+    writes = level == "dte"
     figures = {}
     for session in sessions:
         for row in session.rows:
@@ -217,6 +218,8 @@ def lane_figures(sessions, level):
             if row[0] == "strobe":
                 corner["flops"] = int(number(row[2]))
                 corner["spread"] = number(row[4]) - number(row[3])
+            elif not writes:
+                raise Unreadable(f"{session.folder}/lanes.tsv has a write row for {row[2]}, which the block launches")
             else:
                 corner["ports"] += 1
                 corner["early"] = min(corner["early"], number(row[3]))
@@ -228,23 +231,26 @@ def lane_figures(sessions, level):
         if set(found) != corners:
             raise Unreadable(f"lane {lane} is measured at {sorted(found)}, not at {sorted(corners)}")
         for corner, values in found.items():
-            if "spread" not in values or not values["ports"]:
-                raise Unreadable(f"lane {lane} at {corner} lacks its strobe or write rows")
+            if "spread" not in values:
+                raise Unreadable(f"lane {lane} at {corner} lacks its strobe row")
+            if writes and not values["ports"]:
+                raise Unreadable(f"lane {lane} at {corner} lacks its write rows")
             values["strobe_ok"] = values["spread"] <= STROBE_SPREAD
-            values["write_ok"] = values["early"] >= -window and values["late"] <= window
-    return figures, window
+            values["write_ok"] = not writes or values["early"] >= -WRITE_WINDOW and values["late"] <= WRITE_WINDOW
+    return figures, writes
 
 
 def judge_lanes(sessions, level):
-    figures, window = lane_figures(sessions, level)
+    figures, writes = lane_figures(sessions, level)
     corners = sorted({session.corner for session in sessions}, key=["SS", "TT", "FF"].index)
     failures, rows = [], []
     for lane in sorted(figures):
         row = [lane, figures[lane][corners[0]]["flops"]]
         row += [ps(figures[lane][corner]["spread"]) for corner in corners]
-        row.append(figures[lane][corners[0]]["ports"])
-        row += [f"{ps(figures[lane][corner]['early'], True)} to {ps(figures[lane][corner]['late'], True)}"
-                for corner in corners]
+        if writes:
+            row.append(figures[lane][corners[0]]["ports"])
+            row += [f"{ps(figures[lane][corner]['early'], True)} to {ps(figures[lane][corner]['late'], True)}"
+                    for corner in corners]
         ok = all(values["strobe_ok"] and values["write_ok"] for values in figures[lane].values())
         row.append("met" if ok else "MISSED")
         rows.append(row)
@@ -254,25 +260,32 @@ def judge_lanes(sessions, level):
                 failures.append(f"{lane} {corner}: strobe spread {values['spread']:.1f} ps, over {STROBE_SPREAD:.0f}")
             if not values["write_ok"]:
                 failures.append(f"{lane} {corner}: write data {values['early']:+.1f} to {values['late']:+.1f} ps "
-                                f"of the forwarded clock, outside +/-{window:.0f}")
+                                f"of the forwarded clock, outside +/-{WRITE_WINDOW:.0f}")
     header = ["lane", "strobe flops"] + [f"spread {corner}" for corner in corners]
-    header += ["write ports"] + [f"data - clock {corner}" for corner in corners] + ["window"]
-    lines = [f"strobe spread bar {STROBE_SPREAD:.0f} ps, write window +/-{window:.0f} ps, all in ps"]
+    if writes:
+        header += ["write ports"] + [f"data - clock {corner}" for corner in corners] + ["window"]
+        lines = [f"strobe spread bar {STROBE_SPREAD:.0f} ps, write window +/-{WRITE_WINDOW:.0f} ps, all in ps"]
+    else:
+        header += ["verdict"]
+        lines = [f"strobe spread bar {STROBE_SPREAD:.0f} ps, all in ps"]
     lines += table(header, rows)
     return lines, [], failures
 
 
 def write_lane_csv(sessions, level, path):
-    figures, window = lane_figures(sessions, level)
+    figures, writes = lane_figures(sessions, level)
+    header = ["lane", "corner", "strobe_flops", "strobe_spread_ps", "strobe_bar_ps"]
+    if writes:
+        header += ["write_ports", "data_minus_clock_min_ps", "data_minus_clock_max_ps", "window_ps"]
     with open(path, "w", newline="") as output:
         writer = csv.writer(output)
-        writer.writerow(["lane", "corner", "strobe_flops", "strobe_spread_ps", "strobe_bar_ps", "write_ports",
-                         "data_minus_clock_min_ps", "data_minus_clock_max_ps", "window_ps", "met"])
+        writer.writerow(header + ["met"])
         for lane in sorted(figures):
             for corner, values in sorted(figures[lane].items(), key=lambda item: ["SS", "TT", "FF"].index(item[0])):
-                writer.writerow([lane, corner, values["flops"], f"{values['spread']:.1f}", f"{STROBE_SPREAD:.0f}",
-                                 values["ports"], f"{values['early']:.1f}", f"{values['late']:.1f}",
-                                 f"{window:.0f}", int(values["strobe_ok"] and values["write_ok"])])
+                row = [lane, corner, values["flops"], f"{values['spread']:.1f}", f"{STROBE_SPREAD:.0f}"]
+                if writes:
+                    row += [values["ports"], f"{values['early']:.1f}", f"{values['late']:.1f}", f"{WRITE_WINDOW:.0f}"]
+                writer.writerow(row + [int(values["strobe_ok"] and values["write_ok"])])
 
 
 def fingerprint(path):
@@ -291,17 +304,18 @@ def fingerprint(path):
 
 
 def write_hand_off(sessions, level, path):
-    figures, window = lane_figures(sessions, level)
+    figures, writes = lane_figures(sessions, level)
+    if not writes:
+        raise Unreadable(f"the hand-off table needs the write lanes, which only the block's sessions measure, not {level}'s")
     corners = sorted({session.corner for session in sessions}, key=["SS", "TT", "FF"].index)
-    scope = "of the block" if level == "dte" else "of the partition alone, whose lanes stand for lanes 0 to 3 of every channel"
     text = [
         "Hand-off table",
         "==============",
         "",
-        f"This file is generated by ``scripts/signoff/timing_judge.py lanes`` from the timing sessions {scope}, "
+        "This file is generated by ``scripts/signoff/timing_judge.py lanes`` from the timing sessions of the block, "
         "and is not edited by hand. ``make signoff-timing`` writes it again from the block's sessions.",
         "",
-        f"Each write lane's data must switch within {window:.0f} ps of its forwarded clock's falling edge at the pins, "
+        f"Each write lane's data must switch within {WRITE_WINDOW:.0f} ps of its forwarded clock's falling edge at the pins, "
         f"and each read strobe must reach its lane's capture flops within {STROBE_SPREAD:.0f} ps of each other. "
         "Data minus clock is taken on the extracted wires with the 5% derates, the latest data against the earliest "
         "clock and the earliest data against the latest clock, with the clock path common to both credited. "
@@ -510,7 +524,7 @@ JUDGES = {"slack": judge_slack, "tree": judge_tree, "lanes": judge_lanes, "gray"
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("check", choices=sorted(JUDGES))
-    parser.add_argument("--level", required=True, choices=sorted(WRITE_WINDOW))
+    parser.add_argument("--level", required=True, choices=sorted(LANES))
     parser.add_argument("--report", required=True)
     parser.add_argument("--csv", help="lanes: the per-lane figures as CSV")
     parser.add_argument("--hand-off", help="lanes: the hand-off table as reStructuredText")
@@ -518,6 +532,8 @@ def main():
     arguments = parser.parse_args()
 
     title = f"{arguments.level}: {FIGURES[arguments.check]}"
+    if arguments.check == "lanes" and arguments.level != "dte":
+        title = f"{arguments.level}: strobe spread; the block launches the write lanes and judges them flat"
     try:
         sessions = [Session(folder, arguments.check) for folder in arguments.runs]
         for session in sessions:

@@ -6,6 +6,15 @@ if {$level eq "dte"} {
   set prefixes {""}
 }
 
+# the write lanes leave from the block's own launch flops and forwarded clock stages, so a partition has only its
+# strobe side; a forwarded clock found there means constraints of the old partition
+if {$level ne "dte"} {
+  set forwarded [get_clocks -quiet *wr_clk*]
+  if {[llength $forwarded]} {
+    error "lanes: [get_name [lindex $forwarded 0]] is defined at the partition, whose write lanes the block launches"
+  }
+}
+
 foreach prefix $prefixes {
   for {set lane 0} {$lane < 4} {incr lane} {
     set name [expr {$prefix eq "" ? "lane$lane" : "${prefix}lane$lane"}]
@@ -19,10 +28,12 @@ foreach prefix $prefixes {
     }
     row $report strobe $name [llength $late] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]
 
+    if {$level ne "dte"} continue
+
     # write data against the forwarded clock's falling edge at the pins, with the common clock path credited
     # setup: data late against clock early; hold: data early against clock late
-    set clock [get_clocks ${prefix}wr_clk$lane]
-    if {![get_property $clock is_generated]} {
+    set clock [get_clocks -quiet ${prefix}wr_clk$lane]
+    if {$clock eq "" || ![get_property $clock is_generated]} {
       error "lanes: ${prefix}wr_clk$lane is not a generated clock"
     }
     set bits {}
