@@ -11,8 +11,7 @@ TOP_NETLIST ?= $(BUILD)/signoff/dte/layout/final.v
 TOP_SPEF_SS ?= $(BUILD)/signoff/dte/parasitics/SS.spef
 TOP_SPEF_FF ?= $(BUILD)/signoff/dte/parasitics/FF.spef
 
-# the level whose lanes make the hand-off table
-HAND_OFF_LEVEL ?= dte
+# the block's lanes make the hand-off table, since only the block launches write lanes
 HAND_OFF_TABLE := doc/hand_off_table.rst
 
 TIMING_CHECKS := slack tree lanes gray slew
@@ -54,7 +53,7 @@ $(foreach check,$(TIMING_CHECKS),
 .PHONY: timing-$(1)-$(check)
 timing-$(1)-$(check): $(foreach run,$(TIMING_RUNS_$(check)),$(TIMING_DIR)/$(1)/$(run)/session.tsv)
 	@$(TIMING_PYTHON) $(TIMING_SCRIPTS)/timing_judge.py $(check) --level $(1) --report $(TIMING_DIR)/$(1)/$(check).rpt \
-	  $(if $(filter lanes,$(check)),--csv $(TIMING_DIR)/$(1)/lanes.csv $(if $(filter $(HAND_OFF_LEVEL),$(1)),--hand-off $(HAND_OFF_TABLE))) \
+	  $(if $(filter lanes,$(check)),--csv $(TIMING_DIR)/$(1)/lanes.csv $(if $(filter dte,$(1)),--hand-off $(HAND_OFF_TABLE))) \
 	  $(foreach run,$(TIMING_RUNS_$(check)),$(TIMING_DIR)/$(1)/$(run))
 )
 endef
@@ -70,6 +69,10 @@ signoff-timing:
 # each bad input must fail its script on the bar that it breaks, with the partition's files
 TIMING_BAD := $(patsubst tests/signoff_bad/%/overlay.tcl,%,$(wildcard tests/signoff_bad/timing_*/overlay.tcl))
 
+# and each bad input of the block's own figures the script that its name gives, at the functional SS session with
+# the files of both levels (the write lanes exist only at the block)
+TIMING_BAD_BLOCK := $(patsubst tests/signoff_bad/%/overlay.tcl,%,$(wildcard tests/signoff_bad/block_*/overlay.tcl))
+
 # and each bad input of the flat sessions the block's shift-mode slack at SS, with the files of both levels
 TIMING_BAD_FLAT := $(patsubst tests/signoff_bad/%/overlay.tcl,%,$(wildcard tests/signoff_bad/flat_*/overlay.tcl))
 
@@ -79,7 +82,7 @@ TIMING_BAD_TOP := $(patsubst tests/signoff_bad/%/overlay.tcl,%,$(wildcard tests/
 
 .PHONY: check-signoff-timing-fails
 check-signoff-timing-fails: $(addprefix timing-bad-,$(TIMING_BAD)) timing-bad-missing $(addprefix timing-bad-,$(TIMING_BAD_FLAT)) \
-  $(addprefix timing-bad-,$(TIMING_BAD_TOP))
+  $(addprefix timing-bad-,$(TIMING_BAD_TOP)) $(addprefix timing-bad-,$(TIMING_BAD_BLOCK))
 	@echo "signoff timing: every bad input fails"
 
 timing-bad-timing_%:
@@ -91,6 +94,16 @@ timing-bad-timing_%:
 	  grep -Eq -- "$$expected" $(TIMING_DIR)/bad/$*/$*.rpt || { echo "bad input timing_$*: no line matches '$$expected'"; exit 1; }; \
 	done < tests/signoff_bad/timing_$*/expected.txt
 	@grep "^FAIL" $(TIMING_DIR)/bad/$*/$*.rpt | sed "s/^/bad input timing_$*: /"
+
+timing-bad-block_%:
+	$(call timing_session,dte,func,SS,$(TIMING_DIR)/bad/block_$*,$*,tests/signoff_bad/block_$*/overlay.tcl)
+	@$(TIMING_PYTHON) $(TIMING_SCRIPTS)/timing_judge.py $* --level dte --report $(TIMING_DIR)/bad/block_$*/$*.rpt \
+	  $(TIMING_DIR)/bad/block_$* > $(TIMING_DIR)/bad/block_$*/judge.log 2>&1; status=$$?; \
+	  test $$status -eq 1 || { cat $(TIMING_DIR)/bad/block_$*/judge.log; echo "bad input block_$*: ended with $$status, not 1"; exit 1; }
+	@while read -r expected; do \
+	  grep -Eq -- "$$expected" $(TIMING_DIR)/bad/block_$*/$*.rpt || { echo "bad input block_$*: no line matches '$$expected'"; exit 1; }; \
+	done < tests/signoff_bad/block_$*/expected.txt
+	@grep "^FAIL" $(TIMING_DIR)/bad/block_$*/$*.rpt | sed "s/^/bad input block_$*: /"
 
 timing-bad-top_%:
 	$(call timing_session,dte,$(if $(filter shift_%,$*),shift,func),SS,$(TIMING_DIR)/bad/top_$*,tree,tests/signoff_bad/top_$*/overlay.tcl)
