@@ -61,7 +61,7 @@ endef
 $(foreach level,$(VIEW_CHECK_LEVELS),$(eval $(call view_check_level,$(level))))
 
 # copies of the partition's SS view, each with one arc damaged, must fail the check on the damaged pin, and a
-# missing view must stop it
+# missing view must stop it; a write lane bit is a registered output of the partition like the others
 VIEW_DAMAGE := tests/cases/view_damage
 VIEW_DAMAGE_DIR = $(VIEW_CHECK_DIR)/damage
 VIEW_DAMAGE_VIEW = $(VIEW_CHECK_LIB_dte_channel_SS)
@@ -69,6 +69,8 @@ VIEW_DAMAGE_PIN := req_host_ready
 VIEW_DAMAGE_ARC := --pin $(VIEW_DAMAGE_PIN) --related core_clk
 VIEW_DAMAGE_LINE := FAIL $(VIEW_DAMAGE_PIN)  core_clk rising_edge late rise
 VIEW_DAMAGE_MOVED := FAIL $(VIEW_DAMAGE_PIN)  ring_clk rising_edge late rise
+VIEW_DAMAGE_WRITE_PIN := wr_dq[20]
+VIEW_DAMAGE_WRITE_LINE := FAIL $(VIEW_DAMAGE_WRITE_PIN)  core_clk rising_edge late rise
 
 # folder, case, view, exit status, text that the check must print
 define view_check_expect
@@ -106,19 +108,26 @@ check-views-fails: $(VIEW_DAMAGE)/damage_view.py
 	$(call view_check_session,dte_channel,SS,$(VIEW_DAMAGE_DIR),$(VIEW_DAMAGE_VIEW))
 	@rm -f $(VIEW_DAMAGE_DIR)/absent.lib
 	$(call view_check_clean,$(VIEW_DAMAGE_DIR),$(VIEW_DAMAGE_VIEW))
-	@if grep -Fx "$(VIEW_DAMAGE_PIN)" $(VIEW_DAMAGE_DIR)/clean.pins; then \
-	  echo "view damage: $(VIEW_DAMAGE_PIN) fails in the undamaged view already, so the cases prove nothing"; exit 1; fi
+	@for pin in $(VIEW_DAMAGE_PIN) $(VIEW_DAMAGE_WRITE_PIN); do \
+	  if grep -Fx "$$pin" $(VIEW_DAMAGE_DIR)/clean.pins; then \
+	    echo "view damage: $$pin fails in the undamaged view already, so the cases prove nothing"; exit 1; fi; \
+	done
 	$(call view_damage_case,late_clock_to_output,--add 30,1,$(VIEW_DAMAGE_LINE))
 	$(call view_damage_pins,$(VIEW_DAMAGE_DIR),late_clock_to_output,$(VIEW_DAMAGE_PIN))
 	$(call view_damage_case,missing_arc,--drop,1,$(VIEW_DAMAGE_LINE): no view arc)
 	$(call view_damage_case,foreign_clock,--relate ring_clk,1,$(VIEW_DAMAGE_MOVED): no flat path)
 	$(call view_damage_case,foreign_group,--foreign-group internal_power,2,group internal_power in a timing group)
+	@$(VIEW_CHECK_PYTHON) $(VIEW_DAMAGE)/damage_view.py $(VIEW_DAMAGE_VIEW) $(VIEW_DAMAGE_DIR)/late_write_output.lib \
+	  --pin $(VIEW_DAMAGE_WRITE_PIN) --related core_clk --add 30
+	$(call view_check_expect,$(VIEW_DAMAGE_DIR),late_write_output,$(VIEW_DAMAGE_DIR)/late_write_output.lib,1,$(VIEW_DAMAGE_WRITE_LINE))
+	$(call view_damage_pins,$(VIEW_DAMAGE_DIR),late_write_output,$(VIEW_DAMAGE_WRITE_PIN))
 	$(call view_check_expect,$(VIEW_DAMAGE_DIR),absent_view,$(VIEW_DAMAGE_DIR)/absent.lib,2,cannot read the view)
 	@echo "view damage: every damaged view fails the check, as it must"
 
 # the block's SS view: the model as the writer gives it must fail, and only at pins that the views' script
 # corrects in it (edge arcs at a forwarded clock, input checks that the writer left too loose), and a forwarded
-# clock whose clock arc is late or missing at that pin alone
+# clock whose clock arc is late or missing at that pin alone. The forwarded clocks leave from the block's own
+# stages, so the partition's view has none
 BLOCK_DAMAGE_DIR = $(VIEW_CHECK_DIR)/damage_dte
 BLOCK_DAMAGE_VIEW = $(VIEW_CHECK_LIB_dte_SS)
 BLOCK_DAMAGE_MODEL = $(VIEW_CHECK_VIEWS_dte)/dte_ss_model.lib

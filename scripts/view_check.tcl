@@ -99,8 +99,8 @@ foreach clock [all_clocks] {
   set sources [lmap source [$clock sources] {get_full_name $source}]
   set origins {}
   if {[$clock is_generated]} {
-    # with the hierarchy linked, the fanin reaches into the partitions only when taken flat, and without that a
-    # forwarded clock that leaves through a partition finds no port behind it
+    # the block's forwarded clocks leave from its own stages; the fanin is taken flat so that, with the hierarchy
+    # linked, it still reaches the master's port whatever modules the stages stand in
     foreach pin [get_fanin -to [$clock sources] -startpoints_only -flat] {
       if {[$pin is_top_level_port] && [get_full_name $pin] ni $sources} {
         lappend origins [get_full_name $pin]
