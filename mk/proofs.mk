@@ -14,14 +14,15 @@ check-scan-mux-fails:
 	fi
 
 # the write lanes' multicycle paths rest on the bench's check that a lane changes with its clock's fall; the
-# check must fail on launch flops that take the other edge
+# check must fail on block launch flops that take the other edge
 LANE_BAD := $(BUILD)/lane_bad
 .PHONY: check-lane-assertion-fails
 check-lane-assertion-fails:
 	@mkdir -p $(LANE_BAD)
-	python3 tests/cases/write_lane_bad/launch_on_fall.py rtl/dte_write_launch.sv $(LANE_BAD)/dte_write_launch.sv
+	python3 tests/cases/write_lane_bad/launch_on_fall.py rtl/dte_lane_launch.sv $(LANE_BAD)/dte_lane_launch.sv
 	@files=$$(python3 -c 'import json; print(" ".join(json.load(open("designs/dte.json"))["files"]))' \
-	  | sed 's|rtl/dte_write_launch.sv|$(LANE_BAD)/dte_write_launch.sv|'); \
+	  | sed 's|rtl/dte_lane_launch.sv|$(LANE_BAD)/dte_lane_launch.sv|'); \
+	case " $$files " in *" $(LANE_BAD)/dte_lane_launch.sv "*) ;; *) echo "the design does not list rtl/dte_lane_launch.sv"; exit 1;; esac; \
 	if RTL_FILES="$$files" BENCH_OUT=$(LANE_BAD)/bench scripts/run_bench.sh verilator "+test=workload"; then \
 	  echo "the bench passed launch flops on the wrong edge"; exit 1; \
 	fi; \
