@@ -74,14 +74,16 @@ The bars are the specification's (Specification chapter, section Clocks) and the
      - ``scan_clk`` rising edge at SS and FF at every register and SRAM clock pin of both levels, counted from the edge at the ``scan_clk`` port
      - spread over all sinks 100 ps, the core clock's skew, at both corners
    * - ``timing_lanes.tcl``
-     - spread of each strobe at its lane's capture flops, and each write port's data minus its forwarded clock's falling edge at the pins, at SS and FF
-     - spread 25 ps, window ±60 ps at the block and ±50 ps at the partition
+     - spread of each strobe at its lane's capture flops, and at the block each write port's data minus its forwarded clock's falling edge at the pins, at SS and FF
+     - spread 25 ps, window ±60 ps
    * - ``timing_gray.tcl``
      - for each Gray write pointer bus, the latest arrival at any bit's first synchronizer stage ``D`` pin minus the earliest at any bit, and each bit's delay from its launch flop's clock pin to that pin, at SS and FF
      - skew 400 ps, delay 888.9 ps
    * - ``timing_slew.tcl``
      - slew at every pin of the clock networks and at the clock ports, in every mode and corner
      - the constraints' clock-path limit where they set one, otherwise Liberty's
+
+The block launches every write lane from its own flops and forwarded clock stages in the rows above the partitions, so the write half of the lane script runs at ``dte`` only. The partition's ``wr_dq`` and ``ca`` are registered outputs into those flops, held to the partition's output budget by the slack script. The lane script stops if the partition's constraints define a forwarded clock, and the judge refuses write rows from a partition's session. The block's launch flops are top registers on ``core_clk`` and count in the tree script's ``top`` group.
 
 A register counts as a ``core_clk`` sink only where ``core_clk`` is among the clocks at its clock pin. The timer's register search for a clock also returns the registers that the clock reaches only through a mux input held by case analysis. Flat, that is every register of both levels, the strobe and ring registers of the partitions included, whose arrivals are those of their own clocks (late arrivals of 121.2 to 133.8 ps at the strobe registers and 268.3 to 313.5 ps at the ring registers at SS). A partition pin's arrival is taken at the cell inputs right behind it (the pin buffer), and the partition's figure is its latest flop less that arrival. The clock gates of both levels form a group of their own, which counts in the latest sink and the spread but not in a partition's pin to flops figure. A clock gate is a sink where its output carries ``core_clk`` on. The top's five scan gates, which only ``scan_mode`` opens, pass nothing in the functional mode, where the constraints hold their outputs, so the report lists them apart with their arrivals (211.3 to 254.7 ps at SS in run 21) and leaves them out of the figures. A gate whose output is free counts, whatever its cell (Design review chapter, finding MG2). In the shift mode ``scan_en`` holds every clock gate open, so no gate gates ``scan_clk`` and all are listed apart, and ``scan_clk`` is held only to the spread, since the insertion bars are the core clock's. Every register of both levels takes ``scan_clk`` in that mode, the strobe and ring registers behind their own muxes included (Specification, section Clocks), and the script stops if a partition's ``scan_clk`` pin takes no rising edge. The partition timed alone is held to that figure and to the spread, since the other two bars are the block's. Spread is the latest minus the earliest late arrival. Data minus clock compares the latest data with the earliest clock, and the earliest data with the latest clock, with the clock path common to both credited and without the clock uncertainty, which the constraints' window also holds. The Gray pointer skew compares late with early arrivals and so carries the derates of both. Where the constraints set no clock-path limit, the slew script says so in its report and holds every pin to its own Liberty ``max_transition``, or else to its library's ``default_max_transition``, which is taken for input pins too. The sign-off command's own clock slew bound is not repeated here.
 
@@ -104,9 +106,9 @@ Running
    * - ``TOP_SPEF_SS``, ``TOP_SPEF_FF``
      - ``build/signoff/dte/parasitics/SS.spef``, ``FF.spef``
 
-Every session runs anew, so no figure outlives its inputs. A session whose input is missing stops before the timer starts and names the file. Sessions and reports go to ``build/signoff_timing/<level>``, with ``lanes.csv`` beside the lane report. The lane script of the level named by ``HAND_OFF_LEVEL`` (``dte`` by default) writes the Hand-off table chapter (``doc/hand_off_table.rst``). Targets of the form ``timing-<level>-<figure>`` run one script.
+Every session runs anew, so no figure outlives its inputs. A session whose input is missing stops before the timer starts and names the file. Sessions and reports go to ``build/signoff_timing/<level>``, with ``lanes.csv`` beside the lane report. The block's lane script writes the Hand-off table chapter (``doc/hand_off_table.rst``). The partition's sessions hold no write lanes, and the judge does not write the table from them. Targets of the form ``timing-<level>-<figure>`` run one script.
 
-``make check-signoff-timing-fails`` runs each script once on a bad input from ``tests/signoff_bad``, on the partition's files, and passes only if the script ends over its bar and its report holds the failure that the input's ``expected.txt`` names. The inputs whose names start with ``flat_`` change the flat shift-mode session of ``dte`` at SS instead, on the files of both levels, and pass only if the slack script does not pass and its report or the session's log holds the named failure. Those whose names start with ``top_`` change the functional session of ``dte`` at SS, or its shift-mode session where the name goes on with ``shift_``, and must fail the tree script.
+``make check-signoff-timing-fails`` runs each script once on a bad input from ``tests/signoff_bad``, on the partition's files, and passes only if the script ends over its bar and its report holds the failure that the input's ``expected.txt`` names. The inputs whose names start with ``flat_`` change the flat shift-mode session of ``dte`` at SS instead, on the files of both levels, and pass only if the slack script does not pass and its report or the session's log holds the named failure. Those whose names start with ``top_`` change the functional session of ``dte`` at SS, or its shift-mode session where the name goes on with ``shift_``, and must fail the tree script. Those whose names start with ``block_`` change the functional session of ``dte`` at SS and must fail the script that the rest of the name gives. The write lanes' bad input is one of these, since only the block has write lanes.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +123,8 @@ Every session runs anew, so no figure outlives its inputs. A session whose input
      - 150 ps on the clock wire of that flop
      - spread over 100 ps and partition pin to flops over 250 ps, with that flop as the latest sink and the 74 clock gates counted
    * - ``timing_lanes``
-     - 100 ps on the wire of ``wr_dq[20]``, and 40 ps on the clock wire of one lane 2 capture flop
-     - lane 1 outside its window, lane 2 strobe spread over 25 ps
+     - 40 ps on the clock wire of one lane 2 capture flop
+     - lane 2 strobe spread over 25 ps
    * - ``timing_gray``
      - 450 ps on the wire from lane 3's pointer bit 2 to its first stage
      - lane 3 skew over 400 ps
@@ -144,6 +146,9 @@ Every session runs anew, so no figure outlives its inputs. A session whose input
    * - ``top_shift_tree``
      - 150 ps on the scan clock wire from ``u_channel1``'s scan gate into the partition, in the block's shift-mode session
      - ``scan_clk`` spread over 100 ps, with a register of ``u_channel1`` as the latest sink
+   * - ``block_lanes``
+     - 100 ps on the wire from the block's port driver to ``ch1_wr_dq[20]``, in the block's functional session
+     - ``ch1_lane1`` outside its window
 
 Results
 -------

@@ -39,7 +39,7 @@ Models
 Core dies
 ~~~~~~~~~
 
-Each die holds a sparse memory of 72-bit beats. A beat that was never written holds a word derived from the seed and its address, with clean check bits. Commands are taken from ``ca`` on each rising edge of ``wr_clk[0]`` after the first ``core_clk`` edge, and executed in bus order. The edge at time 0 is ignored, since a random start state can show on ``ca`` until the first core edge takes the reset. A READ returns the line's 8 beats on all four lanes, beat ``i`` with its raw strobe rising ``tRL + i`` cycles after the command plus the channel's strobe phase (``tRL`` is the ring's ``trl`` taken to the nearest of 8 and 16), and the data changes with the raw strobe. The raw strobe of lane ``l`` passes one ``dte_strobe_trim``, coded from ``ch<c>_rd_trim``, to ``ch<c>_rd_dqs[l]``. A WRITE's beats are sampled per lane on the rising edge of ``wr_clk[l]`` in the 8 cycles after the command. The die also checks that each lane's data, and ``ca`` with lane 0, holds from the rise of the lane's forwarded clock to its next fall, so that it changes only with the fall, as the constraints' multicycle paths on these ports assume. A READ sees every WRITE issued before it, including beats still on their way, and no WRITE issued after it.
+Each die holds a sparse memory of 72-bit beats. A beat that was never written holds a word derived from the seed and its address, with clean check bits. Commands are taken from ``ca`` on each rising edge of ``wr_clk[0]`` after the first ``core_clk`` edge, and executed in bus order. The edge at time 0 is ignored, since a random start state can show on ``ca`` until the first core edge takes the reset. A READ returns the line's 8 beats on all four lanes, beat ``i`` with its raw strobe rising ``tRL + i`` cycles after the command plus the channel's strobe phase (``tRL`` is the ring's ``trl`` taken to the nearest of 8 and 16), and the data changes with the raw strobe. The raw strobe of lane ``l`` passes one ``dte_strobe_trim``, coded from ``ch<c>_rd_trim``, to ``ch<c>_rd_dqs[l]``. A WRITE's beats are sampled per lane on the rising edge of ``wr_clk[l]`` in the 8 cycles after the command. The die also checks that each lane's data, and ``ca`` with lane 0, holds from the rise of the lane's forwarded clock to its next fall, so that it changes only with the fall, as the constraints' multicycle paths on these ports assume. The lanes leave from the block's own launch flops (``dte_lane_launch``), and ``make check-lane-assertion-fails`` shows this check failing when those flops take the falling edge. A READ sees every WRITE issued before it, including beats still on their way, and no WRITE issued after it.
 
 A die fails the run when two READs or two WRITEs are fewer than 8 cycles apart, a lane misses a beat of a WRITE, a written beat carries check bits that are neither its own nor the poison pattern, ``ca`` holds command 3 or is unknown outside a reset, or a lane's trim code changes less than ``trl + 12`` cycles after a READ command.
 
