@@ -10,7 +10,6 @@ module channel_smoke_tb;
   logic [3:0]  rd_dqs;
   logic [19:0] rd_trim;
   logic [71:0] wr_dq;
-  logic [3:0]  wr_clk;
   logic [24:0] ca;
   logic        req_host_valid;
   logic        req_host_ready;

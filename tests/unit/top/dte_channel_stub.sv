@@ -4,7 +4,6 @@ module dte_channel_stub (
   input  logic [3:0]  rd_dqs,
   output logic [19:0] rd_trim,
   output logic [71:0] wr_dq,
-  output logic [3:0]  wr_clk,
   output logic [24:0] ca,
   input  logic        req_host_valid,
   output logic        req_host_ready,
@@ -60,7 +59,6 @@ module dte_channel_stub (
 
   assign rd_trim = '0;
   assign wr_dq = '0;
-  assign wr_clk = '0;
   assign ca = '0;
   assign scan_out = '0;
 
