@@ -1,6 +1,6 @@
 import sys
 
-# deliberate test bug: the top's write lane launch flops take the falling core edge, half a cycle off their clock
+# deliberate test bug: the block's write lane launch flops take the falling core edge, half a cycle off their clock
 source, target = sys.argv[1:3]
 text = open(source).read()
 pattern = "always_ff @(posedge clk) begin\n    wr_dq <= partition_dq;"
