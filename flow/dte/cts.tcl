@@ -364,6 +364,48 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the partitions' scan clock pins within a few picoseconds of each other
+# in the shift mode each partition's registers follow its own scan clock gate, and the gates of the outer
+# partitions sit further from the mux, so an early pin gets delay cells between its gate and the pin; the gates
+# are opened here by case analysis only to read their arrivals in this session
+set gate_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" g_partition_scan_gate*] -filter "direction == output"]
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" g_partition_scan_gate*] -filter "name == SE"]
+unset_case_analysis $gate_outputs
+set_case_analysis 1 $gate_enables
+for {set round 0} {$round < 4} {incr round} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set pins [get_pins u_channel*/scan_clk]
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+  set added 0
+  foreach pin $pins {
+    set gap [expr {$latest - [get_property $pin arrival_max_rise]}]
+    if {$gap <= $partition_pin_tolerance} {
+      continue
+    }
+    set iterm [[$block findInst [get_full_name [get_property $pin instance]]] findITerm scan_clk]
+    set label [string map {/ _} [get_full_name $pin]]_delay$round
+    set net [odb::dbNet_create $block $label]
+    $net setSigType CLOCK
+    set cell [odb::dbInst_create $block $delay_cell ${label}_cell]
+    [$cell findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$cell findITerm Y] connect $net
+    lassign [$iterm getAvgXY] -> x y
+    $cell setLocation $x [expr {$y - round(($partition_halo + 0.3) * $dbu)}]
+    $cell setPlacementStatus PLACED
+    puts [format "partition scan clock pin: %s %.1f ps early, delay cell %s" [get_full_name $pin] $gap [$cell getName]]
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  detailed_placement
+}
+unset_case_analysis $gate_enables
+set_case_analysis 0 $gate_outputs
+
 proc mean_late_arrival {pins} {
   set values [lmap pin $pins {get_property $pin arrival_max_rise}]
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}

@@ -69,8 +69,9 @@ set clock_max_slew 45
 set clock_cluster_size 64
 # insertion inside a partition from its clock pin, late and early, at SS and at FF, from its routed clock report
 set partition_insertion_ss {234 209}
-# mean late insertion from a partition's clock pin to its core flops at SS, from its routed clock report
-set partition_mean_insertion 223
+# mean late insertion from a partition's clock pin to its core flops at SS, from its routed clock report, less
+# the 9 ps by which the tree stage's estimate reads the partitions' pins later than the extracted layout (run 30)
+set partition_mean_insertion 215
 # delay stages allowed ahead of the top's own clock root, and the delay that one adds at SS
 set clock_balance_stages 4
 # the partitions' clock pins are held this close at SS, with delay cells of this kind
@@ -110,7 +111,9 @@ set design_slew_margin 10
 set scan_wire_length 80
 set cts_hold_margin 0
 set cts_hold_buffer_percent 40
-set shift_hold_margin 15
+# the flat mean scan clock arrival, which the partitions' registers set, lies behind the top's own, and with 15 ps
+# the top ring's port inputs missed shift-mode hold flat by up to 20 ps at FF (run 30)
+set shift_hold_margin 30
 # with scan_clk buffered the shift-mode hold at the synchronizers and resets is some 40 to 70 ps, which their
 # functional bounds leave room for
 set shift_hold_off_chain 1
