@@ -365,26 +365,25 @@ foreach inst [$block getInsts] {
 }
 
 # the partitions' scan clock pins within a few picoseconds of each other
-# in the shift mode each partition's registers follow its own scan clock gate, and the gates of the outer
-# partitions sit further from the mux, so an early pin gets delay cells between its gate and the pin; the gates
-# are opened here by case analysis only to read their arrivals in this session
+# in the shift mode each partition's registers follow its own scan clock gate, and the gates sit at different
+# depths of the tree, so an early pin gets a chain of delay cells between its gate and the pin, as many as its
+# gap to the latest pin takes; one pass, since a cell added to the latest pin's neighbours moves it too
+# the gates are opened here by case analysis only to read their arrivals in this session
 set gate_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" g_partition_scan_gate*] -filter "direction == output"]
 set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" g_partition_scan_gate*] -filter "name == SE"]
 unset_case_analysis $gate_outputs
 set_case_analysis 1 $gate_enables
-for {set round 0} {$round < 4} {incr round} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set pins [get_pins u_channel*/scan_clk]
-  set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
-  set added 0
-  foreach pin $pins {
-    set gap [expr {$latest - [get_property $pin arrival_max_rise]}]
-    if {$gap <= $partition_pin_tolerance} {
-      continue
-    }
-    set iterm [[$block findInst [get_full_name [get_property $pin instance]]] findITerm scan_clk]
-    set label [string map {/ _} [get_full_name $pin]]_delay$round
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set pins [get_pins u_channel*/scan_clk]
+set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+foreach pin $pins {
+  set gap [expr {$latest - [get_property $pin arrival_max_rise]}]
+  set cells [expr {round($gap / $partition_scan_pin_step)}]
+  set iterm [[$block findInst [get_full_name [get_property $pin instance]]] findITerm scan_clk]
+  lassign [$iterm getAvgXY] -> x y
+  for {set stage 0} {$stage < $cells} {incr stage} {
+    set label [string map {/ _} [get_full_name $pin]]_delay$stage
     set net [odb::dbNet_create $block $label]
     $net setSigType CLOCK
     set cell [odb::dbInst_create $block $delay_cell ${label}_cell]
@@ -392,16 +391,16 @@ for {set round 0} {$round < 4} {incr round} {
     $iterm disconnect
     $iterm connect $net
     [$cell findITerm Y] connect $net
-    lassign [$iterm getAvgXY] -> x y
-    $cell setLocation $x [expr {$y - round(($partition_halo + 0.3) * $dbu)}]
+    $cell setLocation $x [expr {$y - round(($partition_halo + 0.3 + 0.27 * $stage) * $dbu)}]
     $cell setPlacementStatus PLACED
-    puts [format "partition scan clock pin: %s %.1f ps early, delay cell %s" [get_full_name $pin] $gap [$cell getName]]
-    incr added
   }
-  if {!$added} {
-    break
-  }
-  detailed_placement
+  puts [format "partition scan clock pin: %s %.1f ps early, %d delay cells" [get_full_name $pin] $gap $cells]
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach pin [get_pins u_channel*/scan_clk] {
+  puts [format "partition scan clock pin: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 unset_case_analysis $gate_enables
 set_case_analysis 0 $gate_outputs

@@ -77,6 +77,8 @@ set clock_balance_stages 4
 # the partitions' clock pins are held this close at SS, with delay cells of this kind
 set partition_pin_tolerance 6
 set partition_pin_delay_cell BUFx4f_ASAP7_75t_SL
+# what one of those cells adds to a partition's scan clock pin at SS (tree stage of run 30)
+set partition_scan_pin_step 16
 set clock_balance_step 25
 set partition_insertion_ff {159 139}
 # in the shift mode a partition's mean insertion from its scan clock pin exceeds the functional one from its core
