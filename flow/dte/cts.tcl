@@ -451,8 +451,8 @@ while {1} {
 }
 
 # the top's registers as late as the partitions' on average
-# a partition adds more insertion than the top's own tree, so buffers go ahead of the root until the means meet
-# within half a buffer's delay
+# a partition adds more insertion than the top's own tree, so buffers go ahead of the root until the means meet,
+# the last ones smaller, within half the smaller one's delay
 set top_flops [get_pins $top_flop_pins]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -462,13 +462,14 @@ for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
   set top_mean [mean_late_arrival $top_flops]
   set step [expr {$partition_target - $top_mean}]
   puts [format "clock balance: top flops %.1f ps, partition flops about %.1f ps" $top_mean $partition_target]
-  if {$step < $clock_balance_step / 2.0} {
+  if {$step < $partition_scan_pin_step / 2.0} {
     break
   }
+  set master [expr {$step > 1.5 * $clock_balance_step ? $delay_master : $delay_cell}]
   set root_input [$top_root findITerm A]
   set net [odb::dbNet_create $block core_clock_top_delay$stage]
   $net setSigType CLOCK
-  set delay [odb::dbInst_create $block $delay_master core_clock_top_delay_buffer$stage]
+  set delay [odb::dbInst_create $block $master core_clock_top_delay_buffer$stage]
   [$delay findITerm A] connect [$root_input getNet]
   $root_input disconnect
   $root_input connect $net
@@ -495,6 +496,17 @@ foreach inst [$block getInsts] {
 set port_rows_bottom [expr {$strip_top / double($dbu) + $partition_halo}]
 set die_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
 set lane_flop_pins {}
+
+# one root buffer for the four branches, so that they load the top's root net as one more cell
+set lane_root [odb::dbInst_create $block $branch_master lane_root]
+set lane_root_net [odb::dbNet_create $block lane_root]
+$lane_root_net setSigType CLOCK
+[$lane_root findITerm A] connect [[$top_root findITerm A] getNet]
+[$lane_root findITerm Y] connect $lane_root_net
+lassign [$top_root getLocation] x y
+$lane_root setLocation $x $y
+$lane_root setPlacementStatus PLACED
+set_dont_touch [get_cells lane_root]
 for {set channel 0} {$channel < 4} {incr channel} {
   set partition [[$block findInst u_channel$channel] getBBox]
   set centre [expr {([$partition xMin] + [$partition xMax]) / 2.0 / $dbu}]
@@ -505,7 +517,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
   foreach net [list $south_net $north_net] {
     $net setSigType CLOCK
   }
-  [$south findITerm A] connect [[$top_root findITerm A] getNet]
+  [$south findITerm A] connect $lane_root_net
   [$south findITerm Y] connect $south_net
   [$north findITerm A] connect $south_net
   [$north findITerm Y] connect $north_net
@@ -574,6 +586,7 @@ estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set top_mean [mean_late_arrival $top_flops]
+puts [format "lane branches hung on the top's root: top flops %.1f ps" $top_mean]
 for {set channel 0} {$channel < 4} {incr channel} {
   set south [$block findInst lane_branch${channel}_south]
   set pins [get_pins [dict get $lane_flop_pins $channel]]
@@ -581,14 +594,16 @@ for {set channel 0} {$channel < 4} {incr channel} {
     set lane_mean [mean_late_arrival $pins]
     puts [format "lane branch %d: launch flops %.1f ps, top flops %.1f ps, aim %.1f ps" $channel $lane_mean $top_mean \
       [expr {$top_mean + $lane_lag}]]
-    if {$top_mean + $lane_lag - $lane_mean < $clock_balance_step / 2.0} {
+    set step [expr {$top_mean + $lane_lag - $lane_mean}]
+    if {$step < $partition_scan_pin_step / 2.0} {
       break
     }
+    set master [expr {$step > 1.5 * $clock_balance_step ? $delay_master : $delay_cell}]
     $south setDoNotTouch 0
     set input [$south findITerm A]
     set net [odb::dbNet_create $block lane_branch${channel}_delay$stage]
     $net setSigType CLOCK
-    set delay [odb::dbInst_create $block $delay_master lane_branch${channel}_delay_buffer$stage]
+    set delay [odb::dbInst_create $block $master lane_branch${channel}_delay_buffer$stage]
     [$delay findITerm A] connect [$input getNet]
     $input disconnect
     $input connect $net

@@ -73,7 +73,7 @@ set partition_insertion_ss {234 209}
 # the 9 ps by which the tree stage's estimate reads the partitions' pins later than the extracted layout (run 30)
 set partition_mean_insertion 215
 # delay stages allowed ahead of the top's own clock root, and the delay that one adds at SS
-set clock_balance_stages 4
+set clock_balance_stages 6
 # the partitions' clock pins are held this close at SS, with delay cells of this kind
 set partition_pin_tolerance 6
 set partition_pin_delay_cell BUFx4f_ASAP7_75t_SL
