@@ -457,6 +457,7 @@ set top_flops [get_pins $top_flop_pins]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set partition_target [expr {[mean_late_arrival [get_pins u_channel*/core_clk]] + $partition_mean_insertion}]
+set top_source [[$top_root findITerm A] getNet]
 set delay_master [[ord::get_db] findMaster $clock_root_buffer]
 for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
   set top_mean [mean_late_arrival $top_flops]
@@ -482,7 +483,7 @@ for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
 }
 
 # write lane branches
-# each partition's lanes take a branch of their own from the top's root: a buffer in the strip below the partition,
+# each partition's lanes take a branch of their own from the top's tree: a buffer in the strip below the partition,
 # a wire north over it, a buffer in the port rows and a leaf for each lane, which clocks the lane's flops and drives
 # its forwarded clock's stages, so data and clock part only after that leaf
 set branch_master [[ord::get_db] findMaster $lane_branch_buffer]
@@ -497,11 +498,12 @@ set port_rows_bottom [expr {$strip_top / double($dbu) + $partition_halo}]
 set die_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
 set lane_flop_pins {}
 
-# one root buffer for the four branches, so that they load the top's root net as one more cell
+# one root buffer for the four branches, ahead of the top's delay buffers, since the branches' own insertion is
+# some 40 ps more than the top's root buffer
 set lane_root [odb::dbInst_create $block $branch_master lane_root]
 set lane_root_net [odb::dbNet_create $block lane_root]
 $lane_root_net setSigType CLOCK
-[$lane_root findITerm A] connect [[$top_root findITerm A] getNet]
+[$lane_root findITerm A] connect $top_source
 [$lane_root findITerm Y] connect $lane_root_net
 lassign [$top_root getLocation] x y
 $lane_root setLocation $x $y
@@ -586,7 +588,7 @@ estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set top_mean [mean_late_arrival $top_flops]
-puts [format "lane branches hung on the top's root: top flops %.1f ps" $top_mean]
+puts [format "lane branches hung ahead of the top's delay buffers: top flops %.1f ps" $top_mean]
 for {set channel 0} {$channel < 4} {incr channel} {
   set south [$block findInst lane_branch${channel}_south]
   set pins [get_pins [dict get $lane_flop_pins $channel]]
