@@ -366,41 +366,71 @@ foreach inst [$block getInsts] {
 
 # the partitions' scan clock pins within a few picoseconds of each other
 # in the shift mode each partition's registers follow its own scan clock gate, and the gates sit at different
-# depths of the tree, so an early pin gets a chain of delay cells between its gate and the pin, as many as its
-# gap to the latest pin takes; one pass, since a cell added to the latest pin's neighbours moves it too
+# depths of the tree, so an early pin gets a chain of delay cells between its gate and the pin: first as many
+# whole cells as fit in its gap to the latest pin, then one more, or a slower flavor of the last, for the rest
 # the gates are opened here by case analysis only to read their arrivals in this session
 set gate_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" g_partition_scan_gate*] -filter "direction == output"]
 set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" g_partition_scan_gate*] -filter "name == SE"]
 unset_case_analysis $gate_outputs
 set_case_analysis 1 $gate_enables
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set pins [get_pins u_channel*/scan_clk]
-set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
-foreach pin $pins {
-  set gap [expr {$latest - [get_property $pin arrival_max_rise]}]
-  set cells [expr {round($gap / $partition_scan_pin_step)}]
-  set iterm [[$block findInst [get_full_name [get_property $pin instance]]] findITerm scan_clk]
-  lassign [$iterm getAvgXY] -> x y
-  for {set stage 0} {$stage < $cells} {incr stage} {
-    set label [string map {/ _} [get_full_name $pin]]_delay$stage
-    set net [odb::dbNet_create $block $label]
-    $net setSigType CLOCK
-    set cell [odb::dbInst_create $block $delay_cell ${label}_cell]
-    [$cell findITerm A] connect [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    [$cell findITerm Y] connect $net
-    $cell setLocation $x [expr {$y - round(($partition_halo + 0.3 + 0.27 * $stage) * $dbu)}]
-    $cell setPlacementStatus PLACED
+
+proc scan_pin_gaps {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set pins [get_pins u_channel*/scan_clk]
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+  set gaps {}
+  foreach pin $pins {
+    dict set gaps [get_full_name [get_property $pin instance]] [expr {$latest - [get_property $pin arrival_max_rise]}]
   }
-  puts [format "partition scan clock pin: %s %.1f ps early, %d delay cells" [get_full_name $pin] $gap $cells]
+  return $gaps
+}
+
+proc add_scan_pin_cell {partition stage} {
+  global block delay_cell dbu partition_halo
+  set iterm [[$block findInst $partition] findITerm scan_clk]
+  lassign [$iterm getAvgXY] -> x y
+  set label ${partition}_scan_clk_delay$stage
+  set net [odb::dbNet_create $block $label]
+  $net setSigType CLOCK
+  set cell [odb::dbInst_create $block $delay_cell ${label}_cell]
+  [$cell findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$cell findITerm Y] connect $net
+  $cell setLocation $x [expr {$y - round(($partition_halo + 0.3 + 0.27 * $stage) * $dbu)}]
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+set scan_pin_cells {}
+dict for {partition gap} [scan_pin_gaps] {
+  set count [expr {int(floor($gap / $partition_scan_pin_step))}]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    dict lappend scan_pin_cells $partition [add_scan_pin_cell $partition $stage]
+  }
+  puts [format "partition scan clock pin: %s %.1f ps early, %d delay cells" $partition $gap $count]
 }
 detailed_placement
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-foreach pin [get_pins u_channel*/scan_clk] {
-  puts [format "partition scan clock pin: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+dict for {partition gap} [scan_pin_gaps] {
+  set cells [expr {[dict exists $scan_pin_cells $partition] ? [dict get $scan_pin_cells $partition] : {}}]
+  if {$gap >= 0.75 * $partition_scan_pin_step} {
+    add_scan_pin_cell $partition [llength $cells]
+    set change "one more cell"
+  } elseif {$gap >= $partition_pin_tolerance / 2.0 && [llength $cells]} {
+    set flavor [expr {$gap >= $partition_pin_tolerance ? "_75t_R" : "_75t_L"}]
+    set cell [lindex $cells end]
+    regsub {_75t_(R|L|SL)$} [[$cell getMaster] getName] $flavor slower
+    $cell swapMaster [[ord::get_db] findMaster $slower]
+    set change "last cell taken to $slower"
+  } else {
+    set change "kept"
+  }
+  puts [format "partition scan clock pin: %s %.1f ps early after the whole cells, %s" $partition $gap $change]
+}
+detailed_placement
+dict for {partition gap} [scan_pin_gaps] {
+  puts [format "partition scan clock pin: %s %.1f ps early" $partition $gap]
 }
 unset_case_analysis $gate_enables
 set_case_analysis 0 $gate_outputs
@@ -481,6 +511,24 @@ for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# scan clock across the levels
+# in the shift mode the top's ring registers, a root of their own behind the ring's scan gate, lay 38 ps ahead of
+# the top's core registers, and the partitions' registers some 60 ps behind them (run 22); with its clock taken
+# behind the top's root the ring's scan gate, which is shut in the functional mode, brings the ring level with the
+# top's core registers, and it is moved here, ahead of the shift-mode hold repair, which then sees the ring as it is
+set ring_gate NULL
+foreach inst [$block getInsts] {
+  if {[string match *u_ring_scan_gate* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    set ring_gate $inst
+  }
+}
+if {$ring_gate eq "NULL"} {
+  error "clock tree: no ring scan gate"
+}
+set ring_clock [$ring_gate findITerm CLK]
+$ring_clock disconnect
+$ring_clock connect [[$top_root findITerm Y] getNet]
 
 # write lane branches
 # each partition's lanes take a branch of their own from the top's tree: a buffer in the strip below the partition,

@@ -130,33 +130,9 @@ if {$swapped != [llength [get_ports scan_in*]]} {
   error "ECO: $swapped scan input port cells swapped, not [llength [get_ports scan_in*]]"
 }
 
-# scan clock across the levels
-# in the shift mode the top's ring registers, a root of their own behind the ring's scan gate, lay 38 ps ahead of
-# the top's core registers, and the partitions' registers some 60 ps behind them: scan_clk spread 134.9 ps over the
-# registers of both levels at SS. With its clock taken behind the top's root the ring's scan gate, which is shut in
-# the functional mode, brings the ring level with the top's core registers
-set top_clock [$block findNet core_clock_top]
-set ring_gate NULL
-foreach inst [$block getInsts] {
-  if {[string match *u_ring_scan_gate* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
-    set ring_gate $inst
-  }
-}
-if {$top_clock eq "NULL" || $ring_gate eq "NULL"} {
-  error "ECO: top root net $top_clock, ring scan gate $ring_gate"
-}
-set ring_clock [$ring_gate findITerm CLK]
-set ring_old_clock [$ring_clock getNet]
-$ring_clock disconnect
-$ring_clock connect $top_clock
 global_route -start_incremental
 detailed_placement
 set moved [destroy_changed_wires $before]
-foreach net [list $ring_old_clock $top_clock] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 global_route -end_incremental
 set violations [route_clean $flow_results/reports/5_3_eco_drc.rpt $route_calls]
 if {$violations} {
@@ -164,7 +140,7 @@ if {$violations} {
   error "ECO: $violations routing violations left after the scan port cells"
 }
 extract_layout
-report_slack "scan port cells and the ring's scan gate, $moved cells changed"
+report_slack "scan port cells, $moved cells changed"
 
 # each round's layout is kept, and the stage goes on from the best, since a round can lose what the last one won
 # (-7.8 to -62.4 ps once, on buffers whose new wires came out long)

@@ -101,8 +101,10 @@ set lane_buffer BUFx3_ASAP7_75t_SL
 # in the shift mode a lane output's hold counts from the mean scan clock arrival, which the partitions' registers
 # set flat, so every lane output, data and forwarded clock alike, takes a delay cell ahead of its driver
 set lane_delay_cell HB3xp67_ASAP7_75t_R
-# the lane branches are set this far behind the top's registers at SS, towards the partitions' shift-mode arrival
-set lane_lag 10
+# the lane branches are aimed this far behind the top's registers at SS in the tree stage's estimate, which reads
+# their long wires over the partitions 32 to 36 ps slower than the extracted layout (run 30), so that flat they
+# stand about 10 ps behind the top's registers, towards the partitions' shift-mode arrival
+set lane_lag 45
 set lane_leaf_buffer BUFx24_ASAP7_75t_SL
 set lane_branch_buffer BUFx24_ASAP7_75t_SL
 set lane_tap BUFx2_ASAP7_75t_R
