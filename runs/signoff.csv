@@ -17,17 +17,16 @@ dte,timed_endpoints,30520
 dte,wire_length_um,437955
 dte_channel,bench_cycles_per_tile,16
 dte_channel,bench_read_latency_cycles,6.98
-dte_channel,cell_area_um2,6273.51
+dte_channel,cell_area_um2,6276.35
 dte_channel,core_area_um2,8759.37
 dte_channel,die_area_um2,9170.06
-dte_channel,excepted_endpoints,10796
-dte_channel,exceptions,24
-dte_channel,hold_slack_ns,0.010542
+dte_channel,excepted_endpoints,10602
+dte_channel,exceptions,22
+dte_channel,hold_slack_ns,0.013548
 dte_channel,max_delays_ns,1.8222
-dte_channel,multicycles,-1
 dte_channel,period_ns,0.8889
-dte_channel,power_mw,6.84309
-dte_channel,setup_slack_ns,0.012218
-dte_channel,synth_cells,24157
-dte_channel,timed_endpoints,44764
-dte_channel,wire_length_um,216416
+dte_channel,power_mw,5.74155
+dte_channel,setup_slack_ns,0.052164
+dte_channel,synth_cells,24123
+dte_channel,timed_endpoints,44760
+dte_channel,wire_length_um,218891
