@@ -18,7 +18,7 @@ The block and its partition are constrained in two modes, each in its own file. 
 
 In the functional mode ``scan_mode`` and ``scan_en`` are held at 0 by case analysis. In the shift mode both are held at 1, every clock mux selects ``scan_clk``, and only ``scan_clk`` is defined at the ports. The synthesis and the layout flow use the functional files, and the layout flow repairs hold in the shift mode with the shift files after the clock tree is built.
 
-In the partition's shift mode the functional clock ports (``core_clk``, ``rd_dqs``, ``ring_clk``) are also held at 0. With ``scan_mode`` at 1 they have no effect at the clock muxes, but the synthesized muxes keep a consensus term whose timing arcs would otherwise pass a functional clock port on to the forwarded write clocks as data. The top holds ``core_clk`` at 0 in the same way, but not ``ring_clk`` or the strobes, because copies of ``scan_clk`` start at the partition pins behind them (see Partitions in the shift mode).
+In the partition's shift mode the functional clock ports (``core_clk``, ``rd_dqs``, ``ring_clk``) are also held at 0. With ``scan_mode`` at 1 they have no effect at the clock muxes, but the synthesized muxes keep a consensus term whose timing arcs would otherwise pass a functional clock port on as data. The top holds ``core_clk`` at 0 in the same way, but not ``ring_clk`` or the strobes, because copies of ``scan_clk`` start at the partition pins behind them (see Partitions in the shift mode).
 
 Clocks
 ------
@@ -39,8 +39,8 @@ Clocks
      - port ``ch<c>_rd_dqs[l]``, ``rd_dqs[l]``
      - 888.9
    * - ``ch<c>_wr_clk<l>``
-     - ``wr_clk<l>``
-     - generated on port ``ch<c>_wr_clk[l]``, ``wr_clk[l]`` from ``core_clk``, inverted
+     - none
+     - generated on port ``ch<c>_wr_clk[l]`` from ``core_clk``, inverted
      - 888.9
    * - ``ring_clk``
      - ``ring_clk``
@@ -53,7 +53,7 @@ Clocks
 
 Every clock has an uncertainty of 25 ps for setup and 10 ps for hold. Cell and net delays are derated by 5%, early and late. The ``fakeregfile_128x64`` macros have a typical view only, so their cell delays are derated by 10%, and timing into and out of them is an estimate. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF.
 
-In the shift mode the forwarded write clocks carry the inverted ``scan_clk`` and are timed as outputs against ``scan_clk``, because a clock generated there would take the 888.9 ps period limit.
+The forwarded write clocks leave from the top's own stages (Write lanes launched at the top), so the partition has no generated clock. In the shift mode they carry the inverted ``scan_clk`` and are timed as outputs against ``scan_clk``, because a clock generated there would take the 888.9 ps period limit.
 
 Partitions in the shift mode
 ----------------------------
@@ -137,11 +137,11 @@ The partition's budgets are derived from the block's and are listed in ``signoff
      - rising edge of ``rd_dqs<l>`` at the pin
      - 190
      - 698.9
-   * - ``wr_dq``, lane l, and ``ca`` (lane 0)
+   * - ``wr_dq``, ``ca``
      - func
-     - falling edge of ``wr_clk<l>`` at the pin
-     - 50
-     - -50
+     - ``core_clk``
+     - -40
+     - 355.6
    * - ``tile_out_ready``
      - func
      - ``core_clk``
@@ -183,7 +183,9 @@ The partition's budgets are derived from the block's and are listed in ``signoff
      - 0
      - 2500
 
-The partition's north edge lies 2.16 um below the block's north edge, so a TSV lane runs from the block pin to the partition pin over a few microns of top wiring, through the top's port cells (Floorplan and power grid chapter, section Ports). The top keeps 10 ps for the difference between the data and the clock of one lane on that wiring and those cells, and the partition takes the rest of the block's window: 190 to 698.9 ps for read data and ±50 ps for write data. The trim codes leave the partition on the same edge and take the block's 355 ps plus 25 ps, which covers the top wiring and the offset between the two levels' mean core clock arrivals.
+The partition's north edge lies 3.51 um below the block's north edge, so a read lane runs from the block pin to the partition pin over a few microns of top wiring, through one port cell of the top (Floorplan and power grid chapter, section Ports). The top keeps 10 ps for the difference between the data and the strobe of one lane on that wiring and that cell, and the partition takes the rest of the block's window, 190 to 698.9 ps. The trim codes leave the partition on the same edge and take the block's 355 ps plus 25 ps, which covers the top wiring and the offset between the two levels' mean core clock arrivals.
+
+The write data and command bits leave the partition from registers into the top's launch flops right above it, one cycle ahead of the pins (Write lanes launched at the top). They take the south ports' 355.6 ps as their maximum, which the few microns to the launch flops leave nearly unused, and a minimum of -40 ps, derived there.
 
 The south ports run between flops in the partition and flops of the top beside it. The period is split with 40% outside the partition (0.4 × 888.9 = 355.6 ps) and 533.3 ps inside, since the partition's logic behind the port is the deeper side. The asynchronous resets get the same inside share as a maximum delay. The top's side of such a path is its logic and the strip's wiring, from the partitions' south edge to flops that the placer keeps within about 60 um of them; flat across the levels these paths met their shares with the partitions' views corrected (run 15), and the trim codes, whose ports stand right above their partition pins with one port cell between, need only their 25 ps.
 
@@ -193,12 +195,12 @@ The ring runs from segment to segment, flop to flop, on ``ring_clk``. The block'
 
 In the shift mode every partition port is timed at 2500 ps, half the scan period. This is the block's 2000 ps plus 500 ps for the top wiring between the west edge and the partition, and it splits flop-to-flop paths between the levels evenly.
 
-Write lanes through the partition's views
------------------------------------------
+Write lanes launched at the top
+-------------------------------
 
-The launch flops of a write lane and its forwarded clock hang on one leaf buffer of the partition's clock tree, so the lane's data and clock share the clock path from the ``core_clk`` pin to that leaf and part only at its output. Flat timing credits the shared path by clock reconvergence pessimism removal. The partition's view has one arc from ``core_clk`` to each ``wr_dq`` and ``ca`` pin and another to each ``wr_clk`` pin, and the top's timer cannot see that the two arcs share a path. It takes the shared path late for one arc and early for the other.
+Every write data and command bit leaves the block from a launch flop of the top, and each lane's forwarded clock from the same leaf of the top's clock tree that clocks the lane's flops. The lane's data and clock therefore share the clock path from ``core_clk`` to that leaf and part only at its output, and the top's own timer credits the shared path by clock reconvergence pessimism removal.
 
-The credit lost through the view, K, is the late minus the early arrival at the lane's leaf, as the timer computes them on the extracted partition. It is lost once in the setup check and once in the hold check of every bit. The 5% derates alone account for 0.1 × C of a shared path of C, about 21 ps at SS and 15 ps at FF. The early and late arcs of the clock mux and the slews on the long clock wires add about as much again. The view's arcs hold the partition's delays without its derates, and the top applies its own 5% to them, so the top loses the whole credit.
+Until release 1.3 the launch flops and the forwarded clock stages stood in the partition, and the top timed them through the partition's Liberty view. A view has one arc from ``core_clk`` to each ``wr_dq`` and ``ca`` pin and another to each ``wr_clk`` pin, and the top's timer takes the shared path late for one arc and early for the other. The credit lost, K, is the late minus the early arrival at the lane's leaf. It is lost once in the setup check and once in the hold check of every bit. The 5% derates alone account for 0.1 × C of a shared path of C, and the mux's early and late arcs and the slews on the long clock wires add about as much again.
 
 .. list-table::
    :header-rows: 1
@@ -208,32 +210,40 @@ The credit lost through the view, K, is the late minus the early arrival at the 
      - early arrival at the lane's leaf, ps
      - late arrival at the lane's leaf, ps
      - K, ps
-   * - leaves in the core tree (run 11)
+   * - leaves in the partition's core tree (run 11)
      - SS
      - 188.2 to 197.2
      - 231.5 to 241.4
      - 43.3 to 45.3
-   * - leaves in the core tree (run 11)
+   * - leaves in the partition's core tree (run 11)
      - FF
      - 135.9 to 141.4
      - 166.2 to 172.2
      - 30.3 to 31.3
-   * - leaves on the lane trunk (run 18)
+   * - leaves on the partition's lane trunk (run 18)
      - SS
      - 188.1 to 191.3
      - 223.2 to 227.5
      - 35.1 to 36.2
-   * - leaves on the lane trunk (run 18)
+   * - leaves on the partition's lane trunk (run 18)
      - FF
      - 130.1 to 132.5
      - 153.4 to 156.5
      - 23.3 to 24.0
 
-The top leaves ±50 ps of its ±60 ps window to the partition. After the clock uncertainty of 25 ps for setup and 10 ps for hold, the latest data may follow the earliest clock by at most 25 ps and the earliest data may lead the latest clock by at most 40 ps, so a lane is centred at -7.5 ps. Through the view it loses K on each side, so a lane measured flat with the shared path credited, as the partition's sign-off and the hand-off table measure it, fits through the view only if it lies within -40 + K to 25 - K ps: its flat width plus 2K must stay within 65 ps. With K of 35 ps at SS this asks for a negative width, so no lane can fit through a view at SS, however narrow; at FF, with K of 24 ps, 17 ps of width is left.
+After the clock uncertainty of 25 ps for setup and 10 ps for hold, the latest data may follow the earliest clock by at most 35 ps and the earliest data may lead the latest clock by at most 50 ps at the block pins, an 85 ps window centred on -7.5 ps. A lane of flat width w fits through a view only if w + 2K is at most 85 ps. K grows with the whole delay from the partition's ``core_clk`` pin to the leaf, and the launch flops must stay within the core clock's 100 ps spread over every sink, so no tree inside the partition brings K below about 35 ps at SS, while the lanes measured 52 to 56 ps flat. The sign-off's view-based lane checks failed by 15.5 ps of setup and 24.9 ps of hold at SS (runs 26 to 28).
 
-A lane's width through the view grows with the whole delay from ``core_clk`` to its pins, data and forwarded clock together, by a sixth to a fifth of that sum at SS. The partition's flow keeps that delay short. A trunk of three buffers takes the root buffer straight to the four lane leaves at the north edge, and the launch flops, their output inverters and the forwarded clock stages are SLVT cells. The inverters stand in the core's top row at their pins, with the flops in the four rows below in the order of the pins, and the forwarded clock's last stage is the same inverter at its own pin. The lanes cannot be made much faster. In the shift mode a lane's outputs are timed against the mean arrival of ``scan_clk``, and flops clocked earlier than the trunk's first two buffers allow would change them less than the hold uncertainty after it.
+With the launch flops at the top, K is 0 and the whole 85 ps window is the lane's. A lane's width is then the spread of its data against its clock after the leaf: the 5% derates on the launch path (flop, delay cell, driver) and on the forwarded clock's stages (two ``HB1xp67``, two ``BUFx2``, the same delay cell and driver), the difference between the data's rising and falling delays, and the small differences between bits, whose cells and wires are alike. Run 30 measured, flat on both levels' netlists, from -43.0 to +31.1 ps at SS and from -23.3 to +10.7 ps at FF over the 16 lanes, so at SS the lanes are 73 to 74 ps wide and lie 3.9 ps inside the setup side and 7.0 ps inside the hold side of the window. The forwarded clock's two ``BUFx2`` stages are LVT cells, which centre the lanes at SS (with SLVT cells the lanes stood 8 ps late and missed setup by 2 ps in the tree stage).
 
-The partition's own lane constraints keep their ±50 ps window, since its flat check with the credit is the right measure of the lanes, and a window tightened by K would ask for a negative width at SS. At the top, the write lanes are judged flat across the levels (Flat timing chapter, and the hand-off table), and the sign-off's view-based lane checks stay open with this derivation as their reason.
+The delay cell, ``HB3xp67``, serves the shift mode. There a lane output's hold counts from the mean arrival of ``scan_clk``, which the partitions' registers set in flat timing 23 to 47 ps behind the top's (run 30), and an output with only the flop and a driver changed less than the hold uncertainty after it. Data and forwarded clock take the same cell, so it moves no lane in its window, but through the derates it adds about a tenth of its own delay, some 6 ps at SS, to the width.
+
+The rows that hold the lanes lie between the partitions' keep-out and the block's north edge (Floorplan and power grid chapter, section Ports). A channel's 97 launch flops take 131 um of row as ``SDFHx1`` cells, lane 0's 43 flops 58 um under a lane window of 21.9 um, so the flops need at least three rows and take five, with one row for the drivers and one for the delay cells above them and the read lanes' port cells, the clock leaves, the forwarded clock stages and the scan tap buffers in the rest. Nine rows with the 1.08 um keep-out take the die from 169.020 to 170.370 um high, 64,593 um2 against the goal of 64,700 um2. A sixth extra row would leave 5 um2.
+
+The launch flops' clock reaches the rows on a branch of the top's tree for each partition, from a root buffer of its own ahead of the top's delay buffers, through a buffer in the strip below the partition, a wire north over the partition on M7, the only layer the partition leaves free, and a buffer in the rows, to one leaf for each lane. Delay cells ahead of each branch set the launch flops about 10 ps behind the top's registers, towards the partitions' arrival in the shift mode. In run 30 the core clock then spreads 84.2 ps over every sink at SS and 68.8 ps at FF, and the scan clock 87.1 ps and 55.2 ps over both levels, against 100 ps.
+
+The paths from a partition's ``wr_dq`` and ``ca`` registers into the launch flops share only the ``core_clk`` port's net. At FF the launch flops' late arrival lies up to 32 ps behind the mean arrival at the partitions' registers (run 30), the early arrival at a partition's register some 15 ps ahead of its late one through the derates, and the hold uncertainty adds 10 ps, so each path needs about 57 ps beyond the launch flop's own hold time. The partition's clock-to-output and its wire give some 30 ps of it. The partition's minimum output delay of -40 ps on these pins makes its own hold repair add most of the rest near its north edge, and the top's hold repair adds a hold cell at a launch flop's input in the rows where a path still falls short. In run 30 the worst flat hold into a launch flop is +38.7 ps at FF and +142.0 ps at SS, from ``u_channel1`` through one hold cell of each level.
+
+The block's own Liberty view carries the same loss for the chip, from the block's ``core_clk`` pin to each lane leaf, some 460 ps at SS, so the chip cannot time the write lanes through it. The Integration notes give the block's flat lane check and the per-lane table of the Hand-off table chapter as the write lanes' timing view.
 
 Scan ports outside their mode
 -----------------------------
