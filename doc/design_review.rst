@@ -393,3 +393,78 @@ The second attempt at finding SC6 keeps the partitions' ``core_clk`` pins on the
      - minor
      - Rewritten with the change.
      - document
+
+Review of the write lane launch at the top
+------------------------------------------
+
+The block's sign-off failed only on the write lanes timed through the partitions' views, which cannot credit the clock path that a lane's data and its forwarded clock share inside a partition (Timing constraints chapter, section Write lanes launched at the top). A first proposal gave each partition a second clock input for its launch flops, driven and delayed at the top. It was reviewed against the requirements and the plan by a reviewer who had no part in it, and findings L1 to L4 moved the launch flops and the forwarded clock stages to the top. The changed plan was then reviewed again, from a written description, before any RTL was written, by a reviewer who had no part in the change (findings LR1 to LR8). The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - In the partition's shift mode a second clock input could only be a further source of ``scan_clk`` with the port's edge, so the launch flops would clock some 240 ps ahead of the partition's mean scan arrival and every lane output would miss shift hold by about 180 ps.
+     - serious
+     - No second clock input. The launch flops are top registers on the top's own tree, which carries ``scan_clk`` in the shift mode.
+     - top sign-off in the shift mode; flat shift-mode hold at SS and FF on every write lane output, ``make signoff-timing``, runs 30 and 31
+   * - L2
+     - Launch flops on a clock path that shares only the port with the partitions' registers form scan hops whose skew and derates exceed a hop's clock-to-output at FF.
+     - serious
+     - The launch flops join the top's four chains on the top's root (1,693 to 1,694 flops a chain, one lockup latch), placed in their rows before the chains are stitched.
+     - ``make scan-shift`` over all chains of the block; flat shift-mode hold at FF, runs 30 and 31
+   * - L3
+     - A partition's last flop of a lane and the top's launch flop share only the ``core_clk`` port's net, so a short path, such as a ``ca`` bit parked at a no-op, misses hold at FF.
+     - serious
+     - The partition's ``wr_dq`` and ``ca`` take a minimum output delay of -40 ps, so its hold repair pads them near its north edge, and the top's hold repair puts one hold cell ahead of each launch flop in the rows above the partitions. Flat hold into the launch flops is +38.7 ps at FF and +142.0 ps at SS.
+     - top sign-off; flat functional hold at SS and FF into every launch flop, run 30
+   * - L4
+     - The chip times the write lanes through the block's Liberty view, whose shared path from the block's ``core_clk`` pin to a lane leaf is some 460 ps at SS, so no lane fits there.
+     - serious
+     - The Integration notes state that the block's view cannot time the write lanes, and give the block's flat lane check and the per-lane table of the Hand-off table chapter as their timing view.
+     - ``make handoff``, whose manifest lists the per-lane table
+   * - LR1
+     - Eight more port rows would take the die to 64,900 um2, over the goal of 64,700 um2, since the die of release 1.3 already holds four port rows.
+     - serious
+     - Five more rows, nine in all: the die is 379.134 x 170.370 um, 64,593 um2. The Timing constraints chapter derives the rows that the lanes need.
+     - floorplan stage; ``make check-floorplan``; sign-off goal ``die_area_um2``, run 31
+   * - LR2
+     - With the launch flops balanced to the top's registers and only a driver at each port, a lane output changes too early against the flat mean scan arrival, which the partitions' registers set, and misses shift-mode hold at FF.
+     - serious
+     - Each write port and forwarded clock takes the same ``HB3xp67`` delay cell ahead of its driver, and the lane branches stand about 10 ps behind the top's registers. The launch flops' position is measured after the branch is hung, and both clocks' spreads are checked flat.
+     - flat shift-mode slack and the tree script at SS and FF, ``make signoff-timing``, runs 30 and 31
+   * - LR3
+     - The extra command cycle lets a READ that the sequencer issues on the synchronized reset assertion edge leave the pins one edge later, which the bench's reset check refused, and takes the one cycle of margin out of the trim idle count.
+     - serious
+     - The Interface chapter moves the last READ to the edge after the assertion, and the sequencer's trim idle count takes one more cycle, since ``tRL`` counts from the command at the pins. The bench follows the chapter.
+     - bench ``core_reset`` (a READ swept around the assertion), ``ring`` (a READ swept around a trim update), ``resets``
+   * - LR4
+     - The port rows are blocked to placement, so hold cells for L3 could be legalized into the strip below the partitions, 105 um away.
+     - moderate
+     - The blockage holds only during global placement; the rows are free for the clock tree's and the routing stages' repairs. All 388 hold cells ahead of the launch flops stand in the rows (final DEF of run 30, read for this finding).
+     - flat hold into the launch flops, run 30
+   * - LR5
+     - Scan stitching hangs a scan input and long hops on the launch flops' outputs, so a few bits of a lane would launch later than their neighbours.
+     - moderate
+     - Each launch flop drives only its delay cell. The scan chain reads it behind a tap buffer beside the flop.
+     - flat lane check, bit by bit at SS and FF; ``make scan-shift``, runs 30 and 31
+   * - LR6
+     - The flops, leaves and forwarded clock stages go into the rows that held the block's worst static IR drop, fed through the rails.
+     - moderate
+     - No strap was added. The drop is judged on the new layout.
+     - sign-off ``ir`` and ``make signoff-physical``, run 31; the port rows' own figure is not reported apart
+   * - LR7
+     - The project's write lane check, its bad input and the lane assertion's failure case still point at the partition, which has no forwarded clock.
+     - moderate
+     - The partition keeps the strobe half of the lane check; the write half and its bad input are the block's; the failure case moves the block's launch flops to the falling edge.
+     - ``make signoff-timing``, ``check-signoff-timing-fails``, ``check-lane-assertion-fails``
+   * - LR8
+     - The extra stage lengthens the read round trip, which the four-line read return buffer covers with one cycle to spare.
+     - moderate
+     - Measured: a line is released at most 31 cycles after its reservation at ``tRL`` 16 (was 30), against the 32 cycles that four lines cover, so no fifth line is needed. The Specification states ``tRL`` + 15.
+     - ``make measure-round-trip``; bench ``workload`` with the strobe phase swept, 16 cycles a tile
