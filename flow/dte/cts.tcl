@@ -549,7 +549,7 @@ set lane_flop_pins {}
 # one root buffer for the four branches, ahead of the top's delay buffers, since the branches' own insertion is
 # some 40 ps more than the top's root buffer
 set lane_root [odb::dbInst_create $block $branch_master lane_root]
-set lane_root_net [odb::dbNet_create $block lane_root]
+set lane_root_net [odb::dbNet_create $block lane_root_clock]
 $lane_root_net setSigType CLOCK
 [$lane_root findITerm A] connect $top_source
 [$lane_root findITerm Y] connect $lane_root_net
@@ -607,7 +607,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
         set output [$port getNet]
         place_at $inst $port_x [expr {$die_top - 0.27}]
       } else {
-        set output [odb::dbNet_create $block lane_forward${channel}_${lane}_$stage]
+        set output [odb::dbNet_create $block lane_forward${channel}_${lane}_clock$stage]
         $output setSigType CLOCK
         if {$stage == [llength $cells] - 2} {
           place_at $inst $port_x [expr {$die_top - 0.54}]
