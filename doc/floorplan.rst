@@ -66,13 +66,13 @@ All signal pins are on M5 at the north and south edges, one to a track. The TSV 
    * - 1
      - ``rd_dq[18l+17:18l]``, ``rd_dqs[l]``
    * - 2
-     - ``wr_dq[18l+17:18l]``, ``wr_clk[l]``
+     - ``wr_dq[18l+17:18l]``, then one empty slot
    * - 3
      - ``rd_trim[5l+4:5l]``
    * - 4
      - ``ca[24:0]``, in lane 0's window only
 
-A lane's read and write pins are side by side, so its strobe tree, capture FIFO, launch flip-flops and forwarded clock stay within a few microns of their pins.
+A lane's read and write pins are side by side, so its strobe tree, capture FIFO and write output flip-flops stay within a few microns of their pins. The partition has no forwarded clock pins. The slot after each lane's write data is kept free, and the block's ``ch<c>_wr_clk[l]`` port stands above it (section Top, Ports).
 
 The south edge holds, from west to east: the ring inputs, ``scan_clk``, ``scan_mode``, ``scan_en`` and ``scan_in``, the host path (``req_host_*``, ``wdata_*``, ``rsp_*``), ``core_clk``, ``core_rst_n`` and ``por_rst_n``, the walker path (``req_walk_*``, ``tile_*``), ``scan_out`` and ``ring_so``. The ring thus enters at the west end and leaves at the east end, as it runs through the partitions from west to east at the top.
 
@@ -110,7 +110,7 @@ A tap cell stands in every row, every 25 um, with one at each end of every row, 
 
 Routing uses M2 to M6. The global placement runs timing-driven and routability-driven at a target density of 0.68. The design repair after it fixes slew, capacitance and fanout, and a setup repair then aims at 20 ps of slack, about 2% of the period, which is kept for the clock tree and the routes. Hold is repaired after the clock tree.
 
-The write lanes (``wr_dq``, ``ca``) are left out of the setup repair. They are timed against the falling edge of their forwarded clocks, and before the clock tree those clocks have no insertion delay while the launch flip-flops' clock-to-output delay is counted in full, so the lanes miss by about 180 ps whatever the repair does. A setup repair that counts them spends its passes on them, and it left the top's range compare at -66 ps. Once the tree is built, the forwarded clock and the launch flip-flops of a lane share one leaf branch and the window is judged there. The lanes are timed again for the report.
+The write outputs (``wr_dq``, ``ca``) leave the partition from flip-flops of ``dte_write_launch`` and carry an ordinary output budget toward the top's launch flip-flops, so the setup repair takes them like any other path.
 
 Power grid
 ~~~~~~~~~~
@@ -152,9 +152,9 @@ The strip below the partitions is the higher of two figures, rounded up to an ev
 
 The top's 4,764 um2 of cells (scan flip-flops counted) give 27 um by the second figure, so the SRAM stack sets the strip at 59.94 um.
 
-Above the partitions stand their keep-out of 1.08 um and four rows of port cells (Ports), 2.16 um together, and the die adds the 1.08 um margin above and below, so the die is 169.02 um high.
+Above the partitions stand their keep-out of 1.08 um and nine port rows, which hold the write lanes and the other TSV ports' cells (Ports), 3.51 um together, and the die adds the 1.08 um margin above and below, so the die is 170.37 um high.
 
-The die goal of at most 64,700 um2 is derived from these figures. Four partitions and three channels of 8.802 um give a core width of 376.542 um and a die width of 379.134 um. The strip, the partitions and the die margins take 166.86 um of height, 63,262 um2, and the goal leaves 3.79 um of height above that, enough for the partitions' keep-out and four rows of port cells above them, 2.16 um together, which give the die of 379.134 x 169.020 um (64,081 um2). Channels up to the 10 um limit would add 3.6 um of width, 610 um2 at this height, which the goal also covers.
+The die goal of at most 64,700 um2 is derived from these figures. Four partitions and three channels of 8.802 um give a core width of 376.542 um and a die width of 379.134 um. The strip, the partitions and the die margins take 166.86 um of height, 63,262 um2, and the goal leaves 3.79 um of height above that, room for the partitions' keep-out and at most ten rows. The write lanes need seven rows, and their clock leaves and the other ports' cells two more, so the nine port rows, 3.51 um with the keep-out, give the die of 379.134 x 170.370 um (64,593.1 um2, run 30). The goal then leaves 107 um2, about 0.6 um of width at this height, so the channels cannot be widened toward the 10 um limit within it.
 
 The bands carry the wiring that crosses the stack. The SRAMs block M1 to M4, so over them only M6 runs east to west, while the crossbar and the host ports join all four partitions to the stack and to the west edge. With bands of 8.64 and 5.4 um, global routing asked up to 139% of the routable tracks over the middle of the stack and detailed routing left 2,853 violations (run 09). Bands of 12.96 and 8.64 um, with the pin placement below, routed with none (run 10), until setup was also repaired on the global routes; the extra buffers then left 298 violations on M6 over the stack, and a crossbar band of 15.12 um routed clean again. The core margin is 1.296 um at the sides (a multiple of the 0.432 um grid) and 1.08 um at the top and bottom.
 
@@ -169,8 +169,10 @@ The bands carry the wiring that crosses the stack. The SRAMs block M1 to M4, so 
      - 8.802 um
    * - strip height
      - 59.94 um
+   * - port rows with the partitions' keep-out
+     - 9 rows, 3.51 um
    * - die
-     - 379.134 x 169.020 um, 64,081 um2
+     - 379.134 x 170.370 um, 64,593.1 um2
 
 SRAMs
 ~~~~~
@@ -190,7 +192,7 @@ Ports
      - place
    * - ``ch<c>_*`` (TSV lanes, strobes, trim, ``ca``)
      - north, M5
-     - each exactly above its pin on partition ``c``
+     - each exactly above its pin on partition ``c``, and ``ch<c>_wr_clk[l]`` above the empty slot after lane ``l``'s write data
    * - ``host<c>_*``
      - south, M5
      - spread under partition ``c``
@@ -201,7 +203,42 @@ Ports
      - west, M4
      - spread over the strip's height
 
-Each of the 788 TSV ports (lanes, strobes, trim codes and command buses) has port cells of the top, ``BUFx2_ASAP7_75t_R``, in four rows of port cells between the partitions' keep-out and the core's north edge. An input or trim code port has one cell, and each write lane port (``wr_dq``, ``wr_clk``, ``ca``) a chain of three. In the shift mode an output's hold counts from the block's mean scan clock arrival, and a write lane's launch flop drives its pin through a path of about 70 ps at SS, short against the early derates of a clock path of 500 to 700 ps, so flat across the levels the write lanes missed shift-mode hold by up to 12.8 ps at FF with one cell (run 20). A chain of three adds about 28 ps at FF, and since the data and the forwarded clock of a lane take the same chain, whose rise and fall delays agree within 2 ps, the lane's window stays centred; a single ``HB1xp67`` delay cell, tried first, has rise and fall delays 19 ps apart at SS and moved the lanes' late side by 22 ps. Each cell stands right under its port, on the port's own M5 track, in the lowest row with a free site there (16 of the 1,596 cells stand a few sites aside, beside a tap), so that the data, strobe and forwarded clock bits of a lane have the same cells and the same short wires, port to cells to partition pin. The cells and their nets are placed by script in the placement stage, a placement blockage keeps every other cell out of those rows, and they are kept from every repair. The strobes get no tree at the top. A port buffer of a trim code placed in the strip below the partitions instead took the code twice across the partition and missed setup by 25 ps (run 17).
+The nine port rows between the partitions' keep-out and the core's north edge hold the top's write lanes and the port cells of the other TSV ports. The write lanes leave the block from the top's own launch flip-flops (``u_lanes0`` to ``u_lanes3``, 97 a channel for the 72 ``wr_dq`` and 25 ``ca`` bits, 388 in all), which take the partitions' registered outputs, and each lane's forwarded clock ``ch<c>_wr_clk[l]`` is the top's core clock inverted. The rows are used as follows, the top row first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - cells
+   * - 1
+     - lane drivers, ``INVx3`` SLVT, one for each ``wr_dq`` and ``ca`` port, at the port's x
+   * - 2
+     - a delay cell for each of those ports, ``HB3xp67`` RVT
+   * - 3 to 7
+     - launch flip-flops, ``SDFHx1`` SLVT, each under its port, in port order, the rows taken in turn
+   * - below them
+     - the lane leaves, the lane branches' north buffers and the forwarded clocks' first four stages (Top clock tree)
+   * - lowest free row under the port
+     - port cells of the read lanes, strobes and trim codes, one ``BUFx2`` each, 384 in all
+
+The write lane outputs are built as follows. The forwarded clock's four stages at the lane leaf stand in for the flip-flop's clock-to-output, and its last two cells are the data's own delay cell and driver, placed at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - from
+     - cells to the port
+   * - ``ch<c>_wr_dq``, ``ch<c>_ca``
+     - launch flip-flop ``QN``
+     - ``HB3xp67``, ``INVx3``
+   * - ``ch<c>_wr_clk[l]``
+     - lane leaf
+     - ``HB1xp67`` SLVT, ``HB1xp67`` SLVT, ``BUFx2`` LVT, ``BUFx2`` LVT, ``HB3xp67``, ``INVx3``
+
+The delay cell is there for the shift mode. A lane output's hold counts from the block's mean scan clock arrival, which the partitions' registers set, flat across the levels (review finding LR2), and the data and the forwarded clock take the same cell, so the lane's window stays where the leaf sets it. The three ``BUFx2`` port cells that each write port and forwarded clock had while the partitions launched the lanes are gone.
+
+The lane cells are placed by script before global placement and fixed, so the scan stitching sees the launch flip-flops where they stand. Each launch flip-flop's output drives only its delay cell, which keeps every bit of a lane at the same load. The scan chain reads the flip-flop behind a ``BUFx2`` tap buffer beside it, which the clock tree stage puts in. The read lane, strobe and trim code port cells are placed by script in the placement stage, each on its port's own M5 track, so that the bits of a lane have the same cell and the same short wires, port to cell to partition pin. A placement blockage keeps every other cell out of the port rows. The port cells, lane drivers and delay cells are kept from repair, and the launch flip-flops too once the clock tree stage has connected their leaves. The strobes get no tree at the top. A port buffer of a trim code placed in the strip below the partitions instead took the code twice across the partition and missed setup by 25 ps (run 17).
 
 Every other port has a port buffer, which is also kept from repair, so that no port meets logic directly. The scan inputs take an ``HB3xp67`` delay cell as their port buffer, since their hold into the partitions' first scan flops also counts from the block's mean scan clock arrival. Flat it missed by 5.5 ps at FF with a ``BUFx2`` (run 20), and by 3.5 ps with an ``HB1xp67`` once the top's repair no longer took delay cells for setup (run 22). The clock ports are left free for their trees.
 
@@ -214,7 +251,7 @@ The strip has the partition's rails and M5 and M6 straps. M7 straps (0.544 um wi
 
 Each SRAM has its own grid: M5 straps at a pitch of 2.16 um across its M4 supply rails, joined to the strip's M6 straps. That grid has no keep-out of its own, so the rails of the rows next to an SRAM still meet the strip's M5 straps.
 
-The port rows have the core's rails, and the core's M6 pair that runs along them joins them to every M7 strap that crosses them. Each lane runs on M5 from its port through its cell to the partition pin, so the M5 straps of the core's grid stay in the port rows only where they keep 0.05 um from every lane's track; the others and their vias are taken out, and 58 of 134 stay. In run 17 all M5 straps over the partitions were taken out of those rows, so that their rails were fed only through the channels between the partitions and at the ends of the core, and the sign-off's static analysis found up to 18% of drop at the port cells. With the straps that the lanes allow it finds 1.86% on VDD at the west end of the port rows, the worst point of the block (run 20).
+The port rows have the core's rails, and the core's M6 pair that runs along them joins them to every M7 strap that crosses them. Each lane runs on M5 from its port through its cells to the partition pin, so the M5 straps of the core's grid stay in the port rows only where they keep 0.05 um from every lane's track; the others and their vias are taken out, and 58 of 134 stay. In run 17 all M5 straps over the partitions were taken out of those rows, so that their rails were fed only through the channels between the partitions and at the ends of the core, and the sign-off's static analysis found up to 18% of drop at the port cells. With the straps that the lanes allow it finds 1.86% on VDD at the west end of the port rows, the worst point of the block (run 20).
 
 The top's share of the IR drop is 2%, with 3 mW for each SRAM. The block is fed over its M7 straps, and the sign-off command measures the drop.
 
@@ -292,7 +329,7 @@ Each Liberty view is written in a session of its own with that corner's kit libr
 Timing at placement
 -------------------
 
-The placed levels are timed at SS with the functional constraints: 5% OCV derate, 25 ps setup uncertainty, ideal clocks, scan flip-flops, lockup latches and clock gates in place, and wires estimated from the placement. The top is timed on the partition's SS view. The write lanes are listed apart, for the reason given under the partition's placement.
+The placed levels are timed at SS with the functional constraints: 5% OCV derate, 25 ps setup uncertainty, ideal clocks, scan flip-flops, lockup latches and clock gates in place, and wires estimated from the placement. The top is timed on the partition's SS view. The top's write lanes are listed apart and left out of its setup repair. They are timed against the falling edge of their forwarded clocks, which have no insertion delay before the clock tree while the launch flip-flops' clock-to-output is counted in full, so they miss whatever the repair does. A setup repair that counts them spends its passes on them, and it once left the top's range compare at -66 ps. The table was taken while the partition still launched the write lanes against forwarded clocks of its own, and has not been taken again since they moved to the top.
 
 .. list-table::
    :header-rows: 1
@@ -322,20 +359,9 @@ Clock trees
 
 The partition's trees are built in stage ``4_cts`` from the placed database, and the layout is routed in stage ``5_route``, which saves ``5_1_global_route`` after global routing and ``5_2_route`` after detailed routing and fill. ``make cts-dte_channel`` and ``make route-dte_channel`` run them and measure the trees at SS and FF, one corner a session, into ``build/dte_channel/flow/reports/<stage>_clocks_<corner>.txt``.
 
-Every root is the output of its ``dte_clock_mux``, so the functional clock and ``scan_clk`` share one tree below it. The core clock mux is placed at the ``core_clk`` pin on the south edge, and the root buffer of the tree beside it, because the synthesized mux (``OA222x2``) is too weak to drive the trunk. The tree builder strings three buffers from each clock pin to its mux (about 45 ps on the core tree), and ``scan_clk`` reaches its six muxes unbuffered, with a slew of 470 ps at SS. After the tree, each clock pin therefore drives its muxes through one ``BUFx4f`` placed at the pin, which is also the port's buffer. The inverter of ``scan_mode`` that feeds every mux select stands among the strobe muxes in the north, so the core clock mux gets a copy of its own. The trees use SLVT ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` cells, with clock wires estimated on M5, a slew aim of 35 ps at the flops, at most 64 flops on a leaf and a skew bound of 25 ps. The latest flops sit behind the clock gates, so before the tree is built every clock gate is taken from the RTL's ``ICGx1`` (RVT) to ``ICGx2`` SLVT, which saves about 10 ps a gate. After the tree the scan enable tree is repaired for slew again, with ``scan_en`` freed from its case analysis, since the larger gates load it more. The strobe trees (148 flops a lane) and the ring tree (122 flops) are built in the same call, so no clock is left without a tree.
+Every root is the output of its ``dte_clock_mux``, so the functional clock and ``scan_clk`` share one tree below it. The core clock mux is placed at the ``core_clk`` pin on the south edge, and the root buffer of the tree beside it, because the synthesized mux (``OA222x2``) is too weak to drive the trunk. The tree builder strings three buffers from each clock pin to its mux (about 45 ps on the core tree), and ``scan_clk`` reaches its six muxes unbuffered, with a slew of 470 ps at SS. After the tree, each clock pin therefore drives its muxes through one ``BUFx4f`` placed at the pin, which is also the port's buffer. The inverter of ``scan_mode`` that feeds every mux select stands among the strobe muxes in the north, so the core clock mux gets a copy of its own. The trees use SLVT ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` cells, with clock wires estimated on M5, a slew aim of 35 ps at the flops, at most 64 flops on a leaf and a skew bound of 25 ps. The latest flops sit behind the clock gates, so before the tree is built every clock gate is taken from the RTL's ``ICGx1`` (RVT) to ``ICGx2`` SLVT, which saves about 10 ps a gate. After the tree the scan enable tree is repaired for slew again, with ``scan_en`` freed from its case analysis, since the larger gates load it more. The strobe trees (148 flops a lane) and the ring tree (122 flops) are built in the same call, so no clock is left without a tree. The flip-flops of the write outputs are ordinary sinks of the core clock tree.
 
 A clock gate stands ahead of its own registers, so a tree built through the 74 gates of the RTL reaches their clock pins a whole subtree before the registers, and counted over every ``core_clk`` sink the partition spread 133.8 ps, against 27.1 ps over its flops alone (run 19). Before the tree is built, the registers of each gate are therefore split by location into clusters of at most 20, by halving them across the longer side of their box, and every cluster but the one nearest the gate gets a copy of the gate, named ``<gate>_clone<n>``, on the gate's clock, enable and test enable nets, placed at the middle of the cluster and legalized. Gates and copies are ``ICGx5`` SLVT cells, and their output nets are kept from the tree builder, which would otherwise even out a branch with a buffer under the gate. The tree then reaches the 488 gates one level above their registers, and each gate drives its registers directly. In run 20 the tree script counted a spread of 56.8 ps at SS over every sink and 24.6 ps over the flops alone, with 229.4 ps from the partition pin to the latest flop, on the sign-off's extraction. Clock power at SS, at the router's default activity on the routed wires, rose from 1.82 to 2.44 mW. On the flow's own extraction, clusters of 28 spread 66.9 ps at 2.22 mW, too close to the 70 ps that leave the top 30 ps of the 100 ps bar, since the spread moved by up to 16 ps between settings that differed only in the gate cell. With the copies, the shift-mode hold margin of 15 ps left ``scan_in[1]`` at FF at +2.0 ps in sign-off and -3.5 ps in the flat timing of the partition, so the partition's margin is now 25 ps. The equivalence check of the routed partition joins the output of each copy to its gate's, which ``make check-gate-copies`` first shows to be exact: every copy takes its gate's input signals, followed back through the buffers and inverters that the tree and repair add.
-
-Write lanes
-~~~~~~~~~~~
-
-Synthesis merges the four forwarded clock inverters into one that drives all four ``wr_clk`` pins across the partition. Before the tree that inverter is removed, and after it each lane gets its own forwarded clock:
-
-* a ``BUFx24`` leaf buffer, placed among the lane's launch flops and fed from the tree level above the leaf that drove most of them, clocks all the lane's launch flops (18, or 43 in lane 0 with ``ca``)
-* the same leaf net feeds the forwarded clock through ``HB1xp67``, ``HB1xp67``, ``BUFx2``, ``BUFx2`` and ``INVx2``, placed at the ``wr_clk`` pin, whose delay stands in for the launch flop's clock-to-output
-* each launch flop drives its pin through one ``INVx3``, and any other reader of the flop (the scan chain) is moved behind a ``BUFx2``, so that every bit of a lane sees the same load
-
-Clock and data thus part after one common net, and the clock reconvergence pessimism removes the rest of the tree from the window. The partition window of ±50 ps less the clock uncertainty (25 ps setup, 10 ps hold) leaves the data between 40 ps before and 25 ps after the forwarded clock's falling edge. The lane cells are kept out of timing repair, which leaves the lanes to this structure.
 
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
@@ -366,10 +392,6 @@ The figures are taken on the routed partition with the flow's extraction rules a
      - 2.1 ps
      - 2.2 ps
      - 25 ps
-   * - write lane data against clock, worst lanes
-     - -40.4 to +24.7 ps
-     - -20.2 to +7.8 ps
-     - -40 to +25 ps
    * - setup and hold WNS
      - +0.3 ps, -0.4 ps
      - +17.2 ps, +17.2 ps
@@ -379,26 +401,33 @@ The figures are taken on the routed partition with the flow's extraction rules a
      -
      - 0
 
-These figures come from the flow's own extraction of the partition built for this release. The sign-off command, with its own extraction, reads +1.0 ps of setup and +2.5 ps of hold at SS, and passes every check (run 11); the flow's -0.4 ps of hold is on the earliest bit of write lane 1. The partition holds 34,603 cells after routing, taps and fill included, at a utilization of 72.0%.
+These figures come from the flow's own extraction of the partition built while it still launched the write lanes, and have not been taken again since. The sign-off of the partition with registered write outputs reads +52.2 ps of setup slack, +13.5 ps of hold slack and 5.74 mW, and passes its 27 checks (run 30). That partition held 34,603 cells after routing, taps and fill included, at a utilization of 72.0%.
 
 Top clock tree
 ~~~~~~~~~~~~~~
 
-The top's trees are built in stage ``4_cts`` and routed in stage ``5_route`` of ``dte``, run by ``make cts-dte`` and ``make route-dte``. The ``core_clk`` port's net carries two sinks, the top's core clock mux and the ``BUFx24`` root of the partitions' branch, which the floorplan puts in front of the four partitions' ``core_clk`` pins and the clock tree stage places below the middle of those pins. The way in from the port is common to both levels. The mux, placed at the middle of its own sinks, drives the four gates of the partitions' ``scan_clk`` pins (``ICGx3`` SLVT, since an ``ICGx1`` gave the pin a 210 ps edge), the gate of the ring's clock mux, and one ``BUFx24`` root of the top's own registers. The floorplan puts that root in, because a partition's pin must lead its registers by the partition's own insertion, while the tree builder balances sinks without it: behind the root, the top's register tree is built as a tree of its own, with the settings of the partition (SLVT ``BUFx12f``, ``BUFx16f`` and ``BUFx24``, clock wires estimated on M5, a slew of 45 ps, 64 flops a leaf and a skew bound of 25 ps).
+The top's trees are built in stage ``4_cts`` and routed in stage ``5_route`` of ``dte``, run by ``make cts-dte`` and ``make route-dte``. The ``core_clk`` port's net carries two sinks, the top's core clock mux and the ``BUFx24`` root of the partitions' branch, which the floorplan puts in front of the four partitions' ``core_clk`` pins and the clock tree stage places below the middle of those pins. The way in from the port is common to both levels. The mux, placed at the middle of its own sinks, drives the four gates of the partitions' ``scan_clk`` pins (``ICGx3`` SLVT, since an ``ICGx1`` gave the pin a 210 ps edge), the gate of the ring's clock mux until the tree stage moves it, and one ``BUFx24`` root of the top's own registers. The floorplan puts that root in, because a partition's pin must lead its registers by the partition's own insertion, while the tree builder balances sinks without it: behind the root, the top's register tree is built as a tree of its own, with the settings of the partition (SLVT ``BUFx12f``, ``BUFx16f`` and ``BUFx24``, clock wires estimated on M5, a slew of 45 ps, 64 flops a leaf and a skew bound of 25 ps).
 
-Before the tree, ``scan_clk``'s net from its port cell to the mux is cut by three ``BUFx16f`` placed along the way, since the top's shift constraints time the partitions from the ``core_clk`` port's edge along their branch (Constraints chapter, section Partitions in the shift mode). The later slew repair sizes them like any other buffer. After the tree, five steps set the levels against each other:
+Before the tree, ``scan_clk``'s net from its port cell to the mux is cut by three ``BUFx16f`` placed along the way, since the top's shift constraints time the partitions from the ``core_clk`` port's edge along their branch (Constraints chapter, section Partitions in the shift mode). The later slew repair sizes them like any other buffer. The launch flip-flops of the write lanes are also taken off the top's tree before it is built, and the forwarded clock inverter that synthesis shares among the ``wr_clk`` ports is removed with its buffers. After the tree, these steps set the levels against each other, in this order:
 
+* the SRAM clock pins (``rclk`` and ``wclk`` of all eight macros), disconnected before the tree, each get a ``BUFx12f`` beside the pin edge, fed from the parent net of the nearest leaf of the top's register tree, which the stage finds by walking that tree from its root
 * the partitions' ``core_clk`` pins are held within 6 ps of the latest, by ``BUFx4f`` delay cells in front of the early ones, since the tile handshake runs from one partition into another in one cycle (none is needed in run 25)
 * each gate of a partition's ``scan_clk`` pin is taken one tree level earlier, onto the mux's first level
-* ``BUFx4f`` delay stages go ahead of the partitions' root, shared by the four pins, until the partitions' registers lag the top's by about 55 ps in the shift mode; the session reads the scan pins' arrivals with the gates opened by case analysis, and takes the partitions' registers in the shift mode as the scan pin plus 48 ps more than their functional insertion (three stages in run 25)
-* the SRAM clock pins (``rclk`` and ``wclk`` of all eight macros), disconnected before the tree, each get a ``BUFx12f`` beside the pin edge, fed from the parent net of the nearest leaf of the top's register tree, which the stage finds by walking that tree from its root
-* ``BUFx24`` delay buffers go ahead of the top's root until the top's registers meet the partitions' registers on average at SS within half a buffer's delay; the partitions' registers are taken as their pin plus the partition's mean insertion of 223 ps
+* the partitions' ``scan_clk`` pins are held within a few picoseconds of each other by a chain of ``BUFx4f`` delay cells between each early pin and its gate, as many whole cells as fit in its gap to the latest pin and then one more or a slower flavor of the last; the session reads the pins' arrivals with the gates opened by case analysis
+* ``BUFx4f`` delay stages go ahead of the partitions' root, shared by the four pins, until the partitions' registers lag the top's by about 55 ps in the shift mode; the partitions' registers in the shift mode are taken as the scan pin plus 48 ps more than their functional insertion (three stages in run 25)
+* delay buffers go ahead of the top's root until the top's registers meet the partitions' registers on average at SS, ``BUFx24`` while the gap is large and then the smaller ``BUFx4f``, within half the smaller cell's delay; the partitions' registers are taken as their pin plus the partition's mean insertion, less the amount by which the stage's estimate reads the partitions' pins late against the extracted layout
+* the ring's scan gate takes its clock from the top's root net, behind the top's root, ahead of the shift-mode hold repair, which then sees the ring as it stands
+* the write lanes get their branches, described below
 
-The write lanes are left out of the top's repairs, since their window is set inside the partitions, and the strobes get no tree at the top. After the tree a second session repairs hold in the shift mode as in the partition (see Repair and routing above). There the clock gates pass ``scan_clk`` with both ``scan_mode`` and ``scan_en`` at 1, which the timer reads as a gate that passes no rising edge, so both are freed for that session; they are static in the shift mode, so their own paths get no hold check.
+With the ring's scan gate on the mux's net, the top's ring registers lay 38 ps ahead of the top's core registers in the shift mode, and ``scan_clk`` spread over 134.9 ps across the registers of both levels at SS (run 22). The gate is shut in the functional mode.
+
+Each partition's write lanes take a branch of the top's core clock of their own, hung on one lane root buffer (``BUFx24`` SLVT) on the net that feeds the top's root, ahead of the top's delay buffers, so that the four branches load that net as one cell. A branch is a ``BUFx24`` in the strip below its partition, a wire north over the partition, where only M7 is free, a ``BUFx24`` in the port rows, and one ``BUFx24`` leaf for each lane. The leaf clocks the lane's launch flip-flops and feeds its forwarded clock's stages (Ports), so the data and the clock of a lane part only after the leaf, and the clock reconvergence pessimism removes the rest of the tree from the lane's window. Delay cells ahead of each branch's south buffer set the lane flip-flops about 10 ps behind the top's registers, toward the partitions' arrival in the shift mode. The stage's estimate reads the branch wires over the partitions 32 to 36 ps slower than the extracted layout, so the aim in the estimate is 45 ps.
+
+The write lanes are left out of the top's timing repairs, since their window is set by the lane cells and branches, and the strobes get no tree at the top. After the tree a second session repairs hold in the shift mode as in the partition (see Repair and routing above). There the clock gates pass ``scan_clk`` with both ``scan_mode`` and ``scan_en`` at 1, which the timer reads as a gate that passes no rising edge, so both are freed for that session; they are static in the shift mode, so their own paths get no hold check.
 
 ``scan_clk`` runs from the west edge to the core clock mux. It gets a buffer at its pin, and after the tree ``scan_clk``, ``scan_en``, ``scan_mode`` and the scan inputs are repaired for slew with their case analysis lifted, with repeaters at most 80 um apart, since the scan inputs run across the strip to the far partitions.
 
-The figures below are late arrivals at SS and early ones at FF from the ``core_clk`` pin at the end of ``4_cts`` in the layout of run 25, with the port's driving cell, placement estimates and the 5% derates (``reports/4_cts_insertion.txt``).
+The figures below are flat figures of the layout of run 30, taken on both levels' netlists with the parasitics that the flow writes for sign-off and the 5% derates. Arrivals count from the ``core_clk`` pin, late at SS and early at FF. The stage's own estimates are written to ``reports/4_cts_insertion.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -406,29 +435,33 @@ The figures below are late arrivals at SS and early ones at FF from the ``core_c
    * - figure
      - SS
      - FF
-     - target
-   * - partition ``core_clk`` pins, min to max (mean)
-     - 225.3 to 227.9 ps (226.7)
-     - 131.7 to 134.4 ps (133.6)
-     - 280 ps at SS
-   * - top flops, 6,264
-     - 449.6 to 459.7 ps (453.1)
-     - 252.6 to 262.3 ps (256.6)
-     - at the partitions' flops
-   * - SRAM clock pins, 16
-     - 460.3 to 467.0 ps (464.0)
-     - 258.7 to 267.1 ps (263.2)
-     - at the partitions' flops
-   * - partitions' flops, pin plus the partition's insertion
-     - about 450 to 475 ps (461)
+     - bar
+   * - partition ``core_clk`` pins
+     - 222.9 to 225.1 ps
+     - 145.0 to 145.6 ps
      -
+   * - partition pin to its flops, at most
+     - 240.9 ps
+     - 167.1 ps
      -
+   * - latest sink
+     - 476.2 ps, an SRAM ``rclk``
+     - 330.3 ps, a lane flip-flop
+     -
+   * - ``core_clk`` spread over every sink
+     - 84.2 ps
+     - 68.8 ps
+     - 100 ps
+   * - ``scan_clk`` spread over the registers of both levels
+     - 87.1 ps
+     - 55.2 ps
+     - 100 ps
 
-The flat figures of the whole tree are in the Timing across the levels chapter.
+The write lanes lie, data minus clock at the pins, between about -43 and +31 ps at SS and between about -23 and +10 ps at FF, every lane inside ±60 ps with the clock uncertainties of 25 ps (setup) and 10 ps (hold) (run 30). The flat figures of the whole tree are in the Timing across the levels chapter.
 
 Global routing repairs setup as well as hold, because signals that cross the strip to all four partitions come out longer than placement estimated them, and detailed routing reroutes from scratch the nets of any violation that further calls leave in place. An ECO stage (``5_3_eco``) then extracts the routed layout and repairs its last setup, slew and hold misses with incremental routing. Each step of the stage is judged on the sign-off's extraction: the stage writes the layout's DEF, extracts it in a session of its own as the views' rule does, and reads the parasitics for both corners. The router's own extraction had read the tile handshake 7.4 ps better than the sign-off, and with the sign-off's extraction the stage's functional figures agree with the sign-off's within 0.1 ps (run 29). The repair reads the extracted wires, but the nets that it adds or changes have no wires until they are routed and extracted again, so it takes them as faster than they are. In run 20 the first round inserted 1,525 buffers for slew and long wires, read +15.4 ps of setup, and after routing and extraction left a chain of them from a host port to a partition 73.8 ps short. The stage therefore repeats repair, routing and extraction, up to three rounds, until setup has 5 ps in hand on the new extraction and hold is met. The second round took that layout to +15.3 ps of setup and +18.8 ps of hold, with the write lanes left out and no routing violation. A round can also lose what the last one won: on a later layout the third round turned -7.8 ps into -62.4 ps, through a chain of slew buffers from an SRAM whose new wires came out long. Each round's database is therefore saved with its slack, rounds run only while the layout misses 5 ps of setup or hold, and a second session (``eco_keep.tcl``) finishes the best round that keeps hold, the layout before the rounds included, with fill and the stage's outputs.
 
-Before any round the stage makes two changes for the shift mode, which touch only a few cells and their nets and so leave the routed layout as it is. The 36 scan inputs' port cells become ``HB3xp67``: their hold into the partitions' first scan flops counts from the block's mean scan clock arrival, and with ``HB1xp67`` it missed by 3.5 ps at FF flat (run 22). The same change made in placement moved the whole layout and cost the tile handshake 2.5 ps of setup. The ring's scan gate takes its clock from the top's root net instead of the mux's net. In the shift mode the top's ring registers, behind that gate, lay 38 ps ahead of the top's core registers, so ``scan_clk`` spread over 134.9 ps across the registers of both levels at SS (run 22). The gate is shut in the functional mode. In run 22 a faster gate at each partition's ``scan_clk`` pin (``ICGx2``) was also tried here, while its clock pin sat on the nets that fed the partitions' ``core_clk`` pins, and it cost the tile handshake 1.2 ps. Since the partitions' core pins have a branch of their own, the clock tree stage puts in ``ICGx3`` SLVT gates instead.
+Before any round the stage makes one change for the shift mode, which touches only a few cells and their nets and so leaves the routed layout as it is. The 36 scan inputs' port cells become ``HB3xp67``: their hold into the partitions' first scan flops counts from the block's mean scan clock arrival, and with ``HB1xp67`` it missed by 3.5 ps at FF flat (run 22). The same change made in placement moved the whole layout and cost the tile handshake 2.5 ps of setup. In run 22 a faster gate at each partition's ``scan_clk`` pin (``ICGx2``) was also tried here, while its clock pin sat on the nets that fed the partitions' ``core_clk`` pins, and it cost the tile handshake 1.2 ps. Since the partitions' core pins have a branch of their own, the clock tree stage puts in ``ICGx3`` SLVT gates instead.
 
 Each round also repairs slew and load with a wire length limit of 80 um, for the scan ports' nets. The tile handshake's nets, found each round by their paths from the partitions' ``tile_out_valid`` pins to their ``tile_out_ready`` pins, are kept out of that repair. On nets that setup repair had just buffered and left unrouted, the limit cut long wires again: in run 25 it put a buffer into the leg from ``u_channel0`` to the walker's join, 83 um long, and the sign-off read -5.2 ps of setup on that handshake. Without the limit anywhere in the stage the handshake read +5.8 ps, but the scan inputs lost repeaters and flat shift hold at FF missed by 5.2 ps.
 
@@ -460,7 +493,7 @@ Continuous integration places the partition through global placement and stops o
      - TSV pins on the north edge, each in its lane's window, and the other groups on the south edge
    * - pin sides
      - ``dte``
-     - as in the port table above, TSV ports within 0.1 um of their partition pin
+     - as in the port table above, TSV ports within 0.1 um of their partition pin, and the forwarded clocks, which have none, over their partition
    * - routing layers
      - both
      - top routing and supply pin layer M6 in the partition and M7 at the top, and no supply wire or pin above it
