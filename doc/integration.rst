@@ -6,7 +6,7 @@ The logic die carries four copies of ``dte``, one for each quadrant of four DRAM
 Outline
 -------
 
-The outline is the one that the Floorplan and power grid chapter (section Top, Size) derives and that the release's abstract ``dte.lef`` states. In the layouts of this release the die is 379.134 x 169.020 um (64,081.2 um2, run 20), against the specification's limit of 64,700 um2. The four partitions stand in a row along the north edge, 96.336 um apart, and the strip below them, 59.94 um high, holds the eight SRAMs, the crossbar, the walker, the lock table and the host ports.
+The outline is the one that the Floorplan and power grid chapter (section Top, Size) derives and that the release's abstract ``dte.lef`` states. With the write lanes launched at the top the die is 379.134 x 170.370 um (64,593.1 um2, run 30), against the specification's limit of 64,700 um2. The four partitions stand in a row along the north edge, 96.336 um apart, below nine rows of the top's cells for the TSV ports, and the strip below them, 59.94 um high, holds the eight SRAMs, the crossbar, the walker, the lock table and the host ports.
 
 The eight SRAMs are ``fakeregfile_128x64`` macros of the platform. They have an abstract and a typical timing view only, so their cells are empty in the block's GDS, and timing into and out of them is an estimate (Timing constraints chapter, section Clocks).
 
@@ -24,8 +24,12 @@ Every signal pin is on a track of its layer at the die edge. The east edge has n
      - place
    * - north
      - M5
-     - ``ch<c>_rd_dq``, ``ch<c>_rd_dqs``, ``ch<c>_rd_trim``, ``ch<c>_wr_dq``, ``ch<c>_wr_clk``, ``ch<c>_ca``, 788 pins
+     - ``ch<c>_rd_dq``, ``ch<c>_rd_dqs``, ``ch<c>_rd_trim``, ``ch<c>_wr_dq``, ``ch<c>_ca``, 772 pins
      - above partition ``c``, from x = 1.296 + 96.336c um over its width of 87.534 um
+   * - north
+     - M5
+     - ``ch<c>_wr_clk``, 16 pins, driven by the top's own forwarded clock stages
+     - above partition ``c``, each in the slot after its lane's write data
    * - south
      - M5
      - ``host<c>_*``, 528 pins
@@ -39,7 +43,7 @@ Every signal pin is on a track of its layer at the die edge. The east edge has n
      - ``ring_clk``, ``ring_rst_n``, ``ring_si``, ``ring_so``, ``ring_capture``, ``ring_shift``, ``ring_update``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[0]`` to ``[35]``, ``scan_out[0]`` to ``[35]``, 82 pins
      - in that order from the south, spread over the strip from y = 1.08 to 61.02 um
 
-A channel's span holds four lane windows of 21.88 um, lane 0 at the west end. Each window holds, from west to east, ``rd_dq[18l]`` to ``[18l+17]`` and ``rd_dqs[l]``, ``wr_dq[18l]`` to ``[18l+17]`` and ``wr_clk[l]``, and ``rd_trim[5l]`` to ``[5l+4]``, and lane 0's window ends with ``ca[0]`` to ``[24]``. Each TSV port stands 1.08 um above the partition pin that it feeds, within 0.1 um of it in x, and no cell of the top lies between them: the partition's own buffer or lane driver serves the port. The channels of 8.802 um between the partitions hold no pins.
+A channel's span holds four lane windows of 21.88 um, lane 0 at the west end. Each window holds, from west to east, ``rd_dq[18l]`` to ``[18l+17]`` and ``rd_dqs[l]``, ``wr_dq[18l]`` to ``[18l+17]`` and ``wr_clk[l]``, and ``rd_trim[5l]`` to ``[5l+4]``, and lane 0's window ends with ``ca[0]`` to ``[24]``. Every TSV port but the forwarded clocks stands right above the partition pin that it serves, within 0.1 um of it in x. The partition has no forwarded clock pins and keeps the slot after each lane's ``wr_dq`` bits free, and ``ch<c>_wr_clk[l]`` stands there, on the M5 track one data pin pitch beyond ``wr_dq[18l+17]``. Between the ports and the partition pins lie the top's port rows. A read lane, strobe or trim code port passes one port cell of the top, and a write lane port is driven by the top's own launch flip-flop through a delay cell and a driver (Floorplan and power grid chapter, section Top, Ports). The channels of 8.802 um between the partitions hold no pins.
 
 TSV lanes and the strobe trim cells
 -----------------------------------
@@ -85,7 +89,7 @@ Clocks
      - from the trim cells, asynchronous to ``core_clk``
    * - ``ch<c>_wr_clk[l]``, 16 outputs
      - 888.9 ps
-     - ``core_clk`` inverted, forwarded with write lane ``l``
+     - ``core_clk`` inverted by the top's stages at the lane's leaf, forwarded with write lane ``l``
    * - ``ring_clk``
      - 10 ns (100 MHz)
      - asynchronous to ``core_clk``
@@ -96,47 +100,37 @@ Clocks
 Core clock
 ~~~~~~~~~~
 
-The specification bounds the core clock's insertion through the hierarchy at 595 ps and its skew at 100 ps at SS, so that the die's clock unit can balance the four quadrants. The die's clock unit takes each block's ``core_clk`` pin as one sink and balances the four pins against the arrivals behind them. The flat timing of run 13 gives these arrivals at SS, counted from the ``core_clk`` edge at the pin driven by ``BUFx4_ASAP7_75t_R``, as late arrivals with the 5% derate on the sign-off parasitics, with clock gates left out (Timing across the levels chapter).
+The specification bounds the core clock's insertion through the hierarchy at 595 ps and its skew at 100 ps at SS, so that the die's clock unit can balance the four quadrants. The die's clock unit takes each block's ``core_clk`` pin as one sink and balances the four pins against the arrivals behind them. The flat timing of run 30 gives these figures, counted from the ``core_clk`` edge at the pin, as late arrivals at SS and early ones at FF with the 5% derates on the parasitics that the flow writes for sign-off (Timing across the levels chapter).
 
 .. list-table::
    :header-rows: 1
 
-   * - sinks
-     - count
-     - earliest (ps)
-     - latest (ps)
-     - mean (ps)
-   * - SRAM clock pins
-     - 16
-     - 413.9
-     - 418.4
-     - 415.8
-   * - top registers
-     - 6,264
-     - 393.2
-     - 410.2
-     - 401.5
-   * - partition registers, ``u_channel0`` to ``u_channel3``
-     - 4 x 10,110
-     - 366.9
-     - 395.7
-     - 378.1 to 381.6
-   * - all sinks
-     - 46,720
-     - 366.9
-     - 418.4
-     - 383.0
+   * - figure
+     - SS
+     - FF
+   * - partition ``core_clk`` pins
+     - 222.9 to 225.1 ps
+     - 145.0 to 145.6 ps
+   * - partition pin to its flops, at most
+     - 240.9 ps
+     - 167.1 ps
+   * - latest sink
+     - 476.2 ps, an SRAM ``rclk``
+     - 330.3 ps, a write lane launch flip-flop
+   * - spread over every sink
+     - 84.2 ps
+     - 68.8 ps
 
-The latest sink is 418.4 ps against the bound of 595 ps, and the spread 51.5 ps against 100 ps. The partitions' clock pins are reached in 147.4 to 150.5 ps. Since the scan clock rebuild of this release the partitions' pins hang behind the core clock mux, and in the layouts of run 20 the flat run gives 242.6 to 243.5 ps to the partition pins, at most 232.2 ps from a pin to its flops, and a latest register or SRAM sink of 492.6 ps at SS; the flow puts the partition pins at 136.7 to 138.9 ps and the top's registers at 273.8 to 284.8 ps at FF, early (run 17). Counted with the clock gates that pass ``core_clk`` on, the spread over the block is 68.5 ps in the layouts of run 22, and the top's five scan gates, shut in the functional mode, are reached from 206.2 ps. A driver weaker than ``BUFx4`` or a longer wire to the pin adds its delay to every sink alike.
-
-The flat timing has taken the tree at FF too since run 28: on the layout of release 1.3 the partitions' clock pins are reached at 138.8 to 142.3 ps, a partition's flops at most 159.3 ps after its pin, and the latest sink at 311.4 ps, with a spread of 54.4 ps over the block (Timing across the levels chapter, section Results). The sign-off command, which times the top on the partitions' views, reads a mean arrival at the top's registers of 248.0 ps at FF against 368.4 ps at SS (run 12). The flow's estimates after the top's clock tree put the partitions' clock pins at 83.8 to 89.6 ps and the top's registers at 203.3 to 211.3 ps at FF, and the partition's own insertion at 152.6 to 175.6 ps (Floorplan and power grid chapter, sections Results and Top clock tree).
+The latest sink is 476.2 ps against the bound of 595 ps, and the spread 84.2 ps against 100 ps. The write lanes' launch flip-flops are ``core_clk`` sinks of the top, on branches of their own that stand about 10 ps behind the top's registers (Floorplan and power grid chapter, section Top clock tree). A driver weaker than ``BUFx4`` or a longer wire to the pin adds its delay to every sink alike.
 
 Strobes and forwarded clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A read strobe rises once for each beat, at any phase to ``core_clk``, and every rising edge writes a beat into its lane's FIFO. The top carries each strobe from its pin through one port cell to the partition pin below it, the same cell and wires as the lane's data bits, and inside the partition it reaches the lane's 148 capture flip-flops within 1.6 ps at SS and 1.9 ps at FF (run 20).
 
-Each write lane and its forwarded clock leave the partition from one leaf of its core clock tree. At the pins, every ``ch<c>_wr_dq`` bit of lane ``l`` and every ``ch<c>_ca`` bit with lane 0 switch within 60 ps of the falling edge of ``ch<c>_wr_clk[l]``, and the core dies sample them on the rising edge half a period later. Each write lane port passes a chain of three port cells at the top, the same for data and clock. Flat, the lanes lie between -40.0 and +15.9 ps at SS and between -21.6 and +7.2 ps at FF (run 20). The figures of each lane are in the Hand-off table chapter. The forwarded clocks need no balancing with ``core_clk`` at the chip, since the core dies see each lane's clock and data together.
+Each write lane leaves the block from the top's own launch flip-flops, one for each ``ch<c>_wr_dq`` and ``ch<c>_ca`` bit. They register the partition's registered outputs again, so command and data leave the pins one core cycle after the partition's flip-flops. The lane's forwarded clock ``ch<c>_wr_clk[l]`` is ``core_clk`` inverted by the top's own stages. The launch flip-flops and the forwarded clock of a lane leave from one leaf of the top's clock tree, one leaf for each lane (Floorplan and power grid chapter, sections Ports and Top clock tree). At the pins, every ``ch<c>_wr_dq`` bit of lane ``l`` and every ``ch<c>_ca`` bit with lane 0 switch within 60 ps of the falling edge of ``ch<c>_wr_clk[l]``, and the core dies sample them on the rising edge half a period later. Flat, data minus clock lies between about -43 and +31 ps at SS and between about -23 and +10 ps at FF, and every lane is inside ±60 ps with the clock uncertainties of 25 ps (setup) and 10 ps (hold) (run 30). The figures of each lane are in the Hand-off table chapter. The forwarded clocks need no balancing with ``core_clk`` at the chip, since the core dies see each lane's clock and data together.
+
+The block's own Liberty view cannot time the write lanes at the chip (review finding L4). A lane's data and its forwarded clock share the clock path from the block's ``core_clk`` pin to the lane leaf, and a view, which has arcs at the block's pins only, cannot credit that common path, so the whole of it would count against the lane's window. The chip team must therefore take the write lanes from the block's flat lane check (``make signoff-timing``), which fails on a lane outside its window, and from the per-lane table of the Hand-off table chapter, which the hand-off manifest names as the write lanes' timing view.
 
 Ring clock
 ~~~~~~~~~~
@@ -146,7 +140,7 @@ Ring clock
 Scan clock
 ~~~~~~~~~~
 
-``scan_clk`` clocks every flip-flop while ``scan_mode`` is 1 and is otherwise unused. It enters the top's core clock mux and reaches the top's core-domain registers along the tree that carries ``core_clk`` in the functional mode, and each partition through a gate that only ``scan_mode`` opens, at the partition's ``scan_clk`` pin (Specification, section Clocks). The partitions' ``core_clk`` pins take the ``core_clk`` port directly, so they are low in the shift mode. Its insertion in the shift mode is therefore that of the top's core registers plus the path from the ``scan_clk`` pin on the west edge to the mux. The strobe and ring domains of each level take it behind their own muxes, in a partition 25 to 40 ps ahead of its core registers on average at SS, and every scan chain hop between such roots has a lockup latch. Over the registers of both levels it spreads 95.7 ps at SS, with the partitions' registers 26 to 52 ps behind the top's on average (run 25), and 62.5 ps at FF, with the partitions 7 to 25 ps behind (run 28). In the shift mode every port is budgeted 2000 ps of input and output delay against the mean arrival of ``scan_clk``, with a minimum of 0.
+``scan_clk`` clocks every flip-flop while ``scan_mode`` is 1 and is otherwise unused. It enters the top's core clock mux and reaches the top's core-domain registers along the tree that carries ``core_clk`` in the functional mode, and each partition through a gate that only ``scan_mode`` opens, at the partition's ``scan_clk`` pin (Specification, section Clocks). The partitions' ``core_clk`` pins take the ``core_clk`` port directly, so they are low in the shift mode. Its insertion in the shift mode is therefore that of the top's core registers plus the path from the ``scan_clk`` pin on the west edge to the mux. The strobe and ring domains of each level take it behind their own muxes, in a partition 25 to 40 ps ahead of its core registers on average at SS, and every scan chain hop between such roots has a lockup latch. Over the registers of both levels it spreads 87.1 ps at SS and 55.2 ps at FF in the layout of run 30, against the bar of 100 ps (95.7 and 62.5 ps in release 1.3). In the shift mode every port is budgeted 2000 ps of input and output delay against the mean arrival of ``scan_clk``, with a minimum of 0.
 
 ``scan_clk`` must be held low in the functional mode, and ``core_clk``, ``ring_clk`` and the strobes in the shift mode: the clock muxes are plain multiplexers whose output edge moves by 7 to 12 ps when the unselected input toggles. ``scan_mode`` must change only while every clock of the block is stopped low, from at least 1 ns before the change to 1 ns after it, which is longer than any clock's insertion to the registers (under 700 ps at SS), and a power-on reset must follow the return to the functional mode. ``core_clk`` reaches the partitions' own clock muxes directly, so a ``core_clk`` edge near a change of ``scan_mode`` could pass a partition's mux as a runt.
 
@@ -230,7 +224,7 @@ The partitions route on M2 to M6 and have their supply pins on M6. The top route
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from the final layouts into ``build/handoff/<level>/``, reads every view back in the router, and writes ``build/handoff/MANIFEST.tsv``, which lists each file with its format, corner or mode, check and SHA-256. Every file but the GDS, the table and its CSV opens with a comment that names the make target and the commit that wrote it. The block's Liberty is its own timing model at its pins in the functional mode, written from the routed top with the partitions' views and the top's extracted wires, one corner a session, from the functional constraints without their ``set_driving_cell`` lines, so that the chip's timer adds its own drivers. Each data input has setup and hold checks against ``core_clk``, ``ring_clk`` or its lane's ``rd_dqs``, each register output has a clock-to-output arc, and the clock pins carry their insertion delay. The 16 forwarded write clocks ``ch<c>_wr_clk[l]`` carry only a negative-unate combinational arc from ``core_clk``. With the partition's views of release 1.0 the model writer also gave them edge arcs that repeat that arc, as if a register launched them, and the views' script takes such arcs out, after checking that they equal the clock arc, so that the chip's timer propagates the core clock through these pins and times each lane against the generated clock that the chip defines there, as ``dte_func.sdc`` does. The writer also leaves out paths that run from one output of a cell to another, such as a full adder's ``CON`` to ``SN``, so an input check could come out up to 11 ps too loose (``host1_req_valid`` at SS, run 20). The views' script therefore measures every data input's setup, hold, recovery and removal again in the same session and raises a table by its shortfall, logging each raise. ``scan_clk``, ``scan_mode``, ``scan_en`` and ``scan_in`` have no arcs, since the functional mode holds them, so the shift mode must be timed on the block's netlist and parasitics. The model as written is kept beside each view as ``dte_<corner>_model.lib``. The kit's extraction rules hold one RC model, so the three SPEF files of a level carry the same parasitics. The strobe trim cell's views and the per-lane table ship with the block's views. The constraint files are shipped as the sign-off command reads them. They source its SDC helpers, which give ``at_mean_arrival``, so a timing run elsewhere must supply that procedure.
+``make handoff`` builds the views of both levels from the final layouts into ``build/handoff/<level>/``, reads every view back in the router, and writes ``build/handoff/MANIFEST.tsv``, which lists each file with its format, corner or mode, check and SHA-256. Every file but the GDS, the table and its CSV opens with a comment that names the make target and the commit that wrote it. The block's Liberty is its own timing model at its pins in the functional mode, written from the routed top with the partitions' views and the top's extracted wires, one corner a session, from the functional constraints without their ``set_driving_cell`` lines, so that the chip's timer adds its own drivers. Each data input has setup and hold checks against ``core_clk``, ``ring_clk`` or its lane's ``rd_dqs``, each register output has a clock-to-output arc, and the clock pins carry their insertion delay. The 16 forwarded write clocks ``ch<c>_wr_clk[l]`` carry only a negative-unate combinational arc from ``core_clk``, through the top's forwarded clock stages. With the partition's views of release 1.0 the model writer also gave them edge arcs that repeat that arc, as if a register launched them, and the views' script takes such arcs out, after checking that they equal the clock arc, so that the chip's timer propagates the core clock through these pins and times each lane against the generated clock that the chip defines there, as ``dte_func.sdc`` does. Even so, the view cannot time the write lanes at the chip (see Strobes and forwarded clocks above). The writer also leaves out paths that run from one output of a cell to another, such as a full adder's ``CON`` to ``SN``, so an input check could come out up to 11 ps too loose (``host1_req_valid`` at SS, run 20). The views' script therefore measures every data input's setup, hold, recovery and removal again in the same session and raises a table by its shortfall, logging each raise. ``scan_clk``, ``scan_mode``, ``scan_en`` and ``scan_in`` have no arcs, since the functional mode holds them, so the shift mode must be timed on the block's netlist and parasitics. The model as written is kept beside each view as ``dte_<corner>_model.lib``. The kit's extraction rules hold one RC model, so the three SPEF files of a level carry the same parasitics. The strobe trim cell's views and the per-lane table ship with the block's views. The constraint files are shipped as the sign-off command reads them. They source its SDC helpers, which give ``at_mean_arrival``, so a timing run elsewhere must supply that procedure.
 
 .. list-table::
    :header-rows: 1
@@ -309,6 +303,6 @@ A flat timing run of the block reads ``dte.v`` with ``dte_channel.v`` linked und
 Open items
 ----------
 
-The release leaves this item open, listed with its figures among the pending items of the sign-off:
+The release leaves this item open:
 
-* Through the partitions' views the top's sign-off reads its write lanes up to 15.5 ps (setup) and 24.9 ps (hold) outside their window at SS, since a view cannot credit the clock path that a lane's data and forwarded clock share inside the partition (Timing constraints chapter, section Write lanes through the partition's views). Flat, every lane lies inside its window at SS and FF (run 26, and the per-lane table).
+* The block's Liberty view leaves the write lanes untimed at the chip, and the chip takes them from the block's flat lane check and the Hand-off table (see Strobes and forwarded clocks above).
