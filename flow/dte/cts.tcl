@@ -688,7 +688,7 @@ estimate_parasitics -placement
 
 # the partitions' views come from the routed partition with its clock tree, so their arcs hold the
 # partition's own insertion and its clock pins are timed as propagated like any other
-# the write lanes are set by the partitions' forwarded clocks, which top repair cannot improve
+# the write lanes are set by their launch cells and forwarded clock stages, which repair must leave alone
 set write_lanes [get_ports {ch*_wr_dq* ch*_ca*}]
 set_false_path -to $write_lanes
 repair_timing -setup -setup_margin $cts_setup_margin

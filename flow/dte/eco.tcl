@@ -23,7 +23,7 @@ set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# the write lanes are set by the partitions' forwarded clocks, which top repair cannot improve
+# the write lanes are set by their launch cells and forwarded clock stages, which repair must leave alone
 set write_lanes [get_ports {ch*_wr_dq* ch*_ca*}]
 set_false_path -to $write_lanes
 

@@ -35,7 +35,7 @@ proc report_slack {label} {
     $setup $setup_total [sta::worst_slack -min] [sta::total_negative_slack -min]]
 }
 
-# the write lanes are set by the partitions' forwarded clocks, which top repair cannot improve
+# the write lanes are set by their launch cells and forwarded clock stages, which repair must leave alone
 set write_lanes [get_ports {ch*_wr_dq* ch*_ca*}]
 set_false_path -to $write_lanes
 
