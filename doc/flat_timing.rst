@@ -361,7 +361,7 @@ The input misses come from the reference alone. With the port delays set against
 
 The register nearest the mean changes with small changes of the timing, and an output's credit depends on whether that register lies in the same copy as the output's launch flop. At FF, ``ch3_wr_dq[30]`` meets by 19.1 ps with a credit of 67.2 ps, and ``ch1_wr_dq[30]``, the same path in another copy, misses by 12.8 ps with a credit of 29.6 ps.
 
-The layout answers both. Each write lane port has a chain of three port cells at the top, which adds about 28 ps at FF to every write lane output, the data and the forwarded clock alike, and each scan input's port buffer is a delay cell. The flat shift constraints give the copies' scan data inputs the partition's hold exception from every start point, since no data input is captured in this mode. On the layouts of run 20 flat shift-mode hold is met, +29.5 ps at SS and +3.8 ps at FF.
+The layout answered both. Each write lane port had a chain of three port cells at the top, which added about 28 ps at FF to every write lane output, the data and the forwarded clock alike, and each scan input's port buffer is a delay cell. Since the launch flops moved to the top, each write port and forwarded clock takes one ``HB3xp67`` delay cell ahead of its driver in place of that chain (Timing constraints chapter, section Write lanes launched at the top). The flat shift constraints give the copies' scan data inputs the partition's hold exception from every start point, since no data input is captured in this mode. On the layouts of run 20 flat shift-mode hold is met, +29.5 ps at SS and +3.8 ps at FF.
 
 Not measured
 ------------

@@ -89,7 +89,7 @@ The sign-off limits lock the planned cells at 44,000 for the partition and 34,00
 Outline
 -------
 
-The partition's die is 87.534 x 104.760 um (9,170.1 um2), against a limit of 9,171 um2. It was derived from the partition's netlist at a starting utilization of 62% (Floorplan and power grid chapter, section Partition), and it is frozen at RTL freeze, so it is no longer sized from the netlist. The block's die is limited to 64,700 um2. The layouts of this release have a die of 379.134 x 169.020 um, 64,081.2 um2, with four rows of port cells above the partitions (run 20).
+The partition's die is 87.534 x 104.760 um (9,170.1 um2), against a limit of 9,171 um2. It was derived from the partition's netlist at a starting utilization of 62% (Floorplan and power grid chapter, section Partition), and it is frozen at RTL freeze, so it is no longer sized from the netlist. The block's die is limited to 64,700 um2. The layouts of this release have a die of 379.134 x 170.370 um, 64,593.1 um2, with nine rows above the partitions for the port cells and the write lanes' launch flops (run 30).
 
 Data layout
 -----------

@@ -307,7 +307,7 @@ def covering_check(name, level):
     if base.startswith(TRIM):
         return "check-trim-views on the source and the copy (model, LEF and Liberty pins); handoff read"
     if base == "hand_off_table.rst" or base == "lanes.csv":
-        return "timing-dte-lanes; handoff manifest (table and CSV agree)"
+        return "the write lanes' timing view for the chip; timing-dte-lanes; handoff manifest (table and CSV agree)"
     suffix = Path(base).suffix
     own = f"signoff {level}"
     if suffix == ".gds":
