@@ -233,7 +233,7 @@ Until release 1.3 the launch flops and the forwarded clock stages stood in the p
 
 After the clock uncertainty of 25 ps for setup and 10 ps for hold, the latest data may follow the earliest clock by at most 35 ps and the earliest data may lead the latest clock by at most 50 ps at the block pins, an 85 ps window centred on -7.5 ps. A lane of flat width w fits through a view only if w + 2K is at most 85 ps. K grows with the whole delay from the partition's ``core_clk`` pin to the leaf, and the launch flops must stay within the core clock's 100 ps spread over every sink, so no tree inside the partition brings K below about 35 ps at SS, while the lanes measured 52 to 56 ps flat. The sign-off's view-based lane checks failed by 15.5 ps of setup and 24.9 ps of hold at SS (runs 26 to 28).
 
-With the launch flops at the top, K is 0 and the whole 85 ps window is the lane's. A lane's width is then the spread of its data against its clock after the leaf: the 5% derates on the launch path (flop, delay cell, driver) and on the forwarded clock's stages (two ``HB1xp67``, two ``BUFx2``, the same delay cell and driver), the difference between the data's rising and falling delays, and the small differences between bits, whose cells and wires are alike. Run 30 measured, flat on both levels' netlists, from -43.0 to +31.1 ps at SS and from -23.3 to +10.7 ps at FF over the 16 lanes, so at SS the lanes are 73 to 74 ps wide and lie 3.9 ps inside the setup side and 7.0 ps inside the hold side of the window. The forwarded clock's two ``BUFx2`` stages are LVT cells, which centre the lanes at SS (with SLVT cells the lanes stood 8 ps late and missed setup by 2 ps in the tree stage).
+With the launch flops at the top, K is 0 and the whole 85 ps window is the lane's. A lane's width is then the spread of its data against its clock after the leaf: the 5% derates on the launch path (flop, delay cell, driver) and on the forwarded clock's stages (two ``HB1xp67``, two ``BUFx2``, the same delay cell and driver), the difference between the data's rising and falling delays, and the small differences between bits, whose cells and wires are alike. Run 30 measured, flat on both levels' netlists, from -43.1 to +31.1 ps at SS and from -22.9 to +10.7 ps at FF over the 16 lanes, so at SS the lanes are 70 to 74 ps wide and lie 3.9 ps inside the setup side and 6.9 ps inside the hold side of the window. The forwarded clock's two ``BUFx2`` stages are LVT cells, which centre the lanes at SS (with SLVT cells the lanes stood 8 ps late and missed setup by 2 ps in the tree stage).
 
 The delay cell, ``HB3xp67``, serves the shift mode. There a lane output's hold counts from the mean arrival of ``scan_clk``, which the partitions' registers set in flat timing 23 to 47 ps behind the top's (run 30), and an output with only the flop and a driver changed less than the hold uncertainty after it. Data and forwarded clock take the same cell, so it moves no lane in its window, but through the derates it adds about a tenth of its own delay, some 6 ps at SS, to the width.
 

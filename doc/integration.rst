@@ -128,7 +128,7 @@ Strobes and forwarded clocks
 
 A read strobe rises once for each beat, at any phase to ``core_clk``, and every rising edge writes a beat into its lane's FIFO. The top carries each strobe from its pin through one port cell to the partition pin below it, the same cell and wires as the lane's data bits, and inside the partition it reaches the lane's 148 capture flip-flops within 1.6 ps at SS and 1.9 ps at FF (run 20).
 
-Each write lane leaves the block from the top's own launch flip-flops, one for each ``ch<c>_wr_dq`` and ``ch<c>_ca`` bit. They register the partition's registered outputs again, so command and data leave the pins one core cycle after the partition's flip-flops. The lane's forwarded clock ``ch<c>_wr_clk[l]`` is ``core_clk`` inverted by the top's own stages. The launch flip-flops and the forwarded clock of a lane leave from one leaf of the top's clock tree, one leaf for each lane (Floorplan and power grid chapter, sections Ports and Top clock tree). At the pins, every ``ch<c>_wr_dq`` bit of lane ``l`` and every ``ch<c>_ca`` bit with lane 0 switch within 60 ps of the falling edge of ``ch<c>_wr_clk[l]``, and the core dies sample them on the rising edge half a period later. Flat, data minus clock lies between about -43 and +31 ps at SS and between about -23 and +10 ps at FF, and every lane is inside ±60 ps with the clock uncertainties of 25 ps (setup) and 10 ps (hold) (run 30). The figures of each lane are in the Hand-off table chapter. The forwarded clocks need no balancing with ``core_clk`` at the chip, since the core dies see each lane's clock and data together.
+Each write lane leaves the block from the top's own launch flip-flops, one for each ``ch<c>_wr_dq`` and ``ch<c>_ca`` bit. They register the partition's registered outputs again, so command and data leave the pins one core cycle after the partition's flip-flops. The lane's forwarded clock ``ch<c>_wr_clk[l]`` is ``core_clk`` inverted by the top's own stages. The launch flip-flops and the forwarded clock of a lane leave from one leaf of the top's clock tree, one leaf for each lane (Floorplan and power grid chapter, sections Ports and Top clock tree). At the pins, every ``ch<c>_wr_dq`` bit of lane ``l`` and every ``ch<c>_ca`` bit with lane 0 switch within 60 ps of the falling edge of ``ch<c>_wr_clk[l]``, and the core dies sample them on the rising edge half a period later. Flat, data minus clock lies between about -43 and +31 ps at SS and between about -23 and +11 ps at FF, and every lane is inside ±60 ps with the clock uncertainties of 25 ps (setup) and 10 ps (hold) (run 30). The figures of each lane are in the Hand-off table chapter. The forwarded clocks need no balancing with ``core_clk`` at the chip, since the core dies see each lane's clock and data together.
 
 The block's own Liberty view cannot time the write lanes at the chip (review finding L4). A lane's data and its forwarded clock share the clock path from the block's ``core_clk`` pin to the lane leaf, and a view, which has arcs at the block's pins only, cannot credit that common path, so the whole of it would count against the lane's window. The chip team must therefore take the write lanes from the block's flat lane check (``make signoff-timing``), which fails on a lane outside its window, and from the per-lane table of the Hand-off table chapter, which the hand-off manifest names as the write lanes' timing view.
 
