@@ -42,6 +42,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set kept 0
+set moved 0
 set removed 0
 foreach net_name {VDD VSS} {
   set crossing 0
@@ -56,53 +57,105 @@ foreach net_name {VDD VSS} {
     error "power grid: no $net_name strap on M6 runs along the port rows"
   }
 }
+
+# a strap beside a lane moves along the rows to the nearest place clear of every lane's track and of the other
+# straps, with its vias to the rails and to the M6 pair, and is taken out only where no such place lies near;
+# taken out alone they had left the rows' west end 27 um from the nearest VDD strap, at 2.3% of drop (run 30)
+set strap_spacing [expr {round($strap_m5_spacing * $micron)}]
+set search [expr {round($port_row_strap_search * $micron)}]
+set step [expr {round(0.008 * $micron)}]
+
+proc lane_free {low high} {
+  global lane_tracks
+  foreach track $lane_tracks {
+    if {$low < [lindex $track 1] && $high > [lindex $track 0]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc strap_free {low high} {
+  global strap_spans strap_spacing
+  foreach span $strap_spans {
+    if {$low < [lindex $span 1] + $strap_spacing && $high > [lindex $span 0] - $strap_spacing} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set blocked {}
+set strap_spans {}
 foreach net_name {VDD VSS} {
-  set strips {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [$box yMin] < $rows_bottom - $lane_clearance || [[$box getTechLayer] getName] ne "M5"} {
         continue
       }
-      set blocked 0
-      foreach track $lane_tracks {
-        if {[$box xMin] < [lindex $track 1] && [$box xMax] > [lindex $track 0]} {
-          set blocked 1
-          break
-        }
-      }
-      if {$blocked} {
-        lappend strips [list [$box xMin] [$box xMax]]
-        odb::dbSBox_destroy $box
-        incr removed
-      } else {
+      if {[lane_free [$box xMin] [$box xMax]]} {
+        lappend strap_spans [list [$box xMin] [$box xMax]]
         incr kept
-      }
-    }
-  }
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box yMin] < $rows_bottom - $lane_clearance} {
-        continue
-      }
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getBlockVia]
-        }
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
       } else {
-        set layers [list [[$box getTechLayer] getName]]
-      }
-      if {"M3" ni $layers && "M4" ni $layers && "M5" ni $layers} {
-        continue
-      }
-      foreach strip $strips {
-        if {[$box xMin] < [lindex $strip 1] && [$box xMax] > [lindex $strip 0]} {
-          odb::dbSBox_destroy $box
-          break
-        }
+        lappend blocked [list [$box xMin] $swire $box]
       }
     }
   }
 }
-puts "power grid: $kept M5 straps kept in the port rows, $removed taken out beside lanes"
+
+foreach entry [lsort -integer -index 0 $blocked] {
+  lassign $entry -> swire box
+  set low [$box xMin]
+  set high [$box xMax]
+
+  # the vias on this strap between the rails and the M6 pair
+  set vias {}
+  foreach via_box [$swire getWires] {
+    if {![$via_box isVia] || [$via_box yMin] < $rows_bottom - $lane_clearance} {
+      continue
+    }
+    if {[$via_box xMin] >= $high || [$via_box xMax] <= $low} {
+      continue
+    }
+    set via [$via_box getTechVia]
+    if {$via eq "NULL"} {
+      set via [$via_box getBlockVia]
+    }
+    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    if {"M3" in $layers || "M4" in $layers || "M5" in $layers} {
+      lappend vias [list $via_box $via {*}[$via_box getViaXY] [$via_box getWireShapeType]]
+    }
+  }
+
+  set shift ""
+  for {set offset 0} {$offset <= $search} {incr offset $step} {
+    foreach candidate [list $offset [expr {-$offset}]] {
+      if {$shift eq "" && [lane_free [expr {$low + $candidate}] [expr {$high + $candidate}]] &&
+          [strap_free [expr {$low + $candidate}] [expr {$high + $candidate}]]} {
+        set shift $candidate
+      }
+    }
+    if {$shift ne ""} {
+      break
+    }
+  }
+
+  if {$shift ne ""} {
+    odb::dbSBox_create $swire [$box getTechLayer] [expr {$low + $shift}] [$box yMin] [expr {$high + $shift}] [$box yMax] \
+      [$box getWireShapeType]
+    foreach entry $vias {
+      lassign $entry via_box via x y type
+      odb::dbSBox_destroy $via_box
+      odb::dbSBox_create $swire $via [expr {$x + $shift}] $y $type
+    }
+    lappend strap_spans [list [expr {$low + $shift}] [expr {$high + $shift}]]
+    incr moved
+  } else {
+    foreach entry $vias {
+      odb::dbSBox_destroy [lindex $entry 0]
+    }
+    incr removed
+  }
+  odb::dbSBox_destroy $box
+}
+puts "power grid: $kept M5 straps kept in the port rows, $moved moved clear of the lanes, $removed taken out"

@@ -43,6 +43,8 @@ set strap_m7_width 0.544
 set strap_m7_spacing 0.096
 set strap_m7_pitch 10.8
 set m6_m7_cut_pitch 0.078
+# how far along the port rows an M5 strap may move to clear the lanes' tracks, in um
+set port_row_strap_search 2.0
 
 # placement
 set port_buffer BUFx2_ASAP7_75t_R
