@@ -63,7 +63,8 @@ foreach net_name {VDD VSS} {
 # taken out alone they had left the rows' west end 27 um from the nearest VDD strap, at 2.3% of drop (run 30)
 set strap_spacing [expr {round($strap_m5_spacing * $micron)}]
 set search [expr {round($port_row_strap_search * $micron)}]
-set step [expr {round(0.008 * $micron)}]
+# steps of 0.144 um keep the vias' M3 and M5 shapes on their tracks (pitches of 0.036 and 0.048 um)
+set step [expr {round(0.144 * $micron)}]
 
 proc lane_free {low high} {
   global lane_tracks
