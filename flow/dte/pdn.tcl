@@ -109,22 +109,27 @@ foreach entry [lsort -integer -index 0 $blocked] {
   set low [$box xMin]
   set high [$box xMax]
 
-  # the vias on this strap between the rails and the M6 pair
+  # the vias on this strap between the rails and the M6 pair, with the M3 and M4 patches of their stacks
   set vias {}
-  foreach via_box [$swire getWires] {
-    if {![$via_box isVia] || [$via_box yMin] < $rows_bottom - $lane_clearance} {
+  set patches {}
+  foreach other [$swire getWires] {
+    if {$other eq $box || [$other yMin] < $rows_bottom - $lane_clearance} {
       continue
     }
-    if {[$via_box xMin] >= $high || [$via_box xMax] <= $low} {
+    if {[$other xMin] >= $high || [$other xMax] <= $low} {
       continue
     }
-    set via [$via_box getTechVia]
-    if {$via eq "NULL"} {
-      set via [$via_box getBlockVia]
-    }
-    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-    if {"M3" in $layers || "M4" in $layers || "M5" in $layers} {
-      lappend vias [list $via_box $via {*}[$via_box getViaXY] [$via_box getWireShapeType]]
+    if {[$other isVia]} {
+      set via [$other getTechVia]
+      if {$via eq "NULL"} {
+        set via [$other getBlockVia]
+      }
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      if {"M3" in $layers || "M4" in $layers || "M5" in $layers} {
+        lappend vias [list $other $via {*}[$other getViaXY] [$other getWireShapeType]]
+      }
+    } elseif {[[$other getTechLayer] getName] in {M3 M4}} {
+      lappend patches $other
     }
   }
 
@@ -149,11 +154,19 @@ foreach entry [lsort -integer -index 0 $blocked] {
       odb::dbSBox_destroy $via_box
       odb::dbSBox_create $swire $via [expr {$x + $shift}] $y $type
     }
+    foreach patch $patches {
+      odb::dbSBox_create $swire [$patch getTechLayer] [expr {[$patch xMin] + $shift}] [$patch yMin] \
+        [expr {[$patch xMax] + $shift}] [$patch yMax] [$patch getWireShapeType]
+      odb::dbSBox_destroy $patch
+    }
     lappend strap_spans [list [expr {$low + $shift}] [expr {$high + $shift}]]
     incr moved
   } else {
     foreach entry $vias {
       odb::dbSBox_destroy [lindex $entry 0]
+    }
+    foreach patch $patches {
+      odb::dbSBox_destroy $patch
     }
     incr removed
   }
