@@ -251,7 +251,7 @@ The strip has the partition's rails and M5 and M6 straps. M7 straps (0.544 um wi
 
 Each SRAM has its own grid: M5 straps at a pitch of 2.16 um across its M4 supply rails, joined to the strip's M6 straps. That grid has no keep-out of its own, so the rails of the rows next to an SRAM still meet the strip's M5 straps.
 
-The port rows have the core's rails, and the core's M6 pair that runs along them joins them to every M7 strap that crosses them. Each lane runs on M5 from its port through its cells to the partition pin, so the M5 straps of the core's grid stay in the port rows only where they keep 0.05 um from every lane's track; the others and their vias are taken out, and 58 of 134 stay. In run 17 all M5 straps over the partitions were taken out of those rows, so that their rails were fed only through the channels between the partitions and at the ends of the core, and the sign-off's static analysis found up to 18% of drop at the port cells. With the straps that the lanes allow it finds 1.86% on VDD at the west end of the port rows, the worst point of the block (run 20).
+The port rows have the core's rails, and the core's M6 pair that runs along them joins them to every M7 strap that crosses them. Each lane runs on M5 from its port through its cells to the partition pin, so an M5 strap of the core's grid may not come within 0.05 um of a lane's track. A strap that would is moved along the rows, with its vias and the M3 and M4 patches of its via stacks, to the nearest place that keeps clear of every lane and of the other straps, in steps of 0.144 um that keep the vias' M3 and M5 shapes on their tracks, within 2 um; it is taken out only where no such place lies near. In the layout of run 30, 58 of the 134 straps stand where the core's grid puts them and the other 76 are moved. In run 17 all M5 straps over the partitions were taken out of those rows, and the sign-off's static analysis found up to 18% of drop at the port cells. With only the straps that the lanes allowed kept in place, it found 1.86% on VDD at the west end of the port rows in run 20, and 2.32% in the first layout of run 30, whose nine rows carry the write lanes' flops and clock leaves and whose west end lay 27 um from the nearest VDD strap.
 
 The top's share of the IR drop is 2%, with 3 mW for each SRAM. The block is fed over its M7 straps, and the sign-off command measures the drop.
 
@@ -437,27 +437,27 @@ The figures below are flat figures of the layout of run 30, taken on both levels
      - FF
      - bar
    * - partition ``core_clk`` pins
-     - 222.9 to 225.1 ps
-     - 145.0 to 145.6 ps
+     - 213.0 to 220.9 ps
+     - 137.0 to 142.6 ps
      -
    * - partition pin to its flops, at most
-     - 240.9 ps
-     - 167.1 ps
+     - 240.6 ps
+     - 167.0 ps
      -
    * - latest sink
-     - 476.2 ps, an SRAM ``rclk``
-     - 330.3 ps, a lane flip-flop
+     - 467.2 ps, a lane flip-flop
+     - 320.4 ps, a lane flip-flop
      -
    * - ``core_clk`` spread over every sink
-     - 84.2 ps
-     - 68.8 ps
+     - 85.2 ps
+     - 67.2 ps
      - 100 ps
    * - ``scan_clk`` spread over the registers of both levels
-     - 87.1 ps
-     - 55.2 ps
+     - 90.5 ps
+     - 56.8 ps
      - 100 ps
 
-The write lanes lie, data minus clock at the pins, between about -43 and +31 ps at SS and between about -23 and +10 ps at FF, every lane inside ±60 ps with the clock uncertainties of 25 ps (setup) and 10 ps (hold) (run 30). The flat figures of the whole tree are in the Timing across the levels chapter.
+The write lanes lie, data minus clock at the pins, between about -45 and +33 ps at SS and between about -24 and +12 ps at FF, every lane inside ±60 ps with the clock uncertainties of 25 ps (setup) and 10 ps (hold) (run 30). The flat figures of the whole tree are in the Timing across the levels chapter.
 
 Global routing repairs setup as well as hold, because signals that cross the strip to all four partitions come out longer than placement estimated them, and detailed routing reroutes from scratch the nets of any violation that further calls leave in place. An ECO stage (``5_3_eco``) then extracts the routed layout and repairs its last setup, slew and hold misses with incremental routing. Each step of the stage is judged on the sign-off's extraction: the stage writes the layout's DEF, extracts it in a session of its own as the views' rule does, and reads the parasitics for both corners. The router's own extraction had read the tile handshake 7.4 ps better than the sign-off, and with the sign-off's extraction the stage's functional figures agree with the sign-off's within 0.1 ps (run 29). The repair reads the extracted wires, but the nets that it adds or changes have no wires until they are routed and extracted again, so it takes them as faster than they are. In run 20 the first round inserted 1,525 buffers for slew and long wires, read +15.4 ps of setup, and after routing and extraction left a chain of them from a host port to a partition 73.8 ps short. The stage therefore repeats repair, routing and extraction, up to three rounds, until setup has 5 ps in hand on the new extraction and hold is met. The second round took that layout to +15.3 ps of setup and +18.8 ps of hold, with the write lanes left out and no routing violation. A round can also lose what the last one won: on a later layout the third round turned -7.8 ps into -62.4 ps, through a chain of slew buffers from an SRAM whose new wires came out long. Each round's database is therefore saved with its slack, rounds run only while the layout misses 5 ps of setup or hold, and a second session (``eco_keep.tcl``) finishes the best round that keeps hold, the layout before the rounds included, with fill and the stage's outputs.
 
