@@ -456,8 +456,8 @@ The block's sign-off failed only on the write lanes timed through the partitions
    * - LR6
      - The flops, leaves and forwarded clock stages go into the rows that held the block's worst static IR drop, fed through the rails.
      - moderate
-     - No strap was added. The drop is judged on the new layout.
-     - sign-off ``ir`` and ``make signoff-physical``, run 31; the port rows' own figure is not reported apart
+     - The finding held: the first layout of run 30 read 2.32% of static drop on VDD at the rows' west end, over the top's 2%, with the west end 27 um from the nearest VDD strap. The M5 straps that would touch a lane's track are now moved clear of it with their vias, 76 of the 134 in the rows, rather than taken out.
+     - sign-off ``ir`` and ``make signoff-physical``, runs 30 and 31
    * - LR7
      - The project's write lane check, its bad input and the lane assertion's failure case still point at the partition, which has no forwarded clock.
      - moderate
