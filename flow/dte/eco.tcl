@@ -149,13 +149,21 @@ source $::env(REPAIR_OPTIONS)
 tool_repair_effort $eco_area_per_period
 set changed $moved
 set rounds [open $flow_results/5_3_eco_rounds.tsv w]
-puts $rounds "round\tsetup_wns_ps\thold_wns_ps\tchanged\tdatabase"
+puts $rounds "round\tsetup_wns_ps\thold_wns_ps\tslew_and_load_violations\tchanged\tdatabase"
 write_db $flow_results/5_3_eco_round0.odb
-puts $rounds [format "0\t%.1f\t%.1f\t%d\t%s" [sta::worst_slack -max] [sta::worst_slack -min] $changed \
-  $flow_results/5_3_eco_round0.odb]
-# rounds only while the layout misses its aim
+puts $rounds [format "0\t%.1f\t%.1f\t%d\t%d\t%s" [sta::worst_slack -max] [sta::worst_slack -min] \
+  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] $changed $flow_results/5_3_eco_round0.odb]
+# rounds only while the layout misses its aim, in slack or in slew and load
+# a layout whose slack met the aim went to sign-off with two pins 14 ps over their slew limit (run 30)
+proc layout_met {} {
+  global eco_round_target
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  puts "ECO: $slews pins over their slew limit, $loads over their load limit"
+  expr {[sta::worst_slack -max] >= $eco_round_target && [sta::worst_slack -min] >= 0 && $slews == 0 && $loads == 0}
+}
 set round 1
-if {[sta::worst_slack -max] >= $eco_round_target && [sta::worst_slack -min] >= 0} {
+if {[layout_met]} {
   set round [expr {$eco_rounds + 1}]
 }
 for {} {$round <= $eco_rounds} {incr round} {
@@ -196,9 +204,10 @@ for {} {$round <= $eco_rounds} {incr round} {
   extract_layout
   report_slack "ECO round $round, $round_changed cells added, resized or moved"
   write_db $flow_results/5_3_eco_round$round.odb
-  puts $rounds [format "%d\t%.1f\t%.1f\t%d\t%s" $round [sta::worst_slack -max] [sta::worst_slack -min] $changed \
+  puts $rounds [format "%d\t%.1f\t%.1f\t%d\t%d\t%s" $round [sta::worst_slack -max] [sta::worst_slack -min] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] $changed \
     $flow_results/5_3_eco_round$round.odb]
-  if {[sta::worst_slack -max] >= $eco_round_target && [sta::worst_slack -min] >= 0} {
+  if {[layout_met]} {
     break
   }
 }

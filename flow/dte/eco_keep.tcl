@@ -1,25 +1,28 @@
 source $::env(FLOW_DIR)/common/kit.tcl
 source $::env(FLOW_DIR)/dte/settings.tcl
 
-# the best round of the ECO: setup first among the rounds that keep hold, the earlier on a tie
+# the best round of the ECO: setup first among the rounds that keep hold, and among those with no slew or load
+# violation where there are any, the earlier on a tie
 set rounds [open $flow_results/5_3_eco_rounds.tsv]
 gets $rounds
 set best {}
 while {[gets $rounds line] >= 0} {
-  lassign [split $line "\t"] round setup hold changed database
+  lassign [split $line "\t"] round setup hold electrical changed database
   if {$hold < 0} {
     continue
   }
-  if {![llength $best] || $setup > [lindex $best 1]} {
-    set best [list $round $setup $hold $changed $database]
+  if {![llength $best] || ($electrical == 0 && [lindex $best 3] > 0) ||
+      (($electrical == 0) == ([lindex $best 3] == 0) && $setup > [lindex $best 1])} {
+    set best [list $round $setup $hold $electrical $changed $database]
   }
 }
 close $rounds
 if {![llength $best]} {
   error "ECO: no round keeps hold, see $flow_results/5_3_eco_rounds.tsv"
 }
-lassign $best round setup hold changed database
-puts [format "ECO: round %d kept, setup WNS %.1f ps, hold WNS %.1f ps" $round $setup $hold]
+lassign $best round setup hold electrical changed database
+puts [format "ECO: round %d kept, setup WNS %.1f ps, hold WNS %.1f ps, %d slew and load violations" $round $setup $hold \
+  $electrical]
 
 define_corners {*}$cts_corners
 foreach corner $cts_corners {
