@@ -233,13 +233,13 @@ Until release 1.3 the launch flops and the forwarded clock stages stood in the p
 
 After the clock uncertainty of 25 ps for setup and 10 ps for hold, the latest data may follow the earliest clock by at most 35 ps and the earliest data may lead the latest clock by at most 50 ps at the block pins, an 85 ps window centred on -7.5 ps. A lane of flat width w fits through a view only if w + 2K is at most 85 ps. K grows with the whole delay from the partition's ``core_clk`` pin to the leaf, and the launch flops must stay within the core clock's 100 ps spread over every sink, so no tree inside the partition brings K below about 35 ps at SS, while the lanes measured 52 to 56 ps flat. The sign-off's view-based lane checks failed by 15.5 ps of setup and 24.9 ps of hold at SS (runs 26 to 28).
 
-With the launch flops at the top, K is 0 and the whole 85 ps window is the lane's. A lane's width is then the spread of its data against its clock after the leaf: the 5% derates on the launch path (flop, delay cell, driver) and on the forwarded clock's stages (two ``HB1xp67``, two ``BUFx2``, the same delay cell and driver), the difference between the data's rising and falling delays, and the small differences between bits, whose cells and wires are alike. Run 30 measured, flat on both levels' netlists, from -44.7 to +32.7 ps at SS and from -23.7 to +11.6 ps at FF over the 16 lanes, so at SS the lanes are 70 to 77 ps wide and lie 2.3 ps inside the setup side and 5.3 ps inside the hold side of the window. The forwarded clock's two ``BUFx2`` stages are LVT cells, which centre the lanes at SS (with SLVT cells the lanes stood 8 ps late and missed setup by 2 ps in the tree stage).
+With the launch flops at the top, K is 0 and the whole 85 ps window is the lane's. A lane's width is then the spread of its data against its clock after the leaf: the 5% derates on the launch path (flop, delay cell, driver) and on the forwarded clock's stages (two ``HB1xp67``, two ``BUFx2``, the same delay cell and driver), the difference between the data's rising and falling delays, and the small differences between bits, whose cells and wires are alike. Run 30 measured, flat on both levels' netlists, from -44.8 to +32.8 ps at SS and from -23.7 to +11.6 ps at FF over the 16 lanes, so at SS the lanes are 70 to 78 ps wide and lie 2.2 ps inside the setup side and 5.2 ps inside the hold side of the window. The forwarded clock's two ``BUFx2`` stages are LVT cells, which centre the lanes at SS (with SLVT cells the lanes stood 8 ps late and missed setup by 2 ps in the tree stage).
 
 The delay cell, ``HB3xp67``, serves the shift mode. There a lane output's hold counts from the mean arrival of ``scan_clk``, which the partitions' registers set in flat timing 23 to 47 ps behind the top's (run 30), and an output with only the flop and a driver changed less than the hold uncertainty after it. Data and forwarded clock take the same cell, so it moves no lane in its window, but through the derates it adds about a tenth of its own delay, some 6 ps at SS, to the width.
 
 The rows that hold the lanes lie between the partitions' keep-out and the block's north edge (Floorplan and power grid chapter, section Ports). A channel's 97 launch flops take 131 um of row as ``SDFHx1`` cells, lane 0's 43 flops 58 um under a lane window of 21.9 um, so the flops need at least three rows and take five, with one row for the drivers and one for the delay cells above them and the read lanes' port cells, the clock leaves, the forwarded clock stages and the scan tap buffers in the rest. Nine rows with the 1.08 um keep-out take the die from 169.020 to 170.370 um high, 64,593 um2 against the goal of 64,700 um2. A sixth extra row would leave 5 um2.
 
-The launch flops' clock reaches the rows on a branch of the top's tree for each partition, from a root buffer of its own ahead of the top's delay buffers, through a buffer in the strip below the partition, a wire north over the partition on M7, the only layer the partition leaves free, and a buffer in the rows, to one leaf for each lane. Delay cells ahead of each branch set the launch flops about 10 ps behind the top's registers, towards the partitions' arrival in the shift mode. In run 30 the core clock then spreads 85.2 ps over every sink at SS and 67.2 ps at FF, and the scan clock 90.5 ps and 56.8 ps over both levels, against 100 ps.
+The launch flops' clock reaches the rows on a branch of the top's tree for each partition, from a root buffer of its own ahead of the top's delay buffers, through a buffer in the strip below the partition, a wire north over the partition on M7, the only layer the partition leaves free, and a buffer in the rows, to one leaf for each lane. Delay cells ahead of each branch set the launch flops about 10 ps behind the top's registers, towards the partitions' arrival in the shift mode. In run 30 the core clock then spreads 85.1 ps over every sink at SS and 67.2 ps at FF, and the scan clock 90.5 ps and 56.9 ps over both levels, against 100 ps.
 
 The paths from a partition's ``wr_dq`` and ``ca`` registers into the launch flops share only the ``core_clk`` port's net. At FF the launch flops' late arrival lies up to 28 ps behind the mean arrival at the partitions' registers (run 30), the early arrival at a partition's register some 15 ps ahead of its late one through the derates, and the hold uncertainty adds 10 ps, so each path needs about 53 ps beyond the launch flop's own hold time. The partition's clock-to-output and its wire give some 30 ps of it. The partition's minimum output delay of -40 ps on these pins makes its own hold repair add part of the rest near its north edge, and the top's hold repair puts one hold cell ahead of each launch flop, all 388 of them in the rows above the partitions (final DEF of run 30). In run 30 the worst flat hold into a launch flop is +44.3 ps at FF and +143.2 ps at SS.
 

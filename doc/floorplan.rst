@@ -437,24 +437,24 @@ The figures below are flat figures of the layout of run 30, taken on both levels
      - FF
      - bar
    * - partition ``core_clk`` pins
-     - 213.0 to 220.9 ps
-     - 137.0 to 142.6 ps
+     - 213.0 to 220.5 ps
+     - 137.0 to 142.2 ps
      -
    * - partition pin to its flops, at most
      - 240.6 ps
      - 167.0 ps
      -
    * - latest sink
-     - 467.2 ps, a lane flip-flop
+     - 467.1 ps, a lane flip-flop
      - 320.4 ps, a lane flip-flop
      -
    * - ``core_clk`` spread over every sink
-     - 85.2 ps
+     - 85.1 ps
      - 67.2 ps
      - 100 ps
    * - ``scan_clk`` spread over the registers of both levels
      - 90.5 ps
-     - 56.8 ps
+     - 56.9 ps
      - 100 ps
 
 The write lanes lie, data minus clock at the pins, between about -45 and +33 ps at SS and between about -24 and +12 ps at FF, every lane inside ±60 ps with the clock uncertainties of 25 ps (setup) and 10 ps (hold) (run 30). The flat figures of the whole tree are in the Timing across the levels chapter.

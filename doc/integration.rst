@@ -109,19 +109,19 @@ The specification bounds the core clock's insertion through the hierarchy at 595
      - SS
      - FF
    * - partition ``core_clk`` pins
-     - 213.0 to 220.9 ps
-     - 137.0 to 142.6 ps
+     - 213.0 to 220.5 ps
+     - 137.0 to 142.2 ps
    * - partition pin to its flops, at most
      - 240.6 ps
      - 167.0 ps
    * - latest sink
-     - 467.2 ps, a write lane launch flip-flop
+     - 467.1 ps, a write lane launch flip-flop
      - 320.4 ps, a write lane launch flip-flop
    * - spread over every sink
-     - 85.2 ps
+     - 85.1 ps
      - 67.2 ps
 
-The latest sink is 467.2 ps against the bound of 595 ps, and the spread 85.2 ps against 100 ps. The write lanes' launch flip-flops are ``core_clk`` sinks of the top, on branches of their own that stand about 10 ps behind the top's registers (Floorplan and power grid chapter, section Top clock tree). A driver weaker than ``BUFx4`` or a longer wire to the pin adds its delay to every sink alike.
+The latest sink is 467.1 ps against the bound of 595 ps, and the spread 85.1 ps against 100 ps. The write lanes' launch flip-flops are ``core_clk`` sinks of the top, on branches of their own that stand about 10 ps behind the top's registers (Floorplan and power grid chapter, section Top clock tree). A driver weaker than ``BUFx4`` or a longer wire to the pin adds its delay to every sink alike.
 
 Strobes and forwarded clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -140,7 +140,7 @@ Ring clock
 Scan clock
 ~~~~~~~~~~
 
-``scan_clk`` clocks every flip-flop while ``scan_mode`` is 1 and is otherwise unused. It enters the top's core clock mux and reaches the top's core-domain registers along the tree that carries ``core_clk`` in the functional mode, and each partition through a gate that only ``scan_mode`` opens, at the partition's ``scan_clk`` pin (Specification, section Clocks). The partitions' ``core_clk`` pins take the ``core_clk`` port directly, so they are low in the shift mode. Its insertion in the shift mode is therefore that of the top's core registers plus the path from the ``scan_clk`` pin on the west edge to the mux. The strobe and ring domains of each level take it behind their own muxes, in a partition 25 to 40 ps ahead of its core registers on average at SS, and every scan chain hop between such roots has a lockup latch. Over the registers of both levels it spreads 90.5 ps at SS and 56.8 ps at FF in the layout of run 30, against the bar of 100 ps (95.7 and 62.5 ps in release 1.3). In the shift mode every port is budgeted 2000 ps of input and output delay against the mean arrival of ``scan_clk``, with a minimum of 0.
+``scan_clk`` clocks every flip-flop while ``scan_mode`` is 1 and is otherwise unused. It enters the top's core clock mux and reaches the top's core-domain registers along the tree that carries ``core_clk`` in the functional mode, and each partition through a gate that only ``scan_mode`` opens, at the partition's ``scan_clk`` pin (Specification, section Clocks). The partitions' ``core_clk`` pins take the ``core_clk`` port directly, so they are low in the shift mode. Its insertion in the shift mode is therefore that of the top's core registers plus the path from the ``scan_clk`` pin on the west edge to the mux. The strobe and ring domains of each level take it behind their own muxes, in a partition 25 to 40 ps ahead of its core registers on average at SS, and every scan chain hop between such roots has a lockup latch. Over the registers of both levels it spreads 90.5 ps at SS and 56.9 ps at FF in the layout of run 30, against the bar of 100 ps (95.7 and 62.5 ps in release 1.3). In the shift mode every port is budgeted 2000 ps of input and output delay against the mean arrival of ``scan_clk``, with a minimum of 0.
 
 ``scan_clk`` must be held low in the functional mode, and ``core_clk``, ``ring_clk`` and the strobes in the shift mode: the clock muxes are plain multiplexers whose output edge moves by 7 to 12 ps when the unselected input toggles. ``scan_mode`` must change only while every clock of the block is stopped low, from at least 1 ns before the change to 1 ns after it, which is longer than any clock's insertion to the registers (under 700 ps at SS), and a power-on reset must follow the return to the functional mode. ``core_clk`` reaches the partitions' own clock muxes directly, so a ``core_clk`` edge near a change of ``scan_mode`` could pass a partition's mux as a runt.
 
