@@ -421,7 +421,7 @@ The block's sign-off failed only on the write lanes timed through the partitions
    * - L3
      - A partition's last flop of a lane and the top's launch flop share only the ``core_clk`` port's net, so a short path, such as a ``ca`` bit parked at a no-op, misses hold at FF.
      - serious
-     - The partition's ``wr_dq`` and ``ca`` take a minimum output delay of -40 ps, so its hold repair pads them near its north edge, and the top's hold repair puts one hold cell ahead of each launch flop in the rows above the partitions. Flat hold into the launch flops is +44.3 ps at FF and +143.2 ps at SS (run 30).
+     - The partition's ``wr_dq`` and ``ca`` take a minimum output delay of -40 ps, so its hold repair pads them near its north edge, and the top's hold repair puts one hold cell ahead of each launch flop in the rows above the partitions. Flat hold into the launch flops is +43.9 ps at FF and +142.9 ps at SS (run 30).
      - top sign-off; flat functional hold at SS and FF into every launch flop, run 30
    * - L4
      - The chip times the write lanes through the block's Liberty view, whose shared path from the block's ``core_clk`` pin to a lane leaf is some 460 ps at SS, so no lane fits there.

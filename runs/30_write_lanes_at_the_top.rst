@@ -28,7 +28,7 @@ Layouts of the top
      - core spread SS, ps
      - scan spread SS, ps
      - flat shift hold FF, ps
-     - widest lane at SS, ps
+     - lanes at SS, ps
    * - 1 (commit acceefe)
      - lanes at the top, lane branches hung on the top root's input with four loads
      - 103.4
@@ -53,53 +53,66 @@ Layouts of the top
      - 87.1
      - +4.6
      - -43.1 to +31.1
+   * - 5 (c13a2fa)
+     - port row straps moved clear of the lanes rather than taken out
+     - 85.2
+     - 90.5
+     - +11.7
+     - -44.7 to +32.7
+   * - 6 (9d43c13)
+     - ECO rounds also for slew and load violations
+     - 85.1
+     - 90.5
+     - +12.3
+     - -44.8 to +32.8
 
 Layout 1 put the lane branches on the net ahead of the top's root, four ``BUFx24`` loads, which slowed the whole top by some 17 ps, and the partitions' ``scan_clk`` pins stood 31 ps apart. Levelling the pins by repeated passes overshot (15 to 18 ps left), so each pin now takes its whole chain in one pass, then one more cell or a slower flavor of the last (within 4 ps at the tree stage). In layout 3 the lanes came 21 to 35 ps earlier flat than the tree stage's estimate, which reads the branches' long wires over the partitions too slow, and they became the earliest sinks in the shift mode. Layout 4 aims them 45 ps behind the top's registers in the estimate, which puts them about 10 ps behind flat. The shift-mode hold misses of layouts 1 to 3 were at the top ring's inputs (``por_rst_n``, ``ring_rst_n``, ``scan_in[32]``) and its request synchronizer, because the ECO stage moved the ring's scan gate behind the top's root after the shift-mode hold repair had run. The tree stage moves it now, ahead of that repair.
 
-Flat figures of layout 4 (its net names were then made unique, which left every figure below the same):
+The sign-off of layout 4 found 2.32% of static drop on VDD at the west end of the port rows, over the top's 2% (review finding LR6), with the nearest VDD strap in the rows 27 um away: 76 of the 134 M5 straps there had been taken out beside the lanes' tracks. Layout 5 moves them clear of the tracks, with their vias, in steps of 0.144 um. Moved in steps of 0.008 um, their vias' M3 shapes left 615 routing violations, and moved without the M3 and M4 patches of their via stacks, 760. The sign-off of layout 5 passed the drop and found two pins 14 ps over their slew limit at SS, on a net that routing had lengthened: the ECO stage had run no round, since its slack met the aim. Layout 6 runs rounds for slew and load as well; its second round cleared them (setup +19.3 ps, hold +26.6 ps on the sign-off's extraction).
+
+Flat figures of layout 6:
 
 .. code-block:: text
 
    mode   corner  setup WNS  hold WNS
-   func   SS      3.9        6.9
-   func   FF      24.3       19.9
-   shift  SS      158.8      26.2
-   shift  FF      280.8      4.6
-   func SS: spread 84.2 ps; func FF: spread 68.8 ps (latest sink u_lanes3.wr_dq[0] at 330.3 ps)
-   shift SS: spread 87.1 ps; shift FF: spread 55.2 ps
-   ch0_lane0  43 write ports  data - clock SS -43.0 to +30.1  FF -22.8 to +10.2  met
+   func   SS      2.2        5.2
+   func   FF      23.4       19.9
+   shift  SS      152.8      49.6
+   shift  FF      284.2      12.3
+   func SS: latest sink u_lanes2.wr_dq[0] at 467.1 ps; spread 85.1 ps, 47.7 ps without the clock gates
+   func FF: spread 67.2 ps; shift SS: spread 90.5 ps; shift FF: spread 56.9 ps
 
-Every lane lies within -43.1 to +31.1 ps at SS and -22.9 to +10.7 ps at FF, inside the window of -50 to +35 ps that the clock uncertainty leaves. The worst flat hold from a partition's ``wr_dq`` or ``ca`` register into a launch flop is +38.7 ps at FF and +142.0 ps at SS, and all 388 hold cells ahead of the launch flops stand in the rows above the partitions (read from the final DEF).
+Every lane lies within -44.8 to +32.8 ps at SS and -23.7 to +11.6 ps at FF, inside the window of -50 to +35 ps that the clock uncertainty leaves; the functional setup and hold at SS above are the lanes' own. The worst flat hold from a partition's ``wr_dq`` or ``ca`` register into a launch flop is +43.9 ps at FF and +142.9 ps at SS, and all 388 hold cells ahead of the launch flops stand in the rows above the partitions (read from the final DEF).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.3 (run 28)
-     - layout 4
+     - layout 6
    * - die
      - 379.134 x 169.020 um, 64,081 um2
      - 379.134 x 170.370 um, 64,593 um2
    * - core clock spread, SS / FF
      - 77.5 / 54.4 ps
-     - 84.2 / 68.8 ps
+     - 85.1 / 67.2 ps
    * - scan clock spread over both levels, SS / FF
      - 95.7 / 62.5 ps
-     - 87.1 / 55.2 ps
+     - 90.5 / 56.9 ps
    * - flat functional setup / hold at SS
      - +4.0 / +10.0 ps
-     - +3.9 / +6.9 ps
+     - +2.2 / +5.2 ps, on the write lanes
    * - flat shift-mode hold at FF
      - +3.6 ps
-     - +4.6 ps
+     - +12.3 ps
    * - write lanes through the sign-off, setup / hold at SS
      - -15.5 / -24.9 ps
-     - met (see below)
+     - met
 
-Sign-off of the top
--------------------
+Sign-offs of the top
+--------------------
 
-A whole sign-off of layout 4 before its names were made unique passed slack with all 48 items, the write lanes included, but it could not read the netlist: a cell and a wire of the forwarded clock stages shared a name, so yosys stopped, and 81 nets had no parasitics. The names were changed and the top rebuilt; the sign-off of the rebuilt layout is below.
+The sign-off of layout 4 passed slack with all 48 items, the write lanes included, but could not read the netlist, since a cell and a wire of the forwarded clock stages shared a name; with the names made unique it failed only the drop. That of layout 5 failed only the slew of two pins. That of layout 6:
 
 @@TOPSIGNOFF@@
 
