@@ -1,20 +1,20 @@
 name,figure,value
 dte,bench_cycles_per_tile,16
 dte,bench_read_latency_cycles,6.98
-dte,cell_area_um2,6153.45
-dte,core_area_um2,62829.8
-dte,die_area_um2,64081.2
-dte,excepted_endpoints,7365
+dte,cell_area_um2,6684.04
+dte,core_area_um2,63338.1
+dte,die_area_um2,64593.1
+dte,excepted_endpoints,7753
 dte,exceptions,21
-dte,hold_slack_ns,-0.024905
+dte,hold_slack_ns,0.005255
 dte,max_delays_ns,0.8889
 dte,multicycles,-1
 dte,period_ns,0.8889
-dte,power_mw,116.132
-dte,setup_slack_ns,-0.01549
-dte,synth_cells,30709
-dte,timed_endpoints,30520
-dte,wire_length_um,437955
+dte,power_mw,112.144
+dte,setup_slack_ns,0.002254
+dte,synth_cells,31208
+dte,timed_endpoints,32072
+dte,wire_length_um,448337
 dte_channel,bench_cycles_per_tile,16
 dte_channel,bench_read_latency_cycles,6.98
 dte_channel,cell_area_um2,6276.35
