@@ -114,9 +114,17 @@ Sign-offs of the top
 
 The sign-off of layout 4 passed slack with all 48 items, the write lanes included, but could not read the netlist, since a cell and a wire of the forwarded clock stages shared a name; with the names made unique it failed only the drop. That of layout 5 failed only the slew of two pins. That of layout 6:
 
-@@TOPSIGNOFF@@
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 358 s
+   PASS  electrical   13 of 13 items passed, 356 s
+   PASS  ir           2 of 2 items passed, 653 s
+   figures: ... die_area_um2=64593 ... power_mw=112.14 period_ns=0.8889 setup_slack_ns=0.002254 hold_slack_ns=0.005255 ...
+   SIGNOFF PASS dte: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+This run renewed the block's recorded figures (``--record``). Its worst setup and hold, +2.3 ps and +5.3 ps at SS, are on the write lanes (``u_lanes2.wr_dq[7]`` to ``ch2_wr_dq[7]``, ``u_lanes2.ca[7]`` to ``ch2_ca[7]``). The worst register setup is +32.1 ps, and the tile handshake between partitions is no longer among the worst paths. The lanes' two 'tool:' rows left the pending list, which the sign-off had reported as matching nothing.
 
 Not checked here
 ----------------
 
-The layouts were judged on the flow's own extraction of each level, which run 29 showed to equal the sign-off's. The gate-level runs, scan shift and equivalence of the routed netlists ran only within the whole sign-off (run 31). The static drop in the nine rows is judged only as the sign-off and ``make signoff-physical`` judge the block (review finding LR6).
+The layouts were judged on the flow's own extraction of each level, which run 29 showed to equal the sign-off's. The gate-level runs, scan shift and equivalence of the routed netlists ran only within the whole sign-offs (runs 31 and 32). The static drop in the nine rows is judged only as the sign-off and ``make signoff-physical`` judge the block (review finding LR6).

@@ -251,3 +251,9 @@ Each run that decided something has a record beside this table. Slacks are setup
      - release 1.3's layouts from a clean checkout, with the clock trees measured at FF and the resets run at gate level
    * - ``29_eco_signoff_extraction.rst``
      - the cause of the flow's optimism on the tile handshake, and the ECO stage judged on the sign-off's extraction of each round's DEF
+   * - ``30_write_lanes_at_the_top.rst``
+     - the write lanes' launch flops and forwarded clocks at the top: six layouts of the top judged flat, the port rows' straps moved clear of the lanes, and the ECO's slew rounds
+   * - ``31_release.rst``
+     - the first release run of 1.4: both levels signed off, one failure case of the project's own failed
+   * - ``32_release.rst``
+     - release 1.4 from a clean checkout and a fresh build folder, both levels signed off
