@@ -144,7 +144,7 @@ Every session runs anew, so no figure outlives its inputs. A session whose input
      - the outputs of the top's five scan gates freed and their test enables held at 1 in the block's functional session, as a stuck test enable would open them (freeing ``scan_mode`` instead, as up to release 1.2, also sends its input delay through the core clock mux)
      - spread over 100 ps, with a scan gate as the earliest sink
    * - ``top_shift_tree``
-     - 150 ps on the scan clock wire from ``u_channel1``'s scan gate into the partition, in the block's shift-mode session
+     - 150 ps on the scan clock wire into ``u_channel1``'s scan clock pin, from the last delay cell behind its scan gate, in the block's shift-mode session
      - ``scan_clk`` spread over 100 ps, with a register of ``u_channel1`` as the latest sink
    * - ``block_lanes``
      - 100 ps on the wire from the block's port driver to ``ch1_wr_dq[20]``, in the block's functional session
