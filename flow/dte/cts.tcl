@@ -703,7 +703,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-save_stage 4_cts
+save_stage 4_1_cts
 set_false_path -to $write_lanes
 set setup [sta::worst_slack -max]
 set setup_total [sta::total_negative_slack -max]

@@ -162,6 +162,6 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-save_stage 4_cts
+save_stage 4_1_cts
 puts [format "clock tree: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
