@@ -56,12 +56,12 @@ ci-place:
 	$(call pnr_stage,dte_channel,$(BUILD)/dte_channel/flow/3_1_global_place.odb,flow/common/checks.tcl,3_1_checks)
 	$(MAKE) $(BUILD)/dte_channel/flow/3_place.odb
 
-.SECONDARY: $(addprefix $(BUILD)/dte_channel/flow/,4_cts.odb 4_cts.def 4_cts.hash 5_route.hash 5_2_route.odb)
+.SECONDARY: $(addprefix $(BUILD)/dte_channel/flow/,4_1_cts.odb 4_cts.odb 4_cts.def 4_cts.hash 5_route.hash 5_2_route.odb)
 
 $(BUILD)/%/flow/4_cts.odb: $(BUILD)/%/flow/4_cts.hash $(BUILD)/%/flow/3_place.odb
 	$(call pnr_stage,$*,$(BUILD)/$*/flow/3_place.odb,flow/$*/cts.tcl,4_cts)
 	@grep -h "^clock tree:\|^write lane" $(BUILD)/$*/flow/logs/4_cts.log
-	$(call pnr_stage,$*,$(BUILD)/$*/flow/4_cts.odb,flow/common/shift_hold.tcl,4_cts_shift_hold)
+	$(call pnr_stage,$*,$(BUILD)/$*/flow/4_1_cts.odb,flow/common/shift_hold.tcl,4_cts_shift_hold)
 	@grep -h "^shift mode" $(BUILD)/$*/flow/logs/4_cts_shift_hold.log
 
 # each corner in a session of its own, since a forwarded clock's latency would mix them
@@ -86,7 +86,7 @@ $(BUILD)/%/flow/reports/5_2_route_clocks_ff.txt: $(BUILD)/%/flow/5_2_route.odb
 	$(call pnr_stage,$*,$(BUILD)/$*/flow/5_2_route.odb,flow/common/clock_report.tcl,5_2_route_clocks_ff,FF)
 	@grep -h "^clock tree FF" $(BUILD)/$*/flow/logs/5_2_route_clocks_ff.log
 
-.SECONDARY: $(addprefix $(BUILD)/dte/flow/,4_cts.odb 4_cts.def 4_cts.hash 5_route.hash 5_1_global_route.odb 5_2_route.odb \
+.SECONDARY: $(addprefix $(BUILD)/dte/flow/,4_1_cts.odb 4_cts.odb 4_cts.def 4_cts.hash 5_route.hash 5_1_global_route.odb 5_2_route.odb \
   5_3_eco.hash 5_3_eco.odb)
 
 # the hand-off copy of each routed level
