@@ -27,7 +27,8 @@ $(CHANNEL_FLOW)/1_floorplan.hash: $(NETLIST_dte_channel) $(CHANNEL_SETUP) flow/c
   flow/dte_channel/floorplan.tcl flow/dte_channel/pins.tcl flow/dte_channel/pdn.tcl
 $(CHANNEL_FLOW)/2_scan.hash: $(CHANNEL_FLOW)/1_floorplan.hash $(CHANNEL_SETUP) flow/common/scan_swap.tcl
 $(CHANNEL_FLOW)/3_1_global_place.hash: $(CHANNEL_FLOW)/2_scan.hash $(CHANNEL_SETUP) flow/dte_channel/global_place.tcl
-$(CHANNEL_FLOW)/3_2_scan_stitch.hash: $(CHANNEL_FLOW)/3_1_global_place.hash $(CHANNEL_SETUP) flow/common/scan_stitch.tcl
+$(CHANNEL_FLOW)/3_2_scan_stitch.hash: $(CHANNEL_FLOW)/3_1_global_place.hash $(CHANNEL_SETUP) flow/common/scan_stitch.tcl \
+  flow/common/scan_chains.tcl
 $(CHANNEL_FLOW)/3_place.hash: $(CHANNEL_FLOW)/3_2_scan_stitch.hash $(CHANNEL_SETUP) flow/dte_channel/place.tcl \
   flow/common/timing_report.tcl
 $(CHANNEL_VIEWS)/views.hash: $(CHANNEL_FLOW)/5_route.hash $(KIT_SCRIPTS) flow/dte_channel/settings.tcl \
@@ -38,7 +39,8 @@ $(TOP_FLOW)/1_floorplan.hash: $(NETLIST_dte) $(TOP_SETUP) $(SRAM_LEF) $(SRAM_LIB
 $(TOP_FLOW)/2_scan.hash: $(TOP_FLOW)/1_floorplan.hash $(TOP_SETUP) flow/common/scan_swap.tcl
 $(TOP_FLOW)/3_1_global_place.hash: $(TOP_FLOW)/2_scan.hash $(TOP_SETUP) flow/dte/global_place.tcl flow/dte/lanes.tcl \
   flow/dte/lane_ports.tcl
-$(TOP_FLOW)/3_2_scan_stitch.hash: $(TOP_FLOW)/3_1_global_place.hash $(TOP_SETUP) flow/common/scan_stitch.tcl
+$(TOP_FLOW)/3_2_scan_stitch.hash: $(TOP_FLOW)/3_1_global_place.hash $(TOP_SETUP) flow/common/scan_stitch.tcl \
+  flow/common/scan_chains.tcl
 $(TOP_FLOW)/3_place.hash: $(TOP_FLOW)/3_2_scan_stitch.hash $(TOP_SETUP) flow/dte/place.tcl \
   flow/common/timing_report.tcl
 
@@ -83,7 +85,8 @@ runs/dte_final.png: $(BUILD)/dte/final/dte.def flow/common/picture.tcl
 
 # clock tree and routing of the partition
 $(CHANNEL_FLOW)/4_cts.hash: $(CHANNEL_FLOW)/3_place.hash $(CHANNEL_SETUP) flow/dte_channel/cts.tcl tools/pnr_options.tcl \
-  flow/common/clone_gates.tcl flow/common/shift_hold.tcl constraints/dte_channel_shift.sdc
+  flow/common/clone_gates.tcl flow/common/shift_hold.tcl flow/common/scan_chains.tcl flow/common/scan_order.tcl \
+  constraints/dte_channel_shift.sdc
 $(CHANNEL_FLOW)/5_route.hash: $(CHANNEL_FLOW)/4_cts.hash $(CHANNEL_SETUP) flow/dte_channel/route.tcl flow/common/extract.tcl
 CLOCK_REPORTS := $(addprefix $(CHANNEL_FLOW)/reports/4_cts_clocks_,ss.txt ff.txt)
 ROUTED_CLOCK_REPORTS := $(addprefix $(CHANNEL_FLOW)/reports/5_2_route_clocks_,ss.txt ff.txt)
@@ -96,7 +99,8 @@ route-dte_channel: $(CHANNEL_FLOW)/5_2_route.odb $(ROUTED_CLOCK_REPORTS)
 
 # clock tree and routing of the top
 $(TOP_FLOW)/4_cts.hash: $(TOP_FLOW)/3_place.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/cts.tcl flow/dte/lane_ports.tcl \
-  tools/pnr_options.tcl flow/common/shift_hold.tcl constraints/dte_shift.sdc
+  tools/pnr_options.tcl flow/common/shift_hold.tcl flow/common/scan_chains.tcl flow/common/scan_order.tcl \
+  constraints/dte_shift.sdc
 $(TOP_FLOW)/5_route.hash: $(TOP_FLOW)/4_cts.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/route.tcl \
   flow/common/extract.tcl flow/common/detail_route.tcl
 $(TOP_FLOW)/5_3_eco.hash: $(TOP_FLOW)/5_route.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/eco.tcl flow/dte/eco_keep.tcl \

@@ -670,6 +670,12 @@ for {set channel 0} {$channel < 4} {incr channel} {
 detailed_placement
 estimate_parasitics -placement
 
+# scan chains again, in the order of the tree
+# the chains were stitched before the tree, so their hops crossed its leaves at random
+source $::env(FLOW_DIR)/common/scan_order.tcl
+detailed_placement
+estimate_parasitics -placement
+
 # budgets against the mean clock arrival become exact once the tree stands
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -141,6 +141,11 @@ place_at $root_buffer [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu
 
 detailed_placement
 
+# scan chains again, in the order of the tree
+# the chains were stitched before the gate copies and the tree, so their hops crossed clusters and leaves at random
+source $::env(FLOW_DIR)/common/scan_order.tcl
+detailed_placement
+
 # budgets against the mean clock arrival become exact once the tree stands
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
