@@ -49,11 +49,19 @@ if {[llength $macros]} {
 }
 
 puts [format "shift mode before repair: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+
+# the chains' own hops, with the margin that covers the routed wires against this estimate
 repair_timing -hold -hold_margin $shift_hold_margin
+puts [format "shift mode, chains repaired: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+
+# then the paths from the ports and the partitions alone, with the margin that the flat timing across the levels
+# needs; the exception comes last, since taking it out again would take the others from the registers with it
+set_false_path -hold -from [all_registers]
+repair_timing -hold -hold_margin $shift_hold_port_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-puts [format "shift mode: setup WNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+puts [format "shift mode, ports repaired: setup WNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
 save_stage 4_cts

@@ -119,7 +119,11 @@ set cts_hold_margin 0
 set cts_hold_buffer_percent 40
 # the flat mean scan clock arrival, which the partitions' registers set, lies behind the top's own, and with 15 ps
 # the top ring's port inputs missed shift-mode hold flat by up to 20 ps at FF (run 30)
-set shift_hold_margin 30
+set shift_hold_port_margin 30
+# the chains' hops read up to 4.6 ps less at FF within a leaf, and up to 26 ps less across leaves, on the sign-off's
+# extraction than on the estimate of the same placement (run 33); the chains now cross leaves 142 times, and those
+# hops keep 8.4 ps at FF after routing (run 34) (Floorplan chapter, section Scan chains)
+set shift_hold_margin 10
 # with scan_clk buffered the shift-mode hold at the synchronizers and resets is some 40 to 70 ps, which their
 # functional bounds leave room for
 set shift_hold_off_chain 1

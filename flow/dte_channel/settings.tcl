@@ -50,9 +50,11 @@ set cts_setup_margin 10
 set design_slew_margin 10
 set cts_hold_margin 0
 set cts_hold_buffer_percent 40
-# with the clock gate copies, 15 ps left the hold of scan_in[1] at FF at +2.0 ps in sign-off and -3.5 ps flat,
-# while 25 ps without them cost 65 ps of setup after routing
-set shift_hold_margin [expr {$clone_gates ? 25 : 15}]
+# shift-mode hold margins (Floorplan chapter, section Scan chains)
+# with the clock gate copies, 15 ps left the hold of scan_in[1] at FF at +2.0 ps in sign-off and -3.5 ps flat
+set shift_hold_port_margin 25
+# the chains' hops read up to 6.3 ps less at FF on the sign-off's extraction than on this stage's estimate (run 33)
+set shift_hold_margin 10
 # the synchronizers and resets take shift-mode hold repair here, where their functional bounds leave room
 set shift_hold_off_chain 1
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
