@@ -111,6 +111,15 @@ set_max_delay -ignore_clock_latency $period -from [get_clocks core_clk] -to [get
 # no hold check on the status crossing
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
+# scan inputs: scan_en = 0 makes every scan flop take its data input, so no scan input is captured in this mode;
+# the Liberty functions of the kit's scan flops show it (make check-scan-mux), and the shift mode checks these hops
+# on the same trees; the flops exist from the scan swap on
+set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+if {[llength $scan_inputs]} {
+  # no hold check into a scan input in this mode
+  set_false_path -hold -from [all_registers] -to $scan_inputs
+}
+
 # scan chain hops between clock roots: each lockup latch drives the first scan input of the next root, which
 # scan_en = 0 holds off in this mode; the latches exist from scan stitching on
 set lockups [get_cells -quiet scan_lockup_*]

@@ -1,7 +1,8 @@
 SEQ_LIBS := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_220123.lib*)
 
-# the shift mode removes hold checks at the scan flops' data inputs; this shows from the kit's Liberty
-# functions that with SE at 1 every scan flop takes SI and never D
+# the shift mode removes hold checks at the scan flops' data inputs and the functional mode at their scan inputs;
+# this shows from the kit's Liberty functions that with SE at 1 every scan flop takes SI and never D, and with SE
+# at 0 D and never SI
 .PHONY: check-scan-mux check-scan-mux-fails
 check-scan-mux:
 	python3 scripts/check_scan_mux.py $(SEQ_LIBS)

@@ -29,7 +29,7 @@ def evaluate(expression, values):
     return bool(eval(to_python(expression), {"__builtins__": {}}, dict(values)))
 
 
-# with SE held at 1 the next state must follow SI and never D
+# with SE held at 1 the next state must follow SI and never D, and with SE at 0 D and never SI
 checked = 0
 failures = []
 for path in args.libraries:
@@ -47,13 +47,14 @@ for path in args.libraries:
         state, expression = found.groups()
         inverted = state.upper().endswith("N")
         try:
-            for scan_in, data in itertools.product((False, True), repeat=2):
-                value = evaluate(expression, {"D": data, "SE": True, "SI": scan_in})
+            for enable, scan_in, data in itertools.product((False, True), repeat=3):
+                value = evaluate(expression, {"D": data, "SE": enable, "SI": scan_in})
                 if inverted:
                     value = not value
-                if value != scan_in:
-                    failures.append(f"{path}: {name} with SE = 1, SI = {int(scan_in)}, D = {int(data)} "
-                                    f"takes {int(value)}, not SI")
+                wanted = scan_in if enable else data
+                if value != wanted:
+                    failures.append(f"{path}: {name} with SE = {int(enable)}, SI = {int(scan_in)}, D = {int(data)} "
+                                    f"takes {int(value)}, not {'SI' if enable else 'D'}")
         except (ValueError, SyntaxError, NameError) as error:
             failures.append(f"{path}: {name}: {error}")
             continue

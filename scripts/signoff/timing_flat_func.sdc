@@ -34,6 +34,12 @@ foreach partition $partitions {
   # hold that port
   set_case_analysis 0 [get_pins -of_objects [get_nets $partition/scan_clk] -filter "direction == input"]
 
+  # scan inputs, which scan_en = 0 keeps from being captured in this mode
+  set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" $partition/*] -filter "name == SI"]
+  if {[llength $scan_inputs]} {
+    set_false_path -hold -from [all_registers] -to $scan_inputs
+  }
+
   # scan chain hops between clock roots, held off by scan_en = 0 in this mode
   set lockups [get_cells -quiet $partition/scan_lockup_*]
   if {[llength $lockups]} {
