@@ -32,10 +32,10 @@ check-xcheck-fails:
 
 SCAN_SHIFT_DIR := $(BUILD)/scan_shift
 SCAN_SHIFT_PREPARE := python3 scripts/scan_shift.py --kit $(PLATFORM_DIR)/verilog/stdcell --bench tests/scan/scan_shift_tb.sv
-SCAN_CHANNEL := --top dte_channel --netlist $(BUILD)/dte_channel/flow/3_place.v \
+SCAN_CHANNEL := --top dte_channel --netlist $(BUILD)/dte_channel/flow/4_cts.v \
   --chains $(BUILD)/dte_channel/flow/reports/scan_chains.txt
-SCAN_TOP := --top dte --netlist $(BUILD)/dte/flow/3_place.v --chains $(BUILD)/dte/flow/reports/scan_chains.txt \
-  --partition-netlist $(BUILD)/dte_channel/flow/3_place.v \
+SCAN_TOP := --top dte --netlist $(BUILD)/dte/flow/4_cts.v --chains $(BUILD)/dte/flow/reports/scan_chains.txt \
+  --partition-netlist $(BUILD)/dte_channel/flow/4_cts.v \
   --partition-chains $(BUILD)/dte_channel/flow/reports/scan_chains.txt --partitions 4 --model $(MACRO_MODELS)
 
 # run folder; the kit's timing checks are off, since the netlist has no delays yet
@@ -53,15 +53,15 @@ endef
 .PHONY: scan-shift scan-shift-dte_channel scan-shift-dte check-scan-fails
 scan-shift: scan-shift-dte_channel scan-shift-dte
 
-# every chain of the placed partition
-scan-shift-dte_channel: $(BUILD)/dte_channel/flow/3_place.odb tests/scan/scan_shift_tb.sv scripts/scan_shift.py
+# every chain of the partition, in its order after the clock tree
+scan-shift-dte_channel: $(BUILD)/dte_channel/flow/4_cts.odb tests/scan/scan_shift_tb.sv scripts/scan_shift.py
 	@rm -rf $(SCAN_SHIFT_DIR)/dte_channel
 	@$(SCAN_SHIFT_PREPARE) $(SCAN_CHANNEL) --out $(SCAN_SHIFT_DIR)/dte_channel
 	$(call scan_shift_run,$(SCAN_SHIFT_DIR)/dte_channel)
 	$(call scan_shift_verdict,$(SCAN_SHIFT_DIR)/dte_channel)
 
-# all 36 chains of the block, with the placed partition netlist in each of the four instances
-scan-shift-dte: $(BUILD)/dte/flow/3_place.odb $(BUILD)/dte_channel/flow/3_place.odb tests/scan/scan_shift_tb.sv \
+# all 36 chains of the block, with the partition netlist after its clock tree in each of the four instances
+scan-shift-dte: $(BUILD)/dte/flow/4_cts.odb $(BUILD)/dte_channel/flow/4_cts.odb tests/scan/scan_shift_tb.sv \
   scripts/scan_shift.py
 	@rm -rf $(SCAN_SHIFT_DIR)/dte
 	@$(SCAN_SHIFT_PREPARE) $(SCAN_TOP) --out $(SCAN_SHIFT_DIR)/dte
@@ -69,11 +69,11 @@ scan-shift-dte: $(BUILD)/dte/flow/3_place.odb $(BUILD)/dte_channel/flow/3_place.
 	$(call scan_shift_verdict,$(SCAN_SHIFT_DIR)/dte)
 
 # one flop of the partition is taken out of its chain, and exactly that chain must fail
-check-scan-fails: $(BUILD)/dte_channel/flow/3_place.odb tests/scan/scan_shift_tb.sv scripts/scan_shift.py \
+check-scan-fails: $(BUILD)/dte_channel/flow/4_cts.odb tests/scan/scan_shift_tb.sv scripts/scan_shift.py \
   tests/cases/scan_break_chain.py
 	@rm -rf $(SCAN_SHIFT_DIR)/broken
 	@mkdir -p $(SCAN_SHIFT_DIR)/broken
-	@python3 tests/cases/scan_break_chain.py $(BUILD)/dte_channel/flow/3_place.v $(SCAN_SHIFT_DIR)/broken/dte_channel.v
+	@python3 tests/cases/scan_break_chain.py $(BUILD)/dte_channel/flow/4_cts.v $(SCAN_SHIFT_DIR)/broken/dte_channel.v
 	@$(SCAN_SHIFT_PREPARE) $(SCAN_CHANNEL) --netlist $(SCAN_SHIFT_DIR)/broken/dte_channel.v --out $(SCAN_SHIFT_DIR)/broken
 	$(call scan_shift_run,$(SCAN_SHIFT_DIR)/broken)
 	@if [ "$$(cat $(SCAN_SHIFT_DIR)/broken/status)" != 0 ] && grep -q "scan shift: FAIL," $(SCAN_SHIFT_DIR)/broken/sim.log \
