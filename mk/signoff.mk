@@ -11,7 +11,8 @@ signoff:
 	for step in signoff-dte_channel check-views-dte_channel check-views-fails equiv-routed check-gate-copies-fails \
 	  signoff-dte signoff-timing \
 	  check-signoff-timing-fails signoff-physical check-signoff-physical-fails gatesim check-gatesim-fails \
-	  handoff check-views-dte check-views-dte-fails check-handoff-fails; do \
+	  handoff check-views-dte check-views-dte-fails check-handoff-fails scan-shift check-scan-fails \
+	  count-cells check-count-cells-fails check-scan-hops-fails; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
