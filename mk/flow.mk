@@ -104,6 +104,7 @@ $(TOP_FLOW)/4_cts.hash: $(TOP_FLOW)/3_place.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/d
 $(TOP_FLOW)/5_route.hash: $(TOP_FLOW)/4_cts.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/route.tcl \
   flow/common/extract.tcl flow/common/detail_route.tcl
 $(TOP_FLOW)/5_3_eco.hash: $(TOP_FLOW)/5_route.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/eco.tcl flow/dte/eco_keep.tcl \
+  flow/dte/eco_scan.tcl constraints/dte_shift.sdc \
   flow/common/extract.tcl flow/common/extract_def.tcl flow/common/detail_route.tcl tools/repair_options.tcl
 
 # the ECO extracts each routed round as the views' rule below does, with the macros' abstracts

@@ -138,6 +138,10 @@ set route_setup_margin 25
 set route_hold_margin 2
 set eco_setup_margin 15
 set eco_hold_margin 3
+# a scan input's hold cells come out where the shift-mode hop keeps this much at both corners on the sign-off's
+# extraction without them; the estimate leaves out the wire behind the cells, so it reads low (Floorplan chapter,
+# section Scan chains)
+set eco_scan_hold_margin 5
 # rounds of repair and routing, until setup has this much in hand on the new extraction
 set eco_rounds 3
 set eco_round_target 5
