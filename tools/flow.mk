@@ -95,8 +95,10 @@ $(BUILD)/dte_channel/final/dte_channel.odb: $(BUILD)/dte_channel/flow/5_2_route.
 
 # the top's last misses are repaired by an ECO round on its routed database
 $(BUILD)/dte/flow/5_3_eco.odb: $(BUILD)/dte/flow/5_3_eco.hash $(BUILD)/dte/flow/5_2_route.odb
-	$(call pnr_stage,dte,$(BUILD)/dte/flow/5_2_route.odb,flow/dte/eco.tcl,5_3_eco)
-	$(call pnr_stage,dte,$(BUILD)/dte/flow/5_2_route.odb,flow/dte/eco_keep.tcl,5_3_eco_keep)
+	$(call pnr_stage,dte,$(BUILD)/dte/flow/5_2_route.odb,flow/dte/eco_scan.tcl,5_3_eco_scan)
+	@grep -h "^before the hold cell\|^after the hold cell\|^ECO:" $(BUILD)/dte/flow/logs/5_3_eco_scan.log
+	$(call pnr_stage,dte,$(BUILD)/dte/flow/5_3_eco_scan.odb,flow/dte/eco.tcl,5_3_eco)
+	$(call pnr_stage,dte,$(BUILD)/dte/flow/5_3_eco_scan.odb,flow/dte/eco_keep.tcl,5_3_eco_keep)
 	@grep -h "^before the ECO\|^ECO round" $(BUILD)/dte/flow/logs/5_3_eco.log
 	@grep -h "^after the ECO\|^ECO:" $(BUILD)/dte/flow/logs/5_3_eco_keep.log
 
