@@ -250,7 +250,7 @@ Scan ports outside their mode
 
 In the functional mode ``scan_en`` holds every scan mux on its data input, so a scan input has no effect, and the scan inputs are held at 0 by case analysis. They keep their shift-mode input delay against ``scan_clk``, counted from the registers' mean ``scan_clk`` arrival, which the port budgets ask for.
 
-In the shift mode ``scan_en`` makes every scan flop take its scan input, so no data input of a scan flop is captured, and the hold checks from registers to those data inputs are removed. ``make check-scan-mux`` shows from the kit's Liberty functions that every scan flop (``SDFHx1`` to ``SDFHx4``, three flavors, three corners) takes ``SI`` and never ``D`` while ``SE`` is 1, and fails on a flop whose function is swapped. Paths from ports keep their hold checks.
+In the shift mode ``scan_en`` makes every scan flop take its scan input, so no data input of a scan flop is captured, and the hold checks from registers to those data inputs are removed. In the functional mode the reverse holds, and the hold checks from registers to the scan inputs are removed. The kit's ``SDFH`` cells carry a hold check at ``SI`` without a condition beside the ones conditioned on ``SE``, so a timer checks it in both modes unless it is removed, and the functional repair had put hold cells on chain hops that ``SE`` at 0 keeps from being captured. The shift mode checks the same hops on the same trees. ``make check-scan-mux`` shows from the kit's Liberty functions that every scan flop (``SDFHx1`` to ``SDFHx4``, three flavors, three corners) takes ``SI`` and never ``D`` while ``SE`` is 1, and ``D`` and never ``SI`` while ``SE`` is 0, and it fails on a flop whose function is swapped. Paths from ports keep their hold checks. The lockup latches, which drive only scan inputs, already had no hold check in the functional mode.
 
 The forwarded write clocks are the inverted ``scan_clk`` in the shift mode. Each of their edges is timed from the ``scan_clk`` edge that makes it, a falling one from the rising edge and a rising one from the falling edge, so that they too get the partition's 2500 ps.
 

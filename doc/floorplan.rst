@@ -20,6 +20,12 @@ The flow runs in stages, and each stage saves its database and a DEF under ``bui
      - scan chains stitched by location, lockup latches
    * - ``3_place``
      - design repair, setup repair, detailed placement, timing report at SS
+   * - ``4_1_cts``
+     - clock gate copies, clock trees, scan chains built again in the order of the tree, repair at SS and FF
+   * - ``4_cts``
+     - shift-mode hold repair
+   * - ``5_1_global_route``, ``5_2_route``
+     - global routing and its repair, detailed routing, hold repair on extracted wires, fill
    * - ``views``
      - abstract LEF and SS, TT and FF Liberty of the placed partition, for the top
 
@@ -260,18 +266,56 @@ Scan flip-flops
 
 After the floorplan every ``DFFHQNx<n>`` is replaced by the ``SDFHx<n>`` of the same drive and threshold voltage, with its clock, data and ``QN`` on the same nets and its scan enable on ``scan_en``. The kit has no scan flip-flop with an asynchronous set or reset, so the ``DFFASRHQN`` flip-flops of the synchronizers and reset registers stay, and ``build/<level>/flow/reports/scan_swap.txt`` lists them. The scan inputs stay open until the chains are stitched after a first placement.
 
-Scan
-----
+Scan chains
+-----------
 
-The chains are stitched in stage ``3_2_scan_stitch``, after the first global placement, so that each chain can follow its flip-flops across the layout. The partition has 8 chains, from ``scan_in[k]`` to ``scan_out[k]``. The block has 36: chains 8c to 8c+7 run through partition ``c``, and chains 32 to 35 hold the top's own flip-flops. A level's chains start at the ``scan_in`` bits that no cell reads after synthesis, so the bits that feed the partitions are left alone at the top.
+The partition has 8 chains, from ``scan_in[k]`` to ``scan_out[k]``. The block has 36: chains 8c to 8c+7 run through partition ``c``, and chains 32 to 35 hold the top's own flip-flops. A level's chains start at the ``scan_in`` bits that no cell reads after synthesis, so the bits that feed the partitions are left alone at the top.
 
-Every scan flip-flop is assigned to the clock root that reaches its clock pin through buffers, the root's ``dte_clock_mux`` and any clock gates. The roots are ``core_clk``, ``rd_dqs0`` to ``rd_dqs3`` and ``ring_clk`` in the partition, and ``core_clk`` and ``ring_clk`` at the top. In shift mode every root carries ``scan_clk``, but through its own tree. The flip-flops of a root are ordered in a snake over bands of height sqrt(2A/n), the mean spacing of its n flip-flops over their area A, running west to east in even bands and east to west in odd ones. The roots are joined, smallest first, into one sequence, which is cut into chains whose lengths differ by at most one flip-flop.
+Every scan flip-flop is assigned to the clock root that reaches its clock pin through buffers, the root's ``dte_clock_mux`` and any clock gates. The roots are ``core_clk``, ``rd_dqs0`` to ``rd_dqs3`` and ``ring_clk`` in the partition, and ``core_clk`` and ``ring_clk`` at the top. In shift mode every root carries ``scan_clk``, but through its own tree. The roots are joined, smallest first, into one sequence, which is cut into chains whose lengths differ by at most one flip-flop.
+
+The chains are built twice. Stage ``3_2_scan_stitch`` stitches them after the first global placement, so that the placer sees every scan input wired to a near flip-flop. There the flip-flops of a root are ordered in a snake over bands of height sqrt(2A/n), the mean spacing of its n flip-flops over their area A, running west to east in even bands and east to west in odd ones. The clock gates have no copies yet and the tree does not stand, so that order takes no account of the clock, and on the layouts of release 1.4 only 1,507 of the partition's 10,781 flip-flop hops ran under one gate copy, while 3,963 crossed from one leaf of the tree to another (run 33). The clock tree stage therefore takes the chains apart once the gate copies and the tree stand, together with the lockup latches and the repair buffers that only the chains used, and builds them again in the order of the tree, with the same cut and the same lockup rule. Within a root the leaves are taken in a snake over their centres. Within a leaf its ungated flip-flops come first, then the registers of one gate or gate copy after another, the nearest next, and each group is run nearest first from where the chain stands. A hop that leaves a leaf so runs from a gated flip-flop, whose clock comes late, into the ungated flip-flops of the next leaf, whose clock comes early, which favours hold. The write lanes' launch flip-flops keep their tap buffers (section Ports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flip-flop hops
+     - under one gate copy
+     - within one leaf
+     - across leaves
+     - chain wire
+   * - ``dte_channel``, release 1.4 (run 33)
+     - 10,781
+     - 1,507
+     - 5,311
+     - 3,963
+     - 11.7 mm
+   * - ``dte_channel`` (run 34)
+     - 10,781
+     - 8,162
+     - 2,490
+     - 129
+     - 31.1 mm
+   * - ``dte``, release 1.4 (run 33)
+     - 6,770
+     - 0
+     - 5,716
+     - 1,054
+     - 14.4 mm
+   * - ``dte`` (run 34)
+     - 6,770
+     - 0
+     - 6,628
+     - 142
+     - 11.7 mm
+
+The top has no gate copies, and none of its hops runs between two registers of one gate. In the partition a gate's registers lie among those of other gates, so a chain that finishes one cluster before it starts the next runs 2.9 um a hop on average against 1.1 um in the placement's snake. The scan inputs add that wire to the functional nets of the flip-flops. In a trial of the clock tree stage that was not routed, ordering by leaf alone, with the clusters of a leaf run together, gave 17.2 mm of chain wire and 433 shift-mode hold cells, as many as this order.
 
 Where a chain passes from one root to another, a lockup latch (``DLLx1_ASAP7_75t_R``, named ``scan_lockup_<chain>_<n>``) is inserted. It is clocked by the clock of the flip-flop before it and is transparent while that clock is low, so the bit reaches the next flip-flop half a cycle late and skew between the two trees cannot cause it to be taken one cycle early. A chain's length counts flip-flops only.
 
 The first stages of the Gray pointer synchronizers (``u_pointer_sync.stage1``) have no reset, so they are scanned. Each is followed in its chain by its own second stage, so its output still drives the second stage alone, and a cut between chains that would fall just after a first stage is moved by one flip-flop. The synchronizers with an asynchronous reset are not scanned.
 
-The last flip-flop of a chain drives ``scan_out`` through a ``BUFx2_ASAP7_75t_R``, which keeps the port load off the functional net. The tie cell and buffers that synthesis left on ``scan_out`` are removed. Latches and output buffers are first placed at the flip-flop that drives them and then legalized by the detailed placement of ``3_place``.
+The last flip-flop of a chain drives ``scan_out`` through a ``BUFx2_ASAP7_75t_R``, which keeps the port load off the functional net. The tie cell and buffers that synthesis left on ``scan_out`` are removed. Latches and output buffers are first placed at the flip-flop that drives them and then legalized.
 
 ``SDFH`` has only ``QN``, so every flip-flop inverts, and a chain of odd length delivers its input inverted. The chains of the current netlists are:
 
@@ -290,16 +334,81 @@ The last flip-flop of a chain drives ``scan_out`` through a ``BUFx2_ASAP7_75t_R`
      - ``ring_clk``, ``rd_dqs0`` to ``rd_dqs3``, ``core_clk``
    * - ``dte``
      - 4
-     - 1,596 to 1,597
+     - 1,693 to 1,694
      - 1, in chain 32
      - ``ring_clk``, ``core_clk``
 
-``build/<level>/flow/reports/scan_chains.txt`` gives each chain's length, lockups, inversion, estimated wire length and the roots it passes, and lists every lockup latch with the flip-flops on either side.
+``build/<level>/flow/reports/scan_chains.txt`` gives each chain's length, lockups, inversion, estimated wire length and the roots it passes, and lists every lockup latch with the flip-flops on either side, for the chains of the clock tree stage. ``scan_chains_placement.txt`` beside it gives the same for the first chains.
+
+Shift-mode hold
+~~~~~~~~~~~~~~~
+
+Hold on the chains is repaired in the clock tree stage, in a session of its own that reads the shift-mode constraints with the SS and FF libraries and the placement estimate of the wires, so its margin must cover what the routed wires take away. ``make scan-hops`` times every hop of a level at one corner, in the shift mode as that repair loads it, on a stage's estimate or on the sign-off's extraction of the routed DEF, and classes it by the clock it crosses: under one gate copy, within one leaf, across leaves, through a lockup latch, or from a port. It reads the parasitics ahead of the constraints, as the sign-off does, since the scan inputs' delays count from the register whose clock arrives nearest the mean when the constraints are read. ``make scan-hops-summary`` gives the distributions of one table, or with ``HOP_BASE`` the difference of two hop by hop, and ``make check-scan-hops-fails`` shows it failing on a damaged, short or foreign table.
+
+On the layouts of release 1.4 (run 33), at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and hops
+     - hops
+     - slack before the shift-mode repair, min and median
+     - below the old margin
+     - sign-off less estimate on one placement, min
+   * - ``dte_channel``, under one gate copy
+     - 1,507
+     - 18.4, 22.4 ps
+     - 1,416 below 25 ps
+     - -4.8 ps
+   * - ``dte_channel``, within one leaf
+     - 5,311
+     - 7.4, 20.5 ps
+     - 4,176
+     - -5.8 ps
+   * - ``dte_channel``, across leaves
+     - 3,963
+     - 5.1, 16.0 ps
+     - 3,586
+     - -6.3 ps
+   * - ``dte``, within one leaf
+     - 5,716
+     - 16.0, 24.7 ps
+     - 4,753 below 30 ps
+     - -4.6 ps
+   * - ``dte``, across leaves
+     - 1,054
+     - 12.6, 22.8 ps
+     - 919
+     - -26.0 ps (1st percentile -18.8 ps)
+
+A hop within one leaf keeps about 20 ps at FF before any repair, a scan flip-flop's clock-to-``QN`` less its hold time and the 10 ps hold uncertainty. The shift-mode margins of 25 ps in the partition and 30 ps at the top were set for the scan inputs from the ports, but applied to every hop, so 9,178 of the partition's 10,781 hops and 5,672 of the top's 6,770 took a hold cell for the margin alone. On one placement the sign-off's extraction reads a hop at most 6.3 ps below the estimate in the partition and 4.6 ps within a leaf at the top. Across leaves at the top it reads up to 26 ps below, on hops with long wires between leaves, of which the new order keeps 142. The chains' margin is therefore 10 ps at both levels. The repair runs it over every hop first, and then, with the hold checks from registers taken out, repairs the paths from the ports alone with the old margins of 25 and 30 ps, which the flat timing across the levels set (section Clock trees, and Timing across the levels chapter).
+
+The shift-mode repair works on the estimate, so it also pads hops that the routed wires would have carried. The top's ECO stage therefore takes out the hold cells of every scan input whose hop keeps 5 ps at both corners on the sign-off's extraction without them, with the routed wires behind the cells counted as gone, which reads low. On the routed top of run 34 that took 621 of the 634 scan hold cells, and the shift mode kept +6.5 ps of hold with both corners loaded, where it had read -3.4 ps at one scan input's port cell before, which the ECO's next step makes slower (section Top clock tree). Repairing hold in the same session instead, on those parasitics, padded every hop to 17.8 ps with 4,640 cells for that one miss, so the step only removes cells. The partition has no ECO stage and keeps its 36 scan hold cells.
+
+The routed layouts of run 34, before that removal, confirm the margin at FF on the sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - least hop slack
+     - scan inputs from ports
+     - sign-off less the clock tree stage's estimate, min
+   * - ``dte_channel``
+     - +10.0 ps (across leaves), +11.1 ps (within a leaf), +12.3 ps (under one gate copy)
+     - +5.0 ps
+     - -6.1 ps
+   * - ``dte``
+     - +8.4 ps (across leaves), +13.3 ps (within a leaf)
+     - +17.8 ps
+     - -32.2 ps, on hops whose neighbours the routing stages changed (1st percentile -5.4 ps)
+
+After the ECO stage's removal (run 35) the top's hops keep at least +6.5 ps at FF and +23.4 ps at SS on the sign-off's extraction, one corner a session.
 
 Shift test
 ~~~~~~~~~~
 
-``make scan-shift-dte_channel`` and ``make scan-shift-dte`` simulate the placed netlist (``3_place.v``) with the kit's cell models and without delays, from an unknown state. ``scan_mode`` and ``scan_en`` are high, ``scan_clk`` runs at 200 MHz and every other input is held low. Each chain gets its own pseudo-random sequence, shifted for the longest chain's length plus 256 cycles. From the cycle equal to its length, every ``scan_out`` bit must equal the bit shifted in that many cycles before, inverted for a chain of odd length. The run prints PASS or FAIL for each chain and fails on any mismatch, unknown value or simulator error. The block's run places the partition netlist in all four partition instances, so all 36 chains are checked.
+``make scan-shift-dte_channel`` and ``make scan-shift-dte`` simulate each level's netlist after the clock tree stage (``4_cts.v``), whose chains are final, with the kit's cell models and without delays, from an unknown state. ``scan_mode`` and ``scan_en`` are high, ``scan_clk`` runs at 200 MHz and every other input is held low. Each chain gets its own pseudo-random sequence, shifted for the longest chain's length plus 256 cycles. From the cycle equal to its length, every ``scan_out`` bit must equal the bit shifted in that many cycles before, inverted for a chain of odd length. The run prints PASS or FAIL for each chain and fails on any mismatch, unknown value or simulator error. The block's run places the partition netlist in all four partition instances, so all 36 chains are checked.
 
 ``make check-scan-fails`` takes one flip-flop out of its chain in a copy of the partition netlist and passes only if the shift test then fails on exactly that chain.
 
@@ -361,12 +470,14 @@ The partition's trees are built in stage ``4_cts`` from the placed database, and
 
 Every root is the output of its ``dte_clock_mux``, so the functional clock and ``scan_clk`` share one tree below it. The core clock mux is placed at the ``core_clk`` pin on the south edge, and the root buffer of the tree beside it, because the synthesized mux (``OA222x2``) is too weak to drive the trunk. The tree builder strings three buffers from each clock pin to its mux (about 45 ps on the core tree), and ``scan_clk`` reaches its six muxes unbuffered, with a slew of 470 ps at SS. After the tree, each clock pin therefore drives its muxes through one ``BUFx4f`` placed at the pin, which is also the port's buffer. The inverter of ``scan_mode`` that feeds every mux select stands among the strobe muxes in the north, so the core clock mux gets a copy of its own. The trees use SLVT ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` cells, with clock wires estimated on M5, a slew aim of 35 ps at the flops, at most 64 flops on a leaf and a skew bound of 25 ps. The latest flops sit behind the clock gates, so before the tree is built every clock gate is taken from the RTL's ``ICGx1`` (RVT) to ``ICGx2`` SLVT, which saves about 10 ps a gate. After the tree the scan enable tree is repaired for slew again, with ``scan_en`` freed from its case analysis, since the larger gates load it more. The strobe trees (148 flops a lane) and the ring tree (122 flops) are built in the same call, so no clock is left without a tree. The flip-flops of the write outputs are ordinary sinks of the core clock tree.
 
-A clock gate stands ahead of its own registers, so a tree built through the 74 gates of the RTL reaches their clock pins a whole subtree before the registers, and counted over every ``core_clk`` sink the partition spread 133.8 ps, against 27.1 ps over its flops alone (run 19). Before the tree is built, the registers of each gate are therefore split by location into clusters of at most 20, by halving them across the longer side of their box, and every cluster but the one nearest the gate gets a copy of the gate, named ``<gate>_clone<n>``, on the gate's clock, enable and test enable nets, placed at the middle of the cluster and legalized. Gates and copies are ``ICGx5`` SLVT cells, and their output nets are kept from the tree builder, which would otherwise even out a branch with a buffer under the gate. The tree then reaches the 488 gates one level above their registers, and each gate drives its registers directly. In run 20 the tree script counted a spread of 56.8 ps at SS over every sink and 24.6 ps over the flops alone, with 229.4 ps from the partition pin to the latest flop, on the sign-off's extraction. Clock power at SS, at the router's default activity on the routed wires, rose from 1.82 to 2.44 mW. On the flow's own extraction, clusters of 28 spread 66.9 ps at 2.22 mW, too close to the 70 ps that leave the top 30 ps of the 100 ps bar, since the spread moved by up to 16 ps between settings that differed only in the gate cell. With the copies, the shift-mode hold margin of 15 ps left ``scan_in[1]`` at FF at +2.0 ps in sign-off and -3.5 ps in the flat timing of the partition, so the partition's margin is now 25 ps. The equivalence check of the routed partition joins the output of each copy to its gate's, which ``make check-gate-copies`` first shows to be exact: every copy takes its gate's input signals, followed back through the buffers and inverters that the tree and repair add.
+A clock gate stands ahead of its own registers, so a tree built through the 74 gates of the RTL reaches their clock pins a whole subtree before the registers, and counted over every ``core_clk`` sink the partition spread 133.8 ps, against 27.1 ps over its flops alone (run 19). Before the tree is built, the registers of each gate are therefore split by location into clusters of at most 20, by halving them across the longer side of their box, and every cluster but the one nearest the gate gets a copy of the gate, named ``<gate>_clone<n>``, on the gate's clock, enable and test enable nets, placed at the middle of the cluster and legalized. Gates and copies are ``ICGx5`` SLVT cells, and their output nets are kept from the tree builder, which would otherwise even out a branch with a buffer under the gate. The tree then reaches the 488 gates one level above their registers, and each gate drives its registers directly. In run 20 the tree script counted a spread of 56.8 ps at SS over every sink and 24.6 ps over the flops alone, with 229.4 ps from the partition pin to the latest flop, on the sign-off's extraction. Clock power at SS, at the router's default activity on the routed wires, rose from 1.82 to 2.44 mW. On the flow's own extraction, clusters of 28 spread 66.9 ps at 2.22 mW, too close to the 70 ps that leave the top 30 ps of the 100 ps bar, since the spread moved by up to 16 ps between settings that differed only in the gate cell. With the copies, the shift-mode hold margin of 15 ps left ``scan_in[1]`` at FF at +2.0 ps in sign-off and -3.5 ps in the flat timing of the partition, so the partition's margin for the paths from its ports is now 25 ps. The equivalence check of the routed partition joins the output of each copy to its gate's, which ``make check-gate-copies`` first shows to be exact: every copy takes its gate's input signals, followed back through the buffers and inverters that the tree and repair add.
 
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
 
-After the tree the functional constraints are read again with ``clock_tree_built`` set, so the south ports count from the mean arrival of the built tree. Timing is repaired with the SS and FF libraries loaded together, so hold is repaired at the corner where it is tightest. The ``HB`` delay cells, which the placement leaves out, are allowed from this stage on. Most hold cells go on scan hops between flops on different leaves at FF and on the south inputs, whose minimum delay counts from the mean arrival while the capturing flops lie later in the tree. A second session then reads the shift-mode constraints and repairs hold there, with a margin of 25 ps (15 ps at the top), on the scan inputs, the lockup latches, the synchronizers, the resets and the data inputs that ports feed; ports and macro pins are left out, since buffers there would only slow functional paths. The partition routes on M2 to M6. Slew and hold are repaired again on the global routes, with a hold margin of 5 ps, and hold once more after detailed routing on extracted wires.
+After the tree the functional constraints are read again with ``clock_tree_built`` set, so the south ports count from the mean arrival of the built tree. Timing is repaired with the SS and FF libraries loaded together, so hold is repaired at the corner where it is tightest. The ``HB`` delay cells, which the placement leaves out, are allowed from this stage on. The functional constraints carry no hold check into a scan input (Timing constraints chapter, section Scan ports outside their mode), so this repair pads functional paths only, most of them the south inputs, whose minimum delay counts from the mean arrival while the capturing flops lie later in the tree. Until release 1.4 it also padded scan hops between flops on different leaves, and the shift-mode repair added its own cells on top. A second session then reads the shift-mode constraints and repairs hold there (section Scan chains, Shift-mode hold): every hop with a margin of 10 ps, then the paths from the ports with 25 ps (30 ps at the top), on the scan inputs, the lockup latches, the synchronizers, the resets and the data inputs that ports feed. Ports and macro pins are left out, since buffers there would only slow functional paths.
+
+The partition routes on M2 to M6. Slew and hold are repaired again on the global routes, with a hold margin of 5 ps, and hold once more after detailed routing on extracted wires.
 
 Results
 ~~~~~~~
@@ -459,13 +570,22 @@ The figures below are flat figures of the layout of run 30, taken on both levels
 
 The write lanes lie, data minus clock at the pins, between about -45 and +33 ps at SS and between about -24 and +12 ps at FF, every lane inside ±60 ps with the clock uncertainties of 25 ps (setup) and 10 ps (hold) (run 30). The flat figures of the whole tree are in the Timing across the levels chapter.
 
-Global routing repairs setup as well as hold, because signals that cross the strip to all four partitions come out longer than placement estimated them, and detailed routing reroutes from scratch the nets of any violation that further calls leave in place. An ECO stage (``5_3_eco``) then extracts the routed layout and repairs its last setup, slew and hold misses with incremental routing. Each step of the stage is judged on the sign-off's extraction: the stage writes the layout's DEF, extracts it in a session of its own as the views' rule does, and reads the parasitics for both corners. The router's own extraction had read the tile handshake 7.4 ps better than the sign-off, and with the sign-off's extraction the stage's functional figures agree with the sign-off's within 0.1 ps (run 29). The repair reads the extracted wires, but the nets that it adds or changes have no wires until they are routed and extracted again, so it takes them as faster than they are. In run 20 the first round inserted 1,525 buffers for slew and long wires, read +15.4 ps of setup, and after routing and extraction left a chain of them from a host port to a partition 73.8 ps short. The stage therefore repeats repair, routing and extraction, up to three rounds, until setup has 5 ps in hand on the new extraction and hold is met. The second round took that layout to +15.3 ps of setup and +18.8 ps of hold, with the write lanes left out and no routing violation. A round can also lose what the last one won: on a later layout the third round turned -7.8 ps into -62.4 ps, through a chain of slew buffers from an SRAM whose new wires came out long. Each round's database is therefore saved with its slack, rounds run only while the layout misses 5 ps of setup or hold, and a second session (``eco_keep.tcl``) finishes the best round that keeps hold, the layout before the rounds included, with fill and the stage's outputs.
+Global routing repairs setup as well as hold, because signals that cross the strip to all four partitions come out longer than placement estimated them, and detailed routing reroutes from scratch the nets of any violation that further calls leave in place. An ECO stage (``5_3_eco``) then extracts the routed layout and repairs its last setup, slew and hold misses with incremental routing. It opens with the scan chains' hold cells (``eco_scan.tcl``): on the sign-off's extraction in the shift mode, with SS and FF loaded, every scan input whose hold cells stand alone between one net and that input loses them where its hop would keep 5 ps without them, and the nets are routed again (section Scan chains, Shift-mode hold). Each step of the stage is judged on the sign-off's extraction: the stage writes the layout's DEF, extracts it in a session of its own as the views' rule does, and reads the parasitics for both corners. The router's own extraction had read the tile handshake 7.4 ps better than the sign-off, and with the sign-off's extraction the stage's functional figures agree with the sign-off's within 0.1 ps (run 29). The repair reads the extracted wires, but the nets that it adds or changes have no wires until they are routed and extracted again, so it takes them as faster than they are. In run 20 the first round inserted 1,525 buffers for slew and long wires, read +15.4 ps of setup, and after routing and extraction left a chain of them from a host port to a partition 73.8 ps short. The stage therefore repeats repair, routing and extraction, up to three rounds, until setup has 5 ps in hand on the new extraction and hold is met. The second round took that layout to +15.3 ps of setup and +18.8 ps of hold, with the write lanes left out and no routing violation. A round can also lose what the last one won: on a later layout the third round turned -7.8 ps into -62.4 ps, through a chain of slew buffers from an SRAM whose new wires came out long. Each round's database is therefore saved with its slack, rounds run only while the layout misses 5 ps of setup or hold, and a second session (``eco_keep.tcl``) finishes the best round that keeps hold, the layout before the rounds included, with fill and the stage's outputs.
 
 Before any round the stage makes one change for the shift mode, which touches only a few cells and their nets and so leaves the routed layout as it is. The 36 scan inputs' port cells become ``HB3xp67``: their hold into the partitions' first scan flops counts from the block's mean scan clock arrival, and with ``HB1xp67`` it missed by 3.5 ps at FF flat (run 22). The same change made in placement moved the whole layout and cost the tile handshake 2.5 ps of setup. In run 22 a faster gate at each partition's ``scan_clk`` pin (``ICGx2``) was also tried here, while its clock pin sat on the nets that fed the partitions' ``core_clk`` pins, and it cost the tile handshake 1.2 ps. Since the partitions' core pins have a branch of their own, the clock tree stage puts in ``ICGx3`` SLVT gates instead.
 
 Each round also repairs slew and load with a wire length limit of 80 um, for the scan ports' nets. The tile handshake's nets, found each round by their paths from the partitions' ``tile_out_valid`` pins to their ``tile_out_ready`` pins, are kept out of that repair. On nets that setup repair had just buffered and left unrouted, the limit cut long wires again: in run 25 it put a buffer into the leg from ``u_channel0`` to the walker's join, 83 um long, and the sign-off read -5.2 ps of setup on that handshake. Without the limit anywhere in the stage the handshake read +5.8 ps, but the scan inputs lost repeaters and flat shift hold at FF missed by 5.2 ps.
 
 The ``HB`` delay cells serve hold repair only. Setup and slew repair had taken them as their cheapest buffers, and 590 stood on setup paths of one layout, so they are excluded while those repairs run, in the clock tree, global routing and ECO stages.
+
+Cells
+-----
+
+``make count-cells`` counts each level's placed standard cells by class from its final netlist and credits every hold cell to the first stage netlist that holds it, and ``make check-count-cells-fails`` shows it failing on a netlist that it cannot read, a cell without a LEF and a missing file. It writes the table below.
+
+.. include:: cell_classes.rst
+
+Release 1.4 carried 43,712 hold cells, 36,374 of them on the scan chains, put in by the shift-mode margins and the functional repair of the scan inputs (run 33). With the chains in the order of the tree, the chains' own margin and no functional hold check into the scan inputs (section Scan chains), the block kept 778 hold cells on its chains in run 34, and 157 after the ECO stage's removal at the top (36 in each partition and 13 at the top). The block holds 10,736 hold cells in all. The top's functional hold cells rose from 4,358 to 6,543, 3,529 of them from the repair on the global routes, which had put in 2,093 in release 1.4. That stage first repairs setup with a margin of 25 ps and then hold, and in run 34 it took setup from -97.6 ps to +25.3 ps where release 1.4's had reached -4.1 ps from -134.5 ps. Whether the cells that this setup repair made faster account for the added hold cells was not traced.
 
 Checks
 ------

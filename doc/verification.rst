@@ -277,6 +277,11 @@ Gate-level runs
 
 ``resets`` raises ``scan_mode`` inside a power-on reset and lowers it again before the release, each time 0.1 ns after a falling edge of ``core_clk``, in its low phase and with ``scan_clk`` low. ``core_clk`` keeps running while ``scan_mode`` is high, and the run checks after each of its edges that the write clocks follow ``scan_clk`` alone, then sends traffic on every channel. On the netlists this crosses two changes of ``scan_mode`` with the partitions' ``core_clk`` pins on the ``core_clk`` port (Design review chapter, finding ST9). The run has no delays, so a runt at a clock mux cannot show in it, and no run changes ``scan_mode`` with a clock high.
 
+Scan order of release 1.5
+-------------------------
+
+Release 1.5 changes the order of the scan chains and the hold cells on them, and no RTL (Floorplan chapter, section Scan chains). The testbench, the reference model and the RTL are those of release 1.4. The netlist changes are checked by the runs that read the layouts: ``make scan-shift`` through all 36 chains in their new order on the netlists after the clock tree stage, with ``make check-scan-fails``; the routed partition's equivalence proof (``make equiv-routed``), with the scan outputs taken off and ``scan_en`` at 0, so that the order itself is not compared; ``make gatesim`` on the final netlists, the resets run included; ``make check-floorplan``; and the flat timing across the levels in both modes at SS and FF (``make signoff-timing``). ``make signoff`` runs them all, and run 35 gives their results.
+
 Readings of the Interface chapter
 ---------------------------------
 

@@ -257,3 +257,7 @@ Each run that decided something has a record beside this table. Slacks are setup
      - the first release run of 1.4: both levels signed off, one failure case of the project's own failed
    * - ``32_release.rst``
      - release 1.4 from a clean checkout and a fresh build folder, both levels signed off
+   * - ``33_scan_hop_diagnosis.rst``
+     - the hold cells of release 1.4's layouts by class and stage, and the shift-mode slack of every scan hop by the clock that it crosses
+   * - ``34_scan_order.rst``
+     - the scan chains built again in the order of the tree, the chains' own hold margin and no functional hold check into the scan inputs
