@@ -480,38 +480,6 @@ while {1} {
   incr stage
 }
 
-# the top's registers as late as the partitions' on average
-# a partition adds more insertion than the top's own tree, so buffers go ahead of the root until the means meet,
-# the last ones smaller, within half the smaller one's delay
-set top_flops [get_pins $top_flop_pins]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set partition_target [expr {[mean_late_arrival [get_pins u_channel*/core_clk]] + $partition_mean_insertion}]
-set top_source [[$top_root findITerm A] getNet]
-set delay_master [[ord::get_db] findMaster $clock_root_buffer]
-for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
-  set top_mean [mean_late_arrival $top_flops]
-  set step [expr {$partition_target - $top_mean}]
-  puts [format "clock balance: top flops %.1f ps, partition flops about %.1f ps" $top_mean $partition_target]
-  if {$step < $partition_scan_pin_step / 2.0} {
-    break
-  }
-  set master [expr {$step > 1.5 * $clock_balance_step ? $delay_master : $delay_cell}]
-  set root_input [$top_root findITerm A]
-  set net [odb::dbNet_create $block core_clock_top_delay$stage]
-  $net setSigType CLOCK
-  set delay [odb::dbInst_create $block $master core_clock_top_delay_buffer$stage]
-  [$delay findITerm A] connect [$root_input getNet]
-  $root_input disconnect
-  $root_input connect $net
-  [$delay findITerm Y] connect $net
-  lassign [$top_root getLocation] x y
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-  detailed_placement
-  estimate_parasitics -placement
-}
-
 # scan clock across the levels
 # in the shift mode the top's ring registers, a root of their own behind the ring's scan gate, lay 38 ps ahead of
 # the top's core registers, and the partitions' registers some 60 ps behind them (run 22); with its clock taken
@@ -529,6 +497,10 @@ if {$ring_gate eq "NULL"} {
 set ring_clock [$ring_gate findITerm CLK]
 $ring_clock disconnect
 $ring_clock connect [[$top_root findITerm Y] getNet]
+
+# the top's registers and the net ahead of its root, where the lane branches and the delay buffers go
+set top_flops [get_pins $top_flop_pins]
+set top_source [[$top_root findITerm A] getNet]
 
 # write lane branches
 # each partition's lanes take a branch of their own from the top's tree: a buffer in the strip below the partition,
@@ -631,6 +603,38 @@ for {set channel 0} {$channel < 4} {incr channel} {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# the top's registers as late as the partitions' on average
+# a partition adds more insertion than the top's own tree, so buffers go ahead of the root until the means meet,
+# the last ones smaller, within half the smaller one's delay; this comes after the ring's scan gate and the lane
+# branches, whose loads on the root's output and input had left the top's registers 12 ps late in the estimate
+# and 28 ps behind the partitions' flat (run 35)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set partition_target [expr {[mean_late_arrival [get_pins u_channel*/core_clk]] + $partition_mean_insertion}]
+set delay_master [[ord::get_db] findMaster $clock_root_buffer]
+for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
+  set top_mean [mean_late_arrival $top_flops]
+  set step [expr {$partition_target - $top_mean}]
+  puts [format "clock balance: top flops %.1f ps, partition flops about %.1f ps" $top_mean $partition_target]
+  if {$step < $partition_scan_pin_step / 2.0} {
+    break
+  }
+  set master [expr {$step > 1.5 * $clock_balance_step ? $delay_master : $delay_cell}]
+  set root_input [$top_root findITerm A]
+  set net [odb::dbNet_create $block core_clock_top_delay$stage]
+  $net setSigType CLOCK
+  set delay [odb::dbInst_create $block $master core_clock_top_delay_buffer$stage]
+  [$delay findITerm A] connect [$root_input getNet]
+  $root_input disconnect
+  $root_input connect $net
+  [$delay findITerm Y] connect $net
+  lassign [$top_root getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # each branch as late as the top's registers on average, by delay buffers ahead of its south buffer
 set_propagated_clock [all_clocks]

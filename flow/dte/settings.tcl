@@ -72,8 +72,10 @@ set clock_cluster_size 64
 # insertion inside a partition from its clock pin, late and early, at SS and at FF, from its routed clock report
 set partition_insertion_ss {234 209}
 # mean late insertion from a partition's clock pin to its core flops at SS, from its routed clock report, less
-# the 9 ps by which the tree stage's estimate reads the partitions' pins later than the extracted layout (run 30)
-set partition_mean_insertion 215
+# the 9 ps by which the tree stage's estimate reads the partitions' pins later than the extracted layout (run 30);
+# with the top balanced after its lane branches the top's registers stood 8 ps ahead of the partitions' flat,
+# where the shift mode's spread and output hold want them a few ps behind, as in release 1.4 (run 35)
+set partition_mean_insertion 223
 # delay stages allowed ahead of the top's own clock root, and the delay that one adds at SS
 set clock_balance_stages 6
 # the partitions' clock pins are held this close at SS, with delay cells of this kind
