@@ -526,9 +526,12 @@ Before the tree, ``scan_clk``'s net from its port cell to the mux is cut by thre
 * each gate of a partition's ``scan_clk`` pin is taken one tree level earlier, onto the mux's first level
 * the partitions' ``scan_clk`` pins are held within a few picoseconds of each other by a chain of ``BUFx4f`` delay cells between each early pin and its gate, as many whole cells as fit in its gap to the latest pin and then one more or a slower flavor of the last; the session reads the pins' arrivals with the gates opened by case analysis
 * ``BUFx4f`` delay stages go ahead of the partitions' root, shared by the four pins, until the partitions' registers lag the top's by about 55 ps in the shift mode; the partitions' registers in the shift mode are taken as the scan pin plus 48 ps more than their functional insertion (three stages in run 25)
-* delay buffers go ahead of the top's root until the top's registers meet the partitions' registers on average at SS, ``BUFx24`` while the gap is large and then the smaller ``BUFx4f``, within half the smaller cell's delay; the partitions' registers are taken as their pin plus the partition's mean insertion, less the amount by which the stage's estimate reads the partitions' pins late against the extracted layout
 * the ring's scan gate takes its clock from the top's root net, behind the top's root, ahead of the shift-mode hold repair, which then sees the ring as it stands
 * the write lanes get their branches, described below
+* delay buffers go ahead of the top's root until the top's registers meet the partitions' registers on average at SS, ``BUFx24`` while the gap is large and then the smaller ``BUFx4f``, within half the smaller cell's delay; the partitions' registers are taken as their pin plus the partition's mean insertion, less the amount by which the stage's estimate reads the partitions' pins late against the extracted layout (223 ps, set so that the top's registers stand a few picoseconds behind the partitions' flat, as the shift mode asks)
+* the lane branches are aimed behind the top's registers, described below
+
+The top's delay buffers come after the ring's scan gate and the lane branches since release 1.5. Those loads on the top root's output and input, added after the balance, had put the top's registers 12 ps behind the balance in the estimate of run 35's first layout, and 28 ps behind the partitions' registers flat, which spread ``core_clk`` over 116.7 ps at SS and cost 26 ps of flat setup on paths from the top's registers to host outputs, whose budget counts from the mean arrival of every register. Balanced after them with the old aim, the top's registers stood 8 ps ahead of the partitions' flat, and ``scan_clk`` spread 100.2 ps with an output hold miss of 1.2 ps at FF in the shift mode, so the aim was moved 8 ps later.
 
 With the ring's scan gate on the mux's net, the top's ring registers lay 38 ps ahead of the top's core registers in the shift mode, and ``scan_clk`` spread over 134.9 ps across the registers of both levels at SS (run 22). The gate is shut in the functional mode.
 
