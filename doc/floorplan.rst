@@ -383,7 +383,7 @@ On the layouts of release 1.4 (run 33), at FF:
 
 A hop within one leaf keeps about 20 ps at FF before any repair, a scan flip-flop's clock-to-``QN`` less its hold time and the 10 ps hold uncertainty. The shift-mode margins of 25 ps in the partition and 30 ps at the top were set for the scan inputs from the ports, but applied to every hop, so 9,178 of the partition's 10,781 hops and 5,672 of the top's 6,770 took a hold cell for the margin alone. On one placement the sign-off's extraction reads a hop at most 6.3 ps below the estimate in the partition and 4.6 ps within a leaf at the top. Across leaves at the top it reads up to 26 ps below, on hops with long wires between leaves, of which the new order keeps 142. The chains' margin is therefore 10 ps at both levels. The repair runs it over every hop first, and then, with the hold checks from registers taken out, repairs the paths from the ports alone with the old margins of 25 and 30 ps, which the flat timing across the levels set (section Clock trees, and Timing across the levels chapter).
 
-The shift-mode repair works on the estimate, so it also pads hops that the routed wires would have carried. The top's ECO stage therefore takes out the hold cells of every scan input whose hop keeps 5 ps at both corners on the sign-off's extraction without them, with the routed wires behind the cells counted as gone, which reads low. On the routed top of run 34 that took 621 of the 634 scan hold cells, and the shift mode kept +6.5 ps of hold with both corners loaded, where it had read -3.4 ps at one scan input's port cell before, which the ECO's next step makes slower (section Top clock tree). Repairing hold in the same session instead, on those parasitics, padded every hop to 17.8 ps with 4,640 cells for that one miss, so the step only removes cells. The partition has no ECO stage and keeps its 36 scan hold cells.
+The shift-mode repair works on the estimate, so it also pads hops that the routed wires would have carried. The top's ECO stage therefore takes out the hold cells of every scan input whose hop keeps 5 ps at both corners on the sign-off's extraction without them, with the routed wires behind the cells counted as gone, which reads low. In release 1.5 (run 36) that takes 617 of the top's 630 scan hold cells, and the shift mode keeps +6.6 ps of hold with both corners loaded, where it read +10.2 ps before. Repairing hold in the same session instead, on those parasitics, padded every hop to 17.8 ps with 4,640 cells for a single miss of 3.4 ps at a scan input's port cell (run 35), so the step only removes cells. The partition has no ECO stage and keeps its 36 scan hold cells.
 
 The routed layouts of run 34, before that removal, confirm the margin at FF on the sign-off's extraction:
 
@@ -403,7 +403,7 @@ The routed layouts of run 34, before that removal, confirm the margin at FF on t
      - +17.8 ps
      - -32.2 ps, on hops whose neighbours the routing stages changed (1st percentile -5.4 ps)
 
-After the ECO stage's removal (run 35) the top's hops keep at least +6.5 ps at FF and +23.4 ps at SS on the sign-off's extraction, one corner a session.
+After the ECO stage's removal the top's hops keep at least +6.6 ps at FF and +23.4 ps at SS on the sign-off's extraction, one corner a session (run 36).
 
 Shift test
 ~~~~~~~~~~
@@ -588,7 +588,7 @@ Cells
 
 .. include:: cell_classes.rst
 
-Release 1.4 carried 43,712 hold cells, 36,374 of them on the scan chains, put in by the shift-mode margins and the functional repair of the scan inputs (run 33). With the chains in the order of the tree, the chains' own margin and no functional hold check into the scan inputs (section Scan chains), the block kept 778 hold cells on its chains in run 34, and 157 after the ECO stage's removal at the top (36 in each partition and 13 at the top). The block holds 10,736 hold cells in all. The top's functional hold cells rose from 4,358 to 6,543, 3,529 of them from the repair on the global routes, which had put in 2,093 in release 1.4. That stage first repairs setup with a margin of 25 ps and then hold, and in run 34 it took setup from -97.6 ps to +25.3 ps where release 1.4's had reached -4.1 ps from -134.5 ps. Whether the cells that this setup repair made faster account for the added hold cells was not traced.
+Release 1.4 carried 43,712 hold cells, 36,374 of them on the scan chains, put in by the shift-mode margins and the functional repair of the scan inputs (run 33). With the chains in the order of the tree, the chains' own margin and no functional hold check into the scan inputs (section Scan chains), the block kept 778 hold cells on its chains in run 34, and after the ECO stage's removal at the top 158 in release 1.5 (36 in each partition and 14 at the top). In run 34 the top's functional hold cells had risen from 4,358 to 6,575, 3,529 of them from the repair on the global routes, while the top's registers stood 28 ps behind the partitions' (section Top clock tree). With the top balanced after its lane branches (run 35) the global routes take 1,197 and the top keeps 3,897. The block holds 8,091 hold cells in all (run 36).
 
 Checks
 ------

@@ -261,3 +261,5 @@ Each run that decided something has a record beside this table. Slacks are setup
      - the hold cells of release 1.4's layouts by class and stage, and the shift-mode slack of every scan hop by the clock that it crosses
    * - ``34_scan_order.rst``
      - the scan chains built again in the order of the tree, the chains' own hold margin and no functional hold check into the scan inputs
+   * - ``35_top_balance.rst``
+     - the ECO stage's removal of the top's scan hold cells, and the top's clock balance after its lane branches, three layouts judged flat
