@@ -1,20 +1,20 @@
 name,figure,value
 dte,bench_cycles_per_tile,16
 dte,bench_read_latency_cycles,6.98
-dte,cell_area_um2,6189.11
+dte,cell_area_um2,5993.46
 dte,core_area_um2,63338.1
 dte,die_area_um2,64593.1
 dte,excepted_endpoints,14524
 dte,exceptions,22
-dte,hold_slack_ns,0.006526
+dte,hold_slack_ns,0.006611
 dte,max_delays_ns,0.8889
 dte,multicycles,-1
 dte,period_ns,0.8889
-dte,power_mw,112.119
-dte,setup_slack_ns,0.003339
+dte,power_mw,112.034
+dte,setup_slack_ns,0.003811
 dte,synth_cells,31208
 dte,timed_endpoints,32072
-dte,wire_length_um,433733
+dte,wire_length_um,431118
 dte_channel,bench_cycles_per_tile,16
 dte_channel,bench_read_latency_cycles,6.98
 dte_channel,cell_area_um2,5853.37
