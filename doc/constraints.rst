@@ -239,7 +239,7 @@ The delay cell, ``HB3xp67``, serves the shift mode. There a lane output's hold c
 
 The rows that hold the lanes lie between the partitions' keep-out and the block's north edge (Floorplan and power grid chapter, section Ports). A channel's 97 launch flops take 131 um of row as ``SDFHx1`` cells, lane 0's 43 flops 58 um under a lane window of 21.9 um, so the flops need at least three rows and take five, with one row for the drivers and one for the delay cells above them and the read lanes' port cells, the clock leaves, the forwarded clock stages and the scan tap buffers in the rest. Nine rows with the 1.08 um keep-out take the die from 169.020 to 170.370 um high, 64,593 um2 against the goal of 64,700 um2. A sixth extra row would leave 5 um2.
 
-The launch flops' clock reaches the rows on a branch of the top's tree for each partition, from a root buffer of its own ahead of the top's delay buffers, through a buffer in the strip below the partition, a wire north over the partition on M7, the only layer the partition leaves free, and a buffer in the rows, to one leaf for each lane. Delay cells ahead of each branch set the launch flops about 10 ps behind the top's registers, towards the partitions' arrival in the shift mode. In run 30 the core clock then spreads 85.1 ps over every sink at SS and 67.2 ps at FF, and the scan clock 90.5 ps and 56.9 ps over both levels, against 100 ps.
+The launch flops' clock reaches the rows on a branch of the top's tree for each partition, from a root buffer of its own ahead of the top's delay buffers, through a buffer in the strip below the partition, a wire north over the partition on M7, the only layer the partition leaves free, and a buffer in the rows, to one leaf for each lane. Delay cells ahead of each branch set the launch flops about 10 ps behind the top's registers, towards the partitions' arrival in the shift mode. In run 36 the core clock then spreads 88.9 ps over every sink at SS and 62.6 ps at FF, and the scan clock 84.6 ps and 55.7 ps over both levels, against 100 ps (release 1.4: 85.1, 67.2, 90.5 and 56.9 ps).
 
 The paths from a partition's ``wr_dq`` and ``ca`` registers into the launch flops share only the ``core_clk`` port's net. At FF the launch flops' late arrival lies up to 28 ps behind the mean arrival at the partitions' registers (run 30), the early arrival at a partition's register some 15 ps ahead of its late one through the derates, and the hold uncertainty adds 10 ps, so each path needs about 53 ps beyond the launch flop's own hold time. The partition's clock-to-output and its wire give some 30 ps of it. The partition's minimum output delay of -40 ps on these pins makes its own hold repair add part of the rest near its north edge, and the top's hold repair puts one hold cell ahead of each launch flop, all 388 of them in the rows above the partitions (final DEF of run 30). In run 30 the worst flat hold into a launch flop is +43.9 ps at FF and +142.9 ps at SS.
 

@@ -541,7 +541,7 @@ The write lanes are left out of the top's timing repairs, since their window is 
 
 ``scan_clk`` runs from the west edge to the core clock mux. It gets a buffer at its pin, and after the tree ``scan_clk``, ``scan_en``, ``scan_mode`` and the scan inputs are repaired for slew with their case analysis lifted, with repeaters at most 80 um apart, since the scan inputs run across the strip to the far partitions.
 
-The figures below are flat figures of the layout of run 30, taken on both levels' netlists with the parasitics that the flow writes for sign-off and the 5% derates. Arrivals count from the ``core_clk`` pin, late at SS and early at FF. The stage's own estimates are written to ``reports/4_cts_insertion.txt``.
+The figures below are flat figures of the layout of run 36, taken on both levels' netlists with the parasitics that the flow writes for sign-off and the 5% derates. Arrivals count from the ``core_clk`` pin, late at SS and early at FF. The stage's own estimates are written to ``reports/4_cts_insertion.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -551,27 +551,27 @@ The figures below are flat figures of the layout of run 30, taken on both levels
      - FF
      - bar
    * - partition ``core_clk`` pins
-     - 213.0 to 220.5 ps
-     - 137.0 to 142.2 ps
+     - 222.4 to 228.4 ps
+     - 145.1 to 148.5 ps
      -
    * - partition pin to its flops, at most
-     - 240.6 ps
-     - 167.0 ps
+     - 241.5 ps
+     - 167.6 ps
      -
    * - latest sink
-     - 467.1 ps, a lane flip-flop
-     - 320.4 ps, a lane flip-flop
+     - 479.9 ps, an SRAM's ``rclk``
+     - 323.4 ps, a lane flip-flop
      -
    * - ``core_clk`` spread over every sink
-     - 85.1 ps
-     - 67.2 ps
+     - 88.9 ps
+     - 62.6 ps
      - 100 ps
    * - ``scan_clk`` spread over the registers of both levels
-     - 90.5 ps
-     - 56.9 ps
+     - 84.6 ps
+     - 55.7 ps
      - 100 ps
 
-The write lanes lie, data minus clock at the pins, between about -45 and +33 ps at SS and between about -24 and +12 ps at FF, every lane inside ±60 ps with the clock uncertainties of 25 ps (setup) and 10 ps (hold) (run 30). The flat figures of the whole tree are in the Timing across the levels chapter.
+The write lanes lie, data minus clock at the pins, between about -43 and +31 ps at SS and between about -23 and +11 ps at FF, every lane inside ±60 ps with the clock uncertainties of 25 ps (setup) and 10 ps (hold) (run 36). The flat figures of the whole tree are in the Timing across the levels chapter.
 
 Global routing repairs setup as well as hold, because signals that cross the strip to all four partitions come out longer than placement estimated them, and detailed routing reroutes from scratch the nets of any violation that further calls leave in place. An ECO stage (``5_3_eco``) then extracts the routed layout and repairs its last setup, slew and hold misses with incremental routing. It opens with the scan chains' hold cells (``eco_scan.tcl``): on the sign-off's extraction in the shift mode, with SS and FF loaded, every scan input whose hold cells stand alone between one net and that input loses them where its hop would keep 5 ps without them, and the nets are routed again (section Scan chains, Shift-mode hold). Each step of the stage is judged on the sign-off's extraction: the stage writes the layout's DEF, extracts it in a session of its own as the views' rule does, and reads the parasitics for both corners. The router's own extraction had read the tile handshake 7.4 ps better than the sign-off, and with the sign-off's extraction the stage's functional figures agree with the sign-off's within 0.1 ps (run 29). The repair reads the extracted wires, but the nets that it adds or changes have no wires until they are routed and extracted again, so it takes them as faster than they are. In run 20 the first round inserted 1,525 buffers for slew and long wires, read +15.4 ps of setup, and after routing and extraction left a chain of them from a host port to a partition 73.8 ps short. The stage therefore repeats repair, routing and extraction, up to three rounds, until setup has 5 ps in hand on the new extraction and hold is met. The second round took that layout to +15.3 ps of setup and +18.8 ps of hold, with the write lanes left out and no routing violation. A round can also lose what the last one won: on a later layout the third round turned -7.8 ps into -62.4 ps, through a chain of slew buffers from an SRAM whose new wires came out long. Each round's database is therefore saved with its slack, rounds run only while the layout misses 5 ps of setup or hold, and a second session (``eco_keep.tcl``) finishes the best round that keeps hold, the layout before the rounds included, with fill and the stage's outputs.
 

@@ -263,3 +263,5 @@ Each run that decided something has a record beside this table. Slacks are setup
      - the scan chains built again in the order of the tree, the chains' own hold margin and no functional hold check into the scan inputs
    * - ``35_top_balance.rst``
      - the ECO stage's removal of the top's scan hold cells, and the top's clock balance after its lane branches, three layouts judged flat
+   * - ``36_release.rst``
+     - release 1.5 from a clean checkout and a fresh build folder, both levels signed off, with the before-and-after table
