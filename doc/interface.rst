@@ -155,7 +155,7 @@ Response header and trailer
    * - 3:0
      - ENTER, FLUSH_DONE, EXIT: the lowest free table entry when the command was taken (0 if none was free), which for ENTER with status OK is the entry allocated. READ, WRITE and unknown operations: 0
 
-The field in bits 3:0 carries meaning only for ENTER with status OK. The trailer of a read holds the SEC-DED status of data word ``i`` in bits ``2i+1:2i`` (0 clean, 1 corrected, 2 uncorrectable). Its other bits are 0. The response header of a READ with status OK can leave before the data has returned, and data flits follow as they arrive. A WRITE is answered when its line enters the write FIFO. The response data has no meaning in cycles where ``host<c>_rsp_valid`` is low.
+The trailer of a read holds the SEC-DED status of data word ``i`` in bits ``2i+1:2i`` (0 clean, 1 corrected, 2 uncorrectable). Its other bits are 0. The response header of a READ with status OK can leave before the data has returned, and data flits follow as they arrive. A WRITE is answered when its line enters the write FIFO. The response data has no meaning in cycles where ``host<c>_rsp_valid`` is low.
 
 Operations
 ~~~~~~~~~~
@@ -210,6 +210,8 @@ The table has 16 entries. ENTER allocates the lowest free entry as PENDING.
    * - RESTORING
      - LOCKED
      - free once every WRITE command of its last tile has been issued to DRAM
+
+An entry leaves CONVERTING or RESTORING two cycles after the last of those WRITE commands is on ``ch<c>_ca``, and a command taken in that cycle finds the new state.
 
 A host request passes two pipeline stages. Stage 1 matches its tile against the ranges of the valid entries. Stage 2 reads the states of the matched entries in the current cycle, and the check of a READ or WRITE ends there. Without contention, a request whose header is taken on a rising edge enters stage 1 on the next edge and stage 2 on the edge after, and its check, or its take by the command arbiter, ends in the cycle that follows. ENTER spends two more cycles in stage 1, where its end tile is formed. A request waits in stage 2 while its channel holds four earlier requests whose responses have not yet passed to the host output register.
 
@@ -283,7 +285,7 @@ A host request that reaches the head of its partition's host queue, and has its 
 Reset and the host port
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From the third ``core_clk`` edge after ``core_rst_n`` falls until the third edge after it rises, every ``host<c>_req_ready`` and ``host<c>_rsp_valid`` is low. During a power-on reset the same holds from the first edge after ``por_rst_n`` falls until the fifth edge after it rises, or until the third edge after ``core_rst_n`` rises if that is later. A core reset ends every host transfer in flight. The host withdraws valid, drops partial requests and partial responses, and sends a header as its first flit after the reset. The block's first response flit after the reset is a header. Requests that were accepted and not answered are dropped without response, and the host repeats them after the reset. A command (ENTER, FLUSH_DONE or EXIT) whose response the reset cut off may have been taken, so the host reads the table states over the ring before it repeats one.
+From the third ``core_clk`` edge after ``core_rst_n`` falls until the third edge after it rises, every ``host<c>_req_ready`` and ``host<c>_rsp_valid`` is low. During a power-on reset the same holds from the first edge after ``por_rst_n`` falls until the fifth edge after it rises, or until the third edge after ``core_rst_n`` rises if that is later. The last transfer before a core reset can take place on the third edge after ``core_rst_n`` falls, and the first after it on the fourth edge after ``core_rst_n`` rises. After a power-on reset the first is on the sixth edge after ``por_rst_n`` rises, or on the fourth after ``core_rst_n`` rises if that is later. A core reset ends every host transfer in flight. The host withdraws valid, drops partial requests and partial responses, and sends a header as its first flit after the reset. The block's first response flit after the reset is a header. Requests that were accepted and not answered are dropped without response, and the host repeats them after the reset. A command (ENTER, FLUSH_DONE or EXIT) whose response the reset cut off may have been taken, so the host reads the table states over the ring before it repeats one.
 
 Transform
 ---------
@@ -335,7 +337,7 @@ A beat is a word with its check bits. Lane ``l`` carries data bits ``16l`` to ``
      - ``ca[22:0]`` is 0
    * - 1
      - READ
-     - the core dies return the line's 8 beats on all four lanes, beat ``i`` with strobe rising edge ``tRL + i`` cycles after the command, at any phase
+     - the core dies return the line's 8 beats on all four lanes, beat ``i`` with strobe rising edge ``tRL + i`` cycles after the command, at any phase, which may differ from one READ to the next, with the rising edges of one lane at least one period apart
    * - 2
      - WRITE
      - the block drives beat ``i`` of the line in the ``i+1``-th cycle after the command
@@ -364,7 +366,7 @@ The ring runs from ``ring_si`` through the top segment and partitions 0 to 3 to 
    * - none
      - every register holds
 
-At most one control is high in a cycle. Bit 0 of the last segment drives ``ring_so``, so fields shift out lowest bit first, partition 3 first. No register that the datapath reads changes during a shift: core copies of configuration load only on the update toggle, a few cycles after ``ring_update``.
+Controls that are high on one edge act as given under Requests that meet. Bit 0 of the last segment drives ``ring_so``, so fields shift out lowest bit first, partition 3 first. No register that the datapath reads changes during a shift: core copies of configuration load only on the update toggle, a few cycles after ``ring_update``.
 
 The ring holds 292 bits. An access is a capture, 292 shifts and, for a write, an update. After a capture, ``ring_so`` shows ring position 0, and each shift brings the next position. A bit driven on ``ring_si`` for shift ``n``, counted from 0, lies at position ``n`` after the 292nd shift, so the bits go in and come out in the same order. Bit ``b`` of a segment lies at these positions:
 
@@ -390,7 +392,7 @@ The ring holds 292 bits. An access is a capture, 292 shifts and, for a write, an
      - 228 to 291
      - ``228 + b``
 
-Configuration fields are written by shifting the new value into their positions followed by an update, and read by a capture. Status fields are read only: a value shifted into them is lost at the next capture. Every shift stage is 0 after a ring or power-on reset.
+Configuration fields are written by shifting the new value into their positions followed by an update, and read by a capture. Status fields are read only: a value shifted into them is lost at the next capture. Every shift stage is 0 after a ring or power-on reset. The ring ignores its controls on the first two rising ``ring_clk`` edges after ``ring_rst_n`` or ``por_rst_n`` rises.
 
 Partition segment (57 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -424,7 +426,7 @@ Partition segment (57 bits)
      - 0, by core and power-on reset
      - holding register
 
-A capture returns the update registers, not the core copies. The core copies of ``trl`` and of the trim codes are 16 after a power-on reset and are kept through core and ring resets. A ``trl`` outside 8 to 16 is used as the nearest bound. A new trim code reaches ``rd_trim`` only while its channel is idle: every READ issued has returned its 8 beats on all four lanes, and ``trl + 12`` cycles have passed since the last READ command on ``ch<c>_ca`` and since the end of any core or power-on reset. All four codes of a channel change together.
+A capture returns the update registers, not the core copies. The core copies of ``trl`` and of the trim codes are 16 after a power-on reset and are kept through core and ring resets. A ``trl`` outside 8 to 16 is used as the nearest bound. A new trim code reaches ``rd_trim`` only while its channel is idle: every READ issued has returned its 8 beats on all four lanes, and ``trl + 12`` cycles have passed since the last READ command on ``ch<c>_ca`` and since the synchronized release of any core or power-on reset. Between a core reset's synchronized assertion and its traffic clear the count goes on, so an idle channel can take a new code then. All four codes of a channel change together.
 
 Top segment (64 bits)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -441,7 +443,9 @@ Top segment (64 bits)
    * - 63:52
      - tiles of that entry not yet written back, 0 when idle
 
-Every field of the top segment is status and read only, and ``ring_update`` does not act on it. A tile counts as written back once every partition has issued both of its WRITE commands. Status reaches the ring through a holding register that the core refreshes continuously by a request and acknowledge handshake, so a capture returns a value at most 60 ns old. The partitions' error counters reach their segments the same way. After ``ring_rst_n`` rises, this holds from the sixth rising ``ring_clk`` edge on. A capture on the first five edges can return the holding register's reset value, 0.
+The walker takes up the next range only once every tile of the previous one is written back. After a core reset the count includes a tile that is written again.
+
+Every field of the top segment is status and read only, and ``ring_update`` does not act on it. A tile counts as written back once every partition has issued both of its WRITE commands. Status reaches the ring through a holding register that the core refreshes continuously by a request and acknowledge handshake, so a capture returns a value at most 60 ns old. The partitions' error counters reach their segments the same way. After ``ring_rst_n`` rises, this holds from the sixth rising ``ring_clk`` edge on. ``ring_clk`` may stop between accesses, and after it runs again the same holds from the sixth rising edge on. A capture on the first five edges can return the holding register's reset value, 0.
 
 Resets
 ------
@@ -466,7 +470,7 @@ Resets
      - ring shift, update and holding registers, to their reset values, without an update toggle
      - the core copies of configuration
 
-``por_rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain. The minimum length of ``core_rst_n`` covers the synchronizer, the drain of a full write FIFO at 8 cycles a line, and the clear. ``core_rst_n`` is synchronized on both edges. At its synchronized assertion, the third ``core_clk`` edge after ``core_rst_n`` falls, the block stops accepting requests and state that the reset keeps stops changing. A READ that the sequencer issues on that edge still leaves on ``ch<c>_ca`` on the next edge, through the launch stage, and no READ leaves after it. Every write line that entered the write FIFO was answered, so write launch issues them all, then parks ``ca`` at NOP. The traffic state is cleared 12 cycles after the assertion or once the write FIFO is empty, whichever is later, and held until the synchronized release. A core reset therefore never loses an answered write. The strobe-side pointers are cleared asynchronously by that clear and released with it, while the strobes are idle, since every read returns within ``tRL + 8`` = 24 cycles of its command at the pins. While ``scan_mode`` is 1 every synchronized reset is held released.
+``por_rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain. The minimum length of ``core_rst_n`` covers the synchronizer, the drain of a full write FIFO at 8 cycles a line, and the clear. ``core_rst_n`` is synchronized on both edges. On its synchronized assertion, the third ``core_clk`` edge after ``core_rst_n`` falls, the block takes its last request and makes its last change to state that the reset keeps. A READ that the sequencer issues on that edge still leaves on ``ch<c>_ca`` on the next edge, through the launch stage, and no READ leaves after it. Every write line that entered the write FIFO was answered, so write launch issues them all, then parks ``ca`` at NOP. The traffic state is cleared 12 cycles after the assertion or once the write FIFO is empty, whichever is later, and held until the synchronized release. A core reset therefore never loses an answered write. The strobe-side pointers are cleared asynchronously by that clear and released with it, while the strobes are idle, since every read returns within ``tRL + 8`` = 24 cycles of its command at the pins. While ``scan_mode`` is 1 every synchronized reset is held released.
 
 After a core reset, the walker resumes its range. A tile whose reads were in flight is read again. A tile whose write-back had started is written again from its buffer slot. A DRAINING entry is PENDING again, and the host repeats its unanswered flush writes and its FLUSH_DONE. ``ring_rst_n`` leaves the core running with its configuration, and a later update loads the reset values only if the host shifts them in.
 
