@@ -1,4 +1,4 @@
 [[coverage.exclude]]
 module = "dte_host_port"
 text = ["end else if (grant) begin"]
-reason = "not reachable from the ports. A READ or WRITE is granted only while the port's response order queue of 4 has space, and every request in the partition's host queue of 4 (the registered take included) holds an order entry until its response reaches the host output register. Both quiesce flops follow the same resets through equal synchronizers, and a core reset of the stated minimum length clears both queues before its release. So req_host_ready is high whenever grant is, and s2_granted never sets."
+reason = "reached only when the top's and a partition's synchronizers of core_rst_n take one of its edges a cycle apart, which the wire skew between them allows and RTL simulation from the ports cannot produce, since it drives both from one net at one instant. A READ or WRITE granted in that cycle finds req_host_ready already low and sets s2_granted. The traffic clear of that reset then clears s2_granted together with the order queue and the passed and served counts."
