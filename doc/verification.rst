@@ -203,7 +203,7 @@ The bar is 90 % of lines and of branches at each level. The ``scan_clk`` arm of 
      - reason
    * - ``dte_host_port``
      - ``end else if (grant)`` and the ``s2_granted`` set under it (lines and branch, 2 points)
-     - Cannot be reached from the ports. A READ or WRITE is granted only while the port's response order queue (4 entries) has space. Every request in the partition's host queue (4 entries, the registered take included) holds an order entry until its response reaches the host output register, so ``req_host_ready`` is high whenever ``grant`` is. The quiesce flops of the top and of the partition follow the same resets through equal synchronizers, and a core reset of its minimum length clears both queues before its release. A granted request therefore always leaves stage 2 in its own cycle, and ``s2_granted`` never sets.
+     - Reached only when the top's and a partition's synchronizers of ``core_rst_n`` take one of its edges a cycle apart. The wires from the port to each are bounded only by a maximum delay, so this can happen without metastability, but RTL simulation drives both synchronizers from one net at one instant and never shows it. A READ or WRITE granted in that cycle finds ``req_host_ready`` already low and sets ``s2_granted``. The traffic clear of that reset then clears ``s2_granted``, the order queue and the lock table's passed and served counts. Otherwise a grant finds ``req_host_ready`` high, since a request is granted only while the port's response order queue (4 entries) has space, and every request in the partition's host queue (4 entries, the registered take included) holds an order entry until its response reaches the host output register.
 
 Nothing else was left unreached at either level. Line and branch coverage says nothing of the terms of a condition, for which the mutants check below stands, and scan shift stays outside the bench (section Not checked).
 
