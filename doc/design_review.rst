@@ -121,8 +121,8 @@ Second review
    * - S6
      - Host reads filled all four lines of the read return buffer with ``rsp_ready`` low, so the walker could reserve no line and lockstep stopped every channel.
      - serious
-     - Host reads hold at most three lines, and walker requests pass a host read that has no free line.
-     - bench ``hosttraffic`` (one host holds ``rsp_ready`` low with four reads outstanding during a conversion)
+     - Host reads hold at most three lines, and walker requests pass a host read that has no free line. A drain waits only for the unserved accesses to lines of its own range, so reads that a held host leaves unserved elsewhere do not keep a range DRAINING.
+     - bench ``hosttraffic`` (one host holds ``rsp_ready`` low with four reads outstanding during a conversion, and from before a FLUSH_DONE with its reads outside the range, which must convert, or one READ inside it, which must wait); message model with a host that holds its responses (``message_hold``)
 
 Later findings
 --------------
@@ -147,7 +147,7 @@ These faults of the plan were found by the protocol models and while the RTL was
      - FLUSH_DONE of entry 1 and then of entry 0 in the next cycle drained in the same cycle, and entry 0 converted first, against the plan's claim that conversions follow FLUSH_DONE order.
      - moderate
      - The specification states the order as the order of drain ends, same-cycle ones in entry order.
-     - pipeline model (order check); bench ``lock`` (two drains ending together)
+     - pipeline model (drains that end in one cycle queue in entry order); bench ``lock`` (two drains ending together)
    * - C1
      - A core reset cut off the response to an ENTER that had been taken. The repeated ENTER got OVERLAP, and the host never learned its entry. A repeated EXIT or FLUSH_DONE got INVALID the same way.
      - moderate

@@ -200,7 +200,7 @@ The table has 16 entries. ENTER allocates the lowest free entry as PENDING.
      - DRAINING on FLUSH_DONE
    * - DRAINING
      - LOCKED
-     - CONVERTING once every host request that passed its lock check in or before the cycle of FLUSH_DONE has been served by its partition; PENDING on a core reset
+     - CONVERTING once every host request to a line of the range that passed its lock check in or before the cycle of FLUSH_DONE has been served by its partition; PENDING on a core reset
    * - CONVERTING
      - LOCKED
      - VERTICAL once every WRITE command of its last tile has been issued to DRAM
@@ -226,7 +226,7 @@ These rules were settled with the protocol models (see the Protocol model chapte
 
 - An access that waits in stage 2 keeps its match current: an entry that ENTER allocates while it waits is compared with it in the next cycle.
 - ENTER checks overlap and free entries against the table in the cycle that the arbiter takes it. After an allocation the table takes no command in the next cycle.
-- The snapshot of FLUSH_DONE counts every access whose check ended in or before its cycle, on every channel, and DRAINING ends only when each channel's served count has reached it, served pulses still on their way included.
+- The snapshot of FLUSH_DONE counts, on each channel, every access whose check ended in or before its cycle. In the next cycle it is cut back to the youngest of those accesses that is not yet served and whose line lies in the range, and a channel without such an access counts as drained. Accesses checked before the ENTER of the range count too. DRAINING ends only when each channel's served count has reached its snapshot, served pulses still on their way included.
 - The read hold compares a READ with the write FIFO as it stands at the start of the cycle. There is no other bypass.
 - A request counts as answered once the host has taken its whole response.
 - After a core reset, a tile whose reads were in flight is read again whole, and a tile whose write-back had started is written again whole from its slot.
@@ -245,7 +245,7 @@ Requests that meet
      - They take effect in the order in which their headers were taken. A READ returns the data of every WRITE to its line taken before it and of none taken after it. A line is reached only from its own host channel and from the walker, so two host channels never meet on one line.
    * - one line
      - a host request and the walker
-     - They do not meet. The walker reads and writes only ranges in CONVERTING or RESTORING, where host access is LOCKED, and a range converts only after every access that passed before its FLUSH_DONE has been served.
+     - They do not meet. The walker reads and writes only ranges in CONVERTING or RESTORING, where host access is LOCKED, and a range converts only after every access to it that passed before its FLUSH_DONE has been served.
    * - one line, in the write FIFO
      - a READ and an earlier WRITE
      - A READ, host or walker, is held while a line of the write FIFO has its address and that line's WRITE command has not been issued. The core dies execute commands in bus order, so the READ returns the written data. Writes leave the write FIFO in the order they entered it.
@@ -269,7 +269,7 @@ Requests that meet
      - The head of the write FIFO goes as a WRITE command in any cycle without a burst in progress, and a READ takes only the other cycles.
    * - the read return buffer of a channel
      - host and walker READs
-     - It holds 4 lines, and a line is reserved before each READ. Host reads hold at most 3, so a host that holds its response ready low stops neither the walker nor the other channels.
+     - It holds 4 lines, and a line is reserved before each READ. Host reads hold at most 3, so a host that holds its response ready low stops neither the walker nor the other channels. Such a host still delays the conversion of a range to which it sent accesses before FLUSH_DONE that are not yet served, since the drain waits for them.
    * - the ring
      - ``ring_capture``, ``ring_shift`` and ``ring_update`` high on one edge
      - Capture takes precedence over shift, and an update loads the shift stages as they stood before the edge.

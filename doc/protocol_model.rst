@@ -3,12 +3,12 @@ Protocol model
 
 The range-lock protocol of the block is model-checked in Murphi with rumur (Debian package ``rumur``, version 2025.02.02). Two models sit in ``model/protocol``. The message model follows host requests, the lock table, the partition queues, the write FIFO, DRAM and the walker one message at a time, with a core reset at any point. The pipeline model follows the same request path one core cycle at a time, through the two lock-check stages, the command arbiter, the drain counters, the host queue and the write FIFO. Both are at the smallest size at which requests collide: two channels, two table entries and two tiles. A range is tile 0, tile 1 or both, and each channel holds one line of each tile.
 
-``make model`` generates each verifier, compiles it with ``cc -O2 -mcx16 -lpthread`` and runs it on 4 threads. The make target fails if a model reports an error or runs past 300 s. The target is not part of CI.
+``make model`` generates each verifier, compiles it with ``cc -O2 -mcx16 -lpthread`` and runs it on 4 threads. The make target fails if a model reports an error, leaves a cover property unmet or runs past 300 s. The target is not part of CI.
 
 Message model
 -------------
 
-Each host channel sends READ, WRITE, ENTER, FLUSH_DONE and EXIT requests. The lock check of an access happens when the request is sent. A checked access enters its partition's host queue and is recorded in its channel's response order, and a refused one is recorded there with status LOCKED. A partition serves its host queue in order. A READ is issued to DRAM, held while its line is in the write FIFO. A WRITE enters the write FIFO and is answered there. The write FIFO issues its lines to DRAM in order. The walker converts the ranges in its queue one at a time. It reads each line of a tile into the tile's buffer slot, starting a tile only after the tile before it has been read, then writes every line of the tile back through the write FIFO, and finishes the range when every write has been issued. A core reset can occur in any state.
+Each host channel sends READ, WRITE, ENTER, FLUSH_DONE and EXIT requests. The lock check of an access happens when the request is sent. A checked access enters its partition's host queue and is recorded in its channel's response order, and a refused one is recorded there with status LOCKED. A partition serves its host queue in order. FLUSH_DONE marks the queued accesses, on every channel, whose tile lies in its range, and DRAINING ends once none of them is left in a host queue. A READ is issued to DRAM, held while its line is in the write FIFO. A WRITE enters the write FIFO and is answered there. The write FIFO issues its lines to DRAM in order. The walker converts the ranges in its queue one at a time. It reads each line of a tile into the tile's buffer slot, starting a tile only after the tile before it has been read, then writes every line of the tile back through the write FIFO, and finishes the range when every write has been issued. A core reset can occur in any state.
 
 Data is abstract. A line holds a version number (0 to 2), which every host write raises by one, and a layout bit. The walker writes a line back with its version unchanged and its layout flipped, which stands for the transform and its inverse.
 
@@ -28,9 +28,11 @@ A partition answer that does not fit the oldest open request of its channel is a
    * - order
      - partition answers fill the response order of their channel in acceptance order, and responses leave a channel in request order
    * - deadlock
-     - every run ends in a quiet state. No request is waiting, the walker queue is empty and no entry is DRAINING, CONVERTING or RESTORING
+     - every run ends in a quiet state. No request is waiting, the walker queue is empty and no entry is DRAINING, CONVERTING or RESTORING. A host that holds its responses may keep its own requests waiting, and a range may stay DRAINING only while such a host keeps a marked access to that range queued
 
 Each host has a budget of requests (4 accesses and 4 commands in all, at most 2 unanswered per channel), and there are at most 2 core resets. Every run of the model is therefore finite, so "some path from every state finishes every conversion and answers every request" holds exactly when every run ends in a quiet state. The model checks this with rumur's stuck-state detection, and only a quiet state may end a run. A rule stops further resets at any point, so that every reachable state is also checked to finish without a reset. Rumur's ``liveness`` property checks the same thing, but it had not finished after 120 s at a smaller size.
+
+In the configuration ``message_hold`` one host can stop taking responses at any point, for the rest of the run. Its partition then serves none of its READs, as none can reserve a line of the read return buffer, while its WRITEs, the walker and the other channel go on. The stuck-state check then shows that such a host holds up only its own requests and the drain of a range to which it keeps an access queued. This configuration has 3 accesses and no core reset.
 
 Pipeline model
 --------------
@@ -49,7 +51,7 @@ Every rule firing is one core cycle. In each cycle each host channel can offer a
    * - command arbiter
      - one command a cycle, a command that has waited first, otherwise channel order. ENTER checks overlap and free entries against the table of that cycle
    * - drain counters
-     - FLUSH_DONE loads, for each channel, the accesses in the host queue plus any access that ends its check in the same cycle. The served pulse of a partition reaches the counters one cycle after the serve. DRAINING becomes CONVERTING in the cycle after every counter of the entry is zero
+     - FLUSH_DONE loads, for each channel, the accesses in the host queue plus any access that ends its check in the same cycle. In the next cycle each counter is cut back to the position of the youngest access in the host queue whose tile lies in the range, or to zero if there is none. The served pulse of a partition reaches the counters one cycle after the serve. DRAINING becomes CONVERTING in the cycle after every counter of the entry is zero
    * - host queue
      - 2 entries, served in order. A WRITE is served when it enters the write FIFO
    * - write FIFO
@@ -57,19 +59,23 @@ Every rule firing is one core cycle. In each cycle each host channel can offer a
    * - walker
      - takes ranges in the order they become CONVERTING (entry order within a cycle). It reads a range tile by tile, before any host request of the partition in that cycle. The range becomes VERTICAL one cycle after its last read
 
-Bookkeeping bits mark each access whose check ended in or before the cycle that FLUSH_DONE was taken, and each entry from the cycle after its FLUSH_DONE. The checks are:
+Bookkeeping bits mark each access whose check ended in or before the cycle that FLUSH_DONE was taken, and each entry from the cycle after its FLUSH_DONE. A marked access whose tile lies in the entry's range is one that the walker would meet. The checks are:
 
 - An access that ends its check in a cycle after FLUSH_DONE of a valid entry covering its tile is refused.
-- DRAINING never ends while an access marked for that FLUSH_DONE is still in a host queue.
+- DRAINING never ends while a marked access to its range is still in a host queue.
+- A drain with no marked access to its range left in a host queue ends within two cycles, so an access outside the range never holds it.
+- Ranges whose drains end in one cycle queue for the walker in entry order.
 - No host access reaches DRAM in a state that the message model forbids, and the walker never reads a line with a host write queued.
-- A drain never ends in an earlier cycle than the drain of an entry whose FLUSH_DONE came first.
+- A cover property: some range becomes CONVERTING or VERTICAL while a marked access outside it is still in a host queue.
+
+A partition that stalls stands for a host that holds its responses, since every stall is a free choice of the model.
 
 The model runs in two configurations. With 2 accesses and 3 commands, FLUSH_DONE meets an access on the other channel in the same cycle, one cycle later and behind a queued access. With 1 access and 4 commands (``pipeline_order``), two ranges drain and queue for the walker.
 
 Results
 -------
 
-All runs were made with ``make model``, which runs ``model/protocol/run.sh build/model``.
+The figures come from a run of ``model/protocol/run.sh`` on 4 threads in run 37, on the RTL and models of release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -81,21 +87,28 @@ All runs were made with ``make model``, which runs ``model/protocol/run.sh build
      - result
    * - ``message``
      - 4 accesses, 4 commands, 2 core resets
-     - 6,018,459
-     - 73 s
+     - 6,835,905
+     - 87 s
+     - pass
+   * - ``message_hold``
+     - 3 accesses, 4 commands, one host holding its responses
+     - 6,394,379
+     - 59 s
      - pass
    * - ``pipeline``
      - 2 accesses, 3 commands
-     - 861,998
-     - 134 s
+     - 923,512
+     - 147 s
      - pass
    * - ``pipeline_order``
      - 1 access, 4 commands
-     - 320,218
-     - 53 s
+     - 346,171
+     - 56 s
      - pass
 
-Each check was shown to fail once on a faulty copy of a model, kept outside the repository:
+The cover property is met 26,720 times in ``pipeline`` and 10,040 times in ``pipeline_order``. With one core reset, 3 accesses and 4 commands, ``message_hold`` reaches 23.0 million states in 206 s, which leaves too little margin under the limit, so it runs without core resets. Core resets are covered by ``message``.
+
+Each check was shown to fail once on a faulty copy of a model, kept outside the repository. The drain rule in which FLUSH_DONE waits for every access checked by its cycle, in its range or not, is listed as a fault. The state count at an error depends on the timing of the threads.
 
 .. list-table::
    :header-rows: 1
@@ -104,17 +117,35 @@ Each check was shown to fail once on a faulty copy of a model, kept outside the 
      - model
      - reported
    * - access allowed while DRAINING
-     - message
-     - host read reaches dram of a locked range (28,897 states)
+     - ``message``
+     - host read reaches dram of a locked range (3,046 states)
    * - write FIFO cleared by a core reset, as in the Resets section
-     - message
-     - invariant "answered write kept" (164 states)
+     - ``message``
+     - invariant "answered write kept" (322 states)
+   * - drain waits for every access checked by FLUSH_DONE
+     - ``message_hold``
+     - deadlock (505,405 states)
    * - access allowed while DRAINING
-     - pipeline
-     - access checked after FLUSH_DONE was allowed (412,781 states)
+     - ``pipeline``
+     - access checked after FLUSH_DONE was allowed (465,985 states)
    * - FLUSH_DONE counts the host queue only, not an access ending its check in the same cycle
-     - pipeline
-     - DRAINING ends before an access checked by FLUSH_DONE was served (533,632 states)
+     - ``pipeline``
+     - DRAINING ends before an access checked by FLUSH_DONE was served (258,872 states)
+   * - counter cut back to the oldest access in the range instead of the youngest
+     - ``pipeline``
+     - DRAINING ends before an access checked by FLUSH_DONE was served (207,458 states)
+   * - counter cut back to one short of the youngest access in the range
+     - ``pipeline``
+     - DRAINING ends before an access checked by FLUSH_DONE was served (406,520 states)
+   * - drain waits for every access checked by FLUSH_DONE
+     - ``pipeline``
+     - DRAINING waits for an access outside its range (397,822 states)
+   * - drain waits for every access checked by FLUSH_DONE, and the check above removed
+     - ``pipeline``
+     - cover "range converts with an earlier access outside it still queued" not hit (876,386 states)
+   * - drains that end in one cycle queue in reverse entry order
+     - ``pipeline_order``
+     - invariant "drains that end in one cycle queue in entry order" (85,893 states)
 
 Findings
 --------
@@ -131,9 +162,9 @@ Bench test: fill the write FIFO of one channel with writes, take the OK response
 Conversions can leave FLUSH_DONE order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Range-lock table section says that ranges that were all entered convert in the order of FLUSH_DONE. The pipeline model found a trace where they do not. Entries 0 and 1 are PENDING, and a host read on channel 1 waits in its host queue. FLUSH_DONE of entry 1 is taken with that read outstanding, and the partition serves the read in the same cycle. In the next cycle, FLUSH_DONE of entry 0 is taken with nothing outstanding, while the served pulse clears entry 1's count. In the following cycle both drains end, and entry 0 queues for the walker ahead of entry 1. The specification should state that ranges whose drains end in the same cycle queue in entry order, which may differ from FLUSH_DONE order, and drop the claim. The model now checks only that a drain never ends in an earlier cycle than that of an earlier FLUSH_DONE.
+Ranges queue for the walker in the order in which their drains end, as the Interface chapter states (section Requests that meet), and that order can differ from the order of FLUSH_DONE. A drain waits only for accesses to its own range, so a range can convert before one whose FLUSH_DONE came first. A check of FLUSH_DONE order, added to a copy of ``pipeline_order``, fails on this trace. A READ of tile 1 waits in the host queue of channel 1. FLUSH_DONE of entry 1 (tile 1) is taken, and FLUSH_DONE of entry 0 (tile 0) in the next cycle. The counters of entry 0 are cut back to zero one cycle later, and entry 0 becomes CONVERTING two cycles after its FLUSH_DONE, while entry 1 stays DRAINING for as long as partition 1 stalls. Two drains whose FLUSH_DONEs are taken in different cycles can also end in one cycle, and the lower entry then queues first. The pipeline model therefore checks the order of entries whose drains end in one cycle, and not the order of FLUSH_DONE.
 
-Bench test: the sequence above, with the walker's current entry read from the top ring segment. The test accepts the order the specification states.
+Bench test: the sequence above, with the walker's current entry read from the top ring segment, once with the READ held and once with it served in the cycle of the first FLUSH_DONE. The test accepts the order of drain ends.
 
 Decisions
 ---------
@@ -150,7 +181,7 @@ The specification is silent or ambiguous on the following points, and the models
    * - ENTER checks
      - overlap, free entries and the lowest free entry are taken from the table in the cycle the arbiter takes the ENTER, not from stage 1
    * - drain count at FLUSH_DONE
-     - accesses checked and not yet counted as served, plus each access that ends its check in the same cycle on any channel. A served pulse that is still on its way counts as unserved
+     - accesses checked and not yet counted as served, plus each access that ends its check in the same cycle on any channel. In the next cycle each channel's count is cut back to the youngest of these accesses whose tile lies in the range, and a channel without one counts as drained. A served pulse that is still on its way counts as unserved
    * - a waiting command
      - holds its channel's stage 1. There is no bypass around stage 2
    * - read hold
@@ -165,6 +196,6 @@ Limits of the models
 
 The models cover two channels, two entries and two tiles, with one line per channel in each tile, and no more requests than their budgets. The message model has a host queue and a write FIFO of 2 lines and at most 2 unanswered requests per channel. The pipeline model has a host queue of 2 and a write FIFO of 1. Data is a version number and a layout bit. The transform, SEC-DED, poisoned columns and the read return buffer are not modelled. ENTER offers only aligned, non-empty ranges inside the quadrant. INVALID for a bad range is not modelled, and FULL cannot occur, because with both entries valid every ENTER overlaps one of them.
 
-The message model has no time. The walker's priority, the 256-cycle host rule, the 8-cycle command spacing and tRL are replaced by a free choice of the next event, which includes every order they allow. The host takes each response as soon as it heads its channel's order (``rsp_ready`` held high). A response waiting behind an unanswered request can still be dropped by a reset. Back-pressure from the host is left to the bench.
+The message model has no time. The walker's priority, the 256-cycle host rule, the 8-cycle command spacing and tRL are replaced by a free choice of the next event, which includes every order they allow. The host takes each response as soon as it heads its channel's order (``rsp_ready`` held high), except in ``message_hold``, where one host stops taking responses for good. A response waiting behind an unanswered request can still be dropped by a reset. A host that holds its responses for a while and then takes them again is left to the bench.
 
 The pipeline model has no core reset, no EXIT or RESTORING, no responses and no walker write-back. These are covered by the message model at message level only. It has no deadlock check, because idle cycles repeat states, and rumur's liveness check was too slow at this size. ``por_rst_n`` and the register ring are in neither model.

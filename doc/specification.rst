@@ -107,7 +107,7 @@ Entry of one tile:
 4. The partition collects the 8 words of a column in one half of its transpose unit while the other half hands its 8 planes to the write FIFO as one line.
 5. The line leaves on the write lanes, SEC-DED encoded at the FIFO's output, after a WRITE command with the line's own address.
 
-Exit runs the same structure backwards. The partition reads its two line slots, turns each slot's 8 planes into the 8 words of its column, and the crossbar writes them as columns. Rows are then read out to channel ``r mod 4`` and written back without transposition. The SRAMs have one read and one write port, so the write phase of tile ``t+1`` and the read phase of tile ``t`` share every cycle.
+Exit runs the same structure backwards. The partition reads its two line slots, turns each slot's 8 planes into the 8 words of its column, and the crossbar writes them as columns. Rows are then read out to channel ``r mod 4`` and written back without transposition. A row stage in the partition collects each line's 8 words and takes the first word of the next line in the cycle in which its full line enters the write FIFO, so exit keeps 8 cycles a line, as entry does. The SRAMs have one read and one write port, so the write phase of tile ``t+1`` and the read phase of tile ``t`` share every cycle.
 
 Both patterns rotate four channels into eight banks: channel ``c`` meets bank ``(c + k) mod 8``, with ``k = 4h + w`` for rows and ``k = 4h + r`` for columns. The crossbar is therefore a rotation by ``k`` in each direction, and no two channels meet one bank in a cycle.
 
@@ -136,7 +136,7 @@ A line of the read return buffer is held for a read round trip of about ``tRL + 
      - 31 cycles
      - 32 cycles
 
-The figures come from ``make measure-round-trip``, which binds a probe into every read return buffer and host 0's port and runs the bench's workload, with the strobe phase swept over the whole period, and its latency run. The first column is the same measurement on the RTL before the launch stage moved to the top. The workload run fails if any of its eight entries at swept strobe phases takes more than 16 cycles a tile, and the probe fails a line held over 32 cycles. Host reads may hold at most three of them, so a host that stops taking responses cannot stop the walker. The lane FIFOs never fill, because the core side pops a beat from all four lanes in every cycle in which each holds one.
+The figures come from ``make measure-round-trip``, which binds a probe into every read return buffer and host 0's port and runs the bench's workload, with the strobe phase swept over the whole period, and its latency run. The first column is the same measurement on the RTL before the launch stage moved to the top. The workload run fails if any entry or exit of its eight ranges at swept strobe phases, at ``tRL`` 16 and 8, takes more than 16 cycles a tile, and the probe fails a line held over 32 cycles. Host reads may hold at most three of them, so a host that stops taking responses cannot stop the walker. The lane FIFOs never fill, because the core side pops a beat from all four lanes in every cycle in which each holds one.
 
 The tile rate is met without host traffic. While a range converts, walker requests come first on each channel, and a host request that has waited 256 cycles at the head of its queue goes next. The worst host wait is stated in the Interface chapter.
 

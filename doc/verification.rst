@@ -31,7 +31,7 @@ Structure
      - ``dte_tb``
      - clocks and resets, the ring driver, conversion checks and the tests
 
-``core_clk`` takes its period from the plusarg ``+period_ns``. The bench samples the block's outputs 50 ps before each rising ``core_clk`` edge and drives its inputs 100 ps after it, so the bench works unchanged on a netlist without delays. ``ring_clk`` runs at 10 ns and ``scan_clk`` at 5 ns, with ``scan_en`` and ``scan_in`` held at 0. ``scan_mode`` is 0 except in one case of the resets run, where it rises during a power-on reset while ``scan_clk`` is stopped. ``scan_clk`` then gives two pulses, and every ``ch<c>_wr_clk`` must follow it inverted and no longer follow ``core_clk``. Two pulses are the most the read lanes allow, because the strobe roots follow ``scan_clk`` too, and a third edge would bring a beat that no READ asked for to the core side. Random choices come from the bench's own generator, seeded by ``+seed``, so a run repeats exactly in one simulator. It does not repeat across simulators, which order some events of one time step differently: run ``random`` with seed 11 on the partition's sign-off netlist took 16,009 cycles in the four-state simulator and 15,818 in Verilator, with no error in either.
+``core_clk`` takes its period from the plusarg ``+period_ns``. The bench samples the block's outputs 50 ps before each rising ``core_clk`` edge and drives its inputs 100 ps after it, so the bench works unchanged on a netlist without delays. ``ring_clk`` runs at 10 ns and ``scan_clk`` at 5 ns. ``scan_mode`` is 0 except in two cases of the resets run, and ``scan_en`` and ``scan_in`` are 0 except in the second. In the first, ``scan_mode`` rises during a power-on reset while ``scan_clk`` is stopped. ``scan_clk`` then gives two pulses, and every ``ch<c>_wr_clk`` must follow it inverted and no longer follow ``core_clk``. Two pulses are the most the read lanes allow, because the strobe roots follow ``scan_clk`` too, and a third edge would bring a beat that no READ asked for to the core side. The second is the shift mode. With every reset released and no traffic, ``core_clk`` and ``ring_clk`` stop low, and the strobes must then be low. ``scan_mode`` and ``scan_en`` rise, ``scan_clk`` gives 512 pulses at 200 MHz with random ``scan_in``, and ``scan_mode`` and ``scan_en`` fall again, each change at least 1 ns from a clock edge. A power-on reset follows 1 ns later, and the clocks run again 1 ns into it. The dies and the hosts do not judge the ports from just before ``scan_mode`` rises until the fourth ``core_clk`` edge of that reset, because the block's flops take ``scan_clk`` in the shift mode and their state shows at the ports until the reset has passed its synchronizer. Random choices come from the bench's own generator, seeded by ``+seed``, so a run repeats exactly in one simulator. It does not repeat across simulators, which order some events of one time step differently: run ``random`` with seed 11 on the partition's sign-off netlist took 16,009 cycles in the four-state simulator and 15,818 in Verilator, with no error in either.
 
 Models
 ------
@@ -65,6 +65,8 @@ A power-on reset clears the write FIFO without a drain and clears the table, so 
 
 The bench's lock table takes READ and WRITE at the cycle their header is accepted, and ENTER, FLUSH_DONE and EXIT one a cycle in channel order. An access to a PENDING range that is still unanswered when FLUSH_DONE is accepted, or one accepted before that FLUSH_DONE is answered, may be OK or LOCKED, since the ports do not show when its check ends. The image then follows the answer, so a write answered OK must appear in the converted range. The lock run forms its races on idle ports and holds the design to the exact rule: an access whose header is accepted in the cycle of FLUSH_DONE is OK, one accepted a cycle later is LOCKED.
 
+The bench's table ends a drain once every READ and WRITE with status OK to a line of the range, accepted in or before the cycle of FLUSH_DONE or possibly racing it, has been answered. Accesses to other lines do not hold a drain. The block ends the drain when its partition serves the last of these accesses, which can be before the answer, and the table-state check accepts CONVERTING or VERTICAL on the ring for an entry that the bench has in DRAINING.
+
 Ranges queue for the walker in the order in which their drains end, and the ports do not show that order. The bench therefore checks that ranges convert one at a time, and checks the order itself only in the lock run, where two drains are made to end in one cycle.
 
 At the end of every run, each host READ answered OK is held to the worst host wait of the Interface chapter. It must appear on ``ca`` within 256 + 8 cycles of reaching the head of its partition's host queue. The bench takes the head as the latest of 8 cycles after acceptance (the uncontended delay from acceptance to ``ca``), 2 cycles after the command of an earlier READ on the channel, one cycle after the answer of an earlier WRITE or command that was still open at acceptance, and one cycle after a WRITE command of its own line. All four are given as the time at which the READ would reach ``ca`` if it were issued at once, so the wait of an uncontended READ is 0. A READ accepted behind three unanswered reads may lack its line of the read return buffer and is left out, as is every READ behind a request that was never answered.
@@ -74,7 +76,7 @@ In the latency run and in the trim case of the ring run, the host also holds eve
 Ring driver
 ~~~~~~~~~~~
 
-The driver changes ``ring_capture``, ``ring_shift``, ``ring_update`` and ``ring_si`` on falling ``ring_clk`` edges and reads ``ring_so`` there. An access is a capture, 292 shifts and, for a write, an update, about 2.9 us. The bench always shifts in its own configuration, so a read leaves the update registers unchanged. Each capture is checked against the bench: ``trl`` and the trim codes equal the update registers (16 after a ring or power-on reset), each error counter lies between the faults that are older than the status age (60 ns plus 16 cycles for decode) and all faults up to the capture, the table states agree with the bench's table or with one of its two previous states within the status age, and the walker fields name a converting entry with no more tiles to go than it has.
+The driver changes ``ring_capture``, ``ring_shift``, ``ring_update`` and ``ring_si`` on falling ``ring_clk`` edges and reads ``ring_so`` there. An access is a capture, 292 shifts and, for a write, an update, about 2.9 us. The bench always shifts in its own configuration, so a read leaves the update registers unchanged. Each capture is checked against the bench: ``trl`` and the trim codes equal the update registers (16 after a ring or power-on reset), each error counter lies between the faults that are older than the status age (60 ns plus 16 cycles for decode) and all faults up to the capture, the table states agree with the bench's table or with one of its two previous states within the status age, and the walker fields name a converting entry with no more tiles to go than it has. The walker fields may show 0 tiles for the last range converted, but a capture fails if they show 0 tiles for an entry in DRAINING, CONVERTING or RESTORING whose range still has lines not written since its FLUSH_DONE or EXIT, while another entry in CONVERTING, VERTICAL or RESTORING has had one of its tiles written on all four channels after both commands were sent and 60 ns or more before the capture.
 
 Scoreboard
 ~~~~~~~~~~
@@ -97,7 +99,7 @@ Runs
      - review findings
      - resets
    * - ``+test=workload``
-     - entry and exit of 64 tiles at ``tRL`` 16 with no host traffic, figure ``cycles_per_tile``, round trip to the first contents; then eight entries and exits of 16 tiles with every strobe at phases of 111 ps to 888 ps, each entry failing the run above 16 cycles per tile; the activity run for power
+     - entry and exit of 64 tiles at ``tRL`` 16 with no host traffic, figure ``cycles_per_tile`` from the slower of the two, round trip to the first contents; then eight ranges of 16 tiles entered and exited with every strobe at phases of 111 ps to 888 ps, at ``tRL`` 16 and again at ``tRL`` 8, each entry and each exit failing the run above 16 cycles per tile (the ring confirms the end of each conversion at ``tRL`` 16 only, since a capture takes 2.9 us); the activity run for power
      - R1, R2, LR8
      - power-on
    * - ``+test=latency``
@@ -109,11 +111,11 @@ Runs
      - R1
      - power-on
    * - ``+test=lock +seed=4``
-     - ENTER refusals in their order of checks (unaligned base, unaligned size, empty, beyond 2 GiB, overlap, full), the last tile of the quadrant, unknown operations, four ENTERs in one cycle, FLUSH_DONE of one entry on two channels in one cycle, four FLUSH_DONEs in one cycle, ranges converted one at a time, WRITE and READ in the cycle of FLUSH_DONE and one cycle later, a flush write behind a backlog, accesses refused in DRAINING, CONVERTING, VERTICAL and RESTORING, FLUSH_DONE and EXIT refused, walker fields on the ring, and two drains that end in one cycle (host 1 holds its responses with six reads accepted, FLUSH_DONE of the higher entry is taken a cycle before that of the lower one, and the lower entry must convert first)
+     - ENTER refusals in their order of checks (unaligned base, unaligned size, empty, beyond 2 GiB, overlap, full), the last tile of the quadrant, unknown operations, four ENTERs in one cycle, FLUSH_DONE of one entry on two channels in one cycle, four FLUSH_DONEs in one cycle, ranges converted one at a time, WRITE and READ in the cycle of FLUSH_DONE and one cycle later, a flush write behind a backlog, accesses refused in DRAINING, CONVERTING, VERTICAL and RESTORING, FLUSH_DONE and EXIT refused, walker fields on the ring during a conversion, two drains that end in one cycle, and a hand-over sweep of the walker fields. For the drains, hosts 1 and 2 hold their responses with three reads issued each, and the fourth READ of host 1 lies in the lower range and that of host 2 in the higher one. FLUSH_DONE of the higher entry is taken a cycle before that of the lower one. For 200 cycles after both FLUSH_DONEs, neither READ may reach ``ca`` and neither range may be written. The hosts then let go in one cycle, the two READs must reach ``ca`` in one cycle, and the lower entry must convert first. For the sweep, a VERTICAL range of 2 tiles is exited right after a range of 3 tiles is flushed, in 34 rounds that step one cycle at a time over the 30 ns refresh of the status, and a capture 40 cycles after the flushed range's last WRITE in each round must show the flushed entry with at most 3 tiles to go or the exiting one with 1 or 2
      - R3, M2
      - power-on
    * - ``+test=hosttraffic +seed=5``
-     - a read trickle on all hosts and a write burst during a 48-tile entry, the worst wait at the head of a queue against 256 + 8 cycles and 16 of pipeline; host 1 holds ``rsp_ready`` low with six reads outstanding while a 32-tile entry and the other hosts complete
+     - a read trickle on all hosts and a write burst during a 48-tile entry, the worst wait at the head of a queue against 256 + 8 cycles and 16 of pipeline; host 1 holds ``rsp_ready`` low with six reads outstanding while a 32-tile entry and the other hosts complete; host 0 holds ``rsp_ready`` low before the FLUSH_DONE of a 40-tile range, with three reads issued and the fourth, accepted before the ENTER of the range, waiting for a line of the read return buffer. With 4 and with 10 reads outside the range, the range must show CONVERTING or VERTICAL on a capture 100 cycles after FLUSH_DONE is answered and be written within 2,760 cycles (64 a tile and 200) while host 0 still holds. With the fourth READ inside the range, the range must still show DRAINING, unwritten, 840 cycles after FLUSH_DONE, and convert once host 0 lets go, the READ returning the words from before the conversion
      - R4, R5, S6
      - power-on
    * - ``+test=errors +seed=6``
@@ -129,7 +131,7 @@ Runs
      - R8, R12, S2, LR3
      - ring, core
    * - ``+test=resets +seed=9``
-     - power-on at its minimum length, core, ring and power-on resets alone and all together under traffic, each with an access in the first cycle after it, core resets swept across a ring update and across a read return, ring resets across the status handshake with a capture one status age after each, ``scan_mode`` raised in a power-on reset with two ``scan_clk`` pulses on the write clocks, then a write and a read on every channel
+     - power-on at its minimum length, core, ring and power-on resets alone and all together under traffic, each with an access in the first cycle after it, core resets swept across a ring update and across a read return, ring resets across the status handshake with a capture one status age after each, ``scan_mode`` raised in a power-on reset with two ``scan_clk`` pulses on the write clocks, then a write and a read on every channel; the shift mode after traffic (section Structure), then a write and two reads on every channel and a ring capture
      - R7, R8, R12
      - all, alone and together
    * - ``+test=ordering +seed=10``
@@ -142,6 +144,53 @@ Runs
      - power-on
 
 R9 to R11 are physical and have no bench run. Every run holds ``por_rst_n`` low for its minimum length from the start. Core resets last 96 cycles and power-on resets 96 cycles, which also covers 4 ring cycles, the minimum lengths at a write FIFO depth of 8. ``scripts/run_bench.sh`` builds the bench with Verilator and runs the list above, and runs it in the four-state simulator as well, whose command line tools/ gives. ``BENCH_OUT`` sets its output folder (``build/bench`` by default).
+
+The figures below come from ``scripts/run_bench.sh`` in Verilator in run 37, on the RTL and testbench of release 1.6. All twelve runs passed, in 25 s together, and each run stays far inside its limit of 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - wall time
+   * - ``+test=workload``
+     - 77,385
+     - 2 s
+   * - ``+test=latency``
+     - 1,208
+     - 1 s
+   * - ``+test=roundtrip +seed=3``
+     - 8,503
+     - 0 s
+   * - ``+test=lock +seed=4``
+     - 171,703
+     - 6 s
+   * - ``+test=hosttraffic +seed=5``
+     - 40,220
+     - 1 s
+   * - ``+test=errors +seed=6``
+     - 21,871
+     - 1 s
+   * - ``+test=core_reset +seed=7``
+     - 77,147
+     - 4 s
+   * - ``+test=ring +seed=8``
+     - 72,860
+     - 3 s
+   * - ``+test=resets +seed=9``
+     - 61,920
+     - 4 s
+   * - ``+test=ordering +seed=10``
+     - 8,293
+     - 0 s
+   * - ``+test=random +seed=11``
+     - 15,346
+     - 2 s
+   * - ``+test=random +seed=12``
+     - 16,189
+     - 1 s
+
+In the same runs, ``cycles_per_tile`` was 16.00, and every entry and exit of the workload run's phase sweep ran at 16.00 cycles per tile at both values of ``tRL``. The host traffic run's ranges converted under a host holding reads outside them were written 2,512.6 cycles after FLUSH_DONE was answered, against the bound of 2,760. The lock run's hand-over sweep read the exiting entry with 2 tiles to go in 13 rounds, and the flushed entry with 2, 1 and 0 tiles to go in 4, 16 and 1 rounds.
 
 Changes for the launch stage at the top
 ---------------------------------------
@@ -193,7 +242,7 @@ The coverage check of the sign-off command merges the line and branch coverage o
      - 100 % (556 of 556)
      - lines 99.84 % (1212 of 1214), branches 99.82 % (557 of 558)
 
-The bar is 90 % of lines and of branches at each level. The ``scan_clk`` arm of ``dte_clock_mux`` is reached only by the ``scan_mode`` case of the resets run.
+The bar is 90 % of lines and of branches at each level. The ``scan_clk`` arm of ``dte_clock_mux`` is reached only by the two ``scan_mode`` cases of the resets run.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +311,7 @@ The partition's mutants check places each mutant in every copy of ``dte_channel`
      - Not shown at the ports. The partition offers a response while a reset quiesces it, and only ``host<c>_rsp_data`` changes, in cycles where ``host<c>_rsp_valid`` is low. The Interface chapter gives the data no meaning without valid. Valid and ready stay low over the whole reset window, as the host checks.
    * - ``rtl/dte_reset_sync.sv:22``, ``u_ring_por_sync``
      - ``scan_mode`` stuck at 0 in ``scan_mode | stage2``
-     - Not shown in the functional runs. The term only holds the synchronized reset released while ``scan_mode`` is high. The bench raises ``scan_mode`` only inside a power-on reset, which clears the ring registers again before its release, and the Specification chapter defines no function with it high, since this release has no capture mode.
+     - Not shown in the functional runs. The term only holds the synchronized reset released while ``scan_mode`` is high. The bench raises ``scan_mode`` inside a power-on reset, which clears the ring registers again before its release, and in the shift mode with ``por_rst_n`` high, where ``stage2`` already holds the reset released. The Specification chapter defines no function with it high, since this release has no capture mode.
    * - ``rtl/dte_read_return.sv:429``
      - ``walker_lines_idle`` stuck at 1
      - Not shown at the ports, from the RTL. ``tile_idle`` could then rise while walker words are still in the read return buffer. The walker changes ``tile_exit`` only between ranges, and a range ends only once every tile is written back, which needs every walker word taken, so no port differs in any run.
@@ -275,7 +324,7 @@ Gate-level runs
 
 ``make gatesim`` runs ``random`` with seeds 11 and 12, and ``resets`` with seed 9, as in the bench's list, on the final netlists of both levels in the four-state simulator, with the kit's cell models and no delays, starting from unknown values; all three pass (run 28), and ``make check-gatesim-fails`` shows the run failing on a netlist with one XOR gate turned into an XNOR. The kit's flop models are tables, and under Verilator a flop whose clock passes a cell (a clock mux, a clock gate or a tree buffer) takes the data that another flop launches on the same edge, which made the project's first gate-level runs fail on walker writes and read data (run 06). ``make gatesim`` therefore first runs a small case of flops behind a mux, a clock gate and eight buffers, which passes only where the simulator keeps the old value, and ``make check-gatesim-same-edge-fails`` shows that case failing under Verilator. The sign-off command's own gate-level check builds its cell models from Liberty as edge-triggered processes and does not meet the race.
 
-``resets`` raises ``scan_mode`` inside a power-on reset and lowers it again before the release, each time 0.1 ns after a falling edge of ``core_clk``, in its low phase and with ``scan_clk`` low. ``core_clk`` keeps running while ``scan_mode`` is high, and the run checks after each of its edges that the write clocks follow ``scan_clk`` alone, then sends traffic on every channel. On the netlists this crosses two changes of ``scan_mode`` with the partitions' ``core_clk`` pins on the ``core_clk`` port (Design review chapter, finding ST9). The run has no delays, so a runt at a clock mux cannot show in it, and no run changes ``scan_mode`` with a clock high.
+In its first ``scan_mode`` case, ``resets`` raises ``scan_mode`` inside a power-on reset and lowers it again before the release, each time 0.1 ns after a falling edge of ``core_clk``, in its low phase and with ``scan_clk`` low. ``core_clk`` keeps running while ``scan_mode`` is high, and the run checks after each of its edges that the write clocks follow ``scan_clk`` alone, then sends traffic on every channel. On the netlists this crosses two changes of ``scan_mode`` with the partitions' ``core_clk`` pins on the ``core_clk`` port (Design review chapter, finding ST9). The run has no delays, so a runt at a clock mux cannot show in it, and no run changes ``scan_mode`` with a clock high. Run 28 does not contain the shift-mode case of ``resets``, which has not been run on the netlists.
 
 Scan order of release 1.5
 -------------------------
@@ -302,7 +351,7 @@ The bench does not check:
 - anything inside the block, such as lane FIFO overflow, the Gray pointers, the read return buffer's reservations or the ``tile_*`` ports of a partition, except through their effect at the ports
 - timing, pulse widths and data valid windows at the pins, since the RTL and the netlists run without delays
 - the core copy of ``trl``, which no port shows, so only the trim codes show that trained values survive a reset
-- scan shift and ``scan_out``, ``scan_en`` at 1, and ``scan_mode`` at 1 beyond the clock roots that the write clocks show
+- scan shift, ``scan_out``, and ``scan_mode`` at 1 beyond the clock roots that the write clocks show. The RTL has no scan chains and its assertions are off while ``scan_mode`` is high, so the shift-mode case checks only that the strobes are low when the clocks stop and that traffic and the ring work after the power-on reset that ends it. No conversion follows it.
 - a stuck-at-1 fault on the enable or test enable of one of the top's scan gates, which would open a partition's ``scan_clk`` pin in the functional mode; neither the bench nor the shift test (``make scan-shift``) shows it (Design review chapter, finding MG6)
 - a change of ``scan_mode`` while ``core_clk`` is high, which the Integration notes forbid, and a runt that such a change, or ``core_clk`` running close to the change, could pass through a partition's own clock mux, since ``core_clk`` reaches it directly: the runs have no delays, and the gate-level run of ``resets`` changes ``scan_mode`` 0.1 ns into a low phase of ``core_clk``, not the Integration notes' 1 ns (Design review chapter, finding ST9)
 - counter saturation at 65,535

@@ -213,6 +213,12 @@ module dte (
   logic [CHANNELS-1:0][3:0]                command_status;
   logic [3:0]                              command_result_entry;
   logic [CHANNELS-1:0]                     passed;
+  logic [CHANNELS-1:0][TILE_BITS-1:0]      passed_tile;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_passed_tile
+    assign passed_tile[c] = req_host_addr[c][LINE_ADDR_BITS-1:1];
+  end
+
   logic                                    queue_valid;
   logic [3:0]                              queue_entry;
   logic                                    walk_start;
@@ -240,6 +246,7 @@ module dte (
     .candidate_base      (candidate_base),
     .candidate_end       (candidate_end),
     .passed              (passed),
+    .passed_tile         (passed_tile),
     .served              (req_host_served),
     .entry_state         (entry_state),
     .entry_base          (entry_base),

@@ -147,10 +147,11 @@ module dte_channel (
   assign scan_out = '0;
 
   // the assertions wait for the raw power-on reset to end, since from a random start state the traffic
-  // reset reaches them only on the third edge, through the synchronizer and the clear flop
+  // reset reaches them only on the third edge, through the synchronizer and the clear flop. They are off
+  // in the shift mode, where every flop takes scan_clk and the synchronized resets are held released.
   logic checks_on;
 
-  assign checks_on = por_rst_n;
+  assign checks_on = por_rst_n && !scan_mode;
 
   // read lanes
   logic [3:0]  lane_not_empty;
@@ -162,6 +163,7 @@ module dte_channel (
       .strobe_clk  (strobe_clk[l]),
       .strobe_rst_n(traffic_rst_n),
       .lane_dq     (rd_dq[LANE_BITS*l +: LANE_BITS]),
+      .checks_on   (checks_on),
       .clk         (clk),
       .rst_n       (traffic_rst_n),
       .pop         (lane_pop),

@@ -1,4 +1,6 @@
-module dte_line_stage (
+module dte_line_stage #(
+  parameter bit REFILL_ON_TAKE = 1'b0
+) (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         rst_n,
@@ -19,7 +21,10 @@ module dte_line_stage (
   logic       full;
   logic       word_fire;
 
-  assign word_ready = !full;
+  // with REFILL_ON_TAKE the first word of the next line enters in the cycle in which the full line is
+  // taken, so a line of 8 words takes 8 cycles. It puts line_take ahead of word_ready, which the host
+  // stage keeps off its port, since a host WRITE spends a cycle on its header anyway.
+  assign word_ready = !full || (REFILL_ON_TAKE && line_take);
   assign word_fire = word_valid && word_ready;
   assign line_ready = full;
   assign empty = !full && word_count == 3'd0;

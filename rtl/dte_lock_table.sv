@@ -25,8 +25,9 @@ module dte_lock_table
   output logic [TILE_BITS-1:0] candidate_end,
 
   // host requests checked and served
-  input  logic [CHANNELS-1:0] passed,
-  input  logic [CHANNELS-1:0] served,
+  input  logic [CHANNELS-1:0]                passed,
+  input  logic [CHANNELS-1:0][TILE_BITS-1:0] passed_tile,
+  input  logic [CHANNELS-1:0]                served,
 
   // table contents
   output logic [TABLE_ENTRIES-1:0][2:0]           entry_state,
@@ -208,6 +209,17 @@ module dte_lock_table
     end
   end
 
+  // tiles of the last four passed requests of each channel, by passed count
+  logic [CHANNELS-1:0][3:0][TILE_BITS-1:0] passed_tiles;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (passed[c]) begin
+        passed_tiles[c][passed_count[c][1:0]] <= passed_tile[c];
+      end
+    end
+  end
+
   // drain tracking
   logic [TABLE_ENTRIES-1:0][CHANNELS-1:0][COUNT_BITS-1:0] snapshot;
   logic [TABLE_ENTRIES-1:0][CHANNELS-1:0]                 drained;
@@ -226,11 +238,69 @@ module dte_lock_table
     end
   end
 
+  // A FLUSH_DONE first snapshots every request passed on each channel. In the next cycle the snapshot
+  // is cut back to the youngest unserved request in the entry's range, since requests outside it can
+  // wait on a host that holds its responses. Channels serve in pass order, so the older ones still end first.
+  logic                                 trim_valid;
+  logic [3:0]                           trim_entry;
+  logic [CHANNELS-1:0][COUNT_BITS-1:0]  trim_snapshot;
+  logic [TILE_BITS-1:0]                 trim_base;
+  logic [TILE_BITS-1:0]                 trim_end;
+  logic [CHANNELS-1:0]                  trim_found;
+  logic [CHANNELS-1:0][COUNT_BITS-1:0]  trim_count;
+  logic [CHANNELS-1:0][COUNT_BITS-1:0]  unserved;
+
+  always_ff @(posedge clk) begin
+    if (!traffic_rst_n) begin
+      trim_valid <= 1'b0;
+    end else begin
+      trim_valid <= flush != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush != '0) begin
+      trim_snapshot <= passed_count_next;
+      for (int i = 0; i < TABLE_ENTRIES; i++) begin
+        if (flush[i]) begin
+          trim_entry <= 4'(i);
+        end
+      end
+    end
+  end
+
+  assign trim_base = entry_base[trim_entry];
+  assign trim_end = entry_end[trim_entry];
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [COUNT_BITS-1:0] position;
+      logic [TILE_BITS-1:0]  tile;
+
+      unserved[c] = trim_snapshot[c] - served_count[c];
+      trim_found[c] = 1'b0;
+      trim_count[c] = trim_snapshot[c];
+      for (int k = 4; k >= 1; k--) begin
+        position = trim_snapshot[c] - COUNT_BITS'(k);
+        tile = passed_tiles[c][position[1:0]];
+        if (COUNT_BITS'(k) <= unserved[c] && trim_base <= tile && tile <= trim_end) begin
+          trim_found[c] = 1'b1;
+          trim_count[c] = position + COUNT_BITS'(1);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
       if (flush[i]) begin
         snapshot[i] <= passed_count_next;
         drained[i] <= '0;
+      end else if (trim_valid && trim_entry == 4'(i)) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          snapshot[i][c] <= trim_count[c];
+          drained[i][c] <= drained_next[i][c] | !trim_found[c];
+        end
       end else begin
         drained[i] <= drained_next[i];
       end

@@ -2,6 +2,7 @@ module dte_read_lane (
   input  logic        strobe_clk,
   input  logic        strobe_rst_n,
   input  logic [17:0] lane_dq,
+  input  logic        checks_on,
 
   input  logic        clk,
   input  logic        rst_n,
@@ -64,7 +65,7 @@ module dte_read_lane (
 
   // the core side reserves return space before each READ, so a full lane means a false or extra strobe edge
   always @(posedge strobe_clk) begin
-    if (strobe_rst_n) begin
+    if (checks_on && strobe_rst_n) begin
       assert (4'(write_binary - read_pointer) < 4'd8)
       else $error("read lane overflow: a beat arrived with 8 entries held");
     end

@@ -93,7 +93,16 @@ module dte_walker
   assign finish = running && (retire_tile == tile_count) && !quiesce;
   assign walk_start = start;
   assign walk_done = finish;
-  assign walk_remaining = running ? (tile_count - retire_tile) : 12'd0;
+  // the status names the new range from its load cycle, so its tile count shows from then too
+  always_comb begin
+    if (running) begin
+      walk_remaining = tile_count - retire_tile;
+    end else if (walk_state == WALK_LOAD) begin
+      walk_remaining = span + 12'd1;
+    end else begin
+      walk_remaining = 12'd0;
+    end
+  end
   assign span = range_end - range_base[11:0];
 
   // lockstep write phase

@@ -151,7 +151,7 @@ module dte_walker_path (
     .empty        (transpose_empty)
   );
 
-  dte_line_stage u_row_stage (
+  dte_line_stage #(.REFILL_ON_TAKE(1'b1)) u_row_stage (
     .clk        (clk),
     .scan_en    (scan_en),
     .rst_n      (rst_n),

@@ -16,6 +16,9 @@ module dte_tb;
   logic scan_level = 1'b0;
   wire scan_clk = scan_manual ? scan_level : scan_free;
   logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic clocks_held = 1'b0;
   logic core_rst_n = 1'b1;
   logic por_rst_n = 1'b0;
   logic ring_rst_n = 1'b1;
@@ -103,8 +106,8 @@ module dte_tb;
     .ring_update(ring_update),
     .scan_clk(scan_clk),
     .scan_mode(scan_mode),
-    .scan_en(1'b0),
-    .scan_in(36'd0),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
     .scan_out(scan_out),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -154,6 +157,7 @@ module dte_tb;
     high_ps = period_ps / 2;
     #1;
     forever begin
+      wait (!clocks_held);
       #(real'(period_ps - high_ps - 50) / 1000.0);
       sample_clk = 1'b1;
       #0.05;
@@ -164,10 +168,17 @@ module dte_tb;
     end
   end
 
+  // ring_clk, stopped low while the clocks are held
+  int ring_edges = 0;
+
   initial begin
     #3.3;
     forever begin
-      #5 ring_clk = ~ring_clk;
+      #5;
+      if (ring_clk || !clocks_held) begin
+        ring_clk = ~ring_clk;
+        ring_edges += int'(ring_clk);
+      end
     end
   end
 
@@ -287,6 +298,9 @@ module dte_tb;
       changed_at_capture = changed_ps;
       earlier_at_capture = earlier_state;
       previous_changed_at_capture = previous_changed_ps;
+      start_at_capture = conversion_start_ps;
+      first_at_capture = locks.first_tile;
+      tiles_at_capture = locks.tiles;
       @(negedge ring_clk);
       ring_capture = 1'b0;
     end
@@ -313,6 +327,7 @@ module dte_tb;
   int ring_request = 0;
   int conversion_request = -1;
   int conversion_limit = 0;
+  bit conversion_by_ring = 1'b1;
 
   task automatic ring_call(int request);
     while (ring_request != 0) begin
@@ -480,11 +495,13 @@ module dte_tb;
     count_check("trim codes applied");
   endtask
 
-  task automatic wait_conversion(int entry, int limit = 0);
+  // by_ring 0 judges the end at the pins alone, since a sweep cannot wait for a ring capture (2.9 us) per range
+  task automatic wait_conversion(int entry, int limit = 0, bit by_ring = 1'b1);
     while (conversion_request >= 0) begin
       @(posedge sample_clk);
     end
     conversion_limit = limit;
+    conversion_by_ring = by_ring;
     conversion_request = entry;
     while (conversion_request >= 0) begin
       @(posedge sample_clk);
@@ -520,17 +537,21 @@ module dte_tb;
       cycles(8);
     end
     conversion_end_ps[entry] = scoreboard::range_written_ps(first_tile, tiles, conversion_start_ps[entry]);
-    while (now_ps() < conversion_end_ps[entry] + scoreboard::status_age_ps()) begin
-      cycles(4);
-    end
-    finished = ring_capture_ps > conversion_end_ps[entry] + scoreboard::status_age_ps()
-               && ring_state(entry) == (exiting ? 3'(ENTRY_FREE) : 3'(ENTRY_VERTICAL));
-    for (int poll = 0; poll < 4 && !finished; poll++) begin
-      ring_read();
-      finished = ring_state(entry) == (exiting ? 3'(ENTRY_FREE) : 3'(ENTRY_VERTICAL));
-    end
-    if (!finished) begin
-      fail($sformatf("entry %0d shows state %0d on the ring after its last tile", entry, ring_state(entry)));
+    if (conversion_by_ring) begin
+      while (now_ps() < conversion_end_ps[entry] + scoreboard::status_age_ps()) begin
+        cycles(4);
+      end
+      finished = ring_capture_ps > conversion_end_ps[entry] + scoreboard::status_age_ps()
+                 && ring_state(entry) == (exiting ? 3'(ENTRY_FREE) : 3'(ENTRY_VERTICAL));
+      for (int poll = 0; poll < 4 && !finished; poll++) begin
+        ring_read();
+        finished = ring_state(entry) == (exiting ? 3'(ENTRY_FREE) : 3'(ENTRY_VERTICAL));
+      end
+      if (!finished) begin
+        fail($sformatf("entry %0d shows state %0d on the ring after its last tile", entry, ring_state(entry)));
+      end
+    end else begin
+      cycles(12);
     end
     scoreboard::apply_transform(first_tile, tiles, conversion_start_ps[entry], exiting);
     void'(scoreboard::compare_tiles(first_tile, tiles, exiting ? "image after exit" : "image after entry"));
@@ -696,6 +717,67 @@ module dte_tb;
     count_check("power-on reset at minimum length");
   endtask
 
+  // shift mode with the resets released
+  task automatic shift_mode(int edges);
+    // every clock stopped low
+    scan_manual = 1'b1;
+    scan_level = 1'b0;
+    @(posedge core_clk);
+    #0.1;
+    clocks_held = 1'b1;
+
+    // ring_clk stops only at its next fall, up to 5 ns later, so the check waits 6 ns
+    @(negedge core_clk);
+    #6;
+    for (int c = 0; c < 4; c++) begin
+      if (core_clk !== 1'b0 || ring_clk !== 1'b0 || rd_dqs[c] !== 4'h0) begin
+        fail($sformatf("shift mode: a clock or a strobe of channel %0d is not stopped low", c));
+      end
+    end
+
+    // scan_clk at 200 MHz with random scan_in
+    scan_shift = 1'b1;
+    #1;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    #1;
+    for (int k = 0; k < edges; k++) begin
+      scan_in = 36'(random64());
+      #1.25;
+      scan_level = 1'b1;
+      #2.5;
+      scan_level = 1'b0;
+      #1.25;
+    end
+    count_check("scan_clk edges in the shift mode");
+
+    // return through a power-on reset
+    #1;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    #1;
+    por_rst_n = 1'b0;
+    core_domain_in_reset = 1'b1;
+    power_on_in_reset = 1'b1;
+    core_reset_fall_ps = now_ps();
+    #1;
+    clocks_held = 1'b0;
+    scan_manual = 1'b0;
+
+    // The ports show what the shift left in the flops until the power-on reset has passed its synchronizer, so
+    // the dies and the hosts judge them again only from the fourth core edge.
+    repeat (4) @(posedge core_clk);
+    #0.1;
+    scan_shift = 1'b0;
+    repeat (por_cycles() - 4) @(posedge core_clk);
+    #0.2;
+    por_rst_n = 1'b1;
+    configuration_reset();
+    core_domain_released();
+    count_check("power-on reset at minimum length");
+  endtask
+
   // background host traffic
   task automatic traffic();
     int tile;
@@ -735,40 +817,59 @@ module dte_tb;
   endtask
 
   // workload
+  task automatic tile_rate_at_most_16(real rate, string what);
+    $display("workload: %s ran at %0.2f cycles per tile", what, rate);
+    if (rate > 16.0) begin
+      fail($sformatf("workload: %s ran at %0.2f cycles per tile, over 16", what, rate));
+    end else begin
+      count_check("tile rate at a swept strobe phase");
+    end
+  endtask
+
   task automatic test_workload();
     int entry;
-    real rate;
+    real entry_rate;
+    real exit_rate;
+    string where;
     findings = "R1 R2";
+
+    // 64 tiles through entry and exit
     enter_range(0, 4096, 64, entry);
     start_conversion(0, entry, 1'b0);
     wait_conversion(entry);
-    rate = scoreboard::tile_period(4096, 64, conversion_start_ps[entry]);
-    if (rate > 0.0) begin
-      $display("FIGURE cycles_per_tile %0.2f", rate);
-    end
+    entry_rate = scoreboard::tile_period(4096, 64, conversion_start_ps[entry]);
     start_conversion(1, entry, 1'b1);
     wait_conversion(entry);
-    $display("workload: exit ran at %0.2f cycles per tile", scoreboard::tile_period(4096, 64, conversion_start_ps[entry]));
+    exit_rate = scoreboard::tile_period(4096, 64, conversion_start_ps[entry]);
+    $display("workload: entry ran at %0.2f and exit at %0.2f cycles per tile", entry_rate, exit_rate);
+    if (entry_rate > 0.0 && exit_rate > 0.0) begin
+      $display("FIGURE cycles_per_tile %0.2f", exit_rate > entry_rate ? exit_rate : entry_rate);
+    end
     scoreboard::compare_initial(4096, 64, "round trip to the original words");
 
-    // the tile rate with the strobes at phases over the whole period, the last one just short of a period, since
-    // the latest strobe holds a line of the read return buffer longest
-    for (int k = 1; k <= 8; k++) begin
-      for (int c = 0; c < 4; c++) begin
-        phase_ps[c] = k == 8 ? int'(period_ps) - 1 : int'(period_ps) * k / 8;
+    // entry and exit at swept strobe phases, at tRL 16 and then 8
+    // The last phase is just short of a period, since the latest strobe holds a line of the read return buffer
+    // longest. The ring confirms the states at tRL 16 only, because each capture takes 292 ring cycles.
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        for (int c = 0; c < 4; c++) begin
+          shift_trl[c] = 5'd8;
+        end
+        ring_write();
       end
-      enter_range(k % 4, 4200 + 16 * k, 16, entry);
-      start_conversion(k % 4, entry, 1'b0);
-      wait_conversion(entry);
-      rate = scoreboard::tile_period(4200 + 16 * k, 16, conversion_start_ps[entry]);
-      $display("workload: entry at strobe phase %0d ps ran at %0.2f cycles per tile", phase_ps[0], rate);
-      if (rate > 16.0) begin
-        fail($sformatf("workload: entry at strobe phase %0d ps ran at %0.2f cycles per tile, over 16", phase_ps[0], rate));
-      end else begin
-        count_check("tile rate at a swept strobe phase");
+      for (int k = 1; k <= 8; k++) begin
+        for (int c = 0; c < 4; c++) begin
+          phase_ps[c] = k == 8 ? int'(period_ps) - 1 : int'(period_ps) * k / 8;
+        end
+        where = $sformatf("at tRL %0d and strobe phase %0d ps", trl[0], phase_ps[0]);
+        enter_range(k % 4, 4200 + 16 * k, 16, entry);
+        start_conversion(k % 4, entry, 1'b0);
+        wait_conversion(entry, 0, round == 0);
+        tile_rate_at_most_16(scoreboard::tile_period(4200 + 16 * k, 16, conversion_start_ps[entry]), {"entry ", where});
+        start_conversion((k + 1) % 4, entry, 1'b1);
+        wait_conversion(entry, 0, round == 0);
+        tile_rate_at_most_16(scoreboard::tile_period(4200 + 16 * k, 16, conversion_start_ps[entry]), {"exit ", where});
       end
-      start_conversion((k + 1) % 4, entry, 1'b1);
-      wait_conversion(entry);
     end
   endtask
 
@@ -843,6 +944,47 @@ module dte_tb;
     end
   endtask
 
+  // time of a host READ's command on ca, or -1
+  function automatic longint read_issued_ps(int id);
+    int channel;
+    channel = channel_of[id];
+    if (!accepted_ps.exists(id)) begin
+      return -1;
+    end
+    foreach (commands[channel][i]) begin
+      if (commands[channel][i].command == CA_READ && commands[channel][i].line == header_of[id][22:0]
+          && longint'(commands[channel][i].time_ps) > accepted_ps[id]) begin
+        return longint'(commands[channel][i].time_ps);
+      end
+    end
+    return -1;
+  endfunction
+
+  // one capture of the hand-over sweep
+  int handover_outgoing;
+  int handover_incoming;
+  bit handover_pending = 1'b0;
+  string handover_readings;
+  int outgoing_readings;
+  int incoming_readings;
+
+  task automatic handover_capture();
+    logic [3:0] walker;
+    logic [11:0] tiles_left;
+    ring_read();
+    walker = ring_bits[TOP_OFFSET + 48 +: 4];
+    tiles_left = ring_bits[TOP_OFFSET + 52 +: 12];
+    handover_readings = {handover_readings, $sformatf(" (%0d, %0d)", walker, tiles_left)};
+    if (!(int'(walker) == handover_outgoing && tiles_left <= 12'd3)
+        && !(int'(walker) == handover_incoming && tiles_left inside {12'd1, 12'd2})) begin
+      fail($sformatf("ring: walker fields read entry %0d with %0d tiles to go at the hand-over from entry %0d to %0d",
+                     walker, tiles_left, handover_outgoing, handover_incoming));
+    end
+    outgoing_readings += int'(int'(walker) == handover_outgoing);
+    incoming_readings += int'(int'(walker) == handover_incoming);
+    handover_pending = 1'b0;
+  endtask
+
   // lock table
   task automatic test_lock_table();
     int entry;
@@ -861,6 +1003,11 @@ module dte_tb;
     int higher;
     int flush_higher;
     int flush_lower;
+    int held_lower;
+    int held_higher;
+    int outgoing;
+    int incoming;
+    longint last_write;
     logic [511:0] data;
     findings = "R3 R7";
     noisy_headers = 1'b1;
@@ -1028,27 +1175,46 @@ module dte_tb;
     expect_status(read_line(0, tile_line(1040, 0)), STATUS_OK, "READ after the range is freed");
 
     // drains that end in one cycle queue in entry order
-    // Host 1 holds its responses, so its last reads find no line of the read return buffer and are not served.
-    // Both drains then end when host 1 lets go, although the higher entry's FLUSH_DONE was taken first.
+    // Hosts 1 and 2 hold their responses with three reads issued, so the fourth READ of each, in the lower range on
+    // host 1 and in the higher on host 2, waits for a line of the read return buffer. The higher entry's FLUSH_DONE
+    // is taken first. Both drains end when the hosts let go in one cycle and the two READs leave together.
     enter_range(0, 2100, 2, lower);
     enter_range(0, 2200, 2, higher);
     hold_ready_low[1] = 1'b1;
-    for (int k = 0; k < 6; k++) begin
-      id = read_line(1, 23'(24'h6400 + 2 * k));
+    hold_ready_low[2] = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      void'(read_line(1, 23'(24'h6400 + 2 * k)));
+      void'(read_line(2, 23'(24'h6400 + 2 * k)));
     end
-    wait_accepted(id);
-    start = cycle + 4;
+    held_lower = read_line(1, tile_line(2101, 4));
+    held_higher = read_line(2, tile_line(2200, 0));
+    wait_accepted(held_lower);
+    wait_accepted(held_higher);
+    start = cycle + 40;
     conversion_start_ps[lower] = now_ps();
     conversion_start_ps[higher] = now_ps();
     flush_higher = table_command(0, OP_FLUSH_DONE, higher, start);
-    flush_lower = table_command(2, OP_FLUSH_DONE, lower, start);
+    flush_lower = table_command(3, OP_FLUSH_DONE, lower, start);
     wait_done(flush_higher);
     wait_done(flush_lower);
     cycles(200);
-    if (done.exists(id)) begin
-      fail("the held host's last READ was answered, so the drains did not wait on it");
+    if (done.exists(held_lower) || done.exists(held_higher) || read_issued_ps(held_lower) >= 0
+        || read_issued_ps(held_higher) >= 0) begin
+      fail("a held host's READ in a range was served before the hosts let go, so the drains did not wait on it");
+    end
+    if (scoreboard::walker_writes(lower, 1'b0) >= 0 || scoreboard::walker_writes(higher, 1'b0) >= 0) begin
+      fail("a range was written before the hosts let go, so its drain did not wait on the held READ");
     end
     hold_ready_low[1] = 1'b0;
+    hold_ready_low[2] = 1'b0;
+    wait_done(held_lower);
+    wait_done(held_higher);
+    $display("lock: the held READs of the lower and the higher range left on ca in cycles %0d and %0d (%0.3f and %0.3f ns)",
+             int'(read_issued_ps(held_lower) / period_ps), int'(read_issued_ps(held_higher) / period_ps),
+             real'(read_issued_ps(held_lower)) / 1000.0, real'(read_issued_ps(held_higher)) / 1000.0);
+    if (read_issued_ps(held_lower) != read_issued_ps(held_higher)) begin
+      fail("the held READs did not leave in one cycle, so the drains did not end in one cycle");
+    end
     wait_conversion(lower);
     wait_conversion(higher);
     if (scoreboard::walker_writes(lower, 1'b1) > scoreboard::walker_writes(higher, 1'b0)) begin
@@ -1063,6 +1229,60 @@ module dte_tb;
     wait_conversion(entry);
     start_conversion(3, race, 1'b1);
     wait_conversion(race);
+
+    // walker fields at a hand-over
+    // The EXIT of a VERTICAL range is taken right after the FLUSH_DONE of another, so the walker hands over from the
+    // flushed range to the exiting one. The status holding register is refreshed every third ring edge (30 ns), so
+    // round k starts k cycles after such an edge, and 34 rounds cover the refresh. Each round captures once, 40
+    // cycles after the flushed range's last WRITE, and must read the flushed range with at most 3 tiles to go or
+    // the exiting one with 1 or 2.
+    handover_readings = "";
+    outgoing_readings = 0;
+    incoming_readings = 0;
+    for (int k = 0; k < 34; k++) begin
+      enter_range(0, 2400, 2, incoming);
+      start_conversion(1, incoming, 1'b0);
+      wait_conversion(incoming, 0, 1'b0);
+      enter_range(2, 2500, 3, outgoing);
+      while (ring_request != 0 || handover_pending) begin
+        @(posedge sample_clk);
+      end
+      do begin
+        @(posedge ring_clk);
+      end while (ring_edges % 3 != 0);
+      cycles(k);
+
+      start_conversion(2, outgoing, 1'b0);
+      start_conversion(3, incoming, 1'b1);
+      start = cycle;
+      while (scoreboard::range_written_ps(2500, 3, conversion_start_ps[outgoing]) < 0 && cycle < start + 2000) begin
+        cycles(1);
+      end
+      last_write = scoreboard::range_written_ps(2500, 3, conversion_start_ps[outgoing]);
+      while (now_ps() < last_write + 40 * period_ps) begin
+        cycles(1);
+      end
+      handover_incoming = incoming;
+      handover_outgoing = outgoing;
+      handover_pending = 1'b1;
+      fork
+        handover_capture();
+      join_none
+
+      wait_conversion(outgoing, 0, 1'b0);
+      wait_conversion(incoming, 0, 1'b0);
+      start_conversion(0, outgoing, 1'b1);
+      wait_conversion(outgoing, 0, 1'b0);
+    end
+    while (handover_pending) begin
+      @(posedge sample_clk);
+    end
+    $display("lock: walker fields (entry, tiles to go) at the hand-over from entry %0d to entry %0d:%s", outgoing, incoming,
+             handover_readings);
+    if (outgoing_readings == 0 || incoming_readings == 0) begin
+      fail("the hand-over sweep did not read the walker on both of its entries");
+    end
+    count_check("ring: walker fields swept over a hand-over");
     noisy_headers = 1'b0;
     strict_races = 1'b0;
   endtask
@@ -1141,6 +1361,75 @@ module dte_tb;
     start_conversion(3, second, 1'b1);
     wait_conversion(entry);
     wait_conversion(second);
+
+    // held host before a FLUSH_DONE
+    held_before_flush(4, 1'b0, 7100);
+    held_before_flush(10, 1'b0, 7200);
+    held_before_flush(4, 1'b1, 7300);
+  endtask
+
+  // host 0 holds its responses, with three reads issued and the fourth waiting for a line of the read return buffer
+  task automatic held_before_flush(int reads, bit inside_range, int first_tile);
+    int ids[$];
+    int entry;
+    int limit;
+    longint flushed_ps;
+    string what;
+    what = $sformatf("host 0 holding %0d reads with the fourth %s the range", reads, choose(inside_range, "inside", "outside"));
+    hold_ready_low[0] = 1'b1;
+    for (int k = 0; k < reads; k++) begin
+      ids.push_back(read_line(0, k == 3 && inside_range ? tile_line(first_tile + 17, 0) : 23'(24'h6800 + 2 * k)));
+    end
+    wait_accepted(ids[3]);
+    cycles(40);
+    if (read_issued_ps(ids[2]) < 0 || read_issued_ps(ids[3]) >= 0) begin
+      fail($sformatf("%s: the fourth READ did not wait for a line of the read return buffer", what));
+    end
+
+    // 40 tiles flushed from another host
+    enter_range(1, first_tile, 40, entry);
+    start_conversion(2, entry, 1'b0);
+    flushed_ps = now_ps();
+
+    // the drain waits for a held READ inside the range, not for reads outside it
+    if (inside_range) begin
+      cycles(16 * 40 + 200);
+      ring_read();
+      if (ring_state(entry) != 3'(ENTRY_DRAINING) || scoreboard::walker_writes(entry, 1'b0) >= 0 || done.exists(ids[3])) begin
+        fail($sformatf("%s: entry %0d shows state %0d and was written before host 0 took its responses", what, entry,
+                       ring_state(entry)));
+      end
+      hold_ready_low[0] = 1'b0;
+      wait_conversion(entry);
+    end else begin
+      // the walker has one line of channel 0's read return buffer left, so a tile may take 64 cycles
+      limit = 64 * 40 + 200;
+      fork
+        begin
+          cycles(100);
+          ring_read();
+          if (!(ring_state(entry) inside {3'(ENTRY_CONVERTING), 3'(ENTRY_VERTICAL)})) begin
+            fail($sformatf("%s: entry %0d shows state %0d on the ring after its FLUSH_DONE", what, entry, ring_state(entry)));
+          end
+        end
+        wait_conversion(entry, limit);
+      join
+      if (conversion_end_ps[entry] > flushed_ps) begin
+        $display("host traffic: with %s, the last tile of entry %0d was written %0.1f cycles after its FLUSH_DONE was answered",
+                 what, entry, cycles_between(flushed_ps, conversion_end_ps[entry]));
+      end
+      if (done.exists(ids[0])) begin
+        fail($sformatf("%s: host 0 took a response before the conversion ended", what));
+      end
+      hold_ready_low[0] = 1'b0;
+    end
+
+    foreach (ids[k]) begin
+      wait_done(ids[k], 2000);
+    end
+    count_check(inside_range ? "drain waits for a held access in its range" : "conversion under a host holding accesses outside the range");
+    start_conversion(3, entry, 1'b1);
+    wait_conversion(entry, 0, 1'b0);
   endtask
 
   // error counters by capture
@@ -1748,6 +2037,23 @@ module dte_tb;
     wait_hosts();
     ring_read();
     count_check("traffic after scan_mode in a power-on reset");
+
+    // shift mode after traffic, then a write and reads on every channel
+    traffic_on = 1'b1;
+    cycles(300);
+    traffic_on = 1'b0;
+    wait_hosts();
+    cycles(100);
+    shift_mode(512);
+    wait_trims(60);
+    for (int c = 0; c < 4; c++) begin
+      void'(write_line(c, 23'(24'h3500 + c), random_line()));
+      void'(read_line(c, 23'(24'h3500 + c)));
+      void'(read_line(c, 23'(24'h3400 + c)));
+    end
+    wait_hosts();
+    ring_read();
+    count_check("traffic after the shift mode");
   endtask
 
   // ordering and depth
@@ -2033,7 +2339,14 @@ module dte_tb;
     finish_run();
   end
 
+  // the lock run has twice the time, for the 34 ring reads of its hand-over sweep
   initial begin
+    string name;
+    name = "";
+    void'($value$plusargs("test=%s", name));
+    if (name == "lock") begin
+      run_limit_ns = 300_000;
+    end
     void'($value$plusargs("limit_ns=%d", run_limit_ns));
     #(real'(run_limit_ns));
     fail($sformatf("watchdog: the run did not end within %0d ns", run_limit_ns));

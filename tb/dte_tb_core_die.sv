@@ -158,8 +158,9 @@ module dte_tb_core_die #(
     line = ca[22:0];
 
     // a random start state shows on ca until the power-on reset has passed the synchronizer, the traffic clear,
-    // the command register and the top's launch stage, on the fourth core edge
-    if (cycle > 3) begin
+    // the command register and the top's launch stage, on the fourth core edge. The shift mode clocks the same
+    // flops with scan_clk, so ca is not judged then either.
+    if (cycle > 3 && !scan_shift) begin
       if ($isunknown(ca)) begin
         if (!core_domain_in_reset) begin
           fail($sformatf("%s: ca is unknown", where()));
@@ -265,11 +266,11 @@ module dte_tb_core_die #(
 
     always @(posedge wr_clk[lane]) begin
       rise_value = lane_value;
-      rise_taken = cycle > 3 && !power_on_in_reset;
+      rise_taken = cycle > 3 && !power_on_in_reset && !scan_shift;
     end
 
     always @(negedge wr_clk[lane]) begin
-      if (rise_taken) begin
+      if (rise_taken && !scan_shift) begin
         if (lane_value !== rise_value) begin
           fail($sformatf("%s: write lane %0d changed between the rise of its clock and its fall, not with the fall",
                          where(), lane));
@@ -282,7 +283,7 @@ module dte_tb_core_die #(
     always @(posedge wr_clk[lane]) begin
       longint elapsed;
       int beat;
-      for (int i = 0; i < bursts.size(); i++) begin
+      for (int i = 0; i < bursts.size() && !scan_shift; i++) begin
         elapsed = now_ps() - longint'(bursts[i].command_ps);
         beat = int'((elapsed + period_ps / 2) / period_ps) - 1;
         if (beat >= 0 && beat < 8 && !bursts[i].seen[4 * beat + lane]) begin
@@ -300,7 +301,8 @@ module dte_tb_core_die #(
   always @(rd_trim) begin
     longint launch_ps;
     for (int lane = 0; lane < 4; lane++) begin
-      if (trim_known && !$isunknown(rd_trim[5 * lane +: 5]) && rd_trim[5 * lane +: 5] != trim_seen[5 * lane +: 5]) begin
+      if (trim_known && !scan_shift && !$isunknown(rd_trim[5 * lane +: 5])
+          && rd_trim[5 * lane +: 5] != trim_seen[5 * lane +: 5]) begin
         count_check("die: trim change while idle");
         if (last_read_ps >= 0) begin
           launch_ps = last_read_ps - high_ps;

@@ -190,6 +190,8 @@ module dte_tb_host (
     end
   endfunction
 
+  // A drain waits for the accesses to its range checked by the cycle of its FLUSH_DONE and for those that may have
+  // raced it. The bench holds them open until they are answered, which can be later than the partition serves them.
   function automatic void settle_drains();
     bit open;
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
@@ -197,9 +199,10 @@ module dte_tb_host (
         open = 1'b0;
         for (int c = 0; c < 4; c++) begin
           for (int i = 0; i < outstanding[c].size(); i++) begin
-            if (int'(outstanding[c][i].accept_cycle) <= drain_cycle[e]
+            if ((int'(outstanding[c][i].accept_cycle) <= drain_cycle[e] || outstanding[c][i].status_either)
                 && (outstanding[c][i].status == STATUS_OK || outstanding[c][i].status_either)
-                && outstanding[c][i].request.header[63:60] inside {OP_READ, OP_WRITE}) begin
+                && outstanding[c][i].request.header[63:60] inside {OP_READ, OP_WRITE}
+                && locks.covers(e, line_tile(outstanding[c][i].request.header[22:0]))) begin
               open = 1'b1;
             end
           end
@@ -480,9 +483,9 @@ module dte_tb_host (
     settle_drains();
     note_table_changes();
 
-    // response flits, once the power-on reset has reached quiesce through its synchronizer, since a random start
-    // state shows on rsp_valid until then
-    for (int c = 0; c < 4 && cycle > 3; c++) begin
+    // response flits, once the power-on reset has reached quiesce through its synchronizer and outside the shift
+    // mode, since rsp_valid can show a random state in both
+    for (int c = 0; c < 4 && cycle > 3 && !scan_shift; c++) begin
       if (valid_sampled[c] === 1'b1) begin
         measure(c);
       end

@@ -196,6 +196,7 @@ package dte_tb_pkg;
   int drain_writes[4] = '{0, 0, 0, 0};
   int last_read_in_reset[4] = '{0, 0, 0, 0};
   longint counters_cleared_ps = 0;
+  bit scan_shift = 1'b0;
 
   function automatic void count_fault(int channel, word_status_t status);
     fault_record_t record;
@@ -397,6 +398,9 @@ package dte_tb_pkg;
   entry_state_t earlier_at_capture[TABLE_ENTRIES];
   longint changed_at_capture[TABLE_ENTRIES];
   longint previous_changed_at_capture[TABLE_ENTRIES];
+  longint start_at_capture[TABLE_ENTRIES];
+  logic [21:0] first_at_capture[TABLE_ENTRIES];
+  logic [21:0] tiles_at_capture[TABLE_ENTRIES];
 
   // checks sit in a class, since Verilator copies package and module functions into every caller and the bench
   // then builds too slowly
@@ -573,6 +577,27 @@ package dte_tb_pkg;
       return vector;
     endfunction
 
+    // WRITEs at the pins to every line of a range, or with any_tile to one of its tiles on every channel
+    static function bit range_writes(int first_tile, int tiles, longint since_ps, longint until_ps, bit any_tile);
+      bit seen[logic [24:0]];
+      logic [3:0] channels[int];
+      int tile;
+      for (int c = 0; c < 4; c++) begin
+        for (int i = commands[c].size() - 1; i >= 0 && longint'(commands[c][i].time_ps) > since_ps; i--) begin
+          tile = int'(commands[c][i].line >> 1) - first_tile;
+          if (commands[c][i].command == CA_WRITE && longint'(commands[c][i].time_ps) <= until_ps && tile >= 0
+              && tile < tiles) begin
+            seen[line_key(c, commands[c][i].line)] = 1'b1;
+            channels[tile] = (channels.exists(tile) ? channels[tile] : 4'd0) | (4'd1 << c);
+            if (any_tile && channels[tile] == 4'hf) begin
+              return 1'b1;
+            end
+          end
+        end
+      end
+      return !any_tile && seen.num() == 8 * tiles;
+    endfunction
+
     static function bit state_shows(entry_state_t model, logic [2:0] shown);
       case (model)
         ENTRY_FREE: return shown == 3'(ENTRY_FREE);
@@ -642,6 +667,26 @@ package dte_tb_pkg;
         if (int'(remaining) > int'(locks.tiles[walker])) begin
           fail($sformatf("ring: walker reports %0d tiles to go of %0d", remaining, locks.tiles[walker]));
         end
+      end
+
+      // walker at 0 tiles
+      // An idle walker names the last range it converted, so a range with tiles left must not show 0 once a tile of
+      // another range has been written since its FLUSH_DONE or EXIT. Status can be 60 ns old, so only tiles written
+      // before that count.
+      if (remaining == 0 && state_at_capture[walker] inside {ENTRY_DRAINING, ENTRY_CONVERTING, ENTRY_RESTORING}
+          && !range_writes(int'(first_at_capture[walker]), int'(tiles_at_capture[walker]), start_at_capture[walker],
+                           capture_ps, 1'b0)) begin
+        for (int f = 0; f < TABLE_ENTRIES; f++) begin
+          if (f != int'(walker) && state_at_capture[f] inside {ENTRY_CONVERTING, ENTRY_VERTICAL, ENTRY_RESTORING}
+              && range_writes(int'(first_at_capture[f]), int'(tiles_at_capture[f]),
+                              start_at_capture[f] > start_at_capture[walker] ? start_at_capture[f] : start_at_capture[walker],
+                              capture_ps - 60_000, 1'b1)) begin
+            fail($sformatf("ring: walker reports entry %0d with 0 tiles to go while it is %s with tiles left, after a tile of entry %0d",
+                           walker, state_at_capture[walker].name(), f));
+            break;
+          end
+        end
+        count_check("ring: walker fields of a range with tiles left");
       end
       count_check("ring: table states");
     endfunction

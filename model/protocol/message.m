@@ -9,6 +9,7 @@ const
   CORE_RESETS: 2;
   HOST_ACCESSES: 4;
   HOST_COMMANDS: 4;
+  HOLDING_HOSTS: 0;
 
 type
   channel_t: scalarset(CHANNELS);
@@ -73,6 +74,9 @@ var
   walker_count: 0..ENTRIES;
   step: array [tile_t] of array [channel_t] of step_t;
   slot: array [tile_t] of array [channel_t] of line_t;
+
+  -- the host has stopped taking responses for the rest of the run
+  holding: array [channel_t] of boolean;
 
   -- last write answered OK to each line
   acked: array [channel_t] of array [tile_t] of version_t;
@@ -232,10 +236,10 @@ begin
   response_count[c] := response_count[c] - 1;
 end;
 
--- the host holds its response ready high, so a response leaves once it is at the head
+-- a response leaves once it is at the head, unless its host holds its responses
 procedure deliver(c: channel_t);
 begin
-  while response_count[c] > 0 & responses[c][0].filled do
+  while !holding[c] & response_count[c] > 0 & responses[c][0].filled do
     alias r: responses[c][0] do
       if r.op = READ & r.status = OK then
         if r.data.vertical then
@@ -418,6 +422,7 @@ begin
     host_count[c] := 0;
     write_count[c] := 0;
     response_count[c] := 0;
+    holding[c] := false;
   end;
   undefine host_queue;
   undefine write_fifo;
@@ -503,7 +508,9 @@ ruleset c: channel_t; e: entry_t do
       for d: channel_t do
         for i: 0..HOST_QUEUE-1 do
           if i < host_count[d] then
-            host_queue[d][i].drain[e] := true;
+            if covers(table[e].range, host_queue[d][i].tile) then
+              host_queue[d][i].drain[e] := true;
+            end;
           end;
         end;
       end;
@@ -546,8 +553,9 @@ end;
 -- partition: host queue, walker port, write launch
 
 ruleset c: channel_t do
+  -- the read return buffer has no line left for a host that holds its responses
   rule "partition serves host read"
-    host_count[c] > 0 & !host_queue[c][0].write & !write_held(c, host_queue[c][0].tile)
+    host_count[c] > 0 & !host_queue[c][0].write & !write_held(c, host_queue[c][0].tile) & !holding[c]
   ==>
   var t: tile_t;
   begin
@@ -627,6 +635,16 @@ begin
   walker_done();
 end;
 
+-- one host stops taking responses, at any point
+ruleset c: channel_t do
+  rule "host holds its responses"
+    HOLDING_HOSTS > 0 & forall d: channel_t do !holding[d] endforall
+  ==>
+  begin
+    holding[c] := true;
+  end;
+end;
+
 -- core reset, at any point
 
 rule "core reset"
@@ -677,13 +695,28 @@ begin
   resets_left := resets_left - 1;
 end;
 
+-- a drain may wait for an access to its range that a holding host keeps queued. The range is
+-- tested again here, so that a quiet state does not rest on the marks of FLUSH_DONE.
+function held_drain(e: entry_t): boolean;
+begin
+  return exists c: channel_t do
+    holding[c] & exists i: 0..HOST_QUEUE-1 do
+      i < host_count[c] & host_queue[c][i].drain[e] & covers(table[e].range, host_queue[c][i].tile)
+    endexists
+  endexists;
+end;
+
 -- every run ends, because the host budgets and the reset count are finite, so deadlock
 -- freedom is checked as stuck states: the only state allowed to end a run is a quiet one
 function quiet(): boolean;
 begin
   return walker_count = 0
-    & (forall e: entry_t do !locked(table[e].state) | table[e].state = VERTICAL endforall)
-    & (forall c: channel_t do response_count[c] = 0 & host_count[c] = 0 & write_count[c] = 0 endforall);
+    & (forall e: entry_t do
+         !locked(table[e].state) | table[e].state = VERTICAL | (table[e].state = DRAINING & held_drain(e))
+       endforall)
+    & (forall c: channel_t do
+         write_count[c] = 0 & (holding[c] | (response_count[c] = 0 & host_count[c] = 0))
+       endforall);
 end;
 
 rule "quiet"

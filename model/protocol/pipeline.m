@@ -66,10 +66,15 @@ var
   walker_count: 0..ENTRIES;
   step: array [tile_t] of array [channel_t] of step_t;
 
+  -- FLUSH_DONE taken in the previous cycle, so the drain counters are cut back in this one
+  trim: array [entry_t] of boolean;
+
   -- reference: FLUSH_DONE of the entry was taken in an earlier cycle
   flushed: array [entry_t] of boolean;
-  -- reference: the other entry was still draining when this one took FLUSH_DONE
-  flushed_after_other: array [entry_t] of boolean;
+  -- reference: the drain had no access of its range left to wait for in the previous cycle
+  drain_idle: array [entry_t] of boolean;
+  -- reference: both drains ended in one cycle and neither range has left the walker queue
+  queued_together: boolean;
   accesses_left: 0..HOST_ACCESSES;
   commands_left: 0..HOST_COMMANDS;
 
@@ -91,6 +96,12 @@ end;
 function access(op: op_t): boolean;
 begin
   return op = READ | op = WRITE;
+end;
+
+-- an access that passed by the FLUSH_DONE of entry e and that the walker would meet
+function drained_by(e: entry_t; line: host_line_t): boolean;
+begin
+  return line.before[e] & covers(table[e].range, line.tile);
 end;
 
 function tile_state(t: tile_t): entry_state_t;
@@ -220,9 +231,11 @@ ruleset in0: input_t; in1: input_t; go0: boolean; go1: boolean; launch0: boolean
   var pulse: array [channel_t] of boolean;
   var walker_finishes: boolean;
   var ends: array [entry_t] of boolean;
+  var next_trim: array [entry_t] of boolean;
   var start_step: array [tile_t] of array [channel_t] of step_t;
   var line: host_line_t;
   var found: boolean;
+  var waiting: boolean;
   var t: tile_t;
   var e: entry_t;
   begin
@@ -278,6 +291,7 @@ ruleset in0: input_t; in1: input_t; go0: boolean; go1: boolean; launch0: boolean
 
     for i: entry_t do
       ready[i] := false;
+      next_trim[i] := false;
     end;
 
     if taker < CHANNELS then
@@ -301,7 +315,7 @@ ruleset in0: input_t; in1: input_t; go0: boolean; go1: boolean; launch0: boolean
         case FLUSH_DONE:
           if state[r.entry] = PENDING then
             next_table[r.entry].state := DRAINING;
-            flushed_after_other[r.entry] := state[1 - r.entry] = DRAINING;
+            next_trim[r.entry] := true;
             -- every access still unserved counts, and so does one ending its check in this cycle
             for d: channel_t do
               next_table[r.entry].drain[d] := host_count[d];
@@ -328,22 +342,40 @@ ruleset in0: input_t; in1: input_t; go0: boolean; go1: boolean; launch0: boolean
     end;
     for i: entry_t do
       if state[i] = DRAINING then
+        waiting := exists j: 0..HOST_QUEUE-1 do
+          exists d: channel_t do j < host_count[d] & drained_by(i, host_queue[d][j]) endexists
+        endexists;
         if ends[i] then
-          if exists j: 0..HOST_QUEUE-1 do
-               exists d: channel_t do j < host_count[d] & host_queue[d][j].before[i] endexists
-             endexists then
+          if waiting then
             error "DRAINING ends before an access checked by FLUSH_DONE was served";
           end;
-          -- drains that end in one cycle queue in entry order, which can differ from their FLUSH_DONE order
-          if flushed_after_other[i] & state[1 - i] = DRAINING & !ends[1 - i] then
-            error "conversion starts before one whose FLUSH_DONE came first";
-          end;
           next_table[i].state := CONVERTING;
+          drain_idle[i] := false;
           ready[i] := true;
         else
-          for d: channel_t do
-            if served_pulse[d] & table[i].drain[d] > 0 then
-              next_table[i].drain[d] := table[i].drain[d] - 1;
+          if !waiting & drain_idle[i] then
+            error "DRAINING waits for an access outside its range";
+          end;
+          drain_idle[i] := !waiting;
+
+          -- the access of a served pulse in flight is counted by the end of this cycle, so only the
+          -- host queue is searched
+          if trim[i] then
+            for d: channel_t do
+              next_table[i].drain[d] := 0;
+              for j: 0..HOST_QUEUE-1 do
+                if j < host_count[d] then
+                  if covers(table[i].range, host_queue[d][j].tile) then
+                    next_table[i].drain[d] := j + 1;
+                  end;
+                end;
+              end;
+            end;
+          else
+            for d: channel_t do
+              if served_pulse[d] & table[i].drain[d] > 0 then
+                next_table[i].drain[d] := table[i].drain[d] - 1;
+              end;
             end;
           end;
         end;
@@ -451,8 +483,8 @@ ruleset in0: input_t; in1: input_t; go0: boolean; go1: boolean; launch0: boolean
         undefine next_table[e].range;
         undefine next_table[e].drain;
         flushed[e] := false;
-        undefine flushed_after_other[e];
       end;
+      queued_together := false;
       for i: 0..ENTRIES-2 do
         if i + 1 < walker_count then
           walker_queue[i] := walker_queue[i+1];
@@ -475,6 +507,9 @@ ruleset in0: input_t; in1: input_t; go0: boolean; go1: boolean; launch0: boolean
     end;
 
     -- ranges that become ready in one cycle queue in entry order
+    if forall i: entry_t do ready[i] endforall then
+      queued_together := true;
+    end;
     for i: entry_t do
       if ready[i] then
         walker_queue[walker_count] := i;
@@ -551,6 +586,7 @@ ruleset in0: input_t; in1: input_t; go0: boolean; go1: boolean; launch0: boolean
       end;
     end;
     table := next_table;
+    trim := next_trim;
     stage2 := next_stage2;
     host_queue := next_host;
     host_count := next_host_count;
@@ -565,9 +601,11 @@ begin
   undefine table;
   for e: entry_t do
     table[e].state := FREE;
+    trim[e] := false;
     flushed[e] := false;
+    drain_idle[e] := false;
   end;
-  undefine flushed_after_other;
+  queued_together := false;
   for c: channel_t do
     served_pulse[c] := false;
     host_count[c] := 0;
@@ -581,3 +619,16 @@ begin
   accesses_left := HOST_ACCESSES;
   commands_left := HOST_COMMANDS;
 end;
+
+invariant "drains that end in one cycle queue in entry order"
+  !queued_together | (walker_count = ENTRIES & forall i: entry_t do walker_queue[i] = i endforall);
+
+cover "range converts with an earlier access outside it still queued"
+  exists e: entry_t do
+    (table[e].state = CONVERTING | table[e].state = VERTICAL)
+    & exists d: channel_t do
+        exists j: 0..HOST_QUEUE-1 do
+          j < host_count[d] & host_queue[d][j].before[e] & !covers(table[e].range, host_queue[d][j].tile)
+        endexists
+      endexists
+  endexists;

@@ -5,7 +5,7 @@ set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 out=$1
 shift
-models=${*:-"message pipeline pipeline_order"}
+models=${*:-"message message_hold pipeline pipeline_order"}
 threads=4
 limit=300
 
@@ -19,6 +19,16 @@ for model in $models; do
     message)
       source=$here/message.m
       deadlock=stuck
+      ;;
+    # one host may stop taking responses, at a size without core resets
+    message_hold)
+      source=$out/message_hold.m
+      deadlock=stuck
+      sed -e 's/HOLDING_HOSTS: 0;/HOLDING_HOSTS: 1;/' -e 's/CORE_RESETS: 2;/CORE_RESETS: 0;/' \
+        -e 's/HOST_ACCESSES: 4;/HOST_ACCESSES: 3;/' "$here/message.m" > "$source"
+      for constant in 'HOLDING_HOSTS: 1;' 'CORE_RESETS: 0;' 'HOST_ACCESSES: 3;'; do
+        grep -q "$constant" "$source" || { echo "$model: constants not found" >&2; exit 1; }
+      done
       ;;
     pipeline)
       source=$here/pipeline.m
@@ -57,6 +67,7 @@ for model in $models; do
   else
     echo "$model: FAIL, see $out/$model.log"
     grep -A2 'error trace for' "$out/$model.log" || true
+    grep 'not hit' "$out/$model.log" || true
     status=1
   fi
 done
