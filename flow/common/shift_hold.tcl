@@ -54,9 +54,17 @@ puts [format "shift mode before repair: hold WNS %.1f ps, TNS %.1f ps" [sta::wor
 repair_timing -hold -hold_margin $shift_hold_margin
 puts [format "shift mode, chains repaired: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
-# then the paths from the ports and the partitions alone, with the margin that the flat timing across the levels
-# needs; the exception comes last, since taking it out again would take the others from the registers with it
+# then the paths from the ports and the partitions alone; the exceptions come last, since taking one out again
+# would take the others from the registers with it
 set_false_path -hold -from [all_registers]
+
+# a scan flop's data input is not captured in this mode, and sign-off holds it only to its own bar, so it takes the
+# chains' margin; with the port margin a hold cell of 131 ps went onto the partition's tile_out_ready, which the top
+# then read as the handshake's setup time (run 37)
+repair_timing -hold -hold_margin $shift_hold_margin
+
+# the rest, the scan inputs among them, with the margin that the flat timing across the levels needs
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
 repair_timing -hold -hold_margin $shift_hold_port_margin
 detailed_placement
 check_placement -verbose

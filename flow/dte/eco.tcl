@@ -142,6 +142,118 @@ if {$violations} {
 extract_layout
 report_slack "scan port cells, $moved cells changed"
 
+# pins over their slew limit, by driver: a hold cell comes out where its loads keep the hold margin without its
+# delay, and another driver takes the next drive of its kind. A round of repair for a few pins rebuffered some 1,400
+# nets and lost 99 ps of setup (run 37), and the two hold cells over the limit there had 90 ps of hold in hand.
+proc slew_drivers {} {
+  set block [ord::get_db_block]
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "ECO: the slew report names $name, which is no pin"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  if {[sta::max_slew_violation_count] && ![dict size $drivers]} {
+    error "ECO: [sta::max_slew_violation_count] pins over their slew limit, and none read from the report"
+  }
+  return [dict keys $drivers]
+}
+
+proc next_drive {master} {
+  if {![regexp {^(.*)x([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> kind drive fast suffix]} {
+    return ""
+  }
+  for {set larger [expr {$drive + 1}]} {$larger <= 24} {incr larger} {
+    foreach name [list ${kind}x$larger$fast$suffix ${kind}x$larger$suffix] {
+      if {[[ord::get_db] findMaster $name] ne "NULL" && [llength [get_lib_cells -quiet */$name]]} {
+        return $name
+      }
+    }
+  }
+  return ""
+}
+
+set slew_removed 0
+set slew_resized 0
+set slew_kept 0
+set drivers [slew_drivers]
+if {[llength $drivers]} {
+  remove_fillers
+  set before [placement_of $block]
+  global_route -start_incremental
+  set changed_nets {}
+  foreach name $drivers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      incr slew_kept
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match HB* $master]} {
+      set input [sta::find_pin $name/A]
+      set output [sta::find_pin $name/Y]
+      set through [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
+        [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+      set hold [expr {min([get_property $output slack_min_rise], [get_property $output slack_min_fall])}]
+      if {$hold - $through < $eco_hold_margin} {
+        incr slew_kept
+        continue
+      }
+      set source [[$inst findITerm A] getNet]
+      set load_net [[$inst findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$load_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          lappend loads $iterm
+        }
+      }
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $source
+      }
+      if {[llength [$load_net getITerms]] == 0 && [llength [$load_net getBTerms]] == 0} {
+        odb::dbNet_destroy $load_net
+      }
+      lappend changed_nets $source
+      incr slew_removed
+    } else {
+      set larger [next_drive $master]
+      if {$larger eq "" || ![replace_cell [sta::find_instance $name] $larger]} {
+        incr slew_kept
+        continue
+      }
+      incr slew_resized
+    }
+  }
+  foreach net [lsort -unique $changed_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_placement
+  incr moved [destroy_changed_wires $before]
+  global_route -end_incremental
+  set violations [route_clean $flow_results/reports/5_3_eco_drc.rpt $route_calls]
+  if {$violations} {
+    write_def $flow_results/5_3_eco_failed.def
+    error "ECO: $violations routing violations left after the slew drivers"
+  }
+  extract_layout
+  report_slack "slew drivers, $slew_removed hold cells out, $slew_resized cells larger, $slew_kept kept"
+}
+
 # each round's layout is kept, and the stage goes on from the best, since a round can lose what the last one won
 # (-7.8 to -62.4 ps once, on buffers whose new wires came out long)
 set block [ord::get_db_block]

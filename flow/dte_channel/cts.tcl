@@ -154,9 +154,9 @@ delete_clock [get_clocks scan_clk]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# the stronger clock gates load the scan enable tree more than the cells it was buffered for; scan_en is freed
-# from its case analysis, or the repair takes its tree for a constant and leaves it
-unset_case_analysis [get_ports scan_en]
+# the stronger clock gates load the scan enable tree more than the cells it was buffered for; scan_en and
+# scan_mode are freed from their case analysis, or the repair takes their trees for constants and leaves them
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $design_slew_margin
 estimate_parasitics -placement
 

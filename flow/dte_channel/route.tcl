@@ -28,9 +28,9 @@ estimate_parasitics -global_routing
 puts [format "global route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
-# slew on the routed estimate, the scan enable tree included, then hold
+# slew on the routed estimate, the scan enable and scan mode trees included, then hold
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $design_slew_margin
 repair_timing -hold -hold_margin $route_hold_margin
 read_sdc $::env(SDC)
