@@ -65,6 +65,12 @@ set_output_delay {*}$core -min -40 [get_ports {wr_dq* ca*}]
 # lengthen the handshake between the partitions
 set_input_delay {*}$core -min 60 [get_ports tile_out_ready]
 
+# the handshake's round trip takes one cycle across both levels, so its two pins carry their shares of it rather
+# than the south interface's 40% each: tile_out_valid leaves within 354 ps of the clock and tile_out_ready may come
+# 600 ps after it, which leaves the top some 250 ps for its join and the strip
+set_output_delay {*}$core -max 510 [get_ports tile_out_valid]
+set_input_delay {*}$core -max 600 [get_ports tile_out_ready]
+
 # register ring
 set ring [at_mean_arrival ring_clk]
 set_input_delay {*}$ring -max 6000 [get_ports {ring_rst_n ring_si ring_capture ring_shift ring_update}]

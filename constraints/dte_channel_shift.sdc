@@ -26,6 +26,10 @@ set scan [at_mean_arrival scan_clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$scan -max 2500 $inputs
 set_input_delay {*}$scan -min 0 $inputs
+# tile_out_ready comes from the walker's registers at the top, which lead this level's by about 35 ps at FF in this
+# mode, through compare logic, the join and the strip's buffers, some 50 ps after this level's mean arrival; at 0 the
+# repair padded it for flops that do not take their data inputs here, and slowed the tile handshake
+set_input_delay {*}$scan -min 30 [get_ports tile_out_ready]
 set_output_delay {*}$scan -max 2500 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
 

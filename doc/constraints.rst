@@ -146,7 +146,12 @@ The partition's budgets are derived from the block's and are listed in ``signoff
      - func
      - ``core_clk``
      - 60
-     - 355.6
+     - 600
+   * - ``tile_out_valid``
+     - func
+     - ``core_clk``
+     - 0
+     - 510
    * - other ``req_*``, ``wdata_*``, ``rsp_*``, ``tile_*``
      - func
      - ``core_clk``
@@ -177,7 +182,12 @@ The partition's budgets are derived from the block's and are listed in ``signoff
      - maximum delay to the pin
      -
      - 533.3
-   * - every port
+   * - ``tile_out_ready``
+     - shift
+     - ``scan_clk``
+     - 30
+     - 2500
+   * - every other port
      - shift
      - ``scan_clk``
      - 0
@@ -190,6 +200,10 @@ The write data and command bits leave the partition from registers into the top'
 The south ports run between flops in the partition and flops of the top beside it. The period is split with 40% outside the partition (0.4 × 888.9 = 355.6 ps) and 533.3 ps inside, since the partition's logic behind the port is the deeper side. The asynchronous resets get the same inside share as a maximum delay. The top's side of such a path is its logic and the strip's wiring, from the partitions' south edge to flops that the placer keeps within about 60 um of them; flat across the levels these paths met their shares with the partitions' views corrected (run 15), and the trim codes, whose ports stand right above their partition pins with one port cell between, need only their 25 ps.
 
 One handshake is not flop to flop. The walker takes the AND of all four partitions' ``tile_out_valid`` and returns it to every partition's ``tile_out_ready`` in the same cycle, so a path leaves one partition, crosses the strip to the walker and returns to another partition up to 290 um away: a partition's clock-to-output through its view (184 ps after its registers' clock), the top's AND and buffered wire (180 ps at SS), and the other partition's input path. With the usual minimum input delay of 0, the partition's hold repair had put a hold cell in place of the port buffer and another behind it on ``tile_out_ready``, 160 ps in all, and the handshake missed by 21 ps at SS in the top's layout. Its earliest change comes from the walker's own registers through compare logic and the strip's buffers, 85 ps after the mean clock arrival at the partition's registers at FF in that layout, so the partition takes a minimum input delay of 60 ps on this pin and keeps no hold cell there.
+
+The round trip also needs its maximum budgets split to match. With 355.6 ps on each pin, as on the rest of the south interface, each partition met both pins with room while the top missed the handshake by 23 to 44 ps in three layouts of run 37: the partition's clock-to-output came to 393 ps through its view, since an INVx1 and a BUFx2 were enough for the pin's own budget, and the top's join and strip took 250 ps at SS. ``tile_out_valid`` therefore takes an output delay of 510 ps, so that it leaves within 354 ps of the partition's clock edge, and ``tile_out_ready`` an input delay of 600 ps. That leaves the top about 250 ps at SS for its AND of the four valids and the wire across the strip and back.
+
+With the tighter budget the tree of that layout put the handshake's registers later, and the shift mode's hold from ``tile_out_ready``, counted from a minimum input delay of 0, missed by up to 18.5 ps before repair, so the shift-mode repair padded the pin's paths into flops that do not even take their data inputs in that mode, and the partition lost 134 ps of setup on the handshake. In the shift mode the pin is driven from the walker's registers at the top, which lead the partition's by about 35 ps at FF, through compare logic, the join and the strip's buffers, some 50 ps after the partition's mean arrival. The shift mode therefore gives ``tile_out_ready`` a minimum input delay of 30 ps. The flat timing across the levels checks the real paths (Timing across the levels chapter).
 
 The ring runs from segment to segment, flop to flop, on ``ring_clk``. The block's 4000 ps outside delay plus up to 2000 ps of buffered wiring across the top strip gives the partition 6000 ps against it, which leaves 4000 ps inside. A path from one segment's ``ring_so`` to the next segment's first flop then takes at most 4000 + 2000 + 4000 ps of the 10000 ps period.
 

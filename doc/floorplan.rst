@@ -381,7 +381,7 @@ On the layouts of release 1.4 (run 33), at FF:
      - 919
      - -26.0 ps (1st percentile -18.8 ps)
 
-A hop within one leaf keeps about 20 ps at FF before any repair, a scan flip-flop's clock-to-``QN`` less its hold time and the 10 ps hold uncertainty. The shift-mode margins of 25 ps in the partition and 30 ps at the top were set for the scan inputs from the ports, but applied to every hop, so 9,178 of the partition's 10,781 hops and 5,672 of the top's 6,770 took a hold cell for the margin alone. On one placement the sign-off's extraction reads a hop at most 6.3 ps below the estimate in the partition and 4.6 ps within a leaf at the top. Across leaves at the top it reads up to 26 ps below, on hops with long wires between leaves, of which the new order keeps 142. The chains' margin is therefore 10 ps at both levels. The repair runs it over every hop first, and then, with the hold checks from registers taken out, repairs the paths from the ports alone with the old margins of 25 and 30 ps, which the flat timing across the levels set (section Clock trees, and Timing across the levels chapter).
+A hop within one leaf keeps about 20 ps at FF before any repair, a scan flip-flop's clock-to-``QN`` less its hold time and the 10 ps hold uncertainty. The shift-mode margins of 25 ps in the partition and 30 ps at the top were set for the scan inputs from the ports, but applied to every hop, so 9,178 of the partition's 10,781 hops and 5,672 of the top's 6,770 took a hold cell for the margin alone. On one placement the sign-off's extraction reads a hop at most 6.3 ps below the estimate in the partition and 4.6 ps within a leaf at the top. Across leaves at the top it reads up to 26 ps below, on hops with long wires between leaves, of which the new order keeps 142. The chains' margin is therefore 10 ps at both levels. The repair runs it over every hop first. With the hold checks from registers taken out, it then repairs the paths from the ports into scan flops' data inputs with the same 10 ps, since those inputs are not captured in the shift mode and only the sign-off's own bar applies, and last the other paths from the ports, the scan inputs among them, with the old margins of 25 and 30 ps, which the flat timing across the levels set (section Clock trees, and Timing across the levels chapter). With the port margin on the data inputs too, a 131 ps hold cell went onto the partition's ``tile_out_ready`` in run 37, where it lengthened the tile handshake.
 
 The shift-mode repair works on the estimate, so it also pads hops that the routed wires would have carried. The top's ECO stage therefore takes out the hold cells of every scan input whose hop keeps 5 ps at both corners on the sign-off's extraction without them, with the routed wires behind the cells counted as gone, which reads low. In release 1.5 (run 36) that takes 617 of the top's 630 scan hold cells, and the shift mode keeps +6.6 ps of hold with both corners loaded, where it read +10.2 ps before. Repairing hold in the same session instead, on those parasitics, padded every hop to 17.8 ps with 4,640 cells for a single miss of 3.4 ps at a scan input's port cell (run 35), so the step only removes cells. The partition has no ECO stage and keeps its 36 scan hold cells.
 
@@ -475,9 +475,9 @@ A clock gate stands ahead of its own registers, so a tree built through the 74 g
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
 
-After the tree the functional constraints are read again with ``clock_tree_built`` set, so the south ports count from the mean arrival of the built tree. Timing is repaired with the SS and FF libraries loaded together, so hold is repaired at the corner where it is tightest. The ``HB`` delay cells, which the placement leaves out, are allowed from this stage on. The functional constraints carry no hold check into a scan input (Timing constraints chapter, section Scan ports outside their mode), so this repair pads functional paths only, most of them the south inputs, whose minimum delay counts from the mean arrival while the capturing flops lie later in the tree. Until release 1.4 it also padded scan hops between flops on different leaves, and the shift-mode repair added its own cells on top. A second session then reads the shift-mode constraints and repairs hold there (section Scan chains, Shift-mode hold): every hop with a margin of 10 ps, then the paths from the ports with 25 ps (30 ps at the top), on the scan inputs, the lockup latches, the synchronizers, the resets and the data inputs that ports feed. Ports and macro pins are left out, since buffers there would only slow functional paths.
+After the tree the functional constraints are read again with ``clock_tree_built`` set, so the south ports count from the mean arrival of the built tree. Timing is repaired with the SS and FF libraries loaded together, so hold is repaired at the corner where it is tightest. The ``HB`` delay cells, which the placement leaves out, are allowed from this stage on. The functional constraints carry no hold check into a scan input (Timing constraints chapter, section Scan ports outside their mode), so this repair pads functional paths only, most of them the south inputs, whose minimum delay counts from the mean arrival while the capturing flops lie later in the tree. Until release 1.4 it also padded scan hops between flops on different leaves, and the shift-mode repair added its own cells on top. A second session then reads the shift-mode constraints and repairs hold there (section Scan chains, Shift-mode hold): every hop with a margin of 10 ps, then the paths from the ports into scan flops' data inputs with the same 10 ps, and last the other paths from the ports with 25 ps (30 ps at the top), on the scan inputs, the lockup latches, the synchronizers and the resets. Ports and macro pins are left out, since buffers there would only slow functional paths.
 
-The partition routes on M2 to M6. Slew and hold are repaired again on the global routes, with a hold margin of 5 ps, and hold once more after detailed routing on extracted wires.
+The partition routes on M2 to M6. Slew and hold are repaired again on the global routes, with a hold margin of 5 ps, and hold once more after detailed routing on extracted wires. The slew repairs after the tree and on the global routes free ``scan_en`` and ``scan_mode`` from their case analysis, or they take those trees for constants: in run 37 an ``INVx1`` of ``scan_mode`` drove 12 clock mux gates over 60 um and reached 542 ps of slew at SS against the limit of 320 ps. The placement's repairs keep each chain's output buffer, by which the clock tree stage finds its chains; in run 37 they took out two as redundant beside the port buffers, and the chains were built again as six.
 
 Results
 ~~~~~~~
@@ -574,6 +574,8 @@ The figures below are flat figures of the layout of run 36, taken on both levels
 The write lanes lie, data minus clock at the pins, between about -43 and +31 ps at SS and between about -23 and +11 ps at FF, every lane inside ±60 ps with the clock uncertainties of 25 ps (setup) and 10 ps (hold) (run 36). The flat figures of the whole tree are in the Timing across the levels chapter.
 
 Global routing repairs setup as well as hold, because signals that cross the strip to all four partitions come out longer than placement estimated them, and detailed routing reroutes from scratch the nets of any violation that further calls leave in place. An ECO stage (``5_3_eco``) then extracts the routed layout and repairs its last setup, slew and hold misses with incremental routing. It opens with the scan chains' hold cells (``eco_scan.tcl``): on the sign-off's extraction in the shift mode, with SS and FF loaded, every scan input whose hold cells stand alone between one net and that input loses them where its hop would keep 5 ps without them, and the nets are routed again (section Scan chains, Shift-mode hold). Each step of the stage is judged on the sign-off's extraction: the stage writes the layout's DEF, extracts it in a session of its own as the views' rule does, and reads the parasitics for both corners. The router's own extraction had read the tile handshake 7.4 ps better than the sign-off, and with the sign-off's extraction the stage's functional figures agree with the sign-off's within 0.1 ps (run 29). The repair reads the extracted wires, but the nets that it adds or changes have no wires until they are routed and extracted again, so it takes them as faster than they are. In run 20 the first round inserted 1,525 buffers for slew and long wires, read +15.4 ps of setup, and after routing and extraction left a chain of them from a host port to a partition 73.8 ps short. The stage therefore repeats repair, routing and extraction, up to three rounds, until setup has 5 ps in hand on the new extraction and hold is met. The second round took that layout to +15.3 ps of setup and +18.8 ps of hold, with the write lanes left out and no routing violation. A round can also lose what the last one won: on a later layout the third round turned -7.8 ps into -62.4 ps, through a chain of slew buffers from an SRAM whose new wires came out long. Each round's database is therefore saved with its slack, rounds run only while the layout misses 5 ps of setup or hold, and a second session (``eco_keep.tcl``) finishes the best round that keeps hold, the layout before the rounds included, with fill and the stage's outputs.
+
+Before any round the stage also mends pins over their slew limit by their drivers alone. A hold cell that drives such a pin comes out where its loads keep the stage's hold margin without its delay, and any other driver takes the next drive of its kind. In run 37 the first layout's routed top had five pins over the limit, behind two hold cells into the crossbar that had 90 ps of hold in hand and one ``AO221x1``; a round of repair for them rebuffered some 1,400 nets and took setup from +11.6 to -87.4 ps, and the two cells out and the gate one size up left +11.6 ps and no pin over the limit.
 
 Before any round the stage makes one change for the shift mode, which touches only a few cells and their nets and so leaves the routed layout as it is. The 36 scan inputs' port cells become ``HB3xp67``: their hold into the partitions' first scan flops counts from the block's mean scan clock arrival, and with ``HB1xp67`` it missed by 3.5 ps at FF flat (run 22). The same change made in placement moved the whole layout and cost the tile handshake 2.5 ps of setup. In run 22 a faster gate at each partition's ``scan_clk`` pin (``ICGx2``) was also tried here, while its clock pin sat on the nets that fed the partitions' ``core_clk`` pins, and it cost the tile handshake 1.2 ps. Since the partitions' core pins have a branch of their own, the clock tree stage puts in ``ICGx3`` SLVT gates instead.
 

@@ -34,7 +34,12 @@ output_ns = [0.0, 0.380]
 [[timing.port]]
 name = ["tile_out_ready"]
 modes = ["func"]
-input_ns = [0.060, 0.3556]
+input_ns = [0.060, 0.600]
+
+[[timing.port]]
+name = ["tile_out_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.510]
 
 [[timing.port]]
 name = ["req_*", "wdata_*", "rsp_*", "tile_*"]
@@ -53,6 +58,11 @@ name = ["scan*"]
 modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["tile_out_ready"]
+modes = ["shift"]
+input_ns = [0.030, 2.5]
 
 [[timing.port]]
 name = ["*"]
