@@ -16,7 +16,8 @@ set cell_area [expr {$cell_area / double($micron * $micron)}]
 set site_width 0.054
 set row_height 0.27
 set core_area [expr {$cell_area / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area / $core_aspect) / $site_width)}]
+# the width is rounded down to whole sites, so that the die keeps within its area when the cells grow a little
+set core_width [expr {$site_width * floor(sqrt($core_area / $core_aspect) / $site_width)}]
 set core_height [expr {2 * $row_height * round($core_area / $core_width / (2 * $row_height))}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -36,6 +36,12 @@ repair_timing -hold -hold_margin $route_hold_margin
 read_sdc $::env(SDC)
 delete_clock [get_clocks scan_clk]
 set_propagated_clock [all_clocks]
+
+# setup on the routed estimate, without the delay cells; the routes took some 40 ps from the paths behind
+# tile_out_ready against the tree stage's estimate, which the handshake's budget no longer leaves (run 37)
+set_dont_use $hold_cells
+repair_timing -setup -setup_margin $route_setup_margin
+unset_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
