@@ -53,6 +53,9 @@ set scan_port_cell HB1xp67_ASAP7_75t_R
 # the ECO stage swaps the scan inputs' port cells for this slower one, which their shift-mode hold into the
 # partitions asks for; made in placement, the change moved the whole layout
 set scan_port_eco_cell HB3xp67_ASAP7_75t_R
+# and the trim codes' port cells for this one: in the shift mode the sign-off clocks the partitions from the core_clk
+# port, ahead of their scan path, and their rd_trim outputs missed hold at the block's pins by up to 61 ps (run 37)
+set trim_port_eco_cell HB4xp67_ASAP7_75t_R
 set place_density 0.6
 # the core clock now runs through the mux and the partitions' level before the top's own tree, and the deeper
 # tree costs the top's paths some of their slack in derates, so placement and routing repair keep more in hand
