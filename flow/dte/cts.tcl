@@ -525,8 +525,10 @@ set lane_root_net [odb::dbNet_create $block lane_root_clock]
 $lane_root_net setSigType CLOCK
 [$lane_root findITerm A] connect $top_source
 [$lane_root findITerm Y] connect $lane_root_net
+# it stands one M7 strap pitch west of the top's root, since the two strongest clock buffers of the top on one
+# spot, beside an SRAM, drew the rails there 2.6% below VDD at SS in the sign-off (run 37)
 lassign [$top_root getLocation] x y
-$lane_root setLocation $x $y
+$lane_root setLocation [expr {max([[$block getCoreArea] xMin], $x - round($lane_root_offset * $dbu))}] $y
 $lane_root setPlacementStatus PLACED
 set_dont_touch [get_cells lane_root]
 for {set channel 0} {$channel < 4} {incr channel} {

@@ -130,27 +130,6 @@ if {$swapped != [llength [get_ports scan_in*]]} {
   error "ECO: $swapped scan input port cells swapped, not [llength [get_ports scan_in*]]"
 }
 
-# trim code port cells
-# the codes change only while their channel is idle and keep over 180 ps of setup at SS, so the slower cell costs
-# nothing that a limit asks for
-set trim_cell [[ord::get_db] findMaster $trim_port_eco_cell]
-set trimmed 0
-foreach bterm [$block getBTerms] {
-  if {![string match ch*_rd_trim* [$bterm getName]]} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $port_buffer} {
-      swap_kept $inst $trim_cell
-      incr trimmed
-    }
-  }
-}
-if {$trimmed != [llength [get_ports ch*_rd_trim*]]} {
-  error "ECO: $trimmed trim code port cells swapped, not [llength [get_ports ch*_rd_trim*]]"
-}
-
 global_route -start_incremental
 detailed_placement
 set moved [destroy_changed_wires $before]
@@ -161,7 +140,7 @@ if {$violations} {
   error "ECO: $violations routing violations left after the scan port cells"
 }
 extract_layout
-report_slack "scan and trim port cells, $moved cells changed"
+report_slack "scan port cells, $moved cells changed"
 
 # pins over their slew limit, by driver: a hold cell comes out where its loads keep the hold margin without its
 # delay, and another driver takes the next drive of its kind. A round of repair for a few pins rebuffered some 1,400

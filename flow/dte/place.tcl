@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/dte/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_cell_master [[ord::get_db] findMaster $port_buffer]
-set cell_width [$port_cell_master getWidth]
+set trim_cell_master [[ord::get_db] findMaster $trim_port_cell]
 set strip_bottom 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "dte_channel"} {
@@ -73,9 +73,11 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "INPUT"} {
     set nets [lreverse $nets]
   }
+  set master [expr {$bus eq "rd_trim" ? $trim_cell_master : $port_cell_master}]
+  set cell_width [$master getWidth]
   set cells {}
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set cell [odb::dbInst_create $block $port_cell_master ${label}_port_cell[expr {$stage ? $stage : ""}]]
+    set cell [odb::dbInst_create $block $master ${label}_port_cell[expr {$stage ? $stage : ""}]]
     [$cell findITerm A] connect [lindex $nets $stage]
     [$cell findITerm Y] connect [lindex $nets [expr {$stage + 1}]]
     lappend cells $cell

@@ -53,9 +53,11 @@ set scan_port_cell HB1xp67_ASAP7_75t_R
 # the ECO stage swaps the scan inputs' port cells for this slower one, which their shift-mode hold into the
 # partitions asks for; made in placement, the change moved the whole layout
 set scan_port_eco_cell HB3xp67_ASAP7_75t_R
-# and the trim codes' port cells for this one: in the shift mode the sign-off clocks the partitions from the core_clk
-# port, ahead of their scan path, and their rd_trim outputs missed hold at the block's pins by up to 61 ps (run 37)
-set trim_port_eco_cell HB4xp67_ASAP7_75t_R
+# the trim codes' port cells are delay cells: in the shift mode the sign-off clocks the partitions from the core_clk
+# port, ahead of their scan path, and with BUFx2 their outputs missed hold at the block's pins by up to 61 ps (run
+# 37); the codes change only while their channel is idle. Swapped in the ECO stage, the wider cells left 48 routing
+# violations in the port rows
+set trim_port_cell HB4xp67_ASAP7_75t_R
 set place_density 0.6
 # the core clock now runs through the mux and the partitions' level before the top's own tree, and the deeper
 # tree costs the top's paths some of their slack in derates, so placement and routing repair keep more in hand
@@ -113,6 +115,8 @@ set lane_delay_cell HB3xp67_ASAP7_75t_R
 # stand about 10 ps behind the top's registers, towards the partitions' shift-mode arrival
 set lane_lag 45
 set lane_leaf_buffer BUFx24_ASAP7_75t_SL
+# the lanes' root buffer stands this far west of the top's root, in um, one M7 strap pitch
+set lane_root_offset 10.8
 set lane_branch_buffer BUFx24_ASAP7_75t_SL
 set lane_tap BUFx2_ASAP7_75t_R
 set forward_stages {HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
