@@ -17,16 +17,16 @@ dte,timed_endpoints,32072
 dte,wire_length_um,431118
 dte_channel,bench_cycles_per_tile,16
 dte_channel,bench_read_latency_cycles,6.98
-dte_channel,cell_area_um2,5853.37
+dte_channel,cell_area_um2,5835.94
 dte_channel,core_area_um2,8759.37
 dte_channel,die_area_um2,9170.06
 dte_channel,excepted_endpoints,21388
 dte_channel,exceptions,23
-dte_channel,hold_slack_ns,0.009154
+dte_channel,hold_slack_ns,0.010425
 dte_channel,max_delays_ns,1.8222
 dte_channel,period_ns,0.8889
-dte_channel,power_mw,5.73902
-dte_channel,setup_slack_ns,0.047829
-dte_channel,synth_cells,24123
+dte_channel,power_mw,5.80786
+dte_channel,setup_slack_ns,0.046223
+dte_channel,synth_cells,24124
 dte_channel,timed_endpoints,44760
-dte_channel,wire_length_um,231248
+dte_channel,wire_length_um,233300
