@@ -265,3 +265,5 @@ Each run that decided something has a record beside this table. Slacks are setup
      - the ECO stage's removal of the top's scan hold cells, and the top's clock balance after its lane branches, three layouts judged flat
    * - ``36_release.rst``
      - release 1.5 from a clean checkout and a fresh build folder, both levels signed off, with the before-and-after table
+   * - ``37_rtl_repairs.rst``
+     - the RTL repairs of release 1.6 laid out again: eleven layouts, with the flow's and the partition constraints' fixes for the misses found on the way
