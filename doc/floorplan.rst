@@ -334,7 +334,7 @@ The last flip-flop of a chain drives ``scan_out`` through a ``BUFx2_ASAP7_75t_R`
      - ``ring_clk``, ``rd_dqs0`` to ``rd_dqs3``, ``core_clk``
    * - ``dte``
      - 4
-     - 1,693 to 1,694
+     - 1,787
      - 1, in chain 32
      - ``ring_clk``, ``core_clk``
 
@@ -577,7 +577,7 @@ Global routing repairs setup as well as hold, because signals that cross the str
 
 Before any round the stage also mends pins over their slew limit by their drivers alone. A hold cell that drives such a pin comes out where its loads keep the stage's hold margin without its delay, and any other driver takes the next drive of its kind. In run 37 the first layout's routed top had five pins over the limit, behind two hold cells into the crossbar that had 90 ps of hold in hand and one ``AO221x1``; a round of repair for them rebuffered some 1,400 nets and took setup from +11.6 to -87.4 ps, and the two cells out and the gate one size up left +11.6 ps and no pin over the limit.
 
-Before any round the stage makes one change for the shift mode, which touches only a few cells and their nets and so leaves the routed layout as it is. The 36 scan inputs' port cells become ``HB3xp67``: their hold into the partitions' first scan flops counts from the block's mean scan clock arrival, and with ``HB1xp67`` it missed by 3.5 ps at FF flat (run 22). The same change made in placement moved the whole layout and cost the tile handshake 2.5 ps of setup. In run 22 a faster gate at each partition's ``scan_clk`` pin (``ICGx2``) was also tried here, while its clock pin sat on the nets that fed the partitions' ``core_clk`` pins, and it cost the tile handshake 1.2 ps. Since the partitions' core pins have a branch of their own, the clock tree stage puts in ``ICGx3`` SLVT gates instead.
+Before any round the stage makes one change for the shift mode, which touches only a few cells and their nets and so leaves the routed layout as it is. The 36 scan inputs' port cells become ``HB3xp67``: their hold into the partitions' first scan flops counts from the block's mean scan clock arrival, and with ``HB1xp67`` it missed by 3.5 ps at FF flat (run 22). The same change made in placement moved the whole layout and cost the tile handshake 2.5 ps of setup. In run 22 a faster gate at each partition's ``scan_clk`` pin (``ICGx2``) was also tried here, while its clock pin sat on the nets that fed the partitions' ``core_clk`` pins, and it cost the tile handshake 1.2 ps. Since the partitions' core pins have a branch of their own, the clock tree stage puts in ``ICGx3`` SLVT gates instead. The 80 trim code outputs' port cells become ``HB4xp67`` in the same step. In the shift mode the sign-off clocks each partition from the ``core_clk`` port, ahead of its real scan path, while the block's outputs count from the mean arrival at the top's registers, and with ``BUFx2`` port cells 74 of the trim outputs missed hold by up to 61 ps at SS in run 37. The codes change only while their channel is idle and keep over 180 ps of setup at SS at the block's pins.
 
 Each round also repairs slew and load with a wire length limit of 80 um, for the scan ports' nets. The tile handshake's nets, found each round by their paths from the partitions' ``tile_out_valid`` pins to their ``tile_out_ready`` pins, are kept out of that repair. On nets that setup repair had just buffered and left unrouted, the limit cut long wires again: in run 25 it put a buffer into the leg from ``u_channel0`` to the walker's join, 83 um long, and the sign-off read -5.2 ps of setup on that handshake. Without the limit anywhere in the stage the handshake read +5.8 ps, but the scan inputs lost repeaters and flat shift hold at FF missed by 5.2 ps.
 

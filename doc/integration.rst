@@ -187,9 +187,9 @@ The controls and ``ring_si`` are sampled on the rising edge of ``ring_clk``, and
 Scan
 ----
 
-The block has 36 scan chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains ``8c`` to ``8c+7`` run through partition ``c``, and chains 32 to 35 hold the top's own flip-flops. The partitions' chains hold 1,349 or 1,350 flip-flops and the top's 1,693 or 1,694, with lockup latches where a chain passes from one clock root to another (Floorplan and power grid chapter, section Scan chains). Since release 1.5 each chain runs in the order of its level's clock tree, leaf by leaf and gate copy by gate copy, so the order of the flip-flops in a chain follows the tree and not the die. ``build/<level>/flow/reports/scan_chains.txt`` lists each chain's length, inversion and roots, and the netlists of the hand-off carry the connections. The kit's scan flip-flop has only an inverting output, so a chain of odd length delivers its input inverted.
+The block has 36 scan chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains ``8c`` to ``8c+7`` run through partition ``c``, and chains 32 to 35 hold the top's own flip-flops. The partitions' chains hold 1,349 or 1,350 flip-flops and the top's 1,787 each, with lockup latches where a chain passes from one clock root to another (Floorplan and power grid chapter, section Scan chains). Since release 1.5 each chain runs in the order of its level's clock tree, leaf by leaf and gate copy by gate copy, so the order of the flip-flops in a chain follows the tree and not the die. ``build/<level>/flow/reports/scan_chains.txt`` lists each chain's length, inversion and roots, and the netlists of the hand-off carry the connections. The kit's scan flip-flop has only an inverting output, so a chain of odd length delivers its input inverted.
 
-For a shift, ``scan_mode`` and ``scan_en`` are held at 1 and ``scan_clk`` runs at up to 200 MHz. A full load takes 1,694 cycles, 8.5 us at 200 MHz. This release has no capture mode, so the chains serve shift and flush tests only. In the functional mode ``scan_mode`` and ``scan_en`` must be 0, the scan inputs have no effect, and each ``scan_out`` shows the last flip-flop of its chain.
+For a shift, ``scan_mode`` and ``scan_en`` are held at 1 and ``scan_clk`` runs at up to 200 MHz. A full load takes 1,787 cycles, 8.9 us at 200 MHz. This release has no capture mode, so the chains serve shift and flush tests only. In the functional mode ``scan_mode`` and ``scan_en`` must be 0, the scan inputs have no effect, and each ``scan_out`` shows the last flip-flop of its chain.
 
 Power
 -----

@@ -75,7 +75,7 @@ The model runs in two configurations. With 2 accesses and 3 commands, FLUSH_DONE
 Results
 -------
 
-The figures come from a run of ``model/protocol/run.sh`` on 4 threads in run 37, on the RTL and models of release 1.6.
+The figures come from a run of ``model/protocol/run.sh`` on 4 threads in run 37, on the repaired RTL of commit 45df850 and its models.
 
 .. list-table::
    :header-rows: 1

@@ -145,7 +145,7 @@ Runs
 
 R9 to R11 are physical and have no bench run. Every run holds ``por_rst_n`` low for its minimum length from the start. Core resets last 96 cycles and power-on resets 96 cycles, which also covers 4 ring cycles, the minimum lengths at a write FIFO depth of 8. ``scripts/run_bench.sh`` builds the bench with Verilator and runs the list above, and runs it in the four-state simulator as well, whose command line tools/ gives. ``BENCH_OUT`` sets its output folder (``build/bench`` by default).
 
-The figures below come from ``scripts/run_bench.sh`` in Verilator in run 37, on the RTL and testbench of release 1.6. All twelve runs passed, in 25 s together, and each run stays far inside its limit of 40 s.
+The figures below come from ``scripts/run_bench.sh`` in Verilator in run 37, on the repaired RTL and testbench of commit 45df850. All twelve runs passed, in 25 s together, and each run stays far inside its limit of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +262,7 @@ Mutants
 Top level
 ~~~~~~~~~
 
-On the RTL with the write lanes launched at the top, ``signoff run signoff/dte.toml --only mutants`` catches 28 of 30 mutants drawn over all modules and 19 of 20 in control logic, and sets one aside by its rule (a clock gate's test enable stuck at 0). One drawn mutant lies in ``dte_lane_launch`` (``wr_dq[29]`` of channel 2 stuck at 1) and is caught by the round trip run. The three survivors of this draw are the first three rows below. The last two rows are survivors of the draw before the change, which this draw does not contain. Traces of every port were compared cycle by cycle between each survivor and the design, over all runs and over cases that hold back one channel's walker path at a time (``rsp_ready`` low on one host, 40 host writes on one channel during an entry and an exit, one channel's strobes about 1.4 ns ahead of the others). The signals of each mutated line were observed in a separate simulation.
+On the repaired RTL and testbench of commit 45df850 the top's mutants check catches 28 of 30 mutants drawn over all modules and 19 of 20 in control logic (run 37, ``signoff run signoff/dte.toml --record``), and its three survivors are the first three rows below, the same as in the draw before. On the RTL with the write lanes launched at the top, ``signoff run signoff/dte.toml --only mutants`` catches 28 of 30 mutants drawn over all modules and 19 of 20 in control logic, and sets one aside by its rule (a clock gate's test enable stuck at 0). One drawn mutant lies in ``dte_lane_launch`` (``wr_dq[29]`` of channel 2 stuck at 1) and is caught by the round trip run. The three survivors of this draw are the first three rows below. The last two rows are survivors of the draw before the change, which this draw does not contain. Traces of every port were compared cycle by cycle between each survivor and the design, over all runs and over cases that hold back one channel's walker path at a time (``rsp_ready`` low on one host, 40 host writes on one channel during an entry and an exit, one channel's strobes about 1.4 ns ahead of the others). The signals of each mutated line were observed in a separate simulation.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +289,7 @@ On the RTL with the write lanes launched at the top, ``signoff run signoff/dte.t
 Partition
 ~~~~~~~~~
 
-The partition's mutants check places each mutant in every copy of ``dte_channel`` and runs the top-level bench. On the RTL with the write lanes launched at the top, ``signoff run signoff/dte_channel.toml --only mutants`` catches 26 of 30 mutants drawn over all modules and 17 of 20 in control logic, against bars of 26 and 14. Before the change it caught 28 and 18. The changed sequencer file gave a new draw of its mutants, and the mutant of the write FIFO's host compare, caught before, now survives (first row). Port traces of the earlier survivors were compared cycle by cycle with the design over all runs, and over cases that hold ``rsp_ready`` low on one host with five or six reads and writes outstanding. The two new survivors (last two rows) are answered from the RTL alone and have not been traced.
+The partition's mutants check places each mutant in every copy of ``dte_channel`` and runs the top-level bench. On the repaired RTL and testbench of commit 45df850 it catches 27 of 30 mutants drawn over all modules and 17 of 20 in control logic (run 37, ``signoff run signoff/dte_channel.toml --record``). Its survivors are the last six rows below, and the write FIFO's host compare (first row) is caught, by the worst host wait of the core reset run. On the RTL with the write lanes launched at the top, ``signoff run signoff/dte_channel.toml --only mutants`` catches 26 of 30 mutants drawn over all modules and 17 of 20 in control logic, against bars of 26 and 14. Before the change it caught 28 and 18. The changed sequencer file gave a new draw of its mutants, and the mutant of the write FIFO's host compare, caught before, now survives (first row). Port traces of the earlier survivors were compared cycle by cycle with the design over all runs, and over cases that hold ``rsp_ready`` low on one host with five or six reads and writes outstanding. The two new survivors (last two rows) are answered from the RTL alone and have not been traced.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +299,7 @@ The partition's mutants check places each mutant in every copy of ``dte_channel`
      - answer
    * - ``rtl/dte_write_fifo.sv:119``
      - ``host_match[0]`` stuck at 1
-     - Open, a miss of the bench. A host READ is then held while entry 0 of the write FIFO holds a line whose WRITE has not been issued, whatever its address. Before the change, a READ that had waited 256 cycles behind walker priority then let one more walker READ go first, and reached ``ca`` 266 and 276 cycles after it reached the head of its queue in the host traffic and ordering runs, against 256 + 8, so the runs failed. The same mutant on the RTL of the change gives 262 and 261 cycles, with either the old or the new head rule of the host-wait check, so the bench change did not hide it: the launch stage moved the expiries of the host reads against the walker's WRITE bursts. Host reads during the exits of the host traffic run were tried and gave 263 cycles with and without the mutant. The hold shows at the ports only as a delay, the Interface chapter bounds that delay by 256 + 8 cycles alone, and a single host cannot keep an unissued line in entry 0 while it waits, since a WRITE takes 9 host flits and a burst 8 cycles.
+     - Caught on the repaired RTL of commit 45df850 by the core reset run's worst host wait. On release 1.5 it was open, a miss of the bench. A host READ is then held while entry 0 of the write FIFO holds a line whose WRITE has not been issued, whatever its address. Before the change, a READ that had waited 256 cycles behind walker priority then let one more walker READ go first, and reached ``ca`` 266 and 276 cycles after it reached the head of its queue in the host traffic and ordering runs, against 256 + 8, so the runs failed. The same mutant on the RTL of the change gives 262 and 261 cycles, with either the old or the new head rule of the host-wait check, so the bench change did not hide it: the launch stage moved the expiries of the host reads against the walker's WRITE bursts. Host reads during the exits of the host traffic run were tried and gave 263 cycles with and without the mutant. The hold shows at the ports only as a delay, the Interface chapter bounds that delay by 256 + 8 cycles alone, and a single host cannot keep an unissued line in entry 0 while it waits, since a WRITE takes 9 host flits and a burst 8 cycles.
    * - ``rtl/dte_read_return.sv:306``
      - ``response_pop`` inverted in ``!response_pop`` (``response_space``)
      - Open. The ports differ in the core reset, ring, resets and random runs, but only in time. A host READ that finds responses queued can leave one READ slot (8 cycles) later, with the right data. The wait stays far inside 256 + 8, and the Interface chapter gives no tighter bound on the time from acceptance to the command.

@@ -105,7 +105,7 @@ Layouts
      - +12.2
      - +29.3
      - +32.2
-     - the layout of release 1.6 (run 38)
+     - the layouts signed off in this run, rebuilt in run 38
 
 Setup slacks are the flow's, in ps at SS with the write lanes left out. The top's "after the ECO" column is read on the sign-off's extraction.
 

@@ -266,4 +266,6 @@ Each run that decided something has a record beside this table. Slacks are setup
    * - ``36_release.rst``
      - release 1.5 from a clean checkout and a fresh build folder, both levels signed off, with the before-and-after table
    * - ``37_rtl_repairs.rst``
-     - the RTL repairs of release 1.6 laid out again: eleven layouts, with the flow's and the partition constraints' fixes for the misses found on the way
+     - the RTL repairs laid out again: eleven layouts, with the flow's and the partition constraints' fixes for the misses found on the way
+   * - ``38_release.rst``
+     - the repaired RTL's layouts from a clean clone, and its release run at the release bars, not finished at landing
