@@ -203,7 +203,7 @@ One handshake is not flop to flop. The walker takes the AND of all four partitio
 
 The round trip also needs its maximum budgets split to match. With 355.6 ps on each pin, as on the rest of the south interface, each partition met both pins with room while the top missed the handshake by 23 to 44 ps in three layouts of run 37: the partition's clock-to-output came to 393 ps through its view, since an INVx1 and a BUFx2 were enough for the pin's own budget, and the top's join and strip took 250 ps at SS. ``tile_out_valid`` therefore takes an output delay of 510 ps, so that it leaves within 354 ps of the partition's clock edge, and ``tile_out_ready`` an input delay of 600 ps. That leaves the top about 250 ps at SS for its AND of the four valids and the wire across the strip and back.
 
-With the tighter budget the tree of that layout put the handshake's registers later, and the shift mode's hold from ``tile_out_ready``, counted from a minimum input delay of 0, missed by up to 18.5 ps before repair, so the shift-mode repair padded the pin's paths into flops that do not even take their data inputs in that mode, and the partition lost 134 ps of setup on the handshake. In the shift mode the pin is driven from the walker's registers at the top, which lead the partition's by about 35 ps at FF, through compare logic, the join and the strip's buffers, some 50 ps after the partition's mean arrival. The shift mode therefore gives ``tile_out_ready`` a minimum input delay of 30 ps. The flat timing across the levels checks the real paths (Timing across the levels chapter).
+With the tighter budget the tree of that layout put the handshake's registers later, and the shift mode's hold from ``tile_out_ready``, counted from a minimum input delay of 0, missed by up to 18.5 ps before repair, so the shift-mode repair padded the pin's paths into flops that do not even take their data inputs in that mode, and the partition lost 134 ps of setup on the handshake. In the shift mode the pin is driven from the walker's registers at the top, which lead the partition's by about 35 ps at FF, through compare logic, the join and the strip's buffers, some 50 ps after the partition's mean arrival. The shift mode therefore gives ``tile_out_ready`` a minimum input delay of 30 ps. That figure is an estimate from the top's structure. The flat timing across the levels checks the real paths, and its shift-mode hold passed with +5.8 ps at FF at worst on the layouts of run 37 (Timing across the levels chapter).
 
 The ring runs from segment to segment, flop to flop, on ``ring_clk``. The block's 4000 ps outside delay plus up to 2000 ps of buffered wiring across the top strip gives the partition 6000 ps against it, which leaves 4000 ps inside. A path from one segment's ``ring_so`` to the next segment's first flop then takes at most 4000 + 2000 + 4000 ps of the 10000 ps period.
 
