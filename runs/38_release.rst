@@ -6,7 +6,9 @@ A clean clone of commit ca7c6d1 with an empty build folder built both levels to 
 .. code-block:: text
 
    SIGNOFF PASS dte_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dte: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       18 of 18 items passed, 0 s
 
-The partition passed at the release bars, its figures compared with the record. The view check, its failure case, the routed partition's equivalence proof and the gate copies' failure case followed, and the top's sign-off was running when this record was written: its electrical, slack, IR, routing and DRC checks had passed. The project's flat timing of the same layouts, run in the working build in run 37, misses the core clock's spread (111.2 ps) and the scan clock's (145.7 ps), so this run's ``make signoff`` will end with that step failed.
+Both levels passed at the release bars, their figures compared with the record. Between them ran the partition's view check and its failure case, the routed partition's equivalence proof and the gate copies' failure case. The project's flat timing and the steps after it were running when this record was written. The project's flat timing of the same layouts, run in the working build in run 37, misses the core clock's spread (111.2 ps) and the scan clock's (145.7 ps), so this run's ``make signoff`` will end with that step failed.
 
 The landing checks (``.ci/run``, 16 steps) passed in a clean clone of commit f93875f with an empty HOME in 858 s, beside the top's sign-off of run 37.

@@ -268,4 +268,4 @@ Each run that decided something has a record beside this table. Slacks are setup
    * - ``37_rtl_repairs.rst``
      - the RTL repairs laid out again: eleven layouts, with the flow's and the partition constraints' fixes for the misses found on the way
    * - ``38_release.rst``
-     - the repaired RTL's layouts from a clean clone, and its release run at the release bars, not finished at landing
+     - the repaired RTL's layouts from a clean clone, both levels signed off there at the release bars, the project's own checks not finished at landing
