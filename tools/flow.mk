@@ -89,6 +89,12 @@ $(BUILD)/%/flow/reports/5_2_route_clocks_ff.txt: $(BUILD)/%/flow/5_2_route.odb
 .SECONDARY: $(addprefix $(BUILD)/dte/flow/,4_1_cts.odb 4_cts.odb 4_cts.def 4_cts.hash 5_route.hash 5_1_global_route.odb 5_2_route.odb \
   5_3_eco.hash 5_3_eco.odb)
 
+# the routed partition's clock insertion in each mode, which the top's clock tree aims at
+$(BUILD)/dte_channel/flow/reports/5_2_route_insertion_%.tcl: $(BUILD)/dte_channel/flow/5_2_route.odb \
+  flow/common/insertion.tcl flow/dte_channel/insertion_%.tcl
+	$(call pnr_stage,dte_channel,$(BUILD)/dte_channel/flow/5_2_route.odb,flow/dte_channel/insertion_$*.tcl,5_2_route_insertion_$*)
+	@grep -h "^insertion" $(BUILD)/dte_channel/flow/logs/5_2_route_insertion_$*.log
+
 # the hand-off copy of each routed level
 $(BUILD)/dte_channel/final/dte_channel.odb: $(BUILD)/dte_channel/flow/5_2_route.odb flow/common/final.tcl
 	$(call pnr_stage,dte_channel,$(BUILD)/dte_channel/flow/5_2_route.odb,flow/common/final.tcl,6_final)
