@@ -97,8 +97,10 @@ $(CLOCK_REPORTS) $(ROUTED_CLOCK_REPORTS): $(KIT_SCRIPTS) flow/dte_channel/settin
 cts-dte_channel: $(CHANNEL_FLOW)/4_cts.odb $(CLOCK_REPORTS)
 route-dte_channel: $(CHANNEL_FLOW)/5_2_route.odb $(ROUTED_CLOCK_REPORTS)
 
-# clock tree and routing of the top
+# clock tree and routing of the top, which aims at the routed partition's insertion
+CHANNEL_INSERTION := $(addprefix $(CHANNEL_FLOW)/reports/5_2_route_insertion_,func.tcl shift.tcl)
 $(TOP_FLOW)/4_cts.hash: $(TOP_FLOW)/3_place.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/cts.tcl flow/dte/lane_ports.tcl \
+  $(CHANNEL_INSERTION) \
   tools/pnr_options.tcl flow/common/shift_hold.tcl flow/common/scan_chains.tcl flow/common/scan_order.tcl \
   constraints/dte_shift.sdc
 $(TOP_FLOW)/5_route.hash: $(TOP_FLOW)/4_cts.hash $(TOP_SETUP) $(CHANNEL_VIEWS)/dte_channel_ff.lib flow/dte/route.tcl \

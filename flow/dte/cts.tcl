@@ -310,16 +310,45 @@ dict for {name iterms} $srams {
   puts [format "SRAM clock: %s on %s from %s, beside %s" $name [$clock_net getName] [$parent getName] [$nearest getName]]
 }
 
+# the balance below reads the clock nets on global routes: the placement's estimate takes a net along its Steiner
+# tree, where the router takes the top root's net around the SRAMs and the partitions' branch over them, and it read
+# the top's registers 23 ps early and two partitions' pins 13 to 16 ps late against the sign-off's extraction (run 39)
+set_global_routing_layer_adjustment M6 $m6_adjustment
+proc clock_estimate {} {
+  global_route
+  estimate_parasitics -global_routing
+}
+
+# the routed partition's insertion from its clock pins in both modes, mean, earliest and latest
+set partition_insertion_files {}
+foreach mode {func shift} {
+  set path [file dirname $::env(VIEW_DIR)]/flow/reports/5_2_route_insertion_$mode.tcl
+  if {![file isfile $path]} {
+    error "clock tree: no partition insertion $path"
+  }
+  source $path
+}
+lassign $dte_channel_insertion_func partition_insertion partition_insertion_early partition_insertion_late
+set partition_scan_extra [expr {[lindex $dte_channel_insertion_shift 0] - $partition_insertion}]
+puts [format "clock tree: partition insertion %.1f ps from core_clk, %.1f ps more from scan_clk in the shift mode" \
+  $partition_insertion $partition_scan_extra]
+
 # the partitions' clock pins within a few picoseconds of each other
 # a handshake runs from one partition through the walker into another in one cycle, so the tree's skew between
-# partitions counts in full there; a pin that the tree left early gets delay cells in front of it
+# partitions counts in full there; a pin that the tree left early gets delay cells in front of it, and a round
+# that leaves the pins no closer is taken back, since a cell can overshoot its gap
+proc pin_spread {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+clock_estimate
 set delay_cell [[ord::get_db] findMaster $partition_pin_delay_cell]
 for {set round 0} {$round < 4} {incr round} {
   set pins [get_pins u_channel*/core_clk]
   set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
-  set added 0
+  set spread [pin_spread $pins]
+  set added {}
   foreach pin $pins {
     set gap [expr {$latest - [get_property $pin arrival_max_rise]}]
     if {$gap <= $partition_pin_tolerance} {
@@ -338,13 +367,35 @@ for {set round 0} {$round < 4} {incr round} {
     $cell setLocation $x [expr {$y - round(($partition_halo + 0.3) * $dbu)}]
     $cell setPlacementStatus PLACED
     puts [format "partition clock pin: %s %.1f ps early, delay cell %s" [get_full_name $pin] $gap [$cell getName]]
-    incr added
+    lappend added $cell
   }
-  if {!$added} {
+  if {![llength $added]} {
     break
   }
   detailed_placement
-  estimate_parasitics -placement
+  clock_estimate
+  set after [pin_spread [get_pins u_channel*/core_clk]]
+  puts [format "partition clock pins: spread %.1f ps, %.1f ps before" $after $spread]
+  if {$after >= $spread} {
+    foreach cell $added {
+      set source [[$cell findITerm A] getNet]
+      set net [[$cell findITerm Y] getNet]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm getInst] eq $cell ? [continue] : $iterm}}]
+      foreach iterm [$cell getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $cell
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $source
+      }
+      odb::dbNet_destroy $net
+    }
+    puts "partition clock pins: the round's [llength $added] delay cells taken back"
+    detailed_placement
+    clock_estimate
+    break
+  }
 }
 
 # the gates of the partitions' scan clock pins one tree level earlier, which takes the gate's own delay off the
@@ -376,7 +427,7 @@ set_case_analysis 1 $gate_enables
 
 proc scan_pin_gaps {} {
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  clock_estimate
   set pins [get_pins u_channel*/scan_clk]
   set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
   set gaps {}
@@ -454,12 +505,12 @@ while {1} {
   unset_case_analysis $gate_outputs
   set_case_analysis 1 $gate_enables
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  clock_estimate
   set scan_pins [mean_late_arrival [get_pins u_channel*/scan_clk]]
   set core_pins [mean_late_arrival [get_pins u_channel*/core_clk]]
   unset_case_analysis $gate_enables
   set_case_analysis 0 $gate_outputs
-  set lag [expr {$scan_pins - $core_pins + $partition_scan_extra}]
+  set lag [expr {$scan_pins - $core_pins + $partition_scan_extra - $top_lag}]
   puts [format "partition root: scan clock pins %.1f ps, core clock pins %.1f ps, shift-mode lag about %.1f ps" \
     $scan_pins $core_pins $lag]
   if {$lag - $shift_partition_lag < $partition_chain_step / 2.0 || $stage >= $partition_chain_stages} {
@@ -481,10 +532,8 @@ while {1} {
 }
 
 # scan clock across the levels
-# in the shift mode the top's ring registers, a root of their own behind the ring's scan gate, lay 38 ps ahead of
-# the top's core registers, and the partitions' registers some 60 ps behind them (run 22); with its clock taken
-# behind the top's root the ring's scan gate, which is shut in the functional mode, brings the ring level with the
-# top's core registers, and it is moved here, ahead of the shift-mode hold repair, which then sees the ring as it is
+# the ring's scan gate, shut in the functional mode, starts on the top root's output, so that the top's balance
+# below sees its load; it takes its place on the top's tree once the balance stands
 set ring_gate NULL
 foreach inst [$block getInsts] {
   if {[string match *u_ring_scan_gate* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
@@ -604,7 +653,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
   }
 }
 detailed_placement
-estimate_parasitics -placement
+clock_estimate
 
 # the top's registers as late as the partitions' on average
 # a partition adds more insertion than the top's own tree, so buffers go ahead of the root until the means meet,
@@ -612,8 +661,8 @@ estimate_parasitics -placement
 # branches, whose loads on the root's output and input had left the top's registers 12 ps late in the estimate
 # and 28 ps behind the partitions' flat (run 35)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set partition_target [expr {[mean_late_arrival [get_pins u_channel*/core_clk]] + $partition_mean_insertion}]
+clock_estimate
+set partition_target [expr {[mean_late_arrival [get_pins u_channel*/core_clk]] + $partition_insertion + $top_lag}]
 set delay_master [[ord::get_db] findMaster $clock_root_buffer]
 for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
   set top_mean [mean_late_arrival $top_flops]
@@ -635,12 +684,102 @@ for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
   $delay setLocation $x $y
   $delay setPlacementStatus PLACED
   detailed_placement
-  estimate_parasitics -placement
+  clock_estimate
 }
+
+# the ring's scan gate on the net of the top's tree that brings the top's ring registers level with its core
+# registers in the shift mode, on average: the gate, the ring's clock mux and the ring's own tree take some 100 ps
+# longer than the top's tree below its root, so the gate's place is read from the shift mode's arrivals
+# the shift mode is set up here by case analysis and a scan_clk of the constraints' period only to read its arrivals
+proc shift_arrivals {pins_list} {
+  global ring_gate
+  create_clock -name scan_clk -period 5000 [get_ports scan_clk]
+  unset_case_analysis [get_ports scan_clk]
+  unset_case_analysis [get_pins [$ring_gate getName]/GCLK]
+  set_case_analysis 1 [get_ports {scan_mode scan_en}]
+  set_case_analysis 0 [get_ports {core_clk ring_clk}]
+  set_propagated_clock [all_clocks]
+  clock_estimate
+  set means [lmap pins $pins_list {mean_late_arrival $pins}]
+  unset_case_analysis [get_ports {core_clk ring_clk}]
+  set_case_analysis 0 [get_ports {scan_mode scan_en scan_clk}]
+  set_case_analysis 0 [get_pins [$ring_gate getName]/GCLK]
+  delete_clock [get_clocks scan_clk]
+  set_propagated_clock [all_clocks]
+  return $means
+}
+proc driver_output {net} {
+  set driver [net_driver $net]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins [$driver getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set ring_flops {}
+foreach pin [all_registers -rise_clock [get_clocks ring_clk] -edge_triggered -clock_pins] {
+  set inst [get_property $pin instance]
+  if {![string match ICG* [get_property $inst ref_name]] && [get_property $inst ref_name] ne "dte_channel"} {
+    lappend ring_flops $pin
+  }
+}
+if {![llength $ring_flops]} {
+  error "clock tree: no ring registers on ring_clk"
+}
+# the nets from the top root's output up to the core clock mux
+set tap_nets {}
+set net [[$top_root findITerm Y] getNet]
+while {1} {
+  lappend tap_nets $net
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || $driver eq $clock_mux || ![string match BUF* [[$driver getMaster] getName]]} {
+    break
+  }
+  set net [[$driver findITerm A] getNet]
+}
+set tap [[$ring_gate findITerm CLK] getNet]
+set measured [shift_arrivals [concat [list $top_flops $ring_flops [driver_output $tap]] \
+  [lmap net $tap_nets {driver_output $net}]]]
+set arrivals [lassign $measured top_mean ring_mean tap_arrival]
+set ring_aim [expr {$top_mean + $ring_lag}]
+puts [format "ring scan gate: on %s, shift mode: top registers %.1f ps, ring registers %.1f ps, aim %.1f ps" \
+  [$tap getName] $top_mean $ring_mean $ring_aim]
+# the prediction leaves out the gate's own wire and input edge, which change with the net, so the three nets
+# predicted best are each tried, and the gate stays on the one measured best
+set ranked {}
+foreach net $tap_nets arrival $arrivals {
+  set predicted [expr {$ring_mean + $arrival - $tap_arrival}]
+  puts [format "ring scan gate: on %s the ring registers about %.1f ps" [$net getName] $predicted]
+  lappend ranked [list [expr {abs($predicted - $ring_aim)}] $net]
+}
+set best $tap
+set best_error [expr {abs($ring_mean - $ring_aim)}]
+set ring_clock [$ring_gate findITerm CLK]
+foreach entry [lrange [lsort -real -index 0 $ranked] 0 2] {
+  set net [lindex $entry 1]
+  if {$net eq $tap} {
+    continue
+  }
+  $ring_clock disconnect
+  $ring_clock connect $net
+  lassign [shift_arrivals [list $top_flops $ring_flops]] top_mean ring_mean
+  set error [expr {abs($ring_mean - $top_mean - $ring_lag)}]
+  puts [format "ring scan gate: on %s, shift mode: top registers %.1f ps, ring registers %.1f ps" [$net getName] \
+    $top_mean $ring_mean]
+  if {$error < $best_error} {
+    set best $net
+    set best_error $error
+  }
+}
+$ring_clock disconnect
+$ring_clock connect $best
+puts [format "ring scan gate: kept on %s, %.1f ps from the aim" [$best getName] $best_error]
+set_propagated_clock [all_clocks]
+clock_estimate
 
 # each branch as late as the top's registers on average, by delay buffers ahead of its south buffer
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+clock_estimate
 set top_mean [mean_late_arrival $top_flops]
 puts [format "lane branches hung ahead of the top's delay buffers: top flops %.1f ps" $top_mean]
 for {set channel 0} {$channel < 4} {incr channel} {
@@ -669,7 +808,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
     $delay setPlacementStatus PLACED
     set_dont_touch [get_cells [list [$delay getName] [$south getName]]]
     detailed_placement
-    estimate_parasitics -placement
+    clock_estimate
   }
 }
 
@@ -731,7 +870,7 @@ proc insertion {pins property} {
 }
 
 proc report_insertion {stage} {
-  global flow_results partition_insertion_ss top_flop_pins
+  global flow_results partition_insertion top_flop_pins
   unset_clock_latency [get_pins u_channel*/core_clk]
   set flops [get_pins $top_flop_pins]
   set groups [list "partition pins" [get_pins u_channel*/core_clk] "top flops" $flops \
@@ -747,8 +886,8 @@ proc report_insertion {stage} {
     dict set late $name [list $low $high $mean]
   }
   puts $report "SS columns are late arrivals, FF columns early ones (derated by 0.95)"
-  set partition_mean [expr {[lindex [dict get $late "partition pins"] 2] + [lindex $partition_insertion_ss 0]}]
-  puts $report [format "partition flops at SS, pin plus %.0f ps: mean %.1f ps" [lindex $partition_insertion_ss 0] $partition_mean]
+  set partition_mean [expr {[lindex [dict get $late "partition pins"] 2] + $partition_insertion}]
+  puts $report [format "partition flops at SS, pin plus %.1f ps: mean %.1f ps" $partition_insertion $partition_mean]
   close $report
   puts [format "clock tree SS: partition flops at about %.1f ps" $partition_mean]
 }

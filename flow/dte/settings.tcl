@@ -74,13 +74,11 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 25
 set clock_max_slew 45
 set clock_cluster_size 64
-# insertion inside a partition from its clock pin, late and early, at SS and at FF, from its routed clock report
-set partition_insertion_ss {234 209}
-# mean late insertion from a partition's clock pin to its core flops at SS, from its routed clock report, less
-# the 9 ps by which the tree stage's estimate reads the partitions' pins later than the extracted layout (run 30);
-# with the top balanced after its lane branches the top's registers stood 8 ps ahead of the partitions' flat,
-# where the shift mode's spread and output hold want them a few ps behind, as in release 1.4 (run 35)
-set partition_mean_insertion 223
+# the top's registers this far behind the partitions' on average at SS on the tree stage's global routes, where
+# the partitions' insertion is read from the routed partition (flow/common/insertion.tcl); the global routes read the
+# top's registers 9 ps later against the partitions' pins than the extracted layout (run 39), and flat the top's
+# registers should stand a few ps behind, since the host inputs' budgets count from the mean arrival of every register
+set top_lag 15
 # delay stages allowed ahead of the top's own clock root, and the delay that one adds at SS
 set clock_balance_stages 6
 # the partitions' clock pins are held this close at SS, with delay cells of this kind
@@ -89,12 +87,11 @@ set partition_pin_delay_cell BUFx4f_ASAP7_75t_SL
 # what one of those cells adds to a partition's scan clock pin at SS (tree stage of run 30)
 set partition_scan_pin_step 16
 set clock_balance_step 25
-set partition_insertion_ff {159 139}
-# in the shift mode a partition's mean insertion from its scan clock pin exceeds the functional one from its core
-# clock pin by this much at SS (flat tree report of run 24), and its registers should lag the top's by about the
-# aim, which centres the two levels' spreads; the delay stages ahead of the partitions' root serve both
-set partition_scan_extra 48
-set shift_partition_lag 55
+# in the shift mode the partitions' registers lag the top's by about this much at SS, which sets the top's registers
+# inside the partitions' spread (78.7 ps from scan_clk in the routed partition of run 37)
+set shift_partition_lag 30
+# and the top's ring registers stand this far behind its core registers
+set ring_lag 0
 set partition_chain_step 15
 set partition_chain_stages 10
 set scan_gate_cell ICGx3_ASAP7_75t_SL
@@ -110,10 +107,10 @@ set lane_buffer BUFx3_ASAP7_75t_SL
 # in the shift mode a lane output's hold counts from the mean scan clock arrival, which the partitions' registers
 # set flat, so every lane output, data and forwarded clock alike, takes a delay cell ahead of its driver
 set lane_delay_cell HB3xp67_ASAP7_75t_R
-# the lane branches are aimed this far behind the top's registers at SS in the tree stage's estimate, which reads
-# their long wires over the partitions 32 to 36 ps slower than the extracted layout (run 30), so that flat they
-# stand about 10 ps behind the top's registers, towards the partitions' shift-mode arrival
-set lane_lag 45
+# the lane branches are aimed this far behind the top's registers at SS on the tree stage's global routes, which
+# read the lanes' long wires over the partitions 7 ps later against the top's registers than the extracted layout
+# (run 37), so that flat they stand about 10 ps behind the top's registers, towards the partitions' shift-mode arrival
+set lane_lag 17
 set lane_leaf_buffer BUFx24_ASAP7_75t_SL
 # the lanes' root buffer stands this far west of the top's root, in um, one M7 strap pitch
 set lane_root_offset 10.8
