@@ -75,9 +75,10 @@ set clock_max_skew 25
 set clock_max_slew 45
 set clock_cluster_size 64
 # the top's registers this far behind the partitions' on average at SS on the tree stage's global routes, where
-# the partitions' insertion is read from the routed partition (flow/common/insertion.tcl); the global routes read the
-# top's registers 9 ps later against the partitions' pins than the extracted layout (run 39), and flat the top's
-# registers should stand a few ps behind, since the host inputs' budgets count from the mean arrival of every register
+# the partitions' insertion is read from the routed partition (flow/common/insertion.tcl); flat the top's registers
+# should not stand ahead, since the host inputs' budgets count from the mean arrival of every register, but the
+# global routes read the top against the partitions 7 to 22 ps later than the flat timing (run 39), and with this
+# aim the top's registers stood 8 ps ahead of the partitions' flat
 set top_lag 15
 # delay stages allowed ahead of the top's own clock root, and the delay that one adds at SS
 set clock_balance_stages 6
@@ -110,6 +111,7 @@ set lane_delay_cell HB3xp67_ASAP7_75t_R
 # the lane branches are aimed this far behind the top's registers at SS on the tree stage's global routes, which
 # read the lanes' long wires over the partitions 7 ps later against the top's registers than the extracted layout
 # (run 37), so that flat they stand about 10 ps behind the top's registers, towards the partitions' shift-mode arrival
+# (9 to 17 ps in run 39)
 set lane_lag 17
 set lane_leaf_buffer BUFx24_ASAP7_75t_SL
 # the lanes' root buffer stands this far west of the top's root, in um, one M7 strap pitch
