@@ -1,20 +1,20 @@
 name,figure,value
 dte,bench_cycles_per_tile,16
 dte,bench_read_latency_cycles,6.98
-dte,cell_area_um2,6790.87
+dte,cell_area_um2,6916.61
 dte,core_area_um2,63338.1
 dte,die_area_um2,64593.1
 dte,excepted_endpoints,15270
 dte,exceptions,22
-dte,hold_slack_ns,0.005788
+dte,hold_slack_ns,0.006304
 dte,max_delays_ns,0.8889
 dte,multicycles,-1
 dte,period_ns,0.8889
-dte,power_mw,113.62
-dte,setup_slack_ns,0.003618
+dte,power_mw,113.542
+dte,setup_slack_ns,0.003576
 dte,synth_cells,36165
 dte,timed_endpoints,33564
-dte,wire_length_um,486954
+dte,wire_length_um,498297
 dte_channel,bench_cycles_per_tile,16
 dte_channel,bench_read_latency_cycles,6.98
 dte_channel,cell_area_um2,5835.94
