@@ -136,7 +136,7 @@ Every session runs anew, so no figure outlives its inputs. A session whose input
      - the session stops and names the file
    * - ``flat_shift_hold``
      - 300 ps in the buffer behind ``u_channel1``'s ``scan_clk`` pin
-     - shift-mode hold from ``scan_in`` into ``u_channel1``'s scan inputs fails (up to 112.6 ps at SS in run 25)
+     - shift-mode hold fails at the block's outputs, since the register nearest the block's mean scan clock arrival, from which the ports' budgets count, is then a late register of ``u_channel1`` (-244.4 ps at SS in run 40; in run 25, where that register stayed outside the copy, hold failed from ``scan_in`` into ``u_channel1``'s scan inputs, up to 112.6 ps)
    * - ``flat_unclocked``
      - ``u_channel1``'s ``scan_clk`` pin held at 0 behind the pin
      - the session stops and names a register of ``u_channel1`` that takes no clock
