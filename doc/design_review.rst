@@ -346,8 +346,8 @@ The second attempt at finding SC6 keeps the partitions' ``core_clk`` pins on the
    * - ST3
      - Bringing the partitions level with the top in the shift mode moves the flat mean scan clock arrival about 48 ps earlier, and the inputs into the top's registers lose that much hold at FF, where flat shift hold had 1.8 ps.
      - major
-     - The partitions are placed to lag the top by about 55 ps in the shift mode, near release 1.2's 63 ps, so the mean stays. Flat shift hold at FF reads +3.6 ps.
-     - ``make signoff-timing``, run 25
+     - The partitions are placed to lag the top in the shift mode, about 30 ps since run 39, which keeps the top's registers inside the partitions' spread and the mean near the partitions'. Flat shift hold at FF reads +6.3 ps (run 40).
+     - ``make signoff-timing``, runs 25 and 40
    * - ST4
      - The rule puts the partitions' pins near 310 to 325 ps, against the plan's 280 ps from the block pin.
      - moderate
@@ -356,8 +356,8 @@ The second attempt at finding SC6 keeps the partitions' ``core_clk`` pins on the
    * - ST5
      - The proposal puts the ring's scan gate on the mux's net, where run 22 measured a 134.9 ps shift spread, while the ECO stage moves it behind the top's root.
      - moderate
-     - The ECO stage keeps moving it behind the top's root, as in release 1.2. The shift spread reads 95.7 ps.
-     - tree report of ``make signoff-timing``, run 25
+     - The gate goes onto the net of the top's tree that the shift mode's arrivals put nearest the top's core registers, which the clock tree stage reads before the shift-mode hold repair. Behind the top's root the ring came 96 ps behind the top's core registers (run 37). The shift spread reads 90.0 ps (run 40).
+     - tree report of ``make signoff-timing``, runs 25, 37 and 40
    * - ST6
      - The levels now part at the port tree's root, so paths between a partition and the top lose common clock path, an estimated 15 to 20 ps at SS.
      - moderate

@@ -153,7 +153,7 @@ Every session runs anew, so no figure outlives its inputs. A session whose input
 Results
 -------
 
-The figures are those of run 13, on the netlists and parasitics of the whole sign-off runs 11 and 12. Every figure has been taken again since with each release. In release 1.2 (run 24) every one is within its bar: flat setup +0.6 ps and hold +10.0 ps at worst in the functional mode, shift-mode hold +1.8 ps at FF, a ``core_clk`` spread of 68.5 ps over the block and a ``scan_clk`` spread of 98.0 ps over both levels. In release 1.3 (run 26), with the partitions' ``core_clk`` pins on their own branch, flat setup is +4.0 ps and hold +10.0 ps at worst in the functional mode, shift-mode hold +3.6 ps at FF, the ``core_clk`` spread 77.5 ps over the block and the ``scan_clk`` spread 95.7 ps over both levels. The tree script has taken both modes at FF as well since run 28, on the layout of release 1.3: ``core_clk`` reaches the partitions' pins at 138.8 to 142.3 ps, a partition's flops at most 159.3 ps after its pin, and its latest sink, an SRAM ``rclk``, at 311.4 ps, with a spread of 54.4 ps over the block (40.9 ps in the partition alone); ``scan_clk`` spreads 62.5 ps over the registers of both levels (43.9 ps in a partition), the partitions' registers 7 to 25 ps behind the top's on average, against 26 to 52 ps at SS, since the delay stages that set the lag were sized at SS.
+The figures are those of run 13, on the netlists and parasitics of the whole sign-off runs 11 and 12. Every figure has been taken again since with each release. In release 1.2 (run 24) every one is within its bar: flat setup +0.6 ps and hold +10.0 ps at worst in the functional mode, shift-mode hold +1.8 ps at FF, a ``core_clk`` spread of 68.5 ps over the block and a ``scan_clk`` spread of 98.0 ps over both levels. In release 1.3 (run 26), with the partitions' ``core_clk`` pins on their own branch, flat setup is +4.0 ps and hold +10.0 ps at worst in the functional mode, shift-mode hold +3.6 ps at FF, the ``core_clk`` spread 77.5 ps over the block and the ``scan_clk`` spread 95.7 ps over both levels. The layouts of the RTL repairs (run 37) missed two bars, a ``core_clk`` spread of 111.2 ps and a ``scan_clk`` spread of 145.7 ps at SS; with the top's tree balanced on global routes and the ring's scan gate placed by the shift mode's arrivals, run 40 reads flat setup +3.6 ps and hold +6.5 ps at worst in the functional mode, shift-mode hold +6.3 ps at FF, a ``core_clk`` spread of 71.9 ps at SS and 62.9 ps at FF and a ``scan_clk`` spread of 90.0 ps at SS and 69.0 ps at FF (Floorplan and power grid chapter, section Top clock tree). The tree script has taken both modes at FF as well since run 28, on the layout of release 1.3: ``core_clk`` reaches the partitions' pins at 138.8 to 142.3 ps, a partition's flops at most 159.3 ps after its pin, and its latest sink, an SRAM ``rclk``, at 311.4 ps, with a spread of 54.4 ps over the block (40.9 ps in the partition alone); ``scan_clk`` spreads 62.5 ps over the registers of both levels (43.9 ps in a partition), the partitions' registers 7 to 25 ps behind the top's on average, against 26 to 52 ps at SS, since the delay stages that set the lag were sized at SS.
 
 .. list-table::
    :header-rows: 1

@@ -519,29 +519,30 @@ Top clock tree
 
 The top's trees are built in stage ``4_cts`` and routed in stage ``5_route`` of ``dte``, run by ``make cts-dte`` and ``make route-dte``. The ``core_clk`` port's net carries two sinks, the top's core clock mux and the ``BUFx24`` root of the partitions' branch, which the floorplan puts in front of the four partitions' ``core_clk`` pins and the clock tree stage places below the middle of those pins. The way in from the port is common to both levels. The mux, placed at the middle of its own sinks, drives the four gates of the partitions' ``scan_clk`` pins (``ICGx3`` SLVT, since an ``ICGx1`` gave the pin a 210 ps edge), the gate of the ring's clock mux until the tree stage moves it, and one ``BUFx24`` root of the top's own registers. The floorplan puts that root in, because a partition's pin must lead its registers by the partition's own insertion, while the tree builder balances sinks without it: behind the root, the top's register tree is built as a tree of its own, with the settings of the partition (SLVT ``BUFx12f``, ``BUFx16f`` and ``BUFx24``, clock wires estimated on M5, a slew of 45 ps, 64 flops a leaf and a skew bound of 25 ps).
 
-Before the tree, ``scan_clk``'s net from its port cell to the mux is cut by three ``BUFx16f`` placed along the way, since the top's shift constraints time the partitions from the ``core_clk`` port's edge along their branch (Constraints chapter, section Partitions in the shift mode). The later slew repair sizes them like any other buffer. The launch flip-flops of the write lanes are also taken off the top's tree before it is built, and the forwarded clock inverter that synthesis shares among the ``wr_clk`` ports is removed with its buffers. After the tree, these steps set the levels against each other, in this order:
+Before the tree, ``scan_clk``'s net from its port cell to the mux is cut by three ``BUFx16f`` placed along the way, since the top's shift constraints time the partitions from the ``core_clk`` port's edge along their branch (Constraints chapter, section Partitions in the shift mode). The later slew repair sizes them like any other buffer. The launch flip-flops of the write lanes are also taken off the top's tree before it is built, and the forwarded clock inverter that synthesis shares among the ``wr_clk`` ports is removed with its buffers. After the tree, these steps set the levels against each other, in this order. Every step that balances reads the clock nets on global routes: before each reading the stage routes the layout globally and takes the parasitics of those routes. The placement's estimate takes a net along its Steiner tree, while the router takes the top root's net around the SRAMs and the partitions' branch over them. On the tree of run 37 that estimate read the top's registers 23 ps early, 17.5 ps of it on the top root's net, and two partitions' pins 13 to 16 ps late, against the sign-off's extraction, and the top's registers stood 26 to 40 ps behind the partitions' flat.
 
 * the SRAM clock pins (``rclk`` and ``wclk`` of all eight macros), disconnected before the tree, each get a ``BUFx12f`` beside the pin edge, fed from the parent net of the nearest leaf of the top's register tree, which the stage finds by walking that tree from its root
-* the partitions' ``core_clk`` pins are held within 6 ps of the latest, by ``BUFx4f`` delay cells in front of the early ones, since the tile handshake runs from one partition into another in one cycle (none is needed in run 25)
+* the partitions' ``core_clk`` pins are held within 6 ps of the latest, by ``BUFx4f`` delay cells in front of the early ones, since the tile handshake runs from one partition into another in one cycle; a round of cells that leaves the pins no closer is taken back, since a cell can overshoot its gap (run 39: two rounds kept, one cell on each pin, and the third taken back)
 * each gate of a partition's ``scan_clk`` pin is taken one tree level earlier, onto the mux's first level
 * the partitions' ``scan_clk`` pins are held within a few picoseconds of each other by a chain of ``BUFx4f`` delay cells between each early pin and its gate, as many whole cells as fit in its gap to the latest pin and then one more or a slower flavor of the last; the session reads the pins' arrivals with the gates opened by case analysis
-* ``BUFx4f`` delay stages go ahead of the partitions' root, shared by the four pins, until the partitions' registers lag the top's by about 55 ps in the shift mode; the partitions' registers in the shift mode are taken as the scan pin plus 48 ps more than their functional insertion (three stages in run 25)
-* the ring's scan gate takes its clock from the top's root net, behind the top's root, ahead of the shift-mode hold repair, which then sees the ring as it stands
+* ``BUFx4f`` delay stages go ahead of the partitions' root, shared by the four pins, until the partitions' registers lag the top's by about 30 ps in the shift mode, which sets the top's registers inside the partitions' spread from ``scan_clk``; a partition's registers are taken as its scan pin plus the partition's insertion from ``scan_clk``, and the top's as the partitions' core pins plus the partition's insertion from ``core_clk`` and the top's lag below (four stages in run 39)
+* the ring's scan gate takes its clock from the top root's output for the top's balance
 * the write lanes get their branches, described below
-* delay buffers go ahead of the top's root until the top's registers meet the partitions' registers on average at SS, ``BUFx24`` while the gap is large and then the smaller ``BUFx4f``, within half the smaller cell's delay; the partitions' registers are taken as their pin plus the partition's mean insertion, less the amount by which the stage's estimate reads the partitions' pins late against the extracted layout (223 ps, set so that the top's registers stand a few picoseconds behind the partitions' flat, as the shift mode asks)
+* delay buffers go ahead of the top's root until the top's registers stand 15 ps behind the partitions' registers on average at SS, ``BUFx24`` while the gap is large and then the smaller ``BUFx4f``, within half the smaller cell's delay; the partitions' registers are taken as their pins plus the partition's insertion from ``core_clk`` (three buffers in run 39's last layout, whose top's registers stand 8 ps ahead of the partitions' flat, run 40)
+* the ring's scan gate goes onto the net of the top's tree, from the mux to the top root's output, on which the top's ring registers come nearest the top's core registers on average in the shift mode; the stage reads the shift mode's arrivals with ``scan_mode`` and ``scan_en`` at 1 by case analysis and a ``scan_clk`` of the constraints' period, predicts the ring's arrival on each net from its arrival on its present net, and tries the three nets predicted best, since the prediction leaves out the gate's own wire and input edge
 * the lane branches are aimed behind the top's registers, described below
 
-The top's delay buffers come after the ring's scan gate and the lane branches since release 1.5. Those loads on the top root's output and input, added after the balance, had put the top's registers 12 ps behind the balance in the estimate of run 35's first layout, and 28 ps behind the partitions' registers flat, which spread ``core_clk`` over 116.7 ps at SS and cost 26 ps of flat setup on paths from the top's registers to host outputs, whose budget counts from the mean arrival of every register. Balanced after them with the old aim, the top's registers stood 8 ps ahead of the partitions' flat, and ``scan_clk`` spread 100.2 ps with an output hold miss of 1.2 ps at FF in the shift mode, so the aim was moved 8 ps later.
+The partition's insertion is read from the routed partition in both modes (``flow/common/insertion.tcl``, into ``reports/5_2_route_insertion_func.tcl`` and ``_shift.tcl`` of its flow folder), and the top's tree stage depends on those files' content, so a partition laid out again sets the top's aim anew. For the partition of run 37 they give 225.4 ps from ``core_clk`` to its 10,110 core registers and 267.3 ps from ``scan_clk`` to all 10,824 registers, on average at SS.
 
-With the ring's scan gate on the mux's net, the top's ring registers lay 38 ps ahead of the top's core registers in the shift mode, and ``scan_clk`` spread over 134.9 ps across the registers of both levels at SS (run 22). The gate is shut in the functional mode.
+Behind the top's root the ring's scan gate put the top's ring registers 96 ps behind the top's core registers in the shift mode flat (run 37), since the gate, the ring's clock mux and the ring's own tree take that much longer than the top's tree below its root. In run 39 the gate stands on the net ahead of the top's delay buffers, where the stage reads the ring 6.8 ps ahead of the top's core registers.
 
-Each partition's write lanes take a branch of the top's core clock of their own, hung on one lane root buffer (``BUFx24`` SLVT) on the net that feeds the top's root, ahead of the top's delay buffers, so that the four branches load that net as one cell. A branch is a ``BUFx24`` in the strip below its partition, a wire north over the partition, where only M7 is free, a ``BUFx24`` in the port rows, and one ``BUFx24`` leaf for each lane. The leaf clocks the lane's launch flip-flops and feeds its forwarded clock's stages (Ports), so the data and the clock of a lane part only after the leaf, and the clock reconvergence pessimism removes the rest of the tree from the lane's window. Delay cells ahead of each branch's south buffer set the lane flip-flops about 10 ps behind the top's registers, toward the partitions' arrival in the shift mode. The stage's estimate reads the branch wires over the partitions 32 to 36 ps slower than the extracted layout, so the aim in the estimate is 45 ps.
+Each partition's write lanes take a branch of the top's core clock of their own, hung on one lane root buffer (``BUFx24`` SLVT) on the net that feeds the top's root, ahead of the top's delay buffers, so that the four branches load that net as one cell. A branch is a ``BUFx24`` in the strip below its partition, a wire north over the partition, where only M7 is free, a ``BUFx24`` in the port rows, and one ``BUFx24`` leaf for each lane. The leaf clocks the lane's launch flip-flops and feeds its forwarded clock's stages (Ports), so the data and the clock of a lane part only after the leaf, and the clock reconvergence pessimism removes the rest of the tree from the lane's window. Delay cells ahead of each branch's south buffer set the lane flip-flops behind the top's registers, toward the partitions' arrival in the shift mode, 17 ps on the global routes of the tree stage, which read the branch wires over the partitions some 7 ps later against the top's registers than the extracted layout (run 37). Flat they stand 9 to 17 ps behind in run 40.
 
 The write lanes are left out of the top's timing repairs, since their window is set by the lane cells and branches, and the strobes get no tree at the top. After the tree a second session repairs hold in the shift mode as in the partition (see Repair and routing above). There the clock gates pass ``scan_clk`` with both ``scan_mode`` and ``scan_en`` at 1, which the timer reads as a gate that passes no rising edge, so both are freed for that session; they are static in the shift mode, so their own paths get no hold check.
 
 ``scan_clk`` runs from the west edge to the core clock mux. It gets a buffer at its pin, and after the tree ``scan_clk``, ``scan_en``, ``scan_mode`` and the scan inputs are repaired for slew with their case analysis lifted, with repeaters at most 80 um apart, since the scan inputs run across the strip to the far partitions.
 
-The figures below are flat figures of the layout of run 36, taken on both levels' netlists with the parasitics that the flow writes for sign-off and the 5% derates. Arrivals count from the ``core_clk`` pin, late at SS and early at FF. The stage's own estimates are written to ``reports/4_cts_insertion.txt``.
+The figures below are flat figures of the layout of run 40, taken on both levels' netlists with the parasitics that the flow writes for sign-off and the 5% derates. Arrivals count from the ``core_clk`` pin, late at SS and early at FF. The stage's own estimates are written to ``reports/4_cts_insertion.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -551,27 +552,27 @@ The figures below are flat figures of the layout of run 36, taken on both levels
      - FF
      - bar
    * - partition ``core_clk`` pins
-     - 222.4 to 228.4 ps
-     - 145.1 to 148.5 ps
+     - 233.8 to 242.7 ps
+     - 151.7 to 157.3 ps
      -
    * - partition pin to its flops, at most
-     - 241.5 ps
-     - 167.6 ps
+     - 233.8 ps
+     - 160.2 ps
      -
    * - latest sink
-     - 479.9 ps, an SRAM's ``rclk``
-     - 323.4 ps, a lane flip-flop
+     - 476.5 ps, a partition's register
+     - 330.8 ps, a lane flip-flop
      -
    * - ``core_clk`` spread over every sink
-     - 88.9 ps
-     - 62.6 ps
+     - 71.9 ps
+     - 62.9 ps
      - 100 ps
    * - ``scan_clk`` spread over the registers of both levels
-     - 84.6 ps
-     - 55.7 ps
+     - 90.0 ps
+     - 69.0 ps
      - 100 ps
 
-The write lanes lie, data minus clock at the pins, between about -43 and +31 ps at SS and between about -23 and +11 ps at FF, every lane inside ±60 ps with the clock uncertainties of 25 ps (setup) and 10 ps (hold) (run 36). The flat figures of the whole tree are in the Timing across the levels chapter.
+The write lanes lie, data minus clock at the pins, between -43.5 and +31.4 ps at SS and between -23.4 and +10.9 ps at FF, every lane inside ±60 ps with the clock uncertainties of 25 ps (setup) and 10 ps (hold) (run 40). The flat figures of the whole tree are in the Timing across the levels chapter.
 
 Global routing repairs setup as well as hold, because signals that cross the strip to all four partitions come out longer than placement estimated them, and detailed routing reroutes from scratch the nets of any violation that further calls leave in place. An ECO stage (``5_3_eco``) then extracts the routed layout and repairs its last setup, slew and hold misses with incremental routing. It opens with the scan chains' hold cells (``eco_scan.tcl``): on the sign-off's extraction in the shift mode, with SS and FF loaded, every scan input whose hold cells stand alone between one net and that input loses them where its hop would keep 5 ps without them, and the nets are routed again (section Scan chains, Shift-mode hold). Each step of the stage is judged on the sign-off's extraction: the stage writes the layout's DEF, extracts it in a session of its own as the views' rule does, and reads the parasitics for both corners. The router's own extraction had read the tile handshake 7.4 ps better than the sign-off, and with the sign-off's extraction the stage's functional figures agree with the sign-off's within 0.1 ps (run 29). The repair reads the extracted wires, but the nets that it adds or changes have no wires until they are routed and extracted again, so it takes them as faster than they are. In run 20 the first round inserted 1,525 buffers for slew and long wires, read +15.4 ps of setup, and after routing and extraction left a chain of them from a host port to a partition 73.8 ps short. The stage therefore repeats repair, routing and extraction, up to three rounds, until setup has 5 ps in hand on the new extraction and hold is met. The second round took that layout to +15.3 ps of setup and +18.8 ps of hold, with the write lanes left out and no routing violation. A round can also lose what the last one won: on a later layout the third round turned -7.8 ps into -62.4 ps, through a chain of slew buffers from an SRAM whose new wires came out long. Each round's database is therefore saved with its slack, rounds run only while the layout misses 5 ps of setup or hold, and a second session (``eco_keep.tcl``) finishes the best round that keeps hold, the layout before the rounds included, with fill and the stage's outputs.
 
@@ -590,7 +591,7 @@ Cells
 
 .. include:: cell_classes.rst
 
-Release 1.4 carried 43,712 hold cells, 36,374 of them on the scan chains, put in by the shift-mode margins and the functional repair of the scan inputs (run 33). With the chains in the order of the tree, the chains' own margin and no functional hold check into the scan inputs (section Scan chains), the block kept 778 hold cells on its chains in run 34, and after the ECO stage's removal at the top 158 in release 1.5 (36 in each partition and 14 at the top). In run 34 the top's functional hold cells had risen from 4,358 to 6,575, 3,529 of them from the repair on the global routes, while the top's registers stood 28 ps behind the partitions' (section Top clock tree). With the top balanced after its lane branches (run 35) the global routes take 1,197 and the top keeps 3,897. The block holds 8,091 hold cells in all (run 36).
+Release 1.4 carried 43,712 hold cells, 36,374 of them on the scan chains, put in by the shift-mode margins and the functional repair of the scan inputs (run 33). With the chains in the order of the tree, the chains' own margin and no functional hold check into the scan inputs (section Scan chains), the block kept 778 hold cells on its chains in run 34, and after the ECO stage's removal at the top 158 in release 1.5 (36 in each partition and 14 at the top). In run 34 the top's functional hold cells had risen from 4,358 to 6,575, 3,529 of them from the repair on the global routes, while the top's registers stood 28 ps behind the partitions' (section Top clock tree). With the top balanced after its lane branches (run 35) the global routes take 1,197 and the top keeps 3,897. The block holds 8,091 hold cells in all (run 36). With the RTL repairs the top kept 6,227 functional hold cells (run 37), and with its tree balanced on global routes 5,349, and the block 8,614 hold cells in all, 213 of them on its chains (run 40).
 
 Checks
 ------

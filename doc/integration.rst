@@ -100,7 +100,7 @@ Clocks
 Core clock
 ~~~~~~~~~~
 
-The specification bounds the core clock's insertion through the hierarchy at 595 ps and its skew at 100 ps at SS, so that the die's clock unit can balance the four quadrants. The die's clock unit takes each block's ``core_clk`` pin as one sink and balances the four pins against the arrivals behind them. The flat timing of run 36 gives these figures, counted from the ``core_clk`` edge at the pin, as late arrivals at SS and early ones at FF with the 5% derates on the parasitics that the flow writes for sign-off (Timing across the levels chapter).
+The specification bounds the core clock's insertion through the hierarchy at 595 ps and its skew at 100 ps at SS, so that the die's clock unit can balance the four quadrants. The die's clock unit takes each block's ``core_clk`` pin as one sink and balances the four pins against the arrivals behind them. The flat timing of run 40 gives these figures, counted from the ``core_clk`` edge at the pin, as late arrivals at SS and early ones at FF with the 5% derates on the parasitics that the flow writes for sign-off (Timing across the levels chapter).
 
 .. list-table::
    :header-rows: 1
@@ -109,26 +109,26 @@ The specification bounds the core clock's insertion through the hierarchy at 595
      - SS
      - FF
    * - partition ``core_clk`` pins
-     - 222.4 to 228.4 ps
-     - 145.1 to 148.5 ps
+     - 233.8 to 242.7 ps
+     - 151.7 to 157.3 ps
    * - partition pin to its flops, at most
-     - 241.5 ps
-     - 167.6 ps
+     - 233.8 ps
+     - 160.2 ps
    * - latest sink
-     - 479.9 ps, an SRAM's ``rclk``
-     - 323.4 ps, a write lane launch flip-flop
+     - 476.5 ps, a partition's register
+     - 330.8 ps, a write lane launch flip-flop
    * - spread over every sink
-     - 88.9 ps
-     - 62.6 ps
+     - 71.9 ps
+     - 62.9 ps
 
-The latest sink is 479.9 ps against the bound of 595 ps, and the spread 88.9 ps against 100 ps. The write lanes' launch flip-flops are ``core_clk`` sinks of the top, on branches of their own that stand about 10 ps behind the top's registers (Floorplan and power grid chapter, section Top clock tree). A driver weaker than ``BUFx4`` or a longer wire to the pin adds its delay to every sink alike.
+The latest sink is 476.5 ps against the bound of 595 ps, and the spread 71.9 ps against 100 ps. The write lanes' launch flip-flops are ``core_clk`` sinks of the top, on branches of their own that stand 9 to 17 ps behind the top's registers (Floorplan and power grid chapter, section Top clock tree). A driver weaker than ``BUFx4`` or a longer wire to the pin adds its delay to every sink alike.
 
 Strobes and forwarded clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A read strobe rises once for each beat, at any phase to ``core_clk``, and every rising edge writes a beat into its lane's FIFO. The top carries each strobe from its pin through one port cell to the partition pin below it, the same cell and wires as the lane's data bits, and inside the partition it reaches the lane's 148 capture flip-flops within 1.6 ps at SS and 1.9 ps at FF (run 20).
 
-Each write lane leaves the block from the top's own launch flip-flops, one for each ``ch<c>_wr_dq`` and ``ch<c>_ca`` bit. They register the partition's registered outputs again, so command and data leave the pins one core cycle after the partition's flip-flops. The lane's forwarded clock ``ch<c>_wr_clk[l]`` is ``core_clk`` inverted by the top's own stages. The launch flip-flops and the forwarded clock of a lane leave from one leaf of the top's clock tree, one leaf for each lane (Floorplan and power grid chapter, sections Ports and Top clock tree). At the pins, every ``ch<c>_wr_dq`` bit of lane ``l`` and every ``ch<c>_ca`` bit with lane 0 switch within 60 ps of the falling edge of ``ch<c>_wr_clk[l]``, and the core dies sample them on the rising edge half a period later. Flat, data minus clock lies between about -43 and +31 ps at SS and between about -23 and +11 ps at FF, and every lane is inside ±60 ps with the clock uncertainties of 25 ps (setup) and 10 ps (hold) (run 36). The figures of each lane are in the Hand-off table chapter. The forwarded clocks need no balancing with ``core_clk`` at the chip, since the core dies see each lane's clock and data together.
+Each write lane leaves the block from the top's own launch flip-flops, one for each ``ch<c>_wr_dq`` and ``ch<c>_ca`` bit. They register the partition's registered outputs again, so command and data leave the pins one core cycle after the partition's flip-flops. The lane's forwarded clock ``ch<c>_wr_clk[l]`` is ``core_clk`` inverted by the top's own stages. The launch flip-flops and the forwarded clock of a lane leave from one leaf of the top's clock tree, one leaf for each lane (Floorplan and power grid chapter, sections Ports and Top clock tree). At the pins, every ``ch<c>_wr_dq`` bit of lane ``l`` and every ``ch<c>_ca`` bit with lane 0 switch within 60 ps of the falling edge of ``ch<c>_wr_clk[l]``, and the core dies sample them on the rising edge half a period later. Flat, data minus clock lies between -43.5 and +31.4 ps at SS and between -23.4 and +10.9 ps at FF, and every lane is inside ±60 ps with the clock uncertainties of 25 ps (setup) and 10 ps (hold) (run 40). The figures of each lane are in the Hand-off table chapter. The forwarded clocks need no balancing with ``core_clk`` at the chip, since the core dies see each lane's clock and data together.
 
 The block's own Liberty view cannot time the write lanes at the chip (review finding L4). A lane's data and its forwarded clock share the clock path from the block's ``core_clk`` pin to the lane leaf, and a view, which has arcs at the block's pins only, cannot credit that common path, so the whole of it would count against the lane's window. The chip team must therefore take the write lanes from the block's flat lane check (``make signoff-timing``), which fails on a lane outside its window, and from the per-lane table of the Hand-off table chapter, which the hand-off manifest names as the write lanes' timing view.
 
@@ -140,7 +140,7 @@ Ring clock
 Scan clock
 ~~~~~~~~~~
 
-``scan_clk`` clocks every flip-flop while ``scan_mode`` is 1 and is otherwise unused. It enters the top's core clock mux and reaches the top's core-domain registers along the tree that carries ``core_clk`` in the functional mode, and each partition through a gate that only ``scan_mode`` opens, at the partition's ``scan_clk`` pin (Specification, section Clocks). The partitions' ``core_clk`` pins take the ``core_clk`` port directly, so they are low in the shift mode. Its insertion in the shift mode is therefore that of the top's core registers plus the path from the ``scan_clk`` pin on the west edge to the mux. The strobe and ring domains of each level take it behind their own muxes, in a partition 25 to 40 ps ahead of its core registers on average at SS, and every scan chain hop between such roots has a lockup latch. Over the registers of both levels it spreads 84.6 ps at SS and 55.7 ps at FF in the layout of run 36, against the bar of 100 ps (90.5 and 56.9 ps in release 1.4). In the shift mode every port is budgeted 2000 ps of input and output delay against the mean arrival of ``scan_clk``, with a minimum of 0.
+``scan_clk`` clocks every flip-flop while ``scan_mode`` is 1 and is otherwise unused. It enters the top's core clock mux and reaches the top's core-domain registers along the tree that carries ``core_clk`` in the functional mode, and each partition through a gate that only ``scan_mode`` opens, at the partition's ``scan_clk`` pin (Specification, section Clocks). The partitions' ``core_clk`` pins take the ``core_clk`` port directly, so they are low in the shift mode. Its insertion in the shift mode is therefore that of the top's core registers plus the path from the ``scan_clk`` pin on the west edge to the mux. The strobe and ring domains of each level take it behind their own muxes, in a partition 25 to 40 ps ahead of its core registers on average at SS, and every scan chain hop between such roots has a lockup latch. Over the registers of both levels it spreads 90.0 ps at SS and 69.0 ps at FF in the layout of run 40, against the bar of 100 ps. In the shift mode every port is budgeted 2000 ps of input and output delay against the mean arrival of ``scan_clk``, with a minimum of 0.
 
 ``scan_clk`` must be held low in the functional mode, and ``core_clk``, ``ring_clk`` and the strobes in the shift mode: the clock muxes are plain multiplexers whose output edge moves by 7 to 12 ps when the unselected input toggles. ``scan_mode`` must change only while every clock of the block is stopped low, from at least 1 ns before the change to 1 ns after it, which is longer than any clock's insertion to the registers (under 700 ps at SS), and a power-on reset must follow the return to the functional mode. ``core_clk`` reaches the partitions' own clock muxes directly, so a ``core_clk`` edge near a change of ``scan_mode`` could pass a partition's mux as a runt.
 

@@ -217,7 +217,7 @@ Clocks
 
 Every level muxes its own clock roots to ``scan_clk`` under ``scan_mode`` through ``dte_clock_mux``. Clock gates are ``dte_clock_gate`` (an ICG cell whose test enable is ``scan_en``), and synchronizers are ``dte_sync`` and ``dte_reset_sync``.
 
-The top's core clock mux drives the tree of the top's registers, clock gates and SRAMs. Each partition's ``core_clk`` pin takes the ``core_clk`` port, on a branch of the port's tree that leaves it beside the mux, so the pins are low in the shift mode, when the port is held low, and no partition's core clock mux sees its unselected input toggle. Delay stages ahead of that branch's root are shared by the four pins. Each partition's ``scan_clk`` pin takes the mux's output through a ``dte_clock_gate`` that ``scan_mode`` opens, on the first level of the mux's tree, so the pin is low in the functional mode and carries ``scan_clk`` in the shift mode. In the shift mode ``scan_clk`` thus reaches the top's registers along the tree that ``core_clk`` takes in the functional mode, and the partitions' registers through their scan pins and their own scan path, which is 48 ps longer on average than their core path at SS. The delay ahead of the partitions' branch is set so that their registers lag the top's by about 55 ps in the shift mode, as in release 1.2, which keeps the mean arrival that the ports count from. The strobe and ring domains remain roots of their own in the shift mode, behind their muxes. In a partition they receive ``scan_clk`` 25 to 40 ps ahead of its core registers on average at SS. The top's ring scan gate takes its clock behind the top's root, level with the top's core registers. ``scan_clk`` reaches the mux from its port on the west edge through three buffers that the clock tree stage places along its way. Over the registers of both levels it spreads 95.7 ps at SS, within the core clock's 100 ps (run 25). Every scan chain hop between roots has a lockup latch.
+The top's core clock mux drives the tree of the top's registers, clock gates and SRAMs. Each partition's ``core_clk`` pin takes the ``core_clk`` port, on a branch of the port's tree that leaves it beside the mux, so the pins are low in the shift mode, when the port is held low, and no partition's core clock mux sees its unselected input toggle. Delay stages ahead of that branch's root are shared by the four pins. Each partition's ``scan_clk`` pin takes the mux's output through a ``dte_clock_gate`` that ``scan_mode`` opens, on the first level of the mux's tree, so the pin is low in the functional mode and carries ``scan_clk`` in the shift mode. In the shift mode ``scan_clk`` thus reaches the top's registers along the tree that ``core_clk`` takes in the functional mode, and the partitions' registers through their scan pins and their own scan path, which is 41.9 ps longer on average than their core path at SS in the routed partition. The delay ahead of the partitions' branch is set so that their registers lag the top's by about 30 ps in the shift mode, which puts the top's registers inside the spread of the partitions' own. The strobe and ring domains remain roots of their own in the shift mode, behind their muxes. In a partition they receive ``scan_clk`` 25 to 40 ps ahead of its core registers on average at SS. The top's ring scan gate takes its clock from the net of the top's tree that brings the top's ring registers nearest its core registers in the shift mode, ahead of the top's root. ``scan_clk`` reaches the mux from its port on the west edge through three buffers that the clock tree stage places along its way. Over the registers of both levels it spreads 90.0 ps at SS, within the core clock's 100 ps (run 40). Every scan chain hop between roots has a lockup latch.
 
 The crossings are:
 

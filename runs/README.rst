@@ -269,3 +269,7 @@ Each run that decided something has a record beside this table. Slacks are setup
      - the RTL repairs laid out again: eleven layouts, with the flow's and the partition constraints' fixes for the misses found on the way
    * - ``38_release.rst``
      - the repaired RTL's layouts from a clean clone, both levels signed off there at the release bars, the project's own checks not finished at landing
+   * - ``39_clock_balance.rst``
+     - the cause of run 37's two flat clock spread misses, the top's clock balance on global routes aimed at the routed partition's insertion, the ring's scan gate placed by the shift mode's arrivals, three layouts of the top judged flat
+   * - ``40_signoff.rst``
+     - ``make signoff`` with ``--record`` on run 39's last layout in the working build: both levels signed off, the project's own checks
