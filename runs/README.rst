@@ -273,3 +273,5 @@ Each run that decided something has a record beside this table. Slacks are setup
      - the cause of run 37's two flat clock spread misses, the top's clock balance on global routes aimed at the routed partition's insertion, the ring's scan gate placed by the shift mode's arrivals, three layouts of the top judged flat
    * - ``40_signoff.rst``
      - ``make signoff`` with ``--record`` on run 39's last layout in the working build: both levels signed off, the project's own checks
+   * - ``41_signoff_release.rst``
+     - ``make signoff`` at the release bars in the working build on run 40's records
